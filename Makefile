@@ -1,0 +1,20 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+THREADS ?= 4
+export THREADS
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help ci ci-check
+
+help:
+	@echo "make ci        checks run on every landing (bench, placed partition, early sign-off, floorplan targets)"
+	@echo "make model     protocol models (rumur)"
+	@echo "make bench     sign-off lock, design and bench groups"
+	@echo "make place-txe_port place-carbon_txe   flow to placement"
+
+ci: bench flow-ci flow-early ci-check
+
+ci-check:
+	python3 scripts/check_floorplan.py --level txe_port --odb build/txe_port/4_place.odb

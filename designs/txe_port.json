@@ -1,0 +1,82 @@
+{
+  "top": "txe_port",
+  "files": [
+    "rtl/txe_sync.sv",
+    "rtl/txe_reset_sync.sv",
+    "rtl/txe_clock_gate.sv",
+    "rtl/txe_port_dq.sv",
+    "rtl/txe_line_table.sv",
+    "rtl/txe_slot_pool.sv",
+    "rtl/txe_port_send.sv",
+    "rtl/txe_async_fifo.sv",
+    "rtl/txe_framer.sv",
+    "rtl/txe_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "port_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "port_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "carbon_txe_tb",
+    "files": [
+      "rtl/txe_sram_vtab.sv",
+      "rtl/txe_sram_payload.sv",
+      "rtl/txe_vtab.sv",
+      "rtl/txe_issue.sv",
+      "rtl/txe_recall.sv",
+      "rtl/txe_payload.sv",
+      "rtl/txe_send.sv",
+      "rtl/txe_desc_intake.sv",
+      "rtl/txe_ring.sv",
+      "rtl/carbon_txe.sv",
+      "rtl/models/fakeram7_256x256.sv",
+      "rtl/models/fakeregfile_128x64.sv",
+      "tb/carbon_txe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/txe_ref.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/txe_port.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
