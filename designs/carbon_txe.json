@@ -7,12 +7,15 @@
     "rtl/txe_sram_vtab.sv",
     "rtl/txe_sram_payload.sv",
     "rtl/txe_port_dq.sv",
+    "rtl/txe_line_find.sv",
     "rtl/txe_line_table.sv",
     "rtl/txe_slot_pool.sv",
     "rtl/txe_port_send.sv",
     "rtl/txe_async_fifo.sv",
     "rtl/txe_framer.sv",
     "rtl/txe_port.sv",
+    "rtl/txe_vtab_queue.sv",
+    "rtl/txe_vtab_bank.sv",
     "rtl/txe_vtab.sv",
     "rtl/txe_issue.sv",
     "rtl/txe_recall.sv",
@@ -92,6 +95,9 @@
     "files": [
       "rtl/models/fakeram7_256x256.sv",
       "rtl/models/fakeregfile_128x64.sv",
+      "tb/txe_tb_pkg.sv",
+      "tb/txe_link_model.sv",
+      "tb/txe_mac_monitor.sv",
       "tb/carbon_txe_tb.sv"
     ],
     "inc": [],
@@ -100,7 +106,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=snoop_race",
+      "+test=abort",
+      "+test=recall_frame",
+      "+test=refcount",
+      "+test=port_reset",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets_together +start=min +verilator+rand+reset+2",
+      "+test=latency",
+      "+test=fill_early",
+      "+test=long_frames"
     ]
   },
   "spec": "doc/specification.rst",

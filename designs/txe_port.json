@@ -5,6 +5,7 @@
     "rtl/txe_reset_sync.sv",
     "rtl/txe_clock_gate.sv",
     "rtl/txe_port_dq.sv",
+    "rtl/txe_line_find.sv",
     "rtl/txe_line_table.sv",
     "rtl/txe_slot_pool.sv",
     "rtl/txe_port_send.sv",
@@ -42,6 +43,8 @@
     "files": [
       "rtl/txe_sram_vtab.sv",
       "rtl/txe_sram_payload.sv",
+      "rtl/txe_vtab_queue.sv",
+      "rtl/txe_vtab_bank.sv",
       "rtl/txe_vtab.sv",
       "rtl/txe_issue.sv",
       "rtl/txe_recall.sv",

@@ -1,0 +1,176 @@
+// Send request queues, payload bank arbitration and line beats to the partitions.
+module txe_send (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [3:0]        sr_valid,
+  output logic [3:0]        sr_ready,
+  input  logic [3:0][7:0]   sr_slot,
+  output logic [3:0]        sd_valid,
+  output logic [3:0][255:0] sd_data,
+  input  logic [3:0]        fill_bank_busy,
+  output logic [3:0]        read_enable,
+  output logic [3:0][7:0]   read_row,
+  input  logic [3:0][255:0] read_low,
+  input  logic [3:0][255:0] read_high
+);
+
+  // REQUEST QUEUES
+  logic [3:0]      accept;
+  logic [3:0]      port_grant;
+  logic [3:0][1:0] queue_count;
+  logic [3:0][7:0] head_slot;
+  logic [3:0][7:0] next_slot;
+
+  assign accept = sr_valid & sr_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      sr_ready    <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        logic [1:0] count_next;
+        count_next = queue_count[port] + 2'(accept[port]) - 2'(port_grant[port]);
+        queue_count[port] <= count_next;
+        sr_ready[port]    <= (count_next != 2'd2);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (port_grant[port]) begin
+        head_slot[port] <= (queue_count[port] == 2'd2) ? next_slot[port] : sr_slot[port];
+      end else if (accept[port] && (queue_count[port] == 2'd0)) begin
+        head_slot[port] <= sr_slot[port];
+      end
+
+      if (accept[port] && (queue_count[port] != 2'd0)) begin
+        next_slot[port] <= sr_slot[port];
+      end
+    end
+  end
+
+  // BANK ARBITRATION
+  // A port is skipped in the cycle after its grant because its beat registers
+  // are still shifting out the previous line.
+  logic [3:0]      granted;
+  logic [3:0][1:0] granted_bank;
+  logic [3:0][3:0] bank_request;
+  logic [3:0][3:0] bank_grant;
+  logic [3:0][1:0] bank_pointer;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int port = 0; port < 4; port++) begin
+        bank_request[bank][port] = (queue_count[port] != 2'd0) && !granted[port] &&
+                                   (head_slot[port][1:0] == 2'(bank)) && !fill_bank_busy[bank];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic found;
+      found            = 1'b0;
+      bank_grant[bank] = '0;
+      for (int offset = 0; offset < 4; offset++) begin
+        logic [1:0] port;
+        port = bank_pointer[bank] + 2'(offset);
+        if (!found && bank_request[bank][port]) begin
+          bank_grant[bank][port] = 1'b1;
+          found                  = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_pointer <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int port = 0; port < 4; port++) begin
+          if (bank_grant[bank][port]) begin
+            bank_pointer[bank] <= 2'(port + 1);
+          end
+        end
+      end
+    end
+  end
+
+  // READ ADDRESSES
+  always_comb begin
+    port_grant = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      read_enable[bank] = |bank_grant[bank];
+      read_row[bank]    = '0;
+      for (int port = 0; port < 4; port++) begin
+        port_grant[port] = port_grant[port] | bank_grant[bank][port];
+        if (bank_grant[bank][port]) begin
+          read_row[bank] = {2'(port), head_slot[port][7:2]};
+        end
+      end
+    end
+  end
+
+  // BEAT SEQUENCE
+  logic [3:0] high_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted   <= '0;
+      high_next <= '0;
+      sd_valid  <= '0;
+    end else begin
+      granted   <= port_grant;
+      high_next <= granted;
+      sd_valid  <= granted | high_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (port_grant[port]) begin
+        granted_bank[port] <= head_slot[port][1:0];
+      end
+    end
+  end
+
+  // BEAT REGISTERS
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    logic         high_clk;
+    logic         beat_clk;
+    logic         beat_load;
+    logic [255:0] high_half;
+    logic [255:0] beat;
+
+    assign beat_load = granted[port] || high_next[port];
+
+    txe_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (granted[port]),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    txe_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (beat_load),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      high_half <= read_high[granted_bank[port]];
+    end
+
+    always_ff @(posedge beat_clk) begin
+      beat <= granted[port] ? read_low[granted_bank[port]] : high_half;
+    end
+
+    assign sd_data[port] = beat;
+  end
+
+endmodule
