@@ -1,0 +1,284 @@
+// Coherent link of the testbench: home memory, read queue, fills and snoops.
+module txe_link_model (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         lnk_rd_valid,
+  output logic         lnk_rd_ready,
+  input  logic [45:0]  lnk_rd_addr,
+  input  logic [9:0]   lnk_rd_tag,
+  output logic         lnk_fill_valid,
+  output logic [9:0]   lnk_fill_tag,
+  output logic [511:0] lnk_fill_data,
+  input  logic         lnk_fill_credit,
+  output logic         lnk_snp_valid,
+  input  logic         lnk_snp_ready,
+  output logic [45:0]  lnk_snp_addr,
+  input  logic         lnk_snp_ack
+);
+  import txe_tb_pkg::*;
+
+  // READS WAITING FOR MEMORY
+  int              read_tag[$];
+  longint unsigned read_line[$];
+  real             read_due[$];
+  int              read_gen[$];          // -1 takes the generation at the fill
+  bit              tag_busy[1024];
+
+  // SNOOPS WAITING FOR THEIR ACKNOWLEDGE
+  longint unsigned open_line[$];
+  int unsigned     open_gen[$];
+  longint unsigned open_cycle[$];
+  longint unsigned race_cycle[$];
+  longint unsigned race_target[$];
+
+  longint unsigned cycle;
+  longint unsigned fill_line;
+  int              fill_port;
+  int              fill_run;
+  longint unsigned snoop_line;
+  int              reset_edges;
+  bit              seen_reset;
+
+  initial begin
+    lnk_rd_ready = 1'b0;
+    lnk_fill_valid = 1'b0;
+    lnk_fill_tag = '0;
+    lnk_fill_data = '0;
+    lnk_snp_valid = 1'b0;
+    lnk_snp_addr = '0;
+    cycle = 0;
+    fill_line = 0;
+    fill_port = 0;
+    fill_run = 0;
+    snoop_line = 0;
+    reset_edges = 0;
+    seen_reset = 1'b0;
+    for (int t = 0; t < 1024; t++) tag_busy[t] = 1'b0;
+  end
+
+  function automatic longint unsigned random_line();
+    longint unsigned line;
+    line = {$urandom, $urandom};
+    line[39:36] = 4'h9;
+    line[18:10] = snoop_tag[8:0];
+    return line[39:0];
+  endfunction
+
+  function automatic longint unsigned bank_line();
+    longint unsigned line;
+    int unsigned set;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      line = random_line();
+      set = vtab_set(line);
+      line[2:0] = line[2:0] ^ set[2:0] ^ snoop_bank[2:0];
+      if (!avoid_set.exists(int'(vtab_set(line)))) return line;
+    end
+    return line;
+  endfunction
+
+  function automatic bit next_snoop(output longint unsigned line);
+    if (snoop_request.size() > 0) begin
+      line = snoop_request.pop_front();
+      return 1'b1;
+    end
+    if (race_cycle.size() > 0 && race_cycle[0] <= cycle) begin
+      void'(race_cycle.pop_front());
+      line = race_target.pop_front();
+      return 1'b1;
+    end
+    if (snoop_mode == SNOOP_OFF || ($urandom % 100) >= snoop_rate_pct) return 1'b0;
+    case (snoop_mode)
+      SNOOP_BANK: line = bank_line();
+      SNOOP_RECENT: begin
+        // A sent line announced again since is live, so it is left alone
+        line = random_line();
+        if (recent_line.size() > 0 && $urandom % 2 == 0) begin
+          int pick = $urandom % recent_line.size();
+          if (!last_announce_time.exists(recent_line[pick]) || last_announce_time[recent_line[pick]] < recent_time[pick])
+            line = recent_line[pick];
+        end
+      end
+      SNOOP_RANDOM: line = random_line();
+      default: line = random_line();
+    endcase
+    return 1'b1;
+  endfunction
+
+  function automatic void drop_everything();
+    read_tag.delete();
+    read_line.delete();
+    read_due.delete();
+    read_gen.delete();
+    open_line.delete();
+    open_gen.delete();
+    open_cycle.delete();
+    race_cycle.delete();
+    race_target.delete();
+    snoop_request.delete();
+    for (int t = 0; t < 1024; t++) tag_busy[t] = 1'b0;
+    for (int p = 0; p < 4; p++) reads_open[p] = 0;
+    outstanding_reads = 0;
+    outstanding_snoops = 0;
+    link_reads_since_clear = 0;
+    snoops_since_clear = 0;
+  endfunction
+
+  always @(posedge core_clk) begin : link
+    real now;
+    bit  due;
+    int  pick;
+    longint unsigned line;
+    int  offset;
+
+    now = $realtime;
+    cycle++;
+
+    // RESET
+    if (!core_rst_n) begin
+      if (reset_edges == 0) drop_everything();
+      reset_edges++;
+      seen_reset = 1'b1;
+      if (reset_edges >= 3 && (lnk_rd_valid || lnk_fill_credit || lnk_snp_ack || lnk_snp_ready))
+        fail($sformatf("link outputs active in core reset (rd_valid %0b fill_credit %0b snp_ack %0b snp_ready %0b)",
+                       lnk_rd_valid, lnk_fill_credit, lnk_snp_ack, lnk_snp_ready), now);
+      fill_credits = FILL_CREDITS;
+      lnk_rd_ready <= 1'b0;
+      lnk_fill_valid <= 1'b0;
+      lnk_snp_valid <= 1'b0;
+      snoop_busy = 1'b0;
+      fill_run = 0;
+    end
+    else if (seen_reset) begin
+      reset_edges = 0;
+
+      // FILL ON THE PINS
+      if (lnk_fill_valid) begin
+        last_fill_time[port_key(fill_port, fill_line)] = now;
+        tag_busy[lnk_fill_tag] = 1'b0;
+        outstanding_reads--;
+        reads_open[fill_port]--;
+        fill_run++;
+        if ((measure & MEASURE_FILLS) && fill_run > fill_burst_longest) fill_burst_longest = fill_run;
+      end
+      else fill_run = 0;
+
+      // FILL CREDITS
+      if (lnk_fill_credit) begin
+        fill_credits++;
+        if (fill_credits > FILL_CREDITS) fail($sformatf("fill credit returned beyond %0d", FILL_CREDITS), now);
+      end
+
+      // READ REQUESTS
+      if (lnk_rd_valid && lnk_rd_ready) begin
+        line = 64'(lnk_rd_addr[45:6]);
+        if (lnk_rd_addr[5:0] != 0) fail($sformatf("read address %h not line aligned", lnk_rd_addr), now);
+        if (tag_busy[lnk_rd_tag]) fail($sformatf("read tag %h reused while its read is outstanding", lnk_rd_tag), now);
+        if (!announced_line.exists(port_key(int'(lnk_rd_tag[9:8]), line)))
+          fail($sformatf("read of line %h for port %0d, which no announce of that port holds", line, lnk_rd_tag[9:8]), now);
+        tag_busy[lnk_rd_tag] = 1'b1;
+        read_tag.push_back(int'(lnk_rd_tag));
+        read_line.push_back(line);
+        read_due.push_back(now + real'(latency_ns) + real'(jitter_ns > 0 ? $urandom % (jitter_ns + 1) : 0));
+        if (gen_sample == 1 || (gen_sample == 2 && $urandom % 2 == 0)) read_gen.push_back(-1);
+        else read_gen.push_back(int'(current_gen(line)));
+        last_read_time[port_key(int'(lnk_rd_tag[9:8]), line)] = now;
+        outstanding_reads++;
+        reads_open[lnk_rd_tag[9:8]]++;
+        link_reads++;
+        link_reads_since_clear++;
+        if (measure & MEASURE_PORTS) window_reads++;
+        // One racing snoop per announced line, so recall reads are not chased forever
+        if (race_line.exists(line) && race_offset != 'hFFFF) begin
+          race_line.delete(line);
+          offset = race_offset == 'hFFFE ? int'($urandom % 16) : race_offset;
+          race_cycle.push_back(cycle + longint'(offset));
+          race_target.push_back(line);
+        end
+      end
+
+      // SNOOP HANDSHAKE
+      // The version-table sweep after a core reset holds snoops off, so it is left out of the window
+      if ((measure & MEASURE_SNOOPS) && sweep_done) begin
+        if (lnk_snp_valid) snoop_offered_cycles++;
+        if (lnk_snp_valid && lnk_snp_ready) snoop_accepted_cycles++;
+      end
+      if (lnk_snp_valid && lnk_snp_ready) begin
+        open_line.push_back(snoop_line);
+        open_gen.push_back(current_gen(snoop_line));
+        open_cycle.push_back(cycle);
+        outstanding_snoops++;
+        snoops_since_clear++;
+        if (measure & MEASURE_PORTS) window_snoops++;
+      end
+
+      // ACKNOWLEDGES, IN ORDER
+      if (lnk_snp_ack) begin
+        if (open_line.size() == 0) fail("snoop acknowledge with no snoop outstanding", now);
+        else begin
+          int latency_cycles;
+          latency_cycles = int'(cycle - open_cycle.pop_front());
+          if (latency_cycles < 4) fail($sformatf("snoop acknowledged %0d cycles after acceptance", latency_cycles), now);
+          if (latency_cycles > snoop_ack_latency_max) snoop_ack_latency_max = latency_cycles;
+          ack_line.push_back(open_line.pop_front());
+          ack_value.push_back(open_gen.pop_front());
+          ack_time.push_back(now);
+          outstanding_snoops--;
+          // Held fills go out in the cycle after the acknowledge, the earliest a binding may follow it
+          if (release_on_ack != 0) held_line.delete();
+        end
+      end
+      if (open_cycle.size() > 0 && cycle - open_cycle[0] > 200)
+        fail("snoop not acknowledged within 200 cycles", now);
+      apply_acks(now);
+
+      // NEXT SNOOP: the memory write happens when the snoop is first presented
+      if (!lnk_snp_valid || lnk_snp_ready) begin
+        if (next_snoop(line)) begin
+          line_gen[line] = current_gen(line) + 1;
+          snoop_line = line;
+          lnk_snp_valid <= 1'b1;
+          lnk_snp_addr <= {line[39:0], 6'($urandom)};
+          snoop_busy = 1'b1;
+        end
+        else begin
+          lnk_snp_valid <= 1'b0;
+          snoop_busy = 1'b0;
+        end
+      end
+
+      // NEXT FILL
+      pick = -1;
+      due = 1'b0;
+      if (!(fill_burst_period > 0 && (cycle % longint'(fill_burst_period)) < longint'(fill_burst_hold))) begin
+        for (int i = 0; i < read_tag.size(); i++) begin
+          if (read_due[i] <= now && !held_line.exists(read_line[i])) begin
+            if (!due || (fill_order == 1 && $urandom % 2 == 0)) pick = i;
+            due = 1'b1;
+            if (fill_order == 0) break;
+          end
+        end
+      end
+      if (due && (measure & MEASURE_FILLS)) fill_due_cycles++;
+      if (due && fill_credits > 0) begin
+        int unsigned generation;
+        if (measure & MEASURE_FILLS) fill_sent_cycles++;
+        generation = read_gen[pick] < 0 ? current_gen(read_line[pick]) : int'(read_gen[pick]);
+        fill_line = read_line[pick];
+        fill_port = read_tag[pick] >> 8;
+        lnk_fill_valid <= 1'b1;
+        lnk_fill_tag <= 10'(read_tag[pick]);
+        lnk_fill_data <= line_data(read_line[pick], generation);
+        fill_credits--;
+        read_tag.delete(pick);
+        read_line.delete(pick);
+        read_due.delete(pick);
+        read_gen.delete(pick);
+      end
+      else lnk_fill_valid <= 1'b0;
+
+      lnk_rd_ready <= ($urandom % 100) < rd_ready_pct;
+      if (measure & MEASURE_PORTS) window_core_cycles++;
+    end
+  end
+
+endmodule
