@@ -77,31 +77,36 @@ module txe_vtab (
 
   // SNOOP QUEUE
   // The queue is held in reset until the sweep ends, which keeps lnk_snp_ready low. One entry is kept
-  // spare because an accepted snoop spends a cycle in the pin register before it is pushed.
-  logic        snoop_queue_rst_n;
-  logic [18:0] snoop_head;   // {set, tag}
+  // spare because an accepted snoop spends a cycle in the pin register before it is pushed. A snoop in
+  // the pin register goes straight to the banks when the queue is empty, so the queue only holds the
+  // snoops that had to wait.
+  logic        queue_rst_n;
+  logic [18:0] snoop_queue_head;   // {set, tag}
+  logic        snoop_queue_valid;
   logic        snoop_head_valid;
   logic        snoop_grant;
   logic [9:0]  snoop_set;
   logic [8:0]  snoop_tag;
 
-  assign snoop_queue_rst_n = rst_n & sweep_done;
+  assign queue_rst_n = rst_n & sweep_done;
 
   txe_vtab_queue #(.WIDTH(19), .DEPTH(4), .SPARE(1)) u_snoop_queue (
     .core_clk   (core_clk),
-    .rst_n      (snoop_queue_rst_n),
-    .push       (snoop_pin_valid),
+    .rst_n      (queue_rst_n),
+    .push       (snoop_pin_valid & (snoop_queue_valid | !snoop_grant)),
     .push_data  ({snoop_pin_set, snoop_pin_line[18:10]}),
-    .pop        (snoop_grant),
-    .head       (snoop_head),
-    .head_valid (snoop_head_valid),
+    .pop        (snoop_queue_valid & snoop_grant),
+    .head       (snoop_queue_head),
+    .head_valid (snoop_queue_valid),
     .room       (lnk_snp_ready)
   );
 
-  assign snoop_set = snoop_head[18:9];
-  assign snoop_tag = snoop_head[8:0];
+  assign snoop_head_valid = snoop_queue_valid | snoop_pin_valid;
+  assign snoop_set        = snoop_queue_valid ? snoop_queue_head[18:9] : snoop_pin_set;
+  assign snoop_tag        = snoop_queue_valid ? snoop_queue_head[8:0] : snoop_pin_line[18:10];
 
   // RELEASE QUEUES
+  // Held in reset with the snoop queue, so no release reaches the banks during the sweep
   logic [3:0][10:0] release_head;   // {way, set}
   logic [3:0]       release_head_valid;
   logic [3:0]       release_grant;
@@ -112,7 +117,7 @@ module txe_vtab (
   for (genvar p = 0; p < 4; p++) begin : g_release
     txe_vtab_queue #(.WIDTH(11), .DEPTH(2)) u_release_queue (
       .core_clk   (core_clk),
-      .rst_n      (rst_n),
+      .rst_n      (queue_rst_n),
       .push       (rl_valid[p] & rl_ready[p]),
       .push_data  ({rl_way[p], rl_set[p]}),
       .pop        (release_grant[p]),
@@ -126,96 +131,128 @@ module txe_vtab (
   end
 
   // STARVATION COUNTS
-  // A requester that has lost four cycles in a row is urgent and takes its bank ahead of the snoop.
+  // A requester that has lost four cycles in a row goes ahead of the other requesters of its bank.
+  // Only the cycles in which the snoop took the bank count toward going ahead of the snoop, so that
+  // losses among the requesters themselves never stall the snoop pipeline.
   logic            issue_request;
   logic            issue_grant;
-  logic            issue_urgent;
+  logic            issue_snooped;        // the snoop took the issue's bank
+  logic            issue_waited;         // ahead of waiting releases
+  logic            issue_urgent;         // ahead of the snoop
   logic [2:0]      issue_losses;
+  logic [2:0]      issue_snoop_losses;
   logic [3:0]      release_request;
-  logic [3:0]      release_urgent;
+  logic [3:0]      release_snooped;
+  logic [3:0]      release_waited;       // ahead of the issue
+  logic [3:0]      release_urgent;       // ahead of the snoop
   logic [3:0][2:0] release_losses;
+  logic [3:0][2:0] release_snoop_losses;
 
   assign issue_request   = iq_valid & sweep_done;
-  assign release_request = release_head_valid & {4{sweep_done}};
-  assign issue_urgent    = issue_losses[2];
+  assign release_request = release_head_valid;
+  assign issue_waited    = issue_losses[2];
+  assign issue_urgent    = issue_snoop_losses[2];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      issue_losses <= 3'd0;
+      issue_losses       <= 3'd0;
+      issue_snoop_losses <= 3'd0;
     end else if (issue_request & !issue_grant) begin
-      if (!issue_urgent) issue_losses <= issue_losses + 3'd1;
+      if (!issue_waited) issue_losses <= issue_losses + 3'd1;
+      if (!issue_urgent & issue_snooped) issue_snoop_losses <= issue_snoop_losses + 3'd1;
     end else begin
-      issue_losses <= 3'd0;
+      issue_losses       <= 3'd0;
+      issue_snoop_losses <= 3'd0;
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_release_losses
-    assign release_urgent[p] = release_losses[p][2];
+    assign release_waited[p] = release_losses[p][2];
+    assign release_urgent[p] = release_snoop_losses[p][2];
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
-        release_losses[p] <= 3'd0;
+        release_losses[p]       <= 3'd0;
+        release_snoop_losses[p] <= 3'd0;
       end else if (release_request[p] & !release_grant[p]) begin
-        if (!release_urgent[p]) release_losses[p] <= release_losses[p] + 3'd1;
+        if (!release_waited[p]) release_losses[p] <= release_losses[p] + 3'd1;
+        if (!release_urgent[p] & release_snooped[p]) release_snoop_losses[p] <= release_snoop_losses[p] + 3'd1;
       end else begin
-        release_losses[p] <= 3'd0;
+        release_losses[p]       <= 3'd0;
+        release_snoop_losses[p] <= 3'd0;
       end
     end
   end
 
   // ARBITRATION
-  // Order per bank: urgent issue, urgent releases, snoop, issue, releases. Each bank's release candidate
-  // is chosen beside the snoop and issue decisions, so only the final select waits for them.
+  // Order per bank: urgent issue, urgent releases, snoop, waiting issue, waiting releases, issue, releases.
+  // Every bank picks one of the release heads that target it with its own round-robin pointer.
+  function automatic logic [3:0] pick_from(input logic [3:0] request, input logic [1:0] start);
+    logic [3:0] grant;
+    grant = 4'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (request[2'(i) + start]) grant = 4'd1 << (2'(i) + start);
+    end
+    return grant;
+  endfunction
+
   logic [7:0]      snoop_at;
   logic [7:0]      issue_at;
   logic [3:0][7:0] release_at;
-  logic [7:0]      urgent_release_at;
+  logic [7:0][3:0] bank_releases;        // release heads per bank
+  logic [7:0][3:0] bank_urgent;
+  logic [7:0][3:0] bank_waited;
+  logic [7:0][3:0] bank_contenders;
+  logic [7:0][3:0] bank_pick;
   logic [7:0]      snoop_wins;
   logic [7:0]      issue_wins;
-  logic [7:0]      bank_taken;
-  logic [3:0]      release_competing;
-  logic [3:0]      release_candidate;
-  logic [1:0]      release_pointer;
-  logic [1:0]      release_rank [4];
+  logic [7:0]      release_wins;
+  logic [7:0][1:0] release_pointer;
 
   always_comb begin
-    snoop_at          = snoop_head_valid ? 8'd1 << snoop_set[2:0] : 8'd0;
-    issue_at          = issue_request ? 8'd1 << iq_set[2:0] : 8'd0;
-    urgent_release_at = 8'd0;
-    for (int p = 0; p < 4; p++) begin
+    snoop_at = snoop_head_valid ? 8'd1 << snoop_set[2:0] : 8'd0;
+    issue_at = issue_request ? 8'd1 << iq_set[2:0] : 8'd0;
+    for (int p = 0; p < 4; p++)
       release_at[p] = release_request[p] ? 8'd1 << release_bank[p] : 8'd0;
-      if (release_urgent[p]) urgent_release_at = urgent_release_at | release_at[p];
-    end
 
-    issue_wins = issue_at & (issue_urgent ? 8'hff : ~(snoop_at | urgent_release_at));
-    snoop_wins = snoop_at & ~urgent_release_at & ~(issue_urgent ? issue_at : 8'h00);
-    bank_taken = issue_wins | snoop_wins;
-
-    // Round robin among releases to one bank
-    for (int p = 0; p < 4; p++) begin
-      release_competing[p] = |(release_at[p] & (release_urgent[p] ? 8'hff : ~urgent_release_at));
-      release_rank[p]      = 2'(p) - release_pointer;
-    end
-    for (int p = 0; p < 4; p++) begin
-      release_candidate[p] = release_competing[p];
-      for (int q = 0; q < 4; q++) begin
-        if (q != p && release_competing[q] && release_bank[q] == release_bank[p] && release_rank[q] < release_rank[p])
-          release_candidate[p] = 1'b0;
+    for (int b = 0; b < 8; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        bank_releases[b][p] = release_at[p][b];
+        bank_urgent[b][p]   = release_at[p][b] & release_urgent[p];
+        bank_waited[b][p]   = release_at[p][b] & release_waited[p];
       end
-      release_grant[p] = release_candidate[p] & !(|(release_at[p] & bank_taken));
+      if (|bank_urgent[b])      bank_contenders[b] = bank_urgent[b];
+      else if (|bank_waited[b]) bank_contenders[b] = bank_waited[b];
+      else                      bank_contenders[b] = bank_releases[b];
+      bank_pick[b] = pick_from(bank_contenders[b], release_pointer[b]);
+
+      issue_wins[b]   = issue_at[b] & (issue_urgent |
+                        (!(|bank_urgent[b]) & !snoop_at[b] & (issue_waited | !(|bank_waited[b]))));
+      snoop_wins[b]   = snoop_at[b] & !(|bank_urgent[b]) & !(issue_at[b] & issue_urgent);
+      release_wins[b] = |bank_releases[b] & !issue_wins[b] & !snoop_wins[b];
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      release_grant[p]   = 1'b0;
+      release_snooped[p] = |(release_at[p] & snoop_wins);
+      for (int b = 0; b < 8; b++)
+        release_grant[p] = release_grant[p] | (bank_pick[b][p] & release_wins[b]);
     end
   end
 
-  assign issue_grant = |issue_wins;
-  assign snoop_grant = |snoop_wins;
-  assign iq_grant    = issue_grant;
+  assign issue_grant   = |issue_wins;
+  assign issue_snooped = |(issue_at & snoop_wins);
+  assign snoop_grant   = |snoop_wins;
+  assign iq_grant      = issue_grant;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      release_pointer <= 2'd0;
-    end else begin
-      for (int i = 3; i >= 0; i--) begin
-        if (release_grant[2'(i) + release_pointer]) release_pointer <= 2'(i) + release_pointer + 2'd1;
+    for (int b = 0; b < 8; b++) begin
+      if (!rst_n) begin
+        release_pointer[b] <= 2'd0;
+      end else begin
+        for (int p = 0; p < 4; p++) begin
+          if (release_wins[b] & bank_pick[b][p]) release_pointer[b] <= 2'(p) + 2'd1;
+        end
       end
     end
   end
@@ -228,36 +265,33 @@ module txe_vtab (
   logic [7:0][6:0]  op_row;
   logic [7:0][8:0]  op_tag;
   logic [7:0]       op_way;
+  logic [7:0][6:0]  release_pick_row;
+  logic [7:0]       release_pick_way;
   logic [7:0]       result_way;
   logic [7:0][11:0] result_version;
   logic [7:0]       result_share;
   logic [7:0][1:0]  result_bump;
   logic [7:0][11:0] result_version0;
   logic [7:0][11:0] result_version1;
-  logic [6:0]       candidate_row;
-  logic             candidate_way;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      candidate_row = 7'd0;
-      candidate_way = 1'b0;
-      op_release[b] = 1'b0;
+      release_pick_row[b] = 7'd0;
+      release_pick_way[b] = 1'b0;
       for (int p = 0; p < 4; p++) begin
-        if (release_candidate[p] && release_bank[p] == 3'(b)) begin
-          candidate_row = candidate_row | release_row[p];
-          candidate_way = candidate_way | release_way[p];
-          op_release[b] = !bank_taken[b];
-        end
+        release_pick_row[b] = release_pick_row[b] | ({7{bank_pick[b][p]}} & release_row[p]);
+        release_pick_way[b] = release_pick_way[b] | (bank_pick[b][p] & release_way[p]);
       end
-      op_snoop[b]  = snoop_wins[b];
-      op_issue[b]  = issue_wins[b] & !iq_recall;
-      op_recall[b] = issue_wins[b] & iq_recall;
-      if (!sweep_done)        op_row[b] = sweep_row;
-      else if (snoop_wins[b]) op_row[b] = snoop_set[9:3];
+      op_snoop[b]   = snoop_wins[b];
+      op_issue[b]   = issue_wins[b] & !iq_recall;
+      op_recall[b]  = issue_wins[b] & iq_recall;
+      op_release[b] = release_wins[b];
+      if (snoop_wins[b])      op_row[b] = snoop_set[9:3];
       else if (issue_wins[b]) op_row[b] = iq_set[9:3];
-      else                    op_row[b] = candidate_row;
+      else if (sweep_done)    op_row[b] = release_pick_row[b];
+      else                    op_row[b] = sweep_row;
       op_tag[b] = snoop_wins[b] ? snoop_tag : iq_tag;
-      op_way[b] = issue_wins[b] ? iq_way : candidate_way;
+      op_way[b] = issue_wins[b] ? iq_way : release_pick_way[b];
     end
   end
 
@@ -283,6 +317,8 @@ module txe_vtab (
   end
 
   // ISSUE AND SNOOP TRACKING
+  // Read, write and result stages follow the bank pipeline. The bank results are registered in the
+  // bank, so the result stage selects them one cycle after the write.
   logic       issue_read_valid;
   logic       issue_read_recall;
   logic [1:0] issue_read_port;
@@ -294,27 +330,44 @@ module txe_vtab (
   logic [7:0] issue_write_slot;
   logic [9:0] issue_write_set;
   logic [7:0] issue_write_bank;
+  logic       issue_result_valid;
+  logic       issue_result_recall;
+  logic [3:0] issue_result_port;     // one-hot
+  logic [7:0] issue_result_slot;
+  logic [9:0] issue_result_set;
+  logic [7:0] issue_result_bank;
   logic       snoop_read_valid;
   logic [9:0] snoop_read_set;
   logic       snoop_write_valid;
   logic [9:0] snoop_write_set;
   logic [7:0] snoop_write_bank;
+  logic       snoop_result_valid;
+  logic [9:0] snoop_result_set;
+  logic [7:0] snoop_result_bank;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      issue_read_valid  <= 1'b0;
-      issue_write_valid <= 1'b0;
-      issue_write_bank  <= 8'd0;
-      snoop_read_valid  <= 1'b0;
-      snoop_write_valid <= 1'b0;
-      snoop_write_bank  <= 8'd0;
+      issue_read_valid   <= 1'b0;
+      issue_write_valid  <= 1'b0;
+      issue_write_bank   <= 8'd0;
+      issue_result_valid <= 1'b0;
+      issue_result_bank  <= 8'd0;
+      snoop_read_valid   <= 1'b0;
+      snoop_write_valid  <= 1'b0;
+      snoop_write_bank   <= 8'd0;
+      snoop_result_valid <= 1'b0;
+      snoop_result_bank  <= 8'd0;
     end else begin
-      issue_read_valid  <= issue_grant;
-      issue_write_valid <= issue_read_valid;
-      issue_write_bank  <= issue_read_valid ? 8'd1 << issue_read_set[2:0] : 8'd0;
-      snoop_read_valid  <= snoop_grant;
-      snoop_write_valid <= snoop_read_valid;
-      snoop_write_bank  <= snoop_read_valid ? 8'd1 << snoop_read_set[2:0] : 8'd0;
+      issue_read_valid   <= issue_grant;
+      issue_write_valid  <= issue_read_valid;
+      issue_write_bank   <= issue_read_valid ? 8'd1 << issue_read_set[2:0] : 8'd0;
+      issue_result_valid <= issue_write_valid;
+      issue_result_bank  <= issue_write_bank;
+      snoop_read_valid   <= snoop_grant;
+      snoop_write_valid  <= snoop_read_valid;
+      snoop_write_bank   <= snoop_read_valid ? 8'd1 << snoop_read_set[2:0] : 8'd0;
+      snoop_result_valid <= snoop_write_valid;
+      snoop_result_bank  <= snoop_write_bank;
     end
     if (issue_grant) begin
       issue_read_recall <= iq_recall;
@@ -328,8 +381,15 @@ module txe_vtab (
       issue_write_slot   <= issue_read_slot;
       issue_write_set    <= issue_read_set;
     end
-    if (snoop_grant)      snoop_read_set  <= snoop_set;
-    if (snoop_read_valid) snoop_write_set <= snoop_read_set;
+    if (issue_write_valid) begin
+      issue_result_recall <= issue_write_recall;
+      issue_result_port   <= 4'd1 << issue_write_port;
+      issue_result_slot   <= issue_write_slot;
+      issue_result_set    <= issue_write_set;
+    end
+    if (snoop_grant)       snoop_read_set   <= snoop_set;
+    if (snoop_read_valid)  snoop_write_set  <= snoop_read_set;
+    if (snoop_write_valid) snoop_result_set <= snoop_write_set;
   end
 
   // RESULT SELECT
@@ -348,17 +408,18 @@ module txe_vtab (
     snoop_version0 = 12'd0;
     snoop_version1 = 12'd0;
     for (int b = 0; b < 8; b++) begin
-      issue_way      = issue_way      | (issue_write_bank[b] & result_way[b]);
-      issue_version  = issue_version  | ({12{issue_write_bank[b]}} & result_version[b]);
-      issue_share    = issue_share    | (issue_write_bank[b] & result_share[b]);
-      snoop_bump     = snoop_bump     | ({2{snoop_write_bank[b]}} & result_bump[b]);
-      snoop_version0 = snoop_version0 | ({12{snoop_write_bank[b]}} & result_version0[b]);
-      snoop_version1 = snoop_version1 | ({12{snoop_write_bank[b]}} & result_version1[b]);
+      issue_way      = issue_way      | (issue_result_bank[b] & result_way[b]);
+      issue_version  = issue_version  | ({12{issue_result_bank[b]}} & result_version[b]);
+      issue_share    = issue_share    | (issue_result_bank[b] & result_share[b]);
+      snoop_bump     = snoop_bump     | ({2{snoop_result_bank[b]}} & result_bump[b]);
+      snoop_version0 = snoop_version0 | ({12{snoop_result_bank[b]}} & result_version0[b]);
+      snoop_version1 = snoop_version1 | ({12{snoop_result_bank[b]}} & result_version1[b]);
     end
   end
 
   // OUTPUT REGISTERS
-  // is_ and vw_ leave these flops in the cycle after the bank write, so the two share one latency.
+  // is_ and vw_ leave these flops two cycles after the bank write, so the two share one latency.
+  // The acknowledge follows three cycles later, once every partition has applied the broadcast.
   logic [2:0] ack_delay;
 
   always_ff @(posedge core_clk) begin
@@ -380,25 +441,25 @@ module txe_vtab (
       lnk_snp_ack  <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        is_valid[p] <= issue_write_valid & (issue_write_port == 2'(p));
-        if (issue_write_valid & (issue_write_port == 2'(p))) begin
-          is_slot[p]    <= issue_write_slot;
-          is_set[p]     <= issue_write_set;
+        is_valid[p] <= issue_result_valid & issue_result_port[p];
+        if (issue_result_valid & issue_result_port[p]) begin
+          is_slot[p]    <= issue_result_slot;
+          is_set[p]     <= issue_result_set;
           is_way[p]     <= issue_way;
           is_version[p] <= issue_version;
-          is_recall[p]  <= issue_write_recall;
+          is_recall[p]  <= issue_result_recall;
         end
-        vw_valid[p] <= snoop_write_valid & (|snoop_bump);
-        if (snoop_write_valid) begin
-          vw_set[p]      <= snoop_write_set;
+        vw_valid[p] <= snoop_result_valid & (|snoop_bump);
+        if (snoop_result_valid) begin
+          vw_set[p]      <= snoop_result_set;
           vw_way_mask[p] <= snoop_bump;
           vw_version0[p] <= snoop_version0;
           vw_version1[p] <= snoop_version1;
         end
       end
-      ev_snoop_hit <= snoop_write_valid & (|snoop_bump);
-      ev_share     <= issue_write_valid & issue_share;
-      ack_delay    <= {ack_delay[1:0], snoop_write_valid};
+      ev_snoop_hit <= snoop_result_valid & (|snoop_bump);
+      ev_share     <= issue_result_valid & issue_share;
+      ack_delay    <= {ack_delay[1:0], snoop_result_valid};
       lnk_snp_ack  <= ack_delay[2];
     end
   end

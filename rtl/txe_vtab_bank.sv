@@ -13,7 +13,7 @@ module txe_vtab_bank (
   input  logic [8:0]  op_tag,
   input  logic        op_way,
 
-  // Results in the write cycle
+  // Results in the cycle after the write
   output logic        result_way,
   output logic [11:0] result_version,
   output logic        result_share,
@@ -24,8 +24,7 @@ module txe_vtab_bank (
 
   typedef struct packed {
     logic [63:0] row;
-    logic        way;
-    logic [11:0] version;
+    logic [1:0]  take;    // one-hot way of the issue
     logic        share;
     logic [1:0]  bump;
   } outcome_t;
@@ -37,10 +36,11 @@ module txe_vtab_bank (
     input logic        issue_op,
     input logic        release_op,
     input logic [8:0]  tag,
-    input logic        way
+    input logic [1:0]  release_way   // one-hot
   );
     logic [1:0]  shared;
     logic [1:0]  live;
+    logic [1:0]  single;
     logic [1:0]  tag_equal;
     logic [1:0]  hit;
     logic [1:0]  match;
@@ -49,54 +49,54 @@ module txe_vtab_bank (
     logic [1:0]  count_down;
     logic [8:0]  tags [2];
     logic [11:0] versions [2];
+    logic [11:0] versions_up [2];
     logic [9:0]  counts [2];
-    logic [31:0] entries [2];
+    logic [9:0]  counts_up [2];
+    logic [9:0]  counts_down [2];
+    logic [9:0]  counts_idle [2];
     logic        make_shared;
-    logic        choice;
     outcome_t    outcome;
 
-    // Fields and compares
+    // Fields, compares and sums
     for (int w = 0; w < 2; w++) begin
-      entries[w]   = row[32*w +: 32];
-      shared[w]    = entries[w][31];
-      tags[w]      = entries[w][30:22];
-      versions[w]  = entries[w][21:10];
-      counts[w]    = entries[w][9:0];
-      live[w]      = counts[w] != 10'd0;
-      tag_equal[w] = tags[w] == tag;
-      hit[w]       = live[w] & (shared[w] | tag_equal[w]);
-      match[w]     = live[w] & !shared[w] & tag_equal[w];
+      shared[w]      = row[32*w+31];
+      tags[w]        = row[32*w+22 +: 9];
+      versions[w]    = row[32*w+10 +: 12];
+      counts[w]      = row[32*w +: 10];
+      versions_up[w] = versions[w] + 12'd1;
+      counts_up[w]   = counts[w] + 10'd1;
+      counts_down[w] = counts[w] - 10'd1;
+      live[w]        = counts[w] != 10'd0;
+      single[w]      = counts[w] == 10'd1;
+      tag_equal[w]   = tags[w] == tag;
+      hit[w]         = live[w] & (shared[w] | tag_equal[w]);
+      match[w]       = live[w] & !shared[w] & tag_equal[w];
     end
 
     // Issue way choice
-    make_shared = !(match[0] | match[1]) & live[0] & live[1] & !shared[0] & !shared[1];
-    if (match[0])       choice = 1'b0;
-    else if (match[1])  choice = 1'b1;
-    else if (!live[0])  choice = 1'b0;
-    else if (!live[1])  choice = 1'b1;
-    else if (shared[0]) choice = 1'b0;
-    else if (shared[1]) choice = 1'b1;
-    else                choice = 1'b0;
-    take = choice ? 2'b10 : 2'b01;
+    // Priority is a matching way, a free way, a shared way, then way 0, written out as a one-hot pair.
+    take[0]     = match[0] | (!match[1] & (!live[0] | (live[1] & (shared[0] | !shared[1]))));
+    take[1]     = !take[0];
+    make_shared = !match[0] & !match[1] & live[0] & live[1] & !shared[0] & !shared[1];
 
     // Field updates
     // An issue writes its tag into every free way, not only the one it takes. The tag of a free way is
     // never compared, and this keeps the tag select off the way choice. A free way is never shared.
+    // The way choice is the latest signal, so it drives only the last count select.
     for (int w = 0; w < 2; w++) begin
-      count_up[w]   = issue_op & take[w];
-      count_down[w] = release_op & (way == 1'(w));
+      count_up[w]    = issue_op & take[w];
+      count_down[w]  = release_op & release_way[w];
+      counts_idle[w] = count_down[w] ? counts_down[w] : counts[w];
       outcome.row[32*w+22 +: 9]  = (issue_op & !live[w]) ? tag : tags[w];
-      outcome.row[32*w+10 +: 12] = (snoop_op & hit[w]) ? versions[w] + 12'd1 : versions[w];
-      if (count_up[w])        outcome.row[32*w +: 10] = counts[w] + 10'd1;
-      else if (count_down[w]) outcome.row[32*w +: 10] = counts[w] - 10'd1;
-      else                    outcome.row[32*w +: 10] = counts[w];
-      outcome.row[32*w+31] = (count_up[w] & make_shared) | (shared[w] & !(count_down[w] & (counts[w] == 10'd1)));
+      outcome.row[32*w+10 +: 12] = (snoop_op & hit[w]) ? versions_up[w] : versions[w];
+      outcome.row[32*w +: 10]    = count_up[w] ? counts_up[w] : counts_idle[w];
     end
+    outcome.row[31] = (issue_op & make_shared) | (shared[0] & !(count_down[0] & single[0]));
+    outcome.row[63] = shared[1] & !(count_down[1] & single[1]);
 
-    outcome.way     = issue_op ? choice : way;
-    outcome.version = versions[outcome.way];
-    outcome.share   = issue_op & make_shared;
-    outcome.bump    = {2{snoop_op}} & hit;
+    outcome.take  = issue_op ? take : release_way;
+    outcome.share = issue_op & make_shared;
+    outcome.bump  = {2{snoop_op}} & hit;
     return outcome;
   endfunction
 
@@ -135,6 +135,7 @@ module txe_vtab_bank (
   // WRITE STAGE
   logic        write_snoop;
   logic        write_issue;
+  logic        write_recall;
   logic        write_release;
   logic        write_clear;
   logic        write_enable;
@@ -149,12 +150,14 @@ module txe_vtab_bank (
     if (!rst_n) begin
       write_snoop   <= 1'b0;
       write_issue   <= 1'b0;
+      write_recall  <= 1'b0;
       write_release <= 1'b0;
       write_clear   <= 1'b0;
       write_bypass  <= 1'b0;
     end else begin
       write_snoop   <= read_snoop;
       write_issue   <= read_issue;
+      write_recall  <= read_recall;
       write_release <= read_release;
       write_clear   <= read_clear;
       write_bypass  <= read_clear | (read_access & write_enable & (read_row == write_row));
@@ -176,14 +179,15 @@ module txe_vtab_bank (
   outcome_t outcome;
 
   always_comb begin
-    from_memory = apply(memory_row, write_snoop, write_issue, write_release, write_tag, write_way);
-    from_bypass = apply(last_row, write_snoop, write_issue, write_release, write_tag, write_way);
+    from_memory = apply(memory_row, write_snoop, write_issue, write_release, write_tag, {write_way, !write_way});
+    from_bypass = apply(last_row, write_snoop, write_issue, write_release, write_tag, {write_way, !write_way});
     outcome     = write_bypass ? from_bypass : from_memory;
   end
 
+  // A recall writes nothing, but it still loads last_row because its version is read from there.
   always_ff @(posedge core_clk) begin
-    if (!rst_n)            last_row <= 64'd0;
-    else if (write_enable) last_row <= outcome.row;
+    if (!rst_n)                           last_row <= 64'd0;
+    else if (write_enable | write_recall) last_row <= outcome.row;
   end
 
   txe_sram_vtab u_sram (
@@ -199,11 +203,19 @@ module txe_vtab_bank (
   );
 
   // RESULTS
-  assign result_way      = outcome.way;
-  assign result_version  = outcome.version;
-  assign result_share    = outcome.share;
-  assign result_bump     = outcome.bump;
-  assign result_version0 = outcome.row[21:10];
-  assign result_version1 = outcome.row[53:42];
+  // Registered here, so the path from the row to the port output flops ends inside the bank. The
+  // versions are read from last_row because an issue or a recall never changes a version.
+  logic [1:0] result_take;
+
+  always_ff @(posedge core_clk) begin
+    result_take  <= outcome.take;
+    result_share <= outcome.share;
+    result_bump  <= outcome.bump;
+  end
+
+  assign result_way      = result_take[1];
+  assign result_version  = ({12{result_take[0]}} & last_row[21:10]) | ({12{result_take[1]}} & last_row[53:42]);
+  assign result_version0 = last_row[21:10];
+  assign result_version1 = last_row[53:42];
 
 endmodule

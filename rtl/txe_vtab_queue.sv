@@ -1,7 +1,7 @@
-// Shift-register queue with its head in a flop and a registered room flag.
+// Circular queue with a registered room flag and a write that waits for neither push nor pop.
 module txe_vtab_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2,
+  parameter int DEPTH = 2,  // a power of two
   parameter int SPARE = 0   // entries kept free for a push still in a pin register
 ) (
   input  logic             core_clk,
@@ -14,37 +14,44 @@ module txe_vtab_queue #(
   output logic             room
 );
 
-  logic [DEPTH-1:0]            filled;
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [DEPTH-1:0]            shifted_filled;
-  logic [DEPTH-1:0][WIDTH-1:0] shifted_entry;
-  logic [DEPTH-1:0]            write_here;
-  logic [DEPTH-1:0]            filled_next;
+  localparam int POINTER = $clog2(DEPTH);
 
-  // SHIFT AND WRITE
-  always_comb begin
-    shifted_filled = pop ? (filled >> 1) : filled;
-    shifted_entry  = pop ? (entry >> WIDTH) : entry;
-    write_here     = {DEPTH{push}} & ~shifted_filled & {shifted_filled[DEPTH-2:0], 1'b1};
-    filled_next    = shifted_filled | write_here;
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [POINTER-1:0]          read_pointer;
+  logic [POINTER-1:0]          write_pointer;
+  logic [POINTER:0]            count;
+  logic [POINTER:0]            count_next;
+  logic                        full;
+
+  // ENTRIES
+  // The free entry at the write pointer takes push_data every cycle, and push only moves the pointer.
+  // This keeps push and pop, which arrive late from the arbiters, off the wide data enables. A full
+  // queue never sees a push because room is low.
+  always_ff @(posedge core_clk) begin
+    if (!full) entry[write_pointer] <= push_data;
   end
+
+  assign head = entry[read_pointer];
+
+  // POINTERS AND FLAGS
+  assign count_next = count + (POINTER+1)'(push) - (POINTER+1)'(pop);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      filled <= '0;
-      room   <= 1'b0;
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      count         <= '0;
+      full          <= 1'b0;
+      head_valid    <= 1'b0;
+      room          <= 1'b0;
     end else begin
-      filled <= filled_next;
-      room   <= !filled_next[DEPTH-1-SPARE];
+      if (push) write_pointer <= write_pointer + 1'b1;
+      if (pop)  read_pointer  <= read_pointer + 1'b1;
+      count      <= count_next;
+      full       <= count_next == (POINTER+1)'(DEPTH);
+      head_valid <= count_next != '0;
+      room       <= count_next < (POINTER+1)'(DEPTH - SPARE);
     end
   end
-
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < DEPTH; i++)
-      entry[i] <= write_here[i] ? push_data : shifted_entry[i];
-  end
-
-  assign head       = entry[0];
-  assign head_valid = filled[0];
 
 endmodule
