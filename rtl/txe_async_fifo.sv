@@ -1,0 +1,146 @@
+// Port FIFO from core_clk to port_clk, eight 263-bit words with Gray pointers.
+module txe_async_fifo (
+  // WRITE SIDE (core_clk)
+  input  logic         write_clk,
+  input  logic         write_rst_n,
+  input  logic         write_flush,
+  input  logic         scan_en,
+  input  logic         write_valid,
+  input  logic [262:0] write_word,
+  output logic [3:0]   write_used,
+
+  // READ SIDE (port_clk)
+  input  logic         read_clk,
+  input  logic         read_rst_n,
+  input  logic         read_pop,
+  output logic [3:0]   read_count,
+  output logic [262:0] read_word,
+  output logic         read_last_any
+);
+
+  localparam int LAST_BIT = 261;
+
+  function automatic logic [3:0] to_gray(input logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [3:0] from_gray(input logic [3:0] gray);
+    logic [3:0] value;
+    value[3] = gray[3];
+    for (int b = 2; b >= 0; b--) begin
+      value[b] = value[b+1] ^ gray[b];
+    end
+    return value;
+  endfunction
+
+  logic [262:0] words [8];
+  logic [3:0]   write_binary;
+  logic [3:0]   write_gray;
+  logic [3:0]   read_binary;
+  logic [3:0]   read_gray;
+
+  // WRITE CLEAR
+  // After a core reset the write pointer clears four cycles late. The read side learns of the
+  // reset through its own synchronizer and must have stopped reading before the pointers meet.
+  logic [3:0] reset_delay;
+  logic       write_clear;
+  logic       write_enable;
+
+  always_ff @(posedge write_clk) begin
+    reset_delay <= {reset_delay[2:0], write_rst_n};
+  end
+
+  assign write_clear  = !reset_delay[3] || write_flush;
+  assign write_enable = write_valid && !write_clear;
+
+  // WRITE POINTER
+  always_ff @(posedge write_clk) begin
+    if (write_clear) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else if (write_enable) begin
+      write_binary <= write_binary + 4'd1;
+      write_gray   <= to_gray(write_binary + 4'd1);
+    end
+  end
+
+  // WORDS
+  for (genvar w = 0; w < 8; w++) begin : g_word
+    logic         word_clk;
+    logic [262:0] word;
+
+    txe_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (write_enable && write_binary[2:0] == 3'(w)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= write_word;
+    end
+
+    assign words[w] = word;
+  end
+
+  // READ POINTER INTO WRITE SIDE
+  logic [3:0] read_gray_sync;
+
+  txe_sync #(
+    .WIDTH (4)
+  ) u_read_sync (
+    .clk (write_clk),
+    .d   (read_gray),
+    .q   (read_gray_sync)
+  );
+
+  assign write_used = write_binary - from_gray(read_gray_sync);
+
+  // WRITE POINTER INTO READ SIDE
+  logic [3:0] write_gray_sync;
+
+  txe_sync #(
+    .WIDTH (4)
+  ) u_write_sync (
+    .clk (read_clk),
+    .d   (write_gray),
+    .q   (write_gray_sync)
+  );
+
+  // READ POINTER
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n) begin
+      read_binary <= '0;
+      read_gray   <= '0;
+    end else if (read_pop) begin
+      read_binary <= read_binary + 4'd1;
+      read_gray   <= to_gray(read_binary + 4'd1);
+    end
+  end
+
+  // READ PORT
+  logic [2:0] offset [8];
+
+  logic [7:0] read_select;
+
+  assign read_count  = from_gray(write_gray_sync) - read_binary;
+  assign read_select = 8'd1 << read_binary[2:0];
+
+  always_comb begin
+    read_word = '0;
+    for (int w = 0; w < 8; w++) begin
+      read_word = read_word | (words[w] & {263{read_select[w]}});
+    end
+  end
+
+  always_comb begin
+    read_last_any = 1'b0;
+    for (int w = 0; w < 8; w++) begin
+      offset[w] = 3'(w) - read_binary[2:0];
+      if ({1'b0, offset[w]} < read_count && words[w][LAST_BIT]) begin
+        read_last_any = 1'b1;
+      end
+    end
+  end
+
+endmodule
