@@ -15,9 +15,54 @@ name = "shift"
 sdc = ["constraints/carbon_txe.shift.sdc"]
 
 [[macro]]
+name = "txe_port"
+lef = "build/txe_port/txe_port.lef"
+gds = "build/txe_port/txe_port.gds"
+lib = { slow = "build/txe_port/txe_port_SS.lib", typical = "build/txe_port/txe_port_TT.lib", fast = "build/txe_port/txe_port_FF.lib" }
+
+[[macro]]
 name = "fakeram7_256x256"
 model = ["rtl/models/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Shift mode keeps the functional port budgets, since the ports still toggle while the chains shift.
+[[timing.port]]
+name = "lnk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "dsc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "mac*"
+modes = ["shift"]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rng_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

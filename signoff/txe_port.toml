@@ -13,3 +13,17 @@ sdc = ["constraints/txe_port.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/txe_port.shift.sdc"]
+
+# Partition budgets: every west-edge bus is registered on both sides, so each side keeps 35% of the period.
+[[timing.port]]
+name = "mac_*"
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

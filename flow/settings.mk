@@ -1,0 +1,47 @@
+# COMMON
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+MACROS = fakeram7_256x256 fakeregfile_128x64
+
+vt_tag = $(patsubst %VT,%,$(1))
+cell_libs = $(foreach vt,$(1),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib)
+
+# The macros ship one typical view, which every corner reads with a 10% derate.
+MACRO_LIB_FILES = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEF_FILES = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+
+# Cells without a scan twin, latches, negative-edge flops, and the platform's small and slow sizes.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# SYNTHESIS
+# Flops and ties come from the first flavour. Mapping sees each flavour's area scaled by its
+# weight, so that ABC keeps RVT off the critical paths and reaches for SLVT only to meet the target.
+SYNTH_VT = LVT RVT SLVT
+SYNTH_VT_WEIGHT = LVT=1.15 RVT=1.0 SLVT=1.5
+SYNTH_LIB_FILES = $(call cell_libs,$(SYNTH_VT),SS)
+SYNTH_DELAY_PS = 760
+SYNTH_DRIVER_CELL = BUFx2_ASAP7_75t_$(call vt_tag,$(firstword $(SYNTH_VT)))
+SYNTH_LOAD_FF = 3.9
+SYNTH_SLVT_MAX_PERCENT = 35
+
+# PLACE AND ROUTE
+PNR_VT = $(SYNTH_VT)
+SLOW_LIB_FILES = $(call cell_libs,$(PNR_VT),SS) $(MACRO_LIB_FILES)
+FAST_LIB_FILES = $(call cell_libs,$(PNR_VT),FF) $(MACRO_LIB_FILES)
+TYPICAL_LIB_FILES = $(call cell_libs,$(PNR_VT),TT) $(MACRO_LIB_FILES)
+SC_LEF_FILES = $(foreach vt,$(PNR_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# STAGE ENVIRONMENT
+SYNTH_SETTINGS = SYNTH_VT SYNTH_VT_WEIGHT SYNTH_DELAY_PS SYNTH_DRIVER_CELL SYNTH_LOAD_FF SYNTH_SLVT_MAX_PERCENT DONT_USE_CELLS
+PNR_SETTINGS = PNR_VT DONT_USE_CELLS
+export THREADS PLATFORM_DIR DONT_USE_CELLS
+export SYNTH_VT SYNTH_VT_WEIGHT SYNTH_LIB_FILES SYNTH_DELAY_PS SYNTH_DRIVER_CELL SYNTH_LOAD_FF SYNTH_SLVT_MAX_PERCENT
+export PNR_VT SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SC_LEF_FILES MACRO_LIB_FILES MACRO_LEF_FILES TECH_LEF
