@@ -123,6 +123,7 @@
   "spec": "doc/specification.rst",
   "model": "model/txe_ref.py",
   "macros": [
+    "txe_port",
     "fakeram7_256x256",
     "fakeregfile_128x64"
   ],

@@ -1,22 +1,25 @@
 // MAC framer of one port: splits FIFO words into 128-bit beats in port_clk.
-module txe_framer (
-  input  logic         clk,
-  input  logic         rst_n,          // port reset
-  input  logic         core_rst_n,     // core reset seen in port_clk
+module txe_framer #(
+  parameter int FIFO_DEPTH = 16,
+  localparam int COUNT_WIDTH = $clog2(FIFO_DEPTH) + 1
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,          // port reset
+  input  logic                   core_rst_n,     // core reset seen in port_clk
 
   // FIFO
-  input  logic [3:0]   fifo_count,
-  input  logic [262:0] fifo_word,
-  input  logic         fifo_last_any,
-  output logic         fifo_pop,
+  input  logic [COUNT_WIDTH-1:0] fifo_count,
+  input  logic [262:0]           fifo_word,
+  input  logic                   fifo_last_any,
+  output logic                   fifo_pop,
 
   // MAC
-  output logic         mac_valid,
-  output logic [127:0] mac_data,
-  output logic         mac_sop,
-  output logic         mac_eop,
-  output logic [3:0]   mac_empty,
-  output logic         mac_err
+  output logic                   mac_valid,
+  output logic [127:0]           mac_data,
+  output logic                   mac_sop,
+  output logic                   mac_eop,
+  output logic [3:0]             mac_empty,
+  output logic                   mac_err
 );
 
   localparam int START_WORDS = 4;
@@ -29,13 +32,13 @@ module txe_framer (
   logic       word_one_beat;
   logic       start_ready;
 
-  assign word_present  = fifo_count != 4'd0;
+  assign word_present  = fifo_count != '0;
   assign word_first    = fifo_word[262];
   assign word_last     = fifo_word[261];
   assign word_bytes_m1 = fifo_word[260:256];
   assign word_one_beat = !word_bytes_m1[4];
   assign start_ready   = word_present && word_first
-                      && (fifo_count >= 4'(START_WORDS) || fifo_last_any);
+                      && (fifo_count >= COUNT_WIDTH'(START_WORDS) || fifo_last_any);
 
   // BEAT SELECT
   logic       in_frame;

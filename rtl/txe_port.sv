@@ -80,6 +80,11 @@ module txe_port #(
 
   localparam int LINES = LINES_PER_PORT;
 
+  // The FIFO holds 16 words, because at line rate about five of them are always in transit
+  // between the clocks, and the framer needs 4 of a frame to start it and more to ride out bank waits.
+  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_COUNT = $clog2(FIFO_DEPTH) + 1;
+
   assign scan_out = '0;
 
   // RESETS
@@ -167,6 +172,7 @@ module txe_port #(
   logic        offer_valid;
   logic [7:0]  offer_slot;
   logic        offer_take;
+  logic [1:0]  offer_bank;
   logic        alloc_valid;
   logic [7:0]  alloc_slot;
   logic [39:0] alloc_line;
@@ -195,6 +201,7 @@ module txe_port #(
     .slot_valid          (offer_valid),
     .slot                (offer_slot),
     .slot_take           (offer_take),
+    .slot_bank           (offer_bank),
     .alloc_valid         (alloc_valid),
     .alloc_slot          (alloc_slot),
     .alloc_line          (alloc_line),
@@ -221,6 +228,7 @@ module txe_port #(
   txe_slot_pool u_slot_pool (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .prefer_bank   (offer_bank),
     .alloc         (offer_take),
     .offer_valid   (offer_valid),
     .offer_slot    (offer_slot),
@@ -311,11 +319,13 @@ module txe_port #(
   end
 
   // SEND
-  logic         fifo_write;
-  logic [262:0] fifo_write_word;
-  logic [3:0]   fifo_used;
+  logic                  fifo_write;
+  logic [262:0]          fifo_write_word;
+  logic [FIFO_COUNT-1:0] fifo_used;
 
-  txe_port_send u_send (
+  txe_port_send #(
+    .FIFO_DEPTH (FIFO_DEPTH)
+  ) u_send (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
     .scan_en            (scan_en),
@@ -338,15 +348,17 @@ module txe_port #(
   );
 
   // PORT FIFO
-  logic         fifo_read_rst_n;
-  logic         fifo_pop;
-  logic [3:0]   fifo_count;
-  logic [262:0] fifo_read_word;
-  logic         fifo_last_any;
+  logic                  fifo_read_rst_n;
+  logic                  fifo_pop;
+  logic [FIFO_COUNT-1:0] fifo_count;
+  logic [262:0]          fifo_read_word;
+  logic                  fifo_last_any;
 
   assign fifo_read_rst_n = port_rst_sync_n && core_rst_port_n;
 
-  txe_async_fifo u_fifo (
+  txe_async_fifo #(
+    .DEPTH (FIFO_DEPTH)
+  ) u_fifo (
     .write_clk     (core_clk),
     .write_rst_n   (core_rst_sync_n),
     .write_flush   (flush),
@@ -363,7 +375,9 @@ module txe_port #(
   );
 
   // FRAMER
-  txe_framer u_framer (
+  txe_framer #(
+    .FIFO_DEPTH (FIFO_DEPTH)
+  ) u_framer (
     .clk           (port_clk),
     .rst_n         (port_rst_sync_n),
     .core_rst_n    (core_rst_port_n),

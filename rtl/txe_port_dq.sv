@@ -20,6 +20,7 @@ module txe_port_dq #(
   input  logic        slot_valid,
   input  logic [7:0]  slot,
   output logic        slot_take,
+  output logic [1:0]  slot_bank,         // payload bank wanted for the next line
   output logic        alloc_valid,
   output logic [7:0]  alloc_slot,
   output logic [39:0] alloc_line,
@@ -172,6 +173,25 @@ module txe_port_dq #(
       split_last_bytes_m1 <= head_bytes_m1[5:0];
     end else if (slot_take) begin
       split_line <= split_line + 40'd1;
+    end
+  end
+
+  // SLOT BANK
+  // The wanted payload bank follows the low two bits of the version-table set fold of split_line,
+  // so lines of one buffer step through the banks and buffers of different ports start at
+  // unrelated banks. The first line of an announce is offered its slot in the cycle that loads it,
+  // so it takes the bank of the line after the previous announce.
+  function automatic logic [1:0] bank_fold(input logic [39:0] line);
+    return line[1:0] ^ line[11:10] ^ line[21:20] ^ line[31:30];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_bank <= '0;
+    end else if (slot_take) begin
+      slot_bank <= bank_fold(split_line + 40'd1);
+    end else if (!split_loaded && !queue_empty) begin
+      slot_bank <= bank_fold(head_line);
     end
   end
 

@@ -3,6 +3,7 @@ module txe_slot_pool (
   input  logic       clk,
   input  logic       rst_n,
 
+  input  logic [1:0] prefer_bank,     // payload bank wanted for the next line
   input  logic       alloc,           // takes the offered slot
   output logic       offer_valid,
   output logic [7:0] offer_slot,
@@ -14,27 +15,52 @@ module txe_slot_pool (
 );
 
   logic [255:0] busy;
-  logic [255:0] search;
-  logic         search_found;
-  logic [7:0]   search_slot;
 
   // SEARCH
-  // The offer is withdrawn for the cycle after a take, until the bitmap shows that slot busy.
-  assign search = ~busy;
+  // Each payload bank (slot bits 1:0) has its own search, and the offer comes from the wanted
+  // bank when it has a free slot. A port's lines then spread over the banks, so its reads and
+  // fills do not queue behind each other or behind other ports on one bank.
+  logic [3:0]      bank_found;
+  logic [3:0][5:0] bank_row;
+  logic            search_found;
+  logic [7:0]      search_slot;
 
-  txe_line_find #(
-    .WIDTH    (256),
-    .CIRCULAR (1'b0)
-  ) u_find (
-    .hit     (search),
-    .tag     ('0),
-    .base    ('0),
-    .found   (search_found),
-    .index   (search_slot),
-    .tag_out ()
-  );
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [63:0] free;
+
+    for (genvar r = 0; r < 64; r++) begin : g_row
+      assign free[r] = !busy[4*r + b];
+    end
+
+    txe_line_find #(
+      .WIDTH    (64),
+      .CIRCULAR (1'b0)
+    ) u_find (
+      .hit     (free),
+      .tag     ('0),
+      .base    ('0),
+      .found   (bank_found[b]),
+      .index   (bank_row[b]),
+      .tag_out ()
+    );
+  end
+
+  // Other banks are tried in order after the wanted one.
+  assign search_found = |bank_found;
+
+  always_comb begin
+    logic [1:0] bank;
+    search_slot = '0;
+    for (int step = 3; step >= 0; step--) begin
+      bank = prefer_bank + 2'(step);
+      if (bank_found[bank]) begin
+        search_slot = {bank_row[bank], bank};
+      end
+    end
+  end
 
   // OFFER
+  // The offer is withdrawn for the cycle after a take, until the bitmap shows that slot busy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_valid <= 1'b0;
