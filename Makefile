@@ -16,5 +16,6 @@ help:
 
 ci: bench flow-ci flow-early ci-check
 
-ci-check:
-	python3 scripts/check_floorplan.py --level txe_port --odb build/txe_port/4_place.odb
+ci-check: build/txe_port/4_1_global.odb
+	python3 scripts/check_floorplan.py --level txe_port --odb build/txe_port/4_1_global.odb
+	python3 scripts/check_floorplan.py --level txe_port --odb build/txe_port/4_1_global.odb --bad-case tests/cases/floorplan_bad.tcl

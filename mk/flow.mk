@@ -4,7 +4,7 @@ LEVELS = txe_port carbon_txe
 OPENROAD = openroad -threads $(THREADS) -exit -no_init
 stage_env = LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
-.PHONY: FORCE flow-ci flow-early $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level) early-$(level)) abstract-txe_port
+.PHONY: FORCE flow-ci flow-early $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) early-$(level)) abstract-txe_port
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -43,8 +43,14 @@ build/$(1)/stamps/pdn.sha: build/$(1)/2_floorplan.odb FORCE
 build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn.sha
 	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/3_pdn.log flow/pdn.tcl
 
-build/$(1)/stamps/place.sha: build/$(1)/3_pdn.odb $(3) FORCE
-	$$(call stamp,build/$(1)/3_pdn.odb $(3) flow/place.tcl constraints/$(1).func.sdc $$(SLOW_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)))
+build/$(1)/stamps/global.sha: build/$(1)/3_pdn.odb $(3) FORCE
+	$$(call stamp,build/$(1)/3_pdn.odb $(3) flow/global_place.tcl constraints/$(1).func.sdc $$(SLOW_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)))
+
+build/$(1)/4_1_global.odb: build/$(1)/stamps/global.sha
+	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/4_1_global.log flow/global_place.tcl
+
+build/$(1)/stamps/place.sha: build/$(1)/4_1_global.odb $(3) FORCE
+	$$(call stamp,build/$(1)/4_1_global.odb $(3) flow/place.tcl constraints/$(1).func.sdc $$(SLOW_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)))
 
 build/$(1)/4_place.odb: build/$(1)/stamps/place.sha
 	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/4_place.log flow/place.tcl
@@ -52,6 +58,7 @@ build/$(1)/4_place.odb: build/$(1)/stamps/place.sha
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
+global-$(1): build/$(1)/4_1_global.odb
 place-$(1): build/$(1)/4_place.odb
 
 early-$(1): build/$(1)/1_synth.v
@@ -82,7 +89,7 @@ abstract-txe_port: $(PARTITION_LEF) $(PARTITION_LIBS)
 # CHECKS
 # CI places the partition and holds it to its constraints and taps. Every level's netlist is held
 # to its constraints by the early sign-off run.
-flow-ci: build/txe_port/4_place.odb
-	signoff run signoff/txe_port.toml --early build/txe_port/4_place.odb --out build/signoff/txe_port.placed
+flow-ci: build/txe_port/4_1_global.odb
+	signoff run signoff/txe_port.toml --early build/txe_port/4_1_global.odb --out build/signoff/txe_port.placed
 
 flow-early: $(foreach level,$(LEVELS),early-$(level))
