@@ -12,9 +12,10 @@ help:
 	@echo "make ci        checks run on every landing (bench, placed partition, early sign-off, floorplan targets)"
 	@echo "make model     protocol models (rumur)"
 	@echo "make bench     sign-off lock, design and bench groups"
+	@echo "make mutants   the same with the mutant draw"
 	@echo "make place-txe_port place-carbon_txe   flow to placement"
 
-ci: bench flow-ci flow-early ci-check
+ci: mutants flow-ci flow-early ci-check
 
 ci-check: build/txe_port/4_1_global.odb
 	python3 scripts/check_floorplan.py --level txe_port --odb build/txe_port/4_1_global.odb

@@ -106,9 +106,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    puts "global_place: $net grid check failed: $message"
+# Cells are not on their rows until legalization, so the grid itself is checked here and every
+# placed cell's connection to it after detailed placement.
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getSWires]] == 0} {
+    puts "global_place: supply net $name has no grid"
     incr open_supplies
   }
 }

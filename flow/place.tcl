@@ -53,6 +53,9 @@ detailed_placement
 optimize_mirroring
 global_connect
 check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 # TIMING AT SS
 estimate_parasitics -placement

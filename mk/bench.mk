@@ -1,7 +1,7 @@
 # TESTBENCH
 CASES_SEED ?= 1
 
-.PHONY: cases bench
+.PHONY: cases bench mutants
 
 cases:
 	rm -f tests/cases/*.hex
@@ -9,3 +9,6 @@ cases:
 
 bench:
 	signoff run signoff/carbon_txe.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/carbon_txe.toml --only lock,design,bench,mutants --out build/signoff/mutants

@@ -1,0 +1,170 @@
+Carbon-TXE design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who had only the requirements and the plan. Each finding below comes
+with the case that shows it. Findings R1 to R11 are from that review and C1 to
+C5 are cases of a second reading of the plan. The last rows are the changes
+that the design has made to the plan's architecture since, each with the case
+that it answers. Bench runs are ``tb/carbon_txe_tb.sv`` with ``+test=NAME``.
+Whether a run passes is recorded in the run table in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - 16 announce credits returned only at retire allow 16 lines in flight for
+       64-byte frames, about 17 Gb/s at 491 ns
+     - Serious
+     - Credit returned when the announce is split. One decision bit per
+       descriptor not retired (P + 16)
+     - ``workload``, 64-byte frames on port 0 at 491 ns, ``port_rate_pct``
+   * - R2
+     - A 6-bit reference count wraps at 64 holders of one line, and the way is
+       reused while still referenced
+     - Serious
+     - 10-bit count, which holds every possible reference
+     - ``refcount``
+   * - R3
+     - Four snoops in a row to the check's bank push the FIFO write past 10
+       cycles
+     - Serious
+     - No bank access at send. Staleness comes from the version broadcast, and
+       binding reads only line flags
+     - ``latency``, snoops at one per cycle on the line's bank
+   * - R4
+     - One send request per port takes 5.3 to 5.6 cycles per line against 5.12
+     - Serious
+     - Two outstanding send requests per port, served in order
+     - ``workload`` and ``long_frames``, ``port_rate_pct``
+   * - R5
+     - A prefetched frame that is wholly snooped is refetched one line at a
+       time at the head, 11.8 us for 24 lines
+     - Serious
+     - Every line is marked by the broadcast. Any number of a port's lines can
+       be in recall
+     - ``recall_frame``, stall bound of one memory latency
+   * - R6
+     - After a core reset alone an old fill lands in a new line that reused its
+       tag, and acknowledges and credits are lost
+     - Serious
+     - Interface rule that the link controller and scheduler are reset with
+       the core domain
+     - ``core_reset``, reads and a snoop open across the reset
+   * - R7
+     - A port held in reset keeps its references and blocks the other ports,
+       then resumes mid-frame without ``sop``
+     - Serious
+     - Port reset flushes the port and resumes at the first announce after the
+       flush
+     - ``port_reset``, other ports compared against their rate before the reset
+   * - R8
+     - 11,900 scan flops take 92% of a 140 x 58 um partition at 58%
+     - Serious
+     - Partition and die resized from the first synthesis
+     - First synthesis (``runs/``) and ``scripts/check_floorplan.py``
+   * - R9
+     - An early clock offset cannot be built by inserting buffers
+     - Serious
+     - Early sinks one buffer level above the leaves, late ones with inserted
+       buffers, SS and FF value per offset
+     - Skew-schedule script after clock tree synthesis, not yet built
+   * - R10
+     - The version bank load left out releases
+     - Minor
+     - Budget recomputed, now 2.56 of 8 accesses per cycle
+     - ``workload``, ``vtab_load_pct``
+   * - R11
+     - The FIFO-to-pins budget counted only the first beat
+     - Minor
+     - Last beat counted. Pointer paths bounded to 0.5 ns
+     - ``latency`` checks the first beat only. A last-beat check is still to
+       be added
+   * - C1
+     - Two uncommitted lines of one port hold both ways of a set, and a
+       committed line of another port waits for them. Scattered traffic settles
+       near 60% of line rate
+     - Serious
+     - A full set shares a way. The entry is shared flag, tag 9, version 12,
+       count 10, and no issue ever waits
+     - ``refcount`` and ``snoop_race`` (way made shared)
+   * - C2
+     - A snoop or late fill inside a frame stops MAC valid for a memory
+       latency, and the MAC underruns
+     - Serious
+     - Valid stays high from ``sop`` to ``eop``. A frame is sent only once
+       bound (frame binding rule below)
+     - ``snoop_race`` and ``recall_frame``. The MAC monitor checks valid
+   * - C3
+     - After a port reset the decisions of dropped announces are paired with
+       new descriptors
+     - Serious
+     - Discard counter, credits withheld at 768
+     - ``port_reset``, 800 announces in reset
+   * - C4
+     - A core reset leaves a MAC frame open, and the read side can take an old
+       word while the cleared write pointer crosses
+     - Serious
+     - FIFO clear order, with ``err`` on the closing beat
+     - ``core_reset`` and ``resets_together``
+   * - C5
+     - Under load up to six words queue ahead of a new head line, about 16
+       port cycles against 8
+     - Serious
+     - Open. The room check admits a line whenever two words are free, and no
+       pacing to the drain rate exists yet
+     - Not covered. ``latency`` measures an idle port
+   * - A1
+     - Binding a whole frame needs every line checked at one point, which two
+       watched requests per port and check-ahead reads cannot give
+     - Change
+     - Version writes are broadcast to every line of every port. No bank read
+       is needed to check a line
+     - ``snoop_race``, ``recall_frame``
+   * - A2
+     - Waiting for a free way blocks other ports (C1) and needs a wrap limit
+       (R2)
+     - Change
+     - Share flag and 10-bit count in place of waiting
+     - ``refcount``
+   * - A3
+     - The plan's age tick refetches lines that wait over about 2 us, and it
+       could not touch a bound line
+     - Change
+     - No age tick. The stale flag is set by the first version change and held
+       until recall, so a wrapped version cannot pass unseen
+     - ``snoop_race``, 4,100 snoops to one line
+   * - A4
+     - A recall inside a frame opens a gap on the MAC (C2)
+     - Change
+     - Frame binding rule. 4 KB frames at 491 ns reach about 81% of line rate
+       at P = 128, which is open
+     - ``snoop_race``, ``long_frames``
+   * - A5
+     - Old decisions are applied to new descriptors after a port reset (C3)
+     - Change
+     - Discard counter
+     - ``port_reset``
+   * - A6
+     - An old word is read, or a frame left open, at a core reset (C4)
+     - Change
+     - Read side stops first, write pointer cleared four core cycles later,
+       closing beat with ``err``
+     - ``core_reset``, ``resets_together``
+   * - A7
+     - Losses among issues and releases would stall the snoop pipeline, and
+       one release grant over all banks lets a head on a busy bank hold back
+       releases to idle banks
+     - Change
+     - Per-bank release pick. Only losses to the snoop count toward going
+       ahead of it
+     - ``workload``, ``snoop_rate_pct`` and ``port_rate_pct``
+
+The Carbon-TXE specification gives the rules behind the changes, in sections
+Version table, Frame binding and Resets.

@@ -1,0 +1,847 @@
+Carbon-TXE specification
+========================
+
+Carbon-TXE is the transmit engine of a 4 x 100 GbE coherent-attach NIC. It
+prefetches the 64-byte lines of transmit descriptors over the coherent link
+before the descriptors commit, keeps the prefetched lines coherent against snoop
+invalidates with a version table, and streams committed frames in descriptor
+order to four MACs. It is built in ASAP7 at a 1.0 GHz core clock as one shared
+top (``carbon_txe``) and one hardened port partition (``txe_port``) placed four
+times (``u_port0`` to ``u_port3``).
+
+This document is the plan of record with the decisions taken since it was
+reviewed. What the neighbours see at the pins, and every rule that a testbench
+needs there, is in the Carbon-TXE interface document. Integration matters
+(pin sides, constraints, scan, views) are in the Carbon-TXE integration notes.
+
+Function and data flow
+----------------------
+
+A frame goes through the engine in the following steps.
+
+#. The scheduler announces the frame on ``dsc_``. ``txe_desc_intake`` registers
+   the record and passes it to its port's partition on ``dq_``.
+#. The partition queues up to 16 announces and splits the oldest into lines,
+   one line every two cycles. Each line takes a line-table entry and one of the
+   port's 256 payload slots. When the whole announce is split, its credit goes
+   back to the scheduler.
+#. Each line is sent at once as a line request (``ir_``) to ``txe_issue``. The
+   request allocates or shares a way in the version table, which returns the
+   way and its current version to the partition (``is_``). The link read then
+   leaves with tag {port, slot}.
+#. The fill is written into the line's slot in the payload buffer and a fill
+   notice (``fn_``) marks the line filled.
+#. Each snoop bumps the version of the matching version-table ways and is
+   broadcast (``vw_``) to every partition. Every line whose recorded version
+   differs from the new one is marked stale. The snoop is acknowledged once the
+   broadcast has been compared everywhere.
+#. A stale line that is filled and not yet bound to a frame is recalled
+   (``ck_``). The recall reads the way's current version and reissues the link
+   read into the same slot.
+#. The scheduler commits the frame. When every line of the oldest unsent frame
+   is known, filled, current and out of recall, the frame is bound (section
+   Frame binding) and its lines are requested in order (``sr_``).
+   ``txe_send`` reads each line from the payload buffer and returns it as two
+   256-bit beats (``sd_``), which become two words in the port FIFO.
+#. Once both words of a line are in the FIFO, the line releases its
+   version-table reference (``rl_``) and its slot.
+#. The FIFO crosses to the port clock, and the framer turns its words into the
+   128-bit MAC stream.
+
+An aborted frame is never bound. Its lines leave the table from the head as
+soon as each is known and out of recall, release their references and free
+their slots, or leave the slot draining until the outstanding fill lands.
+
+Units
+-----
+
+The top holds every SRAM and, at first synthesis, about 40,600 cells. All of
+it runs on ``core_clk`` except the ring node.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Top unit
+     - Function
+   * - ``txe_desc_intake``
+     - Pin register of ``dsc_``, decode by port, the four ``dq_`` buses,
+       ``dsc_credit`` and ``dsc_ready``
+   * - ``txe_vtab``
+     - Eight ``txe_vtab_bank`` banks on ``fakeregfile_128x64``
+       (through ``txe_sram_vtab``), snoop queue, release queues, arbitration,
+       ``is_`` and ``vw_`` outputs, snoop acknowledge, sweep after reset
+   * - ``txe_issue``
+     - Two-entry line-request queue per port, recalls first, one bank request
+       per cycle, four-entry link read queue
+   * - ``txe_recall``
+     - Two-entry recall queue per port, round robin into ``txe_issue``
+   * - ``txe_payload``
+     - Eight ``fakeram7_256x256`` macros (through ``txe_sram_payload``) as four
+       banks of low and high halves, fill write, fill notice and fill credit
+   * - ``txe_send``
+     - Two-entry send-request queue per port, per-bank grant that skips the
+       fill's bank, beat registers, ``sd_`` buses
+   * - ``txe_ring``
+     - Ring node and registers in ``ring_clk``, event counters in ``core_clk``,
+       handshakes between the two
+
+A payload slot {port, s[7:0]} lives in bank s[1:0] at row {port, s[7:2]}. A
+line is 256 bits in the low macro (bytes 0 to 31) and 256 bits in the high
+macro of its bank, written by a fill in one cycle and read by a send in one
+access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Partition unit
+     - Function
+   * - ``txe_port_dq``
+     - Sixteen-entry announce queue, split into lines, decision bits (P + 16),
+       discard counter, announce credits, port-reset flush
+   * - ``txe_line_table``
+     - P entries in descriptor order, frame binding, recall scan, walker at the
+       head, release
+   * - ``txe_slot_pool``
+     - Bitmap of the port's 256 payload slots
+   * - ``txe_port_send``
+     - Send requests of bound lines, beat register, FIFO words with metadata
+   * - ``txe_async_fifo``
+     - Sixteen 263-bit words from ``core_clk`` to ``port_clk``, Gray pointers
+   * - ``txe_framer``
+     - MAC stream in ``port_clk``
+
+A line-table entry holds slot, line address, set, way, version, the flags
+valid, known, filled, stale, recall, first and last, and the valid bytes of a
+last line, about 80 bits. P is the parameter ``LINES_PER_PORT``, legal from 96
+to 192 and set to 128 (section Budgets). SRAMs, clock gates and synchronizers
+sit behind the wrappers ``txe_sram_payload``, ``txe_sram_vtab``,
+``txe_clock_gate``, ``txe_sync`` and ``txe_reset_sync``.
+
+Version table
+-------------
+
+The table has 1,024 sets of two ways over eight banks. A line address
+``line[39:0]`` (link address bits 45:6) maps to
+
+* set[9:0] = line[9:0] ^ line[19:10] ^ line[29:20] ^ line[39:30],
+* bank = set[2:0] and row = set[9:3],
+* tag = line[18:10].
+
+The fold keeps buffers aligned to 64 KB from piling into one set. Different
+lines can share set and tag. They then share an entry, which costs at most an
+extra recall.
+
+Each way is a 32-bit entry {shared[31], tag[30:22], version[21:10],
+count[9:0]}, way 0 in row bits 31:0 and way 1 in bits 63:32. A way with count 0
+is free. Versions wrap modulo 4,096 and are cleared only by the sweep after a
+core reset. Each bank performs one operation per cycle as a read-modify-write
+loop of one cycle, with the previous cycle's write forwarded when the rows
+match.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Operation
+     - Effect
+   * - SNOOP
+     - Every way with count above 0 that is shared or has the snooped tag gets
+       version + 1. A broadcast leaves if any way changed
+   * - ISSUE
+     - Takes, in this order, a way that is not shared, has the tag and is
+       referenced (count + 1), a free way (tag set, shared 0, count 1, version
+       kept), a shared way (count + 1), or way 0, which becomes shared
+       (count + 1). Never waits. Returns way and version
+   * - RECALL
+     - Changes nothing and returns the way's current version
+   * - RELEASE
+     - count - 1. At 0 the way is no longer shared
+
+A 10-bit count holds every possible reference (four ports of at most 192 lines).
+
+Each bank takes one operation per cycle in this order: an urgent issue, urgent
+releases, the snoop, a waiting issue, waiting releases, the issue, releases. An
+issue or a release is urgent once it has lost the bank to the snoop in four
+cycles of one wait, and waiting once it has lost four cycles in a row to
+anyone. Only losses to the snoop count toward going ahead of it, so that
+contention among issues and releases never stalls the snoop pipeline. Each port
+has a two-entry release queue at the top, and each bank picks among the release
+heads that target it with its own round-robin pointer. Up to four releases can
+be granted in one cycle on different banks. ``txe_issue`` presents one issue or
+recall per cycle. Snoops are processed strictly in acceptance order.
+
+All outputs of a bank operation share one latency. With the bank write in
+cycle W, the ``is_`` result and the ``vw_`` broadcast leave the top in W+2 and
+are registered by the partitions in W+3. A partition applies ``is_`` in W+3 and
+compares ``vw_`` against its entries in W+4, so an issue result and a broadcast
+of the same cycle are seen in that order. ``lnk_snp_ack`` is at the pin in
+W+5, the first cycle in which every stale mark of the snoop is visible.
+
+After a core reset the banks hold no valid data, so the unit writes all 128
+rows of every bank to zero in 128 cycles. ``dsc_ready`` and ``lnk_snp_ready``
+stay low until the sweep is done.
+
+Partition buses
+---------------
+
+Every partition input is registered on the partition side and every output
+comes from a flop. All of these buses run on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - Bus
+     - Dir
+     - Contents
+   * - ``dq_``
+     - in
+     - valid, kind, line, bytes_m1. No ready, one record per cycle
+   * - ``dcr_pulse``
+     - out
+     - One pulse per announce credit
+   * - ``ir_``
+     - out
+     - valid, ready, slot, line. Line requests
+   * - ``is_``
+     - in
+     - valid, slot, set, way, version, recall. Issue and recall results
+   * - ``fn_``
+     - in
+     - valid, slot. Fill notice, driven from the fill's pin register
+   * - ``vw_``
+     - in
+     - valid, set, way_mask, version0, version1. Version broadcast
+   * - ``ck_``
+     - out
+     - valid, ready, slot, line, set, way. Recall requests
+   * - ``sr_``
+     - out
+     - valid, ready, slot. Send requests
+   * - ``sd_``
+     - in
+     - valid, data[255:0]. Two beats per line, low half first, in request order
+   * - ``rl_``
+     - out
+     - valid, ready, set, way. Releases
+   * - ``ev_frame``, ``ev_abort``
+     - out
+     - Counter events
+   * - ``mac_``
+     - out
+     - The port's MAC stream in ``port_clk``
+
+The four outgoing valid/ready buses (``ir_``, ``ck_``, ``sr_`` and ``rl_``)
+follow one rule. Valid comes from a flop and holds its data until ready. Ready
+comes from a flop at the top, computed from the fullness of a two-entry queue.
+The partition uses ready unregistered only in the hold term of its valid flop
+and never raises a new request while valid is high, so each bus carries at most
+one transfer every two cycles. Each needs at most one transfer per 5.12 cycles
+at line rate. ``txe_send`` accepts at most two outstanding send requests per
+port and answers them in order.
+
+Frame binding
+-------------
+
+A MAC has no ready and must not see a gap inside a frame. We therefore send a
+frame only when all its data are in the payload buffer and known to be current,
+and we fix that moment as the frame's binding point.
+
+The line table searches, every cycle, from the first line after the frames
+already bound up to the first line that is either not ready or the last line of
+its frame. A line is ready when it is known (its issue result is back), filled,
+not stale and not in recall. When the search ends on a ready last line, that
+cycle is a candidate binding point. The frame is bound in the next cycle if its
+decision is a commit, every line of the previous frame has been requested, the
+port is not flushing and the search result is still for the same frame. The
+search cycle is then the binding point. Nothing but a snoop can make one of the
+frame's lines unready between the two cycles, and a snoop that arrives then is
+after the binding point.
+
+From its binding point on, a frame is out of reach of snoops. Its lines are no
+longer recall candidates, and a stale mark set on them is ignored. The data
+stay in the payload buffer until each line has been written to the FIFO, so a
+later fill or snoop cannot change them. The frame is sent as it was at the
+binding point.
+
+This is coherent because of how versions are recorded. A line records the
+version of its way at its bank access, and its link read leaves after that
+access. Any snoop accepted after the read's handshake has its bank write later
+and bumps a version that the line has recorded, so the line is marked stale
+when the broadcast is compared. A line that is not stale at the binding point
+therefore holds data no older than any snoop whose broadcast was compared
+before that point. The acknowledge follows the compare by one cycle, so every
+snoop acknowledged at or before the binding point is contained in the frame.
+A snoop acknowledged later is ordered after the frame, as for any DMA read that
+completed before the write.
+
+The bound lines are requested in order, at most two outstanding, and each only
+while the FIFO has room for its two words counting the words still owed by
+requests in flight (two free words). The next frame can be bound as soon as
+every line of the previous one has been requested, while the previous one is
+still being sent.
+
+Binding a whole frame has a cost. A frame of F lines needs all F lines filled
+before its first beat, so only P - F lines of the table hide memory latency
+behind it. This sets the size of P (section Budgets).
+
+Line life
+---------
+
+A line is allocated at the split, issued, known when its ``is_`` result
+arrives, filled by its fill notice, and then either bound and sent or dropped.
+A snoop can make it stale at any time before its binding point.
+
+* A stale line that is filled is recalled by the recall scan, which takes the
+  oldest stale, filled line outside the bound frames, sends it on ``ck_`` and
+  sets its recall flag. The recall result clears stale, filled and recall, and
+  the refill sets filled again. Any number of a port's lines can be in recall.
+* A stale line that is not filled waits for its fill first. Its old read must
+  land before the slot's tag is used again.
+* A line of an aborted descriptor leaves when it reaches the head, is known and
+  is out of recall. No recall is started in the port while its oldest undecided
+  descriptor is aborted. A filled line frees its slot at once. An unfilled line
+  leaves the slot draining, and the fill that matches no entry frees it.
+* A slot is busy from its allocation until its line is released and no fill is
+  outstanding on it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 44
+
+   * - Clock
+     - Period
+     - Source
+     - Sinks
+   * - ``core_clk``
+     - 1.000 ns
+     - Link PLL, west edge
+     - Top logic, all 16 SRAMs, core side of every partition
+   * - ``port_clk0`` .. ``port_clk3``
+     - 1.280 ns
+     - Port SerDes, east edge in front of its partition
+     - FIFO read side and framer of one partition
+   * - ``ring_clk``
+     - 5.000 ns
+     - North edge
+     - Ring node and registers at the top
+
+All six clocks are asynchronous to each other. Uncertainty is 30 ps for setup
+on ``core_clk`` and the port clocks and 150 ps on ``ring_clk``, with 10 ps for
+hold on all. Every crossing is a Gray-pointer FIFO, a two-flop synchronizer or
+a toggle handshake with held data, each behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Crossing
+     - Method
+   * - FIFO words, ``core_clk`` to ``port_clkN``
+     - Gray pointers through ``txe_sync``. Words are read only after their
+       pointer has crossed
+   * - Core reset into each ``port_clkN``
+     - ``txe_reset_sync`` in the partition
+   * - Port reset into ``core_clk``
+     - ``txe_reset_sync`` in the partition
+   * - Counter copy, ``core_clk`` to ``ring_clk``
+     - Request and acknowledge toggles through ``txe_sync``, held copy
+   * - Counter clear, ``ring_clk`` to ``core_clk``
+     - Toggle through ``txe_sync``
+   * - Core reset level into ``ring_clk``
+     - ``txe_sync``, which zeroes the ring's counter copy
+
+The constraints bound every crossing with ``set_max_delay
+-ignore_clock_latency`` of one core period and remove its hold check. The FIFO
+pointer paths are bounded to 0.5 ns, so that every bit of a pointer settles well
+inside one period of the synchronizer that samples it.
+
+Resets
+------
+
+Each domain has its own active-low reset pin: ``core_rst_n``,
+``port_rst_n0`` to ``port_rst_n3`` and ``ring_rst_n``. Each level passes a raw
+reset through ``txe_reset_sync`` in every clock that must react to it. The
+synchronizer asserts at once and releases after two flops, and every other flop
+uses the synchronized reset synchronously. No ASAP7 scan flop has an
+asynchronous reset. The pin-level rules of each reset, including the credit
+and acknowledge rules that the neighbours must keep, are in the Carbon-TXE
+interface, section Resets.
+
+Core reset
+~~~~~~~~~~
+
+A core reset clears the whole core-domain state of the top and of the four
+partitions' core sides. These are the descriptor queues, decision bits,
+discard counters, line tables, slot pools, the issue, recall, send, snoop and
+release queues, the link read queue and the event counters. The version table
+is swept after the release. Payload contents are not cleared, because no slot
+is live afterwards.
+
+In each partition the core reset also reaches ``port_clk`` through its own
+``txe_reset_sync``. The FIFO read side stops reading at the first port edge,
+and the framer closes an open frame with an ``eop`` beat that has ``err`` set.
+The FIFO write pointer clears four core cycles after the reset is seen, so the
+read side has already stopped when the pointers meet and cannot read an old
+word. The port domain otherwise keeps running.
+
+The minimum length is 16 core cycles and 8 cycles of every port clock. It
+covers the four-cycle delay of the write-pointer clear and the crossing of the
+cleared pointers through both synchronizers before either side leaves reset,
+as well as the framer's synchronizer and closing beat.
+
+In the first cycles after the release, the synchronizer holds the core domain
+in reset for two more core edges. The sweep then writes the 128 rows, and
+``dsc_ready`` and ``lnk_snp_ready`` rise at the 131st core edge after
+``core_rst_n`` rises. A record or snoop offered in the first cycle with ready
+high is accepted. The port domains leave the core reset two port edges after
+the release and wait for new words.
+
+Port reset
+~~~~~~~~~~
+
+A port reset clears that port's framer, FIFO read pointer and MAC output
+register from the first ``port_clkN`` edge, so the MAC outputs are low. The
+partition's core side sees the reset through a synchronizer at once and
+flushes. Every line and descriptor that it holds or receives is treated as
+aborted. Lines leave as soon as each is known and out of recall, references are
+released, slots are freed or left draining, queued announces are dropped once
+the table is empty, and their credits are returned. The FIFO write pointer is
+held at zero and beats still arriving are dropped. Decisions are handled by the
+discard counter (Carbon-TXE interface, section Port reset). Other ports keep
+line rate throughout.
+
+The flush ends in the first cycle in which the release is seen in ``core_clk``
+and the port holds no line and no queued announce. The port resumes with the
+first announce after that. An announce offered in the first core cycle after
+``port_rst_nN`` rises is still inside the flush, because the release takes two
+core edges to be seen, and it is dropped. The port side is ready two port edges
+after the release and sends nothing until the next bound frame.
+
+The minimum length is 8 port cycles and 8 core cycles. It covers the
+synchronizers on both sides and the start of the flush before the release can
+be seen.
+
+Ring reset
+~~~~~~~~~~
+
+A ring reset clears the ring node's pin and output registers and SCRATCH, and
+reloads the counter-clear toggle from the core side so that it cannot look like
+a clear request. Counters and the ring's copy of them are kept. The minimum
+length is 8 ring cycles and 4 core cycles. Words offered in the first two ring
+cycles after the release are dropped, because the node is still held by its
+synchronizer.
+
+Resets together
+~~~~~~~~~~~~~~~
+
+Any reset may overlap any other, in any order, each for at least its own
+minimum length. Their effects add up, and no order between the pins is
+required.
+
+Modes
+-----
+
+The design has two timing modes.
+
+* ``func`` has ``scan_en`` low and every clock at its functional period.
+* ``shift`` has ``scan_en`` high and every clock at 10 ns (100 MHz), with all
+  chains shifting. ``scan_en`` is also the test enable of every clock gate, so
+  the gates are open.
+
+Every chain stays inside one clock domain and one level, and no chain ends on a
+synchronizer's first stage. Chains and their ports are listed in the
+Carbon-TXE integration notes, section Scan.
+
+Budgets
+-------
+
+Sizing
+~~~~~~
+
+A port at 100 Gb/s sends one 64-byte line every 5.12 ns, so hiding 491 ns of
+memory latency takes 96 lines in flight and 983 ns takes 192. Because a frame
+is bound only when all its lines are filled (section Frame binding), a frame of
+F lines leaves P - F lines to hide latency. At 491 ns a port needs
+P >= 96 + F. A 1,518-byte frame has 24 lines and needs P of at least 120.
+
+First synthesis (``flow/synth.tcl``, mapped cells before scan swap) gave these
+partition sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - LINES_PER_PORT
+     - Cells per partition
+     - Latency hidden for 24-line frames
+   * - 96
+     - 44,905
+     - 369 ns
+   * - 128
+     - 55,801
+     - 532 ns
+   * - 192
+     - 78,120
+     - 860 ns
+
+The top synthesized at 40,615 cells. The estimate was 24,000 per partition and
+19,000 at the top, so the whole engine is about 264,000 cells against the
+115,000 planned. The line table dominates the partition with about 80 bits per
+entry and several P-way selects.
+
+We keep P = 128, although 96 is nearer the estimate. At 96 the port falls
+below line rate at 491 ns for every frame size, and for 1,518-byte frames it
+hides only 369 ns. At 128, frames up to 24 lines keep line rate at 491 ns.
+Longer frames leave fewer lines. A 4 KB frame (64 lines) leaves 64, and a port
+sending such frames reaches about 81% of line rate at 491 ns. This is open
+(Carbon-TXE design review).
+
+Fill to MAC
+~~~~~~~~~~~
+
+The requirement allows 10 core cycles from the fill at the west pins to the
+port FIFO and 8 port cycles from there to the east pins, 20.24 ns in all, for a
+committed line at the head of its port. The table counts from the fill's
+cycle F at the pins when the fill completes a committed frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Step
+   * - F
+     - Fill on the pins, sampled at the end of the cycle (time 0)
+   * - F+1
+     - Fill pin register, payload write, fill notice to the partition
+   * - F+2
+     - Notice registered in the partition, line marked filled
+   * - F+3
+     - Frame search over the line flags (binding point)
+   * - F+4
+     - Frame bound, first line requested
+   * - F+5
+     - Send request accepted at the top
+   * - F+6
+     - Payload bank granted and read
+   * - F+7
+     - Low half loaded into the beat register
+   * - F+8
+     - Beat registered at the partition
+   * - F+9
+     - First FIFO word written (9 ns)
+   * - F+10
+     - Second FIFO word written (10 ns)
+
+From the FIFO to the pins, a pointer bit settles within 0.5 ns of its write, is
+caught by the next port edge and passes the second synchronizer flop at the
+edge after. The framer then drives its output register, one beat per port
+cycle. In the worst phase the ``sop`` beat leaves 0.5 ns plus three port
+periods after the word that starts the frame is written.
+
+* A one-line frame starts on its last word (10 ns). Its last beat leaves by
+  10 + 0.5 + 6 x 1.28 = 18.2 ns.
+* A longer frame starts once four words are in the FIFO. The second line comes
+  two cycles after the first (12 ns), so the head line's last beat leaves by
+  12 + 0.5 + 6 x 1.28 = 20.2 ns, which is 60 ps inside the bound.
+
+These figures hold on an idle port. Under load the FIFO can hold up to six
+words ahead of a new head line, which adds up to twelve beats. This is open
+(Carbon-TXE design review, case C5).
+
+Send and issue rates
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Path
+     - Capacity
+     - Needed at line rate
+   * - Split, per port
+     - 1 line per 2 cycles
+     - 1 line per 5.12 cycles
+   * - Send requests, per port
+     - 1 line per 2 cycles, 2 outstanding
+     - 1 line per 5.12 cycles
+   * - Issue and recall, all ports
+     - 1 per cycle
+     - 0.78 per cycle plus recalls
+   * - Fills
+     - 1 per cycle
+     - 0.78 per cycle
+   * - Snoops
+     - 1 per cycle
+     - 1 per cycle
+
+A send request reaches the FIFO about five cycles after it is raised. Two
+outstanding requests cover that loop and the cycles lost to fills on the
+payload bank.
+
+Bank loads
+~~~~~~~~~~
+
+The payload banks see one access per fill and one per line sent, because a send
+reads both halves at once. At line rate that is 0.78 + 0.78 = 1.56 of 4
+accesses per cycle, and 1.78 with fills at their peak of one per cycle.
+
+The version banks see a snoop, an issue and a release per line, 1 + 0.78 + 0.78
+= 2.56 of 8 accesses per cycle, plus recalls. No bank access is needed to check
+a line, because the broadcast carries every version change to the line tables.
+A stream of snoops to one bank still lets each issue or release waiting there
+in after it has lost four cycles to snoops.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The macros draw 8 mW per ``fakeram7_256x256`` and 3 mW per
+``fakeregfile_128x64``, 88 mW in all. The 3% static IR limit per rail is shared
+out as 2.0% at the top and 1.0% in each partition, since the drops add.
+
+Floorplan
+---------
+
+The sizes below are estimates. They come from the floorplan script
+(``flow/floorplan.py``) run on the first synthesis and the macro LEF views, and
+they will be replaced by the placed figures.
+
+The partition is about 9,900 um2 of cells after the swap to scan flops, so
+about 17,100 um2 of core at 58% starting utilization. We shape it about 3:1,
+roughly 229 x 75 um, so that four of them and three 8.6 um channels make a
+column of about 328 um, the height of the die. The partitions stand in that
+column on the east edge, ``u_port0`` in the north to ``u_port3`` in the south,
+each with its MAC pins and port clock on the die edge in front of it.
+
+The payload macros (33.25 x 84 um) form a north row of the four low halves and
+a south row of the four high halves. Each row holds two facing pairs (MY then
+R0) with an 18.4 um channel, so every pin edge faces a logic channel, about
+170 um wide in all. The band between the rows carries the west-to-east spine:
+link and descriptor pins at its west end, with the fill data pins beside the
+row that they write, the fill registers, the eight version-table banks
+(8.36 x 33.6 um) as four facing pairs on the band's centre line, the send
+datapath and repeaters in front of the partitions. The ring pins sit on the
+north edge over the first payload channel and the scan pins on the south edge.
+Every macro has a 2.16 um keep-out.
+
+The die comes out at about 421 x 333 um (1.27:1). Its width is set by the
+payload row, the gap to the partitions and the partition width, and its height
+by the partition column. The top's own cells and macros then fill only about
+44% of the area left to them, against a starting target of 52%. The partition
+shape will be revisited once the placed partition size is known.
+
+Partitions route on M1 to M5 with supply pins on M5, and the top routes on M1
+to M7 and joins the partitions from M6.
+
+Clocking
+--------
+
+``core_clk`` enters on the west edge and runs as a designed trunk along the
+spine to the partitions, whose internal latency comes from their timing views.
+The limits are 590 ps insertion and 100 ps skew, measured flat. The version
+table banks and their loop flops, and the payload macros, get scheduled
+offsets.
+
+* Version-table banks read early and write late. The read clock and the write
+  clock are separate macro pins (``txe_sram_vtab`` brings out both), and the
+  loop flops take the late clock with the write port.
+* Payload macros get an early clock, so that their 50 ps input hold at FF needs
+  no buffer chains.
+* Early sinks hang one buffer level above the leaves. Late sinks get inserted
+  buffers, since a buffer can only add delay.
+* Each offset has an SS and an FF value, because clock cells are nearly twice
+  as slow at SS, and each must land within 15 ps of its value at both corners.
+
+The values will come from the first placed timing and will be published as the
+skew schedule. The port clocks run short trees inside their partitions with 350 ps
+insertion and 80 ps skew. ``ring_clk`` is used at the top only.
+
+Clock gates (``txe_clock_gate`` on the ICG cell, test enable on ``scan_en``)
+sit on every line-table entry's allocation fields, the announce queue entries,
+the FIFO words and the send beat registers, 153 per partition and 8 at the top.
+
+Models
+------
+
+The coherence protocol is model-checked with two Murphi models in ``model/``,
+run by ``make model`` with rumur (C compiled with -O2 -mcx16). Each model has
+switches that are set to the design in the checked model. Changing one
+reproduces a counterexample, and each counterexample is a case in the
+testbench.
+
+Message model
+~~~~~~~~~~~~~
+
+``model/message.m`` covers the messages between the ports and the top:
+announce and split, line issue with its way choice and sharing, the ``is_`` and
+``vw_`` results, recall, fill, snoop and acknowledge, binding and send of the
+head frame, abort of the head line, and release. A message that a state does
+not expect is an error. The model also checks that lines leave in descriptor
+order, that no tag has two reads outstanding, that no line is sent with a read
+outstanding or with data older than an acknowledged snoop, that every reference
+count matches the lines that hold it, that every referenced way covers its
+line, and that every port drains.
+
+Two ports of two lines each run past five minutes, so the model is checked at
+two smaller sizes. In the first, two ports of one line each meet in a set of
+one way, which they must share. In the second (``FRAME_SIZE``), one port with
+frames of two lines uses a set of two ways. Each port has one announce credit
+and one payload slot more than it has lines.
+
+It leaves out the decision bits (a decision travels with its announce), the
+resets and the discard counter, the queues at the top (a request and its bank
+operation are one step), link backpressure and fill credits, the payload banks,
+the FIFO and the framer. It tracks the age of each slot's data against the
+snoops directly instead of counting versions.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``model/pipeline.m`` follows one version-table row of two ways cycle by cycle,
+with the read stage, the write stage and its bypass, the result and broadcast
+registers, the acknowledge countdown and the arbitration with its starvation
+rule. Two ports have one line-table entry each. Port 0 is checked in full, and
+the line of port 1 only takes and releases references, so that both ways fill
+and both request paths are busy. Versions count modulo 2. The model checks
+reference counts, that every referenced way covers its line, that the recorded
+way is the referenced way, that no requester waits past its limit, that no line
+is bound after the acknowledge of a snoop that it missed, and that no line of a
+bound frame is sent to recall.
+
+It leaves out the snoop queue (a snoop may wait in any cycle), other rows and
+banks, the per-bank pick among the ports' releases, and the rule that only
+losses to the snoop count toward going ahead of it. Its result and broadcast
+reach the line table two cycles after the bank write and its acknowledge leaves
+at W+4. The design has one more output stage and one more compare stage and
+acknowledges at W+5. What matters is that the acknowledge comes at least one
+cycle after the compare, and both keep that.
+
+Decisions
+~~~~~~~~~
+
+Writing the models forced these decisions, all of them now in the design.
+
+* ``is_`` and ``vw_`` share one ordered path per port with equal latency, and
+  an issue result is applied before a broadcast of the same cycle.
+* A new line never waits for a way. It shares one (Carbon-TXE design review,
+  case C1).
+* A frame is bound whole, and snoops after the binding point do not reach it.
+* An aborted line waits for its recall result before it leaves.
+* A stale line is recalled only after its fill has landed.
+* A fill reaches the line table only after its issue result. The link may fill
+  in the cycle after the read handshake, and the result still arrives one cycle
+  before that fill's notice.
+* A snoop is acknowledged only after every port has compared its broadcast, and
+  one cycle after the compare is enough.
+* The bank forwards its last write to the next operation on the same row.
+* A requester that has lost four cycles to the snoop takes the bank.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Switch
+     - Error found
+     - Bench case (``+test=``)
+   * - ``SPLIT_RESULTS``
+     - Line sent with data older than an acknowledged snoop (a broadcast
+       overtakes the issue result of its line)
+     - ``snoop_race``, snoops one cycle apart around the issue
+   * - ``BIND_PER_LINE`` (at ``FRAME_SIZE``)
+     - Line of a frame already on the MAC made stale
+     - ``snoop_race``, snoop after the binding point, and ``recall_frame``
+   * - ``ABORT_SKIPS_RECALL``
+     - Recall result for no line in recall
+     - ``abort``, aborted line with an open recall, then its slot reused
+   * - ``RECALL_UNFILLED``
+     - Second read outstanding on one tag
+     - ``snoop_race``, snoops between issue and fill
+   * - ``EARLY_FILL``
+     - Fill for a line still waiting for its recall result
+     - ``fill_early``, fills in the cycle after their reads
+   * - ``ACK_AT_BANK``
+     - Line sent with data older than an acknowledged snoop
+     - ``snoop_race``, completing fill right behind the acknowledge
+   * - ``ALLOCATION_WAITS``
+     - No functional error. Only the cover of a shared way fails
+     - ``refcount`` and ``snoop_race``, three lines that make a way shared
+   * - ``ACK_LATENCY`` 2
+     - Line bound after the acknowledge of a snoop that it missed
+     - ``snoop_race``, completing fill right behind the acknowledge
+   * - ``BYPASS`` off
+     - Reference count wrong after back-to-back operations on one row
+     - ``snoop_race``, 4,100 snoops to one line, and ``refcount``
+   * - ``MARK_BOUND`` on
+     - Line of a bound frame sent to recall
+     - ``snoop_race``, snoop after the binding point
+   * - ``STARVATION_RULE`` off
+     - A requester waits past its limit behind snoops
+     - ``latency``, snoops at one per cycle on the line's bank
+   * - ``RESULT_DELAY`` 1 with ``VERSION_WRITE_FIRST``
+     - Line bound after the acknowledge of a snoop that it missed (the issue
+       result lags and is applied after a later broadcast)
+     - ``snoop_race``, snoops one cycle apart around the issue
+
+Waiting for a way is a throughput fault (case C1), which the message model
+cannot show because every decision arrives in the end, so only the testbench
+covers it. ``ACK_LATENCY`` 3 passes. ``RESULT_DELAY`` 1 and
+``VERSION_WRITE_FIRST`` each pass alone. A bank operation gives either a result
+or a broadcast, so with equal latencies the two never reach the line table in
+the same cycle. Together they fail, as the row above shows.
+
+Runs
+~~~~
+
+We checked the models with rumur, four threads and a 300 s limit per run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 14 28
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Message, first size
+     - 3,252,416
+     - 119 s
+     - No error
+   * - Message, ``FRAME_SIZE``
+     - 991,320
+     - 27 s
+     - No error
+   * - Pipeline
+     - 1,100,916
+     - 49 s
+     - No error
+   * - Message, two ports of two lines
+     - 29.3 million, 4.6 million still queued
+     - 300 s
+     - Stopped at the limit
+   * - Each counterexample switch above
+     - under 20,000 (519,000 for ``ALLOCATION_WAITS``)
+     - under 6 s
+     - Error as listed
+
+Verification
+------------
+
+A Python reference model (``model/txe_ref.py``) gives the expected frames of
+each testbench case, and ``model/gen_cases.py`` writes the cases into
+``tests/cases/``. The self-checking testbench (``tb/carbon_txe_tb.sv``, run as
+``+test=NAME``) drives the scheduler, the link and the ring and checks every
+MAC stream. Its runs are ``workload``, ``snoop_race``, ``abort``,
+``recall_frame``, ``refcount``, ``port_reset``, ``core_reset``,
+``ring_reset``, ``resets_together``, ``latency``, ``fill_early`` and
+``long_frames``. The sustained ``workload`` run prints the figures
+``fill_rate_pct``, ``snoop_rate_pct`` and ``port_rate_pct`` and gives the
+activity for power. Which runs pass is recorded in the run table in ``runs/``.
