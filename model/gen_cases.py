@@ -22,6 +22,7 @@ class Case:
         self.script = []
         self.frames = []
         self.used_lines = set()
+        self.allocated = [0] * 4
 
     def op(self, op, **fields):
         record = dict(op=op, **fields)
@@ -36,6 +37,7 @@ class Case:
         self.op(OP_FRAME, port=port, bytes=nbytes, address=address, decision=decision, flags=flags,
                 delay=delay, stall_ns=stall_ns)
         self.frames.append((port, nbytes, address))
+        self.allocated[port] += frame_lines(nbytes)
         return len(self.frames) - 1
 
     def buffer(self, nbytes, region=0x3):
@@ -55,6 +57,20 @@ class Case:
         line |= target_set ^ vtab_set(line)
         assert vtab_set(line) == target_set and vtab_tag(line) == tag
         self.used_lines.add(line)
+        return line << 6
+
+    def buffer_in_row(self, target_set, tag):
+        """Sixteen lines whose sets run from a chosen set with its low four bits clear."""
+        assert target_set & 0xF == 0
+        while True:
+            high = (self.rng.getrandbits(20) | 0x80000) & 0xFFFFF
+            line = (high << 20) | (tag << 10)
+            line |= target_set ^ vtab_set(line)
+            if line & 0xF == 0:
+                break
+        span = set(range(line, line + 16))
+        assert vtab_set(line + 15) == target_set | 15 and not span & self.used_lines
+        self.used_lines |= span
         return line << 6
 
     def wait_ns(self, ns):
@@ -509,6 +525,65 @@ def refcount(seed):
     case.op(OP_WAIT_ACKS)
     case.op(OP_RELEASE, mask=0xF)
     case.wait_done()
+
+    # lines snooped in turn, each right after the refetch of the one before
+    # A line keeps the version of its own issue result, not of the later results of its port.
+    case.op(OP_MARK, value=3)
+    for port in range(4):
+        idents = [case.frame(port, 64, case.buffer(64), hold=True, strict=True) for _ in range(12)]
+        for ident in idents:
+            case.op(OP_WAIT_FILLED, frame=ident)
+        for ident in idents:
+            case.op(OP_SNOOP_FRAME, frame=ident)
+            case.op(OP_WAIT_ACKS)
+            case.wait_ns(60)
+        case.op(OP_RELEASE, mask=1 << port)
+        case.wait_done()
+
+    # two ports issue lines of the same sets of bank 0 in turn, then the older lines are snooped
+    case.op(OP_MARK, value=4)
+    for index, skew in enumerate(range(-3, 4)):
+        target = 16 * rng.randrange(64)
+        older = case.buffer_in_row(target, 0x120 + 2 * index)
+        newer = case.buffer_in_row(target, 0x121 + 2 * index)
+        first, second = 2 * (index % 2), 2 * (index % 2) + 1
+        ident = case.frame(first, 8 * 64, older + 64 * 4, hold=True, strict=True)
+        other = case.frame(second, 8 * 64, newer + 64 * (4 + skew), hold=True, strict=True)
+        case.op(OP_WAIT_FILLED, frame=ident)
+        case.op(OP_WAIT_FILLED, frame=other)
+        case.op(OP_SNOOP_FRAME, frame=ident)
+        case.op(OP_WAIT_ACKS)
+        case.op(OP_RELEASE, mask=(1 << first) | (1 << second))
+        case.wait_done()
+
+    # releases of one port land beside held lines whose sets differ in bit 9
+    case.op(OP_MARK, value=5)
+    for index in range(4):
+        targets = [rng.randrange(512) for _ in range(3)]
+        held = [case.frame(index % 3, 64, case.buffer_in_set(target | 0x200, 0x150 + index), hold=True,
+                           strict=True) for target in targets]
+        for ident in held:
+            case.op(OP_WAIT_FILLED, frame=ident)
+        for target in targets:
+            case.frame(3, 64, case.buffer_in_set(target, 0x160 + index))
+        case.wait_done(mask=0x8)
+        case.wait_ns(100)
+        for ident in held:
+            case.op(OP_SNOOP_FRAME, frame=ident)
+        case.op(OP_WAIT_ACKS)
+        case.op(OP_RELEASE, mask=0x7)
+        case.wait_done()
+
+    # two ports with long backlogs share a slow link read
+    case.op(OP_MARK, value=6)
+    case.knob(KNOB_READ_STREAK, 4)
+    case.knob(KNOB_RD_READY_PCT, 25)
+    for pair in ((0, 1), (2, 3), (1, 3), (0, 2)):
+        for port in pair:
+            case.frame(port, 32 * 64, case.buffer(32 * 64))
+        case.wait_done()
+    case.knob(KNOB_RD_READY_PCT, 100)
+    case.knob(KNOB_READ_STREAK, 0)
     case.counters(snoop_minimum=2)
     case.end()
     return case
@@ -801,6 +876,19 @@ def latency(seed):
         case.knob(KNOB_SNOOP_MODE, SNOOP_OFF)
         case.op(OP_WAIT_ACKS)
         case.knob(KNOB_SNOOP_AVOID_FRAME, 0xFFFFFFFF)
+
+    # frames of port 0 that wrap the line table, ending at each odd entry
+    # Aborted frames step the table to its last entry, and every frame here starts there.
+    case.op(OP_MARK, value=2)
+    for last in range(1, 62, 2):
+        pad = (127 - case.allocated[0]) % 128
+        while pad:
+            lines = min(pad, 64)
+            case.frame(0, 64 * lines, case.buffer(64 * lines), ABORT)
+            pad -= lines
+        nbytes = 64 * (last + 1) + rng.randint(1, 64)
+        case.frame(0, nbytes, case.buffer(nbytes))
+    case.wait_done()
     case.end()
     return case
 

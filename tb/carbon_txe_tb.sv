@@ -307,6 +307,10 @@ module carbon_txe_tb;
       for (int i = 0; i < frame.lines; i++) begin
         frame.announce_gen[i] = current_gen(frame.line + i);
         announced_line[port_key(frame.port, frame.line + i)] = 1'b1;
+        if (read_streak_limit != 0 && !unread_line.exists(port_key(frame.port, frame.line + i))) begin
+          unread_line[port_key(frame.port, frame.line + i)] = 1'b1;
+          unread_lines[frame.port]++;
+        end
         last_announce_time[frame.line + i] = now;
         if (frame.race) race_line[frame.line + i] = 1'b1;
       end
@@ -608,6 +612,13 @@ module carbon_txe_tb;
       KNOB_COMPARE_PORTS: compare_ports = value;
       KNOB_SNOOP_TAG: snoop_tag = value;
       KNOB_RELEASE_ON_ACK: release_on_ack = value;
+      KNOB_READ_STREAK: begin
+        read_streak_limit = value;
+        read_streak = 0;
+        read_streak_port = -1;
+        unread_lines = '{default: 0};
+        unread_line.delete();
+      end
       default: fail($sformatf("unknown knob %0d", which), $realtime);
     endcase
   endfunction

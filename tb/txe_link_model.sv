@@ -129,6 +129,7 @@ module txe_link_model (
     int  pick;
     longint unsigned line;
     int  offset;
+    int  read_port;
 
     now = $realtime;
     cycle++;
@@ -185,6 +186,21 @@ module txe_link_model (
         outstanding_reads++;
         reads_open[lnk_rd_tag[9:8]]++;
         link_reads++;
+
+        // Round robin between ports with lines waiting
+        if (read_streak_limit != 0) begin
+          read_port = int'(lnk_rd_tag[9:8]);
+          if (unread_line.exists(port_key(read_port, line))) begin
+            unread_line.delete(port_key(read_port, line));
+            unread_lines[read_port]--;
+          end
+          read_streak = read_port == read_streak_port ? read_streak + 1 : 1;
+          read_streak_port = read_port;
+          for (int other = 0; other < 4; other++)
+            if (other != read_port && read_streak > read_streak_limit && unread_lines[other] > read_streak_limit)
+              fail($sformatf("port %0d read %0d lines in a row while port %0d had %0d lines unread",
+                             read_port, read_streak, other, unread_lines[other]), now);
+        end
         link_reads_since_clear++;
         if (measure & MEASURE_PORTS) window_reads++;
         // One racing snoop per announced line, so recall reads are not chased forever

@@ -43,6 +43,7 @@ package txe_tb_pkg;
   localparam int KNOB_COMPARE_PORTS     = 14;
   localparam int KNOB_SNOOP_TAG         = 15;
   localparam int KNOB_RELEASE_ON_ACK    = 16;
+  localparam int KNOB_READ_STREAK       = 17;
 
   localparam int SNOOP_OFF    = 0;
   localparam int SNOOP_RANDOM = 1;
@@ -146,6 +147,13 @@ package txe_tb_pkg;
   int snoop_tag;
   int release_on_ack;
 
+  // READ ORDER
+  int read_streak_limit;                  // zero leaves the order unchecked
+  int read_streak;
+  int read_streak_port;
+  int unread_lines [4];
+  bit unread_line [longint unsigned];
+
   // STATISTICS
   longint unsigned link_reads;
   longint unsigned link_reads_since_clear;
@@ -242,6 +250,11 @@ package txe_tb_pkg;
     compare_ports = 0;
     snoop_tag = 'h1F0;
     release_on_ack = 0;
+    read_streak_limit = 0;
+    read_streak = 0;
+    read_streak_port = -1;
+    unread_lines = '{default: 0};
+    unread_line.delete();
     link_reads = 0;
     link_reads_since_clear = 0;
     snoops_since_clear = 0;
