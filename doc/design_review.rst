@@ -7,7 +7,9 @@ with the case that shows it. Findings R1 to R11 are from that review and C1 to
 C5 are cases of a second reading of the plan. The last rows are the changes
 that the design has made to the plan's architecture since, each with the case
 that it answers. Bench runs are ``tb/carbon_txe_tb.sv`` with ``+test=NAME``.
-Whether a run passes is recorded in the run table in ``runs/``.
+Whether a run passes is recorded in the run table in ``runs/``. The model runs
+are ``make model``, with the switches named in the Carbon-TXE specification,
+section Models.
 
 .. list-table::
    :header-rows: 1
@@ -93,14 +95,17 @@ Whether a run passes is recorded in the run table in ``runs/``.
      - Serious
      - A full set shares a way. The entry is shared flag, tag 9, version 12,
        count 10, and no issue ever waits
-     - ``refcount`` and ``snoop_race`` (way made shared)
+     - ``refcount`` and ``snoop_race`` (way made shared). Message model: a
+       shared way is reached, and with ``ALLOCATION_WAITS`` two ports of two
+       lines deadlock
    * - C2
      - A snoop or late fill inside a frame stops MAC valid for a memory
        latency, and the MAC underruns
      - Serious
      - Valid stays high from ``sop`` to ``eop``. A frame is sent only once
        bound (frame binding rule below)
-     - ``snoop_race`` and ``recall_frame``. The MAC monitor checks valid
+     - ``snoop_race`` and ``recall_frame``. The MAC monitor checks valid.
+       Message model with ``BIND_PER_LINE``
    * - C3
      - After a port reset the decisions of dropped announces are paired with
        new descriptors
@@ -126,13 +131,14 @@ Whether a run passes is recorded in the run table in ``runs/``.
      - Change
      - Version writes are broadcast to every line of every port. No bank read
        is needed to check a line
-     - ``snoop_race``, ``recall_frame``
+     - ``snoop_race``, ``recall_frame``. Pipeline model (ordering rule,
+       ``RESULT_LATENCY`` and ``ACK_LATENCY``)
    * - A2
      - Waiting for a free way blocks other ports (C1) and needs a wrap limit
        (R2)
      - Change
      - Share flag and 10-bit count in place of waiting
-     - ``refcount``
+     - ``refcount``. Message model, reference count and coverage invariants
    * - A3
      - The plan's age tick refetches lines that wait over about 2 us, and it
        could not touch a bound line

@@ -670,10 +670,10 @@ Models
 ------
 
 The coherence protocol is model-checked with two Murphi models in ``model/``,
-run by ``make model`` with rumur (C compiled with -O2 -mcx16). Each model has
-switches that are set to the design in the checked model. Changing one
-reproduces a counterexample, and each counterexample is a case in the
-testbench.
+run by ``make model`` with rumur (four threads, C compiled with -O2 -mcx16, a
+300 s limit per run). Each model has switches that are set to the design in
+the checked model. Changing one reproduces a counterexample, and each
+counterexample is a case in the testbench.
 
 Message model
 ~~~~~~~~~~~~~
@@ -686,7 +686,7 @@ not expect is an error. The model also checks that lines leave in descriptor
 order, that no tag has two reads outstanding, that no line is sent with a read
 outstanding or with data older than an acknowledged snoop, that every reference
 count matches the lines that hold it, that every referenced way covers its
-line, and that every port drains.
+line, and that every port can drain.
 
 Two ports of two lines each run past five minutes, so the model is checked at
 two smaller sizes. In the first, two ports of one line each meet in a set of
@@ -697,8 +697,12 @@ and one payload slot more than it has lines.
 It leaves out the decision bits (a decision travels with its announce), the
 resets and the discard counter, the queues at the top (a request and its bank
 operation are one step), link backpressure and fill credits, the payload banks,
-the FIFO and the framer. It tracks the age of each slot's data against the
-snoops directly instead of counting versions.
+the FIFO and the framer. A home write and its snoop's bank operation are one
+step, and one snoop is in flight at a time. The binding point and the send of
+the whole frame are one step, so snoops after the binding point are left to
+the pipeline model. The model tracks the age of each slot's data against the
+snoops directly instead of counting versions. A read may be served before any
+later home write, so every fill is taken to be as old as it can be.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -714,21 +718,26 @@ way is the referenced way, that no requester waits past its limit, that no line
 is bound after the acknowledge of a snoop that it missed, and that no line of a
 bound frame is sent to recall.
 
+As in the design, the model applies ``is_`` one cycle before it compares
+``vw_``, compares ``vw_`` against the registered entries, and acknowledges one
+cycle after the compare. Its three latencies (``is_`` at W+2, ``vw_`` at W+3,
+acknowledge at W+4) are each one cycle shorter than the design's (W+3, W+4,
+W+5). The design's latencies take 6.0 million states and 299 s, too close to
+the limit. Only the differences between the three decide the ordering rule.
+
 It leaves out the snoop queue (a snoop may wait in any cycle), other rows and
 banks, the per-bank pick among the ports' releases, and the rule that only
-losses to the snoop count toward going ahead of it. Its result and broadcast
-reach the line table two cycles after the bank write and its acknowledge leaves
-at W+4. The design has one more output stage and one more compare stage and
-acknowledges at W+5. What matters is that the acknowledge comes at least one
-cycle after the compare, and both keep that.
+losses to the snoop count toward going ahead of it. The link and the scheduler
+are free: a fill may come in any cycle after the line's result, and a line may
+bind in any cycle in which the frame start rule holds.
 
 Decisions
 ~~~~~~~~~
 
 Writing the models forced these decisions, all of them now in the design.
 
-* ``is_`` and ``vw_`` share one ordered path per port with equal latency, and
-  an issue result is applied before a broadcast of the same cycle.
+* A broadcast is compared no earlier than the issue result of the same bank
+  cycle is applied. The design compares it one cycle later.
 * A new line never waits for a way. It shares one (Carbon-TXE design review,
   case C1).
 * A frame is bound whole, and snoops after the binding point do not reach it.
@@ -737,8 +746,9 @@ Writing the models forced these decisions, all of them now in the design.
 * A fill reaches the line table only after its issue result. The link may fill
   in the cycle after the read handshake, and the result still arrives one cycle
   before that fill's notice.
-* A snoop is acknowledged only after every port has compared its broadcast, and
-  one cycle after the compare is enough.
+* A snoop is acknowledged only after every port has compared its broadcast.
+  One cycle after the compare is the earliest safe acknowledge, which is where
+  the design puts it, so there is no spare cycle.
 * The bank forwards its last write to the next operation on the same row.
 * A requester that has lost four cycles to the snoop takes the bank.
 
@@ -771,12 +781,22 @@ Counterexamples
    * - ``ACK_AT_BANK``
      - Line sent with data older than an acknowledged snoop
      - ``snoop_race``, completing fill right behind the acknowledge
-   * - ``ALLOCATION_WAITS``
-     - No functional error. Only the cover of a shared way fails
-     - ``refcount`` and ``snoop_race``, three lines that make a way shared
-   * - ``ACK_LATENCY`` 2
-     - Line bound after the acknowledge of a snoop that it missed
+   * - ``ALLOCATION_WAITS`` (two ports of two lines, ``HOME_WRITES`` off)
+     - Deadlock. Two committed frames of two lines on two ports each hold one
+       way of the set and wait for the other
+     - ``refcount`` and ``snoop_race``, three lines of one set that make a way
+       shared
+   * - ``ACK_LATENCY`` 3
+     - Line bound after the acknowledge of a snoop that it missed (the
+       acknowledge leaves in the compare cycle)
      - ``snoop_race``, completing fill right behind the acknowledge
+   * - ``RESULT_LATENCY`` 4
+     - Line bound after the acknowledge of a snoop that it missed (the issue
+       result lands after the broadcast of a later snoop was compared)
+     - ``snoop_race``, snoops one cycle apart around the issue
+   * - ``RESULT_LATENCY`` 5 with ``VERSION_WRITE_FIRST`` off
+     - As above, with the issue result two cycles late
+     - ``snoop_race``, snoops one cycle apart around the issue
    * - ``BYPASS`` off
      - Reference count wrong after back-to-back operations on one row
      - ``snoop_race``, 4,100 snoops to one line, and ``refcount``
@@ -786,22 +806,17 @@ Counterexamples
    * - ``STARVATION_RULE`` off
      - A requester waits past its limit behind snoops
      - ``latency``, snoops at one per cycle on the line's bank
-   * - ``RESULT_DELAY`` 1 with ``VERSION_WRITE_FIRST``
-     - Line bound after the acknowledge of a snoop that it missed (the issue
-       result lags and is applied after a later broadcast)
-     - ``snoop_race``, snoops one cycle apart around the issue
 
-Waiting for a way is a throughput fault (case C1), which the message model
-cannot show because every decision arrives in the end, so only the testbench
-covers it. ``ACK_LATENCY`` 3 passes. ``RESULT_DELAY`` 1 and
-``VERSION_WRITE_FIRST`` each pass alone. A bank operation gives either a result
-or a broadcast, so with equal latencies the two never reach the line table in
-the same cycle. Together they fail, as the row above shows.
+At the first size ``ALLOCATION_WAITS`` only fails the cover of a shared way,
+because a port of one line always completes its frame. The deadlock needs two
+frames of two lines. That size does not finish for the design, but the variant
+reaches the stuck state early. These variants pass: equal latencies of ``is_``
+and ``vw_`` (``WRITE_LATENCY`` 2 or ``RESULT_LATENCY`` 3), and an issue result
+one cycle after the compare when it is applied first (``RESULT_LATENCY`` 4 with
+``VERSION_WRITE_FIRST`` off).
 
 Runs
 ~~~~
-
-We checked the models with rumur, four threads and a 300 s limit per run.
 
 .. list-table::
    :header-rows: 1
@@ -813,23 +828,31 @@ We checked the models with rumur, four threads and a 300 s limit per run.
      - Result
    * - Message, first size
      - 3,252,416
-     - 119 s
+     - 115 s
      - No error
    * - Message, ``FRAME_SIZE``
      - 991,320
-     - 27 s
+     - 26 s
      - No error
    * - Pipeline
-     - 1,100,916
-     - 49 s
+     - 2,181,796
+     - 110 s
      - No error
    * - Message, two ports of two lines
      - 29.3 million, 4.6 million still queued
      - 300 s
      - Stopped at the limit
-   * - Each counterexample switch above
-     - under 20,000 (519,000 for ``ALLOCATION_WAITS``)
-     - under 6 s
+   * - Pipeline at the design's latencies
+     - 5,958,252
+     - 299 s
+     - No error
+   * - ``ALLOCATION_WAITS``, two ports of two lines, no home writes
+     - 12,769,781
+     - 136 s
+     - Deadlock
+   * - Each other counterexample switch above
+     - under 200,000
+     - under 5 s
      - Error as listed
 
 Verification
