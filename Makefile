@@ -13,9 +13,10 @@ help:
 	@echo "make model     protocol models (rumur)"
 	@echo "make bench     sign-off lock, design and bench groups"
 	@echo "make mutants   the same with the mutant draw"
+	@echo "make coverage  the same with line and branch coverage"
 	@echo "make place-txe_port place-carbon_txe   flow to placement"
 
-ci: mutants flow-ci flow-early ci-check
+ci: function flow-ci flow-early ci-check
 
 ci-check: build/txe_port/4_1_global.odb
 	python3 scripts/check_floorplan.py --level txe_port --odb build/txe_port/4_1_global.odb

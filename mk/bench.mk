@@ -1,7 +1,7 @@
 # TESTBENCH
 CASES_SEED ?= 1
 
-.PHONY: cases bench mutants
+.PHONY: cases bench coverage mutants function
 
 cases:
 	rm -f tests/cases/*.hex
@@ -10,5 +10,12 @@ cases:
 bench:
 	signoff run signoff/carbon_txe.toml --only lock,design,bench --out build/signoff/bench
 
+coverage:
+	signoff run signoff/carbon_txe.toml --only lock,design,bench,coverage --out build/signoff/coverage
+
 mutants:
 	signoff run signoff/carbon_txe.toml --only lock,design,bench,mutants --out build/signoff/mutants
+
+# CI runs the bench once for coverage and the mutant draw together.
+function:
+	signoff run signoff/carbon_txe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function

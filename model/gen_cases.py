@@ -31,9 +31,10 @@ class Case:
 
     # TRAFFIC
     def frame(self, port, nbytes, address, decision=COMMIT, delay=0, hold=False, latency=False,
-              race=False, strict=False, stall_ns=0):
+              race=False, strict=False, stall_ns=0, underrun=False):
         flags = (FLAG_HOLD if hold else 0) | (FLAG_LATENCY if latency else 0)
         flags |= (FLAG_RACE if race else 0) | (FLAG_STRICT if strict else 0)
+        flags |= FLAG_UNDERRUN if underrun else 0
         self.op(OP_FRAME, port=port, bytes=nbytes, address=address, decision=decision, flags=flags,
                 delay=delay, stall_ns=stall_ns)
         self.frames.append((port, nbytes, address))
@@ -91,19 +92,19 @@ class Case:
     def reset(self, mask, length_ps):
         self.op(OP_RESET, mask=mask, ps=int(length_ps))
 
-    def ring(self, register, write=False, data=0, node=NODE_ID, done=False, wait=True, minimum=0):
+    def ring(self, register, write=False, data=0, node=NODE_ID, done=False, wait=True, minimum=0, exact=None):
         flags = (1 if write else 0) | (2 if done else 0) | (4 if wait else 0)
-        self.op(OP_RING, flags=flags, node=node, register=register, data=data, minimum=minimum)
+        self.op(OP_RING, flags=flags, node=node, register=register, data=data, minimum=minimum, exact=exact)
 
-    def counters(self, ports=range(4), snoop_minimum=0, share_minimum=0):
+    def counters(self, ports=range(4), snoop_minimum=0, share_minimum=0, snoop_exact=None, share_exact=None):
         self.wait_ns(400)
         for port in ports:
             self.ring(REG_FRAME + port)
             self.ring(REG_ABORT + port)
         self.ring(REG_FETCH)
         self.ring(REG_RECALL)
-        self.ring(REG_SNOOP_HIT, minimum=snoop_minimum)
-        self.ring(REG_SHARE, minimum=share_minimum)
+        self.ring(REG_SNOOP_HIT, minimum=snoop_minimum, exact=snoop_exact)
+        self.ring(REG_SHARE, minimum=share_minimum, exact=share_exact)
 
     def clear_counters(self):
         self.ring(REG_CONTROL, write=True, data=1)
@@ -117,10 +118,10 @@ class Case:
     def encode(self, record):
         op = record["op"]
         if op == OP_FRAME:
-            a = record["port"] | (record["decision"] << 2) | record["flags"]
+            a = record["port"] | (record["decision"] << 2) | (record["flags"] & 0xFF)
+            b = (record["bytes"] - 1) | (0x8000 if record["flags"] & FLAG_UNDERRUN else 0)
             noise = self.rng.getrandbits(6)
-            return encode(op, a, record["bytes"] - 1, record["delay"] | (record["stall_ns"] << 16),
-                          record["address"] | noise)
+            return encode(op, a, b, record["delay"] | (record["stall_ns"] << 16), record["address"] | noise)
         if op in (OP_WAIT, OP_SETTLE):
             return encode(op, c=record["ps"])
         if op in (OP_WAIT_ANNOUNCED, OP_WAIT_DECIDED, OP_RELEASE):
@@ -236,7 +237,8 @@ def workload(seed):
     case.knob(KNOB_MEASURE, 0)
     case.knob(KNOB_SNOOP_MODE, SNOOP_OFF)
     case.wait_done(30000)
-    case.counters()
+    # A set holds lines of at most two pools, so no way is ever shared
+    case.counters(share_exact=0)
     case.end()
     return case
 
@@ -585,6 +587,37 @@ def refcount(seed):
     case.knob(KNOB_RD_READY_PCT, 100)
     case.knob(KNOB_READ_STREAK, 0)
     case.counters(snoop_minimum=2)
+
+    # snoops to sent lines hit nothing, snoops to held lines one way each
+    # Every line of the section has a set of its own, so no way is shared.
+    case.op(OP_MARK, value=7)
+    sets = set()
+
+    def own_set_buffer(lines):
+        while True:
+            address = case.buffer(64 * lines)
+            spans = {vtab_set((address >> 6) + index) for index in range(lines)}
+            if len(spans) == lines and not spans & sets:
+                sets.update(spans)
+                return address
+
+    sent = [case.frame(port, 4 * 64, own_set_buffer(4)) for port in range(4) for _ in range(2)]
+    case.wait_done()
+    case.clear_counters()
+    for ident in sent:
+        case.op(OP_SNOOP_FRAME, frame=ident)
+    case.op(OP_WAIT_ACKS)
+    case.counters(snoop_exact=0, share_exact=0)
+    held = [case.frame(port, 3 * 64, own_set_buffer(3), hold=True, strict=True) for port in range(4)]
+    for ident in held:
+        case.op(OP_WAIT_FILLED, frame=ident)
+    case.clear_counters()
+    for ident in held:
+        case.op(OP_SNOOP_FRAME, frame=ident)
+    case.op(OP_WAIT_ACKS)
+    case.counters(snoop_exact=3 * len(held), share_exact=0)
+    case.op(OP_RELEASE, mask=0xF)
+    case.wait_done()
     case.end()
     return case
 
@@ -889,6 +922,21 @@ def latency(seed):
         nbytes = 64 * (last + 1) + rng.randint(1, 64)
         case.frame(0, nbytes, case.buffer(nbytes))
     case.wait_done()
+
+    # issues and releases of every port crowd one bank while sparse snoops reach it
+    # A snoop far from any other must still be acknowledged without a wait.
+    case.op(OP_MARK, value=3)
+    bank = rng.randrange(8)
+    case.knob(KNOB_SNOOP_BANK, bank)
+    case.knob(KNOB_SNOOP_RATE_PCT, 5)
+    case.knob(KNOB_SNOOP_MODE, SNOOP_BANK)
+    for index in range(300):
+        for port in range(4):
+            case.frame(port, 64, case.buffer_in_set(8 * rng.randrange(128) + bank, 0x170),
+                       ABORT if index % 2 else COMMIT)
+    case.wait_done()
+    case.knob(KNOB_SNOOP_MODE, SNOOP_OFF)
+    case.op(OP_WAIT_ACKS)
     case.end()
     return case
 
@@ -923,6 +971,28 @@ def fill_early(seed):
         case.frame(port, nbytes, case.buffer(nbytes), delay=rng.randint(0, 30))
     case.wait_done()
     case.knob(KNOB_SNOOP_MODE, SNOOP_OFF)
+
+    # a long run of fills on one payload bank stalls the sends of a long frame
+    # The fills belong to aborted frames of the other ports, so only the stalled frame may be cut.
+    case.op(OP_MARK, value=3)
+    case.knob(KNOB_RD_READY_PCT, 100)
+    case.knob(KNOB_LATENCY_NS, 100)
+    case.knob(KNOB_JITTER_NS, 0)
+    case.knob(KNOB_FILL_ORDER, 0)
+    case.knob(KNOB_GEN_SAMPLE, 0)
+    case.knob(KNOB_RACE_OFFSET, 0xFFFF)
+    for port in range(4):
+        others = [other for other in range(4) if other != port]
+        case.knob(KNOB_BANK_HOLD, (sum(1 << other for other in others) << 4) | rng.randrange(4))
+        for other in others:
+            for _ in range(2):
+                case.frame(other, 4096, case.buffer(4096), ABORT)
+        case.wait_ns(400)
+        case.frame(port, 4096, case.buffer(4096), underrun=True)
+        case.op(OP_WAIT_SOP, port=port, beats=40)
+        case.knob(KNOB_BANK_HOLD, 0)
+        case.frame(port, 1500, case.buffer(1500))
+        case.wait_done()
     case.end()
     return case
 

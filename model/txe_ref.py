@@ -52,6 +52,7 @@ KNOB_COMPARE_PORTS = 14
 KNOB_SNOOP_TAG = 15
 KNOB_RELEASE_ON_ACK = 16
 KNOB_READ_STREAK = 17
+KNOB_BANK_HOLD = 18
 
 SNOOP_OFF = 0
 SNOOP_RANDOM = 1
@@ -70,6 +71,7 @@ FLAG_HOLD = 0x10
 FLAG_LATENCY = 0x20
 FLAG_RACE = 0x40
 FLAG_STRICT = 0x80
+FLAG_UNDERRUN = 0x100
 
 # RING EXPECTATION KINDS
 RING_NONE = 0
@@ -276,6 +278,11 @@ class ReferenceModel:
         state.frames.append(frame.ident)
         if decision == ABORT:
             frame.status = NEVER
+        elif flags & FLAG_UNDERRUN:
+            # A stall of its sends may cut the frame once, as an underrun
+            self.runs[len(self.runs) + 1] = 1
+            frame.status = OPEN
+            frame.run = len(self.runs)
         if state.reset_held and state.reset_synced:
             frame.held = True
             state.held.append(frame.ident)
@@ -335,6 +342,8 @@ class ReferenceModel:
             return RING_NONE, 0
         if register == REG_RECALL:
             return RING_SUM_READS, 0
+        if register in (REG_SNOOP_HIT, REG_SHARE) and record.get("exact") is not None:
+            return RING_EXACT, record["exact"]
         if register == REG_SNOOP_HIT:
             return RING_SNOOP_RANGE, record.get("minimum", 0)
         if register == REG_SHARE:

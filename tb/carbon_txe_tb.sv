@@ -612,6 +612,10 @@ module carbon_txe_tb;
       KNOB_COMPARE_PORTS: compare_ports = value;
       KNOB_SNOOP_TAG: snoop_tag = value;
       KNOB_RELEASE_ON_ACK: release_on_ack = value;
+      KNOB_BANK_HOLD: begin
+        bank_hold_mask = (value >> 4) & 'hF;
+        bank_hold_bank = value & 3;
+      end
       KNOB_READ_STREAK: begin
         read_streak_limit = value;
         read_streak = 0;
@@ -651,6 +655,7 @@ module carbon_txe_tb;
           frame.latency_probe = a[5];
           frame.race = a[6];
           frame.strict = a[7];
+          frame.underrun = b[15];
           frame.delay = int'(c[15:0]);
           frame.stall_ns = int'(c[31:16]);
           if (frame.beats != (frame.bytes + 15) / 16 || frame.empty != 16 * frame.beats - frame.bytes)

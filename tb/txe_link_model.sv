@@ -28,6 +28,7 @@ module txe_link_model (
   longint unsigned open_line[$];
   int unsigned     open_gen[$];
   longint unsigned open_cycle[$];
+  bit              open_alone[$];        // no other snoop near it, so it must not wait
   longint unsigned race_cycle[$];
   longint unsigned race_target[$];
 
@@ -38,6 +39,7 @@ module txe_link_model (
   longint unsigned snoop_line;
   int              reset_edges;
   bit              seen_reset;
+  longint unsigned last_accept_cycle;
 
   initial begin
     lnk_rd_ready = 1'b0;
@@ -53,6 +55,7 @@ module txe_link_model (
     snoop_line = 0;
     reset_edges = 0;
     seen_reset = 1'b0;
+    last_accept_cycle = 0;
     for (int t = 0; t < 1024; t++) tag_busy[t] = 1'b0;
   end
 
@@ -112,6 +115,7 @@ module txe_link_model (
     open_line.delete();
     open_gen.delete();
     open_cycle.delete();
+    open_alone.delete();
     race_cycle.delete();
     race_target.delete();
     snoop_request.delete();
@@ -221,7 +225,9 @@ module txe_link_model (
       if (lnk_snp_valid && lnk_snp_ready) begin
         open_line.push_back(snoop_line);
         open_gen.push_back(current_gen(snoop_line));
+        open_alone.push_back(open_cycle.size() == 0 && cycle > last_accept_cycle + SNOOP_ALONE_CYCLES);
         open_cycle.push_back(cycle);
+        last_accept_cycle = cycle;
         outstanding_snoops++;
         snoops_since_clear++;
         if (measure & MEASURE_PORTS) window_snoops++;
@@ -232,8 +238,14 @@ module txe_link_model (
         if (open_line.size() == 0) fail("snoop acknowledge with no snoop outstanding", now);
         else begin
           int latency_cycles;
+          bit alone;
           latency_cycles = int'(cycle - open_cycle.pop_front());
-          if (latency_cycles < 4) fail($sformatf("snoop acknowledged %0d cycles after acceptance", latency_cycles), now);
+          alone = open_alone.pop_front();
+          if (latency_cycles < SNOOP_ACK_CYCLES)
+            fail($sformatf("snoop acknowledged %0d cycles after acceptance, before %0d", latency_cycles, SNOOP_ACK_CYCLES), now);
+          else if (alone && latency_cycles != SNOOP_ACK_CYCLES)
+            fail($sformatf("snoop with no other snoop in %0d cycles acknowledged after %0d cycles, not %0d",
+                           SNOOP_ALONE_CYCLES, latency_cycles, SNOOP_ACK_CYCLES), now);
           if (latency_cycles > snoop_ack_latency_max) snoop_ack_latency_max = latency_cycles;
           ack_line.push_back(open_line.pop_front());
           ack_value.push_back(open_gen.pop_front());
@@ -267,6 +279,8 @@ module txe_link_model (
       due = 1'b0;
       if (!(fill_burst_period > 0 && (cycle % longint'(fill_burst_period)) < longint'(fill_burst_hold))) begin
         for (int i = 0; i < read_tag.size(); i++) begin
+          // Held fills of one payload bank go out back to back once the hold ends
+          if (bank_hold_mask[read_tag[i] >> 8] && (read_tag[i] & 3) == bank_hold_bank) continue;
           if (read_due[i] <= now && !held_line.exists(read_line[i])) begin
             if (!due || (fill_order == 1 && $urandom % 2 == 0)) pick = i;
             due = 1'b1;

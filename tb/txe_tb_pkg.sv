@@ -44,6 +44,7 @@ package txe_tb_pkg;
   localparam int KNOB_SNOOP_TAG         = 15;
   localparam int KNOB_RELEASE_ON_ACK    = 16;
   localparam int KNOB_READ_STREAK       = 17;
+  localparam int KNOB_BANK_HOLD         = 18;
 
   localparam int SNOOP_OFF    = 0;
   localparam int SNOOP_RANDOM = 1;
@@ -70,10 +71,14 @@ package txe_tb_pkg;
 
   // A snoop acknowledged this long before a frame's first beat must be seen in its data.
   // It covers the binding point plus up to eight FIFO words ahead of the frame.
-  localparam real BIND_ALLOWANCE_NS = 64.0;
-  localparam int  FILL_CREDITS      = 8;
-  localparam int  ANNOUNCE_CREDITS  = 16;
-  localparam int  ERROR_LIMIT       = 25;
+  localparam real BIND_ALLOWANCE_NS  = 64.0;
+  localparam int  FILL_CREDITS       = 8;
+  localparam int  SNOOP_ACK_CYCLES   = 8;
+  // A requester goes ahead of a snoop only after losing its bank to snoops in four cycles of one
+  // wait. With no other snoop for this long no wait can hold such losses, so the snoop never waits.
+  localparam int  SNOOP_ALONE_CYCLES = 16;
+  localparam int  ANNOUNCE_CREDITS   = 16;
+  localparam int  ERROR_LIMIT        = 25;
 
   // FRAME RECORD
   class txe_frame;
@@ -88,6 +93,7 @@ package txe_tb_pkg;
     bit              latency_probe;
     bit              race;
     bit              strict;
+    bit              underrun;
     int              delay;
     int              stall_ns;
     int              status;
@@ -146,6 +152,8 @@ package txe_tb_pkg;
   int compare_ports;
   int snoop_tag;
   int release_on_ack;
+  int bank_hold_mask;                     // ports whose fills on bank_hold_bank wait
+  int bank_hold_bank;
 
   // READ ORDER
   int read_streak_limit;                  // zero leaves the order unchecked
@@ -250,6 +258,8 @@ package txe_tb_pkg;
     compare_ports = 0;
     snoop_tag = 'h1F0;
     release_on_ack = 0;
+    bank_hold_mask = 0;
+    bank_hold_bank = 0;
     read_streak_limit = 0;
     read_streak = 0;
     read_streak_port = -1;
