@@ -33,6 +33,9 @@ source $platform/liberty_suppressions.tcl
 foreach lib $::env([dict get $libraries $corner]) {
   read_liberty $lib
 }
+if {$level eq "carbon_txe"} {
+  read_liberty [file dirname $build]/txe_port/txe_port_$corner.lib
+}
 
 # CONSTRAINTS
 set clock_tree 0
@@ -56,6 +59,10 @@ source $platform/setRC.tcl
 if {[$block designIsRouted 0]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # The kit has one set of extraction rules, so every corner's parasitics are the same.
+  if {$corner eq "SS"} {
+    write_spef $build/$level.spef
+  }
 } else {
   estimate_parasitics -placement
 }

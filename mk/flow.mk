@@ -4,7 +4,7 @@ LEVELS = txe_port carbon_txe
 OPENROAD = openroad -threads $(THREADS) -exit -no_init
 stage_env = LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
-.PHONY: FORCE flow-ci flow-early $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) early-$(level)) abstract-txe_port
+.PHONY: FORCE flow-ci flow-early $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) scan-$(level) cts-$(level) groute-$(level) route-$(level) final-$(level) early-$(level)) abstract-txe_port abstract-carbon_txe handoff
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -55,11 +55,59 @@ build/$(1)/stamps/place.sha: build/$(1)/4_1_global.odb $(3) FORCE
 build/$(1)/4_place.odb: build/$(1)/stamps/place.sha
 	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/4_place.log flow/place.tcl
 
+build/$(1)/stamps/scan.sha: build/$(1)/4_place.odb FORCE
+	$$(call stamp,build/$(1)/4_place.odb flow/scan_stitch.py,)
+
+build/$(1)/4_2_scan.odb: build/$(1)/stamps/scan.sha
+	$$(call stage_env,$(1)) openroad -python -exit -no_init flow/scan_stitch.py build/$(1)/4_place.odb $$@ > build/$(1)/4_2_scan.log 2>&1 || { tail -n 20 build/$(1)/4_2_scan.log; exit 1; }
+	@tail -n 30 build/$(1)/4_2_scan.log | grep '^scan_stitch' || true
+
+build/$(1)/stamps/cts.sha: build/$(1)/4_2_scan.odb $(3) FORCE
+	$$(call stamp,build/$(1)/4_2_scan.odb $(3) flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl $(5) constraints/$(1).func.sdc $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)))
+
+build/$(1)/5_cts.odb: build/$(1)/stamps/cts.sha
+	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/5_cts.log flow/cts.tcl
+
+build/$(1)/stamps/groute.sha: build/$(1)/5_cts.odb $(3) FORCE
+	$$(call stamp,build/$(1)/5_cts.odb $(3) flow/global_route.tcl constraints/$(1).func.sdc $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)))
+
+build/$(1)/6_1_groute.odb: build/$(1)/stamps/groute.sha
+	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/6_1_groute.log flow/global_route.tcl
+
+build/$(1)/stamps/droute.sha: build/$(1)/6_1_groute.odb FORCE
+	$$(call stamp,build/$(1)/6_1_groute.odb flow/detail_route.tcl,THREADS=$$(THREADS))
+
+build/$(1)/6_2_route.odb: build/$(1)/stamps/droute.sha
+	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/6_2_route.log flow/detail_route.tcl
+
+build/$(1)/stamps/finish.sha: build/$(1)/6_2_route.odb FORCE
+	$$(call stamp,build/$(1)/6_2_route.odb flow/finish.tcl,)
+
+build/$(1)/7_final.odb build/$(1)/7_final.def build/$(1)/7_final.v &: build/$(1)/stamps/finish.sha
+	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/7_finish.log flow/finish.tcl
+
+# The technology file lists its LEF paths relative to the DEF's folder.
+build/$(1)/klayout.lyt: $$(PLATFORM_DIR)/KLayout/asap7.lyt $(2)
+	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+	  --lef-files $$(TECH_LEF) $$(SC_LEF_FILES) $$(MACRO_LEF_FILES) $(2) --reference-dir build/$(1)
+
+# SRAM macros have no layout in the kit, so their cells stay empty in the stream.
+build/$(1)/7_final.gds: build/$(1)/7_final.def build/$(1)/klayout.lyt $(4)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/7_final.def \
+	  -rd in_files="$$(CELL_GDS_FILES) $(4)" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
+	  -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/7_stream.log 2>&1 || { tail -n 20 build/$(1)/7_stream.log; rm -f $$@; exit 1; }
+
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 global-$(1): build/$(1)/4_1_global.odb
 place-$(1): build/$(1)/4_place.odb
+scan-$(1): build/$(1)/4_2_scan.odb
+cts-$(1): build/$(1)/5_cts.odb
+groute-$(1): build/$(1)/6_1_groute.odb
+route-$(1): build/$(1)/6_2_route.odb
+final-$(1): build/$(1)/7_final.odb build/$(1)/7_final.gds
 
 early-$(1): build/$(1)/1_synth.v
 	signoff run signoff/$(1).toml --early build/$(1)/1_synth.v --out build/signoff/$(1).early
@@ -70,21 +118,49 @@ endef
 PARTITION_LEF = build/txe_port/txe_port.lef
 PARTITION_LIBS = build/txe_port/txe_port_SS.lib build/txe_port/txe_port_TT.lib build/txe_port/txe_port_FF.lib
 PARTITION_REPORT = build/txe_port/reports/4_place.rpt
+PARTITION_GDS = build/txe_port/7_final.gds
 
 $(eval $(call level_rules,txe_port))
-$(eval $(call level_rules,carbon_txe,$(PARTITION_LEF),$(PARTITION_LIBS) $(PARTITION_REPORT)))
+$(eval $(call level_rules,carbon_txe,$(PARTITION_LEF),$(PARTITION_LIBS) $(PARTITION_REPORT),$(PARTITION_GDS),flow/cts_top.tcl doc/clocking.rst))
 
 $(PARTITION_REPORT): build/txe_port/4_place.odb ;
 
 # PARTITION ABSTRACT
 # The script writes the LEF, then one timing view a corner, each in a session of its own.
-build/txe_port/stamps/abstract.sha: build/txe_port/4_place.odb FORCE
-	$(call stamp,build/txe_port/4_place.odb flow/abstract.tcl constraints/txe_port.func.sdc $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES),$(call settings_of,$(PNR_SETTINGS)))
+build/txe_port/stamps/abstract.sha: build/txe_port/7_final.odb FORCE
+	$(call stamp,build/txe_port/7_final.odb flow/abstract.tcl constraints/txe_port.func.sdc $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES),$(call settings_of,$(PNR_SETTINGS)))
 
 $(PARTITION_LEF) $(PARTITION_LIBS) &: build/txe_port/stamps/abstract.sha
 	$(call stage_env,txe_port) $(OPENROAD) -log build/txe_port/5_abstract.log flow/abstract.tcl
 
 abstract-txe_port: $(PARTITION_LEF) $(PARTITION_LIBS)
+
+# TOP VIEWS
+TOP_LEF = build/carbon_txe/carbon_txe.lef
+TOP_LIBS = build/carbon_txe/carbon_txe_SS.lib build/carbon_txe/carbon_txe_TT.lib build/carbon_txe/carbon_txe_FF.lib
+
+build/carbon_txe/stamps/abstract.sha: build/carbon_txe/7_final.odb $(PARTITION_LIBS) FORCE
+	$(call stamp,build/carbon_txe/7_final.odb $(PARTITION_LIBS) flow/abstract.tcl constraints/carbon_txe.func.sdc $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES),$(call settings_of,$(PNR_SETTINGS)))
+
+$(TOP_LEF) $(TOP_LIBS) &: build/carbon_txe/stamps/abstract.sha
+	$(call stage_env,carbon_txe) $(OPENROAD) -log build/carbon_txe/8_abstract.log flow/abstract.tcl
+
+abstract-carbon_txe: $(TOP_LEF) $(TOP_LIBS)
+
+# HAND-OFF
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes of each level.
+HANDOFF = build/handoff
+handoff_files = build/$(1)/7_final.gds build/$(1)/$(1).lef build/$(1)/$(1)_SS.lib build/$(1)/$(1)_TT.lib \
+  build/$(1)/$(1)_FF.lib build/$(1)/7_final.v build/$(1)/$(1).spef constraints/$(1).func.sdc constraints/$(1).shift.sdc
+
+handoff: $(call handoff_files,txe_port) $(call handoff_files,carbon_txe) doc/clocking.rst
+	@mkdir -p $(HANDOFF)/txe_port $(HANDOFF)/carbon_txe
+	cp $(call handoff_files,txe_port) $(HANDOFF)/txe_port/
+	cp $(call handoff_files,carbon_txe) doc/clocking.rst $(HANDOFF)/carbon_txe/
+	@ls -l $(HANDOFF)/*
+
+build/txe_port/txe_port.spef: $(PARTITION_LEF) ;
+build/carbon_txe/carbon_txe.spef: $(TOP_LEF) ;
 
 # CHECKS
 # CI places the partition and holds it to its constraints and taps. Every level's netlist is held

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/carbon_txe/1_synth.v"
-odb = "build/carbon_txe/4_place.odb"
+odb = "build/carbon_txe/7_final.odb"
+gds = "build/carbon_txe/7_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,7 +18,7 @@ sdc = ["constraints/carbon_txe.shift.sdc"]
 [[macro]]
 name = "txe_port"
 lef = "build/txe_port/txe_port.lef"
-gds = "build/txe_port/txe_port.gds"
+gds = "build/txe_port/7_final.gds"
 lib = { slow = "build/txe_port/txe_port_SS.lib", typical = "build/txe_port/txe_port_TT.lib", fast = "build/txe_port/txe_port_FF.lib" }
 
 [[macro]]

@@ -4,7 +4,8 @@ patience = 2
 
 [files]
 synth = "build/txe_port/1_synth.v"
-odb = "build/txe_port/4_place.odb"
+odb = "build/txe_port/7_final.odb"
+gds = "build/txe_port/7_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,29 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+read_db $build/6_2_route.odb
+set block [ord::get_db_block]
+
+# FILL
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+set flavours {}
+foreach inst [$block getInsts] {
+  if {[regexp {^TAPCELL_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} {
+    set flavours [lsort -unique [concat $flavours $flavour]]
+  }
+}
+set fillers {}
+foreach flavour $flavours {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# FINAL VIEWS
+write_db $build/7_final.odb
+write_def $build/7_final.def
+write_verilog $build/7_final.v
+puts "finish: $level filled with $fillers"
