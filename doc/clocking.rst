@@ -5,9 +5,9 @@ Carbon-TXE has six clocks. ``core_clk`` clocks the top and the core side of
 every partition, each ``port_clkN`` the FIFO read side and framer of partition
 ``u_portN``, and ``ring_clk`` the ring node at the top. The trees are built by
 ``flow/cts.tcl`` after placement, from the scan-stitched database where it
-exists, with one buffer cell (``BUFx12`` in the flops' own LVT flavour) and
-clock wires estimated on M5. This note gives the trees as built, the skew
-schedule, and how both are checked.
+exists, with clock wires estimated on M5. The partition trees and the top's
+register tree use ``BUFx12`` in the flops' own LVT flavour, so that they track
+each other across corners.
 
 Trees as built
 --------------
@@ -31,56 +31,54 @@ their own and balances them against the free registers.
 Top
 ~~~
 
-``core_clk`` runs as a designed trunk:
+The partitions' flops sit about 270 to 330 ps at SS behind their clock pins,
+and the top's registers must meet them within the 100 ps skew limit while the
+latest of both stays under 590 ps. The trunk to the partition pins is therefore
+kept as short as the placement estimate allows, and the top's registers are
+delayed to the partitions, not the other way round.
 
-* a buffer every 90 um along the spine, from the west pin to the repeater
-  column in front of the partitions,
-* from the trunk's end, one buffer midway between each pair of partitions and
-  one in front of each partition's clock pin, so that every partition is reached
-  through the same stages and wire lengths,
-* one tap from the trunk stage nearest the centre of the top's registers, which
-  feeds the top's register tree,
-* balance buffers ahead of the tap, which delay the top's registers until they
-  meet the partitions' flops.
+``core_clk`` runs as a designed trunk of ``BUFx16f`` buffers:
 
-The partitions' flops sit behind their clock pins by the clock insertion that
-the partition's timing views give (the mean of the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on ``core_clk``). Balance buffers are added while
-they reduce the larger of the two gaps at SS and FF. A buffer adds about 22 ps
-at SS and 13 ps at FF, while the partition's own tree grows less from FF to SS,
-so the gap cannot be closed at both corners at once.
+* one buffer at the west pin and one for every 110 um of spine up to the
+  partition column, which is about where a stage's wire delay equals its
+  buffer's,
+* a spine buffer in front of the column at the mean height of the four
+  partition pins,
+* one buffer midway between each pair of partitions, which drives both pins,
+  so that every partition is reached through the same stages and wire lengths.
 
-The SRAM clock pins and the late loop flops are taken off the clock before the
-tree is built, so that the tree builder does not put them on a macro tree of
-their own. The register tree below the tap, the eight gated send-beat nets and
-``ring_clk`` are then built as named clock nets. Afterwards every SRAM clock pin
-is connected to the tree by its place in the skew schedule.
+Trunk nets carry a non-default rule of double width and spacing, so that the
+router can put them on the upper layers at a lower resistance than the
+placement estimate assumes.
+
+The top's registers hang on one tap from the trunk stage nearest their centre.
+Each send-beat clock gate (``u_send``) drives 256 registers, which lie far from
+the gate. Their own tree put them up to 200 ps off the rest, so each gate is
+copied once for every 32 registers, with the copy placed among them, as in the
+partition. The register tree below the tap, the gated nets and ``ring_clk``
+are then built as named clock nets, with sink clusters of up to 30 registers
+within 50 um.
+
+The tree builder hangs the gates on a shallow tree of their own. After the tree
+is built, each gate's clock pin is moved to the register tree net that brings
+its registers to the mean arrival of the others. The SRAM clock pins and the
+late loop flops are taken off the clock before the tree is built and placed on
+the tree afterwards by the skew schedule.
+
+Balance buffers then go ahead of the tap until the mean arrival of the top's
+registers meets the partitions' flops. The partitions' flops are taken to sit
+behind their pins by the midpoint of the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``core_clk`` in the partition's timing views,
+which must therefore be written from the partition after its tree is built.
+Each balance buffer adds about 22 ps at SS and 13 ps at FF. The trunk is mostly
+wire and slows less from FF to SS than the partition's own tree, so the two
+gaps cannot both be closed. Buffers are added while the larger gap shrinks.
 
 ``port_clkN`` runs from its east pin straight to its partition, whose own tree
 gives the insertion.
 
 Skew schedule
 -------------
-
-The version-table loop (register file read, tag compare, way select, write
-data at the next write edge) had 12 ps of setup slack at SS with ideal clocks.
-The read clock is taken early and the write clock late, and the flops that
-close the loop (write stage, ``last_row``) move with the write clock, so that
-paths from them into the write port keep their timing. The payload SRAMs get an
-early clock, since their 50 ps input hold at FF is longer than the
-clock-to-output of the fill registers that feed them.
-
-Each offset is one leaf stage of the tree. A ``BUFx12`` stage with a leaf's
-load of about 20 registers takes about 30 ps at SS and 16 ps at FF, against
-22 ps and 13 ps with a light load. The loop therefore gains about 70 ps at SS
-and 38 ps at FF between read and write.
-
-Offsets are measured from the mean clock arrival of the top's own unscheduled
-registers at the same corner. An early sink is connected to the net one level
-above the leaf buffer nearest its pin. Late sinks are grouped, up to 20 nearby
-pins, and each group is put behind its own buffer with ``insert_buffer
--load_pins`` on the nearest leaf net. Every scheduled sink must land within
-15 ps of its value at SS and at FF.
 
 =============  ====================================================  =========  ======  ======
 Group          Sinks                                                 Placement  SS, ps  FF, ps
@@ -91,6 +89,53 @@ vtab loop      ``u_vtab.g_bank[*].u_bank.write_*_reg/CLK``           late       
 vtab loop      ``u_vtab.g_bank[*].u_bank.last_row[*]_reg/CLK``       late       25      14
 payload        ``u_payload.g_bank[*].u_*.u_macro/clk``               early      -28     -16
 =============  ====================================================  =========  ======  ======
+
+Offsets are measured from the mean clock arrival of the top's own unscheduled
+registers at the same corner. Every scheduled sink must land within 15 ps of
+its value at SS and at FF.
+
+The values come from the top's placed timing with ideal clocks, at SS for setup
+and FF for hold (``4_place.odb``, placement parasitics):
+
+=====================================================  ===========  ========
+Paths                                                  Check        Slack, ps
+=====================================================  ===========  ========
+register file read data to its write data              setup SS     11.9
+register file read data to ``last_row``                setup SS     15.3
+read clock to unscheduled registers                    setup SS     159
+write stage and ``last_row`` to unscheduled registers  setup SS     229
+write stage to register file write data                setup SS     30.3
+read stage to write stage                              hold FF      26.0
+fill registers to payload macro inputs                 hold FF      -8.0
+``fill_valid`` to payload macro address                setup SS     16.5
+payload macro read data to send registers              setup SS     37.3
+=====================================================  ===========  ========
+
+The version loop is the first two rows. Moving the read clock early and the
+write clock and the loop flops late gives it the sum of the two offsets, and
+costs only paths that have plenty (rows three and four). Row five is not
+affected, because both of its ends move together. The late offset is bounded by
+hold into the write stage from the unscheduled read stage: 14 ps at FF leaves
+12 ps there, above the top's hold repair margin of 6 ps, so these paths need no
+buffers. A clock buffer is about 1.8 times slower at SS than at FF, which makes
+the same offset 25 ps at SS. The read clock is taken early by as much. The loop
+then has about 62 ps of setup slack at SS, close to the top's other tight paths
+(rows eight and nine).
+
+The payload macros need 8 ps more hold at FF on their data inputs, plus the
+6 ps margin, so they are taken 16 ps early at FF, which is 28 ps at SS. The
+address path from ``fill_valid`` then lacks about 12 ps at SS, which setup
+repair must recover by buffering that net. The payload's read paths gain the
+same 28 ps.
+
+Each scheduled pin is placed on the register tree after the tree is built. An
+early pin is connected to the tree net whose arrival best meets its target at
+both corners. Late pins are grouped, up to 20 pins within 20 um, and each group
+is put behind its own ``BUFx12``, whose input goes on the tree net that brings
+the group to its target. Four rounds measure each pin's or group's delay below
+its net and correct for it, taking a stub's wire as 0.3 ps per um. A net
+farther away also costs 0.2 ps per um in the choice, for the load that the stub
+adds to it.
 
 Checking
 --------
@@ -104,13 +149,13 @@ sink to the table above.
 
 At the top, the partitions' registers are counted flat. The partition's own run
 of the script (``--write``) records, for each of its clocks, the earliest and
-latest register arrival counted from the first cell behind its clock pin. The
-top's run (``--partition``) adds these to the arrival at each partition's clock
-pin. We take the figures from the partition's own run, not from its timing
-view, because the view gives only one arc each for the shortest and the
-longest path, and because its run measures the same way as the top's. The pin's
-slew at the top differs from the partition's own driver, which moves the first
-stage by a few ps.
+latest register arrival counted from its clock pin. The delay of the driving
+cell that the partition's constraints put on the pin is left out (the arrival
+at the cells behind the pin less the wire's Elmore delay), because at the top a
+trunk buffer drives the pin. The top's run (``--partition``) adds these
+figures to the arrival at each partition's clock pin. We take them from the
+partition's own run, not from its timing view, because the view gives only one
+arc each for the shortest and the longest path.
 
 The script exits non-zero on any miss, on a missing or unreadable input, or
 when ``openroad`` fails. ``--bad-case`` moves the first schedule entry by 50 ps
@@ -124,19 +169,19 @@ Figures on placement parasitics after repair, in ps:
 ===========  ============  ==============  ==============  =======  =======
 Level        Clock         Insertion, SS   Insertion, FF   Skew SS  Skew FF
 ===========  ============  ==============  ==============  =======  =======
-txe_port     ``core_clk``  433             244             71       43
-txe_port     ``port_clk``  166             91              6        5
-carbon_txe   ``core_clk``  867             598             301      265
-carbon_txe   ``ring_clk``  197             110             25       15
+txe_port     ``core_clk``  367             205             60       34
+txe_port     ``port_clk``  246             140             15       14
 ===========  ============  ==============  ==============  =======  =======
 
-The partition meets its own limits. The partition insertion includes the
-driving cell that its constraints put on the clock pin.
+The partition figures include the 39 ps (SS) of the driving cell that its
+constraints put on the clock pin. Counted from the pin, its ``core_clk``
+registers sit 268 to 328 ps behind it at SS and 157 to 190 ps at FF.
 
-The top does not. The trunk reaches the partition pins at 267 ps at SS, the
-partitions' flops sit about 350 ps further in, and seven balance buffers then
-move the top's registers to the same point. The fill registers
-(``u_payload.fill_data``) arrive about 250 ps after the rest of the top's
-registers, and the scheduled sinks spread over 200 ps, so no offset is met.
-The register tree below the tap has to be made shallower and the fill registers'
-branch found before the schedule can be judged.
+The top does not yet pass. The trunk reaches the partition pins at about
+232 ps at SS and 166 ps at FF, so the partitions' latest flops sit at about
+560 ps at SS. Four balance buffers bring the mean of the top's registers to
+within 7 ps of the partitions' flops at both corners. The placement of the
+gate copies and scheduled pins on the tree does not converge. Gated groups
+stay up to 200 ps off the mean, the payload macros up to 340 ps late at SS, and
+late groups scatter from -60 to +100 ps around their targets. Hold repair then
+stops at its buffer limit (RSZ-0060, 11,662 buffers for 3,967 endpoints).

@@ -69,14 +69,17 @@ section Models.
    * - R8
      - 11,900 scan flops take 92% of a 140 x 58 um partition at 58%
      - Serious
-     - Partition and die resized from the first synthesis
-     - First synthesis (``runs/``) and ``scripts/check_floorplan.py``
+     - Partition and die resized from the first synthesis, then reshaped to
+       1.6:1 for routing (A8)
+     - First synthesis (``runs/``), ``scripts/check_floorplan.py`` in CI and
+       ``scripts/utilization.py`` (partition 58.0%, run P3)
    * - R9
      - An early clock offset cannot be built by inserting buffers
      - Serious
      - Early sinks one buffer level above the leaves, late ones with inserted
        buffers, SS and FF value per offset
-     - Skew-schedule script after clock tree synthesis, not yet built
+     - ``scripts/clock_check.py`` after the tree, at SS and FF. Not yet
+       passed, because no top tree has passed repair (runs T1 to T4)
    * - R10
      - The version bank load left out releases
      - Minor
@@ -171,6 +174,30 @@ section Models.
      - Per-bank release pick. Only losses to the snoop count toward going
        ahead of it
      - ``workload``, ``snoop_rate_pct`` and ``port_rate_pct``
+
+   * - A8
+     - A 3:1 partition (239.7 x 82.1 um) leaves the line table's match and
+       select vectors over the capacity of M2 and M4 in a 40 um band next to
+       the FIFO, 32,611 overflow in the placement estimate
+     - Change
+     - Partition outline 1.6:1 (178.5 x 110.2 um), 5,874 overflow. The top's
+       die becomes 0.78:1 and its starting utilization 32.6%, both open. The
+       partition still does not route after the clock tree
+     - Runs P2 and P3 (record R06), C3 and C4 (record R07)
+   * - A9
+     - A line-table entry's gated registers spread over most of the partition,
+       and one gate's tree arrived up to 270 ps after the free registers
+     - Change
+     - Each clock gate with more than 20 registers is copied, one copy a
+       group of up to 20 registers, at the group's centre (161 gates become
+       669). Skew 60 ps at SS
+     - ``scripts/clock_check.py`` on the partition, run C4
+
+Findings still without a passing test or run: C5 (FIFO queueing under load),
+the last-beat check of R11, R9 at the top, A8 (the partition does not route),
+and the fill-to-FIFO bound when two fills in a row take the head line's
+payload bank, which the bench's payload-bank stall section shows as an
+underrun of other ports' frames during a held fill burst.
 
 The Carbon-TXE specification gives the rules behind the changes, in sections
 Version table, Frame binding and Resets.

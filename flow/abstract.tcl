@@ -56,6 +56,8 @@ if {$clock_tree} {
 
 # PARASITICS
 source $platform/setRC.tcl
+# Clock nets are routed on M4 and M5, as the clock stage assumes.
+set_wire_rc -clock -layer M5
 if {[$block designIsRouted 0]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -132,10 +132,6 @@ if {$level eq "txe_port"} {
   source $flow/cts_top.tcl
 }
 
-# SCAN ORDER
-source $flow/scan_order.tcl
-order_scan_chains $block [file rootname $source].chains.txt $build/5_cts.chains.txt
-
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean register arrival once the tree is built.
 set ::clock_tree_built 1

@@ -37,17 +37,20 @@ proc pins_arrival {iterms} {
   return [dict map {corner total} $sums {expr {$total / [llength $iterms]}}]
 }
 
-# The tree net whose arrival plus a known delay comes closest to a target at both corners. A far
-# net costs 0.1 ps an um, for the stub's own delay and the load that it adds to that net.
-proc closest_net {nets point target delay} {
+# The tree net whose arrival plus the delay below it comes closest to a target at both corners,
+# from arrivals taken beforehand. The delay was measured through a stub of a known length, and a
+# stub's wire is taken as 0.3 ps an um. A far net also costs 0.2 ps an um for the load that it adds.
+proc closest_net {arrivals point target delay length} {
   set best {}
   set best_cost inf
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach entry $nets {
-    lassign $entry net location
-    set cost [expr {0.1 * [distance $location $point] / $dbu}]
-    dict for {corner value} [net_arrival $net] {
-      set cost [expr {max($cost, abs($value + [dict get $delay $corner] - [dict get $target $corner]) + 0.1 * [distance $location $point] / $dbu)}]
+  dict for {net entry} $arrivals {
+    lassign $entry location times
+    set stub [expr {double([distance $location $point]) / $dbu}]
+    set cost [expr {0.2 * $stub}]
+    dict for {corner value} $times {
+      set through [expr {[dict get $delay $corner] + 0.3 * ($stub - $length)}]
+      set cost [expr {max($cost, abs($value + $through - [dict get $target $corner]) + 0.2 * $stub)}]
     }
     if {$cost < $best_cost} {
       set best $net
@@ -55,19 +58,6 @@ proc closest_net {nets point target delay} {
     }
   }
   return $best
-}
-
-# Moves the tree input of a group (a pin, or a buffer's input) to the net that brings the group's
-# own pins to the target. The delay from net to pins is measured where the input sits now.
-proc retarget {input pins target nets} {
-  set delay [pins_arrival $pins]
-  dict for {corner value} [net_arrival [$input getNet]] {
-    dict set delay $corner [expr {[dict get $delay $corner] - $value}]
-  }
-  set net [closest_net $nets [center $input] $target $delay]
-  if {$net ne [$input getNet]} {
-    move_pins [list $input] $net
-  }
 }
 
 proc move_pins {iterms net} {
@@ -188,6 +178,15 @@ set tap_point [lindex [lsearch -inline -index 0 $trunk $tap_stage] 1]
 clock_buffer core_clk_tap $clock_buffer [list [expr {[lindex $tap_point 0] + 2 * $dbu}] [lindex $tap_point 1]] \
   $tap_stage $registers
 
+# CLOCK GATES
+# A send gate's 256 registers lie far from the gate, and its own tree put them up to 200 ps off
+# the others. Each gate is copied for every 32 nearby registers, and each copy is placed among
+# them. The copies share the enable, which then needs buffering again.
+set copies [split_clock_gates $registers 32]
+puts "cts: $copies clock gate copies"
+estimate_parasitics -placement
+repair_design
+
 # TREES
 # Named nets get a tree each. Gated nets are named too, since left out they get none. Large
 # clusters keep the register tree shallow.
@@ -220,10 +219,9 @@ set nets [tree_nets $registers]
 # shallow tree of their own. Each gate's clock pin moves to the register tree net that brings its
 # registers to the mean of the rest. Each scheduled pin likewise moves to the net that brings it to
 # the mean plus its offset. Early pins connect to such a net directly. Late pins go in groups of up
-# to 20 pins within 20 um behind a buffer of their own. Two rounds correct for the stubs' wire.
-proc schedule_target {schedule group} {
+# to 20 pins within 20 um behind a buffer of their own. Later rounds correct for the stubs' wire.
+proc schedule_target {schedule group reference} {
   set entry [lsearch -inline -index 0 $schedule $group]
-  set reference [register_mean core_clk $schedule]
   return [dict create slow [expr {[dict get $reference slow] + [lindex $entry 3]}] \
     fast [expr {[dict get $reference fast] + [lindex $entry 4]}]]
 }
@@ -283,16 +281,34 @@ foreach group [lsort -unique [lmap entry $late_pins {lindex $entry 1}]] {
 }
 puts "cts: [llength $gates] gates, $index late sink groups"
 
-foreach round {1 2} {
+# Each round measures every group first and then moves them all, so that timing is updated once.
+foreach round {1 2 3 4} {
   estimate_parasitics -placement
+  set arrivals {}
+  foreach entry $nets {
+    lassign $entry net location
+    dict set arrivals $net [list $location [net_arrival $net]]
+  }
+  set reference [register_mean core_clk $schedule]
+  set moves {}
   foreach entry $groups {
     lassign $entry group input pins
-    if {$group eq ""} {
-      set target [register_mean core_clk $schedule]
-    } else {
-      set target [schedule_target $schedule $group]
+    set target $reference
+    if {$group ne ""} {
+      set target [schedule_target $schedule $group $reference]
     }
-    retarget $input $pins $target $nets
+    set delay [pins_arrival $pins]
+    dict for {corner value} [net_arrival [$input getNet]] {
+      dict set delay $corner [expr {[dict get $delay $corner] - $value}]
+    }
+    set length [expr {double([distance [center [[[$input getNet] getFirstOutput] getInst]] [center $input]]) / $dbu}]
+    lappend moves [list $input [closest_net $arrivals [center $input] $target $delay $length]]
+  }
+  foreach move $moves {
+    lassign $move input net
+    if {$net ne [$input getNet]} {
+      move_pins [list $input] $net
+    }
   }
 }
 estimate_parasitics -placement
@@ -306,7 +322,7 @@ foreach entry $groups {
     set target $reference
   } else {
     set label "$group [[$input getInst] getName]"
-    set target [schedule_target $schedule $group]
+    set target [schedule_target $schedule $group $reference]
   }
   puts [format "cts: %s %+.1f ps from its target at SS, %+.1f ps at FF" $label \
     [expr {[dict get $found slow] - [dict get $target slow]}] [expr {[dict get $found fast] - [dict get $target fast]}]]
@@ -330,8 +346,16 @@ while {$pads < 24} {
   }]
   puts [format "cts: registers minus partition flops %.1f ps at SS, %.1f ps at FF" [dict get $gap slow] [dict get $gap fast]]
   set worst [expr {max(abs([dict get $gap slow]), abs([dict get $gap fast]))}]
+
+  # The last buffer is taken out by hand. remove_buffers with a name that matches nothing strips
+  # every buffer in the design, clock trees included.
   if {$worst >= $last_worst} {
-    remove_buffers [list $last_pad]
+    set input [[buffer_pin $last_pad INPUT] getNet]
+    set output [[buffer_pin $last_pad OUTPUT] getNet]
+    $load disconnect
+    $load connect $input
+    odb::dbInst_destroy $last_pad
+    odb::dbNet_destroy $output
     incr pads -1
     break
   }
@@ -339,16 +363,15 @@ while {$pads < 24} {
     break
   }
   if {[dict get $gap slow] + [dict get $gap fast] > 0} {
-    set load [get_pins core_clk_spine/A]
+    set load [[$block findInst core_clk_spine] findITerm A]
   } else {
-    set load [get_pins core_clk_tap/A]
+    set load [[$block findInst core_clk_tap] findITerm A]
   }
-  set net [get_nets -of_objects $load]
-  set driver [[[$block findNet [get_full_name $net]] getFirstOutput] getInst]
-  set last_pad core_clk_pad_$pads
-  insert_buffer -net $net -load_pins $load -buffer_cell $clock_buffer \
+  set driver [[[$load getNet] getFirstOutput] getInst]
+  insert_buffer -net [get_nets [[$load getNet] getName]] -load_pins [get_pins [pin_name $load]] -buffer_cell $clock_buffer \
     -location [lmap value [center $driver] {expr {double($value) / $dbu}}] \
-    -buffer_name $last_pad -net_name $last_pad
+    -buffer_name core_clk_pad_$pads -net_name core_clk_pad_$pads
+  set last_pad [[[$load getNet] getFirstOutput] getInst]
   set last_worst $worst
   incr pads
 }

@@ -213,6 +213,8 @@ for bit, (clock, order) in chains.items():
     if FIRST_STAGE.search(plain(order[-1].getName())):
         for index in range(len(order) - 2, -1, -1):
             if not FIRST_STAGE.search(plain(order[index].getName())):
+                print(f"scan_stitch: chain {bit} would end on {plain(order[-1].getName())}, "
+                      f"swapped with {plain(order[index].getName())}")
                 order[index], order[-1] = order[-1], order[index]
                 break
     if FIRST_STAGE.search(plain(order[-1].getName())):

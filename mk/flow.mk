@@ -63,7 +63,7 @@ build/$(1)/4_2_scan.odb: build/$(1)/stamps/scan.sha
 	@tail -n 30 build/$(1)/4_2_scan.log | grep '^scan_stitch' || true
 
 build/$(1)/stamps/cts.sha: build/$(1)/4_2_scan.odb $(3) FORCE
-	$$(call stamp,build/$(1)/4_2_scan.odb $(3) flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl $(5) constraints/$(1).func.sdc $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)))
+	$$(call stamp,build/$(1)/4_2_scan.odb $(3) flow/cts.tcl flow/clock_tree.tcl $(5) constraints/$(1).func.sdc $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)))
 
 build/$(1)/5_cts.odb: build/$(1)/stamps/cts.sha
 	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/5_cts.log flow/cts.tcl

@@ -2,9 +2,11 @@ Carbon-TXE runs
 ===============
 
 Each row is one run of the flow or the bench that decided something. Slack is
-at SS with 5% derates, before the clock tree (ideal clocks), on placement
-parasitics. Overflow is from a three-round global route used as a congestion
-estimate, not a routing attempt. DRC is not reached yet at either level.
+at SS with 5% derates on placement parasitics, before the clock tree (ideal
+clocks) up to run P3 and with the built tree from run C1 on. Overflow is from
+a three-round global route at an adjustment of 0.25, used as a congestion
+estimate, unless the row says otherwise. No run has reached detailed routing,
+so DRC is not reached at either level.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +71,86 @@ estimate, not a routing attempt. DRC is not reached yet at either level.
      - 0
      - not run
      - 6,171.1 (plus 24,591 SRAM)
+   * - P3 (record R06)
+     - eb45a57, 4 threads
+     - txe_port
+     - placement, 1.6:1 outline
+     - +25.9
+     - 0
+     - -9.1
+     - 5,874
+     - not run
+     - 11,378.8
+   * - P3
+     - eb45a57
+     - carbon_txe
+     - placement, against the P3 partition
+     - +11.9
+     - 0
+     - -8.9
+     - 0
+     - not run
+     - 6,467.7 (plus 24,591 SRAM)
+   * - C1 (record R07)
+     - eb45a57
+     - txe_port
+     - clock tree, 12 ps hold margin
+     - +6.4
+     - 0
+     - -30.2 (1,061 endpoints, buffer limit)
+     - not run
+     - not run
+     - 11,878 hold buffers
+   * - C3 (record R07)
+     - eb45a57 with the leaf scan order
+     - txe_port
+     - clock tree, global route
+     - +6.4
+     - 0
+     - +0.3
+     - 79,002; full route not converged
+     - not run
+     - 2,204 hold buffers
+   * - C4 (record R07)
+     - this commit
+     - txe_port
+     - clock tree, 5 ps hold margin
+     - +6.4
+     - 0
+     - -1.3 at FF (4 endpoints)
+     - see record R07
+     - not run
+     - 12,880 (10,772 hold buffers, 6.1%)
+   * - T1 (record R08)
+     - eb45a57
+     - carbon_txe
+     - clock tree, first trunk
+     - +4.9
+     - 
+     - -271 (629 endpoints)
+     - not run
+     - not run
+     - 
+   * - T4 (record R08)
+     - this commit
+     - carbon_txe
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+   * - F1
+     - eb45a57
+     - both
+     - scan flush of the stitched P2 netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 and 21 chains pass; a cut chain fails
    * - B1 (record R02)
      - 845c044
      - carbon_txe
@@ -99,8 +181,20 @@ estimate, not a routing attempt. DRC is not reached yet at either level.
      - 
      - 
      - 12 of 12 runs pass, mutants 27 of 30 and 16 of 20
+   * - B4
+     - 5322de1
+     - carbon_txe
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass, lines 100%, branches 99.7%, mutants 27 of 30 and 19 of 20
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
 in the partition). Records: ``r01_partition_sizing.rst``,
 ``r02_bench_frame_cuts.rst``, ``r03_snoop_acceptance.rst``,
-``r04_global_place_checks.rst``, ``r05_placement.rst``.
+``r04_global_place_checks.rst``, ``r05_placement.rst``,
+``r06_partition_outline.rst``, ``r07_partition_clock_and_route.rst``,
+``r08_top_clock_tree.rst``.

@@ -67,3 +67,11 @@ input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# The top's chains (bits 16 to 20) are stitched after detailed placement, and bits 0 to 15 run
+# through the partitions' own chains.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after detailed placement, in place of the RTL's tied scan outputs"

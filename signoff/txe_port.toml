@@ -28,3 +28,11 @@ input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Chains are stitched after detailed placement. scan_in feeds each chain's first SI and scan_out
+# takes its last flop in place of the RTL's tie.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after detailed placement, in place of the RTL's tied scan outputs"

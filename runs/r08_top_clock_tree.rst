@@ -1,0 +1,49 @@
+R08 Top clock tree
+==================
+
+The top's core_clk tree is built in ``flow/cts_top.tcl``: a trunk from the
+west pin along the spine, one buffer per pair of partitions and one in front
+of each partition's clock pin, a tap for the top's own registers, copies of
+the send clock gates, the scheduled sinks and balance buffers that line up the
+top's registers with the partitions' flops. Every run was on placement
+parasitics and in a scratch copy of the top placement, at 4 threads.
+
+Run T1, on the 3:1 top of run P2 and the partition's placed views, measured
+flat at the top (partitions' flops included)::
+
+    carbon_txe flat core_clk  insertion 867 / 598 ps (SS / FF), skew 301 / 265 ps
+    hold after repair -271 / -254 ps, 629 endpoints
+
+The trunk reached the partition pins at 267 ps at SS, the partitions' flops
+sit about 330 ps behind their pins, and seven balance buffers then pushed the
+top's registers to the same point. Three causes were found and fixed in the
+runs that followed:
+
+- The balance loop removed its last buffer with a name that ``insert_buffer``
+  had not created, and ``remove_buffers`` with an unmatched name removes every
+  buffer, clock trees included (9,160 in one run). The buffer is now taken out
+  by its instance.
+- The partition's views came from placement, with a 2,780 fF clock pin and a
+  clock arc of 0 to 788 ps, so the trunk was sized against a tree that did not
+  exist. Views written from the partition's tree (run C4) are used now, and
+  ``flow/abstract.tcl`` estimates clock wires on M5 as the clock stage does.
+- The flat measurement counted the partition's driving cell twice. It now
+  counts the partition from its pin.
+
+Run T4, on the 0.78:1 top of run P3, took the trunk to the partition pins in
+232 ps at SS (BUFx16f, one stage per 110 um, double width and spacing) and
+brought the top's register mean within 7 ps of the partitions' flops at both
+corners with four balance buffers. The partitions' latest flops then arrive at
+about 560 ps at SS, under the 590 ps limit. The stage still fails: the gated
+branches and scheduled sinks are moved between tree nets to meet their
+targets, and this does not converge. Gated groups stay up to 200 ps off the
+mean and payload macros up to 340 ps late at SS, and hold repair stops at the
+buffer limit::
+
+    [ERROR RSZ-0060] Max buffer count reached.   (11,662 buffers for 3,967 endpoints)
+
+The next step is a branch of its own near each version-table bank and payload
+macro for its early and late sinks, in place of a search over the whole tree.
+The skew schedule in ``doc/clocking.rst`` is derived from the placed timing of
+the version loop and the payload inputs, but no offset has been measured
+against it, because no top tree has passed repair.

@@ -9,38 +9,46 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe after placement, run P2: version-table banks in the spine between the payload rows, four partitions in the east column](runs/carbon_txe_place.png)
+![carbon_txe after placement, run P3: payload rows north and south, version-table banks in the spine, four partitions in the east column](runs/carbon_txe_place.png)
 
-The design is not signed off. It is placed at both levels, not yet routed.
+The design is not signed off. Both levels are placed, the partition has its
+clock trees, and neither level is routed: the partition's global route does
+not converge (record R07), and the top's clock tree does not pass repair
+(record R08).
 
 ## Targets and results
 
-Placement figures come from run P2 (flow scripts of commit 62bb362, RTL of
-commit 4b669ed) and bench figures from commit 26c7883. Run names refer to
-`runs/index.rst` and its records. Nothing below is a sign-off figure: no level
-is routed, and timing is before the clock tree.
+Run names refer to `runs/index.rst` and its records. Placement run P3 used the
+flow scripts of commit eb45a57 and the RTL of commit 4b669ed; the partition's
+clock tree is run C4; bench figures are from run B4 (commit 5322de1). Nothing
+below is a sign-off figure, because no level is routed and no full `signoff`
+run exists.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS, placed, before the tree | 1.0 GHz | +36.3 ps partition, +12.5 ps top | P2 |
-| port clock setup at SS, placed | 781.25 MHz | +246.3 ps partition, +270.0 ps top | P2 |
-| ring_clk setup at SS, placed | 200 MHz | +442.1 ps | P2 |
-| hold at SS and FF | closed | not judged before the clock tree | |
-| fill rate | one fill a core cycle | 100% | workload, B3 |
-| snoop rate | one invalidate a core cycle | 100% | workload, B3 |
-| port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B3 |
-| fill to FIFO | 10 core cycles | 10 cycles to the first FIFO word; the combined fill-to-MAC bound holds with 560 ps margin | latency, B3 |
-| FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B3 |
-| SLVT share | at most 35% | 0.1% of cells at synthesis, after placement not counted | P2 |
-| starting utilization | top 52%, partitions 58% | top 41.4% (open), partition 58.0% | P2 |
-| outline | about 1.25:1 | 429.9 x 358.6 um, 1.20:1 | P2 |
-| channels between partitions | at most 12 um | 8.64 um | P2 |
-| layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition | P2, CI |
-| static IR drop | 2% top, 1% partition | 1.87% and 0.15%, estimates at SS with default activity | P2 |
-| insertion delay, skew, scheduled offsets | 590/350 ps, 100/80 ps, 15 ps | no clock tree yet | |
-| hold buffers | under 10% of cell area | no clock tree yet | |
-| cells | about 24,000 a partition, 19,000 top | 61,382 a partition, 41,160 top | P2 |
-| mutants | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 | B3 |
+| core_clk setup at SS | 1.0 GHz | +6.4 ps partition after its tree; +11.9 ps top at placement | C4, P3 |
+| port clock setup at SS | 781.25 MHz | +217.7 ps partition after its tree; +284.5 ps top at placement | C4, P3 |
+| ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
+| hold at SS and FF | closed | partition +11.7 ps SS, -1.3 ps FF (4 endpoints); top not repaired | C4, T4 |
+| fill rate | one fill a core cycle | 100% | workload, B4 |
+| snoop rate | one invalidate a core cycle | 100% | workload, B4 |
+| port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
+| fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
+| FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B4 |
+| SLVT share | at most 35% | 0.0% partition after its tree, 0.3% top at placement | C4, P3 |
+| hold buffers | under 10% of cell area | 6.1% in the partition (10,772 buffers, most on scan links) | C4 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, top 32.6% (open) | P3 |
+| outline | about 1.25:1 | 368.8 x 470.9 um, 0.78:1 (open) | P3 |
+| channels between partitions | at most 12 um | 8.64 um | P3 |
+| layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
+| static IR drop | 2% top, 1% partition | 1.87% and 0.19%, estimates at SS with default activity | P3 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 367 ps and 60 ps at SS; top flat not closed (867 ps and 301 ps on the first tree) | C4, T1 |
+| port clock insertion and skew | 350 ps, 80 ps | 246 ps and 15 ps at SS | C4 |
+| scheduled offsets | within 15 ps at SS and FF | schedule published in `doc/clocking.rst`, not yet measured | T4 |
+| scan chains | every chain flushed | 4 partition chains and 21 top chains pass at 100 MHz on the stitched placed netlists; a cut chain fails | F1 |
+| cells | about 24,000 a partition, 19,000 top | 61,382 a partition, 41,160 top at synthesis | P2 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | B4 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | B4 |
 
 ## Build and test
 
@@ -52,12 +60,15 @@ committed files.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off lock, design and bench groups at the top, the partition through global placement with its constraint, macro and supply checks, the early sign-off of both levels, and the floorplan target check |
+| `make ci` | the test command that CI runs: sign-off lock, design, bench, coverage and mutant groups at the top, the partition through global placement with its constraint, macro and supply checks, the early sign-off of both levels, and the floorplan target check |
 | `make bench` | sign-off lock, design and bench groups (twelve bench runs) |
 | `make model` | the two Murphi protocol models (rumur), outside CI |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make place-txe_port`, `make place-carbon_txe` | the flow through placement; each stage saves a database under `build/LEVEL/` and reruns only when its inputs' content changes |
-| `make abstract-txe_port` | the partition's LEF and Liberty views (SS, TT, FF) that the top reads |
+| `make scan-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL` | the later stages: scan stitching, clock trees, global route with repair, detailed route, fill and GDS |
+| `make abstract-txe_port`, `make handoff` | the partition's LEF, Liberty (SS, TT, FF, one session a corner) and SPEF that the top reads; the hand-off set of both levels |
+| `make checks` | the project's own checks: four-state reset in Icarus, utilization, SLVT and hold-buffer share, flat timing in sta, clock insertion, skew and schedule, and the scan flush, each with a bad case that must fail |
+| `make signoff` | every level from the RTL to GDS, `signoff run` at the partition and then the top, and `make checks` |
 
 ## Layout of the repository
 
@@ -67,26 +78,36 @@ committed files.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | Python reference model, case generator, Murphi models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | synthesis, scan swap, floorplan, power grid, placement and abstract stages |
+| `flow/` | synthesis, scan swap, floorplan, power grid, placement, scan stitching, clock tree, routing, fill, stream and abstract stages |
+| `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review table |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
 
 ## Status
 
-The RTL is complete at full size and the bench passes all twelve runs. Both
-levels are placed with positive setup slack at SS before the clock tree. Scan
-flops are swapped in but the chains are not stitched, and no clock tree,
-routing, GDS or hand-off view exists yet. The full `signoff` run has not been
-made at either level. Only `SIGNOFF PASS` counts as signed off, and the design
-is not signed off.
+The RTL is complete at full size, the bench passes all twelve runs, and
+coverage and mutants meet their bars. Both levels are placed and their scan
+chains stitched and flushed. The partition has its clock trees within its own
+insertion and skew limits. Neither level is routed, so there is no GDS, no
+routed hand-off view and no full `signoff` run at either level. Only
+`SIGNOFF PASS` counts as signed off, and the design is not signed off.
 
-Every known miss stands in `signoff/pending` with its figure. The largest are
-the partition's routing congestion (32,611 overflow in the placement estimate),
-the top's starting utilization (41.4% against 52%, because the partition is
-twice its planned size), the workload's port rate of 98%, and the FIFO-to-pins
-latency under load (review case C5). `doc/design_review.rst` lists every review
-finding with its state.
+The partition's routing blocks the flow. At 58% starting utilization the line
+table's match and select vectors overflow M2 and M4 at its control logic, and
+after the clock tree the global route does not converge (records R06, R07).
+The top's clock tree does not pass hold repair yet (record R08). Every known
+miss stands in `signoff/pending` with its figure, and `doc/design_review.rst`
+lists every review finding with its state.
+
+The four-state reset check runs in Icarus, which rejects a few SystemVerilog
+constructs of the version table and send units; those modules are simulated
+from Yosys's plain Verilog of them, and the script lists the rejected lines on
+every run. Three general mutants (1, 8, 13) and one control mutant (106)
+survive. Each changes only a choice that the specification leaves free (slot
+choice, the FIFO's usable depth, a write half a cycle early behind a valid
+flag) or state that reset recomputes, so the bench has no check from the
+specification that reaches them.
 
 The protocol models (`make model`) are described in the specification, section
 Models. They run outside CI.
