@@ -608,33 +608,33 @@ out as 2.0% at the top and 1.0% in each partition, since the drops add.
 Floorplan
 ---------
 
-The sizes below are estimates. They come from the floorplan script
-(``flow/floorplan.py``) run on the first synthesis and the macro LEF views, and
-they will be replaced by the placed figures.
+The sizes below come from the floorplan script (``flow/floorplan.py``) on the
+synthesized netlists of commit 4b669ed and the macro LEF views, placement run
+P3.
 
-The partition is about 9,900 um2 of cells after the swap to scan flops, so
-about 17,100 um2 of core at 58% starting utilization. We shape it about 3:1,
-roughly 229 x 75 um, so that four of them and three 8.6 um channels make a
-column of about 328 um, the height of the die. The partitions stand in that
-column on the east edge, ``u_port0`` in the north to ``u_port3`` in the south,
-each with its MAC pins and port clock on the die edge in front of it.
+The partition is about 9,850 um2 of cells after the swap to scan flops, so
+about 17,000 um2 of core at 58% starting utilization. It is shaped 1.6:1,
+178.5 x 110.2 um. A 3:1 shape would let four partitions and three channels span
+the height of a 1.25:1 die, but it overflowed M2 and M4 at the line table's
+control logic (run record R06). The partitions stand in a column on the east
+edge, ``u_port0`` in the north to ``u_port3`` in the south, 8.64 um apart, each
+with its MAC pins and port clock on the die edge in front of it.
 
 The payload macros (33.25 x 84 um) form a north row of the four low halves and
 a south row of the four high halves. Each row holds two facing pairs (MY then
-R0) with an 18.4 um channel, so every pin edge faces a logic channel, about
-170 um wide in all. The band between the rows carries the west-to-east spine:
-link and descriptor pins at its west end, with the fill data pins beside the
-row that they write, the fill registers, the eight version-table banks
-(8.36 x 33.6 um) as four facing pairs on the band's centre line, the send
-datapath and repeaters in front of the partitions. The ring pins sit on the
-north edge over the first payload channel and the scan pins on the south edge.
-Every macro has a 2.16 um keep-out.
+R0) with an 18.4 um channel, so every pin edge faces a logic channel. The band
+between the rows carries the west-to-east spine: link and descriptor pins at
+its west end, with the fill data pins beside the row that they write, the fill
+registers, the eight version-table banks (8.36 x 33.6 um) as four facing pairs
+on the band's centre line, the send datapath and repeaters in front of the
+partitions. The ring pins sit on the north edge over the first payload channel
+and the scan pins on the south edge. Every macro has a 2.16 um keep-out.
 
-The die comes out at about 421 x 333 um (1.27:1). Its width is set by the
-payload row, the gap to the partitions and the partition width, and its height
-by the partition column. The top's own cells and macros then fill only about
-44% of the area left to them, against a starting target of 52%. The partition
-shape will be revisited once the placed partition size is known.
+The partition column, 466.6 um tall, sets the die's height, so the die comes
+out at 368.8 x 470.9 um (0.78:1) and the top's own cells and macros fill only
+32.6% of the area left to them, against a starting target of 52%. Both targets
+are open. They can be met together only with a partition of about the planned
+shape, which needs fewer wires at the line table's control logic.
 
 Partitions route on M1 to M5 with supply pins on M5, and the top routes on M1
 to M7 and joins the partitions from M6.

@@ -141,6 +141,16 @@ so DRC is not reached at either level.
      - not run
      - not run
      - 
+   * - X1
+     - f02a1f0
+     - carbon_txe
+     - four-state reset check in Icarus (``make check-reset``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass; the bad case (a reset removed) fails with 424 unknown values
    * - F1
      - eb45a57
      - both

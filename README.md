@@ -46,6 +46,7 @@ run exists.
 | port clock insertion and skew | 350 ps, 80 ps | 246 ps and 15 ps at SS | C4 |
 | scheduled offsets | within 15 ps at SS and FF | schedule published in `doc/clocking.rst`, not yet measured | T4 |
 | scan chains | every chain flushed | 4 partition chains and 21 top chains pass at 100 MHz on the stitched placed netlists; a cut chain fails | F1 |
+| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | X1 |
 | cells | about 24,000 a partition, 19,000 top | 61,382 a partition, 41,160 top at synthesis | P2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | B4 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | B4 |
