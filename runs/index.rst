@@ -118,7 +118,7 @@ so DRC is not reached at either level.
      - +6.4
      - 0
      - -1.3 at FF (4 endpoints)
-     - see record R07
+     - 18,246
      - not run
      - 12,880 (10,772 hold buffers, 6.1%)
    * - T1 (record R08)
@@ -141,6 +141,26 @@ so DRC is not reached at either level.
      - not run
      - not run
      - 
+   * - E1, L1 (record R07)
+     - this commit
+     - txe_port
+     - ``signoff --early`` and the logic groups on run C4's database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lock, placement, constrained, exceptions, sdc, equiv, structure and crossings pass
+   * - E2, L2
+     - this commit
+     - carbon_txe
+     - ``signoff --early`` and the logic groups on the stitched P3 database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lock, placement, constrained, exceptions, sdc, equiv, structure and crossings pass
    * - X1
      - f02a1f0
      - carbon_txe

@@ -46,12 +46,23 @@ by the same three-round estimate.
      - 65.2%
      - 5,874
      - +25.9
+   * - 1.2 (later, commit f02a1f0)
+     - 154.4 x 127.4
+     - 62.4%
+     - 57.2%
+     - 3,034
+     - +28.7
 
 At 2.0 the placer inflated cells by 17% for routability and packed the rest,
 so the band stayed as crowded as before. At 1.6 it inflated them by 9% and the
 horizontal demand fell by 16%. We kept 1.6 (``PARTITION_ASPECT`` in
 ``flow/settings.mk``) and took the 1.6 run's databases as run P3 of the
 partition.
+
+A later placement at 1.2:1 continued the trend (3,034 overflow). It was not
+adopted, because the partition still has to pass its clock tree (record R07),
+where the overflow grows, and a 1.2:1 partition would make the top's column
+about 534 um tall.
 
 The cost is at the top. The partition column is now 466.6 um tall, so the
 top's core grows to fit it: die 368.8 x 470.9 um (aspect 0.78 against about

@@ -62,7 +62,10 @@ wire length by 13%. The partition then did not route:
 
 The same placement before the tree had 5,874 in three rounds at 0.25. We took
 the leaf order out again (run C4 keeps the chains by location) and accept the
-hold buffers, which stay under the 10% area target. A full global route of the
+hold buffers, which stay under the 10% area target. Run C4's tree reads 18,246
+overflow in three rounds at 0.25 (M2 83.6%, M3 79.0%, M4 74.8%, M5 57.0%),
+a quarter of run C3's but three times the placed estimate, so C4 was not taken
+into the full global route either. A full global route of the
 placed database before the tree (run G0, 50 rounds at 0.25) was stopped after
 28 rounds to free the machine for C2.
 
@@ -73,6 +76,17 @@ A placement of the same netlist at 52% starting utilization in place of 58%
 (4 threads, scratch folder) gave 5,427 overflow in three rounds against 5,874.
 The overflow is local, at the line table's control logic, and not a matter of
 total area, so the partition stays at 58%.
+
+Sign-off on the tree
+--------------------
+
+The sign-off command's early groups pass on run C4's database (run E1:
+placement taps, constrained endpoints, exceptions and SDC at 73,636 timed
+endpoints), and so do its logic groups, judged on the same database with
+``-D stage=5_cts`` (run L1): equivalence with the synthesized netlist in
+functional mode (scan outputs not compared), structure, and the partition's
+clock crossings once its four ``[[crossing]]`` entries were written (5,794
+crossings were unlisted before them).
 
 State
 -----

@@ -2,9 +2,13 @@ include = "signoff/carbon_txe.limits.toml"
 design = "designs/carbon_txe.json"
 patience = 4
 
+# An earlier stage's database can be judged with -D stage=5_cts, for example.
+[vars]
+stage = "7_final"
+
 [files]
 synth = "build/carbon_txe/1_synth.v"
-odb = "build/carbon_txe/7_final.odb"
+odb = "build/carbon_txe/$stage.odb"
 gds = "build/carbon_txe/7_final.gds"
 
 [[mode]]
@@ -75,3 +79,59 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after detailed placement, in place of the RTL's tied scan outputs"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["lnk_rd_addr[0]", "lnk_rd_addr[1]", "lnk_rd_addr[2]", "lnk_rd_addr[3]", "lnk_rd_addr[4]", "lnk_rd_addr[5]"]
+reason = "line reads are 64-byte aligned, so address bits 5:0 are always 0 (Carbon-TXE interface, line read port)"
+
+[[allow]]
+what = "unread_input"
+names = ["dsc_data[0]", "dsc_data[1]", "dsc_data[2]", "dsc_data[3]", "dsc_data[4]", "dsc_data[5]", "dsc_data[46]", "dsc_data[47]", "dsc_data[48]", "dsc_data[49]", "dsc_data[50]", "dsc_data[51]", "dsc_data[52]", "dsc_data[53]", "dsc_data[54]", "dsc_data[55]", "dsc_data[56]", "dsc_data[57]", "dsc_data[58]", "dsc_data[59]", "dsc_data[60]", "dsc_data[61]", "dsc_data[62]", "dsc_data[63]", "dsc_data[64]", "dsc_data[65]", "dsc_data[66]", "dsc_data[67]", "dsc_data[68]", "dsc_data[69]", "dsc_data[70]", "dsc_data[71]", "dsc_data[72]", "dsc_data[73]", "dsc_data[74]", "dsc_data[75]", "dsc_data[76]", "dsc_data[77]", "dsc_data[78]", "dsc_data[79]", "dsc_data[80]", "dsc_data[81]", "dsc_data[82]", "dsc_data[83]", "dsc_data[84]", "dsc_data[85]", "dsc_data[86]", "dsc_data[87]", "dsc_data[88]", "dsc_data[89]", "dsc_data[90]", "dsc_data[91]", "dsc_data[92]", "dsc_data[93]", "dsc_data[94]", "dsc_data[95]", "dsc_data[96]", "dsc_data[97]", "dsc_data[98]", "dsc_data[99]", "dsc_data[100]", "dsc_data[101]", "dsc_data[102]", "dsc_data[103]", "dsc_data[104]", "dsc_data[105]", "dsc_data[106]", "dsc_data[107]", "dsc_data[108]", "dsc_data[109]", "dsc_data[110]", "dsc_data[111]"]
+reason = "record bits 111:46 are reserved and bits 5:0 of the buffer address are ignored, since buffers are 64-byte aligned (Carbon-TXE interface, descriptor records)"
+
+[[allow]]
+what = "unread_input"
+names = ["lnk_snp_addr[0]", "lnk_snp_addr[1]", "lnk_snp_addr[2]", "lnk_snp_addr[3]", "lnk_snp_addr[4]", "lnk_snp_addr[5]"]
+reason = "a snoop invalidates a 64-byte line, so address bits 5:0 are ignored (Carbon-TXE interface, snoop port)"
+
+# CLOCK CROSSINGS
+# Crossings inside the partitions are judged in the partition's own run.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.clear_seen_reg", "u_ring.clear_toggle_reg", "u_ring.snapshot_request_reg", "u_ring.snapshot_seen_reg"]
+reason = "toggle handshakes between ring_clk and core_clk for the counter clear and the counter snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot_held[*]_reg"]
+to = ["u_ring.snapshot[*]_reg"]
+reason = "snapshot counters are held in core_clk until the ring side has seen the snapshot toggle through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1_reg", "u_ring_reset_sync.stage2_reg"]
+modes = ["func"]
+reason = "raw ring reset, asserted at once and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_reg", "u_core_reset_sync.stage2_reg"]
+modes = ["func"]
+reason = "raw core reset, asserted at once and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "port_rst_n*"]
+to = ["u_port*.core_rst_n", "u_port*.port_rst_n"]
+modes = ["func"]
+reason = "raw resets go to each partition, which synchronizes them into both of its clock domains; the partition's own run judges those synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2_reg"]
+modes = ["func"]
+reason = "the ring node sees the core domain's reset through its own two-flop synchronizer, so that it stops the handshakes while the core side is in reset"

@@ -46,6 +46,7 @@ run exists.
 | port clock insertion and skew | 350 ps, 80 ps | 246 ps and 15 ps at SS | C4 |
 | scheduled offsets | within 15 ps at SS and FF | schedule published in `doc/clocking.rst`, not yet measured | T4 |
 | scan chains | every chain flushed | 4 partition chains and 21 top chains pass at 100 MHz on the stitched placed netlists; a cut chain fails | F1 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | pass at both levels on the databases before routing (scan outputs not compared) | L1, L2 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | X1 |
 | cells | about 24,000 a partition, 19,000 top | 61,382 a partition, 41,160 top at synthesis | P2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | B4 |
@@ -66,10 +67,10 @@ committed files.
 | `make model` | the two Murphi protocol models (rumur), outside CI |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make place-txe_port`, `make place-carbon_txe` | the flow through placement; each stage saves a database under `build/LEVEL/` and reruns only when its inputs' content changes |
-| `make scan-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL` | the later stages: scan stitching, clock trees, global route with repair, detailed route, fill and GDS |
-| `make abstract-txe_port`, `make handoff` | the partition's LEF, Liberty (SS, TT, FF, one session a corner) and SPEF that the top reads; the hand-off set of both levels |
+| `make scan-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL` | the later stages: scan stitching, clock trees, global route with repair, detailed route, fill and GDS; the partition has run through its clock tree, and no level has completed global route yet |
+| `make abstract-txe_port`, `make handoff` | the partition's LEF, Liberty (SS, TT, FF, one session a corner) and SPEF that the top reads; the hand-off set of both levels; needs the routed levels, so not yet run |
 | `make checks` | the project's own checks: four-state reset in Icarus, utilization, SLVT and hold-buffer share, flat timing in sta, clock insertion, skew and schedule, and the scan flush, each with a bad case that must fail |
-| `make signoff` | every level from the RTL to GDS, `signoff run` at the partition and then the top, and `make checks` |
+| `make signoff` | every level from the RTL to GDS, `signoff run` at the partition and then the top, and `make checks`; not yet run, because no level routes |
 
 ## Layout of the repository
 
