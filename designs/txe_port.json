@@ -55,6 +55,9 @@
       "rtl/carbon_txe.sv",
       "rtl/models/fakeram7_256x256.sv",
       "rtl/models/fakeregfile_128x64.sv",
+      "tb/txe_tb_pkg.sv",
+      "tb/txe_link_model.sv",
+      "tb/txe_mac_monitor.sv",
       "tb/carbon_txe_tb.sv"
     ],
     "inc": [],

@@ -161,6 +161,26 @@ so DRC is not reached at either level.
      - 
      - 
      - lock, placement, constrained, exceptions, sdc, equiv, structure and crossings pass
+   * - G1, L4
+     - this commit
+     - carbon_txe
+     - sign-off size, gatesim and rtl on the stitched P3 database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - size, gatesim (12 runs on the synthesized and the stitched netlist) and rtl pass
+   * - G2, L3, Y1
+     - this commit
+     - txe_port
+     - sign-off bench, gatesim, size, rtl, placement and grid on run C4's database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass; gatesim first failed to build, because the partition's bench list lacked three bench files
    * - X1
      - f02a1f0
      - carbon_txe

@@ -47,6 +47,7 @@ run exists.
 | scheduled offsets | within 15 ps at SS and FF | schedule published in `doc/clocking.rst`, not yet measured | T4 |
 | scan chains | every chain flushed | 4 partition chains and 21 top chains pass at 100 MHz on the stitched placed netlists; a cut chain fails | F1 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass at both levels on the databases before routing (scan outputs not compared) | L1, L2 |
+| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the databases before routing | G1, G2, L3, L4 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | X1 |
 | cells | about 24,000 a partition, 19,000 top | 61,382 a partition, 41,160 top at synthesis | P2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | B4 |
