@@ -11,8 +11,10 @@ around it.
 Pin sides
 ---------
 
-The block is about 421 x 333 um (an estimate until the first placement), with
-the link on the west edge and the MACs on the east.
+The block is 368.8 x 470.9 um at placement run P3, with the link on the west
+edge and the MACs on the east. The outline will change when the partition's
+routing is solved (run record R07), so the chip floorplan should not be fixed
+to it yet.
 
 .. list-table::
    :header-rows: 1
