@@ -60,9 +60,8 @@ horizontal demand fell by 16%. We kept 1.6 (``PARTITION_ASPECT`` in
 partition.
 
 A later placement at 1.2:1 continued the trend (3,034 overflow). It was not
-adopted, because the partition still has to pass its clock tree (record R07),
-where the overflow grows, and a 1.2:1 partition would make the top's column
-about 534 um tall.
+adopted: after its clock tree it read 34,006 against 18,246 at 1.6:1 (record
+R07), and a 1.2:1 partition would make the top's column about 534 um tall.
 
 The cost is at the top. The partition column is now 466.6 um tall, so the
 top's core grows to fit it: die 368.8 x 470.9 um (aspect 0.78 against about

@@ -65,7 +65,10 @@ the leaf order out again (run C4 keeps the chains by location) and accept the
 hold buffers, which stay under the 10% area target. Run C4's tree reads 18,246
 overflow in three rounds at 0.25 (M2 83.6%, M3 79.0%, M4 74.8%, M5 57.0%),
 a quarter of run C3's but three times the placed estimate, so C4 was not taken
-into the full global route either. A full global route of the
+into the full global route either. The 1.2:1 placement of record R06, taken
+through the same scan and clock stages in a scratch folder, read 34,006 after
+its tree (M3 and M5 now overflowing too), so a squarer outline does not help
+once the tree is in. A full global route of the
 placed database before the tree (run G0, 50 rounds at 0.25) was stopped after
 28 rounds to free the machine for C2.
 
