@@ -867,4 +867,8 @@ MAC stream. Its runs are ``workload``, ``snoop_race``, ``abort``,
 ``ring_reset``, ``resets_together``, ``latency``, ``fill_early`` and
 ``long_frames``. The sustained ``workload`` run prints the figures
 ``fill_rate_pct``, ``snoop_rate_pct`` and ``port_rate_pct`` and gives the
-activity for power. Which runs pass is recorded in the run table in ``runs/``.
+activity for power. The ``long_frames`` run ends with a section at half the
+port clock rate, since only a slow MAC side fills the port FIFO to its limit,
+where a line may be requested only while the FIFO has room for its two words
+and for the words still owed. Which runs pass is recorded in the run table in
+``runs/``.

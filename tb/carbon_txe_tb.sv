@@ -16,6 +16,7 @@ module carbon_txe_tb;
   logic       ring_rst_n;
   real        core_half;
   real        port_phase [4];
+  real        port_half [4];
 
   // DESCRIPTORS
   logic         dsc_valid;
@@ -183,15 +184,16 @@ module carbon_txe_tb;
     core_period_ns = period;
     port_period_ns = PORT_PERIOD_NS;
     for (int p = 0; p < 4; p++) port_phase[p] = 0.05 + real'((seed * 397 + p * 311) % 1280) / 1000.0;
+    for (int p = 0; p < 4; p++) port_half[p] = PORT_PERIOD_NS / 2.0;
     timeout_ns = 100000.0;
     load_case();
 
     fork
       forever #(core_half) core_clk = ~core_clk;
-      begin #(port_phase[0]); forever #(PORT_PERIOD_NS / 2.0) port_clk[0] = ~port_clk[0]; end
-      begin #(port_phase[1]); forever #(PORT_PERIOD_NS / 2.0) port_clk[1] = ~port_clk[1]; end
-      begin #(port_phase[2]); forever #(PORT_PERIOD_NS / 2.0) port_clk[2] = ~port_clk[2]; end
-      begin #(port_phase[3]); forever #(PORT_PERIOD_NS / 2.0) port_clk[3] = ~port_clk[3]; end
+      begin #(port_phase[0]); forever #(port_half[0]) port_clk[0] = ~port_clk[0]; end
+      begin #(port_phase[1]); forever #(port_half[1]) port_clk[1] = ~port_clk[1]; end
+      begin #(port_phase[2]); forever #(port_half[2]) port_clk[2] = ~port_clk[2]; end
+      begin #(port_phase[3]); forever #(port_half[3]) port_clk[3] = ~port_clk[3]; end
       begin #(0.3); forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk; end
       watchdog();
     join_none
@@ -219,6 +221,7 @@ module carbon_txe_tb;
     $display("RUN %s seed %0d core %0.3f ns port phases %0.3f %0.3f %0.3f %0.3f ns", test, seed, period,
              port_phase[0], port_phase[1], port_phase[2], port_phase[3]);
     run_script();
+    if (test == "long_frames") slow_ports();
     finish_run();
   end
 
@@ -226,7 +229,8 @@ module carbon_txe_tb;
   // A run (+test=NAME) plays tests/cases/NAME.script.hex and checks the MAC streams against
   // tests/cases/NAME.expect.hex, both from model/gen_cases.py. The cases fix the frames, their
   // decisions, resets, directed snoops, link holds and knobs. Background snoops, latency jitter,
-  // read backpressure and reserved descriptor bits come from $urandom.
+  // read backpressure and reserved descriptor bits come from $urandom. The long_frames run ends
+  // with a section of the bench's own at slow port clocks.
   task automatic load_case();
     int count;
     for (int i = 0; i < SCRIPT_DEPTH; i++) script[i] = '0;
@@ -757,6 +761,40 @@ module carbon_txe_tb;
         default: fail($sformatf("unknown script record %h", record), $realtime);
       endcase
     end
+  endtask
+
+  // SLOW PORTS
+  // At the specified port rate the port FIFO drains too fast to fill up. Port clocks at half rate
+  // fill it to its limit, where a line may be requested only while the FIFO has room for its
+  // words and those still owed. A lost or overwritten word shows in the frame checks.
+  function automatic void add_frame(int port, int bytes, longint unsigned line);
+    txe_frame frame = new;
+    frame.id = frames.size();
+    frame.port = port;
+    frame.status = MUST;
+    frame.bytes = bytes;
+    frame.lines = (bytes + 63) / 64;
+    frame.beats = (bytes + 15) / 16;
+    frame.empty = 16 * frame.beats - bytes;
+    frame.line = line;
+    frame.address = line << 6;
+    frame.decision = COMMIT;
+    frame.queued = 1'b1;
+    frames.push_back(frame);
+    port_order[port].push_back(frame.id);
+    announce_q[port].push_back(frame.id);
+  endfunction
+
+  task automatic slow_ports();
+    int sizes [6] = '{4096, 1500, 2080, 4096, 2064, 100};
+    $display("MARK slow ports at %0.1f ns", $realtime);
+    knob(KNOB_LATENCY_NS, 100);
+    knob(KNOB_JITTER_NS, 0);
+    for (int p = 0; p < 4; p++) port_half[p] = PORT_PERIOD_NS;
+    for (int index = 0; index < 6; index++)
+      for (int p = 0; p < 4; p++) add_frame(p, sizes[(index + p) % 6], {4'h5, 12'(p), 24'(index << 8)});
+    wait_done('hF, 20000);
+    for (int p = 0; p < 4; p++) port_half[p] = PORT_PERIOD_NS / 2.0;
   endtask
 
   // WATCHDOG

@@ -51,7 +51,7 @@ run exists.
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | X1 |
 | cells | about 24,000 a partition, 19,000 top | 61,382 a partition, 41,160 top at synthesis | P2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | B4 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | B4 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | B5 |
 
 ## Build and test
 
@@ -106,11 +106,14 @@ lists every review finding with its state.
 The four-state reset check runs in Icarus, which rejects a few SystemVerilog
 constructs of the version table and send units; those modules are simulated
 from Yosys's plain Verilog of them, and the script lists the rejected lines on
-every run. Three general mutants (1, 8, 13) and one control mutant (106)
-survive. Each changes only a choice that the specification leaves free (slot
-choice, the FIFO's usable depth, a write half a cycle early behind a valid
-flag) or state that reset recomputes, so the bench has no check from the
-specification that reaches them.
+every run. Two general mutants (1, 8) and one control mutant (106) survive.
+Mutant 1 changes which free slot a line takes, which the specification leaves
+free (tags and send timing differ, every checked figure is the same). Mutants 8
+and 106 are equivalent: 8 writes a free entry's allocation fields half a cycle
+early behind its valid flag, and 106 leaves one flop out of reset that the
+reset recomputes from cleared state on its second edge. A scratch bench that
+hashed every top-level output on every clock edge over all twelve runs saw no
+difference for either.
 
 The protocol models (`make model`) are described in the specification, section
 Models. They run outside CI.
