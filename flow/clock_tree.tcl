@@ -144,6 +144,22 @@ proc view_latency {path pin} {
 # CLOCK GATE SPLITTING
 # A gate whose registers are spread over the block is copied, one copy for each group of nearby
 # registers, so that every gated net stays local and the gates can be balanced as ordinary sinks.
+# Cuts sinks {x y pin} into the given number of compact groups, always across the longer side.
+proc bisect {sinks parts} {
+  if {$parts < 2} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {int(round([llength $sinks] * double($low_parts) / $parts))}]
+  return [concat [bisect [lrange $sinks 0 [expr {$cut - 1}]] $low_parts] \
+    [bisect [lrange $sinks $cut end] [expr {$parts - $low_parts}]]]
+}
+
 proc split_clock_gates {clock_net group_size} {
   set block [ord::get_db_block]
   set copies 0
@@ -164,10 +180,9 @@ proc split_clock_gates {clock_net group_size} {
     if {$count < 2} {
       continue
     }
-    set sinks [lsort -integer -index 0 $sinks]
-    set size [expr {int(ceil([llength $sinks] / double($count)))}]
+    set groups [bisect $sinks $count]
     for {set index 0} {$index < $count} {incr index} {
-      set group [lrange $sinks [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+      set group [lindex $groups $index]
       set x 0
       set y 0
       foreach sink $group {

@@ -123,7 +123,8 @@ if {$level eq "txe_port"} {
     -buf_list $clock_buffer \
     -sink_clustering_enable \
     -sink_clustering_size 24 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_max_diameter 20 \
+    -apply_ndr none \
     -dont_use_dummy_load \
     -repair_clock_nets
   set_propagated_clock [all_clocks]
@@ -162,6 +163,94 @@ proc tree_figures {schedule} {
     }
   }
   return $figures
+}
+
+# SCAN ORDER FOR HOLD
+# SI has little hold slack (QN reaches it in about 30 ps at FF, against 10 ps of uncertainty and a
+# positive hold time), so a link fails wherever the next flop is clocked later than its
+# predecessor. Each run of consecutive flops in the location order is therefore put in falling
+# order of its FF clock arrival, and only the links between runs and between flops on far
+# branches of the tree, where 5% OCV counts against the uncommon part of both clock paths, still
+# need hold buffers. A walk down the tree instead would join flops on one leaf, but the line
+# table's gated leaves are so sparse that the links grew from 22 to 111 mm. The chain's last
+# flop stays last, since it was chosen so that no chain ends on a synchronizer's first stage.
+set chains_file $build/4_2_scan.chains.txt
+if {[file tail $source] eq "4_2_scan.odb" && [file exists $chains_file]} {
+  set scan_run 16
+  set arrival_fast {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set arrival_fast [file dirname [string map {\\ {}} [get_full_name $pin]]] [dict get $corners fast]
+    }
+  }
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      dict set flops [string map {\\ {}} [$inst getName]] $inst
+    }
+  }
+
+  set source_file [open $chains_file]
+  set chain_lines [split [read $source_file] "\n"]
+  close $source_file
+  set chain_clock {}
+  set chain_order {}
+  foreach line $chain_lines {
+    if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> bit clock length]} {
+      dict set chain_clock $bit $clock
+    } elseif {[regexp {^(\d+) (\d+) (\S+) [01]$} $line -> bit position name]} {
+      dict lappend chain_order $bit [dict get $flops $name]
+    }
+  }
+
+  set sorted 0
+  set kept 0
+  set listing [list "# scan chains of $level, written by flow/cts.tcl" "# chain clock length"]
+  set entries {}
+  dict for {bit order} $chain_order {
+    set previous [[[lindex $order 0] findITerm SI] getNet]
+    set new_order {}
+    set body [lrange $order 0 end-1]
+    for {set start 0} {$start < [llength $body]} {incr start $scan_run} {
+      set run [lrange $body $start [expr {$start + $scan_run - 1}]]
+      set direct 1
+      foreach earlier [lrange $run 0 end-1] later [lrange $run 1 end] {
+        if {[[$later findITerm SI] getNet] ne [[$earlier findITerm QN] getNet]} {
+          set direct 0
+        }
+      }
+      # A run with a buffered link keeps its order, so that no buffer is left without a load.
+      if {$direct} {
+        set keyed [lmap inst $run {list [dict get $arrival_fast [string map {\\ {}} [$inst getName]]] $inst}]
+        set run [lmap item [lsort -real -decreasing -index 0 $keyed] {lindex $item 1}]
+        incr sorted
+      } else {
+        incr kept
+      }
+      lappend new_order {*}$run
+    }
+    lappend new_order [lindex $order end]
+
+    foreach inst $new_order {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne $previous} {
+        $si disconnect
+        $si connect $previous
+      }
+      set previous [[$inst findITerm QN] getNet]
+    }
+    lappend listing "chain $bit [dict get $chain_clock $bit] [llength $new_order]"
+    set position 0
+    foreach inst $new_order {
+      lappend entries "$bit $position [string map {\\ {}} [$inst getName]] [expr {($position + 1) % 2}]"
+      incr position
+    }
+  }
+  set target [open $build/5_cts.chains.txt w]
+  puts $target [join [concat $listing [list "# chain position instance inverted"] $entries] "\n"]
+  close $target
+  puts "cts: scan runs of $scan_run in falling clock arrival: $sorted sorted, $kept kept with a buffered link"
+  estimate_parasitics -placement
 }
 
 set before [tree_figures $schedule]

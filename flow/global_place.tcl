@@ -33,7 +33,8 @@ if {$level eq "txe_port"} {
 # Scan enable and the resets reach every flop. Without a fanout limit, repair strings their buffers
 # along the wire in one chain of some 60 stages, so it builds trees of at most 24 loads instead.
 set_max_fanout 24 [current_design]
-set density [expr {min(0.92, [gpl::get_global_placement_uniform_density] + 0.10)}]
+set margin [expr {$level eq "txe_port" ? $::env(PARTITION_DENSITY_MARGIN) : 0.10}]
+set density [expr {min(0.92, [gpl::get_global_placement_uniform_density] + $margin)}]
 puts "place: target density [format %.2f $density]"
 # The partition has only M2 and M4 for horizontal wires, so placement weighs congestion too.
 global_placement -timing_driven -routability_driven -density $density

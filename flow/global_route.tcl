@@ -28,8 +28,10 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_max_fanout 24 [current_design]
+# The partition's clock nets may use every layer. Held to M4 and M5, they left 4,263 overflow on
+# those two layers after layer assignment, with M2 and M3 below capacity.
 if {$level eq "txe_port"} {
-  set_routing_layers -signal M2-M5 -clock M4-M5
+  set_routing_layers -signal M2-M5 -clock M2-M5
   set adjusted M2-M5
 } else {
   set_routing_layers -signal M2-M7 -clock M4-M7
@@ -38,9 +40,11 @@ if {$level eq "txe_port"} {
 
 # GLOBAL ROUTE
 # The stage fails on any overflow left after the rip-up rounds, so detailed routing never starts
-# on a congested guide.
-set_global_routing_layer_adjustment $adjusted 0.25
-global_route -congestion_iterations 50 \
+# on a congested guide. The partition's guides leave 15% of each layer to the detailed router in
+# place of the platform's 25%, at which the square partition still overflowed after 50 rounds
+# (run record Partition routing).
+set_global_routing_layer_adjustment $adjusted [expr {$level eq "txe_port" ? 0.15 : 0.25}]
+global_route -congestion_iterations 100 \
   -congestion_report_file $reports/6_1_congestion.rpt \
   -verbose
 

@@ -33,9 +33,14 @@ SYNTH_LOAD_FF = 3.9
 SYNTH_SLVT_MAX_PERCENT = 35
 
 # PLACE AND ROUTE
-# A 3:1 partition left the line table's selects over the capacity of M2 and M4 in its middle (run
-# record Partition outline), so the partition is made taller at the cost of the top's outline.
-PARTITION_ASPECT = 1.6
+# Wider partitions overload M2 and M4, the only horizontal layers, once the clock tree and its
+# hold buffers are in (run records Partition outline and Partition routing). A square partition
+# balances the two directions, at the cost of the top's outline.
+PARTITION_ASPECT = 1.0
+# Global placement packs to the mean density plus this margin. The clock tree and hold repair
+# add about a quarter to the wiring afterwards, which the placer cannot see, so the partition's
+# cells are spread closer to the mean than the top's (margin 0.10 there).
+PARTITION_DENSITY_MARGIN = 0.05
 PNR_VT = $(SYNTH_VT)
 SLOW_LIB_FILES = $(call cell_libs,$(PNR_VT),SS) $(MACRO_LIB_FILES)
 FAST_LIB_FILES = $(call cell_libs,$(PNR_VT),FF) $(MACRO_LIB_FILES)
@@ -45,7 +50,7 @@ SC_LEF_FILES = $(foreach vt,$(PNR_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(
 
 # STAGE ENVIRONMENT
 SYNTH_SETTINGS = SYNTH_VT SYNTH_VT_WEIGHT SYNTH_DELAY_PS SYNTH_DRIVER_CELL SYNTH_LOAD_FF SYNTH_SLVT_MAX_PERCENT DONT_USE_CELLS
-PNR_SETTINGS = PNR_VT DONT_USE_CELLS PARTITION_ASPECT
+PNR_SETTINGS = PNR_VT DONT_USE_CELLS PARTITION_ASPECT PARTITION_DENSITY_MARGIN
 export THREADS PLATFORM_DIR DONT_USE_CELLS
 export SYNTH_VT SYNTH_VT_WEIGHT SYNTH_LIB_FILES SYNTH_DELAY_PS SYNTH_DRIVER_CELL SYNTH_LOAD_FF SYNTH_SLVT_MAX_PERCENT
-export PARTITION_ASPECT PNR_VT CELL_GDS_FILES SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SC_LEF_FILES MACRO_LIB_FILES MACRO_LEF_FILES TECH_LEF
+export PARTITION_ASPECT PARTITION_DENSITY_MARGIN PNR_VT CELL_GDS_FILES SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SC_LEF_FILES MACRO_LIB_FILES MACRO_LEF_FILES TECH_LEF

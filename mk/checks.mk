@@ -71,12 +71,13 @@ check-clocks:
 
 # SCAN SHIFT
 # Every chain of each level is flushed at 100 MHz from the final netlist, the top through the
-# partitions' own netlist. The chain listings come from the scan stage.
+# partitions' own netlist. The chain listings come from the clock tree stage, which deals the chains
+# again along the tree.
 check-scan:
-	python3 scripts/scan_flush.py --netlist build/txe_port/7_final.v --chains build/txe_port/4_2_scan.chains.txt \
+	python3 scripts/scan_flush.py --netlist build/txe_port/7_final.v --chains build/txe_port/5_cts.chains.txt \
 	  --work $(CHECKS_DIR)/scan_txe_port
-	python3 scripts/scan_flush.py --netlist build/carbon_txe/7_final.v --chains build/carbon_txe/4_2_scan.chains.txt \
-	  --partition-netlist build/txe_port/7_final.v --partition-chains build/txe_port/4_2_scan.chains.txt \
+	python3 scripts/scan_flush.py --netlist build/carbon_txe/7_final.v --chains build/carbon_txe/5_cts.chains.txt \
+	  --partition-netlist build/txe_port/7_final.v --partition-chains build/txe_port/5_cts.chains.txt \
 	  --work $(CHECKS_DIR)/scan_carbon_txe
-	! python3 scripts/scan_flush.py --netlist build/txe_port/7_final.v --chains build/txe_port/4_2_scan.chains.txt \
+	! python3 scripts/scan_flush.py --netlist build/txe_port/7_final.v --chains build/txe_port/5_cts.chains.txt \
 	  --work $(CHECKS_DIR)/scan_txe_port_bad --break 1

@@ -1,0 +1,124 @@
+R09 Partition routing
+=====================
+
+The partition of record R07 (1.6:1, run C4) read 18,246 overflow in the
+three-round estimate after its clock tree, and its full global route did not
+converge. We measured where the tree's wiring went before changing anything.
+Against the placed database the total wire length grew from 845 mm to 1,142 mm
+across the clock stage, and M5, which carries only clock and long vertical
+nets, went from 28% to 57% of its capacity.
+
+Causes
+------
+
+- Each clock-gate copy took its registers as a vertical strip, because the
+  copies were cut by x alone. A line-table entry's registers lie across the
+  whole partition, so every copy's net ran most of its height.
+- Every gated net was a root of its own tree and got the double-spacing rule,
+  which the global router then dropped net by net under congestion
+  (GRT-0273).
+- 8,313 of the 10,772 hold buffers drove an SI pin. The hold report of one
+  link explains why: two flops on different branches of the tree keep only
+  the common part of their clock paths as credit against the 5% OCV derate,
+  and SI has a positive hold time (5.6 ps) at FF::
+
+      u_line_table.read_select_q[105]_reg/CLK     172.98  (launch, early)
+      u_line_table.read_select_q[10]_reg/CLK      196.92  (capture, late)
+      clock reconvergence pessimism               -23.94
+      library hold time                             5.59
+      slack (MET)                                  17.00
+
+  On one leaf the pessimism is credited back in full, across branches it is
+  not.
+- The wider outline overloads the horizontal layers. M2 and M4 are the only
+  ones, and M2 loses much of its capacity to pin access.
+
+Fixes
+-----
+
+- ``flow/clock_tree.tcl`` now cuts a gate's registers into copies by
+  bisecting across the longer side each time, so each copy is compact.
+- ``flow/cts.tcl`` builds the tree with ``-apply_ndr none`` and leaf clusters
+  of at most 20 um.
+- After the tree, ``flow/cts.tcl`` puts each run of 16 consecutive chain
+  flops in falling order of FF clock arrival (``5_cts.chains.txt``). A walk
+  down the tree that chains one leaf at a time cut the hold buffers to 1,714,
+  but the gated leaves are so sparse that the scan links grew from 22 mm to
+  111 mm, and the estimate got worse (runs C8 and A10). We did not keep it.
+- The outline became square (``PARTITION_ASPECT = 1.0``).
+- The clock nets may use M2 to M5 in global routing. Held to M4 and M5 they
+  left 4,263 overflow on those layers after layer assignment, although the
+  two-dimensional overflow had fallen to 6.
+- The global route leaves 15% of each layer to the detailed router in place
+  of 25%, and runs up to 100 rip-up rounds.
+
+Runs
+----
+
+All at 4 threads on the netlist of run P2. Estimates are three rip-up rounds;
+a full route counts the overflow in the congestion report every five rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outline
+     - clock stage
+     - hold buffers
+     - estimate at 0.25
+     - estimate at 0.15
+     - full global route at 0.15
+   * - C4 (record R07)
+     - 1.6
+     - strips, NDR, location order
+     - 10,772
+     - 18,246
+     - 
+     - not run
+   * - C5
+     - 1.6
+     - compact copies, no NDR, sorted runs
+     - 8,997
+     - 32,816
+     - 9,882
+     - 23,193 after 5 rounds at 0.25, 19,410 after 10, stopped
+   * - C6
+     - 1.2
+     - as C5
+     - 9,360
+     - 28,744
+     - 
+     - 18,037 after 5 rounds at 0.25, 12,218 after 15, stopped
+   * - C8
+     - 1.2
+     - tree walk
+     - 1,726
+     - 40,309
+     - 
+     - 
+   * - A10
+     - 1.0
+     - tree walk
+     - 1,714
+     - 30,996
+     - 
+     - 
+   * - C9
+     - 1.0
+     - as C5
+     - 9,569
+     - 22,540
+     - 7,489
+     - 1,766, 904, 582, 629, 313, 135, 14, 9, 7, 6 every five rounds
+   * - A10D05
+     - 1.0, density margin 0.05
+     - as C5
+     - 9,790
+     - 12,571
+     - 
+     - 418, 105, 56, 52, 25, 15, 3 every five rounds
+
+The placement estimates of the three outlines were 5,874 (1.6), 3,034 (1.2)
+and 446 (1.0). The estimate at 0.25 runs in about a minute since the
+double-spacing rule is gone, against 43 minutes for run C4, and its ranking
+did not always match the full route's, so we judged by full routes.
