@@ -5,9 +5,9 @@ Carbon-TXE has six clocks. ``core_clk`` clocks the top and the core side of
 every partition, each ``port_clkN`` the FIFO read side and framer of partition
 ``u_portN``, and ``ring_clk`` the ring node at the top. The trees are built by
 ``flow/cts.tcl`` after placement, from the scan-stitched database where it
-exists, with clock wires estimated on M5. The partition trees and the top's
-register tree use ``BUFx12`` in the flops' own LVT flavour, so that they track
-each other across corners.
+exists, with clock wires estimated on M5. The partition trees use ``BUFx12``
+and the top's trees ``BUFx12`` and ``BUFx16f``, all in the flops' own LVT
+flavour, so that they track each other across corners.
 
 Trees as built
 --------------
@@ -51,23 +51,76 @@ Trunk nets carry a non-default rule of double width and spacing, so that the
 router can put them on the upper layers at a lower resistance than the
 placement estimate assumes.
 
-The top's registers hang on one tap from the trunk stage nearest their centre.
-Each send-beat clock gate (``u_send``) drives 256 registers, which lie far from
-the gate. Their own tree put them up to 200 ps off the rest, so each gate is
-copied once for every 32 registers, with the copy placed among them, as in the
-partition. The register tree below the tap, the gated nets and ``ring_clk``
-are then built as named clock nets, with sink clusters of up to 30 registers
-within 50 um.
+The top's registers hang on one tap from the trunk stage nearest their
+centre. Below the tap the tree builder sees only the free registers and the
+inputs of the branches described below. Offered ``BUFx12`` and ``BUFx16f``
+with up to 100 um between buffers, the tree builder takes ``BUFx16f`` at every
+level and keeps the register tree at four levels. With ``BUFx12`` alone it had
+seven, and the top's registers arrived about 60 ps later at SS. The tree
+builder takes the branch inputs as macro sinks and gives them a shallow tree of
+their own, in clusters of up to four within 30 um, so that every branch starts
+next to a tree net.
 
-The tree builder hangs the gates on a shallow tree of their own. After the tree
-is built, each gate's clock pin is moved to the register tree net that brings
-its registers to the mean arrival of the others. The SRAM clock pins and the
-late loop flops are taken off the clock before the tree is built and placed on
-the tree afterwards by the skew schedule.
+Branches
+~~~~~~~~
 
-Balance buffers then go ahead of the tap until the mean arrival of the top's
-registers meets the partitions' flops. The partitions' flops are taken to sit
-behind their pins by the midpoint of the ``min_clock_tree_path`` and
+Every clock gate copy and every scheduled group is built as a branch: one
+driver placed among its sinks, whose input alone joins the tree.
+
+===================  =========================================  =====
+Branch               Driver and its place                       Count
+===================  =========================================  =====
+Send clock gate      ``ICGx4`` copy, centre of 16 registers     128
+SRAM clock pin       buffer outside the macro, beside the pin   24
+Late loop flops      buffer, centre of up to 20 flops in 20 um  43
+===================  =========================================  =====
+
+Branch buffers start as ``BUFx12``.
+
+Each send-beat gate (``u_send``) clocks 256 registers spread over up to 130 um,
+and a tree of its own put them up to 200 ps off the rest. The gate is therefore
+copied once for every 16 registers, each copy is placed at its group's centre
+and drives it without a tree. By its table, ``ICGx4`` in the flops' flavour
+drives 16 registers (7 fF of clock pins) and their wire at about 40 ps of slew
+at SS. The copies share the enable and
+test enable of the gate they come from.
+
+The payload rows lie at the north and south edges of the die, beyond the
+register tree, whose nearest nets there arrive too late for an early sink. The
+two clock pins of each facing pair of payload macros share a channel, and each
+of the four channels gets a feeder: a chain of ``BUFx16f`` that starts beside
+the tap and has one buffer every 80 um up to a point between the two pins'
+buffers. Its nets count as tree nets for the placement below.
+
+A branch input adds about 2 fF to a tree net, against 25 fF for an SRAM clock
+pin, so a branch can be moved between tree nets without upsetting the others.
+After the tree is built, fourteen rounds place the branches:
+
+* A round measures every branch at SS and FF. Its error is the largest
+  distance of any of its sinks from the target.
+* Branches are taken worst first. One that misses by more than its tolerance
+  (15 ps for a gate, 5 ps for a scheduled group) moves to the tree net whose
+  arrival, plus 0.3 ps per um of stub and the delay measured below the branch,
+  comes closest to its target at both corners. A net on which the branch has
+  already been measured is judged by that measurement instead, because the
+  model missed by 10 ps on long feeder nets and some gates went back and
+  forth between two nets.
+* Stubs longer than 40 um, or than 1.3 times the shortest, are refused, and a
+  net takes or gives up at most one branch a round. Several branches joining
+  one net at once slowed it by more than this model allows, and the placement
+  did not settle.
+* Before the fourth and the ninth round, branches still more than twice their
+  tolerance off are grouped within 40 um, and each group gets a feeder to its
+  centre, since no tree net of the right arrival lies within their reach.
+* Before the fifth round, every scheduled branch still off its target takes
+  whichever of ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12`` and ``BUFx16f``
+  brings it closest, since a tree level is about 30 ps at SS, twice the
+  schedule's tolerance.
+
+Balance buffers then go ahead of the tap, or ahead of the partition spine
+where the top's registers are the later side, until the mean arrival of the
+top's registers meets the partitions' flops. The partitions' flops are taken
+to sit behind their pins by the midpoint of the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of ``core_clk`` in the partition's timing views,
 which must therefore be written from the partition after its tree is built.
 Each balance buffer adds about 22 ps at SS and 13 ps at FF. The trunk is mostly
@@ -128,14 +181,7 @@ address path from ``fill_valid`` then lacks about 12 ps at SS, which setup
 repair must recover by buffering that net. The payload's read paths gain the
 same 28 ps.
 
-Each scheduled pin is placed on the register tree after the tree is built. An
-early pin is connected to the tree net whose arrival best meets its target at
-both corners. Late pins are grouped, up to 20 pins within 20 um, and each group
-is put behind its own ``BUFx12``, whose input goes on the tree net that brings
-the group to its target. Four rounds measure each pin's or group's delay below
-its net and correct for it, taking a stub's wire as 0.3 ps per um. A net
-farther away also costs 0.2 ps per um in the choice, for the load that the stub
-adds to it.
+Each scheduled sink is placed as a branch, as described under Branches.
 
 Checking
 --------
@@ -145,7 +191,8 @@ FF on a database with the tree, as the mean of early and late arrival, which is
 the measure that the port budgets use. It takes placement parasitics, or a SPEF
 for each corner once the level is routed. Insertion and skew are held to the
 limits of the Carbon-TXE integration notes, section Clocks, and every scheduled
-sink to the table above.
+sink to the table above. The earliest and the latest sink of each clock are
+named at each corner, since they show which branch sets the skew.
 
 At the top, the partitions' registers are counted flat. The partition's own run
 of the script (``--write``) records, for each of its clocks, the earliest and
@@ -164,24 +211,57 @@ and must fail.
 Status
 ------
 
-Figures on placement parasitics after repair, in ps:
+Figures on placement parasitics after repair, in ps. The top is counted flat,
+with the partitions' registers included:
 
-===========  ============  ==============  ==============  =======  =======
-Level        Clock         Insertion, SS   Insertion, FF   Skew SS  Skew FF
-===========  ============  ==============  ==============  =======  =======
-txe_port     ``core_clk``  367             205             60       34
-txe_port     ``port_clk``  246             140             15       14
-===========  ============  ==============  ==============  =======  =======
+=============  ============  ==============  ==============  =======  =======
+Level          Clock         Insertion, SS   Insertion, FF   Skew SS  Skew FF
+=============  ============  ==============  ==============  =======  =======
+txe_port       ``core_clk``  367             205             60       34
+txe_port       ``port_clk``  246             140             15       14
+carbon_txe     ``core_clk``  528             343             99.6     74.1
+=============  ============  ==============  ==============  =======  =======
 
 The partition figures include the 39 ps (SS) of the driving cell that its
 constraints put on the clock pin. Counted from the pin, its ``core_clk``
-registers sit 268 to 328 ps behind it at SS and 157 to 190 ps at FF.
+registers sit 268 to 328 ps behind it at SS and 157 to 190 ps at FF. At the
+top, the trunk reaches the partition pins at about 196 ps at SS and 128 ps at
+FF, and four balance buffers ahead of the tap bring the mean of the top's
+registers to 7 ps after the partitions' flops at SS and 12 ps after them at
+FF. The earliest and the latest sink at both corners are gated send registers
+of port 3 (``u_send.g_port[3].high_half``), whose gate copies lie at the south
+edge, below most of the register tree.
 
-The top does not yet pass. The trunk reaches the partition pins at about
-232 ps at SS and 166 ps at FF, so the partitions' latest flops sit at about
-560 ps at SS. Four balance buffers bring the mean of the top's registers to
-within 7 ps of the partitions' flops at both corners. The placement of the
-gate copies and scheduled pins on the tree does not converge. Gated groups
-stay up to 200 ps off the mean, the payload macros up to 340 ps late at SS, and
-late groups scatter from -60 to +100 ps around their targets. Hold repair then
-stops at its buffer limit (RSZ-0060, 11,662 buffers for 3,967 endpoints).
+Scheduled offsets, in ps from the mean of the top's unscheduled registers:
+
+==========  =====  ==============  ========  ==============  ========  ======
+Group       Sinks  SS              SS sched  FF              FF sched  Misses
+==========  =====  ==============  ========  ==============  ========  ======
+vtab read   8      -27.3 to -16.3  -25       -16.7 to -9.3   -14       0
+vtab write  8      22.9 to 28.0    25        9.1 to 22.1     14        0
+vtab loop   689    7.4 to 40.4     25        0.9 to 32.3     14        51
+payload     8      -52.0 to 0.0    -28       -36.9 to 8.1    -16       4
+==========  =====  ==============  ========  ==============  ========  ======
+
+The top does not yet pass:
+
+* The loop misses are flops of banks 0, 4 and 5 (23, 9 and 17) and two of
+  bank 1, up to 15 ps (SS) and 18 ps (FF) past the offset. Bank 0's loop
+  flops span 77 um from west to east, against about 20 um in the other banks.
+  The cause in banks 4 and 5 has not been found.
+* The two payload macros of the north-west channel (``g_bank[0]`` and
+  ``g_bank[1]``, ``u_low``) land 21 to 25 ps late. Their channel lies about
+  280 um from the tap, farther than any register, and no feeder from the tap
+  reaches it early enough. The south-east pair (``g_bank[2]`` and
+  ``g_bank[3]``, ``u_high``) lands up to 24 ps early.
+* Hold after repair is met at SS (8.3 ps) and misses by 1.2 ps at FF on one
+  endpoint, from ``scan_in[19]`` into a send register of port 3. Repair
+  inserted 5,114 hold buffers, 5.6% of the standard-cell area.
+* Setup at SS misses by up to 267 ps on 18 endpoints. In the same tree with
+  the earlier scan order, every failing path ran between a scan port and the
+  partitions' scan pins (``u_port0`` to ``u_port2``) or the last flop of one
+  of the top's chains, and no path between registers failed.
+
+The tree builder adds 249 ``BUFx16f`` (``ring_clk`` included), the 30 feeders
+109 more, and the branches 67 buffers. The schedule's values were not derived
+again on the scan-stitched placement.

@@ -180,18 +180,22 @@ section Models.
        select vectors over the capacity of M2 and M4 in a 40 um band next to
        the FIFO, 32,611 overflow in the placement estimate
      - Change
-     - Partition outline 1.6:1 (178.5 x 110.2 um), 5,874 overflow. The top's
-       die becomes 0.78:1 and its starting utilization 32.6%, both open. The
-       partition still does not route after the clock tree
-     - Runs P2 and P3 (record R06), C3 and C4 (record R07)
+     - Partition outline 1:1 (140.2 x 140.4 um), which balances the
+       horizontal and vertical layers once the clock tree is in, and a
+       placement margin of 0.05. The global route after the tree reaches zero
+       overflow. The top's die gets taller still, and its outline and
+       starting utilization stay open
+     - Runs P2 and P3 (record R06), C3 and C4 (record R07), C5 to C9 and
+       A10D05 (record R09)
    * - A9
      - A line-table entry's gated registers spread over most of the partition,
        and one gate's tree arrived up to 270 ps after the free registers
      - Change
      - Each clock gate with more than 20 registers is copied, one copy a
        group of up to 20 registers, at the group's centre (161 gates become
-       669). Skew 60 ps at SS
-     - ``scripts/clock_check.py`` on the partition, run C4
+       669). The groups are cut by bisection across their longer side, since
+       strips cut by x alone ran the height of the partition (record R09)
+     - ``scripts/clock_check.py`` on the partition, runs C4 and A10D05
 
 Findings still without a passing test or run: C5 (FIFO queueing under load),
 the last-beat check of R11, R9 at the top, A8 (the partition does not route),

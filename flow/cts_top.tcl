@@ -1,63 +1,29 @@
 set dbu [$block getDbUnitsPerMicron]
 
-# TREE NETS
-# Every clock net below a root that a buffer drives, with the buffer's centre and its input net.
+# TREE WALK
+# Every net of the register tree below a root, walking through the tree's buffers but not into
+# a branch (a gate copy or a scheduled group, whose driver is named core_clk_branch_*).
 proc tree_nets {root} {
-  set found {}
+  set found [list $root]
   set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      set buffer [$driver getInst]
-      lappend found [list $net [center $buffer] [[buffer_pin $buffer INPUT] getNet]]
-    }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        lappend pending [[buffer_pin [$iterm getInst] OUTPUT] getNet]
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
+          && ![string match core_clk_branch_* [$inst getName]]} {
+        set output [[buffer_pin $inst OUTPUT] getNet]
+        lappend found $output
+        lappend pending $output
       }
     }
   }
   return $found
 }
 
-proc net_arrival {net} {
-  return [arrival [pin_name [$net getFirstOutput]]]
-}
-
-# Mean arrival over a set of pins, in ps for each corner.
-proc pins_arrival {iterms} {
-  set sums {slow 0.0 fast 0.0}
-  foreach iterm $iterms {
-    dict for {corner value} [arrival [pin_name $iterm]] {
-      dict set sums $corner [expr {[dict get $sums $corner] + $value}]
-    }
-  }
-  return [dict map {corner total} $sums {expr {$total / [llength $iterms]}}]
-}
-
-# The tree net whose arrival plus the delay below it comes closest to a target at both corners,
-# from arrivals taken beforehand. The delay was measured through a stub of a known length, and a
-# stub's wire is taken as 0.3 ps an um. A far net also costs 0.2 ps an um for the load that it adds.
-proc closest_net {arrivals point target delay length} {
-  set best {}
-  set best_cost inf
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  dict for {net entry} $arrivals {
-    lassign $entry location times
-    set stub [expr {double([distance $location $point]) / $dbu}]
-    set cost [expr {0.2 * $stub}]
-    dict for {corner value} $times {
-      set through [expr {[dict get $delay $corner] + 0.3 * ($stub - $length)}]
-      set cost [expr {max($cost, abs($value + $through - [dict get $target $corner]) + 0.2 * $stub)}]
-    }
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
-  }
-  return $best
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
 }
 
 proc move_pins {iterms net} {
@@ -78,28 +44,65 @@ proc centroid {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-# A buffer that would sit on a macro moves east past it, so that the legaliser need not.
-proc clear_of_macros {point} {
-  lassign $point x y
+# A point just outside the macro edge nearest to one of its pins, inside the core, on a row.
+proc beside_macro {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
   set margin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set moved 1
-  while {$moved} {
-    set moved 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      set box [$inst getBBox]
-      if {[[$inst getMaster] isBlock] && $x > [$box xMin] - $margin && $x < [$box xMax] + $margin
-          && $y > [$box yMin] && $y < [$box yMax]} {
-        set x [expr {[$box xMax] + $margin}]
-        set moved 1
-      }
+  lassign [center $iterm] x y
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - 3 * $margin}]
+  } else {
+    set x [expr {[$box xMax] + $margin}]
+  }
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - 2 * $margin)}]
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  return [list $x [expr {$y / $row_height * $row_height}]]
+}
+
+# Register clock arrivals in ps at each corner, by plain pin name.
+proc register_arrivals {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set found [plain_name [get_full_name $pin]] [dict map {corner seconds} $corners {expr {$seconds * 1e12}}]
     }
   }
-  return [list $x $y]
+  return $found
+}
+
+# Mean, earliest and latest arrival over a branch's sinks, in ps for each corner. Macro clock
+# pins are not registers.
+proc sinks_arrival {iterms registers} {
+  set values {}
+  foreach iterm $iterms {
+    set name [plain_name [pin_name $iterm]]
+    set times [expr {[dict exists $registers $name] ? [dict get $registers $name] : [arrival [pin_name $iterm]]}]
+    if {![dict exists $times slow]} {
+      error "cts: no clock arrival at [pin_name $iterm]"
+    }
+    dict for {corner value} $times {
+      dict lappend values $corner $value
+    }
+  }
+  set mean [dict map {corner list} $values {expr {[tcl::mathop::+ {*}$list] / [llength $list]}}]
+  set low [dict map {corner list} $values {tcl::mathfunc::min {*}$list}]
+  set high [dict map {corner list} $values {tcl::mathfunc::max {*}$list}]
+  return [list $mean $low $high]
+}
+
+proc schedule_target {schedule group reference} {
+  if {$group eq ""} {
+    return $reference
+  }
+  set entry [lsearch -inline -index 0 $schedule $group]
+  return [dict create slow [expr {[dict get $reference slow] + [lindex $entry 3]}] \
+    fast [expr {[dict get $reference fast] + [lindex $entry 4]}]]
 }
 
 # TOP SINKS
-# SRAM clock pins and the late loop flops leave the clock net before the tree is built, so that
-# the tree builder keeps them off a macro tree of their own. The partitions are fed by the trunk.
+# SRAM clock pins and the late loop flops leave the clock net here and get branches of their
+# own below. The partitions are fed by the trunk.
 set core_net [[$block findBTerm core_clk] getNet]
 set macro_pins {}
 set late_pins {}
@@ -125,6 +128,24 @@ set partition_pins [lsort -command {apply {{a b} {
 # From the west pin along the spine to the partition column, then split north and south to one
 # buffer between each pair of partitions, so that every partition sees the same stages and wire.
 # A stage covers up to 110 um, where the wire's delay about equals a buffer's.
+proc clear_of_macros {point} {
+  lassign $point x y
+  set margin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] && $x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+          && $y > [$box yMin] && $y < [$box yMax]} {
+        set x [expr {[$box xMax] + $margin}]
+        set moved 1
+      }
+    }
+  }
+  return [list $x $y]
+}
+
 set trunk_buffer BUFx16f_ASAP7_75t_$flop_vt
 set port_point [center [$block findBTerm core_clk]]
 set spine_y [lindex $port_point 1]
@@ -179,79 +200,59 @@ clock_buffer core_clk_tap $clock_buffer [list [expr {[lindex $tap_point 0] + 2 *
   $tap_stage $registers
 
 # CLOCK GATES
-# A send gate's 256 registers lie far from the gate, and its own tree put them up to 200 ps off
-# the others. Each gate is copied for every 32 nearby registers, and each copy is placed among
-# them. The copies share the enable, which then needs buffering again.
-set copies [split_clock_gates $registers 32]
+# A send gate's 256 registers span up to 130 um. Each gate is copied for every 16 of them, and
+# each copy is placed among its group and drives it without a tree, so that every gated group
+# is one branch with a known delay. By its table, an ICGx4 drives 16 registers and their wire
+# at about 40 ps of slew at SS. The copies share the enable, which then needs buffering again.
+set copies [split_clock_gates $registers 16]
 puts "cts: $copies clock gate copies"
+set gate_master ICGx4_ASAP7_75t_$flop_vt
+set gates {}
+foreach iterm [$registers getITerms] {
+  set inst [$iterm getInst]
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $gate_master]
+    lappend gates $inst
+  }
+}
 estimate_parasitics -placement
 repair_design
 
-# TREES
-# Named nets get a tree each. Gated nets are named too, since left out they get none. Large
-# clusters keep the register tree shallow.
-set gates {}
-foreach iterm [$registers getITerms] {
-  if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
-    lappend gates $iterm
-  }
-}
-set roots [list [$registers getName] [[[$block findBTerm ring_clk] getNet] getName]]
+# BRANCHES
+# Every gate copy and every scheduled group becomes one branch: a driver near its sinks whose
+# input alone joins the register tree. An input adds about 2 fF to a tree net, against 25 fF for
+# an SRAM clock pin, so branches can be moved between tree nets without upsetting each other.
+# A branch is {group input sinks}, where an empty group is aimed at the register mean.
+set branches {}
 foreach gate $gates {
-  lappend roots [[[buffer_pin [$gate getInst] OUTPUT] getNet] getName]
-}
-clock_tree_synthesis \
-  -clk_nets [join $roots] \
-  -root_buf $clock_buffer \
-  -buf_list $clock_buffer \
-  -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 50 \
-  -balance_levels \
-  -dont_use_dummy_load \
-  -repair_clock_nets
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set nets [tree_nets $registers]
-
-# GATED BRANCHES AND SCHEDULED SINKS
-# A gate's own tree puts its registers off the others, and the tree builder hangs the gates on a
-# shallow tree of their own. Each gate's clock pin moves to the register tree net that brings its
-# registers to the mean of the rest. Each scheduled pin likewise moves to the net that brings it to
-# the mean plus its offset. Early pins connect to such a net directly. Late pins go in groups of up
-# to 20 pins within 20 um behind a buffer of their own. Later rounds correct for the stubs' wire.
-proc schedule_target {schedule group reference} {
-  set entry [lsearch -inline -index 0 $schedule $group]
-  return [dict create slow [expr {[dict get $reference slow] + [lindex $entry 3]}] \
-    fast [expr {[dict get $reference fast] + [lindex $entry 4]}]]
-}
-
-set leaves [tree_leaves $registers]
-set groups {}
-foreach gate $gates {
-  set gated {}
-  set output [[buffer_pin [$gate getInst] OUTPUT] getNet]
-  foreach net [concat [list $output] [lmap entry [tree_nets $output] {lindex $entry 0}]] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        lappend gated $iterm
-      }
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
     }
   }
-  lappend groups [list "" $gate $gated]
+  lappend branches [list "" [$gate findITerm CLK] $sinks]
 }
 
+# The read and write clock pins of a bank lie 0.14 um apart. The tree builder drops one of two
+# sinks at the same place, so the second buffer of a pair goes eight rows lower.
+set index 0
+set taken {}
 foreach entry $macro_pins {
   lassign $entry iterm group
-  move_pins [list $iterm] [lindex [nearest_leaf $leaves [center $iterm]] 0]
-  if {$group ne "" && [lindex [lsearch -inline -index 0 $schedule $group] 2] eq "early"} {
-    lappend groups [list $group $iterm [list $iterm]]
-  } elseif {$group ne ""} {
-    lappend late_pins [list $iterm $group]
+  set point [beside_macro $iterm]
+  while {[lsearch -exact $taken $point] >= 0} {
+    set point [list [lindex $point 0] [expr {[lindex $point 1] - 8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]]
   }
+  lappend taken $point
+  set net [clock_net core_clk_branch_$index]
+  set buffer [clock_buffer core_clk_branch_$index $clock_buffer $point $registers $net]
+  $iterm connect $net
+  lappend branches [list $group [buffer_pin $buffer INPUT] [list $iterm]]
+  incr index
 }
 
-set index 0
+# Late registers go in groups of up to 20 pins within 20 um.
 foreach group [lsort -unique [lmap entry $late_pins {lindex $entry 1}]] {
   set pending {}
   foreach entry $late_pins {
@@ -271,62 +272,261 @@ foreach group [lsort -unique [lmap entry $late_pins {lindex $entry 1}]] {
         lappend pending [lindex $item 0]
       }
     }
-    set point [centroid $sinks]
-    set net [clock_net core_clk_late_$index]
-    set buffer [clock_buffer core_clk_late_$index $clock_buffer $point [lindex [nearest_leaf $leaves $point] 0] $net]
+    set net [clock_net core_clk_branch_$index]
+    set buffer [clock_buffer core_clk_branch_$index $clock_buffer [centroid $sinks] $registers $net]
     move_pins $sinks $net
-    lappend groups [list $group [buffer_pin $buffer INPUT] $sinks]
+    lappend branches [list $group [buffer_pin $buffer INPUT] $sinks]
     incr index
   }
 }
-puts "cts: [llength $gates] gates, $index late sink groups"
+puts "cts: [llength $gates] gate branches, $index scheduled branches"
 
-# Each round measures every group first and then moves them all, so that timing is updated once.
-foreach round {1 2 3 4} {
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach entry $nets {
-    lassign $entry net location
-    dict set arrivals $net [list $location [net_arrival $net]]
+# TREES
+# Only the free registers, the branch inputs and ring_clk get a tree, so that the tree reaches
+# every branch. The tree builder takes the branch inputs as macro sinks, clustered here within
+# 30 um so that each starts next to a tree net. With BUFx16f allowed and 100 um between buffers
+# the register tree has four levels, where BUFx12 alone took seven.
+clock_tree_synthesis \
+  -clk_nets [list [$registers getName] [[[$block findBTerm ring_clk] getNet] getName]] \
+  -root_buf $trunk_buffer \
+  -buf_list [list $clock_buffer $trunk_buffer] \
+  -distance_between_buffers 100 \
+  -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 50 \
+  -macro_clustering_size 4 \
+  -macro_clustering_max_diameter 30 \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+foreach branch $branches {
+  if {[[lindex $branch 1] getNet] eq "NULL"} {
+    error "cts: the tree builder left [pin_name [lindex $branch 1]] unconnected"
   }
+}
+
+# FEEDERS
+# A chain of BUFx16f from the register tap, the first beside the tap and then one every 80 um,
+# ending at a point. Its nets are tree nets like any other, which nearby branches can join.
+proc build_feeder {name end registers buffer} {
+  set block [ord::get_db_block]
+  set start [center [$block findInst core_clk_tap]]
+  set stages [expr {max(1, int(ceil([distance $start $end] / (80.0 * [$block getDbUnitsPerMicron]))))}]
+  set net $registers
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set point [list [expr {[lindex $start 0] + $stage * ([lindex $end 0] - [lindex $start 0]) / $stages}] \
+      [expr {[lindex $start 1] + $stage * ([lindex $end 1] - [lindex $start 1]) / $stages}]]
+    set next [clock_net core_clk_${name}_$stage]
+    clock_buffer core_clk_${name}_$stage $buffer [clear_of_macros $point] $net $next
+    set net $next
+  }
+}
+
+# The payload rows lie at the die's north and south edges, beyond the register tree, whose
+# nearest nets there arrive too late for an early sink. The two clock pins of each facing pair
+# of macros share a channel, and each channel gets a feeder that ends between their buffers.
+set channels {}
+foreach branch $branches {
+  lassign $branch group input sinks
+  if {$group ne "" && [regexp {256x256} [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+    lassign [center [$input getInst]] x y
+    set side [expr {$y > [lindex [center [$block findBTerm core_clk]] 1] ? "north" : "south"}]
+    dict lappend channels ${side}_[expr {int($x / (60 * $dbu))}] [$input getInst]
+  }
+}
+dict for {channel buffers} $channels {
+  build_feeder reach_$channel [centroid $buffers] $registers $trunk_buffer
+}
+
+# The new buffers are legalised before they are measured. Left to the stage's later legalisation,
+# some moved by up to 18 um and their sinks shifted by 20 ps after the placement had settled.
+detailed_placement
+
+# BRANCH PLACEMENT
+# Candidates are the tree's buffer pins and register clock pins, each with its arrival. A
+# branch input that joins a candidate's net is taken to arrive 0.3 ps per um of distance after
+# the candidate, which covers the stub and the load it adds. Stubs over 40 um, or over 1.3 times
+# the shortest, are refused, since a long stub's load moves every other sink of its net. Each
+# round measures every branch, by its sink farthest from the target, and then moves the worst
+# first. A net takes or gives up at most one branch a round, because several branches joining
+# one net in the same round slowed it by more than the model allows and never settled.
+# A branch moves only when it misses by more than its tolerance (15 ps for a gate, 5 ps for a
+# scheduled group) and the prediction beats its measured error by 4 ps. A net that a branch has
+# already been measured on is judged by that measurement, not by the model, since the model
+# missed by 10 ps on long feeder nets and some gates went back and forth between two nets.
+proc measure_branches {branches schedule} {
+  set registers_found [register_arrivals]
   set reference [register_mean core_clk $schedule]
-  set moves {}
-  foreach entry $groups {
-    lassign $entry group input pins
-    set target $reference
-    if {$group ne ""} {
-      set target [schedule_target $schedule $group $reference]
+  set measured {}
+  foreach branch $branches {
+    lassign $branch group input sinks
+    set target [schedule_target $schedule $group $reference]
+    lassign [sinks_arrival $sinks $registers_found] found low high
+    set at_input [arrival [pin_name $input]]
+    if {![dict exists $at_input slow]} {
+      error "cts: no clock arrival at [pin_name $input]"
     }
-    set delay [pins_arrival $pins]
-    dict for {corner value} [net_arrival [$input getNet]] {
-      dict set delay $corner [expr {[dict get $delay $corner] - $value}]
+    set delay [dict map {corner value} $found {expr {$value - [dict get $at_input $corner]}}]
+    set error 0.0
+    set half {}
+    foreach corner {slow fast} {
+      set aim [dict get $target $corner]
+      set error [expr {max($error, abs([dict get $low $corner] - $aim), abs([dict get $high $corner] - $aim))}]
+      dict set half $corner [expr {([dict get $high $corner] - [dict get $low $corner]) / 2}]
     }
-    set length [expr {double([distance [center [[[$input getNet] getFirstOutput] getInst]] [center $input]]) / $dbu}]
-    lappend moves [list $input [closest_net $arrivals [center $input] $target $delay $length]]
+    lappend measured [list $branch $target $delay $error $half]
   }
-  foreach move $moves {
-    lassign $move input net
-    if {$net ne [$input getNet]} {
-      move_pins [list $input] $net
+  return [list $registers_found $measured]
+}
+
+set branch_masters [lmap size {4 6f 8 12 16f} {string cat BUFx$size _ASAP7_75t_ $flop_vt}]
+set stub_delay 0.3
+set stub_limit [expr {40 * $dbu}]
+set visited {}
+foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
+  # FAR BRANCHES
+  # A branch still more than twice its tolerance off after three rounds, or after eight, has no
+  # tree net of the right arrival within reach. Such branches are grouped within 40 um and each
+  # group gets a feeder to its centre.
+  if {$round in {4 9}} {
+    estimate_parasitics -placement
+    set far {}
+    foreach entry [lindex [measure_branches $branches $schedule] 1] {
+      lassign $entry branch target delay error
+      if {$error > ([lindex $branch 0] eq "" ? 30.0 : 10.0)} {
+        lappend far [[lindex $branch 1] getInst]
+      }
+    }
+    set feeders 0
+    while {[llength $far]} {
+      set first [lindex $far 0]
+      set group {}
+      set rest {}
+      foreach inst $far {
+        if {[distance [center $first] [center $inst]] <= 40 * $dbu} {
+          lappend group $inst
+        } else {
+          lappend rest $inst
+        }
+      }
+      build_feeder far_${round}_$feeders [centroid $group] $registers $trunk_buffer
+      set far $rest
+      incr feeders
+    }
+    puts "cts: $feeders feeders for far branches"
+    detailed_placement
+  }
+
+  # BUFFER SIZES
+  # A tree level is about 30 ps at SS, twice the schedule's tolerance. After four rounds, each
+  # scheduled branch still off its target takes the buffer size that brings it closest, every
+  # size being tried on all such branches at once.
+  if {$round == 5} {
+    estimate_parasitics -placement
+    set sizes {}
+    foreach entry [lindex [measure_branches $branches $schedule] 1] {
+      lassign $entry branch target delay error
+      set inst [[lindex $branch 1] getInst]
+      if {[lindex $branch 0] ne "" && $error > 6.0} {
+        dict set sizes [$inst getName] [list [[$inst getMaster] getName] $error]
+      }
+    }
+    foreach master $branch_masters {
+      dict for {name choice} $sizes {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+      }
+      estimate_parasitics -placement
+      foreach entry [lindex [measure_branches $branches $schedule] 1] {
+        lassign $entry branch target delay error
+        set name [[[lindex $branch 1] getInst] getName]
+        if {[dict exists $sizes $name] && $error < [lindex [dict get $sizes $name] 1]} {
+          dict set sizes $name [list $master $error]
+        }
+      }
+    }
+    dict for {name choice} $sizes {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $choice 0]]
     }
   }
+
+  estimate_parasitics -placement
+  lassign [measure_branches $branches $schedule] registers_found measured
+
+  set candidates {}
+  foreach net [tree_nets $registers] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [plain_name [pin_name $iterm]]
+      if {[dict exists $registers_found $name]} {
+        set times [dict get $registers_found $name]
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]] && ![string match core_clk_branch_* [$inst getName]]} {
+        set times [arrival [pin_name $iterm]]
+      } else {
+        continue
+      }
+      if {[dict exists $times slow]} {
+        lappend candidates [list $net [center $iterm] [dict get $times slow] [dict get $times fast]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set times [arrival [pin_name $driver]]
+      if {[dict exists $times slow]} {
+        lappend candidates [list $net [center [$driver getInst]] [dict get $times slow] [dict get $times fast]]
+      }
+    }
+  }
+
+  foreach entry $measured {
+    set input [lindex $entry 0 1]
+    dict set visited "$input [$input getNet]" [lindex $entry 3]
+  }
+
+  set touched {}
+  set moves 0
+  set worst [tcl::mathfunc::max {*}[lmap entry $measured {lindex $entry 3}]]
+  foreach entry [lsort -real -decreasing -index 3 $measured] {
+    lassign $entry branch target delay error half
+    lassign $branch group input
+    if {$error <= ($group eq "" ? 15.0 : 5.0) || [dict exists $touched [$input getNet]]} {
+      continue
+    }
+    set point [center $input]
+    set nearest [tcl::mathfunc::min {*}[lmap candidate $candidates {distance [lindex $candidate 1] $point}]]
+    set reach [expr {max($stub_limit, 1.3 * $nearest)}]
+    set best {}
+    set best_error inf
+    foreach candidate $candidates {
+      lassign $candidate net location slow fast
+      set stub [distance $location $point]
+      if {$stub > $reach || [dict exists $touched $net]} {
+        continue
+      }
+      set wire [expr {$stub_delay * $stub / $dbu}]
+      if {[dict exists $visited "$input $net"]} {
+        set predicted [dict get $visited "$input $net"]
+      } else {
+        set predicted [expr {max(abs($slow + $wire + [dict get $delay slow] - [dict get $target slow]) + [dict get $half slow],
+                                 abs($fast + $wire + [dict get $delay fast] - [dict get $target fast]) + [dict get $half fast])}]
+      }
+      if {$predicted < $best_error} {
+        set best $net
+        set best_error $predicted
+      }
+    }
+    if {$best ne "" && $best ne [$input getNet] && $best_error < $error - 4.0} {
+      dict set touched [$input getNet] 1
+      dict set touched $best 1
+      move_pins [list $input] $best
+      incr moves
+    }
+  }
+  puts [format "cts: round %d, worst branch %.1f ps from its target, %d moves" $round $worst $moves]
 }
 estimate_parasitics -placement
-
-set reference [register_mean core_clk $schedule]
-foreach entry $groups {
-  lassign $entry group input pins
-  set found [pins_arrival $pins]
-  if {$group eq ""} {
-    set label [[$input getInst] getName]
-    set target $reference
-  } else {
-    set label "$group [[$input getInst] getName]"
-    set target [schedule_target $schedule $group $reference]
-  }
-  puts [format "cts: %s %+.1f ps from its target at SS, %+.1f ps at FF" $label \
-    [expr {[dict get $found slow] - [dict get $target slow]}] [expr {[dict get $found fast] - [dict get $target fast]}]]
-}
 
 # PARTITION BALANCE
 # The partitions' flops sit their view's clock insertion behind their pins. Buffers go ahead of
@@ -340,9 +540,14 @@ set last_worst inf
 while {$pads < 24} {
   estimate_parasitics -placement
   set register_arrival [register_mean core_clk $schedule]
-  set pins [pins_arrival $partition_pins]
+  set found {slow 0.0 fast 0.0}
+  foreach iterm $partition_pins {
+    dict for {corner value} [arrival [pin_name $iterm]] {
+      dict set found $corner [expr {[dict get $found $corner] + $value / [llength $partition_pins]}]
+    }
+  }
   set gap [dict map {corner value} $register_arrival {
-    expr {$value - [dict get $pins $corner] - [dict get $partition_latency $corner]}
+    expr {$value - [dict get $found $corner] - [dict get $partition_latency $corner]}
   }]
   puts [format "cts: registers minus partition flops %.1f ps at SS, %.1f ps at FF" [dict get $gap slow] [dict get $gap fast]]
   set worst [expr {max(abs([dict get $gap slow]), abs([dict get $gap fast]))}]
@@ -376,3 +581,17 @@ while {$pads < 24} {
   incr pads
 }
 puts "cts: $pads balance buffers"
+detailed_placement
+
+# BRANCH RESULT
+estimate_parasitics -placement
+set registers_found [register_arrivals]
+set reference [register_mean core_clk $schedule]
+foreach branch $branches {
+  lassign $branch group input sinks
+  set found [lindex [sinks_arrival $sinks $registers_found] 0]
+  set target [schedule_target $schedule $group $reference]
+  set label [expr {$group eq "" ? [[$input getInst] getName] : "$group [[$input getInst] getName]"}]
+  puts [format "cts: %s %+.1f ps from its target at SS, %+.1f ps at FF" $label \
+    [expr {[dict get $found slow] - [dict get $target slow]}] [expr {[dict get $found fast] - [dict get $target fast]}]]
+}

@@ -141,6 +141,16 @@ so DRC is not reached at either level.
      - not run
      - not run
      - 
+   * - T5 (record R08)
+     - this commit
+     - carbon_txe
+     - clock tree with branches and feeders, repair done (P3 top, C4 partition views)
+     - -267 on 18 scan-port endpoints
+     - 
+     - -1.2 at FF on one endpoint, 5,114 hold buffers
+     - not run
+     - not run
+     - flat insertion 528/343 ps, skew 99.6/74.1 ps at SS/FF; 51 loop flops and 4 payload pins off their offsets
    * - E1, L1 (record R07)
      - this commit
      - txe_port
@@ -241,6 +251,16 @@ so DRC is not reached at either level.
      - 
      - 
      - 12 of 12 runs pass, lines 100%, branches 99.7%, mutants 27 of 30 and 19 of 20
+   * - B5
+     - c1e84e7
+     - carbon_txe
+     - bench, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass, mutants 28 of 30 and 19 of 20 (survivors 1, 8, 106)
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
 in the partition). Records: ``r01_partition_sizing.rst``,

@@ -47,3 +47,53 @@ macro for its early and late sinks, in place of a search over the whole tree.
 The skew schedule in ``doc/clocking.rst`` is derived from the placed timing of
 the version loop and the payload inputs, but no offset has been measured
 against it, because no top tree has passed repair.
+
+Run T5: branches and feeders
+----------------------------
+
+Run T5 (4 threads, P3 top placement, partition views of run C4) builds every
+clock-gate copy and scheduled group as a branch, one driver among its sinks
+whose input alone joins the tree, and places the branches on the register
+tree in fourteen measured rounds (``doc/clocking.rst``, section Branches). The
+send gates are copied once per 16 registers as ``ICGx4`` and drive them
+without a tree, the register tree takes ``BUFx16f`` and has four levels
+instead of seven, and chains of ``BUFx16f`` feed the four payload channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (placement parasitics)
+     - T4
+     - T5
+   * - flat insertion SS / FF (ps)
+     - about 560 / not measured
+     - 528 / 343
+   * - flat skew SS / FF (ps)
+     - not measured
+     - 99.6 / 74.1
+   * - gated groups against the mean, SS (ps)
+     - -200 to +200
+     - within the skew above
+   * - version-table read and write clocks
+     - off by up to 200 ps
+     - every pin within 9 ps of its offset
+   * - loop flops off their offset by more than 15 ps
+     - most
+     - 51 of 689, at most 3.2 ps past the band
+   * - payload clock pins off their offset
+     - 8, up to +340 ps
+     - 4, from -24 to +25 ps
+   * - hold after repair, SS / FF (ps)
+     - stopped (RSZ-0060)
+     - +8.3 / -1.2 on one endpoint
+   * - hold buffers
+     - 11,662 (stopped)
+     - 5,114 (5.6% of cell area)
+
+Setup misses by up to 267 ps on 18 endpoints, all between a scan port and
+the partitions' scan pins or the last flop of a top chain. After hold repair
+some SI pins and gate-copy SE pins have data slews up to 888 ps against
+320 ps, which the clock stage does not repair yet. Clock-pin slew against the
+sign-off limit at TT was not checked, and nothing was routed. The partition's
+outline has since become square (record R09), so these figures will move once
+the top is placed again on the new partition.

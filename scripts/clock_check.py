@@ -201,7 +201,8 @@ def main():
 
     # FLAT CLOCKS
     # Partition registers sit their own latency, counted from their clock root, behind their pins.
-    flat = {clock: {corner: list(values[corner]) for corner in CORNERS} for clock, values in registers.items()}
+    flat = {clock: {corner: [(entry[corner], entry["pin"]) for entry in entries] for corner in CORNERS}
+            for clock, entries in own.items()}
     # A level's own latency leaves out the clock port's driving cell, the least delay at any root.
     roots = {}
     for entry in (entry for entry in arrivals if entry["kind"] == "root"):
@@ -221,16 +222,20 @@ def main():
             for corner in CORNERS:
                 inside = partition["clocks"][inner][corner]
                 flat.setdefault(entry["clock"], {name: [] for name in CORNERS})
-                flat[entry["clock"]][corner] += [entry[corner] + inside["min"], entry[corner] + inside["max"]]
+                flat[entry["clock"]][corner] += [(entry[corner] + inside["min"], f"{entry['pin']} (first inside)"),
+                                                 (entry[corner] + inside["max"], f"{entry['pin']} (last inside)")]
 
     print(f"clock_check: {args.level} {args.odb}" + (" with SPEF" if spef else " on placement parasitics"))
     print(f"{'clock':<11} {'corner':<6} {'insertion':>9} {'limit':>6} {'skew':>7} {'limit':>6} {'sinks':>6}")
+    extremes = []
     for clock in sorted(flat):
         limit = limit_for(limits, clock)
         for corner in CORNERS:
-            values = flat[clock][corner]
-            insertion = max(values)
-            skew = max(values) - min(values)
+            first = min(flat[clock][corner])
+            last = max(flat[clock][corner])
+            extremes.append(f"{clock} {CORNER_NAMES[corner]}: first {first[1]} {first[0]:.1f}, last {last[1]} {last[0]:.1f}")
+            insertion = last[0]
+            skew = last[0] - first[0]
             count = len(registers.get(clock, {}).get(corner, []))
             shown = limit if limit else ("-", "-")
             verdict = ""
@@ -239,6 +244,9 @@ def main():
                 misses.append(f"{clock} at {CORNER_NAMES[corner]}: insertion {insertion:.1f} ps, skew {skew:.1f} ps")
             print(f"{clock:<11} {CORNER_NAMES[corner]:<6} {insertion:9.1f} {shown[0]:>6} {skew:7.1f} {shown[1]:>6} "
                   f"{count:6d} {verdict}")
+
+    for line in extremes:
+        print(f"  {line}")
 
     if args.level == "carbon_txe":
         print("scheduled offsets against the mean of the level's own unscheduled registers, in ps")
