@@ -28,10 +28,8 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_max_fanout 24 [current_design]
-# The partition's clock nets may use every layer. Held to M4 and M5, they left 4,263 overflow on
-# those two layers after layer assignment, with M2 and M3 below capacity.
 if {$level eq "txe_port"} {
-  set_routing_layers -signal M2-M5 -clock M2-M5
+  set_routing_layers -signal M2-M5 -clock M4-M5
   set adjusted M2-M5
 } else {
   set_routing_layers -signal M2-M7 -clock M4-M7
@@ -48,14 +46,14 @@ global_route -congestion_iterations 100 \
   -congestion_report_file $reports/6_1_congestion.rpt \
   -verbose
 
-# REPAIR ON ROUTED PARASITICS
-# Slew and capacitance are repaired first, then setup and hold at both corners. Every change is
-# routed again incrementally.
+# SLEW AND CAPACITANCE REPAIR
+# Only slew and capacitance are repaired here, and every change is routed again incrementally.
+# Timing is repaired after detailed routing on extracted parasitics (flow/eco.tcl), because the
+# guide-based estimate put 200 to 420 ps on gated clock nets of about 90 um in the partition and
+# asked for hold buffers that the routed clock does not need (run record Partition routing).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -max_utilization 85
-repair_timing -hold -hold_margin 5 -max_utilization 85
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
 global_connect

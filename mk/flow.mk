@@ -4,7 +4,7 @@ LEVELS = txe_port carbon_txe
 OPENROAD = openroad -threads $(THREADS) -exit -no_init
 stage_env = LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
-.PHONY: FORCE flow-ci flow-early $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) scan-$(level) cts-$(level) groute-$(level) route-$(level) final-$(level) early-$(level)) abstract-txe_port abstract-carbon_txe handoff
+.PHONY: FORCE flow-ci flow-early $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) scan-$(level) cts-$(level) groute-$(level) route-$(level) eco-$(level) final-$(level) early-$(level)) abstract-txe_port abstract-carbon_txe handoff
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -80,8 +80,14 @@ build/$(1)/stamps/droute.sha: build/$(1)/6_1_groute.odb FORCE
 build/$(1)/6_2_route.odb: build/$(1)/stamps/droute.sha
 	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/6_2_route.log flow/detail_route.tcl
 
-build/$(1)/stamps/finish.sha: build/$(1)/6_2_route.odb FORCE
-	$$(call stamp,build/$(1)/6_2_route.odb flow/finish.tcl,)
+build/$(1)/stamps/eco.sha: build/$(1)/6_2_route.odb FORCE
+	$$(call stamp,build/$(1)/6_2_route.odb $(3) flow/eco.tcl constraints/$(1).func.sdc $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)) THREADS=$$(THREADS))
+
+build/$(1)/6_3_eco.odb: build/$(1)/stamps/eco.sha
+	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/6_3_eco.log flow/eco.tcl
+
+build/$(1)/stamps/finish.sha: build/$(1)/6_3_eco.odb FORCE
+	$$(call stamp,build/$(1)/6_3_eco.odb flow/finish.tcl,)
 
 build/$(1)/7_final.odb build/$(1)/7_final.def build/$(1)/7_final.v &: build/$(1)/stamps/finish.sha
 	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/7_finish.log flow/finish.tcl
@@ -107,6 +113,7 @@ scan-$(1): build/$(1)/4_2_scan.odb
 cts-$(1): build/$(1)/5_cts.odb
 groute-$(1): build/$(1)/6_1_groute.odb
 route-$(1): build/$(1)/6_2_route.odb
+eco-$(1): build/$(1)/6_3_eco.odb
 final-$(1): build/$(1)/7_final.odb build/$(1)/7_final.gds
 
 early-$(1): build/$(1)/1_synth.v

@@ -46,9 +46,8 @@ Fixes
   but the gated leaves are so sparse that the scan links grew from 22 mm to
   111 mm, and the estimate got worse (runs C8 and A10). We did not keep it.
 - The outline became square (``PARTITION_ASPECT = 1.0``).
-- The clock nets may use M2 to M5 in global routing. Held to M4 and M5 they
-  left 4,263 overflow on those layers after layer assignment, although the
-  two-dimensional overflow had fallen to 6.
+- The partition's placement margin fell from 0.10 to 0.05, which spread the
+  cells closer to the mean density before the tree adds its wiring.
 - The global route leaves 15% of each layer to the detailed router in place
   of 25%, and runs up to 100 rip-up rounds.
 
@@ -122,3 +121,25 @@ The placement estimates of the three outlines were 5,874 (1.6), 3,034 (1.2)
 and 446 (1.0). The estimate at 0.25 runs in about a minute since the
 double-spacing rule is gone, against 43 minutes for run C4, and its ranking
 did not always match the full route's, so we judged by full routes.
+
+Timing on the guides
+--------------------
+
+The first full global route of run A10D05's database in the flow (clock nets
+on M2 to M5) reached zero overflow, but repair on the guide-based parasitics
+then read setup at -329.7 ps and hold at -436.3 ps on 3,222 endpoints, and hold
+repair had not finished one pass after 20 minutes. Every one of the worst hold
+paths ended on a line-table flop behind a clock-gate copy, with the last clock
+wire taking 414.6 ps::
+
+    20.88  235.94 ^ clkbuf_1_0__f_u_line_table.g_entry[34].entry_clk_copy1/Y
+   414.60  650.55 ^ u_line_table.g_entry[34].line[27]_reg/CLK
+
+The same net routed by the second router (``-use_cugr``, which left far too
+much overflow to be used) measured 91.8 um, and a sister net of about 100 um
+read 207 ps on the same estimate. About 90 um of M4 and M5 with eight clock
+pins comes to some 40 ps, so the estimate and not the route is wrong on these
+nets. We stopped that run. The global route stage now repairs only slew and
+capacitance, with the clock back on M4 and M5, and timing is repaired after
+detailed routing on extracted parasitics, in a stage of its own
+(``flow/eco.tcl``).

@@ -1,0 +1,165 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set reports $build/reports
+file mkdir $reports
+
+read_db $build/6_2_route.odb
+set block [ord::get_db_block]
+
+# LIBRARIES AT SS AND FF
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+if {$level eq "carbon_txe"} {
+  read_liberty -corner slow [file dirname $build]/txe_port/txe_port_SS.lib
+  read_liberty -corner fast [file dirname $build]/txe_port/txe_port_FF.lib
+}
+
+# CONSTRAINTS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_max_fanout 24 [current_design]
+if {$level eq "txe_port"} {
+  set_routing_layers -signal M2-M5 -clock M4-M5
+  set top_layer M5
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set top_layer M7
+}
+
+# EXTRACTED PARASITICS
+# The kit has one set of extraction rules, so both corners read the same parasitics.
+proc extract {path} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $path
+  foreach corner {slow fast} {
+    read_spef -corner $corner $path
+  }
+}
+
+proc worst_slack {corner path_delay} {
+  set worst 1e9
+  set failing 0
+  foreach path [find_timing_paths -scenes $corner -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      incr failing
+    }
+  }
+  return [list $worst $failing]
+}
+
+proc timing_line {when} {
+  set fields {}
+  foreach {corner path_delay} {slow max slow min fast min} {
+    lassign [worst_slack $corner $path_delay] worst failing
+    lappend fields [format "%s %s %.1f ps (%d)" $corner [expr {$path_delay eq "max" ? "setup" : "hold"}] $worst $failing]
+  }
+  return "eco: $::level $when: [join $fields {, }]"
+}
+
+define_process_corner -ext_model_index 0 X
+extract $build/6_3_routed.spef
+set before [timing_line "routed"]
+puts $before
+
+# CONNECTIONS BEFORE REPAIR
+# A net whose pins change or move loses its wires and is routed again. Every other wire stays.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+
+# REPAIR ON EXTRACTED PARASITICS
+# New and resized cells are placed among cells held in place, so only they move.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -max_utilization 90
+repair_timing -hold -hold_margin 2 -max_utilization 90
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend held $inst
+  }
+}
+set pins_repaired [net_pins]
+set changed_insts {}
+dict for {name list} $pins_repaired {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
+    foreach item $list {
+      dict set changed_insts [lindex [split $item /] 0] 1
+    }
+  }
+}
+foreach inst $held {
+  if {![dict exists $changed_insts [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $held {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+
+set rerouted 0
+dict for {name list} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
+
+# DETAILED ROUTE OF THE CHANGES
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer $top_layer \
+  -output_drc $reports/6_3_eco_drc.rpt \
+  -or_seed 1 \
+  -verbose 1
+
+# TIMING AFTER THE ECO
+extract $build/6_3_eco.spef
+set after [timing_line "after the ECO"]
+puts $before
+puts $after
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/6_3_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/6_3_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_3_drv.rpt
+set summary [open $reports/6_3_eco.rpt w]
+puts $summary "$before\n$after\nslack in ps (failing endpoints), extracted parasitics, $rerouted nets routed again"
+close $summary
+
+write_db $build/6_3_eco.odb
