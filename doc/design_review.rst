@@ -70,7 +70,7 @@ section Models.
      - 11,900 scan flops take 92% of a 140 x 58 um partition at 58%
      - Serious
      - Partition and die resized from the first synthesis, then reshaped to
-       1.6:1 for routing (A8)
+       square for routing (A8)
      - First synthesis (``runs/``), ``scripts/check_floorplan.py`` in CI and
        ``scripts/utilization.py`` (partition 58.0%, run P3)
    * - R9

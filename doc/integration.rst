@@ -11,10 +11,10 @@ around it.
 Pin sides
 ---------
 
-The block is 368.8 x 470.9 um at placement run P3, with the link on the west
-edge and the MACs on the east. The outline will change when the partition's
-routing is solved (run record R07), so the chip floorplan should not be fixed
-to it yet.
+The block is 330.5 x 591.8 um at placement run TP1, with the link on the west
+edge and the MACs on the east. The top is not routed yet, and its outline
+misses the specified 1.25:1 (run record R09), so the chip floorplan should not
+be fixed to it yet.
 
 .. list-table::
    :header-rows: 1

@@ -609,16 +609,17 @@ Floorplan
 ---------
 
 The sizes below come from the floorplan script (``flow/floorplan.py``) on the
-synthesized netlists of commit 4b669ed and the macro LEF views, placement run
-P3.
+synthesized netlists of commit 4b669ed and the macro LEF views, placement runs
+A10D05 (partition) and TP1 (top).
 
 The partition is about 9,850 um2 of cells after the swap to scan flops, so
-about 17,000 um2 of core at 58% starting utilization. It is shaped 1.6:1,
-178.5 x 110.2 um. A 3:1 shape would let four partitions and three channels span
-the height of a 1.25:1 die, but it overflowed M2 and M4 at the line table's
-control logic (run record R06). The partitions stand in a column on the east
-edge, ``u_port0`` in the north to ``u_port3`` in the south, 8.64 um apart, each
-with its MAC pins and port clock on the die edge in front of it.
+about 17,000 um2 of core at 58% starting utilization. It is square, 140.2 x
+140.4 um. Wider shapes overloaded M2 and M4, the only horizontal layers below
+M5, at the line table (3:1 in run record R06), or once the clock tree and its
+hold buffers were in (1.6:1 and 1.2:1 in run record R09). The partitions stand
+in a column on the east edge, ``u_port0`` in the north to ``u_port3`` in the
+south, 8.64 um apart, each with its MAC pins and port clock on the die edge in
+front of it.
 
 The payload macros (33.25 x 84 um) form a north row of the four low halves and
 a south row of the four high halves. Each row holds two facing pairs (MY then
@@ -630,11 +631,12 @@ on the band's centre line, the send datapath and repeaters in front of the
 partitions. The ring pins sit on the north edge over the first payload channel
 and the scan pins on the south edge. Every macro has a 2.16 um keep-out.
 
-The partition column, 466.6 um tall, sets the die's height, so the die comes
-out at 368.8 x 470.9 um (0.78:1) and the top's own cells and macros fill only
-32.6% of the area left to them, against a starting target of 52%. Both targets
+The partition column, 587.5 um tall, sets the die's height, so the die comes
+out at 330.5 x 591.8 um (0.56:1) and the top's own cells and macros fill only
+27.5% of the area left to them, against a starting target of 52%. Both targets
 are open. They can be met together only with a partition of about the planned
-shape, which needs fewer wires at the line table's control logic.
+shape, which needs fewer wires between the line table's entries and its
+control logic.
 
 Partitions route on M1 to M5 with supply pins on M5, and the top routes on M1
 to M7 and joins the partitions from M6.

@@ -8,9 +8,8 @@ read_db $build/6_1_groute.odb
 # DETAILED ROUTE
 # The seed is fixed, and with the thread count pinned by the make rule the result repeats.
 set top_layer [expr {$level eq "txe_port" ? "M5" : "M7"}]
+set_routing_layers -signal M2-$top_layer
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $top_layer \
   -output_drc $reports/6_2_route_drc.rpt \
   -output_maze $build/6_2_maze.log \
   -or_seed 1 \

@@ -30,10 +30,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_max_fanout 24 [current_design]
 if {$level eq "txe_port"} {
   set_routing_layers -signal M2-M5 -clock M4-M5
-  set top_layer M5
 } else {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set top_layer M7
 }
 
 # EXTRACTED PARASITICS
@@ -142,8 +140,6 @@ global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rp
 
 # DETAILED ROUTE OF THE CHANGES
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $top_layer \
   -output_drc $reports/6_3_eco_drc.rpt \
   -or_seed 1 \
   -verbose 1

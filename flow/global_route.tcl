@@ -46,18 +46,11 @@ global_route -congestion_iterations 100 \
   -congestion_report_file $reports/6_1_congestion.rpt \
   -verbose
 
-# SLEW AND CAPACITANCE REPAIR
-# Only slew and capacitance are repaired here, and every change is routed again incrementally.
-# Timing is repaired after detailed routing on extracted parasitics (flow/eco.tcl), because the
-# guide-based estimate put 200 to 420 ps on gated clock nets of about 90 um in the partition and
-# asked for hold buffers that the routed clock does not need (run record Partition routing).
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
+# Timing, slew and capacitance are repaired after detailed routing on extracted parasitics
+# (flow/eco.tcl). The guide-based estimate put 200 to 420 ps on gated clock nets of about 90 um in
+# the partition and asked for hold buffers that the routed clock does not need, and after a slew
+# repair of 184 nets the incremental route ran for over half an hour (run record Partition routing).
 global_connect
-check_placement
 
 # REPORTS
 estimate_parasitics -global_routing

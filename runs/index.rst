@@ -5,8 +5,8 @@ Each row is one run of the flow or the bench that decided something. Slack is
 at SS with 5% derates on placement parasitics, before the clock tree (ideal
 clocks) up to run P3 and with the built tree from run C1 on. Overflow is from
 a three-round global route at an adjustment of 0.25, used as a congestion
-estimate, unless the row says otherwise. No run has reached detailed routing,
-so DRC is not reached at either level.
+estimate, unless the row says otherwise. Run D1 is the first detailed route,
+of the partition; the top has not reached it.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +151,56 @@ so DRC is not reached at either level.
      - not run
      - not run
      - flat insertion 528/343 ps, skew 99.6/74.1 ps at SS/FF; 51 loop flops and 4 payload pins off their offsets
+   * - C5 to C9, A10 (record R09)
+     - 0634fb0
+     - txe_port
+     - clock tree and estimates at 1.6:1, 1.2:1 and 1:1 (scratch folders)
+     - +5.0 (C9)
+     - 
+     - +1.8 at FF (C9)
+     - 22,540 (C9); full route at 0.15 down to 6 after 50 rounds
+     - not run
+     - 9,569 hold buffers (C9)
+   * - A10D05 (record R09)
+     - 0634fb0
+     - txe_port
+     - placement (1:1, margin 0.05), scan, clock tree
+     - -17.4 (12 endpoints)
+     - 
+     - -4.4 at FF (4 endpoints)
+     - 12,571; full route at 0.15 reaches 0 in 47 rounds
+     - not run
+     - 58.0% start, 9,790 hold buffers
+   * - G3 (record R09)
+     - this commit
+     - txe_port
+     - global route at 0.15, clock on M4 and M5, no repair
+     - -914.4 on the guide estimate (wrong on gated clock nets)
+     - 
+     - -461.5 on the guide estimate
+     - 0 (full route, 13.5 minutes)
+     - not run
+     - 968 mm of guides
+   * - D1
+     - this commit
+     - txe_port
+     - detailed route, 8 threads, running at this commit
+     - 
+     - 
+     - 
+     - 
+     - 126,724 after round 0
+     - 
+   * - TP1, TC1 (record R08)
+     - this commit
+     - carbon_txe
+     - placement and clock tree on the square partition's views
+     - -281.0 (scan-port paths)
+     - 
+     - -4.2 at FF on three endpoints, 5,331 hold buffers
+     - 0 at placement
+     - not run
+     - die 330.5 x 591.8 um, 27.5% starting utilization; top registers' skew 347.6 ps at SS
    * - E1, L1 (record R07)
      - this commit
      - txe_port

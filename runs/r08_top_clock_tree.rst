@@ -97,3 +97,18 @@ some SI pins and gate-copy SE pins have data slews up to 888 ps against
 sign-off limit at TT was not checked, and nothing was routed. The partition's
 outline has since become square (record R09), so these figures will move once
 the top is placed again on the new partition.
+
+Run TC1: the same clock stage on the square partition
+-----------------------------------------------------
+
+Run TP1 placed the top again on the square partition's views (written from
+run A10D05's clock-tree database, scratch folder, 4 threads): die 330.5 x
+591.8 um, 27.5% starting utilization, setup -279.1 ps at placement on the
+paths from the partitions' scan outputs to the top's scan pins on the south
+edge, which the functional SDC gives the 650 ps budget of a core-clock port.
+Run TC1 built the clock stage of run T5 on it. Without the partitions'
+registers, the top's own ``core_clk`` registers spread over 347.6 ps at SS
+(insertion 558.7 ps) and 235.6 ps at FF, and hold after repair misses by
+4.2 ps at FF on three endpoints (5,331 hold buffers). The branch placement was
+tuned on the old column and does not carry over to the taller one, so the top's
+tree is open again. It was not measured flat.

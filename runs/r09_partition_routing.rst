@@ -143,3 +143,17 @@ nets. We stopped that run. The global route stage now repairs only slew and
 capacitance, with the clock back on M4 and M5, and timing is repaired after
 detailed routing on extracted parasitics, in a stage of its own
 (``flow/eco.tcl``).
+
+Global and detailed route in the flow
+-------------------------------------
+
+Run G3 is the flow's global route stage on run A10D05's database, with the
+clock on M4 and M5, 15% reserve and no repair: zero overflow after 13.5
+minutes, 968 mm of guides, usage M2 67.9%, M3 66.8%, M4 59.0%, M5 36.4%. An
+earlier version of the stage also repaired slew on the guides (184 nets, 369
+buffers); its incremental route then ran for over 40 minutes before it ended,
+and the stage now leaves slew to the ECO stage as well.
+
+Run D1, the detailed route of G3 at 8 threads, had 126,724 router violations
+after its first round (14 minutes). Its result, the ECO stage and the final
+views were not reached when this record was written.

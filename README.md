@@ -9,41 +9,41 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe after placement, run P3: payload rows north and south, version-table banks in the spine, four partitions in the east column](runs/carbon_txe_place.png)
+![carbon_txe after placement, run TP1: payload rows north and south, version-table banks in the spine, four square partitions in the east column](runs/carbon_txe_place.png)
 
-The design is not signed off. Both levels are placed, the partition has its
-clock trees, and neither level is routed: the partition's global route does
-not converge (record R07), and the top's clock tree does not pass repair
-(record R08).
+The design is not signed off. The partition routes globally without overflow
+and its detailed route is the open step (record R09). The top is placed on the
+square partition, and its clock tree does not pass yet (record R08).
 
 ## Targets and results
 
-Run names refer to `runs/index.rst` and its records. Placement run P3 used the
-flow scripts of commit eb45a57 and the RTL of commit 4b669ed; the partition's
-clock tree is run C4; bench figures are from run B4 (commit 5322de1). Nothing
-below is a sign-off figure, because no level is routed and no full `signoff`
-run exists.
+Run names refer to `runs/index.rst` and its records. The RTL is that of commit
+4b669ed. The partition's placement and clock tree are run A10D05 (square
+outline), its global route run G3; the top figures are from runs P3 (placement
+on the 1.6:1 partition), TP1 and T5; bench figures are from runs B4 and B5.
+Nothing below is a sign-off figure, because no level is routed and no full
+`signoff` run exists.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | +6.4 ps partition after its tree; +11.9 ps top at placement | C4, P3 |
-| port clock setup at SS | 781.25 MHz | +217.7 ps partition after its tree; +284.5 ps top at placement | C4, P3 |
+| core_clk setup at SS | 1.0 GHz | -17.4 ps partition after its tree (12 endpoints, placement parasitics); top -281 ps on scan-port paths after its tree | A10D05, TC1 |
+| port clock setup at SS | 781.25 MHz | +207.1 ps partition after its tree | A10D05 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition +11.7 ps SS, -1.3 ps FF (4 endpoints); top not repaired | C4, T4 |
+| hold at SS and FF | closed | partition +8.9 ps SS, -4.4 ps FF (4 endpoints) after its tree; top +8.3 SS, -1.2 FF (1 endpoint) on the 1.6:1 partition | A10D05, T5 |
 | fill rate | one fill a core cycle | 100% | workload, B4 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B4 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B4 |
 | SLVT share | at most 35% | 0.0% partition after its tree, 0.3% top at placement | C4, P3 |
-| hold buffers | under 10% of cell area | 6.1% in the partition (10,772 buffers, most on scan links) | C4 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, top 32.6% (open) | P3 |
-| outline | about 1.25:1 | 368.8 x 470.9 um, 0.78:1 (open) | P3 |
+| hold buffers | under 10% of cell area | partition 9,790 buffers after its tree (about 5.5% of cell area, most on scan links), top 5,114 (5.6%) | A10D05, T5 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, top 27.5% on the square partition (open) | A10D05, TP1 |
+| outline | about 1.25:1 | top 330.5 x 591.8 um, 0.56:1 (open); partition 140.2 x 140.4 um | TP1, A10D05 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | 1.87% and 0.19%, estimates at SS with default activity | P3 |
-| core_clk insertion and skew | 590 ps, 100 ps | partition alone 367 ps and 60 ps at SS; top flat not closed (867 ps and 301 ps on the first tree) | C4, T1 |
-| port clock insertion and skew | 350 ps, 80 ps | 246 ps and 15 ps at SS | C4 |
+| static IR drop | 2% top, 1% partition | 1.89% and 0.18%, estimates at SS with default activity | TP1, A10D05 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 373 ps and 69 ps at SS; top flat 528 ps and 99.6 ps on the 1.6:1 partition, open again on the square one | A10D05, T5, TC1 |
+| port clock insertion and skew | 350 ps, 80 ps | 154 ps and 10 ps at SS | A10D05 |
 | scheduled offsets | within 15 ps at SS and FF | schedule published in `doc/clocking.rst`, not yet measured | T4 |
 | scan chains | every chain flushed | 4 partition chains and 21 top chains pass at 100 MHz on the stitched placed netlists; a cut chain fails | F1 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass at both levels on the databases before routing (scan outputs not compared) | L1, L2 |
@@ -96,10 +96,14 @@ insertion and skew limits. Neither level is routed, so there is no GDS, no
 routed hand-off view and no full `signoff` run at either level. Only
 `SIGNOFF PASS` counts as signed off, and the design is not signed off.
 
-The partition's routing blocks the flow. At 58% starting utilization the line
-table's match and select vectors overflow M2 and M4 at its control logic, and
-after the clock tree the global route does not converge (records R06, R07).
-The top's clock tree does not pass hold repair yet (record R08). Every known
+The partition's routing was the blocking item. A square outline, compact
+clock-gate copies, no non-default rule on the tree and a 15% layer reserve
+bring its global route to zero overflow (record R09, run G3). Its detailed
+route had not finished when this was written. Timing is repaired after
+detailed routing on extracted parasitics (`flow/eco.tcl`), because the
+guide-based estimate is wrong on the gated clock nets. The square partition
+makes the top 0.56:1 and leaves its core 27.5% full, and the top's clock tree
+does not pass yet (record R08). Every known
 miss stands in `signoff/pending` with its figure, and `doc/design_review.rst`
 lists every review finding with its state.
 
