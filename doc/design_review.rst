@@ -198,7 +198,8 @@ section Models.
      - ``scripts/clock_check.py`` on the partition, runs C4 and A10D05
 
 Findings still without a passing test or run: C5 (FIFO queueing under load),
-the last-beat check of R11, R9 at the top, A8 (the partition does not route),
+the last-beat check of R11, R9 at the top, A8 (the partition routes globally,
+its detailed route has not finished),
 and the fill-to-FIFO bound when two fills in a row take the head line's
 payload bank, which the bench's payload-bank stall section shows as an
 underrun of other ports' frames during a held fill burst.

@@ -90,7 +90,10 @@ committed files.
 ## Status
 
 The RTL is complete at full size, the bench passes all twelve runs, and
-coverage and mutants meet their bars. Both levels are placed and their scan
+coverage and mutants meet their bars. The RTL is frozen at commit 4b669ed,
+unchanged since: the routing runs called for no RTL change (record R09), and
+coverage runs in CI. A later RTL change needs a reason from a report, a review
+or a failing test. Both levels are placed and their scan
 chains stitched and flushed. The partition has its clock trees within its own
 insertion and skew limits. Neither level is routed, so there is no GDS, no
 routed hand-off view and no full `signoff` run at either level. Only
