@@ -171,6 +171,16 @@ of the partition; the top has not reached it.
      - 12,571; full route at 0.15 reaches 0 in 47 rounds
      - not run
      - 58.0% start, 9,790 hold buffers
+   * - L5
+     - 93fb2c8
+     - txe_port
+     - sign-off equiv, structure and crossings on run A10D05's database (``-D stage=5_cts``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass (scan outputs not compared, as in L1)
    * - G3 (record R09)
      - this commit
      - txe_port
@@ -189,7 +199,7 @@ of the partition; the top has not reached it.
      - 
      - 
      - 
-     - 126,724 after round 0
+     - 126,724, 84,197, 85,126, 57,414 after rounds 0 to 3
      - 
    * - TP1, TC1 (record R08)
      - this commit

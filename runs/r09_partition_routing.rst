@@ -155,8 +155,10 @@ buffers); its incremental route then ran for over 40 minutes before it ended,
 and the stage now leaves slew to the ECO stage as well.
 
 Run D1, the detailed route of G3 at 8 threads, had 126,724 router violations
-after its first round (14 minutes). Its result, the ECO stage and the final
-views were not reached when this record was written.
+after its first round (14 minutes), then 84,197, 85,126 and 57,414 after the
+next three (about 20 minutes a round, with other runs beside it). Its result,
+the ECO stage and the final views were not reached when this record was
+written.
 
 RTL freeze
 ----------
