@@ -199,7 +199,7 @@ of the partition; the top has not reached it.
      - 
      - 
      - 
-     - 126,724, 84,197, 85,126, 57,414 after rounds 0 to 3
+     - 126,724, 84,197, 85,126, 57,414, 48,259, 43,397, 40,244 after rounds 0 to 6
      - 
    * - TP1, TC1 (record R08)
      - this commit

@@ -156,9 +156,13 @@ and the stage now leaves slew to the ECO stage as well.
 
 Run D1, the detailed route of G3 at 8 threads, had 126,724 router violations
 after its first round (14 minutes), then 84,197, 85,126 and 57,414 after the
-next three (about 20 minutes a round, with other runs beside it). Its result,
-the ECO stage and the final views were not reached when this record was
-written.
+next three (about 20 minutes a round, with other runs beside it), and 48,259,
+43,397 and 40,244 after rounds 4 to 6. From round 4 on it removes under 10% of
+the violations a round, so it is not on course to finish clean within the
+router's 64 rounds. The router's violation report (every ten rounds) was not
+reached, so the kinds of violation are not known yet; the global route's M2
+usage of 67.9% at a 15% reserve makes pin access on M2 the first suspect.
+The ECO stage and the final views were not reached.
 
 RTL freeze
 ----------
