@@ -3,13 +3,21 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 
 # SOURCE DATABASE
-set stages {}
-foreach odb [glob -nocomplain $build/*.odb] {
-  if {[regexp {^(\d+)_[a-z]+\.odb$} [file tail $odb] -> number]} {
-    lappend stages [list $number $odb]
+# The top's flow reads views of the partition's clock stage (ABSTRACT_SOURCE 5_cts), so that it can
+# start before the partition is routed. Hand-off and sign-off read the views of the final database.
+set views [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $build}]
+file mkdir $views
+if {[info exists ::env(ABSTRACT_SOURCE)]} {
+  set source $build/$::env(ABSTRACT_SOURCE).odb
+} else {
+  set stages {}
+  foreach odb [glob -nocomplain $build/*.odb] {
+    if {[regexp {^(\d+)_[a-z]+\.odb$} [file tail $odb] -> number]} {
+      lappend stages [list $number $odb]
+    }
   }
+  set source [lindex [lsort -integer -index 0 $stages] end 1]
 }
-set source [lindex [lsort -integer -index 0 $stages] end 1]
 read_db $source
 set block [ord::get_db_block]
 
@@ -17,7 +25,7 @@ set block [ord::get_db_block]
 # The views of each corner come from a session of their own, because with several corners
 # loaded the fast view takes the slow clock-to-output and hides hold misses at the top.
 puts "abstract: $level from [file tail $source]"
-write_abstract_lef -bloat_occupied_layers $build/$level.lef
+write_abstract_lef -bloat_occupied_layers $views/$level.lef
 if {![info exists ::env(ABSTRACT_CORNER)]} {
   foreach corner {SS TT FF} {
     set ::env(ABSTRACT_CORNER) $corner
@@ -63,12 +71,12 @@ if {[$block designIsRouted 0]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   # The kit has one set of extraction rules, so every corner's parasitics are the same.
   if {$corner eq "SS"} {
-    write_spef $build/$level.spef
+    write_spef $views/$level.spef
   }
 } else {
   estimate_parasitics -placement
 }
 
 # TIMING VIEW
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 puts "abstract: $level $corner view written"

@@ -22,8 +22,8 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-set partition_dir [file dirname $build]/txe_port
 if {$level eq "carbon_txe"} {
+  set partition_dir $::env(PARTITION_VIEWS)
   read_liberty -corner slow $partition_dir/txe_port_SS.lib
   read_liberty -corner fast $partition_dir/txe_port_FF.lib
 }

@@ -13,7 +13,8 @@ detailed_route \
   -output_drc $reports/6_2_route_drc.rpt \
   -output_maze $build/6_2_maze.log \
   -or_seed 1 \
-  -drc_report_iter_step 10 \
+  -droute_end_iter $::env(ROUTE_ROUNDS) \
+  -drc_report_iter_step 1 \
   -verbose 1
 
 # CHECKS

@@ -17,8 +17,8 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 if {$level eq "carbon_txe"} {
-  read_liberty -corner slow [file dirname $build]/txe_port/txe_port_SS.lib
-  read_liberty -corner fast [file dirname $build]/txe_port/txe_port_FF.lib
+  read_liberty -corner slow $::env(PARTITION_VIEWS)/txe_port_SS.lib
+  read_liberty -corner fast $::env(PARTITION_VIEWS)/txe_port_FF.lib
 }
 
 # CONSTRAINTS AFTER THE TREE
@@ -142,6 +142,7 @@ global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rp
 detailed_route \
   -output_drc $reports/6_3_eco_drc.rpt \
   -or_seed 1 \
+  -droute_end_iter $::env(ECO_ROUTE_ROUNDS) \
   -verbose 1
 
 # TIMING AFTER THE ECO

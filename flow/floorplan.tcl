@@ -14,7 +14,7 @@ foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
   read_lef $lef
 }
 if {$level eq "carbon_txe"} {
-  read_lef [file dirname $build]/txe_port/txe_port.lef
+  read_lef $::env(PARTITION_VIEWS)/txe_port.lef
 }
 
 # NETLIST

@@ -13,7 +13,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 if {$level eq "carbon_txe"} {
-  read_liberty [file dirname $build]/txe_port/txe_port_SS.lib
+  read_liberty $::env(PARTITION_VIEWS)/txe_port_SS.lib
 }
 
 # CONSTRAINTS AND PARASITICS
