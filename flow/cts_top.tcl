@@ -305,6 +305,35 @@ foreach branch $branches {
   }
 }
 
+# REGISTER LEAVES
+# On the strip west of the partition column (190 x 590 um) the tree builder stops at four levels
+# and wires each last branch point straight to up to 20 leaf buffers over 100 to 200 um. The
+# leaf inputs then spread over 80 ps below branch points that agree within 25 ps. Every leaf
+# buffer that drives only registers is therefore placed as a branch too. A leaf joins only nets
+# above the leaves, so that no leaf comes to drive another, or itself.
+set found [register_arrivals]
+set leaf_nets {}
+foreach leaf [tree_leaves $registers] {
+  lassign $leaf net buffer
+  set sinks {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[dict exists $found [plain_name [pin_name $iterm]]]} {
+      lappend sinks $iterm
+    } else {
+      incr others
+    }
+  }
+  if {[llength $sinks] && !$others && ![string match core_clk_branch_* [$buffer getName]]} {
+    dict set leaf_nets [$net getName] 1
+    lappend branches [list "" [buffer_pin $buffer INPUT] $sinks]
+  }
+}
+puts "cts: [dict size $leaf_nets] register leaves placed as branches"
+
 # FEEDERS
 # A chain of BUFx16f from the register tap, the first beside the tap and then one every 80 um,
 # ending at a point. Its nets are tree nets like any other, which nearby branches can join.
@@ -374,7 +403,8 @@ proc measure_branches {branches schedule} {
       set error [expr {max($error, abs([dict get $low $corner] - $aim), abs([dict get $high $corner] - $aim))}]
       dict set half $corner [expr {([dict get $high $corner] - [dict get $low $corner]) / 2}]
     }
-    lappend measured [list $branch $target $delay $error $half]
+    set early [expr {[dict get $target slow] - [dict get $found slow]}]
+    lappend measured [list $branch $target $delay $error $half $early]
   }
   return [list $registers_found $measured]
 }
@@ -388,15 +418,46 @@ foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
   # A branch still more than twice its tolerance off after three rounds, or after eight, has no
   # tree net of the right arrival within reach. Such branches are grouped within 40 um and each
   # group gets a feeder to its centre.
+  # A feeder arrives ahead of the register tree, so it cannot help a gate that is early. In the
+  # south, where the gates hold most registers, the only nets within reach were the branch tree's,
+  # two levels short of the register tree, and the feeders', and gates stayed up to 49 ps early.
+  # Such a gate gets BUFx4 pads in front of its clock pin instead, one for every 20 ps at SS.
   if {$round in {4 9}} {
     estimate_parasitics -placement
     set far {}
+    set updated {}
+    set gate_pads 0
     foreach entry [lindex [measure_branches $branches $schedule] 1] {
-      lassign $entry branch target delay error
-      if {$error > ([lindex $branch 0] eq "" ? 30.0 : 10.0)} {
-        lappend far [[lindex $branch 1] getInst]
+      lassign $entry branch target delay error half early
+      lassign $branch group input sinks
+      if {[dict exists $leaf_nets [[[lindex $sinks 0] getNet] getName]]} {
+        lappend updated $branch
+        continue
       }
+      if {$group eq "" && $early > 15.0} {
+        set place [center [$input getInst]]
+        set net [$input getNet]
+        $input disconnect
+        for {set step [expr {int(round($early / 20.0))}]} {$step > 0} {incr step -1} {
+          set name core_clk_branch_pad_${round}_[llength $updated]_$step
+          set next [clock_net $name]
+          set pad [clock_buffer $name $late_buffer $place $net $next]
+          set net $next
+          incr gate_pads
+          if {![info exists first_pad]} {
+            set first_pad $pad
+          }
+        }
+        $input connect $net
+        set branch [list $group [buffer_pin $first_pad INPUT] $sinks]
+        unset first_pad
+      } elseif {$error > ($group eq "" ? 30.0 : 10.0)} {
+        lappend far [$input getInst]
+      }
+      lappend updated $branch
     }
+    set branches $updated
+    puts "cts: $gate_pads pads ahead of early gates"
     set feeders 0
     while {[llength $far]} {
       set first [lindex $far 0]
@@ -490,8 +551,10 @@ foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
   set worst [tcl::mathfunc::max {*}[lmap entry $measured {lindex $entry 3}]]
   foreach entry [lsort -real -decreasing -index 3 $measured] {
     lassign $entry branch target delay error half
-    lassign $branch group input
-    if {$error <= ($group eq "" ? 15.0 : 5.0) || [dict exists $touched [$input getNet]]} {
+    lassign $branch group input sinks
+    set leaf [dict exists $leaf_nets [[[lindex $sinks 0] getNet] getName]]
+    set tolerance [expr {$leaf ? 20.0 : ($group eq "" ? 15.0 : 5.0)}]
+    if {$error <= $tolerance || [dict exists $touched [$input getNet]]} {
       continue
     }
     set point [center $input]
@@ -502,7 +565,7 @@ foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
     foreach candidate $candidates {
       lassign $candidate net location slow fast
       set stub [distance $location $point]
-      if {$stub > $reach || [dict exists $touched $net]} {
+      if {$stub > $reach || [dict exists $touched $net] || ($leaf && [dict exists $leaf_nets [$net getName]])} {
         continue
       }
       set wire [expr {$stub_delay * $stub / $dbu}]

@@ -50,11 +50,11 @@ SC_LEF_FILES = $(foreach vt,$(PNR_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(
 
 # ROUTING
 # The partition's detailed route does not converge within the router's 64 rounds (run record
-# Partition routing), so the router stops after ROUTE_ROUNDS rounds, clean or not, and the later
-# stages run on what it leaves. The ECO stage's route of its changes gets ECO_ROUTE_ROUNDS. Every
-# violation left is reported by the stage and listed.
+# Partition routing), so the router stops after round ROUTE_ROUNDS, counted from 0, clean or not,
+# and the later stages run on what it leaves. The ECO stage's route of its changes stops after
+# round ECO_ROUTE_ROUNDS. Every violation left is reported by the stage and listed.
 ROUTE_ROUNDS = 3
-ECO_ROUTE_ROUNDS = 1
+ECO_ROUTE_ROUNDS = 0
 
 # STAGE ENVIRONMENT
 SYNTH_SETTINGS = SYNTH_VT SYNTH_VT_WEIGHT SYNTH_DELAY_PS SYNTH_DRIVER_CELL SYNTH_LOAD_FF SYNTH_SLVT_MAX_PERCENT DONT_USE_CELLS

@@ -5,9 +5,9 @@ CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_LEVELS = txe_port carbon_txe
 
-.PHONY: checks check-reset check-flat-timing check-clocks check-scan $(foreach level,$(CHECK_LEVELS),check-utilization-$(level) check-cells-$(level))
+.PHONY: checks power-sources check-power-sources check-reset check-flat-timing check-clocks check-scan $(foreach level,$(CHECK_LEVELS),check-utilization-$(level) check-cells-$(level))
 
-checks: check-reset check-flat-timing check-clocks check-scan $(foreach level,$(CHECK_LEVELS),check-utilization-$(level) check-cells-$(level))
+checks: check-reset check-flat-timing check-clocks check-scan check-power-sources $(foreach level,$(CHECK_LEVELS),check-utilization-$(level) check-cells-$(level))
 
 # FOUR-STATE RESET
 # Icarus rejects a few SystemVerilog constructs of the version table and send units, so those modules
@@ -81,3 +81,13 @@ check-scan:
 	  --work $(CHECKS_DIR)/scan_carbon_txe
 	! python3 scripts/scan_flush.py --netlist build/txe_port/7_final.v --chains build/txe_port/5_cts.chains.txt \
 	  --work $(CHECKS_DIR)/scan_txe_port_bad --break 1
+
+# POWER SOURCES
+# The top's IR feed points in its sign-off configuration come from its power grid.
+power-sources: build/carbon_txe/3_pdn.odb
+	python3 scripts/power_sources.py --odb $< --toml signoff/carbon_txe.toml
+
+check-power-sources: build/carbon_txe/3_pdn.odb
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/power_sources.py --check --odb $< --toml signoff/carbon_txe.toml
+	! python3 scripts/power_sources.py --check --odb $< --toml signoff/carbon_txe.toml --bad-case $(CHECKS_DIR)/power_sources_bad.toml

@@ -32,6 +32,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True, help="database with the power grid")
 parser.add_argument("--toml", required=True, help="sign-off configuration whose source block is rewritten")
 parser.add_argument("--check", action="store_true", help="fail if the configuration's block differs")
+parser.add_argument("--bad-case", help="check a copy of the configuration, written here with one feed point moved, which must fail")
 args = parser.parse_args()
 
 
@@ -95,6 +96,13 @@ text = "\n".join(lines) + "\n"
 
 with open(args.toml) as source:
     current = source.read()
+if args.bad_case:
+    moved = re.sub(r'(sources\.VDD = \[\["M7", )([0-9.]+)', lambda m: m.group(1) + str(round(float(m.group(2)) + 10.8, 3)), current, count=1)
+    with open(args.bad_case, "w") as target:
+        target.write(moved)
+    current = moved
+    args.check = True
+    args.toml = args.bad_case
 pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END) + r"\n", re.S)
 if not pattern.search(current):
     fail(f"{args.toml} has no block between '{BEGIN}' and '{END}'")
