@@ -61,6 +61,13 @@ builder takes the branch inputs as macro sinks and gives them a shallow tree of
 their own, in clusters of up to four within 30 um, so that every branch starts
 next to a tree net.
 
+On the tall strip west of the square partitions, four levels leave each last
+branch point wired straight to up to 20 leaf buffers over up to 200 um. Every
+leaf buffer that drives only registers is therefore moved onto a tree net like
+a branch, within 20 ps of the register mean. A gate copy that still lands more
+than 15 ps early gets ``BUFx4`` pads in front of its clock pin, one per 20 ps
+at SS, because no later net lies within its reach.
+
 Branches
 ~~~~~~~~
 
@@ -211,15 +218,16 @@ and must fail.
 Status
 ------
 
-Figures on placement parasitics after repair, in ps. The top is counted flat,
+Figures on placement parasitics after repair, in ps, from runs A10D05
+(partition) and TC5 (top, on the square partition). The top is counted flat,
 with the partitions' registers included:
 
 =============  ============  ==============  ==============  =======  =======
 Level          Clock         Insertion, SS   Insertion, FF   Skew SS  Skew FF
 =============  ============  ==============  ==============  =======  =======
-txe_port       ``core_clk``  367             205             60       34
-txe_port       ``port_clk``  246             140             15       14
-carbon_txe     ``core_clk``  528             343             99.6     74.1
+txe_port       ``core_clk``  373             210             69       39
+txe_port       ``port_clk``  154             87              10       10
+carbon_txe     ``core_clk``  546             364             72.3     69.0
 =============  ============  ==============  ==============  =======  =======
 
 The partition figures include the 39 ps (SS) of the driving cell that its
@@ -232,7 +240,13 @@ FF. The earliest and the latest sink at both corners are gated send registers
 of port 3 (``u_send.g_port[3].high_half``), whose gate copies lie at the south
 edge, below most of the register tree.
 
-Scheduled offsets, in ps from the mean of the top's unscheduled registers:
+In run TC5, 56 scheduled sinks land more than 15 ps off the schedule: loop
+and write flops of bank 3 up to 44.1 ps late at SS against 25 ps, loop flops
+of banks 0, 1 and 4 at 7 to 10 ps, the read clocks of banks 0 and 1 at +15.5
+and +30.4 ps against -25 ps, and the payload clocks of ``g_bank[0].u_low`` and
+``g_bank[2].u_high``. The table below is from run T5, on the earlier 1.6:1
+partition. Scheduled offsets, in ps from the mean of the top's unscheduled
+registers:
 
 ==========  =====  ==============  ========  ==============  ========  ======
 Group       Sinks  SS              SS sched  FF              FF sched  Misses

@@ -196,10 +196,20 @@ section Models.
        669). The groups are cut by bisection across their longer side, since
        strips cut by x alone ran the height of the partition (record R09)
      - ``scripts/clock_check.py`` on the partition, runs C4 and A10D05
+   * - A10
+     - At the 58% start the partition is 66.8% full once the clock tree and
+       its 9,790 hold buffers are in, on four signal layers (M2 to M5). Its
+       detailed route leaves 57,414 markers after four rounds, spread over M2
+       to M4, and does not converge
+     - Open
+     - No fix chosen. A 50% start roughly halves the markers (run U1) but
+       costs the 58% target and makes the top's column taller. Until then the
+       flow stops the router after four rounds
+     - Runs D1, D2 and U1 (record R10)
 
 Findings still without a passing test or run: C5 (FIFO queueing under load),
-the last-beat check of R11, R9 at the top, A8 (the partition routes globally,
-its detailed route has not finished),
+the last-beat check of R11, R9 at the top (56 scheduled sinks off by more than 15 ps in run TC5), A10
+(the partition's detailed route),
 and the fill-to-FIFO bound when two fills in a row take the head line's
 payload bank, which the bench's payload-bank stall section shows as an
 underrun of other ports' frames during a held fill burst.

@@ -5,8 +5,8 @@ Each row is one run of the flow or the bench that decided something. Slack is
 at SS with 5% derates on placement parasitics, before the clock tree (ideal
 clocks) up to run P3 and with the built tree from run C1 on. Overflow is from
 a three-round global route at an adjustment of 0.25, used as a congestion
-estimate, unless the row says otherwise. Run D1 is the first detailed route,
-of the partition; the top has not reached it.
+estimate, unless the row says otherwise. Runs D1 and D2 are detailed routes
+of the partition, and S1 is its first full sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -321,10 +321,81 @@ of the partition; the top has not reached it.
      - 
      - 
      - 12 of 12 runs pass, mutants 28 of 30 and 19 of 20 (survivors 1, 8, 106)
+   * - D2 (record R10)
+     - d629827
+     - txe_port
+     - rebuild to detailed route, 8 threads, stopped after round 3
+     - 
+     - 
+     - 
+     - 0 (global route identical to G3, 23.5 minutes)
+     - 126,724, 84,197, 85,126, 57,414 after rounds 0 to 3
+     - 12,844 (66.8% of the core after the tree)
+   * - U1 (record R10)
+     - d629827, 50% start in a scratch checkout
+     - txe_port
+     - detailed route, 4 threads, stopped in round 3
+     - -179.9 on the guide estimate
+     - 
+     - -19.0 on the guide estimate
+     - 0 (11 rounds, 3.5 minutes)
+     - 80,098, 42,586, 43,172 after rounds 0 to 2
+     - 12,870 (57.7%)
+   * - S1
+     - 61470ed
+     - txe_port
+     - full signoff run on D2's route before the ECO stage
+     - -964.0 (4,655 endpoints)
+     - -1,100,000
+     - -445.0 at SS, -424.3 at FF
+     - 
+     - routing fails by rule; drc and lvs not run (no GDS)
+     - 19 checks pass; routing, slack, clocks, electrical, mutants, record fail
+   * - TP2
+     - d629827
+     - carbon_txe
+     - placement on the partition's clock-stage views
+     - +12.2
+     - 0
+     - -8.9 (before the tree)
+     - 0 at placement
+     - 
+     - 6,818 cells, 27.5% utilization
+   * - TC2 to TC4 (record R08)
+     - d629827, scratch copy of TP2
+     - carbon_txe
+     - clock stage trials
+     - +2.5 in TC4
+     - 
+     - -2.6 at FF in TC4
+     - 
+     - 
+     - skew 121.7 / 104.5 ps (TC2) to 73.2 / 70.4 ps (TC4)
+   * - TC5
+     - 61470ed
+     - carbon_txe
+     - clock stage of TC4 in the flow
+     - +4.8
+     - 0
+     - +11.0 at SS, -2.0 at FF (1 endpoint)
+     - 
+     - 
+     - 5,717 hold buffers; flat insertion 546.1 / 364.2 ps, skew 72.3 / 69.0 ps, 56 sinks off the schedule
+   * - GT1
+     - 61470ed
+     - carbon_txe
+     - global route, clock on M4 to M7
+     - -37.3 on the guide estimate
+     - 
+     - -42.6 at FF on the guide estimate
+     - 0 (1.5 minutes)
+     - 
+     - 1,506 mm of guides, M3 31.9% the fullest layer
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
 in the partition). Records: ``r01_partition_sizing.rst``,
 ``r02_bench_frame_cuts.rst``, ``r03_snoop_acceptance.rst``,
 ``r04_global_place_checks.rst``, ``r05_placement.rst``,
 ``r06_partition_outline.rst``, ``r07_partition_clock_and_route.rst``,
-``r08_top_clock_tree.rst``.
+``r08_top_clock_tree.rst``, ``r09_partition_routing.rst``,
+``r10_partition_detailed_route.rst``.

@@ -112,3 +112,80 @@ registers, the top's own ``core_clk`` registers spread over 347.6 ps at SS
 4.2 ps at FF on three endpoints (5,331 hold buffers). The branch placement was
 tuned on the old column and does not carry over to the taller one, so the top's
 tree is open again. It was not measured flat.
+
+Runs TC2 to TC4: the tree on the tall strip
+-------------------------------------------
+
+Part of TC1's 347.6 ps was never in the tree. The timer lists each
+partition's ``core_clk`` pin among the register clock pins, and the stage's
+report counted them, so the earliest "register" was a partition pin at
+211.1 ps. TC2, the TC1 stage again on today's placement (run TP2, below),
+shows it::
+
+    blockpin u_port2/core_clk (189.2,223.8) 211.2 / 141.2
+    core_clk     566.9   381.3   355.8   240.1    5578      (5_cts.rpt)
+
+Measured flat with ``scripts/clock_check.py``, TC2's skew was 121.7 ps at SS
+and 104.5 ps at FF. Two causes remained in the tree:
+
+- On the 190 x 590 um strip west of the partitions the tree builder stops at
+  four levels and wires each last branch point straight to up to 20 leaf
+  buffers, over up to 200 um (``clkbuf_4_2__f``: 200.1 um, 18 loads). The
+  level-4 inputs agree within 25 ps, the leaf inputs spread from 430 to
+  511 ps.
+- The send-gate copies hang on the builder's tree of branch inputs, which is
+  one level shallower than the register tree, and no later net lies within
+  40 um of the southern copies. They stayed up to 48.8 ps early through all
+  fourteen placement rounds.
+
+``flow/cts_top.tcl`` now places every leaf buffer that drives only registers
+like a branch (152 leaves, 20 ps tolerance, only on nets above the leaves),
+and a gate copy more than 15 ps early gets ``BUFx4`` pads in front of its
+clock pin, one per 20 ps at SS (68 pads in TC4). Runs TC2 to TC4 were made in
+a scratch copy of the top placement at 4 threads, on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TC2 (stage of T5)
+     - TC3 (leaves placed)
+     - TC4 (TC3 and gate pads)
+   * - flat insertion SS / FF (ps)
+     - 566.9 / 381.2
+     - 542.9 / 362.4
+     - 546.9 / 364.4
+   * - flat skew SS / FF (ps)
+     - 121.7 / 104.5
+     - 113.4 / 95.2
+     - 73.2 / 70.4
+   * - sinks off the schedule by more than 15 ps
+     - 126
+     - 119
+     - 51
+   * - setup at SS (ps)
+     - -23.0 (3 endpoints)
+     - +4.3
+     - +2.5
+   * - hold after repair SS / FF (ps)
+     - +15.0 / -7.7 (2 endpoints)
+     - +6.1 / -1.2 (2)
+     - +11.3 / -2.6 (3)
+   * - hold buffers (share of cell area)
+     - 6,115 (6.3%)
+     - 6,207 (6.4%)
+     - 5,682 (5.9%)
+
+Still open after TC4: version-table loop and write flops land up to 41.7 ps
+late at SS against +25 ps, two read clocks miss (+30.8 ps at SS against
+-25 ps), the north-west payload pair lands +10 to +21 ps and
+``g_bank[3].u_high`` -41.9 ps against -28 ps, and eight leaves at the strip's
+ends stay 30 to 51 ps late for want of an earlier net in reach. Hold misses at
+FF are two ``high_half`` to ``beat`` paths of port 2 and one version-table
+write to its SRAM. The report fix (leave partition pins out of the register
+mean and the stage's figures) is in the scratch copy but not in the flow yet,
+because it changes ``flow/cts.tcl`` and ``flow/clock_tree.tcl``, which the
+partition's clock stage also reads, and the partition would be rebuilt from
+its clock tree for a change that does not touch it. Not checked: routed
+parasitics, clock-pin slew at TT, shift mode, ring_clk, and the SLVT buffers
+that ``repair_clock_nets`` puts on long clock wires.

@@ -11,47 +11,51 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 
 ![carbon_txe after placement, run TP1: payload rows north and south, version-table banks in the spine, four square partitions in the east column](runs/carbon_txe_place.png)
 
-The design is not signed off. The partition routes globally without overflow
-and its detailed route is the open step (record R09). The top is placed on the
-square partition, and its clock tree does not pass yet (record R08).
+The design is not signed off. The partition is routed but not clean: its
+detailed route does not converge at the specification's 58% start, and the
+flow stops the router after four rounds (record R10). Its first full `signoff`
+run (S1) fails routing, timing and the other checks that follow from the dirty
+route. The top is placed and clocked on the square partition and routes
+globally without overflow; its clock schedule is not met yet (record R08).
 
 ## Targets and results
 
 Run names refer to `runs/index.rst` and its records. The RTL is that of commit
-4b669ed. The partition's placement and clock tree are run A10D05 (square
-outline), its global route run G3; the top figures are from runs P3 (placement
-on the 1.6:1 partition), TP1 and T5; bench figures are from runs B4 and B5.
-Nothing below is a sign-off figure, because no level is routed and no full
-`signoff` run exists.
+4b669ed. The partition's placement and clock tree are run A10D05 (rebuilt
+identically as D2), its global and detailed route runs G3 and D2, and its
+sign-off run S1 (on the detailed route before the ECO stage); the top figures
+are from runs P3, TP2 (placement) and TC5 (clock stage); bench figures are from
+runs B4 and B5. Only S1's figures come from a `signoff` run, on a route that
+still holds 57,414 router markers.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | -17.4 ps partition after its tree (12 endpoints, placement parasitics); top -281 ps on scan-port paths after its tree | A10D05, TC1 |
+| core_clk setup at SS | 1.0 GHz | partition -17.4 ps after its tree (placement parasitics), -964 ps on its dirty route (sign-off); top +4.8 ps after its tree | A10D05, S1, TC5 |
 | port clock setup at SS | 781.25 MHz | +207.1 ps partition after its tree | A10D05 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition +8.9 ps SS, -4.4 ps FF (4 endpoints) after its tree; top +8.3 SS, -1.2 FF (1 endpoint) on the 1.6:1 partition | A10D05, T5 |
+| hold at SS and FF | closed | partition +8.9 ps SS, -4.4 ps FF (4 endpoints) after its tree, -445 ps on its dirty route; top +11.0 SS, -2.0 FF (1 endpoint) after its tree | A10D05, S1, TC5 |
 | fill rate | one fill a core cycle | 100% | workload, B4 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B4 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B4 |
 | SLVT share | at most 35% | 0.0% partition after its tree, 0.3% top at placement | C4, P3 |
-| hold buffers | under 10% of cell area | partition 9,790 buffers after its tree (about 5.5% of cell area, most on scan links), top 5,114 (5.6%) | A10D05, T5 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, top 27.5% on the square partition (open) | A10D05, TP1 |
+| hold buffers | under 10% of cell area | partition 9,790 buffers after its tree (about 5.5% of cell area, most on scan links), top 5,717 (about 5.9%) | A10D05, TC5 |
+| starting utilization | top 52%, partitions 58% | partition 58.0% (66.8% after its tree, which does not route clean), top 27.5% on the square partition (open) | A10D05, TP2 |
 | outline | about 1.25:1 | top 330.5 x 591.8 um, 0.56:1 (open); partition 140.2 x 140.4 um | TP1, A10D05 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | 1.89% and 0.18%, estimates at SS with default activity | TP1, A10D05 |
-| core_clk insertion and skew | 590 ps, 100 ps | partition alone 373 ps and 69 ps at SS; top flat 528 ps and 99.6 ps on the 1.6:1 partition, open again on the square one | A10D05, T5, TC1 |
+| static IR drop | 2% top, 1% partition | partition passes sign-off's ir check on its routed grid; top 1.89% estimate at SS with default activity, bump feed points generated but not yet run | S1, TP2 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 373 ps and 69 ps at SS; top flat 546.1 / 364.2 ps and 72.3 / 69.0 ps at SS / FF (placement parasitics) | A10D05, TC5 |
 | port clock insertion and skew | 350 ps, 80 ps | 154 ps and 10 ps at SS | A10D05 |
-| scheduled offsets | within 15 ps at SS and FF | schedule published in `doc/clocking.rst`, not yet measured | T4 |
+| scheduled offsets | within 15 ps at SS and FF | 56 sinks off by more than 15 ps, up to 44.1 ps against 25 ps (open) | TC5 |
 | scan chains | every chain flushed | 4 partition chains and 21 top chains pass at 100 MHz on the stitched placed netlists; a cut chain fails | F1 |
-| equivalence, structure, clock crossings | sign-off logic groups pass | pass at both levels on the databases before routing (scan outputs not compared) | L1, L2 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the routed partition; top on its database before routing | S1, L1, L2 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the databases before routing | G1, G2, L3, L4 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | X1 |
 | cells | about 24,000 a partition, 19,000 top | 61,382 a partition, 41,160 top at synthesis | P2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | B4 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | B5 |
+| mutants | 85% and 70% of each draw | top's draw 28 of 30, 19 of 20; partition's draw 21 of 30, 10 of 20 (open) | B5, S1 |
 
 ## Build and test
 
@@ -68,10 +72,12 @@ committed files.
 | `make model` | the two Murphi protocol models (rumur), outside CI |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make place-txe_port`, `make place-carbon_txe` | the flow through placement; each stage saves a database under `build/LEVEL/` and reruns only when its inputs' content changes |
-| `make scan-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL` | the later stages: scan stitching, clock trees, global route with repair, detailed route, fill and GDS; the partition has run through its clock tree, and no level has completed global route yet |
-| `make abstract-txe_port`, `make handoff` | the partition's LEF, Liberty (SS, TT, FF, one session a corner) and SPEF that the top reads; the hand-off set of both levels; needs the routed levels, so not yet run |
+| `make scan-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | the later stages: scan stitching, clock trees, global route, detailed route (stopped after round `ROUTE_ROUNDS`), the ECO stage on extracted parasitics, fill and GDS |
+| `make views-txe_port` | the partition's LEF and Liberty written from its clock-tree database, which the top's flow reads so that it can start before the partition is routed |
+| `make power-sources` | writes the top's IR feed points (supply bumps on a 40 um grid) into `signoff/carbon_txe.toml`; the block is generated and says so, and `make check-power-sources` holds it to the top's grid |
+| `make abstract-txe_port`, `make handoff` | the partition's final LEF, Liberty (SS, TT, FF, one session a corner) and SPEF, which hand-off and the top's sign-off read; the hand-off set of both levels; needs the final databases |
 | `make checks` | the project's own checks: four-state reset in Icarus, utilization, SLVT and hold-buffer share, flat timing in sta, clock insertion, skew and schedule, and the scan flush, each with a bad case that must fail |
-| `make signoff` | every level from the RTL to GDS, `signoff run` at the partition and then the top, and `make checks`; not yet run, because no level routes |
+| `make signoff` | every level from the RTL to GDS, `signoff run` at the partition and then the top, and `make checks`; not yet run whole, because the top has not reached GDS |
 
 ## Layout of the repository
 
@@ -90,25 +96,33 @@ committed files.
 ## Status
 
 The RTL is complete at full size, the bench passes all twelve runs, and
-coverage and mutants meet their bars. The RTL is frozen at commit 4b669ed,
-unchanged since: the routing runs called for no RTL change (record R09), and
-coverage runs in CI. A later RTL change needs a reason from a report, a review
-or a failing test. Both levels are placed and their scan
-chains stitched and flushed. The partition has its clock trees within its own
-insertion and skew limits. Neither level is routed, so there is no GDS, no
-routed hand-off view and no full `signoff` run at either level. Only
-`SIGNOFF PASS` counts as signed off, and the design is not signed off.
+coverage and the top's mutant draw meet their bars. The partition's own mutant
+draw, first run whole in sign-off run S1, does not (70% and 50%). The RTL is
+frozen at commit 4b669ed, unchanged since: the routing runs called for no RTL
+change (records R09 and R10), and coverage runs in CI. A later RTL change needs
+a reason from a report, a review or a failing test. Only `SIGNOFF PASS` counts
+as signed off, and the design is not signed off.
 
-The partition's routing was the blocking item. A square outline, compact
-clock-gate copies, no non-default rule on the tree and a 15% layer reserve
-bring its global route to zero overflow (record R09, run G3). Its detailed
-route had not finished when this was written. Timing is repaired after
-detailed routing on extracted parasitics (`flow/eco.tcl`), because the
-guide-based estimate is wrong on the gated clock nets. The square partition
-makes the top 0.56:1 and leaves its core 27.5% full, and the top's clock tree
-does not pass yet (record R08). Every known
-miss stands in `signoff/pending` with its figure, and `doc/design_review.rst`
-lists every review finding with its state.
+The partition is the blocking item. At the specification's 58% start it is
+66.8% full after its clock tree, on four signal layers, and its detailed route
+does not converge: 57,414 router markers after four rounds (run D2, record
+R10). The flow stops the router there (`ROUTE_ROUNDS` in `flow/settings.mk`) so
+that the ECO stage, fill, GDS, the hand-off views and a full `signoff` run can
+be reached on the best routed database. Sign-off run S1, on that route before
+the ECO stage, passes the logic, bench, equivalence, crossings, placement,
+grid, power and IR checks and fails routing, timing, clocks and electrical
+checks, which follow from the dirty route. A 50% start roughly halves the
+markers (run U1) but has not been routed to the end, and we have not changed
+the target.
+
+The top reads views of the partition's clock stage, so that it can go ahead
+while the partition routes. Its scan pins take no time outside in functional
+mode, which closed setup at placement. Its clock stage (record R08, run TC5)
+meets insertion and skew measured flat, but 56 scheduled sinks miss the
+schedule by more than 15 ps. The square partition makes the top 0.56:1 and
+leaves its core 27.5% full. Every known miss stands in `signoff/pending` with
+its figure, and `doc/design_review.rst` lists every review finding with its
+state.
 
 The four-state reset check runs in Icarus, which rejects a few SystemVerilog
 constructs of the version table and send units; those modules are simulated
