@@ -71,17 +71,17 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n port_rst_n*}]
 # SCAN
 # Bits 4N to 4N+2 are the core_clk chains of partition N and bit 4N+3 its port_clk chain. Bits 16
 # to 19 are the top's core_clk chains and bit 20 its ring_clk chain. The tester drives and samples
-# the scan pins only while scan_en is high, so in this mode they take no time outside. The shift
-# mode gives them 650 ps of its 10 ns period.
+# the scan pins only while scan_en is high, so in this mode they take only the 100 ps of the chip's
+# scan multiplexers beside the pins. The shift mode gives them 650 ps of its 10 ns period.
 foreach port {0 1 2 3} {
   set first [expr {4 * $port}]
   set chains [list scan_in\[$first\] scan_in\[[expr {$first + 1}]\] scan_in\[[expr {$first + 2}]\]]
   set outputs [string map {scan_in scan_out} $chains]
-  budget $core_outside 0 $chains $outputs
-  budget $port_outside($port) 0 scan_in\[[expr {$first + 3}]\] scan_out\[[expr {$first + 3}]\]
+  budget $core_outside 100 $chains $outputs
+  budget $port_outside($port) 100 scan_in\[[expr {$first + 3}]\] scan_out\[[expr {$first + 3}]\]
 }
-budget $core_outside 0 {scan_in[16] scan_in[17] scan_in[18] scan_in[19]} {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
-budget $ring_outside 0 {scan_in[20]} {scan_out[20]}
+budget $core_outside 100 {scan_in[16] scan_in[17] scan_in[18] scan_in[19]} {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
+budget $ring_outside 100 {scan_in[20]} {scan_out[20]}
 if {![info exists ::env(SIGNOFF_MODE)]} {
   # The free scan_en of the flow drives every scan flop and clock gate, in all clock domains, but
   # changes only between shift and capture, so it is given one shift period to settle.

@@ -181,9 +181,10 @@ bounds, because the same wires carry them. The partition files budget 650 ps
 outside every west-edge pin, which leaves 35% of the period to the partition's
 side. Each file gets its ``scan_en`` case analysis only under sign-off, and the
 flow leaves ``scan_en`` free so that placement and repair see the shift paths.
-The top's scan pins take 650 ps outside in shift mode and none in functional
-mode, because the tester drives and samples them only while ``scan_en`` is
-high. The chip must therefore not sample ``scan_out`` in functional mode.
+The top's scan pins take 650 ps outside in shift mode and 100 ps in functional
+mode, enough for the chip's scan multiplexers beside the pins, because the
+tester drives and samples them only while ``scan_en`` is high. The chip must
+therefore not sample ``scan_out`` in functional mode.
 
 Scan
 ----

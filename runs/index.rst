@@ -352,7 +352,7 @@ of the partition, and S1 is its first full sign-off run.
      - routing fails by rule; drc and lvs not run (no GDS)
      - 19 checks pass; routing, slack, clocks, electrical, mutants, record fail
    * - TP2
-     - d629827
+     - 0cbcec1 (scan pins at 0 ps in functional mode)
      - carbon_txe
      - placement on the partition's clock-stage views
      - +12.2
@@ -391,6 +391,10 @@ of the partition, and S1 is its first full sign-off run.
      - 0 (1.5 minutes)
      - 
      - 1,506 mm of guides, M3 31.9% the fullest layer
+
+Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
+mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
+them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
 in the partition). Records: ``r01_partition_sizing.rst``,

@@ -189,3 +189,18 @@ partition's clock stage also reads, and the partition would be rebuilt from
 its clock tree for a change that does not touch it. Not checked: routed
 parasitics, clock-pin slew at TT, shift mode, ring_clk, and the SLVT buffers
 that ``repair_clock_nets`` puts on long clock wires.
+
+TC5 and the first routes of the top
+-----------------------------------
+
+Run TC5 is the clock stage of TC4 in the flow (commit 61470ed, 4 threads).
+Measured flat by ``scripts/clock_check.py`` on placement parasitics, insertion
+is 546.1 ps at SS and 364.2 ps at FF and skew 72.3 and 69.0 ps, with 56
+scheduled sinks off by more than 15 ps. Setup at SS is +4.8 ps, hold at FF
+-2.0 ps on one endpoint after 5,717 hold buffers. The stage's own report still
+reads 335 ps of skew, because it counts the partitions' clock pins. Run GT1,
+the global route of TC5, reached zero overflow in 1.5 minutes (M3 the fullest
+layer at 31.9%), with setup -37.3 ps and hold -42.6 ps at FF on the guide
+estimate. Run TD1, its detailed route at 4 threads beside other runs, had
+6,300 markers at 60% of its first round after 40 minutes when this record was
+written. None of these runs reached an ECO, fill or GDS.

@@ -120,3 +120,21 @@ The partition's own mutant draw had not run before: CI runs the top's draw
 only, where 28 of 30 and 19 of 20 are caught. Through the four partitions the
 top bench catches 21 of the partition's 30 general and 10 of its 20 control
 mutants. The survivors were not examined in this run.
+
+ECO stage on the dirty route
+----------------------------
+
+Run E2 is the flow's ECO stage on D2's database (8 threads). On its own
+extraction it read the same timing as S1::
+
+    eco: txe_port routed: slow setup -964.0 ps (4673), slow hold -445.0 ps (403),
+         fast hold -424.3 ps (1873)
+
+``repair_design`` fixed 312 slew and 3 capacitance misses with 139 buffers and
+32 resizes, setup repair took the worst slack to -459.4 ps (2,447 endpoints,
+3,983 cells resized, 2,593 of them to a faster flavour), and hold repair
+inserted 4,720 buffers (+2.7% of cell area), all on the parasitics of the
+dirty route. 26,937 nets were then queued to route again, and the incremental
+global route of those nets had run for over 40 minutes when this record was
+written, as in record R09. Fill, GDS and the final views follow the stage, so
+no GDS exists yet.

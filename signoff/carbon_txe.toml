@@ -65,7 +65,7 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Scan pins carry data only in shift mode, and take no time outside in functional mode.
+# Scan pins carry data only in shift mode, and take 100 ps outside in functional mode.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -76,8 +76,8 @@ load_ff = 10
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -39,9 +39,9 @@ still holds 57,414 router markers.
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | 0.0% partition after its tree, 0.3% top at placement | C4, P3 |
-| hold buffers | under 10% of cell area | partition 9,790 buffers after its tree (about 5.5% of cell area, most on scan links), top 5,717 (about 5.9%) | A10D05, TC5 |
-| starting utilization | top 52%, partitions 58% | partition 58.0% (66.8% after its tree, which does not route clean), top 27.5% on the square partition (open) | A10D05, TP2 |
+| SLVT share | at most 35% | partition 0.1% of 75,502 cells on its route (scripts/cell_mix.py), top 0.3% at placement | D2, P3 |
+| hold buffers | under 10% of cell area | partition 9,790 buffers, 5.59% of cell area on its route (scripts/cell_mix.py, most on scan links); top 5,717 (about 5.9%) after its tree | D2, TC5 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 66.4% on its route, which is not clean (scripts/utilization.py); top 27.5% on the square partition (open) | D2, TP2 |
 | outline | about 1.25:1 | top 330.5 x 591.8 um, 0.56:1 (open); partition 140.2 x 140.4 um | TP1, A10D05 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
