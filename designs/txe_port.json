@@ -67,7 +67,18 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=snoop_race",
+      "+test=abort",
+      "+test=recall_frame",
+      "+test=refcount",
+      "+test=port_reset",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets_together +start=min +verilator+rand+reset+2",
+      "+test=latency",
+      "+test=fill_early",
+      "+test=long_frames"
     ]
   },
   "spec": "doc/specification.rst",

@@ -136,7 +136,10 @@ dict for {name list} [net_pins] {
   }
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
+# The routed wires stay where they are, so rip-up rounds cannot clear congestion left by a dirty
+# route. A few rounds are enough for the changed nets, and what remains goes to the detailed router.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose \
+  -congestion_report_file $reports/6_3_congestion.rpt
 
 # DETAILED ROUTE OF THE CHANGES
 detailed_route \
