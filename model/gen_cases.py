@@ -74,6 +74,17 @@ class Case:
         self.used_lines |= span
         return line << 6
 
+    def snooped_sets(self):
+        """Version-table sets that a directed snoop of the case has reached so far."""
+        sets = set()
+        for record in self.script:
+            if record["op"] == OP_SNOOP_FRAME:
+                _, nbytes, address = self.frames[record["frame"]]
+                sets |= {vtab_set((address >> 6) + index) for index in range(frame_lines(nbytes))}
+            elif record["op"] == OP_SNOOP_LINE:
+                sets.add(vtab_set(record["address"] >> 6))
+        return sets
+
     def wait_ns(self, ns):
         self.op(OP_WAIT, ps=int(ns * 1000))
 
@@ -144,6 +155,8 @@ class Case:
             return encode(op, record["flags"], b, c, record["expect_kind"])
         if op == OP_WAIT_SOP:
             return encode(op, a=record["port"], c=record["beats"])
+        if op == OP_WAIT_READS:
+            return encode(op, a=record["port"], b=record["count"], c=record["timeout"])
         if op in (OP_MARK, OP_IGNORED):
             return encode(op, c=record["value"])
         return encode(op)
@@ -447,6 +460,21 @@ def abort(seed):
         if index % 16 == 0:
             case.op(OP_IGNORED, value=rng.randint(1, 3))
     case.wait_done()
+
+    # aborted lines whose fills are held leave their slots draining, until every slot of port 0 has a read
+    case.op(OP_MARK, value=5)
+    addresses = [case.buffer(4096) for _ in range(4)]
+    for address in addresses:
+        for line in range(64):
+            case.op(OP_HOLD, hold=True, address=address + 64 * line)
+    for address in addresses:
+        case.frame(0, 4096, address, ABORT)
+    case.frame(0, 64, case.buffer(64))
+    case.op(OP_WAIT_READS, port=0, count=256, timeout=3000)
+    for address in addresses:
+        for line in range(64):
+            case.op(OP_HOLD, hold=False, address=address + 64 * line)
+    case.wait_done()
     case.counters()
     case.end()
     return case
@@ -491,6 +519,40 @@ def recall_frame(seed):
     case.wait_ns(800)
     for ident in idents[-8:]:
         case.op(OP_SNOOP_FRAME, frame=ident)
+    case.wait_done()
+
+    # a line recalled behind the head records the version of its own set
+    # Both sets are new to the snoops of the case, so their ways start at version 0. The head line is
+    # snooped twice, so the second snoop of the line behind it brings its set to the head's version.
+    case.op(OP_MARK, value=4)
+    case.knob(KNOB_LATENCY_NS, 100)
+    snooped = case.snooped_sets()
+    while True:
+        address = case.buffer(2 * 64)
+        sets = {vtab_set(address >> 6), vtab_set((address >> 6) + 1)}
+        if not sets & snooped:
+            break
+    ident = case.frame(0, 2 * 64, address, hold=True, strict=True)
+    case.op(OP_WAIT_FILLED, frame=ident)
+    case.op(OP_SNOOP_LINE, address=address, count=2)
+    case.op(OP_SNOOP_LINE, address=address + 64)
+    case.op(OP_WAIT_ACKS)
+    case.wait_ns(100)
+    case.op(OP_SNOOP_LINE, address=address + 64)
+    case.op(OP_WAIT_ACKS)
+    case.op(OP_RELEASE, mask=0x1)
+    case.wait_done()
+
+    # recalls wait in the port while the link takes no reads
+    case.op(OP_MARK, value=5)
+    ident = case.frame(0, 16 * 64, case.buffer(16 * 64), hold=True, strict=True)
+    case.op(OP_WAIT_FILLED, frame=ident)
+    case.knob(KNOB_RD_READY_PCT, 0)
+    case.op(OP_SNOOP_FRAME, frame=ident)
+    case.op(OP_WAIT_ACKS)
+    case.wait_ns(200)
+    case.knob(KNOB_RD_READY_PCT, 100)
+    case.op(OP_RELEASE, mask=0x1)
     case.wait_done()
     case.counters()
     case.end()
@@ -618,6 +680,27 @@ def refcount(seed):
     case.counters(snoop_exact=3 * len(held), share_exact=0)
     case.op(OP_RELEASE, mask=0xF)
     case.wait_done()
+
+    # releases queue up behind a snoop stream on their bank, and every one still reaches its way
+    case.op(OP_MARK, value=8)
+    bank = rng.randrange(8)
+    case.knob(KNOB_SNOOP_BANK, bank)
+    case.knob(KNOB_SNOOP_RATE_PCT, 100)
+    case.knob(KNOB_SNOOP_MODE, SNOOP_BANK)
+    rows = rng.sample(range(128), 48)
+    sent = [case.frame(index % 4, 64, case.buffer_in_set(8 * row + bank, 0x190), hold=True)
+            for index, row in enumerate(rows)]
+    for ident in sent:
+        case.op(OP_WAIT_FILLED, frame=ident)
+    case.op(OP_RELEASE, mask=0xF)
+    case.wait_done()
+    case.knob(KNOB_SNOOP_MODE, SNOOP_OFF)
+    case.op(OP_WAIT_ACKS)
+    case.clear_counters()
+    for ident in sent:
+        case.op(OP_SNOOP_FRAME, frame=ident)
+    case.op(OP_WAIT_ACKS)
+    case.counters(snoop_exact=0, share_exact=0)
     case.end()
     return case
 

@@ -721,6 +721,15 @@ module carbon_txe_tb;
 
         OP_WAIT_ISSUED: wait_lines(frames[c], 1'b0);
 
+        // Every slot of a port may hold a line whose read has no fill yet
+        OP_WAIT_READS: begin
+          real deadline = $realtime + real'(c);
+          while (reads_open[a[1:0]] < int'(b) && $realtime < deadline) @(posedge core_clk);
+          if (reads_open[a[1:0]] < int'(b))
+            fail($sformatf("port %0d: %0d link reads without a fill after %0d ns, expected %0d", a[1:0],
+                           reads_open[a[1:0]], c, b), $realtime);
+        end
+
         OP_SNOOP_LINE: for (int i = 0; i < int'(c); i++) snoop_request.push_back(64'(d[45:6]));
 
         OP_HOLD: begin

@@ -25,6 +25,7 @@ package txe_tb_pkg;
   localparam int OP_WAIT_ISSUED    = 'h14;
   localparam int OP_IGNORED        = 'h15;
   localparam int OP_WAIT_DECIDED   = 'h16;
+  localparam int OP_WAIT_READS     = 'h17;
 
   // KNOBS
   localparam int KNOB_LATENCY_NS        = 1;
