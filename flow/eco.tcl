@@ -71,86 +71,95 @@ extract $build/6_3_routed.spef
 set before [timing_line "routed"]
 puts $before
 
-# CONNECTIONS BEFORE REPAIR
-# A net whose pins change or move loses its wires and is routed again. Every other wire stays.
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
-set pins_before [net_pins]
-
-# REPAIR ON EXTRACTED PARASITICS
-# New and resized cells are placed among cells held in place, so only they move.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -max_utilization 90
-repair_timing -hold -hold_margin 2 -max_utilization 90
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend held $inst
-  }
-}
-set pins_repaired [net_pins]
-set changed_insts {}
-dict for {name list} $pins_repaired {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
-    foreach item $list {
-      dict set changed_insts [lindex [split $item /] 0] 1
-    }
-  }
-}
-foreach inst $held {
-  if {![dict exists $changed_insts [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst $held {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_connect
-
+# Only the levels in ECO_LEVELS are repaired. The others keep their routed database, and the
+# stage reports the timing of its extraction.
 set rerouted 0
-dict for {name list} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+if {$level in $::env(ECO_LEVELS)} {
+  # CONNECTIONS BEFORE REPAIR
+  # A net whose pins change or move loses its wires and is routed again. Every other wire stays.
+  proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set list {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
+      }
+      dict set pins [$net getName] [lsort $list]
     }
-    incr rerouted
+    return $pins
   }
+  set pins_before [net_pins]
+
+  # REPAIR ON EXTRACTED PARASITICS
+  # New and resized cells are placed among cells held in place, so only they move.
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -max_utilization 90
+  repair_timing -hold -hold_margin 2 -max_utilization 90
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend held $inst
+    }
+  }
+  set pins_repaired [net_pins]
+  set changed_insts {}
+  dict for {name list} $pins_repaired {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
+      foreach item $list {
+        dict set changed_insts [lindex [split $item /] 0] 1
+      }
+    }
+  }
+  foreach inst $held {
+    if {![dict exists $changed_insts [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_connect
+
+  set rerouted 0
+  dict for {name list} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets to route again"
+  # The routed wires stay where they are, so rip-up rounds cannot clear congestion left by a dirty
+  # route. A few rounds are enough for the changed nets, and what remains goes to the detailed router.
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose \
+    -congestion_report_file $reports/6_3_congestion.rpt
+
+  # DETAILED ROUTE OF THE CHANGES
+  detailed_route \
+    -output_drc $reports/6_3_eco_drc.rpt \
+    -or_seed 1 \
+    -droute_end_iter $::env(ECO_ROUTE_ROUNDS) \
+    -verbose 1
+
+  # TIMING AFTER THE ECO
+  extract $build/6_3_eco.spef
+  set after [timing_line "after the ECO"]
+} else {
+  set after "eco: $level not repaired"
 }
-puts "eco: $rerouted nets to route again"
-# The routed wires stay where they are, so rip-up rounds cannot clear congestion left by a dirty
-# route. A few rounds are enough for the changed nets, and what remains goes to the detailed router.
-global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose \
-  -congestion_report_file $reports/6_3_congestion.rpt
 
-# DETAILED ROUTE OF THE CHANGES
-detailed_route \
-  -output_drc $reports/6_3_eco_drc.rpt \
-  -or_seed 1 \
-  -droute_end_iter $::env(ECO_ROUTE_ROUNDS) \
-  -verbose 1
-
-# TIMING AFTER THE ECO
-extract $build/6_3_eco.spef
-set after [timing_line "after the ECO"]
+# REPORTS
 puts $before
 puts $after
 foreach corner {slow fast} {

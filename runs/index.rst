@@ -391,15 +391,81 @@ of the partition, and S1 is its first full sign-off run.
      - 0 (1.5 minutes)
      - 
      - 1,506 mm of guides, M3 31.9% the fullest layer
+   * - M1
+     - beae1e5
+     - txe_port
+     - bench, mutants, with the twelve runs of the top's bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26 of 30 and 15 of 20 (the partition's bench had named only the workload run)
+   * - M2 (record R11)
+     - c29f043
+     - txe_port
+     - bench, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27 of 30 and 18 of 20; survivors 0, 9, 19, 91 and 105 leave every top-level output unchanged over all twelve runs
+   * - B6
+     - c29f043
+     - carbon_txe
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass, coverage passes, mutants 28 of 30 and 19 of 20 (survivors 1, 8, 106)
+   * - CI1 (record R11)
+     - beae1e5, clean clone
+     - both
+     - make -j3 ci THREADS=8 beside the flows, at lower priority
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes in 1,788 s; partition global placement 18 minutes of it
+   * - TP3
+     - beae1e5 (scan pins at 100 ps)
+     - carbon_txe
+     - placement on the partition's clock-stage views
+     - +11.3
+     - 0
+     - -8.9 (before the tree)
+     - 0 at placement
+     - 
+     - 6,815 cells, 27.5% utilization
+   * - TC6
+     - beae1e5
+     - carbon_txe
+     - clock stage
+     - +5.9
+     - 0
+     - +9.0 at SS, +0.4 at FF
+     - 
+     - 
+     - 5,500 hold buffers; stage insertion 557.2 / 374.8 ps at SS / FF
+   * - GT2
+     - beae1e5
+     - carbon_txe
+     - global route
+     - -65.3 on the guide estimate
+     - 
+     - -21.8 at FF on the guide estimate
+     - 0
+     - 
+     - 
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). Records: ``r01_partition_sizing.rst``,
-``r02_bench_frame_cuts.rst``, ``r03_snoop_acceptance.rst``,
-``r04_global_place_checks.rst``, ``r05_placement.rst``,
-``r06_partition_outline.rst``, ``r07_partition_clock_and_route.rst``,
-``r08_top_clock_tree.rst``, ``r09_partition_routing.rst``,
-``r10_partition_detailed_route.rst``.
+in the partition). The records in this folder are numbered R01 to R11, and
+each title names its subject.
