@@ -50,10 +50,13 @@ SC_LEF_FILES = $(foreach vt,$(PNR_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(
 
 # ROUTING
 # The partition's detailed route does not converge within the router's 64 rounds (run record
-# Partition routing), so the router stops after round ROUTE_ROUNDS, counted from 0, clean or not,
+# Partition routing), so the router stops after round ROUTE_ROUNDS_LEVEL, counted from 0, clean or not,
 # and the later stages run on what it leaves. The ECO stage's route of its changes stops after
 # round ECO_ROUTE_ROUNDS. Every violation left is reported by the stage and listed.
-ROUTE_ROUNDS = 3
+# The top's later rounds took about 80 minutes each at 6 threads (run TD3), against 40 for its
+# first, so the top stops after round 0 until its markers are known by kind and place.
+ROUTE_ROUNDS_txe_port = 3
+ROUTE_ROUNDS_carbon_txe = 0
 ECO_ROUTE_ROUNDS = 0
 
 # ECO
@@ -69,4 +72,4 @@ SYNTH_SETTINGS = SYNTH_VT SYNTH_VT_WEIGHT SYNTH_DELAY_PS SYNTH_DRIVER_CELL SYNTH
 PNR_SETTINGS = PNR_VT DONT_USE_CELLS PARTITION_ASPECT PARTITION_DENSITY_MARGIN
 export THREADS PLATFORM_DIR DONT_USE_CELLS
 export SYNTH_VT SYNTH_VT_WEIGHT SYNTH_LIB_FILES SYNTH_DELAY_PS SYNTH_DRIVER_CELL SYNTH_LOAD_FF SYNTH_SLVT_MAX_PERCENT
-export ROUTE_ROUNDS ECO_ROUTE_ROUNDS ECO_LEVELS PARTITION_ASPECT PARTITION_DENSITY_MARGIN PNR_VT CELL_GDS_FILES SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SC_LEF_FILES MACRO_LIB_FILES MACRO_LEF_FILES TECH_LEF
+export ECO_ROUTE_ROUNDS ECO_LEVELS PARTITION_ASPECT PARTITION_DENSITY_MARGIN PNR_VT CELL_GDS_FILES SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SC_LEF_FILES MACRO_LIB_FILES MACRO_LEF_FILES TECH_LEF

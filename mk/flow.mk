@@ -75,10 +75,10 @@ build/$(1)/6_1_groute.odb: build/$(1)/stamps/groute.sha
 	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/6_1_groute.log flow/global_route.tcl
 
 build/$(1)/stamps/droute.sha: build/$(1)/6_1_groute.odb FORCE
-	$$(call stamp,build/$(1)/6_1_groute.odb flow/detail_route.tcl,THREADS=$$(THREADS) ROUTE_ROUNDS=$$(ROUTE_ROUNDS))
+	$$(call stamp,build/$(1)/6_1_groute.odb flow/detail_route.tcl,THREADS=$$(THREADS) ROUTE_ROUNDS=$$(ROUTE_ROUNDS_$(1)))
 
 build/$(1)/6_2_route.odb: build/$(1)/stamps/droute.sha
-	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/6_2_route.log flow/detail_route.tcl
+	$$(call stage_env,$(1)) ROUTE_ROUNDS=$$(ROUTE_ROUNDS_$(1)) $$(OPENROAD) -log build/$(1)/6_2_route.log flow/detail_route.tcl
 
 build/$(1)/stamps/eco.sha: build/$(1)/6_2_route.odb FORCE
 	$$(call stamp,build/$(1)/6_2_route.odb $(3) flow/eco.tcl constraints/$(1).func.sdc $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)) THREADS=$$(THREADS) ECO_ROUTE_ROUNDS=$$(ECO_ROUTE_ROUNDS) ECO_REPAIR=$$(filter $(1),$$(ECO_LEVELS)))

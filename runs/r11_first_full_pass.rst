@@ -1,0 +1,129 @@
+R11 First full pass to GDS
+==========================
+
+This session took both levels from their routed or placed databases of record
+R10 towards GDS and a full ``signoff`` run. Detailed routing of the partition
+was not repeated: its database is run D2's route (57,414 router markers).
+
+Partition mutants
+-----------------
+
+The partition's sign-off configuration named only the workload run of the
+bench, so its own mutant draw had been judged by one run of twelve (run S1:
+21 of 30 and 10 of 20). With the same twelve runs as the top (run M1) the
+draw reached 26 of 30 and 15 of 20, and the bars of 26 and 14 were met. Four
+new bench sections, written from the specification, then caught four of the
+nine survivors (run M2, 27 of 30 and 18 of 20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 7
+     - one slot of the pool never free
+     - ``abort``: four aborted 4 KB frames with every fill held must leave all 256 slots with a read outstanding
+   * - 95
+     - the recall reads the wrong entry's set
+     - ``recall_frame``: a line recalled behind the head, in a set of its own, must record that set's version
+   * - 96
+     - releases dropped while the release port is busy
+     - ``refcount``: 48 releases queued behind a full-rate snoop stream on one bank, after which no snoop may hit
+   * - 99
+     - the check-ahead line register loads every cycle
+     - ``recall_frame``: a snooped 16-line frame recalled while the link takes no reads
+
+The five survivors left (0, 9, 19, 91 and 105) change no top-level output. A
+scratch copy of the bench traced every top-level output on both edges of every
+clock, over all twelve runs from an all-ones and an all-zeros start, with and
+without each of the five: all 120 mutant traces equal their reference, and
+mutants 1, 7, 95 and 96 in the same harness differ, as a positive control.
+Mutant 19 differs only for a seventeenth announce without a credit, which the
+interface forbids. The top's draw stayed at 28 of 30 and 19 of 20 with
+coverage passing (run B6).
+
+Partition ECO stage
+-------------------
+
+Run E3 is the flow's ECO stage on D2's route (8 threads). Its repair matched
+run E2 of record R10 (139 slew buffers, setup -964.0 to -459.4 ps, 4,720 hold
+buffers), and it then destroyed the wires of 26,937 nets. The incremental
+global route, now limited to five rip-up rounds, ended at once, but it routed
+only some of them::
+
+    eco: 26937 nets to route again
+    [INFO GRT-0009] rerouting 11332 nets.
+
+The detailed route of round 0 then grew from 57,414 markers to 3,210,001 in
+76 minutes, reported 11,529 nets whose guides miss some of their pins
+(``clknet_4_9__leaf_core_clk 22 pin not visited #guides = 218``), broke
+connectivity on 3,248 nets and stopped with a segmentation fault. The
+stage reads the routed database in a new session, so the global router holds
+no routes when ``-start_incremental`` is given, and we suspect that the nets
+it did not reroute kept no usable guides. This was not checked further.
+
+The ECO stage now repairs only the levels named in ``ECO_LEVELS``, which is
+empty, so at both levels it extracts the routed database and reports its
+timing, and fill, GDS and the views follow from the route as it is.
+
+Top
+---
+
+The top was placed again under the 100 ps functional budget on its scan pins
+(run TP3, setup +11.3 ps) and clocked (run TC6). The stage's balancing rounds
+ended with a branch 60.9 ps from its target, and the flat measurement of
+``scripts/clock_check.py`` on placement parasitics (with the partition's own
+figures from its clock stage) misses in more places than TC5 did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TC5
+     - TC6
+   * - core_clk insertion SS / FF (ps)
+     - 546.1 / 364.2
+     - 557.2 / 374.8
+   * - core_clk skew SS / FF (ps)
+     - 72.3 / 69.0
+     - 112.2 / 95.6
+   * - schedule misses over 15 ps
+     - 56
+     - 413
+   * - version-table loop flops at SS (ps, schedule +25)
+     -
+     - -5.2 to +61.4
+   * - setup / hold at FF after the tree (ps)
+     - +4.8 / -2.0
+     - +5.9 / +0.4
+
+The global route (run GT2) had no overflow, with a guide estimate of -65.3 ps
+setup and -21.8 ps hold at FF. The first detailed route (run TD2, 6 threads)
+was ended by the kernel's out-of-memory killer at 30% of round 0, at 21.9 GB,
+while the partition's ECO stage held 20.6 GB beside it. The second (run TD3)
+ran with its own process marked as the one to end first. It had 13,578
+markers after round 0 (40 minutes), and round 1 had reached 10% after 8
+minutes, so the four rounds would have ended after the session. We stopped it,
+and the top's router now stops after round 0 (``ROUTE_ROUNDS_carbon_txe``),
+with the partition's limit unchanged at round 3. Run TD4 is that route at 8
+threads.
+
+CI time
+-------
+
+CI passed in 490 s at the end of the previous landing but one and in 1,507 s
+at the last, with no change to the work it does. Run CI1 repeated
+``make -j3 ci THREADS=8`` in a clean clone beside this session's flows, at a
+lower priority, and passed in 1,788 s. The partition's chain is the longest
+path: synthesis 2 minutes, floorplan 3.5, grid 2, global placement 18 and the
+early sign-off run on the placed database 3.5. Global placement spends most of
+its time in eleven routability rounds, each reverted, after which it keeps the
+least congested one::
+
+    [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+
+The function group (bench, coverage and both mutant draws of the top) took 17
+minutes beside it. CI therefore does not meet its 20-minute aim. The
+placement settings were not changed in this session, because every later
+stage of the partition depends on them.

@@ -72,7 +72,7 @@ committed files.
 | `make model` | the two Murphi protocol models (rumur), outside CI |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make place-txe_port`, `make place-carbon_txe` | the flow through placement; each stage saves a database under `build/LEVEL/` and reruns only when its inputs' content changes |
-| `make scan-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | the later stages: scan stitching, clock trees, global route, detailed route (stopped after round `ROUTE_ROUNDS`), the ECO stage on extracted parasitics, fill and GDS |
+| `make scan-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | the later stages: scan stitching, clock trees, global route, detailed route (stopped after round `ROUTE_ROUNDS_LEVEL`), the ECO stage on extracted parasitics, fill and GDS |
 | `make views-txe_port` | the partition's LEF and Liberty written from its clock-tree database, which the top's flow reads so that it can start before the partition is routed |
 | `make power-sources` | writes the top's IR feed points (supply bumps on a 40 um grid) into `signoff/carbon_txe.toml`; the block is generated and says so, and `make check-power-sources` holds it to the top's grid |
 | `make abstract-txe_port`, `make handoff` | the partition's final LEF, Liberty (SS, TT, FF, one session a corner) and SPEF, which hand-off and the top's sign-off read; the hand-off set of both levels; needs the final databases |
