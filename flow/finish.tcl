@@ -8,12 +8,14 @@ set block [ord::get_db_block]
 
 # FILL
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+# The filler placer needs fillers of every threshold flavour that borders a gap.
 set flavours {}
 foreach inst [$block getInsts] {
-  if {[regexp {^TAPCELL_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} {
-    set flavours [lsort -unique [concat $flavours $flavour]]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict set flavours $flavour 1
   }
 }
+set flavours [dict keys $flavours]
 set fillers {}
 foreach flavour $flavours {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
