@@ -12,6 +12,38 @@ STYLE = {                       # kind: layer, fill, frame
     "pin": (5, 0xC0392B, 0xC0392B),
 }
 
+# Routing layers of a GDS, as (layer, datatype): fill and frame
+METALS = {
+    (20, 0): (0x2E86C1, 0x2E86C1),   # M2
+    (30, 0): (0xC0392B, 0xC0392B),   # M3
+    (40, 0): (0x27AE60, 0x27AE60),   # M4
+    (50, 0): (0x8E44AD, 0x8E44AD),   # M5
+    (60, 0): (0xD4AC0D, 0xD4AC0D),   # M6
+    (70, 0): (0x17202A, 0x17202A),   # M7
+}
+
+# KLAYOUT SIDE, ROUTED LAYOUT
+# Run by klayout -b -r, with gds, png, width and height set by -rd.
+if ("pya" in sys.modules or os.path.basename(sys.argv[0]).startswith("klayout")) and "gds" in globals():
+    import pya
+
+    view = pya.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.load_layout(gds, False)
+    view.clear_layers()
+    for (number, datatype), (fill, frame) in METALS.items():
+        node = pya.LayerPropertiesNode()
+        node.source = f"{number}/{datatype}"
+        node.fill_color = fill
+        node.frame_color = frame
+        node.dither_pattern = 0
+        view.insert_layer(view.end_layers(), node)
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(png, int(width), int(height))
+    sys.exit(0)
+
 # KLAYOUT SIDE
 # Run by klayout -b -r, with boxes, png, width and height set by -rd.
 if "pya" in sys.modules or os.path.basename(sys.argv[0]).startswith("klayout"):
@@ -77,8 +109,21 @@ if len(sys.argv) > 1 and sys.argv[1] == "--boxes":
     sys.exit(0)
 
 # COMMAND LINE
+# A GDS is drawn with its routing layers, a database with its cells, macros and pins.
 odb_file, png_file = sys.argv[1:3]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+
+if odb_file.endswith(".gds"):
+    import klayout.db
+    layout = klayout.db.Layout()
+    layout.read(odb_file)
+    box = layout.top_cell().bbox()
+    height = int(round(width * box.height() / box.width()))
+    subprocess.run(["klayout", "-b", "-r", __file__, "-rd", f"gds={os.path.abspath(odb_file)}",
+                    "-rd", f"png={os.path.abspath(png_file)}", "-rd", f"width={width}", "-rd", f"height={height}"],
+                   check=True)
+    print(f"picture: {png_file} {width} x {height}")
+    sys.exit(0)
 
 with tempfile.TemporaryDirectory() as scratch:
     boxes = os.path.join(scratch, "boxes.txt")
