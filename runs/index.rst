@@ -461,6 +461,76 @@ of the partition, and S1 is its first full sign-off run.
      - 0
      - 
      - 
+   * - E3 (record R11)
+     - beae1e5
+     - txe_port
+     - ECO stage with repair on D2's route, 8 threads
+     - -459.4 after repair, before routing
+     - 
+     - 
+     - 5 rounds, 11,332 of 26,937 nets rerouted
+     - 3,210,001 after round 0, then a crash
+     - 4,720 hold buffers; 3,248 nets open
+   * - PF1 (record R11)
+     - 4a685da
+     - txe_port
+     - ECO stage without repair, fill, GDS, views
+     - -964.0
+     - 
+     - -445.0 at SS, -424.3 at FF
+     - 
+     - 57,414 router markers kept
+     - 12,776 (66.4% final, 58.0% start)
+   * - S2 (record R11)
+     - 4a685da
+     - txe_port
+     - full signoff run on the final files, recorded
+     - -964.0 (4,655 endpoints)
+     - -1,100,000
+     - -445.0 at SS, -424.3 at FF
+     - 
+     - deck 17,037 beyond stock; routing check 102,905; LVS 620 shorts
+     - 20 checks pass; routing, drc, lvs, slack, clocks, electrical open
+   * - TD2
+     - a3ed3e6
+     - carbon_txe
+     - detailed route, 6 threads
+     - 
+     - 
+     - 
+     - 
+     - ended by the out-of-memory killer at 30% of round 0
+     - 
+   * - TD3
+     - a3ed3e6
+     - carbon_txe
+     - detailed route, 6 threads, stopped in round 1
+     - 
+     - 
+     - 
+     - 
+     - 13,578 after round 0 (40 minutes)
+     - 
+   * - TD4 (record R11)
+     - a3ed3e6
+     - carbon_txe
+     - detailed route, round 0 only, 8 threads
+     - 
+     - 
+     - 
+     - 
+     - 13,578 (M2 end-of-line keep-out 4,312, M2 shorts 889)
+     - 
+   * - TF1 (record R11)
+     - 4a685da
+     - carbon_txe
+     - ECO stage without repair, fill, GDS, views
+     - -183.3 (447 endpoints)
+     - 
+     - -62.7 at SS, -72.4 at FF (380 endpoints)
+     - 
+     - 13,578 router markers kept
+     - 
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

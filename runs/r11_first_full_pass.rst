@@ -109,6 +109,39 @@ and the top's router now stops after round 0 (``ROUTE_ROUNDS_carbon_txe``),
 with the partition's limit unchanged at round 3. Run TD4 is that route at 8
 threads.
 
+Partition to GDS
+----------------
+
+Run PF1 is the partition's ECO stage without repair, fill, stream and final
+views (8 threads). Its timing on the extracted route equals run S1's
+(``eco: txe_port routed: slow setup -964.0 ps (4673), slow hold -445.0 ps
+(403), fast hold -424.3 ps (1873)``). The fill stage first stopped with
+``[ERROR DPL-0050] No fillers found for RVTN``, because it took the filler
+flavours from the tap cells alone, which are all of one flavour. It now takes
+every flavour placed, and placed 231,451 fillers. The GDS streamed with every
+LEF cell matched, and the LEF, SPEF and the SS, TT and FF views were written,
+one corner a session.
+
+The project's own checks on the final files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/utilization.py``
+     - pass: starting 58.0%, final 66.4%; the bad case fails
+   * - ``scripts/cell_mix.py``
+     - pass: SLVT 0.1% of 75,502 cells, hold buffers 5.59% of 12,776 um2; the bad case fails
+   * - ``scripts/scan_flush.py`` on ``7_final.v``
+     - pass: 4 chains flushed at 100 MHz (49 minutes)
+   * - ``scripts/clock_check.py`` with the final SPEF
+     - fail: core_clk insertion 758.9 / 595.6 ps and skew 411.1 / 401.8 ps at SS / FF, latest on ``u_line_table.g_entry[111].line[6]_reg/CLK``; port_clk 137.9 ps and 14.6 ps, within limits
+
+The core_clk figures come from clock nets that the dirty route leaves detoured
+or open: the same flop has the worst clock slew (1,249.8 ps) and pulse width
+in sign-off.
+
 CI time
 -------
 
