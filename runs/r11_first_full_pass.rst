@@ -142,6 +142,31 @@ The core_clk figures come from clock nets that the dirty route leaves detoured
 or open: the same flop has the worst clock slew (1,249.8 ps) and pulse width
 in sign-off.
 
+Top to GDS and its sign-off run
+-------------------------------
+
+The top's route of round 0 only (run TD4, 8 threads) left 13,578 router
+markers, most of them end-of-line keep-out (4,312) and shorts (889) on M2.
+Without repair its extracted timing was setup -183.3 ps at SS on 447
+endpoints and hold -72.4 ps at FF on 380 (run TF1). Fill, the stream with the
+partition's GDS and the top's views followed. ``scripts/cell_mix.py`` passes
+on the final top (SLVT 1.4% of 54,810 cells, hold buffers 5.71%), and
+``scripts/utilization.py`` fails on the outline and the starting utilization
+(26.4%, 0.56:1), as listed before.
+
+Run S3 is ``signoff run signoff/carbon_txe.toml --record`` on these files. It
+had not ended when this record was written. Lock, design, bench, coverage,
+mutants, size, grid, placement and corners passed. Seven checks could not
+read the final netlist::
+
+    final.v:170953: ERROR: Cannot add cell `\core_clk_branch_0' because a signal with the same name was already created
+
+The top's clock stage names a branch buffer and a net alike, which OpenROAD
+accepts and yosys does not. drc (4,872 deck violations beyond a stock
+block's), parasitics (241 nets, mostly clock branches left open by one round),
+electrical (117 slew misses) and slack (setup -183 ps, hold -108 ps at FF)
+failed.
+
 CI time
 -------
 
@@ -160,3 +185,10 @@ The function group (bench, coverage and both mutant draws of the top) took 17
 minutes beside it. CI therefore does not meet its 20-minute aim. The
 placement settings were not changed in this session, because every later
 stage of the partition depends on them.
+
+Not run
+-------
+
+Flat timing across the levels, the top's scan flush and the top's clock check
+with its SPEF were not run on the final files in this session. The top's
+sign-off run was still going when this landed.

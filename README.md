@@ -9,24 +9,25 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe after placement, run TP1: payload rows north and south, version-table banks in the spine, four square partitions in the east column](runs/carbon_txe_place.png)
+![carbon_txe after detailed routing, run TD4: payload rows north and south, version-table banks in the spine, four square partitions in the east column](runs/carbon_txe_route.png)
 
-The design is not signed off. The partition is routed but not clean: its
-detailed route does not converge at the specification's 58% start, and the
-flow stops the router after four rounds (record R10). Its first full `signoff`
-run (S1) fails routing, timing and the other checks that follow from the dirty
-route. The top is placed and clocked on the square partition and routes
-globally without overflow; its clock schedule is not met yet (record R08).
+The design is not signed off. Both levels now reach GDS (record R11), but
+neither route is clean. The partition's detailed route does not converge at
+the specification's 58% start, and its first recorded full `signoff` run (S2)
+leaves routing, drc, lvs, slack, clocks and electrical open on that route. The
+top was routed one round only, and its sign-off run (S3) cannot read its final
+netlist, because the clock stage gives a cell and a net the same name. The ECO
+stage repairs nothing until its incremental route is mended.
 
 ## Targets and results
 
 Run names refer to `runs/index.rst` and its records. The RTL is that of commit
 4b669ed. The partition's placement and clock tree are run A10D05 (rebuilt
 identically as D2), its global and detailed route runs G3 and D2, and its
-sign-off run S1 (on the detailed route before the ECO stage); the top figures
-are from runs P3, TP2 (placement) and TC5 (clock stage); bench figures are from
-runs B4 and B5. Only S1's figures come from a `signoff` run, on a route that
-still holds 57,414 router markers.
+sign-off runs S1 and S2 (S2 on the final files); the top figures are from runs
+P3, TP3 (placement), TC6 (clock stage) and S3 (sign-off on the final files);
+bench figures are from runs B4 to B6 and M2. Sign-off figures rest on routes
+that still hold 57,414 (partition) and 13,578 (top) router markers.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,23 +40,23 @@ still holds 57,414 router markers.
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | partition 0.1% of 75,502 cells on its route (scripts/cell_mix.py), top 0.3% at placement | D2, P3 |
-| hold buffers | under 10% of cell area | partition 9,790 buffers, 5.59% of cell area on its route (scripts/cell_mix.py, most on scan links); top 5,717 (about 5.9%) after its tree | D2, TC5 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 66.4% on its route, which is not clean (scripts/utilization.py); top 27.5% on the square partition (open) | D2, TP2 |
+| SLVT share | at most 35% | partition 0.1% of 75,502 cells, top 1.4% of 54,810, on the final files (scripts/cell_mix.py) | PF1, TF1 |
+| hold buffers | under 10% of cell area | partition 9,790 buffers, 5.59%; top 5,500, 5.71%, on the final files (scripts/cell_mix.py) | PF1, TF1 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 66.4% on its route, which is not clean (scripts/utilization.py); top 26.4% on the square partition (open) | PF1, TF1 |
 | outline | about 1.25:1 | top 330.5 x 591.8 um, 0.56:1 (open); partition 140.2 x 140.4 um | TP1, A10D05 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
 | static IR drop | 2% top, 1% partition | partition passes sign-off's ir check on its routed grid; top 1.89% estimate at SS with default activity, bump feed points generated but not yet run | S1, TP2 |
 | core_clk insertion and skew | 590 ps, 100 ps | partition alone 373 ps and 69 ps at SS; top flat 546.1 / 364.2 ps and 72.3 / 69.0 ps at SS / FF (placement parasitics) | A10D05, TC5 |
 | port clock insertion and skew | 350 ps, 80 ps | 154 ps and 10 ps at SS | A10D05 |
-| scheduled offsets | within 15 ps at SS and FF | 56 sinks off by more than 15 ps, up to 44.1 ps against 25 ps (open) | TC5 |
-| scan chains | every chain flushed | 4 partition chains and 21 top chains pass at 100 MHz on the stitched placed netlists; a cut chain fails | F1 |
+| scheduled offsets | within 15 ps at SS and FF | 413 sinks off by more than 15 ps after the tree, version-table loop flops -5.2 to +61.4 ps against +25 ps (open) | TC6 |
+| scan chains | every chain flushed | 4 partition chains pass on the final partition netlist; 21 top chains passed on the placed netlists and were not run on the final top | R11, F1 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the routed partition; top on its database before routing | S1, L1, L2 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the databases before routing | G1, G2, L3, L4 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | X1 |
 | cells | about 24,000 a partition, 19,000 top | 61,382 a partition, 41,160 top at synthesis | P2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | B4 |
-| mutants | 85% and 70% of each draw | top's draw 28 of 30, 19 of 20; partition's draw 21 of 30, 10 of 20 (open) | B5, S1 |
+| mutants | 26 of 30 and 14 of 20 | top's draw 28 of 30, 19 of 20; partition's draw 27 of 30, 18 of 20 | B6, M2, S2 |
 
 ## Build and test
 
@@ -106,28 +107,24 @@ as signed off, and the design is not signed off.
 The partition is the blocking item. At the specification's 58% start it is
 66.8% full after its clock tree, on four signal layers, and its detailed route
 does not converge: 57,414 router markers after four rounds (run D2, record
-R10). The flow stops the router there (`ROUTE_ROUNDS` in `flow/settings.mk`) so
-that the ECO stage, fill, GDS, the hand-off views and a full `signoff` run can
-be reached on the best routed database. Sign-off run S1, on that route before
-the ECO stage, passes the logic, bench, equivalence, crossings, placement,
-grid, power and IR checks and fails routing, timing, clocks and electrical
-checks, which follow from the dirty route. A 50% start roughly halves the
-markers (run U1) but has not been routed to the end, and we have not changed
-the target.
+R10). The flow stops the router there (`ROUTE_ROUNDS_LEVEL` in
+`flow/settings.mk`), and fill, GDS, the views and sign-off run on that route
+(record R11). A 50% start roughly halves the markers (run U1) but has not been
+routed to the end, and we have not changed the target.
 
-The top reads views of the partition's clock stage, so that it can go ahead
-while the partition routes. Its scan pins take no time outside in functional
-mode, which closed setup at placement. Its clock stage (record R08, run TC5)
-meets insertion and skew measured flat, but 56 scheduled sinks miss the
-schedule by more than 15 ps. The square partition makes the top 0.56:1 and
-leaves its core 27.5% full. Every known miss stands in `signoff/pending` with
-its figure, and `doc/design_review.rst` lists every review finding with its
-state.
+The ECO stage broke the partition's route in run E3 (its incremental global
+route rerouted 11,332 of 26,937 changed nets, and the detailed route crashed),
+so no level is repaired for now (`ECO_LEVELS`). The top's clock stage after
+its new placement misses skew at SS (112.2 ps) and 413 scheduled offsets (run
+TC6). The square partition makes the top 0.56:1 and leaves its core 26.4%
+full. CI does not meet its 20-minute aim (record R11). Every known miss stands
+in `signoff/pending` with its figure, and `doc/design_review.rst` lists every
+review finding with its state.
 
 The four-state reset check runs in Icarus, which rejects a few SystemVerilog
 constructs of the version table and send units; those modules are simulated
 from Yosys's plain Verilog of them, and the script lists the rejected lines on
-every run. Two general mutants (1, 8) and one control mutant (106) survive.
+every run. In the top's draw two general mutants (1, 8) and one control mutant (106) survive.
 Mutant 1 changes which free slot a line takes, which the specification leaves
 free (tags and send timing differ, every checked figure is the same). Mutants 8
 and 106 are equivalent: 8 writes a free entry's allocation fields half a cycle
@@ -138,3 +135,9 @@ difference for either.
 
 The protocol models (`make model`) are described in the specification, section
 Models. They run outside CI.
+
+In the partition's draw mutants 0, 9, 19, 91 and 105 survive. A scratch bench
+that traced every top-level output on both edges of every clock, over all
+twelve runs from all-ones and all-zeros starts, saw no difference for any of
+them (record R11). Mutant 19 differs only for an announce without a credit,
+which the interface forbids.
