@@ -156,20 +156,20 @@ set trunk_nets {}
 set trunk [list [list $core_net $port_point]]
 for {set stage 0} {$stage < $stages} {incr stage} {
   set point [clear_of_macros [list [expr {$start_x + $stage * ($column_x - $start_x) / $stages}] $spine_y]]
-  set net [clock_net core_clk_trunk_$stage]
+  set net [clock_net core_clk_trunk_${stage}_net]
   clock_buffer core_clk_trunk_$stage $trunk_buffer $point [lindex $trunk end 0] $net
   lappend trunk [list $net $point]
   lappend trunk_nets $net
 }
 
 set middle_y [expr {[tcl::mathop::+ {*}[lmap pin $partition_pins {lindex [center $pin] 1}]] / [llength $partition_pins]}]
-set spine [clock_net core_clk_spine]
+set spine [clock_net core_clk_spine_net]
 clock_buffer core_clk_spine $trunk_buffer [list $column_x $middle_y] [lindex $trunk end 0] $spine
 lappend trunk_nets $spine
 foreach {lower upper} $partition_pins {
   set y [expr {([lindex [center $lower] 1] + [lindex [center $upper] 1]) / 2}]
   set pair [[$lower getInst] getName]_[[$upper getInst] getName]
-  set feed [clock_net core_clk_feed_$pair]
+  set feed [clock_net core_clk_feed_${pair}_net]
   clock_buffer core_clk_feed_$pair $trunk_buffer [list $column_x $y] $spine $feed
   $lower connect $feed
   $upper connect $feed
@@ -245,7 +245,7 @@ foreach entry $macro_pins {
     set point [list [lindex $point 0] [expr {[lindex $point 1] - 8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]]
   }
   lappend taken $point
-  set net [clock_net core_clk_branch_$index]
+  set net [clock_net core_clk_branch_${index}_net]
   set buffer [clock_buffer core_clk_branch_$index $clock_buffer $point $registers $net]
   $iterm connect $net
   lappend branches [list $group [buffer_pin $buffer INPUT] [list $iterm]]
@@ -272,7 +272,7 @@ foreach group [lsort -unique [lmap entry $late_pins {lindex $entry 1}]] {
         lappend pending [lindex $item 0]
       }
     }
-    set net [clock_net core_clk_branch_$index]
+    set net [clock_net core_clk_branch_${index}_net]
     set buffer [clock_buffer core_clk_branch_$index $clock_buffer [centroid $sinks] $registers $net]
     move_pins $sinks $net
     lappend branches [list $group [buffer_pin $buffer INPUT] $sinks]
@@ -345,7 +345,7 @@ proc build_feeder {name end registers buffer} {
   for {set stage 0} {$stage <= $stages} {incr stage} {
     set point [list [expr {[lindex $start 0] + $stage * ([lindex $end 0] - [lindex $start 0]) / $stages}] \
       [expr {[lindex $start 1] + $stage * ([lindex $end 1] - [lindex $start 1]) / $stages}]]
-    set next [clock_net core_clk_${name}_$stage]
+    set next [clock_net core_clk_${name}_${stage}_net]
     clock_buffer core_clk_${name}_$stage $buffer [clear_of_macros $point] $net $next
     set net $next
   }
@@ -440,7 +440,7 @@ foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
         $input disconnect
         for {set step [expr {int(round($early / 20.0))}]} {$step > 0} {incr step -1} {
           set name core_clk_branch_pad_${round}_[llength $updated]_$step
-          set next [clock_net $name]
+          set next [clock_net ${name}_net]
           set pad [clock_buffer $name $late_buffer $place $net $next]
           set net $next
           incr gate_pads
@@ -638,7 +638,7 @@ while {$pads < 24} {
   set driver [[[$load getNet] getFirstOutput] getInst]
   insert_buffer -net [get_nets [[$load getNet] getName]] -load_pins [get_pins [pin_name $load]] -buffer_cell $clock_buffer \
     -location [lmap value [center $driver] {expr {double($value) / $dbu}}] \
-    -buffer_name core_clk_pad_$pads -net_name core_clk_pad_$pads
+    -buffer_name core_clk_pad_$pads -net_name core_clk_pad_net_$pads
   set last_pad [[[$load getNet] getFirstOutput] getInst]
   set last_worst $worst
   incr pads
