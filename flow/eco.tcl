@@ -94,6 +94,18 @@ if {$level in $::env(ECO_LEVELS)} {
   }
   set pins_before [net_pins]
 
+  # GLOBAL ROUTE OF THE ROUTED DATABASE
+  # A new session's global router holds no routes, so its incremental pass knew neither the other
+  # nets' usage nor every changed net, and gave guides to only 11,332 of 26,937 rerouted nets (run
+  # record First full pass to GDS). It routes the whole database first, as the global route stage
+  # does, and the detailed wires stay as they are.
+  if {$level eq "txe_port"} {
+    set_global_routing_layer_adjustment M2-M5 0.15
+  } else {
+    set_global_routing_layer_adjustment M2-M7 0.25
+  }
+  global_route -congestion_iterations 100 -allow_congestion -verbose
+
   # REPAIR ON EXTRACTED PARASITICS
   # New and resized cells are placed among cells held in place, so only they move.
   global_route -start_incremental
@@ -128,7 +140,7 @@ if {$level in $::env(ECO_LEVELS)} {
   }
   global_connect
 
-  set rerouted 0
+  set rerouted_nets {}
   dict for {name list} [net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
       set net [$block findNet $name]
@@ -136,14 +148,22 @@ if {$level in $::env(ECO_LEVELS)} {
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      incr rerouted
+      lappend rerouted_nets $net
     }
   }
+  set rerouted [llength $rerouted_nets]
   puts "eco: $rerouted nets to route again"
   # The routed wires stay where they are, so rip-up rounds cannot clear congestion left by a dirty
   # route. A few rounds are enough for the changed nets, and what remains goes to the detailed router.
   global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose \
     -congestion_report_file $reports/6_3_congestion.rpt
+  set unguided 0
+  foreach net $rerouted_nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  puts "eco: $unguided of $rerouted rerouted nets without a guide"
 
   # DETAILED ROUTE OF THE CHANGES
   detailed_route \

@@ -63,8 +63,11 @@ ECO_ROUTE_ROUNDS = 0
 # Levels whose ECO stage repairs slew, setup and hold on extracted parasitics. On the partition's
 # dirty route the stage's incremental global route gave new guides to only 11,332 of the 26,937
 # nets whose wires it had removed, and its detailed route then left 3,248 nets open and crashed
-# (run record First full pass to GDS). Until that is mended no level is repaired, and the stage
-# only extracts the routed database and reports its timing.
+# (run record First full pass to GDS). With a full global route ahead of the repair, every changed
+# net of the top got a guide, but the detailed route of the changes among the kept wires still grew
+# to 272,668 markers in a tenth of round 0 and 29.7 GB (run TE1, record Rebuild and the top's
+# sign-off). Until that is mended no level is repaired, and the stage only extracts the routed
+# database and reports its timing.
 ECO_LEVELS =
 
 # STAGE ENVIRONMENT
