@@ -60,27 +60,32 @@ check-flat-timing:
 CLOCK_SPEF_txe_port ?= build/txe_port/txe_port.spef
 CLOCK_SPEF_carbon_txe ?= build/carbon_txe/carbon_txe.spef
 
+# The partition's figures are written even when it misses, and the top is measured after a miss too.
 check-clocks:
 	@mkdir -p $(CHECKS_DIR)
+	status=0; \
 	python3 scripts/clock_check.py --level txe_port --odb $(FINAL_ODB_txe_port) --spef $(CLOCK_SPEF_txe_port) \
-	  --write $(CHECKS_DIR)/clock_txe_port.json
+	  --write $(CHECKS_DIR)/clock_txe_port.json || status=1; \
 	python3 scripts/clock_check.py --level carbon_txe --odb $(FINAL_ODB_carbon_txe) --spef $(CLOCK_SPEF_carbon_txe) \
-	  --partition $(CHECKS_DIR)/clock_txe_port.json
+	  --partition $(CHECKS_DIR)/clock_txe_port.json || status=1; \
 	! python3 scripts/clock_check.py --level carbon_txe --odb $(FINAL_ODB_carbon_txe) --spef $(CLOCK_SPEF_carbon_txe) \
-	  --partition $(CHECKS_DIR)/clock_txe_port.json --bad-case
+	  --partition $(CHECKS_DIR)/clock_txe_port.json --bad-case || status=1; \
+	exit $$status
 
 # SCAN SHIFT
 # Every chain of each level is flushed at 100 MHz from the final netlist, the top through the
 # partitions' own netlist. The chain listings come from the clock tree stage, which deals the chains
 # again along the tree.
 check-scan:
+	status=0; \
 	python3 scripts/scan_flush.py --netlist build/txe_port/7_final.v --chains build/txe_port/5_cts.chains.txt \
-	  --work $(CHECKS_DIR)/scan_txe_port
+	  --work $(CHECKS_DIR)/scan_txe_port || status=1; \
 	python3 scripts/scan_flush.py --netlist build/carbon_txe/7_final.v --chains build/carbon_txe/5_cts.chains.txt \
 	  --partition-netlist build/txe_port/7_final.v --partition-chains build/txe_port/5_cts.chains.txt \
-	  --work $(CHECKS_DIR)/scan_carbon_txe
+	  --work $(CHECKS_DIR)/scan_carbon_txe || status=1; \
 	! python3 scripts/scan_flush.py --netlist build/txe_port/7_final.v --chains build/txe_port/5_cts.chains.txt \
-	  --work $(CHECKS_DIR)/scan_txe_port_bad --break 1
+	  --work $(CHECKS_DIR)/scan_txe_port_bad --break 1 || status=1; \
+	exit $$status
 
 # POWER SOURCES
 # The top's IR feed points in its sign-off configuration come from its power grid.
