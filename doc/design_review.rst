@@ -79,7 +79,9 @@ section Models.
      - Early sinks one buffer level above the leaves, late ones with inserted
        buffers, SS and FF value per offset
      - ``scripts/clock_check.py`` after the tree, at SS and FF. Not yet
-       passed, because no top tree has passed repair (runs T1 to T4)
+       passed: after the top's clock stage 413 scheduled sinks land more than
+       15 ps from their values (run TC6), and the final top is measured in
+       run K1
    * - R10
      - The version bank load left out releases
      - Minor

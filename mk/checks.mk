@@ -52,8 +52,10 @@ flat_timing = python3 scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) -
   --slow-libs '$(SLOW_LIB_FILES)' --fast-libs '$(FAST_LIB_FILES)' --threads $(CHECK_THREADS)
 
 check-flat-timing:
-	$(flat_timing) --work $(CHECKS_DIR)/flat_timing
-	$(flat_timing) --work $(CHECKS_DIR)/flat_timing_bad --bad-case --modes func --corners SS
+	status=0; \
+	$(flat_timing) --work $(CHECKS_DIR)/flat_timing || status=1; \
+	$(flat_timing) --work $(CHECKS_DIR)/flat_timing_bad --bad-case --modes func --corners SS || status=1; \
+	exit $$status
 
 # CLOCK TREES
 # The partition's own figures go to a file that the top's flat measurement reads.

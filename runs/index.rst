@@ -531,11 +531,101 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 13,578 router markers kept
      - 
+   * - F2 (record R12)
+     - aa0b90d
+     - txe_port
+     - rebuild from synthesis to GDS and views on a new machine, 8 threads
+     - -964.0 (4,673 endpoints)
+     - 
+     - -445.0 at SS, -424.3 at FF
+     - 0 (43 rounds)
+     - 57,414 router markers after round 3, as D2
+     - 12,776 (66.4% final, 58.0% start)
+   * - GT3 (record R12)
+     - aa0b90d
+     - carbon_txe
+     - global route after the clock stage's new net names, 6 threads
+     - -65.3 on the guide estimate
+     - 
+     - -21.8 at FF on the guide estimate
+     - 0
+     - 
+     - 
+   * - TD5 (record R12)
+     - aa0b90d
+     - carbon_txe
+     - detailed route, round 0 only, 6 threads, 49 minutes, peak 26.3 GB
+     - 
+     - 
+     - 
+     - 
+     - 13,823
+     - 
+   * - TF2 (record R12)
+     - aa0b90d
+     - carbon_txe
+     - ECO stage without repair, fill, GDS, views
+     - -123.8 (309 endpoints)
+     - 
+     - -29.8 at SS, -38.0 at FF (329 endpoints)
+     - 
+     - 13,823 router markers kept
+     - 5,500 hold buffers, 5.71% of cell area
+   * - TE1 (record R12)
+     - eco.tcl of cc4fb2c, scratch folder
+     - carbon_txe
+     - ECO stage with repair on TD5's route, 4 threads, stopped
+     - 
+     - 
+     - 
+     - 4,662 nets rerouted, 0 without a guide
+     - 272,668 at 10% of round 0 (29.7 GB)
+     - 89 slew and 198 hold buffers, 231 cells resized
+   * - S4 (record R12)
+     - aa0b90d
+     - carbon_txe
+     - sign-off function and logic groups before the partition's views existed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lock, design, bench, coverage, mutants pass; logic checks stopped on the missing partition Liberty
+   * - S5 (record R12)
+     - aa0b90d
+     - txe_port
+     - full signoff run on F2's final files, recorded
+     - -964.0 (4,655 endpoints)
+     - -1,100,000
+     - -445.0 at SS, -424.3 at FF
+     - 
+     - deck as S2; LVS 620 shorts
+     - as S2: 20 checks pass; routing, drc, lvs, slack, clocks, electrical open
+   * - S6 (record R12)
+     - aa0b90d
+     - carbon_txe
+     - full signoff run on TF2's final files, recorded
+     - S6_SETUP
+     - 
+     - S6_HOLD
+     - 
+     - S6_DRC
+     - S6_SUMMARY
+   * - K1 (record R12)
+     - aa0b90d
+     - both
+     - the project's checks on F2's and TF2's final files
+     - -964.0 flat (func, SS)
+     - 
+     - -445.0 at SS, -424.4 at FF flat (func)
+     - 
+     - 
+     - K1_SUMMARY
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). The records in this folder are numbered R01 to R11, and
+in the partition). The records in this folder are numbered R01 to R12, and
 each title names its subject.

@@ -9,54 +9,57 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe after detailed routing, run TD4: payload rows north and south, version-table banks in the spine, four square partitions in the east column](runs/carbon_txe_route.png)
+![carbon_txe final GDS after detailed routing, run TD5 (M2 to M7): payload rows north and south, version-table banks in the spine, four square partitions in the east column](runs/carbon_txe_route.png)
 
-The design is not signed off. Both levels now reach GDS (record R11), but
-neither route is clean. The partition's detailed route does not converge at
-the specification's 58% start, and its first recorded full `signoff` run (S2)
-leaves routing, drc, lvs, slack, clocks and electrical open on that route. The
-top was routed one round only, and its sign-off run (S3) cannot read its final
-netlist, because the clock stage gives a cell and a net the same name. The ECO
-stage repairs nothing until its incremental route is mended.
+The design is not signed off. Both levels were rebuilt from the committed
+files on a new machine and reach GDS (record R12), but neither route is clean.
+The partition's detailed route does not converge at the specification's 58%
+start, and its full `signoff` run (S5, equal to S2) leaves routing, drc, lvs,
+slack, clocks and electrical open on that route. The top is routed one round
+only. Its sign-off checks ran on the final files in runs S6 and S7, and what
+they leave open is listed in `signoff/pending`. The ECO stage repairs nothing
+until its detailed route of the changes is mended.
 
 ## Targets and results
 
 Run names refer to `runs/index.rst` and its records. The RTL is that of commit
-4b669ed. The partition's placement and clock tree are run A10D05 (rebuilt
-identically as D2), its global and detailed route runs G3 and D2, and its
-sign-off runs S1 and S2 (S2 on the final files); the top figures are from runs
-P3, TP3 (placement), TC6 (clock stage) and S3 (sign-off on the final files);
-bench figures are from runs B4 to B6 and M2. Sign-off figures rest on routes
-that still hold 57,414 (partition) and 13,578 (top) router markers.
+4b669ed. The partition's placement and clock tree are run A10D05, rebuilt
+identically as D2 and again as F2, its global and detailed route runs G3 and
+D2 (F2 repeated both), and its sign-off runs S1, S2 and S5 (S2 and S5 on the
+final files); the top figures are from runs P3, TP3 (placement), TC6 (clock
+stage), TF2 (final files) and S6 and S7 (sign-off on the final files); the
+project's checks on the final files are run K1; bench figures are from runs
+B4 to B6 and M2. Sign-off figures rest on routes that still hold 57,414
+(partition) and 13,823 (top) router markers.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition -17.4 ps after its tree (placement parasitics), -964 ps on its dirty route (sign-off); top +4.8 ps after its tree | A10D05, S1, TC5 |
+| core_clk setup at SS | 1.0 GHz | partition -17.4 ps after its tree (placement parasitics), -964 ps on its dirty route (sign-off); top -123.8 ps on its one-round route without repair; flat across both levels -964.0 ps | A10D05, S5, TF2, K1 |
 | port clock setup at SS | 781.25 MHz | +207.1 ps partition after its tree | A10D05 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition +8.9 ps SS, -4.4 ps FF (4 endpoints) after its tree, -445 ps on its dirty route; top +11.0 SS, -2.0 FF (1 endpoint) after its tree | A10D05, S1, TC5 |
+| hold at SS and FF | closed | partition +8.9 ps SS, -4.4 ps FF (4 endpoints) after its tree, -445 ps on its dirty route; top -29.8 SS, -38.0 FF on its route without repair; flat -445.0 SS, -424.4 FF | A10D05, S5, TF2, K1 |
 | fill rate | one fill a core cycle | 100% | workload, B4 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B4 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | partition 0.1% of 75,502 cells, top 1.4% of 54,810, on the final files (scripts/cell_mix.py) | PF1, TF1 |
-| hold buffers | under 10% of cell area | partition 9,790 buffers, 5.59%; top 5,500, 5.71%, on the final files (scripts/cell_mix.py) | PF1, TF1 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 66.4% on its route, which is not clean (scripts/utilization.py); top 26.4% on the square partition (open) | PF1, TF1 |
+| SLVT share | at most 35% | partition 0.1% of 75,502 cells, top 1.4% of 54,810, on the final files (scripts/cell_mix.py) | K1 |
+| hold buffers | under 10% of cell area | partition 9,790 buffers, 5.59%; top 5,500, 5.71%, on the final files (scripts/cell_mix.py) | K1 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 66.4% on its route, which is not clean (scripts/utilization.py); top 26.4% on the square partition (open) | K1 |
 | outline | about 1.25:1 | top 330.5 x 591.8 um, 0.56:1 (open); partition 140.2 x 140.4 um | TP1, A10D05 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
 | static IR drop | 2% top, 1% partition | partition passes sign-off's ir check on its routed grid; top 1.89% estimate at SS with default activity, bump feed points generated but not yet run | S1, TP2 |
-| core_clk insertion and skew | 590 ps, 100 ps | partition alone 373 ps and 69 ps at SS; top flat 546.1 / 364.2 ps and 72.3 / 69.0 ps at SS / FF (placement parasitics) | A10D05, TC5 |
-| port clock insertion and skew | 350 ps, 80 ps | 154 ps and 10 ps at SS | A10D05 |
-| scheduled offsets | within 15 ps at SS and FF | 413 sinks off by more than 15 ps after the tree, version-table loop flops -5.2 to +61.4 ps against +25 ps (open) | TC6 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 373 ps and 69 ps at SS after its tree, 758.9 ps and 411.1 ps on its dirty route; top flat on the final files 933.8 / 743.6 ps and 504.4 / 466.1 ps at SS / FF (open) | A10D05, K1 |
+| port clock insertion and skew | 350 ps, 80 ps | 122.7 ps and 14.6 ps at SS, flat on the final files | K1 |
+| scheduled offsets | within 15 ps at SS and FF | 663 sinks off by more than 15 ps on the final files, version-table loop flops -16.7 to +98.8 ps against +25 ps at SS (open) | K1 |
 | scan chains | every chain flushed | 4 partition chains pass on the final partition netlist; 21 top chains passed on the placed netlists and were not run on the final top | R11, F1 |
-| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the routed partition; top on its database before routing | S1, L1, L2 |
-| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the databases before routing | G1, G2, L3, L4 |
-| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | X1 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final partition; top equiv and structure pass on its final netlist, crossings CROSSINGS_TOP | S5, S6, S7 |
+| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S5, S6 |
+| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | K1 |
 | cells | about 24,000 a partition, 19,000 top | 61,382 a partition, 41,160 top at synthesis | P2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | B4 |
-| mutants | 26 of 30 and 14 of 20 | top's draw 28 of 30, 19 of 20; partition's draw 27 of 30, 18 of 20 | B6, M2, S2 |
+| mutants | 26 of 30 and 14 of 20 | top's draw 28 of 30, 19 of 20; partition's draw 27 of 30, 18 of 20 | S5, S6 |
 
 ## Build and test
 
@@ -78,7 +81,7 @@ committed files.
 | `make power-sources` | writes the top's IR feed points (supply bumps on a 40 um grid) into `signoff/carbon_txe.toml`; the block is generated and says so, and `make check-power-sources` holds it to the top's grid |
 | `make abstract-txe_port`, `make handoff` | the partition's final LEF, Liberty (SS, TT, FF, one session a corner) and SPEF, which hand-off and the top's sign-off read; the hand-off set of both levels; needs the final databases |
 | `make checks` | the project's own checks: four-state reset in Icarus, utilization, SLVT and hold-buffer share, flat timing in sta, clock insertion, skew and schedule, and the scan flush, each with a bad case that must fail |
-| `make signoff` | every level from the RTL to GDS, `signoff run` at the partition and then the top, and `make checks`; not yet run whole, because the top has not reached GDS |
+| `make signoff` | every level from the RTL to GDS, `signoff run` at the partition and then the top, and `make checks`; its steps were run on a new machine as separate targets, side by side (record R12) |
 
 ## Layout of the repository
 
@@ -97,8 +100,7 @@ committed files.
 ## Status
 
 The RTL is complete at full size, the bench passes all twelve runs, and
-coverage and the top's mutant draw meet their bars. The partition's own mutant
-draw, first run whole in sign-off run S1, does not (70% and 50%). The RTL is
+coverage and both mutant draws meet their bars (runs S5 and S6). The RTL is
 frozen at commit 4b669ed, unchanged since: the routing runs called for no RTL
 change (records R09 and R10), and coverage runs in CI. A later RTL change needs
 a reason from a report, a review or a failing test. Only `SIGNOFF PASS` counts
@@ -113,11 +115,15 @@ R10). The flow stops the router there (`ROUTE_ROUNDS_LEVEL` in
 routed to the end, and we have not changed the target.
 
 The ECO stage broke the partition's route in run E3 (its incremental global
-route rerouted 11,332 of 26,937 changed nets, and the detailed route crashed),
-so no level is repaired for now (`ECO_LEVELS`). The top's clock stage after
-its new placement misses skew at SS (112.2 ps) and 413 scheduled offsets (run
-TC6). The square partition makes the top 0.56:1 and leaves its core 26.4%
-full. CI does not meet its 20-minute aim (record R11). Every known miss stands
+route rerouted 11,332 of 26,937 changed nets, and the detailed route crashed).
+A full global route ahead of the repair now gives every changed net a guide,
+but the detailed route of the changes among the kept wires still fails (run
+TE1, record R12), so no level is repaired for now (`ECO_LEVELS`). Measured
+flat with its SPEF, the final top's core_clk reaches 933.8 ps of insertion and
+504.4 ps of skew at SS, most of it inside the partitions' detoured clock nets,
+and 663 scheduled sinks land more than 15 ps off (run K1). The square
+partition makes the top 0.56:1 and leaves its core 26.4% full. CI does not
+meet its 20-minute aim (record R11). Every known miss stands
 in `signoff/pending` with its figure, and `doc/design_review.rst` lists every
 review finding with its state.
 
