@@ -604,13 +604,23 @@ of the partition, and S1 is its first full sign-off run.
    * - S6 (record R12)
      - aa0b90d
      - carbon_txe
-     - full signoff run on TF2's final files, recorded
-     - S6_SETUP
+     - full signoff run on TF2's final files with --record, ended before its end
      - 
-     - S6_HOLD
      - 
-     - S6_DRC
-     - S6_SUMMARY
+     - 
+     - 
+     - 
+     - ended by the out-of-memory killer after 52 minutes (15.1 GB); lock, size, design, bench, coverage, placement, mutants, constrained and sdc pass; structure, equiv, rtl and gatesim pass every item
+   * - S7 (record R12)
+     - aa0b90d
+     - carbon_txe
+     - the checks that S6 did not reach, recorded; not ended at landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - K1 (record R12)
      - aa0b90d
      - both
@@ -620,7 +630,7 @@ of the partition, and S1 is its first full sign-off run.
      - -445.0 at SS, -424.4 at FF flat (func)
      - 
      - 
-     - K1_SUMMARY
+     - cell mix, reset, power sources pass; utilization fails at the top; clocks and flat timing fail at both levels; partition scan flush passes, the top's had not ended
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

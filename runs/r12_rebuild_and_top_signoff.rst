@@ -109,7 +109,20 @@ route.
 Run S6 is ``signoff run signoff/carbon_txe.toml --record`` on TF2's final
 files, started while S5 was still running. With the clock stage's names
 mended, structure, equiv, rtl and gatesim passed every item and failed only on
-their stale pending rows, which are now removed. S6_RESULTS
+their stale pending rows, which are now removed. Lock, size, design, bench, coverage, placement,
+mutants (1,755 s), constrained and sdc passed. After 52 minutes the kernel's
+out-of-memory killer ended the run's own process at 15.1 GB, while S5, flat
+timing and both scan flushes ran beside it::
+
+    Out of memory: Killed process 15658 (python3) total-vm:18914952kB, anon-rss:15067580kB
+
+The checks that S6 had not reported (crossings, macros, grid, routing, power,
+ir, drc, lvs, corners, parasitics, slack, clocks, electrical, exceptions,
+levels, goals, faults and record) were started again as run S7, with
+``--record`` and an output folder of its own, beside the top's scan flush
+only. S7 had not ended when this record was written, so the top's layout and
+timing checks on TF2's files are not known here, and the top's pending rows
+for them still give run S3's figures on TF1's files.
 
 The project's checks
 --------------------
@@ -134,7 +147,7 @@ Run K1 is the project's own checks on the final files of both levels:
    * - ``scripts/flat_timing.py``
      - fail: setup -964.0 ps at SS in func (TNS -4,423,544 ps over the four partitions), hold -445.0 ps at SS and -424.4 ps at FF in func, and -78.3 ps at FF in shift; 54 drivers without parasitics in each session; port clocks and ring_clk pass
    * - ``scripts/scan_flush.py``
-     - K1_SCAN
+     - partition pass, 4 chains at 100 MHz; the top's flush of its chains through the partitions' netlist had not ended when this record was written
 
 ``make checks`` stopped its clock target at the partition's miss, so the top
 was never measured there. The target now runs every step and fails if any
