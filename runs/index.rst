@@ -620,7 +620,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - 
-     - 
+     - grid passed after 1,232 s; the rest had not reported
    * - K1 (record R12)
      - aa0b90d
      - both

@@ -120,7 +120,7 @@ The checks that S6 had not reported (crossings, macros, grid, routing, power,
 ir, drc, lvs, corners, parasitics, slack, clocks, electrical, exceptions,
 levels, goals, faults and record) were started again as run S7, with
 ``--record`` and an output folder of its own, beside the top's scan flush
-only. S7 had not ended when this record was written, so the top's layout and
+only. S7 passed grid after 1,232 s and had not ended when this record was written, so the top's layout and
 timing checks on TF2's files are not known here, and the top's pending rows
 for them still give run S3's figures on TF1's files.
 
@@ -148,6 +148,12 @@ Run K1 is the project's own checks on the final files of both levels:
      - fail: setup -964.0 ps at SS in func (TNS -4,423,544 ps over the four partitions), hold -445.0 ps at SS and -424.4 ps at FF in func, and -78.3 ps at FF in shift; 54 drivers without parasitics in each session; port clocks and ring_clk pass
    * - ``scripts/scan_flush.py``
      - partition pass, 4 chains at 100 MHz; the top's flush of its chains through the partitions' netlist had not ended when this record was written
+
+The flat-timing bad case was run on its own after the main run failed. It
+failed as it must, but since the design already misses by -964.0 ps, this
+failure shows nothing about the check itself. No recorded run has yet shown
+the bad case failing on a netlist that passes, which stays a weakness of this
+check.
 
 ``make checks`` stopped its clock target at the partition's miss, so the top
 was never measured there. The target now runs every step and fails if any
