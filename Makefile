@@ -6,7 +6,7 @@ export THREADS
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help ci ci-check signoff
+.PHONY: help ci ci-function ci-check signoff
 
 help:
 	@echo "make ci        checks run on every landing (bench, placed partition, early sign-off, floorplan targets)"
@@ -18,7 +18,13 @@ help:
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make signoff   every level from the RTL to GDS, the sign-off command at each level, and the project's checks"
 
-ci: function flow-ci flow-early ci-check
+ci: ci-function flow-ci flow-early ci-check
+
+# The mutant runs take every core, while the partition's global placement, the longest step,
+# spends most of its time on one thread in its timing-driven steps. The draw therefore runs at a
+# lower priority.
+ci-function:
+	nice -n 10 $(MAKE) function
 
 ci-check: build/txe_port/4_1_global.odb
 	python3 scripts/check_floorplan.py --level txe_port --odb build/txe_port/4_1_global.odb

@@ -117,8 +117,29 @@ if {$level eq "txe_port"} {
   estimate_parasitics -placement
   repair_design
 
+  # GATED NETS
+  # The groups of every line-table entry lie over the same spots, because all entries span the
+  # same bit columns. A tree under each gated net put some 1,150 BUFx12 on those spots (up to 97%
+  # of a 14 um tile after the stage, run F2), and the detailed route did not converge there. Each
+  # gated net holds at most about 20 nearby registers, so its gate is sized to drive them directly
+  # and the tree builder gets only the root nets.
+  set sized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICGx1_} $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx3_} $master]]
+      incr sized
+    }
+  }
+  puts "cts: $sized clock gates sized to ICGx3"
+  set root_nets {}
+  foreach port {core_clk port_clk} {
+    lappend root_nets [[[$block findBTerm $port] getNet] getName]
+  }
+
   # PARTITION TREES
   clock_tree_synthesis \
+    -clk_nets $root_nets \
     -root_buf $clock_buffer \
     -buf_list $clock_buffer \
     -sink_clustering_enable \

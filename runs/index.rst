@@ -631,11 +631,91 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - cell mix, reset, power sources pass; utilization fails at the top; clocks and flat timing fail at both levels; partition scan flush passes, the top's had not ended
+   * - P1 (record R13)
+     - 7eaf02b
+     - txe_port
+     - global placement, timed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18.6 minutes, 11 of them in the first timing-driven step
+   * - P3 (record R13)
+     - 7eaf02b, no timing-driven mode
+     - txe_port
+     - placement
+     - +4.9
+     - 0.0
+     - -9.1
+     - 18,809 (against 427)
+     - 
+     - dropped
+   * - X1 (record R13)
+     - 7eaf02b, scan order by leaf
+     - txe_port
+     - global route
+     - 
+     - 
+     - 
+     - 544 after 100 rounds
+     - 
+     - 2,857 hold buffers, chain links 106.6 mm; not adopted
+   * - X2 (record R13)
+     - 7eaf02b, gate groups of 8
+     - txe_port
+     - clock stage
+     - -30.0
+     - 
+     - +2.9 at FF
+     - 
+     - 
+     - 5,443 clock buffers; not adopted
+   * - X4 (record R13)
+     - gates drive their registers
+     - txe_port
+     - detailed route, rounds 0 and 1
+     - -67.5 (guides)
+     - 
+     - -79.0 at SS (guides)
+     - 0 in 13 rounds
+     - 87,253 and 52,372 markers
+     - 499 clock buffers, 7,567 hold buffers; adopted
+   * - S8 (record R13)
+     - 7eaf02b
+     - carbon_txe
+     - full sign-off on TF2's files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ended by the out-of-memory killer at 37.2 GB in drc; the checks before it pass
+   * - S9 (record R13)
+     - 7eaf02b
+     - carbon_txe
+     - the checks S8 left, without drc and grid
+     - -123.8
+     - -9,353
+     - -38.0 at FF
+     - 
+     - 
+     - slack, electrical and clocks open; ended by the out-of-memory killer at 36.5 GB
+   * - K2 (record R13)
+     - 7eaf02b
+     - carbon_txe
+     - scan flush on the final netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21 chains pass
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). The records in this folder are numbered R01 to R12, and
+in the partition). The records in this folder are numbered R01 to R13, and
 each title names its subject.
