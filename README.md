@@ -16,8 +16,13 @@ files on a new machine and reach GDS (record R12), but neither route is clean.
 The partition's detailed route does not converge at the specification's 58%
 start, and its full `signoff` run (S5, equal to S2) leaves routing, drc, lvs,
 slack, clocks and electrical open on that route. The top is routed one round
-only. Its sign-off checks ran on the final files in runs S6 and S7, and what
-they leave open is listed in `signoff/pending`. The ECO stage repairs nothing
+only. Its sign-off checks ran on the final files in runs S6, S8 and S9, which
+the out-of-memory killer ended before drc, routing, lvs, ir and levels
+reported (record R13), and what they leave open is listed in `signoff/pending`.
+The partition's clock stage now lets each clock gate drive its registers with
+no tree under it. On F2's placement that cut the router's markers by about a
+third (run X4), but the build has not been rebuilt with it, so the partition
+figures below are still F2's. The ECO stage repairs nothing
 until its detailed route of the changes is mended.
 
 ## Targets and results
@@ -53,8 +58,8 @@ B4 to B6 and M2. Sign-off figures rest on routes that still hold 57,414
 | core_clk insertion and skew | 590 ps, 100 ps | partition alone 373 ps and 69 ps at SS after its tree, 758.9 ps and 411.1 ps on its dirty route; top flat on the final files 933.8 / 743.6 ps and 504.4 / 466.1 ps at SS / FF (open) | A10D05, K1 |
 | port clock insertion and skew | 350 ps, 80 ps | 122.7 ps and 14.6 ps at SS, flat on the final files | K1 |
 | scheduled offsets | within 15 ps at SS and FF | 663 sinks off by more than 15 ps on the final files, version-table loop flops -16.7 to +98.8 ps against +25 ps at SS (open) | K1 |
-| scan chains | every chain flushed | 4 partition chains pass on the final partition netlist; 21 top chains passed on the placed netlists, and their flush on the final top had not ended at landing | K1, F1 |
-| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final partition; top equiv and structure pass on its final netlist, crossings not yet judged on the final top (run S7 had not ended) | S5, S6, S7 |
+| scan chains | every chain flushed | 4 partition chains and all 21 top chains pass on the final netlists | K1, K2 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final partition; top equiv and structure pass on its final netlist, crossings pass on the final top | S5, S6, S8 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S5, S6 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | K1 |
 | cells | about 24,000 a partition, 19,000 top | 61,382 a partition, 41,160 top at synthesis | P2 |
