@@ -106,6 +106,43 @@ set late_buffer BUFx4_ASAP7_75t_$flop_vt
 
 source $flow/clock_tree.tcl
 
+# PORT BUFFERS
+# Every switching port meets a buffer at its pin. Placement repair has already buffered some of
+# them, so only the others get one here, ahead of the tree, whose legalisation then places them.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach clock_source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $clock_source]
+  }
+}
+set port_buffer BUFx2_ASAP7_75t_$flop_vt
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffered [expr {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+  } else {
+    set driver [$net getFirstOutput]
+    set buffered [expr {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]}]
+  }
+  if {$buffered} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -location [list $x $y] \
+    -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+  incr port_buffers
+}
+puts "cts: $port_buffers port buffers"
+
 if {$level eq "txe_port"} {
   # CLOCK GATES
   # A line-table entry's flops are spread over most of the block's width, and its gated tree then
