@@ -91,8 +91,10 @@ section Models.
      - The FIFO-to-pins budget counted only the first beat
      - Minor
      - Last beat counted. Pointer paths bounded to 0.5 ns
-     - ``latency`` checks the first beat only. A last-beat check is still to
-       be added
+     - ``latency`` checks the first beat and the first line's last beat
+       against the combined bound of 10 core and 8 port cycles from the last
+       fill (560 ps margin, run B4). The last beat is not checked against the
+       FIFO-to-pins bound alone, nor at each port clock phase
    * - C1
      - Two uncommitted lines of one port hold both ways of a set, and a
        committed line of another port waits for them. Scattered traffic settles
@@ -210,7 +212,7 @@ section Models.
      - Runs D1, D2 and U1 (record R10)
 
 Findings still without a passing test or run: C5 (FIFO queueing under load),
-the last-beat check of R11, R9 at the top (56 scheduled sinks off by more than 15 ps in run TC5), A10
+the FIFO-to-pins bound of R11 on its own and at each port clock phase, R9 at the top (56 scheduled sinks off by more than 15 ps in run TC5), A10
 (the partition's detailed route),
 and the fill-to-FIFO bound when two fills in a row take the head line's
 payload bank, which the bench's payload-bank stall section shows as an
