@@ -711,11 +711,61 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - 21 chains pass
+   * - F3 (record R14)
+     - bd782a8
+     - txe_port
+     - clock stage to GDS and views, on F2's scan database
+     - -175.7
+     - -40,350
+     - -99.2 at SS, -94.2 at FF
+     - 0
+     - 88,516, 52,324, 51,974 and 27,220 markers
+     - 12,177; 591 port buffers, 7,232 hold buffers
+   * - Y1 (record R14)
+     - bd782a8
+     - txe_port
+     - global route with 45% of M2 and M3 held back, scratch
+     - 
+     - 
+     - 
+     - over 20 extra rounds, stopped
+     - 
+     - not adopted
+   * - TF3 (record R14)
+     - bd782a8
+     - carbon_txe
+     - global placement to GDS and views, on F3's clock-stage views
+     - -80.2
+     - 
+     - -29.9 at SS, -34.1 at FF
+     - 0
+     - 14,378 markers
+     - 7,020; 667 port buffers
+   * - S10 (record R14)
+     - bd782a8
+     - txe_port
+     - full sign-off on F3's files
+     - -175.7
+     - -40,350
+     - -99.2
+     - 
+     - 14,609 deck
+     - 20 checks pass; routing, drc, lvs, slack, clocks, electrical open
+   * - K3 (record R14)
+     - bd782a8
+     - both
+     - project checks on F3 and TF3
+     - -175.7 flat
+     - -170,304 flat
+     - -104.2 flat at SS
+     - 
+     - 
+     - flat timing fails; utilization and cell mix as in the README
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). The records in this folder are numbered R01 to R13, and
+in the partition). The records in this folder are numbered R01 to R14, and
 each title names its subject.

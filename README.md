@@ -9,59 +9,56 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe final GDS after detailed routing, run TD5 (M2 to M7): payload rows north and south, version-table banks in the spine, four square partitions in the east column](runs/carbon_txe_route.png)
+![carbon_txe final GDS after detailed routing, run TF3 (M2 to M7): payload rows north and south, version-table banks in the spine, four square partitions in the east column](runs/carbon_txe_route.png)
 
-The design is not signed off. Both levels were rebuilt from the committed
-files on a new machine and reach GDS (record R12), but neither route is clean.
-The partition's detailed route does not converge at the specification's 58%
-start, and its full `signoff` run (S5, equal to S2) leaves routing, drc, lvs,
-slack, clocks and electrical open on that route. The top is routed one round
-only. Its sign-off checks ran on the final files in runs S6, S8 and S9, which
-the out-of-memory killer ended before drc, routing, lvs, ir and levels
-reported (record R13), and what they leave open is listed in `signoff/pending`.
-The partition's clock stage now lets each clock gate drive its registers with
-no tree under it. On F2's placement that cut the router's markers by about a
-third (run X4), but the build has not been rebuilt with it, so the partition
-figures below are still F2's. The ECO stage repairs nothing
-until its detailed route of the changes is mended.
+The design is not signed off. Both levels were rebuilt from the partition's
+clock stage on, with clock gates that drive their registers directly and a
+buffer at every port (runs F3 and TF3, record R14), and both reach GDS and
+their hand-off views. Neither route is clean. The partition's detailed route
+still does not converge at the specification's 58% start, though it now stops
+with 27,220 router markers against 57,414 before. Its full `signoff` run S10
+leaves routing, drc, lvs, slack, clocks and electrical open. The top is routed
+one round only. Its run S11 took every check but drc, which had used up the
+machine's memory in run S8, and what it leaves open is listed in
+`signoff/pending`. The ECO stage repairs nothing until its detailed route of
+the changes is mended.
 
 ## Targets and results
 
 Run names refer to `runs/index.rst` and its records. The RTL is that of commit
-4b669ed. The partition's placement and clock tree are run A10D05, rebuilt
-identically as D2 and again as F2, its global and detailed route runs G3 and
-D2 (F2 repeated both), and its sign-off runs S1, S2 and S5 (S2 and S5 on the
-final files); the top figures are from runs P3, TP3 (placement), TC6 (clock
-stage), TF2 (final files) and S6 and S7 (sign-off on the final files); the
-project's checks on the final files are run K1; bench figures are from runs
-B4 to B6 and M2. Sign-off figures rest on routes that still hold 57,414
-(partition) and 13,823 (top) router markers.
+4b669ed. The partition's placement is run A10D05, rebuilt identically as D2
+and F2, and its clock stage, routes and final files are run F3, with sign-off
+run S10; the top figures are from runs P3 and TP3 (placement), TF3 (final
+files) and S11 (sign-off without drc); the project's checks on the final files
+are run K3, and the top's scan flush is K2 on the previous netlists; bench
+figures are from runs B4 to B6 and M2. Sign-off figures rest on routes that
+still hold 27,220 (partition) and 14,378 (top) router markers.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition -17.4 ps after its tree (placement parasitics), -964 ps on its dirty route (sign-off); top -123.8 ps on its one-round route without repair; flat across both levels -964.0 ps | A10D05, S5, TF2, K1 |
-| port clock setup at SS | 781.25 MHz | +207.1 ps partition after its tree | A10D05 |
+| core_clk setup at SS | 1.0 GHz | partition +11.7 ps after its tree (placement parasitics), -175.7 ps on its dirty route (sign-off); top -80.2 ps on its one-round route without repair; flat across both levels -175.7 ps | F3, S10, TF3, K3 |
+| port clock setup at SS | 781.25 MHz | +209.2 ps partition after its tree, +194.9 ps flat on the final files | F3, K3 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition +8.9 ps SS, -4.4 ps FF (4 endpoints) after its tree, -445 ps on its dirty route; top -29.8 SS, -38.0 FF on its route without repair; flat -445.0 SS, -424.4 FF | A10D05, S5, TF2, K1 |
+| hold at SS and FF | closed | partition -6.7 ps FF (7 endpoints) after its tree, -99.2 SS and -94.2 FF on its dirty route; top -29.9 SS, -34.1 FF on its route without repair; flat -104.2 SS, -94.2 FF | F3, S10, TF3, K3 |
 | fill rate | one fill a core cycle | 100% | workload, B4 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B4 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | partition 0.1% of 75,502 cells, top 1.4% of 54,810, on the final files (scripts/cell_mix.py) | K1 |
-| hold buffers | under 10% of cell area | partition 9,790 buffers, 5.59%; top 5,500, 5.71%, on the final files (scripts/cell_mix.py) | K1 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 66.4% on its route, which is not clean (scripts/utilization.py); top 26.4% on the square partition (open) | K1 |
+| SLVT share | at most 35% | partition 0.1% of 71,497 cells, top 1.6% of 54,726, on the final files (scripts/cell_mix.py) | K3 |
+| hold buffers | under 10% of cell area | partition 7,232 buffers, 4.33%; top 4,813, 5.00%, on the final files (scripts/cell_mix.py) | K3 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 63.3% on its route, which is not clean (scripts/utilization.py); top 26.4% on the square partition (open) | K3 |
 | outline | about 1.25:1 | top 330.5 x 591.8 um, 0.56:1 (open); partition 140.2 x 140.4 um | TP1, A10D05 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
 | static IR drop | 2% top, 1% partition | partition passes sign-off's ir check on its routed grid; top 1.89% estimate at SS with default activity, bump feed points generated but not yet run | S1, TP2 |
-| core_clk insertion and skew | 590 ps, 100 ps | partition alone 373 ps and 69 ps at SS after its tree, 758.9 ps and 411.1 ps on its dirty route; top flat on the final files 933.8 / 743.6 ps and 504.4 / 466.1 ps at SS / FF (open) | A10D05, K1 |
-| port clock insertion and skew | 350 ps, 80 ps | 122.7 ps and 14.6 ps at SS, flat on the final files | K1 |
-| scheduled offsets | within 15 ps at SS and FF | 663 sinks off by more than 15 ps on the final files, version-table loop flops -16.7 to +98.8 ps against +25 ps at SS (open) | K1 |
-| scan chains | every chain flushed | 4 partition chains and all 21 top chains pass on the final netlists | K1, K2 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 385.7 ps and 103.9 ps at SS after its tree, 517.0 / 325.6 ps and 207.8 / 153.4 ps at SS / FF on its dirty route; top flat on the final files 692.6 / 473.6 ps and 258.8 / 188.7 ps (open) | F3, K3 |
+| port clock insertion and skew | 350 ps, 80 ps | partition alone 118.3 ps and 13.8 ps at SS on the final files; within the limits flat | K3 |
+| scheduled offsets | within 15 ps at SS and FF | 495 misses of a sink at one corner on the final files, payload macros from -47.2 to +23.7 ps against -28 ps at SS and -16 ps at FF (open) | K3 |
+| scan chains | every chain flushed | 4 partition chains pass on F3's netlist; all 21 top chains passed on the previous final netlists, and the flush of TF3's takes about three hours | K3, K2 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final partition; top equiv and structure pass on its final netlist, crossings pass on the final top | S5, S6, S8 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S5, S6 |
-| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | K1 |
+| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | K3 |
 | cells | about 24,000 a partition, 19,000 top | 61,382 a partition, 41,160 top at synthesis | P2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | B4 |
 | mutants | 26 of 30 and 14 of 20 | top's draw 28 of 30, 19 of 20; partition's draw 27 of 30, 18 of 20 | S5, S6 |
@@ -105,32 +102,36 @@ committed files.
 ## Status
 
 The RTL is complete at full size, the bench passes all twelve runs, and
-coverage and both mutant draws meet their bars (runs S5 and S6). The RTL is
+coverage and both mutant draws meet their bars (runs S10 and S11). The RTL is
 frozen at commit 4b669ed, unchanged since: the routing runs called for no RTL
 change (records R09 and R10), and coverage runs in CI. A later RTL change needs
 a reason from a report, a review or a failing test. Only `SIGNOFF PASS` counts
 as signed off, and the design is not signed off.
 
 The partition is the blocking item. At the specification's 58% start it is
-66.8% full after its clock tree, on four signal layers, and its detailed route
-does not converge: 57,414 router markers after four rounds (run D2, record
-R10). The flow stops the router there (`ROUTE_ROUNDS_LEVEL` in
-`flow/settings.mk`), and fill, GDS, the views and sign-off run on that route
-(record R11). A 50% start roughly halves the markers (run U1) but has not been
-routed to the end, and we have not changed the target.
+63.3% full once its clock stage, port buffers and 7,232 hold buffers are in,
+on four signal layers, and its detailed route does not converge. With its
+gates driving their registers it stops with 27,220 router markers after four
+rounds (run F3, record R14), against 57,414 before (run D2, record R10). The
+flow stops the router there (`ROUTE_ROUNDS_LEVEL` in `flow/settings.mk`), and
+fill, GDS, the views and sign-off run on that route. M2 carries the load: a
+global route that held back 45% of M2 and M3 could not move it to M5 (run Y1).
+A 50% start roughly halved the markers (run U1), and we have not changed the
+target. The direct-drive gates cost clock-pin slew (442 ps at TT against the
+kit's 60 ps in S10) and 104 ps of partition skew after the tree.
 
 The ECO stage broke the partition's route in run E3 (its incremental global
 route rerouted 11,332 of 26,937 changed nets, and the detailed route crashed).
 A full global route ahead of the repair now gives every changed net a guide,
 but the detailed route of the changes among the kept wires still fails (run
 TE1, record R12), so no level is repaired for now (`ECO_LEVELS`). Measured
-flat with its SPEF, the final top's core_clk reaches 933.8 ps of insertion and
-504.4 ps of skew at SS, most of it inside the partitions' detoured clock nets,
-and 663 scheduled sinks land more than 15 ps off (run K1). The square
-partition makes the top 0.56:1 and leaves its core 26.4% full. CI does not
-meet its 20-minute aim (record R11). Every known miss stands
-in `signoff/pending` with its figure, and `doc/design_review.rst` lists every
-review finding with its state.
+flat with its SPEF, the final top's core_clk reaches 692.6 ps of insertion and
+258.8 ps of skew at SS, and scheduled sinks miss their offsets by more than
+15 ps in 495 cases of a sink at one corner (run K3). The square partition makes the top
+0.56:1 and leaves its core 26.4% full. CI took 1,458 s on the last landing,
+against its 20-minute aim. Every known miss stands in `signoff/pending` with
+its figure, and `doc/design_review.rst` lists every review finding with its
+state.
 
 The four-state reset check runs in Icarus, which rejects a few SystemVerilog
 constructs of the version table and send units; those modules are simulated
