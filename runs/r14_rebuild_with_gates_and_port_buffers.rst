@@ -163,12 +163,53 @@ still holds 27,220 markers. Which part comes from the gate's load and which
 from the detours of the dirty route was not separated. The port skew check
 fails for the first time, on the send beat registers.
 
-Run S11 is the top's run on TF3's files with every check except drc, so that
-the drc windows, which took the memory in S8, run on their own afterwards.
+Run S11 is the top's run on TF3's files with every check except drc
+(``--only`` with the rest, its own ``--out``), so that the drc windows, which
+used up the machine's memory in S8, can run on their own afterwards. Its
+function and logic checks pass as in S8. Its lvs check fails with 717 shorts,
+one of them VDD to VSS, on the one-round route::
+
+    FAIL  lvs          5 of 7 items passed, 3778 s
+            fail shorts: 717 shorts: lnk_rd_tag[2] to the inside of u_vtab.u_snoop_queue.entry[41]_reg, ...
+
+Project checks, run K3
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - K1 (F2, TF2)
+     - K3 (F3, TF3)
+   * - flat setup at SS / hold at SS and FF (ps)
+     - -964.0 / -445.0, -424.4
+     - -175.7 / -104.2, -94.2
+   * - unannotated drivers a session
+     - 54
+     - 137
+   * - partition core_clk insertion / skew at SS (ps)
+     - 758.9 / 411.1
+     - 517.0 / 207.8
+   * - flat core_clk insertion / skew at SS (ps)
+     - 933.8 / 504.4
+     - 692.6 / 258.8
+   * - schedule misses
+     - 663 sinks
+     - 495 cases of a sink at one corner
+   * - partition scan flush
+     - 4 chains pass
+     - 4 chains pass, bad case fails
+   * - cell mix, partition / top
+     - SLVT 0.1% / 1.4%, hold 5.59% / 5.71%
+     - SLVT 0.1% / 1.6%, hold 4.33% / 5.00%
+
+The four-state reset check and the power-source check pass, and every bad
+case fails. The top's utilization check fails as before (26.4% start, 0.56:1).
 
 Not checked
 -----------
 
-The partition's scan flush and the project's flat timing and clock checks on
-F3 and TF3 are K3. The top's scan flush on the new netlists takes about three
-hours in Icarus.
+The top's drc has no figure on TF3's files. The top's scan flush on TF3's
+netlists, about three hours in Icarus, and the end of S11 were not in when
+this record was written. The 137 unannotated drivers of the flat timing check
+were not examined.
