@@ -166,7 +166,7 @@ fails for the first time, on the send beat registers.
 Run S11 is the top's run on TF3's files with every check except drc
 (``--only`` with the rest, its own ``--out``), so that the drc windows, which
 used up the machine's memory in S8, can run on their own afterwards. Its
-function and logic checks pass as in S8. Its lvs check fails with 717 shorts,
+function and logic checks, crossings, placement and grid pass. Its lvs check fails with 717 shorts,
 one of them VDD to VSS, on the one-round route::
 
     FAIL  lvs          5 of 7 items passed, 3778 s

@@ -56,7 +56,7 @@ still hold 27,220 (partition) and 14,378 (top) router markers.
 | port clock insertion and skew | 350 ps, 80 ps | partition alone 118.3 ps and 13.8 ps at SS on the final files; within the limits flat | K3 |
 | scheduled offsets | within 15 ps at SS and FF | 495 misses of a sink at one corner on the final files, payload macros from -47.2 to +23.7 ps against -28 ps at SS and -16 ps at FF (open) | K3 |
 | scan chains | every chain flushed | 4 partition chains pass on F3's netlist; all 21 top chains passed on the previous final netlists, and the flush of TF3's takes about three hours | K3, K2 |
-| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final partition and, for equiv and structure, on the final top; top crossings passed on TF2's files | S10, S11, S8 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S10, S11 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S10, S11 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | K3 |
 | cells | about 24,000 a partition, 19,000 top | 61,382 a partition, 41,160 top at synthesis | P2 |
