@@ -31,7 +31,11 @@ of the partitions, and the first top clock stage of TF3 read::
 
 Each partition buffers its own pins, so ``flow/cts_top.tcl`` takes those 556
 out again, and port_clk0 setup after the stage went from -72.6 to +130.7 ps.
-The partition's electrical check in S10 no longer lists port buffers.
+The partition's electrical check in S10 no longer lists port buffers. The
+top's check in S11 still lists 555 ports, the MAC outputs and the other nets
+that meet only a partition pin, because it sees the partition's pin and not
+the buffer inside it. Those buffers need rows of their own between each
+partition and the die's east edge, which the floorplan does not have yet.
 
 Partition, run F3
 -----------------
@@ -171,6 +175,17 @@ one of them VDD to VSS, on the one-round route::
 
     FAIL  lvs          5 of 7 items passed, 3778 s
             fail shorts: 717 shorts: lnk_rd_tag[2] to the inside of u_vtab.u_snoop_queue.entry[41]_reg, ...
+
+Its other open checks::
+
+    OPEN  ir           fail drop/VDD: 9.1699 % (at most 2), 64.2 mV at u_vtab.g_bank[5].u_bank.u_sram.u_macro
+    OPEN  electrical   fail slew/func/SS: 155 pins over; worst _39626_/B 0.4826 ns (at most 0.32)
+    OPEN  slack        fail setup/func/SS: -0.080157 ns, u_send.granted_bank[6]_reg/QN to u_send.g_port[3].beat[242]_reg/D
+    OPEN  slack        fail hold/func/FF: -0.03968 ns, u_port2/ck_line[7] to u_recall.g_check[2].u_check_queue.entry[74]_reg/D
+
+The top's static drop is judged for the first time on final files, and at
+9.17% it is far above both the 2% share and the placement stage's 1.89%
+estimate. Its cause near the version-table bank was not examined.
 
 Project checks, run K3
 ----------------------

@@ -51,7 +51,7 @@ still hold 27,220 (partition) and 14,378 (top) router markers.
 | outline | about 1.25:1 | top 330.5 x 591.8 um, 0.56:1 (open); partition 140.2 x 140.4 um | TP1, A10D05 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | partition passes sign-off's ir check on its routed grid; top 1.89% estimate at SS with default activity, bump feed points generated but not yet run | S1, TP2 |
+| static IR drop | 2% top, 1% partition | partition 0.13% in sign-off's ir check; top 9.17% on VDD at a version-table bank on its final files (open) | S10, S11 |
 | core_clk insertion and skew | 590 ps, 100 ps | partition alone 385.7 ps and 103.9 ps at SS after its tree, 517.0 / 325.6 ps and 207.8 / 153.4 ps at SS / FF on its dirty route; top flat on the final files 692.6 / 473.6 ps and 258.8 / 188.7 ps (open) | F3, K3 |
 | port clock insertion and skew | 350 ps, 80 ps | partition alone 118.3 ps and 13.8 ps at SS on the final files; within the limits flat | K3 |
 | scheduled offsets | within 15 ps at SS and FF | 495 misses of a sink at one corner on the final files, payload macros from -47.2 to +23.7 ps against -28 ps at SS and -16 ps at FF (open) | K3 |
