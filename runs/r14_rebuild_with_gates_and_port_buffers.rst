@@ -183,6 +183,14 @@ Its other open checks::
     OPEN  slack        fail setup/func/SS: -0.080157 ns, u_send.granted_bank[6]_reg/QN to u_send.g_port[3].beat[242]_reg/D
     OPEN  slack        fail hold/func/FF: -0.03968 ns, u_port2/ck_line[7] to u_recall.g_check[2].u_check_queue.entry[74]_reg/D
 
+    OPEN  clocks       fail slew/func/TT: 98.378 ps (at most 60), u_vtab.g_bank[6].u_bank.read_tag[3]_reg/CLK; 55 of 6547 pins over
+    FAIL  macros       fail lef/txe_port: 11 differences from the LEF that the layout was made with
+
+Exceptions, constrained, sdc, parasitics, corners and power pass, and the
+top's port skew now passes. The macros check compares the partition's final
+LEF with the clock-stage LEF that the top's flow read, and they differ in the
+obstructions on the threshold-voltage layers and six more items.
+
 The top's static drop is judged for the first time on final files, and at
 9.17% it is far above both the 2% share and the placement stage's 1.89%
 estimate. Its cause near the version-table bank was not examined.
@@ -225,6 +233,6 @@ Not checked
 -----------
 
 The top's drc has no figure on TF3's files. The top's scan flush on TF3's
-netlists, about three hours in Icarus, and the end of S11 were not in when
+netlists, about three hours in Icarus, and S11's routing and levels checks were not in when
 this record was written. The 137 unannotated drivers of the flat timing check
 were not examined.
