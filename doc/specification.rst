@@ -605,6 +605,16 @@ The macros draw 8 mW per ``fakeram7_256x256`` and 3 mW per
 ``fakeregfile_128x64``, 88 mW in all. The 3% static IR limit per rail is shared
 out as 2.0% at the top and 1.0% in each partition, since the drops add.
 
+The top is fed by supply bumps on a 40 um grid, VDD and VSS alternating, each
+on a 10 um pad that joins the M7 straps of its net under it along the pad's
+length. M6 and M7 straps are 0.544 um wide, just under the deck's 0.64 um
+limit, and each net's straps repeat every 2.7 um on both layers. The M5
+straps over the SRAMs repeat every 1.488 um, since the version-table banks
+sit in the spine with the densest logic around them. Note that the kit's
+Liberty views give the macros more power than the figures above (about 8.5 mW
+per ``fakeregfile_128x64`` and 11 mW per ``fakeram7_256x256`` in the sign-off
+workload), and sign-off's IR check uses those views.
+
 Floorplan
 ---------
 
@@ -617,9 +627,12 @@ about 17,000 um2 of core at 58% starting utilization. It is square, 140.2 x
 140.4 um. Wider shapes overloaded M2 and M4, the only horizontal layers below
 M5, at the line table (3:1 in run record R06), or once the clock tree and its
 hold buffers were in (1.6:1 and 1.2:1 in run record R09). The partitions stand
-in a column on the east edge, ``u_port0`` in the north to ``u_port3`` in the
+in a column near the east edge, ``u_port0`` in the north to ``u_port3`` in the
 south, 8.64 um apart, each with its MAC pins and port clock on the die edge in
-front of it.
+front of it. A strip of rows 2.16 um wide runs between the column's keep-out
+and the core's east edge. It holds the buffers of the MAC ports, which had
+been legalised west of the partitions, some 140 um from both of their pins,
+while the partitions abutted the core's edge.
 
 The payload macros (33.25 x 84 um) form a north row of the four low halves and
 a south row of the four high halves. Each row holds two facing pairs (MY then
@@ -632,7 +645,7 @@ partitions. The ring pins sit on the north edge over the first payload channel
 and the scan pins on the south edge. Every macro has a 2.16 um keep-out.
 
 The partition column, 587.5 um tall, sets the die's height, so the die comes
-out at 330.5 x 591.8 um (0.56:1) and the top's own cells and macros fill only
+out at 334.8 x 591.8 um (0.57:1) and the top's own cells and macros fill only
 27.5% of the area left to them, against a starting target of 52%. Both targets
 are open. They can be met together only with a partition of about the planned
 shape, which needs fewer wires between the line table's entries and its

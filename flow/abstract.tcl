@@ -3,21 +3,14 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 
 # SOURCE DATABASE
-# The top's flow reads views of the partition's clock stage (ABSTRACT_SOURCE 5_cts), so that it can
-# start before the partition is routed. Hand-off and sign-off read the views of the final database.
-set views [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $build}]
-file mkdir $views
-if {[info exists ::env(ABSTRACT_SOURCE)]} {
-  set source $build/$::env(ABSTRACT_SOURCE).odb
-} else {
-  set stages {}
-  foreach odb [glob -nocomplain $build/*.odb] {
-    if {[regexp {^(\d+)_[a-z]+\.odb$} [file tail $odb] -> number]} {
-      lappend stages [list $number $odb]
-    }
+set views $build
+set stages {}
+foreach odb [glob -nocomplain $build/*.odb] {
+  if {[regexp {^(\d+)_[a-z]+\.odb$} [file tail $odb] -> number]} {
+    lappend stages [list $number $odb]
   }
-  set source [lindex [lsort -integer -index 0 $stages] end 1]
 }
+set source [lindex [lsort -integer -index 0 $stages] end 1]
 read_db $source
 set block [ord::get_db_block]
 

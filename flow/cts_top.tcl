@@ -100,48 +100,6 @@ proc schedule_target {schedule group reference} {
     fast [expr {[dict get $reference fast] + [lindex $entry 4]}]]
 }
 
-# PARTITION PORTS
-# The partitions abut the core's east edge, so a port buffer on a net that meets only a
-# partition pin is legalised west of the partition, some 140 um from both pins. Each partition
-# buffers its own pins, so those top buffers are taken out again.
-set partition_port_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match port_buffer_* [$inst getName]]} {
-    continue
-  }
-  set input [[buffer_pin $inst INPUT] getNet]
-  set output [[buffer_pin $inst OUTPUT] getNet]
-  if {[llength [$input getBTerms]] > 0} {
-    set port_net $input
-    set far_net $output
-  } else {
-    set port_net $output
-    set far_net $input
-  }
-  set far_pins {}
-  set partition_only 1
-  foreach iterm [$far_net getITerms] {
-    if {[$iterm getInst] eq $inst} {
-      continue
-    }
-    lappend far_pins $iterm
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set partition_only 0
-    }
-  }
-  if {!$partition_only || [llength $far_pins] == 0 || [llength [$far_net getBTerms]] > 0} {
-    continue
-  }
-  odb::dbInst_destroy $inst
-  foreach iterm $far_pins {
-    $iterm disconnect
-    $iterm connect $port_net
-  }
-  odb::dbNet_destroy $far_net
-  incr partition_port_buffers
-}
-puts "cts: $partition_port_buffers port buffers on partition pins taken out"
-
 # TOP SINKS
 # SRAM clock pins and the late loop flops leave the clock net here and get branches of their
 # own below. The partitions are fed by the trunk.

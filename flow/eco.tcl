@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
+set flow [file dirname [file normalize [info script]]]
 set reports $build/reports
 file mkdir $reports
 
@@ -35,10 +36,16 @@ if {$level eq "txe_port"} {
 }
 
 # EXTRACTED PARASITICS
-# The kit has one set of extraction rules, so both corners read the same parasitics.
+# Extraction drops the router's patches from the wires it reads, which left some 35,000 minimum
+# area violations on M2 in the top's final database (run S12). So a session of its own extracts
+# a copy of the database, and this one only reads the SPEF. The kit has one set of extraction
+# rules, so both corners read the same parasitics.
 proc extract {path} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $path
+  set copy [file rootname $path].odb
+  write_db $copy
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$path openroad -threads $::env(THREADS) -exit -no_init \
+    $::flow/extract.tcl >@ stdout 2>@ stderr
+  file delete $copy
   foreach corner {slow fast} {
     read_spef -corner $corner $path
   }
@@ -66,7 +73,6 @@ proc timing_line {when} {
   return "eco: $::level $when: [join $fields {, }]"
 }
 
-define_process_corner -ext_model_index 0 X
 extract $build/6_3_routed.spef
 set before [timing_line "routed"]
 puts $before

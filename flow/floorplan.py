@@ -15,6 +15,7 @@ PARTITION_ASPECT = float(os.environ["PARTITION_ASPECT"])  # width over height
 PARTITION_CHANNEL_UM = 8.0
 KEEPOUT_UM = 2.16                  # eight rows, forty sites
 MIN_TAPPED_ROW_UM = 14.0
+MAC_BUFFER_ROWS_UM = 2.16          # rows east of each partition for the MAC ports' buffers
 HOLD_BUFFERS_PER_PIN = 5
 
 source_odb, target_odb = sys.argv[1:3]
@@ -111,7 +112,8 @@ else:
     vtab_channel = pair_channel(vtab_master)
     east_channel = snap(MIN_TAPPED_ROW_UM + 2 * KEEPOUT_UM, site_width, up=True)
     payload_row_width = len(payload) // 2 * um(payload_master.getWidth()) + len(payload) // 4 * payload_channel
-    needed_width = payload_row_width + east_channel + partition_width
+    mac_strip = snap(KEEPOUT_UM + MAC_BUFFER_ROWS_UM, site_width, up=True)
+    needed_width = payload_row_width + east_channel + partition_width + mac_strip
 
     own_area = (cell_area + sram_area) / UTILIZATION
     core_area = own_area + partition_area
@@ -192,7 +194,9 @@ if partitions:
     )
 
     # east column, u_port0 in the north
-    column_x = snap(core_x1 - partition_width, site_width, core_x0)
+    # A strip of rows between the column and the core's east edge holds the buffers of the MAC
+    # ports, which would otherwise be legalised west of the partitions, far from both pins.
+    column_x = snap(core_x1 - mac_strip - partition_width, site_width, core_x0)
     y = snap(core_y0 + (core_y1 - core_y0 + column_height) / 2 - partition_height, y_grid, core_y0)
     for inst in partitions:
         place(inst, column_x, y, "R0")

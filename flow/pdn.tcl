@@ -24,8 +24,11 @@ if {$level eq "txe_port"} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+  # M6 and M7 carry the bumps' current across the die, so their straps are as wide as the deck
+  # allows below 0.64 um and repeat every 2.7 um. At 0.288 and 0.544 um every 5.4 and 10.8 um the
+  # final top dropped 9.17% at a version-table bank (run S11, record R15).
+  add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 1.5
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
@@ -48,7 +51,7 @@ if {$level eq "txe_port"} {
   set halo [lrepeat 4 $keepout]
   define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -voltage_domains CORE \
     -halo $halo -grid_over_boundary
-  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.0
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.488 -offset 1.0
   add_pdn_connect -grid sram -layers {M4 M5}
   add_pdn_connect -grid sram -layers {M5 M6}
 

@@ -4,7 +4,7 @@ LEVELS = txe_port carbon_txe
 OPENROAD = openroad -threads $(THREADS) -exit -no_init
 stage_env = LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
-.PHONY: FORCE flow-ci flow-early $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) scan-$(level) cts-$(level) groute-$(level) route-$(level) eco-$(level) final-$(level) early-$(level)) abstract-txe_port abstract-carbon_txe views-txe_port handoff
+.PHONY: FORCE flow-ci flow-early $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) scan-$(level) cts-$(level) groute-$(level) route-$(level) eco-$(level) final-$(level) early-$(level)) abstract-txe_port abstract-carbon_txe handoff
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -81,7 +81,7 @@ build/$(1)/6_2_route.odb: build/$(1)/stamps/droute.sha
 	$$(call stage_env,$(1)) ROUTE_ROUNDS=$$(ROUTE_ROUNDS_$(1)) $$(OPENROAD) -log build/$(1)/6_2_route.log flow/detail_route.tcl
 
 build/$(1)/stamps/eco.sha: build/$(1)/6_2_route.odb FORCE
-	$$(call stamp,build/$(1)/6_2_route.odb $(3) flow/eco.tcl constraints/$(1).func.sdc $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)) THREADS=$$(THREADS) ECO_ROUTE_ROUNDS=$$(ECO_ROUTE_ROUNDS) ECO_REPAIR=$$(filter $(1),$$(ECO_LEVELS)))
+	$$(call stamp,build/$(1)/6_2_route.odb $(3) flow/eco.tcl flow/extract.tcl constraints/$(1).func.sdc $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)) THREADS=$$(THREADS) ECO_ROUTE_ROUNDS=$$(ECO_ROUTE_ROUNDS) ECO_REPAIR=$$(filter $(1),$$(ECO_LEVELS)))
 
 build/$(1)/6_3_eco.odb: build/$(1)/stamps/eco.sha
 	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/6_3_eco.log flow/eco.tcl
@@ -120,16 +120,16 @@ early-$(1): build/$(1)/1_synth.v
 	signoff run signoff/$(1).toml --early build/$(1)/1_synth.v --out build/signoff/$(1).early
 endef
 
-# The top's flow reads the partition through the abstract of its clock stage (LEF for the
-# floorplan, Liberty for timing), so that it can start before the partition is routed, and takes
-# the partition's power for its IR estimate from the partition's placement report. Hand-off and
-# sign-off read the abstract of the final partition.
-PARTITION_VIEWS = build/txe_port/views
+# The top's flow reads the abstract of the final partition (LEF for the floorplan, Liberty for
+# timing), the same views that hand-off and sign-off read, and takes the partition's power for its IR
+# estimate from the partition's placement report. Views of the clock stage let the top start earlier,
+# but sign-off's macros check found their LEF 11 items away from the final one (record R14).
+PARTITION_VIEWS = build/txe_port
 export PARTITION_VIEWS
-VIEW_LEF = $(PARTITION_VIEWS)/txe_port.lef
-VIEW_LIBS = $(PARTITION_VIEWS)/txe_port_SS.lib $(PARTITION_VIEWS)/txe_port_TT.lib $(PARTITION_VIEWS)/txe_port_FF.lib
 PARTITION_LEF = build/txe_port/txe_port.lef
 PARTITION_LIBS = build/txe_port/txe_port_SS.lib build/txe_port/txe_port_TT.lib build/txe_port/txe_port_FF.lib
+VIEW_LEF = $(PARTITION_LEF)
+VIEW_LIBS = $(PARTITION_LIBS)
 PARTITION_REPORT = build/txe_port/reports/4_place.rpt
 PARTITION_GDS = build/txe_port/7_final.gds
 
@@ -137,15 +137,6 @@ $(eval $(call level_rules,txe_port))
 $(eval $(call level_rules,carbon_txe,$(VIEW_LEF),$(VIEW_LIBS) $(PARTITION_REPORT),$(PARTITION_GDS),flow/cts_top.tcl doc/clocking.rst))
 
 $(PARTITION_REPORT): build/txe_port/4_place.odb ;
-
-# PARTITION VIEWS FOR THE TOP'S FLOW
-build/txe_port/stamps/views.sha: build/txe_port/5_cts.odb FORCE
-	$(call stamp,build/txe_port/5_cts.odb flow/abstract.tcl constraints/txe_port.func.sdc $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES),$(call settings_of,$(PNR_SETTINGS)))
-
-$(VIEW_LEF) $(VIEW_LIBS) &: build/txe_port/stamps/views.sha
-	$(call stage_env,txe_port) ABSTRACT_SOURCE=5_cts ABSTRACT_DIR=$(PARTITION_VIEWS) $(OPENROAD) -log build/txe_port/5_views.log flow/abstract.tcl
-
-views-txe_port: $(VIEW_LEF) $(VIEW_LIBS)
 
 # PARTITION ABSTRACT
 # The script writes the LEF, then one timing view a corner, each in a session of its own.
