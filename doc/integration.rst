@@ -231,7 +231,9 @@ Hand-off views
 
 At the top-level integration drop the block hands over GDS, LEF, Liberty timing
 views at SS, TT and FF, the netlist, SPEF, the SDC files of both modes, the
-skew schedule and the run records. These views are planned and not yet built.
-Today the flow writes only the partition's own abstract (LEF and Liberty at the
-three corners) under ``build/txe_port/``, which the top's floorplan and timing
-read (``make abstract-txe_port``).
+skew schedule and the run records. ``make handoff`` collects them for both
+levels under ``build/handoff/`` from the final databases. The partition's own
+abstract (LEF, and Liberty at SS, TT and FF, each corner written in a session of
+its own) is also what the top's floorplan and timing read
+(``make abstract-txe_port``). The design is not signed off, so these views come
+from routes that still hold router markers.

@@ -761,11 +761,91 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - flat timing fails; utilization and cell mix as in the README
+   * - S11 (record R14)
+     - bd782a8
+     - carbon_txe
+     - sign-off on TF3's files, every check but drc, routing and levels
+     - -80.2
+     - 
+     - -39.7 at FF
+     - 
+     - not run
+     - lvs 717 shorts, ir 9.17%, macros fails; routing and levels had not reported when the session ended
+   * - S12 (record R15)
+     - a124af2
+     - carbon_txe
+     - sign-off routing and levels on TF3's files
+     - 
+     - 
+     - 
+     - 
+     - 53,173 rule violations (39,799 minimum area), 1,028 shorts
+     - routing fails, levels open
+   * - IR1 to IR9 (record R15)
+     - a124af2
+     - carbon_txe
+     - scratch IR study on TF3's final database with S11's power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD drop 9.17% (old grid) to 1.84% (adopted grid), 0.91% at the specification's macro power
+   * - F4 (record R15)
+     - 755fe06
+     - txe_port
+     - ECO stage, fill, GDS and views again on F3's route, patches kept
+     - -175.7
+     - 
+     - -99.2 at SS, -94.2 at FF
+     - 0
+     - 27,220 markers
+     - 12,177
+   * - DX1 (record R15)
+     - 755fe06
+     - txe_port
+     - scratch: more router rounds on F3's routed database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped with DRT-1231 after guide processing
+   * - S13 (record R15)
+     - 755fe06
+     - txe_port
+     - full sign-off on F4's files
+     - -175.7
+     - -40,350
+     - -99.2
+     - 
+     - 766 deck
+     - 20 checks pass; routing (26,942 rule violations, 6,712 shorts), drc, lvs (529 shorts), slack, clocks, electrical open
+   * - TF4 (record R15)
+     - 755fe06
+     - carbon_txe
+     - floorplan to GDS and views, on F4's final views
+     - -143.8
+     - 
+     - -54.8 at SS, -63.5 at FF
+     - 0
+     - 15,823 markers
+     - 7,105; 1,230 port buffers
+   * - K4 (record R15)
+     - a124af2
+     - carbon_txe
+     - scan flush of TF3's netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21 chains pass
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). The records in this folder are numbered R01 to R14, and
+in the partition). The records in this folder are numbered R01 to R15, and
 each title names its subject.

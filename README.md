@@ -9,19 +9,19 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe final GDS after detailed routing, run TF3 (M2 to M7): payload rows north and south, version-table banks in the spine, four square partitions in the east column](runs/carbon_txe_route.png)
+![carbon_txe final GDS after detailed routing, run TF4 (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
 
-The design is not signed off. Both levels were rebuilt from the partition's
-clock stage on, with clock gates that drive their registers directly and a
-buffer at every port (runs F3 and TF3, record R14), and both reach GDS and
-their hand-off views. Neither route is clean. The partition's detailed route
-still does not converge at the specification's 58% start, though it now stops
-with 27,220 router markers against 57,414 before. Its full `signoff` run S10
-leaves routing, drc, lvs, slack, clocks and electrical open. The top is routed
-one round only. Its run S11 took every check but drc, which had used up the
-machine's memory in run S8, and what it leaves open is listed in
-`signoff/pending`. The ECO stage repairs nothing until its detailed route of
-the changes is mended.
+The design is not signed off. Both levels reach GDS and their hand-off views,
+and neither route is clean. The partition's detailed route does not converge
+at the specification's 58% start and stops with 27,220 router markers (run
+F3). Its full `signoff` run S13 leaves routing, drc, lvs, slack, clocks and
+electrical open, with 766 deck violations now that the ECO stage keeps the
+router's patches (14,609 before, record R15). The top was rebuilt from its
+floorplan on the final partition views, with a strip of rows for the MAC port
+buffers and a denser supply grid (run TF4, record R15), and is routed one
+round only. What the sign-off runs leave open is listed in `signoff/pending`.
+The ECO stage repairs nothing until its detailed route of the changes is
+mended.
 
 ## Targets and results
 
@@ -29,33 +29,35 @@ Run names refer to `runs/index.rst` and its records. The RTL is that of commit
 4b669ed. The partition's placement is run A10D05, rebuilt identically as D2
 and F2, and its clock stage, routes and final files are run F3, with sign-off
 run S10; the top figures are from runs P3 and TP3 (placement), TF3 (final
-files) and S11 (sign-off without drc); the project's checks on the final files
-are run K3, and the top's scan flush is K2 on the previous netlists; bench
-figures are from runs B4 to B6 and M2. Sign-off figures rest on routes that
-still hold 27,220 (partition) and 14,378 (top) router markers.
+files), S11 (sign-off without drc) and TF4 (the rebuilt top's final files);
+the partition's sign-off is run S13; the project's checks on the final files
+are run K3, with K4 for the top's scan flush and TF4's own utilization and
+cell mix; bench figures are from runs B4 to B6 and M2. Sign-off figures rest
+on routes that still hold 27,220 (partition) and 14,378 or 15,823 (top)
+router markers.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition +11.7 ps after its tree (placement parasitics), -175.7 ps on its dirty route (sign-off); top -80.2 ps on its one-round route without repair; flat across both levels -175.7 ps | F3, S10, TF3, K3 |
+| core_clk setup at SS | 1.0 GHz | partition +11.7 ps after its tree (placement parasitics), -175.7 ps on its dirty route (sign-off); top -143.8 ps on its one-round route without repair (-80.2 ps in TF3); flat across both levels -175.7 ps on TF3 | F3, S13, TF4, K3 |
 | port clock setup at SS | 781.25 MHz | +209.2 ps partition after its tree, +194.9 ps flat on the final files | F3, K3 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition -6.7 ps FF (7 endpoints) after its tree, -99.2 SS and -94.2 FF on its dirty route; top -29.9 SS, -34.1 FF on its route without repair; flat -104.2 SS, -94.2 FF | F3, S10, TF3, K3 |
+| hold at SS and FF | closed | partition -6.7 ps FF (7 endpoints) after its tree, -99.2 SS and -94.2 FF on its dirty route; top -54.8 SS, -63.5 FF on its route without repair; flat -104.2 SS, -94.2 FF on TF3 | F3, S13, TF4, K3 |
 | fill rate | one fill a core cycle | 100% | workload, B4 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B4 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | partition 0.1% of 71,497 cells, top 1.6% of 54,726, on the final files (scripts/cell_mix.py) | K3 |
-| hold buffers | under 10% of cell area | partition 7,232 buffers, 4.33%; top 4,813, 5.00%, on the final files (scripts/cell_mix.py) | K3 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 63.3% on its route, which is not clean (scripts/utilization.py); top 26.4% on the square partition (open) | K3 |
-| outline | about 1.25:1 | top 330.5 x 591.8 um, 0.56:1 (open); partition 140.2 x 140.4 um | TP1, A10D05 |
+| SLVT share | at most 35% | partition 0.1% of 71,497 cells, top 1.8% of 56,003, on the final files (scripts/cell_mix.py) | K3, TF4 |
+| hold buffers | under 10% of cell area | partition 7,232 buffers, 4.33%; top 5,642, 5.79%, on the final files (scripts/cell_mix.py) | K3, TF4 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 63.3% on its route, which is not clean (scripts/utilization.py); top 25.8%, final 27.2%, on the square partition (open) | K3, TF4 |
+| outline | about 1.25:1 | top 334.8 x 591.8 um, 0.57:1 (open); partition 140.2 x 140.4 um | TF4, A10D05 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | partition 0.13% in sign-off's ir check; top 9.17% on VDD at a version-table bank on its final files (open) | S10, S11 |
+| static IR drop | 2% top, 1% partition | partition 0.13% in sign-off's ir check; top 9.17% on VDD at a version-table bank on TF3's final files, 1.84% in a scratch analysis of the adopted grid on the same placement and power (TF4's own sign-off figure is not in yet) | S13, S11, IR9 |
 | core_clk insertion and skew | 590 ps, 100 ps | partition alone 385.7 ps and 103.9 ps at SS after its tree, 517.0 / 325.6 ps and 207.8 / 153.4 ps at SS / FF on its dirty route; top flat on the final files 692.6 / 473.6 ps and 258.8 / 188.7 ps (open) | F3, K3 |
 | port clock insertion and skew | 350 ps, 80 ps | partition alone 118.3 ps and 13.8 ps at SS on the final files; within the limits flat | K3 |
 | scheduled offsets | within 15 ps at SS and FF | 495 misses of a sink at one corner on the final files, payload macros from -47.2 to +23.7 ps against -28 ps at SS and -16 ps at FF (open) | K3 |
-| scan chains | every chain flushed | 4 partition chains pass on F3's netlist; all 21 top chains passed on the previous final netlists, and the flush of TF3's takes about three hours | K3, K2 |
+| scan chains | every chain flushed | 4 partition chains pass on F3's netlist; all 21 top chains pass on TF3's netlists (12,223 s in Icarus); TF4's netlists not flushed | K3, K4 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S10, S11 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S10, S11 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | K3 |
@@ -79,9 +81,8 @@ committed files.
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make place-txe_port`, `make place-carbon_txe` | the flow through placement; each stage saves a database under `build/LEVEL/` and reruns only when its inputs' content changes |
 | `make scan-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | the later stages: scan stitching, clock trees, global route, detailed route (stopped after round `ROUTE_ROUNDS_LEVEL`), the ECO stage on extracted parasitics, fill and GDS |
-| `make views-txe_port` | the partition's LEF and Liberty written from its clock-tree database, which the top's flow reads so that it can start before the partition is routed |
-| `make power-sources` | writes the top's IR feed points (supply bumps on a 40 um grid) into `signoff/carbon_txe.toml`; the block is generated and says so, and `make check-power-sources` holds it to the top's grid |
-| `make abstract-txe_port`, `make handoff` | the partition's final LEF, Liberty (SS, TT, FF, one session a corner) and SPEF, which hand-off and the top's sign-off read; the hand-off set of both levels; needs the final databases |
+| `make power-sources` | writes the top's IR feed points (supply bumps on a 40 um grid, each fed every 1 um along the M7 straps under its 10 um pad) into `signoff/carbon_txe.toml`; the block is generated and says so, and `make check-power-sources` holds it to the top's grid |
+| `make abstract-txe_port`, `make handoff` | the partition's final LEF, Liberty (SS, TT, FF, one session a corner) and SPEF, which the top's flow, hand-off and the top's sign-off read; the hand-off set of both levels; needs the final databases |
 | `make checks` | the project's own checks: four-state reset in Icarus, utilization, SLVT and hold-buffer share, flat timing in sta, clock insertion, skew and schedule, and the scan flush, each with a bad case that must fail |
 | `make signoff` | every level from the RTL to GDS, `signoff run` at the partition and then the top, and `make checks`; its steps were run on a new machine as separate targets, side by side (record R12) |
 
@@ -120,6 +121,19 @@ A 50% start roughly halved the markers (run U1), and we have not changed the
 target. The direct-drive gates cost clock-pin slew (442 ps at TT against the
 kit's 60 ps in S10) and 104 ps of partition skew after the tree.
 
+Until commit 755fe06 the ECO stage wrote the database that it had extracted,
+and extraction drops the router's patches, so both levels' final files carried
+tens of thousands of minimum-area violations that the router had already
+fixed (39,799 at the top in run S12, 19,506 in the partition). The stage now
+extracts a copy in a session of its own. On the partition's same route the
+deck's violations fell from 14,609 to 766 and the routing check's from 74,553
+to 26,942 (run S13). The top's grid was rebuilt after its static drop of
+9.17% (run S11): M6 and M7 straps every 2.7 um and bumps fed along each strap
+under their pads gave 1.84% in a scratch analysis on TF3's placement and
+power (runs IR1 to IR9). The kit's macro views draw more than the
+specification's figures (about 8.5 mW against 3 mW for a version-table bank),
+and sign-off's check uses them.
+
 The ECO stage broke the partition's route in run E3 (its incremental global
 route rerouted 11,332 of 26,937 changed nets, and the detailed route crashed).
 A full global route ahead of the repair now gives every changed net a guide,
@@ -128,7 +142,7 @@ TE1, record R12), so no level is repaired for now (`ECO_LEVELS`). Measured
 flat with its SPEF, the final top's core_clk reaches 692.6 ps of insertion and
 258.8 ps of skew at SS, and scheduled sinks miss their offsets by more than
 15 ps in 495 cases of a sink at one corner (run K3). The square partition makes the top
-0.56:1 and leaves its core 26.4% full. CI took 1,458 s on the last landing,
+0.57:1 and leaves its core 25.8% full (run TF4). CI took 1,526 s on the last landing,
 against its 20-minute aim. Every known miss stands in `signoff/pending` with
 its figure, and `doc/design_review.rst` lists every review finding with its
 state.
