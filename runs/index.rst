@@ -841,6 +841,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - 21 chains pass
+   * - K5 (record R15)
+     - 7792966
+     - both
+     - clock check on F4 and TF4 (scripts/clock_check.py)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - core_clk flat 760.4 / 518.4 ps insertion, 399.4 / 277.0 ps skew, 557 schedule misses; the bad case fails
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

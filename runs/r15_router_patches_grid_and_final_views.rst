@@ -236,8 +236,28 @@ are descriptor inputs and scan inputs at FF. Nothing is repaired after the
 route, since the ECO stage is off. We have not separated how much of the loss
 comes from the routed partition's views and how much from the grid.
 
+Clock tree of TF4, run K5
+-------------------------
+
+``make check-clocks`` on F4's and TF4's final files with their SPEF::
+
+    core_clk    SS         760.4  590.0   399.4  100.0   5574 MISS
+    core_clk    FF         518.4  590.0   277.0  100.0   5574 MISS
+      core_clk SS: first u_payload.fill_data[437]_reg/CLK 361.1, last u_port1/core_clk (last inside) 760.4
+
+TF3 read 692.6 ps and 258.8 ps. The top's clock stage balances its registers
+against the partition view's core_clk latency, and the final view gives a
+clock tree path of only 151.4 to 199.5 ps at SS, while the partition's own
+flops sit 309.3 to 517.0 ps behind its pin with its SPEF. So the top's
+registers arrive about 250 ps early. The clock stage's own figure ("registers
+minus partition flops -19.2 ps at SS") rests on the view. Why the view's
+latency stops short was not examined. The partition's clock gates, which
+drive their flops directly, are the first suspect. Scheduled sinks miss their
+offsets in 557 cases of a sink at one corner, against 495 in TF3.
+
 What was not run
 ----------------
 
-The top's scan flush and flat timing were not run on TF4's files. The flush of
+The top's scan flush and flat timing were not run on TF4's files, and TF4's
+full sign-off run S14 had not ended when this record was written. The flush of
 TF3's netlists (run K4, 12,223 s of simulation in Icarus) passes all 21 chains.

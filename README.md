@@ -31,7 +31,7 @@ and F2, and its clock stage, routes and final files are run F3, with sign-off
 run S10; the top figures are from runs P3 and TP3 (placement), TF3 (final
 files), S11 (sign-off without drc) and TF4 (the rebuilt top's final files);
 the partition's sign-off is run S13; the project's checks on the final files
-are run K3, with K4 for the top's scan flush and TF4's own utilization and
+are run K3, with K4 for the top's scan flush, K5 for the clock check on TF4, and TF4's own utilization and
 cell mix; bench figures are from runs B4 to B6 and M2. Sign-off figures rest
 on routes that still hold 27,220 (partition) and 14,378 or 15,823 (top)
 router markers.
@@ -54,9 +54,9 @@ router markers.
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
 | static IR drop | 2% top, 1% partition | partition 0.13% in sign-off's ir check; top 9.17% on VDD at a version-table bank on TF3's final files, 1.84% in a scratch analysis of the adopted grid on the same placement and power (TF4's own sign-off figure is not in yet) | S13, S11, IR9 |
-| core_clk insertion and skew | 590 ps, 100 ps | partition alone 385.7 ps and 103.9 ps at SS after its tree, 517.0 / 325.6 ps and 207.8 / 153.4 ps at SS / FF on its dirty route; top flat on the final files 692.6 / 473.6 ps and 258.8 / 188.7 ps (open) | F3, K3 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 385.7 ps and 103.9 ps at SS after its tree, 517.0 / 325.6 ps and 207.8 / 153.4 ps at SS / FF on its dirty route; top flat on TF4's final files 760.4 / 518.4 ps and 399.4 / 277.0 ps, because the top balances against the partition view's 199.5 ps of clock latency (open) | F3, K5 |
 | port clock insertion and skew | 350 ps, 80 ps | partition alone 118.3 ps and 13.8 ps at SS on the final files; within the limits flat | K3 |
-| scheduled offsets | within 15 ps at SS and FF | 495 misses of a sink at one corner on the final files, payload macros from -47.2 to +23.7 ps against -28 ps at SS and -16 ps at FF (open) | K3 |
+| scheduled offsets | within 15 ps at SS and FF | 557 misses of a sink at one corner on TF4's final files, payload macros from -52.8 to +27.2 ps against -28 ps at SS and -16 ps at FF (open) | K5 |
 | scan chains | every chain flushed | 4 partition chains pass on F3's netlist; all 21 top chains pass on TF3's netlists (12,223 s in Icarus); TF4's netlists not flushed | K3, K4 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S10, S11 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S10, S11 |
