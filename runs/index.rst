@@ -851,6 +851,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - core_clk flat 760.4 / 518.4 ps insertion, 399.4 / 277.0 ps skew, 557 schedule misses; the bad case fails
+   * - S14 (record R15)
+     - d182093
+     - carbon_txe
+     - full sign-off on TF4's files, alone, -j 14
+     - 
+     - 
+     - 
+     - 
+     - drc ended by the out-of-memory killer
+     - 10 checks passed before drc stopped the run
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

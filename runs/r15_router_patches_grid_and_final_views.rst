@@ -255,9 +255,28 @@ latency stops short was not examined. The partition's clock gates, which
 drive their flops directly, are the first suspect. Scheduled sinks miss their
 offsets in 557 cases of a sink at one corner, against 495 in TF3.
 
+Full sign-off of TF4, run S14
+-----------------------------
+
+Run S14 is the full ``signoff run signoff/carbon_txe.toml -j 14`` on TF4's
+files, alone on the machine. Lock, size, design, structure, bench, equiv,
+coverage, rtl, gatesim and mutants passed. Then the drc check ran the deck's
+408 windows, and the kernel ended the command's own process::
+
+    Out of memory: Killed process 8918 (python3) total-vm:51531148kB, anon-rss:45183552kB
+
+The 112 windows that had finished held 162,043 markers, 54,317 of them
+V5.M6.AUX.2 and 52,667 V6.M7.AUX.2 (a via on a strap wider than the minimum),
+so the denser M6 and M7 straps multiply the markers. Whether those two
+classes are among a stock block's was not checked. Runs S8 and S9 on TF2's
+files had ended the same way beside a partition route. The item stands as a
+``tool:`` row in ``signoff/pending``, since the check cannot finish on this
+machine, and no check of our own stands in for it yet. Run S15 takes power,
+ir, macros, electrical, routing and lvs on the same files without drc.
+
 What was not run
 ----------------
 
-The top's scan flush and flat timing were not run on TF4's files, and TF4's
-full sign-off run S14 had not ended when this record was written. The flush of
+The top's scan flush and flat timing were not run on TF4's files, and run S15
+had not ended when this record was written. The flush of
 TF3's netlists (run K4, 12,223 s of simulation in Icarus) passes all 21 chains.
