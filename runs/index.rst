@@ -842,7 +842,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 21 chains pass
    * - K5 (record R15)
-     - 7792966
+     - 755fe06
      - both
      - clock check on F4 and TF4 (scripts/clock_check.py)
      - 
@@ -852,7 +852,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - core_clk flat 760.4 / 518.4 ps insertion, 399.4 / 277.0 ps skew, 557 schedule misses; the bad case fails
    * - S14 (record R15)
-     - d182093
+     - 755fe06
      - carbon_txe
      - full sign-off on TF4's files, alone, -j 14
      - 
