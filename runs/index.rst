@@ -861,6 +861,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - drc ended by the out-of-memory killer
      - 10 checks passed before drc stopped the run
+   * - S15 (record R15)
+     - 755fe06
+     - carbon_txe
+     - sign-off power, ir, macros, electrical, routing and lvs on TF4's files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - macros passes; lvs 772 shorts, 0 opens
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

@@ -274,6 +274,18 @@ files had ended the same way beside a partition route. The item stands as a
 machine, and no check of our own stands in for it yet. Run S15 takes power,
 ir, macros, electrical, routing and lvs on the same files without drc.
 
+Layout checks of TF4, run S15
+-----------------------------
+
+Run S15 is ``signoff run signoff/carbon_txe.toml --only
+power,ir,macros,electrical,routing,lvs -j 14`` on TF4's files. Its results so
+far:
+
+- macros passes all 15 of its own items, since the top is now built from the
+  final partition abstract (11 differences in S11).
+- lvs finds 772 shorts (717 in S11), one of them VDD to VSS, and 0 opens. No
+  shape of the database is missing from the GDS any more (16 in S11).
+
 What was not run
 ----------------
 
