@@ -285,6 +285,9 @@ far:
   final partition abstract (11 differences in S11).
 - lvs finds 772 shorts (717 in S11), one of them VDD to VSS, and 0 opens. No
   shape of the database is missing from the GDS any more (16 in S11).
+- electrical: the port buffer item passes (555 ports without a buffer in
+  S11), and 162 pins at SS exceed the 320 ps slew limit, up to 536.3 ps.
+- ir and routing had not reported when this record was written.
 
 What was not run
 ----------------
