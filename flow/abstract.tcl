@@ -62,10 +62,10 @@ set_wire_rc -clock -layer M5
 if {[$block designIsRouted 0]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  # The kit has one set of extraction rules, so every corner's parasitics are the same.
-  if {$corner eq "SS"} {
-    write_spef $views/$level.spef
-  }
+  # Extraction fills the database only, so the timing view reads its SPEF back. The kit has one
+  # set of extraction rules, so every corner writes the same file.
+  write_spef $views/$level.spef
+  read_spef $views/$level.spef
 } else {
   estimate_parasitics -placement
 }
