@@ -234,6 +234,8 @@ views at SS, TT and FF, the netlist, SPEF, the SDC files of both modes, the
 skew schedule and the run records. ``make handoff`` collects them for both
 levels under ``build/handoff/`` from the final databases. The partition's own
 abstract (LEF, and Liberty at SS, TT and FF, each corner written in a session of
-its own) is also what the top's floorplan and timing read
-(``make abstract-txe_port``). The design is not signed off, so these views come
+its own and timed on the final route's extracted SPEF) is also what the top's
+floorplan and timing read (``make abstract-txe_port``). Views written before
+commit a903947 were timed without wire parasitics, and their clock tree paths
+and clock-to-output arcs are too short. The design is not signed off, so these views come
 from routes that still hold router markers.

@@ -871,11 +871,71 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - macros passes; lvs 772 shorts, 0 opens
+   * - S16 (record R16)
+     - 755fe06
+     - carbon_txe
+     - sign-off power, ir and routing on TF4's files
+     - 
+     - 
+     - 
+     - 
+     - 11,809 routing rule violations, 1,388 shorts
+     - ir 2.21% on VDD
+   * - K6 (record R16)
+     - 8c75a80
+     - both
+     - flat timing on TF4's and F4's files (scripts/flat_timing.py)
+     - -191.6
+     - -219,310.4
+     - -114.5 at FF
+     - 
+     - 
+     - 
+   * - V1 (record R16)
+     - a903947
+     - txe_port
+     - views written again on F4's database with the SPEF read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - core_clk clock tree path 234.5 to 457.1 ps at SS
+   * - FX1 (record R16)
+     - 3fb16d4
+     - carbon_txe
+     - finish stage on a copy of TF4's routed database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 181,007 decaps and 646,457 fillers for 2,637,534 fillers
+   * - MS1 (record R16)
+     - 8c75a80
+     - carbon_txe
+     - mutant survivors 1, 8 and 106 traced over the twelve bench runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no output differs for 8 and 106; 1 differs only in the free slot choice
+   * - CG1 (record R16)
+     - a903947, groups of 10 in a scratch copy
+     - txe_port
+     - clock stage and global route
+     - -282.1 at global route
+     - 
+     - -157.9 at FF
+     - 0
+     - 
+     - 4,333 hold buffers; not taken
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). The records in this folder are numbered R01 to R15, and
+in the partition). The records in this folder are numbered R01 to R16, and
 each title names its subject.
