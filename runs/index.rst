@@ -931,6 +931,36 @@ of the partition, and S1 is its first full sign-off run.
      - 0
      - 
      - 4,333 hold buffers; not taken
+   * - TF5 (record R16)
+     - 3fb16d4
+     - carbon_txe
+     - global placement to GDS and views, on V1's views
+     - -164.5
+     - 
+     - -38.7 at SS, -71.5 at FF
+     - 0
+     - 16,263 markers
+     - 7,084; 180,924 decaps
+   * - K7 (record R16)
+     - 8c75a80
+     - carbon_txe
+     - scan flush of TF4's netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21 chains pass
+   * - K8 (record R16)
+     - 3fb16d4
+     - both
+     - clock check on F4 and TF5 (scripts/clock_check.py)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - core_clk flat 733.1 / 508.7 ps insertion, 211.1 / 157.4 ps skew, 429 schedule misses
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

@@ -143,6 +143,98 @@ bad case (12 delay cells in front of one register) fails as before. On TF3's
 files (run K3) the check read -175.7 and -94.2 ps. The script does not print
 the worst paths, and they were not looked up.
 
+The top from global placement on the new views, run TF5
+-------------------------------------------------------
+
+The new partition views change the input of the top's global placement, so
+``make`` took the top from there to GDS and views with the new finish stage
+(6 threads, commit 3fb16d4). The first attempt was ended by the
+out-of-memory killer 15 minutes into detailed routing (24.0 GiB), with run
+S16's routing check and the scan flush beside it on the machine. It was
+started again from the global route's database, alone apart from the scan
+flush and run CG1, and reached 28.5 GiB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top figure
+     - TF4 (views without wires)
+     - TF5
+   * - clock stage: core_clk registers minus partition flops at SS, FF (ps)
+     - balanced to the view's 199.5 ps
+     - -22.7, -27.2
+   * - hold buffers
+     - 5,642
+     - 5,246 (5.40% of cell area)
+   * - global route: overflow, wire length (um)
+     - 0, 1,558,330
+     - 0, 1,558,394
+   * - router markers after round 0
+     - 15,823
+     - 16,263
+   * - extracted setup at SS, no repair (ps, endpoints)
+     - -143.8 (607)
+     - -164.5 (654)
+   * - extracted hold at SS and FF, no repair (ps)
+     - -54.8, -63.5
+     - -38.7 (53), -71.5 (709)
+   * - components in the final DEF
+     - 2,711,208
+     - 902,350 (180,924 decaps, 648,111 fillers)
+   * - final database, GDS
+     - 729 MB, 447 MB
+     - 326 MB, 318 MB
+   * - utilization start, final (scripts/utilization.py)
+     - 25.8%, 27.2%
+     - 25.8%, 27.1%
+   * - SLVT share (scripts/cell_mix.py)
+     - 1.8% of 56,003
+     - 1.6% of 55,644
+
+The worst setup path now runs from ``u_send.granted_bank[2]_reg`` to
+``u_send.g_port[1].high_half[176]_reg`` through eight placement buffers
+(about 600 ps of buffered wire), and its launch clock arrives 172 ps after
+its capture clock, which sits behind a clock gate copy
+(``runs/excerpts/tf5_carbon_txe_setup_worst.txt``). The worst hold path at FF
+ends on a payload macro's data pin. Nothing was repaired after routing,
+since the ECO stage is still off.
+
+Clock check on TF5's files, run K8
+----------------------------------
+
+``make check-clocks`` on TF5's final files with each level's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat core_clk
+     - TF4 (run K5)
+     - TF5 (run K8)
+   * - insertion at SS, FF (ps)
+     - 760.4, 518.4
+     - 733.1, 508.7
+   * - skew at SS, FF (ps)
+     - 399.4, 277.0
+     - 211.1, 157.4
+   * - scheduled sinks off by more than 15 ps (sink and corner)
+     - 557
+     - 429
+
+The first sinks at SS are now u_port0's flops (522.0 ps) and the last
+u_port2's (733.1 ps), so the skew left is mostly the partition's own
+(207.8 ps at SS alone, ``partition_clock_tree``). The port clocks and
+``ring_clk`` stay within their limits. The bad case fails as it must.
+
+Scan flush of TF4's netlists, run K7
+------------------------------------
+
+``scripts/scan_flush.py`` on copies of TF4's netlist and chain listing, with
+F4's partition netlist and chains, in Icarus (one thread, beside the other
+runs)::
+
+    scan_flush: simulated 11904 shift cycles at 100 MHz in 10076 s
+    scan_flush: PASS carbon_txe, 21 chains
+
 Mutant survivors 1, 8 and 106, run MS1
 --------------------------------------
 

@@ -9,7 +9,7 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe final GDS after detailed routing, run TF4 (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
+![carbon_txe final GDS after detailed routing, run TF5 (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
 
 The design is not signed off. Both levels reach GDS and their hand-off views,
 and neither route is clean. The partition's detailed route does not converge
@@ -18,8 +18,10 @@ F3). Its full `signoff` run S13 leaves routing, drc, lvs, slack, clocks and
 electrical open, with 766 deck violations now that the ECO stage keeps the
 router's patches (14,609 before, record R15). The top was rebuilt from its
 floorplan on the final partition views, with a strip of rows for the MAC port
-buffers and a denser supply grid (run TF4, record R15), and is routed one
-round only. What the sign-off runs leave open is listed in `signoff/pending`.
+buffers and a denser supply grid (run TF4, record R15), and again from global
+placement once the partition views were timed on their extracted wires, with
+decaps in its wide empty rows (run TF5, record R16). It is routed one round
+only. What the sign-off runs leave open is listed in `signoff/pending`.
 The ECO stage repairs nothing until its detailed route of the changes is
 mended.
 
@@ -29,35 +31,37 @@ Run names refer to `runs/index.rst` and its records. The RTL is that of commit
 4b669ed. The partition's placement is run A10D05, rebuilt identically as D2
 and F2, and its clock stage, routes and final files are run F3, with sign-off
 run S10; the top figures are from runs P3 and TP3 (placement), TF3 (final
-files), S11 (sign-off without drc) and TF4 (the rebuilt top's final files);
+files), S11 (sign-off without drc), TF4 and TF5 (the rebuilt top's final
+files) and S16 (ir and routing on TF4's files);
 the partition's sign-off is run S13; the project's checks on the final files
-are run K3, with K4 for the top's scan flush, K5 for the clock check on TF4, and TF4's own utilization and
-cell mix; bench figures are from runs B4 to B6 and M2. Sign-off figures rest
+are run K3, with K4 and K7 for the top's scan flush, K6 for flat timing on
+TF4's files, K8 for the clock check on TF5, and TF5's own utilization and cell
+mix; bench figures are from runs B4 to B6 and M2. Sign-off figures rest
 on routes that still hold 27,220 (partition) and 14,378 or 15,823 (top)
 router markers.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition +11.7 ps after its tree (placement parasitics), -175.7 ps on its dirty route (sign-off); top -143.8 ps on its one-round route without repair (-80.2 ps in TF3); flat across both levels -175.7 ps on TF3 | F3, S13, TF4, K3 |
+| core_clk setup at SS | 1.0 GHz | partition +11.7 ps after its tree (placement parasitics), -175.7 ps on its dirty route (sign-off); top -164.5 ps on its one-round route without repair (-143.8 ps in TF4 on views without wires); flat across both levels -191.6 ps on TF4's files | F3, S13, TF5, K6 |
 | port clock setup at SS | 781.25 MHz | +209.2 ps partition after its tree, +194.9 ps flat on the final files | F3, K3 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition -6.7 ps FF (7 endpoints) after its tree, -99.2 SS and -94.2 FF on its dirty route; top -54.8 SS, -63.5 FF on its route without repair; flat -104.2 SS, -94.2 FF on TF3 | F3, S13, TF4, K3 |
+| hold at SS and FF | closed | partition -6.7 ps FF (7 endpoints) after its tree, -99.2 SS and -94.2 FF on its dirty route; top -38.7 SS, -71.5 FF on its route without repair; flat -110.4 SS, -114.5 FF on TF4's files | F3, S13, TF5, K6 |
 | fill rate | one fill a core cycle | 100% | workload, B4 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B4 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | partition 0.1% of 71,497 cells, top 1.8% of 56,003, on the final files (scripts/cell_mix.py) | K3, TF4 |
-| hold buffers | under 10% of cell area | partition 7,232 buffers, 4.33%; top 5,642, 5.79%, on the final files (scripts/cell_mix.py) | K3, TF4 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 63.3% on its route, which is not clean (scripts/utilization.py); top 25.8%, final 27.2%, on the square partition (open) | K3, TF4 |
+| SLVT share | at most 35% | partition 0.1% of 71,497 cells, top 1.6% of 55,644, on the final files (scripts/cell_mix.py) | K3, TF5 |
+| hold buffers | under 10% of cell area | partition 7,232 buffers, 4.33%; top 5,246, 5.40%, on the final files (scripts/cell_mix.py) | K3, TF5 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 63.3% on its route, which is not clean (scripts/utilization.py); top 25.8%, final 27.1%, on the square partition (open) | K3, TF5 |
 | outline | about 1.25:1 | top 334.8 x 591.8 um, 0.57:1 (open); partition 140.2 x 140.4 um | TF4, A10D05 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | partition 0.13% in sign-off's ir check; top 9.17% on VDD at a version-table bank on TF3's final files, 1.84% in a scratch analysis of the adopted grid on the same placement and power (TF4's own sign-off figure is not in yet) | S13, S11, IR9 |
-| core_clk insertion and skew | 590 ps, 100 ps | partition alone 385.7 ps and 103.9 ps at SS after its tree, 517.0 / 325.6 ps and 207.8 / 153.4 ps at SS / FF on its dirty route; top flat on TF4's final files 760.4 / 518.4 ps and 399.4 / 277.0 ps, because the top balances against the partition view's 199.5 ps of clock latency (open) | F3, K5 |
+| static IR drop | 2% top, 1% partition | partition 0.13% in sign-off's ir check; top 2.21% on VDD and 1.82% on VSS at the core_clk trunk tap on TF4's final files, with the kit's macro power (open) | S13, S16 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 385.7 ps and 103.9 ps at SS after its tree, 517.0 / 325.6 ps and 207.8 / 153.4 ps at SS / FF on its dirty route; top flat on TF5's final files 733.1 / 508.7 ps and 211.1 / 157.4 ps, the skew mostly the partition's own (open) | F3, K8 |
 | port clock insertion and skew | 350 ps, 80 ps | partition alone 118.3 ps and 13.8 ps at SS on the final files; within the limits flat | K3 |
-| scheduled offsets | within 15 ps at SS and FF | 557 misses of a sink at one corner on TF4's final files, payload macros from -52.8 to +27.2 ps against -28 ps at SS and -16 ps at FF (open) | K5 |
-| scan chains | every chain flushed | 4 partition chains pass on F3's netlist; all 21 top chains pass on TF3's netlists (12,223 s in Icarus); TF4's netlists not flushed | K3, K4 |
+| scheduled offsets | within 15 ps at SS and FF | 429 misses of a sink at one corner on TF5's final files, payload macros from -46.2 to +67.2 ps against -28 ps at SS (open) | K8 |
+| scan chains | every chain flushed | 4 partition chains pass on F3's netlist; all 21 top chains pass on TF3's and TF4's netlists (10,076 s in Icarus on TF4's); TF5's netlists not flushed | K3, K4, K7 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S10, S11 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S10, S11 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | K3 |
@@ -141,11 +145,15 @@ The ECO stage broke the partition's route in run E3 (its incremental global
 route rerouted 11,332 of 26,937 changed nets, and the detailed route crashed).
 A full global route ahead of the repair now gives every changed net a guide,
 but the detailed route of the changes among the kept wires still fails (run
-TE1, record R12), so no level is repaired for now (`ECO_LEVELS`). Measured
-flat with its SPEF, the final top's core_clk reaches 692.6 ps of insertion and
-258.8 ps of skew at SS, and scheduled sinks miss their offsets by more than
-15 ps in 495 cases of a sink at one corner (run K3). The square partition makes the top
-0.57:1 and leaves its core 25.8% full (run TF4). CI took 1,526 s on the last landing,
+TE1, record R12), so no level is repaired for now (`ECO_LEVELS`). Until commit
+a903947 the timing views of both levels were written without wire parasitics,
+so the partition's view gave core_clk 151 to 199 ps of clock tree path against
+242 to 450 ps on its wires, and the top balanced its registers to that. On the
+corrected views the final top's flat core_clk skew fell from 399.4 to 211.1 ps
+at SS (runs K5 and K8), most of it the partition's own, and scheduled sinks
+miss their offsets by more than 15 ps in 429 cases of a sink at one corner.
+The square partition makes the top 0.57:1 and leaves its core 25.8% full
+(run TF5). CI took 1,526 s on the last landing,
 against its 20-minute aim. Every known miss stands in `signoff/pending` with
 its figure, and `doc/design_review.rst` lists every review finding with its
 state.
