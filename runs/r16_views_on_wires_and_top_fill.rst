@@ -225,6 +225,18 @@ u_port2's (733.1 ps), so the skew left is mostly the partition's own
 (207.8 ps at SS alone, ``partition_clock_tree``). The port clocks and
 ``ring_clk`` stay within their limits. The bad case fails as it must.
 
+Top sign-off on TF5's files, runs S17 and S18
+---------------------------------------------
+
+Run S17 is ``signoff run signoff/carbon_txe.toml --only drc`` on TF5's files
+(8 cores), with a sampler of its memory every 10 s. Its own process held
+5.3 GB while it held the GDS to the database and cut the 408 windows (11 to
+18 MB each, against 16 to 18 MB in S14), and the machine kept 39 GB free
+with the windows running. In S14 the same process had reached 43.1 GiB.
+Run S18 is ``--only corners,parasitics,slack,clocks`` on the same files
+(3 cores). Neither had ended when this record was written, and their
+results are not part of it.
+
 Scan flush of TF4's netlists, run K7
 ------------------------------------
 

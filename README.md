@@ -136,10 +136,12 @@ to 26,942 (run S13). The top's grid was rebuilt after its static drop of
 under their pads gave 1.84% in a scratch analysis on TF3's placement and
 power (runs IR1 to IR9). The kit's macro views draw more than the
 specification's figures (about 8.5 mW against 3 mW for a version-table bank),
-and sign-off's check uses them. Sign-off's drc check cannot finish on the top
-on this machine: in run S14 the kernel ended it at 43.1 GiB of 47 GiB while
-its deck's windows ran, so the item stands as a `tool:` row in
-`signoff/pending`, and no check of our own stands in for it yet.
+and sign-off's check uses them. In run S14 the kernel ended sign-off's drc check on the top at 43.1 GiB of
+47 GiB. The top's empty rows then held 2,637,534 one- and two-site fillers, and
+the finish stage now puts ten-site decaps in the middle of wide gaps first
+(902,350 components in place of 2,711,208, run TF5). The drc check on TF5's
+files (run S17) held 5.3 GB once its windows were cut, and had not ended when
+this was written.
 
 The ECO stage broke the partition's route in run E3 (its incremental global
 route rerouted 11,332 of 26,937 changed nets, and the detailed route crashed).
