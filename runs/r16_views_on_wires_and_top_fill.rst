@@ -327,3 +327,15 @@ ran the partition's clock stage and global route from its scan database
 The tree gains a little and needs fewer hold buffers, but the global route is
 longer and its timing much worse, so the change was not taken. The paths
 behind the loss were not read.
+
+Not run
+-------
+
+* The partition's finish stage was not run again with the decap step, so its
+  final files are still F4's. The step finds few wide gaps at 58%, but the
+  partition's next rebuild will carry whatever it places.
+* TF5's netlists were not flushed, flat timing was not run on TF5's files,
+  and sign-off's lvs, electrical, power, ir and routing checks were not run on
+  them.
+* The top's IR hot spot, the cause of the 172 ps of clock skew on TF5's worst
+  setup path and the 133 unannotated drivers of flat timing were not examined.
