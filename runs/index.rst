@@ -961,6 +961,26 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - core_clk flat 733.1 / 508.7 ps insertion, 211.1 / 157.4 ps skew, 429 schedule misses
+   * - S17 (record R16)
+     - 3fb16d4
+     - carbon_txe
+     - sign-off drc on TF5's files, -j 8
+     - 
+     - 
+     - 
+     - 
+     - not ended at landing (99 of 408 windows in 27 minutes, 5.3 GB)
+     - 
+   * - S18 (record R16)
+     - 3fb16d4
+     - carbon_txe
+     - sign-off corners, parasitics, slack and clocks on TF5's files
+     - -164.5
+     - -21,470
+     - -71.5 at FF, -31.2 at SS
+     - 
+     - 
+     - 
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

@@ -233,9 +233,19 @@ Run S17 is ``signoff run signoff/carbon_txe.toml --only drc`` on TF5's files
 5.3 GB while it held the GDS to the database and cut the 408 windows (11 to
 18 MB each, against 16 to 18 MB in S14), and the machine kept 39 GB free
 with the windows running. In S14 the same process had reached 43.1 GiB.
-Run S18 is ``--only corners,parasitics,slack,clocks`` on the same files
-(3 cores). Neither had ended when this record was written, and their
-results are not part of it.
+S17 had finished 99 of its windows after 27 minutes, and had not ended when
+this record was written. Run S18 is ``--only corners,parasitics,slack,clocks``
+on the same files (3 cores)::
+
+    PASS  parasitics   3 of 3 items passed, 878 s
+    OPEN  slack        35 of 42 items passed, 880 s
+          fail setup/func/SS: -0.1645 ns (at least 0), u_send.granted_bank[2]_reg/QN to u_send.g_port[1].high_half[176]_reg/D; 659 of 17588 endpoints miss
+          fail hold/func/FF: -0.071547 ns (at least 0), u_payload.fill_data[170]_reg/QN to u_payload.g_bank[1].u_low.u_macro/wd_in[170]; 518 of 17575 endpoints miss
+    PASS  corners      11 of 11 items passed, 881 s
+
+Hold misses by 31.2 ps at SS (29 endpoints) and 49.6 ps at TT (227), and shift
+mode reads the same. Sign-off agrees with the flow's own extracted report to
+the picosecond. Its clocks check had not reported at the time of writing.
 
 Scan flush of TF4's netlists, run K7
 ------------------------------------

@@ -42,10 +42,10 @@ router markers.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition +11.7 ps after its tree (placement parasitics), -175.7 ps on its dirty route (sign-off); top -164.5 ps on its one-round route without repair (-143.8 ps in TF4 on views without wires); flat across both levels -191.6 ps on TF4's files | F3, S13, TF5, K6 |
+| core_clk setup at SS | 1.0 GHz | partition +11.7 ps after its tree (placement parasitics), -175.7 ps on its dirty route (sign-off); top -164.5 ps on its one-round route without repair in sign-off (-143.8 ps in TF4 on views without wires); flat across both levels -191.6 ps on TF4's files | F3, S13, S18, K6 |
 | port clock setup at SS | 781.25 MHz | +209.2 ps partition after its tree, +194.9 ps flat on the final files | F3, K3 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition -6.7 ps FF (7 endpoints) after its tree, -99.2 SS and -94.2 FF on its dirty route; top -38.7 SS, -71.5 FF on its route without repair; flat -110.4 SS, -114.5 FF on TF4's files | F3, S13, TF5, K6 |
+| hold at SS and FF | closed | partition -6.7 ps FF (7 endpoints) after its tree, -99.2 SS and -94.2 FF on its dirty route; top -31.2 SS, -49.6 TT, -71.5 FF on its route without repair in sign-off; flat -110.4 SS, -114.5 FF on TF4's files | F3, S13, S18, K6 |
 | fill rate | one fill a core cycle | 100% | workload, B4 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B4 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
