@@ -969,7 +969,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - 
-     - not ended at landing (99 of 408 windows in 27 minutes, 5.3 GB)
+     - not ended at landing (190 of 408 windows in 42 minutes, 5.4 GB)
      - 
    * - S18 (record R16)
      - 3fb16d4
@@ -978,6 +978,16 @@ of the partition, and S1 is its first full sign-off run.
      - -164.5
      - -21,470
      - -71.5 at FF, -31.2 at SS
+     - 
+     - 
+     - 
+   * - K9 (record R16)
+     - 3fb16d4
+     - both
+     - flat timing on TF5's and F4's files, functional mode only (ended by the landing)
+     - -175.7
+     - -181,782.1
+     - -107.3 at SS, -94.2 at FF
      - 
      - 
      - 

@@ -233,8 +233,8 @@ Run S17 is ``signoff run signoff/carbon_txe.toml --only drc`` on TF5's files
 5.3 GB while it held the GDS to the database and cut the 408 windows (11 to
 18 MB each, against 16 to 18 MB in S14), and the machine kept 39 GB free
 with the windows running. In S14 the same process had reached 43.1 GiB.
-S17 had finished 99 of its windows after 27 minutes, and had not ended when
-this record was written. Run S18 is ``--only corners,parasitics,slack,clocks``
+S17 had finished 99 of its windows after 27 minutes and 190 after 42, still
+at 5.4 GB, and had not ended when this record was written. Run S18 is ``--only corners,parasitics,slack,clocks``
 on the same files (3 cores)::
 
     PASS  parasitics   3 of 3 items passed, 878 s
@@ -246,6 +246,21 @@ on the same files (3 cores)::
 Hold misses by 31.2 ps at SS (29 endpoints) and 49.6 ps at TT (227), and shift
 mode reads the same. Sign-off agrees with the flow's own extracted report to
 the picosecond. Its clocks check had not reported at the time of writing.
+
+Flat timing on TF5's files, run K9
+----------------------------------
+
+``make check-flat-timing`` on TF5's final files with F4's partition (two
+threads) had timed the functional mode when the session landed, and the
+landing ended it before shift mode and the bad case::
+
+    flat_timing: slack func SS core_clk -175.7 -181782.1 -107.3 -20597.1
+    flat_timing: slack func FF core_clk 117.9 0.0 -94.2 -75193.8
+
+Setup and FF hold equal the partition's own figures on its dirty route
+(-175.7 and -94.2 ps, run S13), so on these files the top and its boundary
+no longer set the flat worst case. 123 drivers were unannotated. The check
+gave no verdict, and the pending row keeps K6's figures.
 
 Scan flush of TF4's netlists, run K7
 ------------------------------------
