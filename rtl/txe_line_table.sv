@@ -180,7 +180,6 @@ module txe_line_table #(
   // ENTRY SELECTS
   logic [LINES-1:0] tail_select_q;
   logic [LINES-1:0] head_select;
-  logic [LINES-1:0] recall_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,8 +189,7 @@ module txe_line_table #(
     end
   end
 
-  assign head_select   = decode(head);
-  assign recall_select = decode(recall_index_q);
+  assign head_select = decode(head);
 
   assign alloc_entry  = alloc_valid ? tail_select_q : '0;
   assign retire_entry = retire ? head_select : '0;
@@ -371,40 +369,31 @@ module txe_line_table #(
   assign bind_lines = COUNT_WIDTH'(bind_span) + 1'b1;
 
   // SEND PORT
-  // Reads by pointer are one-hot AND-OR trees from a registered select. The line at send_index is
-  // copied every cycle, and the copy is usable once send_index has held for a cycle.
-  logic             send_advance;
-  logic [LINES-1:0] send_select_q;
-  logic             send_copy_valid;
-  logic [7:0]       send_slot;
-  logic [5:0]       send_last_bytes_m1;
+  // Reads by pointer are multiplexer trees on a registered binary index. A one-hot select spread
+  // each entry's select wire over every field of the table and crowded the partition's routing.
+  // The line at send_index is copied every cycle, and the copy is usable once send_index has held
+  // for a cycle.
+  logic                   send_advance;
+  logic [INDEX_WIDTH-1:0] send_read_index_q;
+  logic                   send_copy_valid;
 
   assign send_advance = line_request || retire_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      send_select_q   <= LINES'(1);
-      send_copy_valid <= 1'b0;
+      send_read_index_q <= '0;
+      send_copy_valid   <= 1'b0;
     end else begin
-      send_select_q   <= decode(send_advance ? next_index(send_index) : send_index);
-      send_copy_valid <= !send_advance;
-    end
-  end
-
-  always_comb begin
-    send_slot          = '0;
-    send_last_bytes_m1 = '0;
-    for (int i = 0; i < LINES; i++) begin
-      send_slot          = send_slot | (entry_slot[i] & {8{send_select_q[i]}});
-      send_last_bytes_m1 = send_last_bytes_m1 | (entry_last_bytes_m1[i] & {6{send_select_q[i]}});
+      send_read_index_q <= send_advance ? next_index(send_index) : send_index;
+      send_copy_valid   <= !send_advance;
     end
   end
 
   always_ff @(posedge clk) begin
-    line_slot          <= send_slot;
-    line_first         <= |(entry_first & send_select_q);
-    line_last          <= |(entry_last & send_select_q);
-    line_last_bytes_m1 <= send_last_bytes_m1;
+    line_slot          <= entry_slot[send_read_index_q];
+    line_first         <= entry_first[send_read_index_q];
+    line_last          <= entry_last[send_read_index_q];
+    line_last_bytes_m1 <= entry_last_bytes_m1[send_read_index_q];
   end
 
   assign line_available = send_copy_valid && (unrequested || frame_bind);
@@ -415,10 +404,7 @@ module txe_line_table #(
   // one cycle after each retire and while the port reads for the recall scan.
   logic                   fetch_request;
   logic                   fetch_reading_q;
-  logic [LINES-1:0]       read_select_q;
-  logic [7:0]             read_slot;
-  logic [39:0]            read_line;
-  logic [9:0]             read_set;
+  logic [INDEX_WIDTH-1:0] read_index_q;
   logic                   head_copy_valid;
   logic [7:0]             head_slot_q;
   logic [39:0]            head_line_q;
@@ -434,22 +420,11 @@ module txe_line_table #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_select_q <= LINES'(1);
+      read_index_q <= '0;
     end else if (fetch_request) begin
-      read_select_q <= recall_select;
+      read_index_q <= recall_index_q;
     end else begin
-      read_select_q <= decode(head_next);
-    end
-  end
-
-  always_comb begin
-    read_slot = '0;
-    read_line = '0;
-    read_set  = '0;
-    for (int i = 0; i < LINES; i++) begin
-      read_slot = read_slot | (entry_slot[i] & {8{read_select_q[i]}});
-      read_line = read_line | (entry_line[i] & {40{read_select_q[i]}});
-      read_set  = read_set | (entry_set[i] & {10{read_select_q[i]}});
+      read_index_q <= head_next;
     end
   end
 
@@ -461,16 +436,16 @@ module txe_line_table #(
       head_copy_valid <= line_count != '0 && !retire && !fetch_reading_q;
       fn_seen         <= fn_valid;
     end
-    head_slot_q   <= read_slot;
-    head_line_q   <= read_line;
-    head_set_q    <= read_set;
-    head_way_q    <= |(entry_way & read_select_q);
-    head_valid_q  <= |(entry_valid & read_select_q);
-    head_known_q  <= |(entry_known & read_select_q);
-    head_filled_q <= |(entry_filled & read_select_q);
-    head_stale_q  <= |(entry_stale & read_select_q);
-    head_recall_q <= |(entry_recall & read_select_q);
-    head_last_q   <= |(entry_last & read_select_q);
+    head_slot_q   <= entry_slot[read_index_q];
+    head_line_q   <= entry_line[read_index_q];
+    head_set_q    <= entry_set[read_index_q];
+    head_way_q    <= entry_way[read_index_q];
+    head_valid_q  <= entry_valid[read_index_q];
+    head_known_q  <= entry_known[read_index_q];
+    head_filled_q <= entry_filled[read_index_q];
+    head_stale_q  <= entry_stale[read_index_q];
+    head_recall_q <= entry_recall[read_index_q];
+    head_last_q   <= entry_last[read_index_q];
   end
 
   // WALKER
