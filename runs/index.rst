@@ -991,11 +991,61 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - 
+   * - F5 (record R17)
+     - 74d4366
+     - txe_port
+     - synthesis to GDS and views on indexed line-table reads, separate build folder
+     - -106.7
+     - 
+     - -30.0 at SS, -22.1 at FF
+     - 0
+     - 58,930, 20,201, 18,223 and 4,144 markers
+     - 12,500; 7,449 hold buffers; 142.7 x 142.6 um
+   * - G1 (record R17)
+     - 74d4366
+     - txe_port
+     - global placement timed line by line, 2 threads, scratch
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13.5 minutes, 8.6 of them in one-thread rebuffering
+   * - S19 (record R17)
+     - 76cbfd8
+     - carbon_txe
+     - full sign-off on TF5's files, -j 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ended by the out-of-memory killer at 29.3 GB during ir; 12 checks had passed
+   * - K10 (record R17)
+     - 76cbfd8
+     - both
+     - flat timing on TF5's and F4's files, both modes
+     - -175.7
+     - -181,782.1
+     - -107.3 at SS, -94.2 at FF
+     - 
+     - 
+     - 
+   * - K11 (record R17)
+     - 76cbfd8
+     - carbon_txe
+     - scan flush of TF5's netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21 chains pass (10,018 s)
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). The records in this folder are numbered R01 to R16, and
+in the partition). The records in this folder are numbered R01 to R17, and
 each title names its subject.

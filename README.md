@@ -12,60 +12,65 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 ![carbon_txe final GDS after detailed routing, run TF5 (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
 
 The design is not signed off. Both levels reach GDS and their hand-off views,
-and neither route is clean. The partition's detailed route does not converge
-at the specification's 58% start and stops with 27,220 router markers (run
-F3). Its full `signoff` run S13 leaves routing, drc, lvs, slack, clocks and
-electrical open, with 766 deck violations now that the ECO stage keeps the
-router's patches (14,609 before, record R15). The top was rebuilt from its
+and neither route is clean. The partition's line table reads by index since
+commit 74d4366, because the one-hot select wires of its reads crossed every
+field of the table and carried 36% of the router markers (record R17). Built
+again on that RTL (run F5), the partition stops after the router's fourth
+round with 4,144 markers in place of 27,220 (run F3), and its extracted setup
+slack is -106.7 ps in place of -175.7 ps. The top was rebuilt from its
 floorplan on the final partition views, with a strip of rows for the MAC port
 buffers and a denser supply grid (run TF4, record R15), and again from global
 placement once the partition views were timed on their extracted wires, with
-decaps in its wide empty rows (run TF5, record R16). It is routed one round
-only. What the sign-off runs leave open is listed in `signoff/pending`.
+decaps in its wide empty rows (run TF5, record R16), both times on the
+partition before the RTL change (F4). It is routed one round only.
+What the sign-off runs leave open is listed in `signoff/pending`.
 The ECO stage repairs nothing until its detailed route of the changes is
 mended.
 
 ## Targets and results
 
-Run names refer to `runs/index.rst` and its records. The RTL is that of commit
-4b669ed. The partition's placement is run A10D05, rebuilt identically as D2
-and F2, and its clock stage, routes and final files are run F3, with sign-off
+Run names refer to `runs/index.rst` and its records. The top's figures rest
+on the RTL of commit 4b669ed. The partition's come from run F5 on that of
+commit 74d4366, which changes only the line table's reads, with the project's
+checks on its files in run K12, where the row names F5 or K12; older partition
+figures are from run F3, on the RTL of commit 4b669ed, with sign-off
 run S10; the top figures are from runs P3 and TP3 (placement), TF3 (final
 files), S11 (sign-off without drc), TF4 and TF5 (the rebuilt top's final
 files) and S16 (ir and routing on TF4's files);
 the partition's sign-off is run S13; the project's checks on the final files
 are run K3, with K4 and K7 for the top's scan flush, K6 for flat timing on
-TF4's files, K8 for the clock check on TF5, and TF5's own utilization and cell
+TF4's files, K8 for the clock check on TF5, K10 and K11 for flat timing and
+the scan flush on TF5's files, and TF5's own utilization and cell
 mix; bench figures are from runs B4 to B6 and M2. Sign-off figures rest
-on routes that still hold 27,220 (partition) and 14,378 or 15,823 (top)
-router markers.
+on routes that still hold 4,144 (partition, F5), 27,220 (partition, F3) and
+14,378 to 16,263 (top) router markers.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition +11.7 ps after its tree (placement parasitics), -175.7 ps on its dirty route (sign-off); top -164.5 ps on its one-round route without repair in sign-off (-143.8 ps in TF4 on views without wires); flat across both levels -191.6 ps on TF4's files | F3, S13, S18, K6 |
-| port clock setup at SS | 781.25 MHz | +209.2 ps partition after its tree, +194.9 ps flat on the final files | F3, K3 |
+| core_clk setup at SS | 1.0 GHz | partition +12.0 ps after its tree (placement parasitics), -106.7 ps extracted on its route without repair (-175.7 ps on F3's route in sign-off); top -164.5 ps on its one-round route without repair in sign-off; flat across both levels -175.7 ps on TF5's files with F4's partition | F5, S13, S18, K10 |
+| port clock setup at SS | 781.25 MHz | +115.4 ps partition after its tree, +194.9 ps flat on TF5's files with F4's partition | F5, K10 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition -6.7 ps FF (7 endpoints) after its tree, -99.2 SS and -94.2 FF on its dirty route; top -31.2 SS, -49.6 TT, -71.5 FF on its route without repair in sign-off; flat -110.4 SS, -114.5 FF on TF4's files | F3, S13, S18, K6 |
+| hold at SS and FF | closed | partition -3.3 ps FF (13 endpoints) after its tree, -30.0 SS and -22.1 FF extracted on its route without repair (-99.2 and -94.2 on F3's); top -31.2 SS, -49.6 TT, -71.5 FF on its route without repair in sign-off; flat -107.3 SS, -94.2 FF on TF5's files with F4's partition | F5, S13, S18, K10 |
 | fill rate | one fill a core cycle | 100% | workload, B4 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B4 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | partition 0.1% of 71,497 cells, top 1.6% of 55,644, on the final files (scripts/cell_mix.py) | K3, TF5 |
-| hold buffers | under 10% of cell area | partition 7,232 buffers, 4.33%; top 5,246, 5.40%, on the final files (scripts/cell_mix.py) | K3, TF5 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 63.3% on its route, which is not clean (scripts/utilization.py); top 25.8%, final 27.1%, on the square partition (open) | K3, TF5 |
-| outline | about 1.25:1 | top 334.8 x 591.8 um, 0.57:1 (open); partition 140.2 x 140.4 um | TF4, A10D05 |
+| SLVT share | at most 35% | partition 0.1% of 79,051 cells, top 1.6% of 55,644, on the final files (scripts/cell_mix.py) | K12, TF5 |
+| hold buffers | under 10% of cell area | partition 7,449 buffers, 4.34%; top 5,246, 5.40%, on the final files (scripts/cell_mix.py) | K12, TF5 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 62.9% on its route, which is not clean (scripts/utilization.py); top 25.8%, final 27.1%, on the square partition (open) | K12, TF5 |
+| outline | about 1.25:1 | top 334.8 x 591.8 um, 0.57:1, on F4's 140.2 x 140.4 um partition (open); partition 142.7 x 142.6 um | TF4, F5 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
 | static IR drop | 2% top, 1% partition | partition 0.13% in sign-off's ir check; top 2.21% on VDD and 1.82% on VSS at the core_clk trunk tap on TF4's final files, with the kit's macro power (open) | S13, S16 |
-| core_clk insertion and skew | 590 ps, 100 ps | partition alone 385.7 ps and 103.9 ps at SS after its tree, 517.0 / 325.6 ps and 207.8 / 153.4 ps at SS / FF on its dirty route; top flat on TF5's final files 733.1 / 508.7 ps and 211.1 / 157.4 ps, the skew mostly the partition's own (open) | F3, K8 |
-| port clock insertion and skew | 350 ps, 80 ps | partition alone 118.3 ps and 13.8 ps at SS on the final files; within the limits flat | K3 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 403.1 ps and 117.5 ps at SS after its tree, 459.6 / 251.5 ps and 145.3 / 77.9 ps at SS / FF on its final files (517.0 / 325.6 ps and 207.8 / 153.4 ps on F3's); top flat on TF5's final files 733.1 / 508.7 ps and 211.1 / 157.4 ps, the skew mostly the partition's own (open) | F5, K12, K8 |
+| port clock insertion and skew | 350 ps, 80 ps | partition alone 113.2 ps and 16.3 ps at SS on the final files; within the limits flat | K12, K8 |
 | scheduled offsets | within 15 ps at SS and FF | 429 misses of a sink at one corner on TF5's final files, payload macros from -46.2 to +67.2 ps against -28 ps at SS (open) | K8 |
 | scan chains | every chain flushed | 4 partition chains pass on F3's netlist; all 21 top chains pass on TF3's and TF4's netlists (10,076 s in Icarus on TF4's); TF5's netlists not flushed | K3, K4, K7 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S10, S11 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S10, S11 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | K3 |
-| cells | about 24,000 a partition, 19,000 top | 61,382 a partition, 41,160 top at synthesis | P2 |
+| cells | about 24,000 a partition, 19,000 top | 69,642 a partition, 41,160 top at synthesis | F5, P2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | B4 |
 | mutants | 26 of 30 and 14 of 20 | top's draw 28 of 30, 19 of 20; partition's draw 27 of 30, 18 of 20 | S10, S11 |
 
@@ -107,23 +112,28 @@ committed files.
 ## Status
 
 The RTL is complete at full size, the bench passes all twelve runs, and
-coverage and both mutant draws meet their bars (runs S10 and S11). The RTL is
-frozen at commit 4b669ed, unchanged since: the routing runs called for no RTL
-change (records R09 and R10), and coverage runs in CI. A later RTL change needs
-a reason from a report, a review or a failing test. Only `SIGNOFF PASS` counts
+coverage and both mutant draws meet their bars (runs S10 and S11). The RTL was
+frozen at commit 4b669ed. The one change since is commit 74d4366, which the
+partition's route report called for: the line table's two read ports register
+a binary index and read through multiplexer trees, in place of AND-OR trees on
+a registered one-hot select (record R17). The registered values are the same,
+every bench figure is unchanged, and the CI group (bench, coverage and the
+mutant draw) passes on it with the same three survivors. The RTL is frozen
+again at that commit, and coverage runs in CI. A later RTL change needs a
+reason from a report, a review or a failing test. Only `SIGNOFF PASS` counts
 as signed off, and the design is not signed off.
 
 The partition is the blocking item. At the specification's 58% start it is
-63.3% full once its clock stage, port buffers and 7,232 hold buffers are in,
-on four signal layers, and its detailed route does not converge. With its
-gates driving their registers it stops with 27,220 router markers after four
-rounds (run F3, record R14), against 57,414 before (run D2, record R10). The
-flow stops the router there (`ROUTE_ROUNDS_LEVEL` in `flow/settings.mk`), and
-fill, GDS, the views and sign-off run on that route. M2 carries the load: a
-global route that held back 45% of M2 and M3 could not move it to M5 (run Y1).
-A 50% start roughly halved the markers (run U1), and we have not changed the
-target. The direct-drive gates cost clock-pin slew (442 ps at TT against the
-kit's 60 ps in S10) and 104 ps of partition skew after the tree.
+62.9% full once its clock stage, port buffers and 7,449 hold buffers are in,
+on four signal layers, and its detailed route is not clean. On the one-hot
+reads it stopped with 27,220 router markers after four rounds (run F3, record
+R14), and 36% of F3's markers lay on the 1,350 nets of the read selects. On
+the indexed reads it stops with 4,144 (run F5, record R17). The flow stops
+the router after that round (`ROUTE_ROUNDS_LEVEL` in `flow/settings.mk`), and
+fill, GDS, the views and sign-off run on that route. Later rounds were not
+tried on F5. The top has not been built on F5's views yet. The direct-drive
+gates cost clock-pin slew (442 ps at TT against the kit's 60 ps on F3's files
+in S10) and 117.5 ps of partition skew after F5's tree.
 
 Until commit 755fe06 the ECO stage wrote the database that it had extracted,
 and extraction drops the router's patches, so both levels' final files carried
@@ -155,8 +165,11 @@ corrected views the final top's flat core_clk skew fell from 399.4 to 211.1 ps
 at SS (runs K5 and K8), most of it the partition's own, and scheduled sinks
 miss their offsets by more than 15 ps in 429 cases of a sink at one corner.
 The square partition makes the top 0.57:1 and leaves its core 25.8% full
-(run TF5). CI took 1,526 s on the last landing,
-against its 20-minute aim. Every known miss stands in `signoff/pending` with
+(run TF5). CI took 1,371 s on the last landing, against its 20-minute
+aim. On the indexed reads the partition's global placement ends its
+routability rounds after the first, which took 3.6 minutes on the old RTL
+(runs P1 and G1), and no CI run had measured the gain when this was written.
+Every known miss stands in `signoff/pending` with
 its figure, and `doc/design_review.rst` lists every review finding with its
 state.
 
