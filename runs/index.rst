@@ -1041,6 +1041,26 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - 21 chains pass (10,018 s)
+   * - S20 (record R17)
+     - 76cbfd8
+     - carbon_txe
+     - full sign-off on TF5's files, -j 8, 114 minutes
+     - -164.5
+     - -21,470
+     - -71.5 at FF, -31.2 at SS
+     - 
+     - 1,610 deck, 12,276 routing rules, 1,391 shorts, 769 lvs shorts
+     - SIGNOFF FAIL: 20 checks pass, record fails, 9 open
+   * - K12 (record R17)
+     - 74d4366
+     - txe_port
+     - project checks on F5's files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - utilization 58.0% / 62.9%, SLVT 0.1%, hold buffers 4.34%, core_clk 459.6 ps and 145.3 ps at SS (miss), 4 chains flushed, four-state reset passes
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

@@ -22,8 +22,10 @@ floorplan on the final partition views, with a strip of rows for the MAC port
 buffers and a denser supply grid (run TF4, record R15), and again from global
 placement once the partition views were timed on their extracted wires, with
 decaps in its wide empty rows (run TF5, record R16), both times on the
-partition before the RTL change (F4). It is routed one round only.
-What the sign-off runs leave open is listed in `signoff/pending`.
+partition before the RTL change (F4). It is routed one round only. The top's
+first full `signoff` run to reach its verdict (S20, on TF5's files) gives
+SIGNOFF FAIL with 20 checks passing. What the sign-off runs leave open is
+listed in `signoff/pending`.
 The ECO stage repairs nothing until its detailed route of the changes is
 mended.
 
@@ -62,14 +64,14 @@ on routes that still hold 4,144 (partition, F5), 27,220 (partition, F3) and
 | outline | about 1.25:1 | top 334.8 x 591.8 um, 0.57:1, on F4's 140.2 x 140.4 um partition (open); partition 142.7 x 142.6 um | TF4, F5 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | partition 0.13% in sign-off's ir check; top 2.21% on VDD and 1.82% on VSS at the core_clk trunk tap on TF4's final files, with the kit's macro power (open) | S13, S16 |
+| static IR drop | 2% top, 1% partition | partition 0.13% in sign-off's ir check; top 2.13% on VDD at the core_clk trunk tap and 1.79% on VSS on TF5's final files, with the kit's macro power (open) | S13, S20 |
 | core_clk insertion and skew | 590 ps, 100 ps | partition alone 403.1 ps and 117.5 ps at SS after its tree, 459.6 / 251.5 ps and 145.3 / 77.9 ps at SS / FF on its final files (517.0 / 325.6 ps and 207.8 / 153.4 ps on F3's); top flat on TF5's final files 733.1 / 508.7 ps and 211.1 / 157.4 ps, the skew mostly the partition's own (open) | F5, K12, K8 |
 | port clock insertion and skew | 350 ps, 80 ps | partition alone 113.2 ps and 16.3 ps at SS on the final files; within the limits flat | K12, K8 |
 | scheduled offsets | within 15 ps at SS and FF | 429 misses of a sink at one corner on TF5's final files, payload macros from -46.2 to +67.2 ps against -28 ps at SS (open) | K8 |
-| scan chains | every chain flushed | 4 partition chains pass on F3's netlist; all 21 top chains pass on TF3's and TF4's netlists (10,076 s in Icarus on TF4's); TF5's netlists not flushed | K3, K4, K7 |
-| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S10, S11 |
-| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S10, S11 |
-| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles; the bad case fails | K3 |
+| scan chains | every chain flushed | 4 partition chains pass on F5's netlist; all 21 top chains pass on TF3's, TF4's and TF5's netlists (10,018 s in Icarus on TF5's) | K12, K4, K7, K11 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S20, S21 |
+| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S20, S21 |
+| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the indexed reads; the bad case fails | K12 |
 | cells | about 24,000 a partition, 19,000 top | 69,642 a partition, 41,160 top at synthesis | F5, P2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | B4 |
 | mutants | 26 of 30 and 14 of 20 | top's draw 28 of 30, 19 of 20; partition's draw 27 of 30, 18 of 20 | S10, S11 |
@@ -150,8 +152,10 @@ and sign-off's check uses them. In run S14 the kernel ended sign-off's drc check
 47 GiB. The top's empty rows then held 2,637,534 one- and two-site fillers, and
 the finish stage now puts ten-site decaps in the middle of wide gaps first
 (902,350 components in place of 2,711,208, run TF5). The drc check on TF5's
-files (run S17) held 5.3 GB once its windows were cut, and had not ended when
-this was written.
+files ran to its end in the full run S20 and finds 1,610 violations beyond a
+stock block's, in 26 rules led by M4 and V4 to V6 spacing (record R17). In
+run S19 the kernel ended the command's own process at 29.3 GB during the ir
+check, so the top's sign-off needs the machine nearly to itself.
 
 The ECO stage broke the partition's route in run E3 (its incremental global
 route rerouted 11,332 of 26,937 changed nets, and the detailed route crashed).
