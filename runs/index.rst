@@ -1061,6 +1061,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - utilization 58.0% / 62.9%, SLVT 0.1%, hold buffers 4.34%, core_clk 459.6 ps and 145.3 ps at SS (miss), 4 chains flushed, four-state reset passes
+   * - S21 (record R17)
+     - 74d4366
+     - txe_port
+     - full sign-off on F5's files, -j 4, --record
+     - -106.7
+     - -2,857
+     - -30.0 at SS, -22.1 at FF
+     - 
+     - 150 deck, 4,010 routing rules, 996 shorts, 241 lvs shorts
+     - SIGNOFF OPEN: 20 checks pass, 6 open
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

@@ -3,9 +3,10 @@ R17 Line-table reads by index, and the top's first full sign-off attempts
 
 This record covers the cause of the partition's unconverged detailed route,
 the RTL change that followed (commit 74d4366), the partition built again from
-synthesis on it (run F5), the top's full sign-off runs on TF5's files (runs
-S19 and S20), flat timing and the scan flush on TF5's files (runs K10 and
-K11), and a timed global placement for CI (run G1).
+synthesis on it (run F5) with its sign-off (run S21) and the project's checks
+(run K12), the top's full sign-off runs on TF5's files (runs S19 and S20),
+flat timing and the scan flush on TF5's files (runs K10 and K11), and a timed
+global placement for CI (run G1).
 
 Where the partition's router markers were, run F3
 -------------------------------------------------
@@ -190,6 +191,60 @@ intended. The open checks:
 The register with the worst clock slew, ``u_send.granted_bank[2]_reg``, also
 launches the worst setup path, with its clock 172 ps late (record R16). Its
 clock net was not examined.
+
+Partition sign-off on F5's files, run S21
+-----------------------------------------
+
+Run S21 is ``signoff run signoff/txe_port.toml --record -j 4`` on F5's files
+(71 minutes, beside S20). A first attempt was ended by the out-of-memory
+killer during its crossings check, as its score intended, while S20's ir
+check ran::
+
+    SIGNOFF OPEN txe_port (not signed off): 20 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition sign-off figure
+     - S13 (F4's files, one-hot reads)
+     - S21 (F5's files)
+   * - routing rule violations, shorts, opens
+     - 26,942, 6,712, 0
+     - 4,010, 996, 0 of 79,455
+   * - drc violations beyond a stock block's
+     - 766
+     - 150 (M4 bends 56, M4 spacing 88)
+   * - lvs shorts
+     - 529
+     - 241, one of them VDD to VSS
+   * - setup at SS (ps, endpoints)
+     - -175.7 (876)
+     - -106.7 (105)
+   * - hold at SS, TT and FF (ps)
+     - -99.2, -87.7, -94.2
+     - -30.0, -18.2, -22.1
+   * - clock-pin slew at TT, pins over 60 ps
+     - 442.0 ps, 11,457
+     - 221.9 ps, 11,644
+   * - port skew
+     - 60.3 ps, fails
+     - passes
+   * - pins over the slew limit at SS, TT, FF
+     - 1,735, 403, 316
+     - 845, 116, 70
+   * - static IR drop
+     - 0.13%
+     - 0.13%
+   * - mutant draw (all, control)
+     - 27 of 30, 18 of 20
+     - 27 of 30, 19 of 20 and one proved equivalent
+
+The worst setup path now runs from ``u_line_table.read_index_q[2]_reg`` through
+the new multiplexer tree to ``head_line_q[2]_reg``. Each index bit drives one
+select input of every multiplexer in its level across about 90 field bits,
+through a buffer tree that placement builds. Copies of the index register for
+each field group would shorten it, and were not tried. The run recorded its
+figures in ``runs/signoff.csv``.
 
 Flat timing and scan flush on TF5's files, runs K10 and K11
 -----------------------------------------------------------

@@ -22,16 +22,16 @@ txe_port,bench_reset_window_port2_rate_pct,100
 txe_port,bench_reset_window_port3_rate_pct,100
 txe_port,bench_snoop_rate_pct,100
 txe_port,bench_vtab_load_pct,32
-txe_port,cell_area_um2,12176.7
-txe_port,core_area_um2,19237
-txe_port,die_area_um2,19689.4
+txe_port,cell_area_um2,12500.5
+txe_port,core_area_um2,19879.1
+txe_port,die_area_um2,20338.8
 txe_port,excepted_endpoints,734
 txe_port,exceptions,16
-txe_port,hold_slack_ns,-0.099233
+txe_port,hold_slack_ns,-0.030022
 txe_port,max_delays_ns,1.5
 txe_port,period_ns,1
-txe_port,power_mw,17.3772
-txe_port,setup_slack_ns,-0.175697
-txe_port,synth_cells,61382
-txe_port,timed_endpoints,73636
-txe_port,wire_length_um,730164
+txe_port,power_mw,17.8873
+txe_port,setup_slack_ns,-0.106663
+txe_port,synth_cells,69642
+txe_port,timed_endpoints,72640
+txe_port,wire_length_um,637626

@@ -17,7 +17,9 @@ commit 74d4366, because the one-hot select wires of its reads crossed every
 field of the table and carried 36% of the router markers (record R17). Built
 again on that RTL (run F5), the partition stops after the router's fourth
 round with 4,144 markers in place of 27,220 (run F3), and its extracted setup
-slack is -106.7 ps in place of -175.7 ps. The top was rebuilt from its
+slack is -106.7 ps in place of -175.7 ps. Its full `signoff` run S21 still
+leaves routing, drc, lvs, slack, clocks and electrical open, with 150 deck
+violations beyond a stock block's in place of 766 (run S13). The top was rebuilt from its
 floorplan on the final partition views, with a strip of rows for the MAC port
 buffers and a denser supply grid (run TF4, record R15), and again from global
 placement once the partition views were timed on their extracted wires, with
@@ -36,10 +38,11 @@ on the RTL of commit 4b669ed. The partition's come from run F5 on that of
 commit 74d4366, which changes only the line table's reads, with the project's
 checks on its files in run K12, where the row names F5 or K12; older partition
 figures are from run F3, on the RTL of commit 4b669ed, with sign-off
-run S10; the top figures are from runs P3 and TP3 (placement), TF3 (final
-files), S11 (sign-off without drc), TF4 and TF5 (the rebuilt top's final
-files) and S16 (ir and routing on TF4's files);
-the partition's sign-off is run S13; the project's checks on the final files
+runs S10 and S13; the partition's sign-off on F5's files is run S21. The top
+figures are from runs P3 and TP3 (placement), TF3 (final files), S11
+(sign-off without drc), TF4 and TF5 (the rebuilt top's final files), S16 (ir
+and routing on TF4's files) and S20 (the full run on TF5's files); the
+project's checks on the final files
 are run K3, with K4 and K7 for the top's scan flush, K6 for flat timing on
 TF4's files, K8 for the clock check on TF5, K10 and K11 for flat timing and
 the scan flush on TF5's files, and TF5's own utilization and cell
@@ -49,10 +52,10 @@ on routes that still hold 4,144 (partition, F5), 27,220 (partition, F3) and
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition +12.0 ps after its tree (placement parasitics), -106.7 ps extracted on its route without repair (-175.7 ps on F3's route in sign-off); top -164.5 ps on its one-round route without repair in sign-off; flat across both levels -175.7 ps on TF5's files with F4's partition | F5, S13, S18, K10 |
+| core_clk setup at SS | 1.0 GHz | partition +12.0 ps after its tree (placement parasitics), -106.7 ps extracted on its route without repair, the same in sign-off (-175.7 ps on F3's route); top -164.5 ps on its one-round route without repair in sign-off; flat across both levels -175.7 ps on TF5's files with F4's partition | F5, S21, S18, K10 |
 | port clock setup at SS | 781.25 MHz | +115.4 ps partition after its tree, +194.9 ps flat on TF5's files with F4's partition | F5, K10 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition -3.3 ps FF (13 endpoints) after its tree, -30.0 SS and -22.1 FF extracted on its route without repair (-99.2 and -94.2 on F3's); top -31.2 SS, -49.6 TT, -71.5 FF on its route without repair in sign-off; flat -107.3 SS, -94.2 FF on TF5's files with F4's partition | F5, S13, S18, K10 |
+| hold at SS and FF | closed | partition -3.3 ps FF (13 endpoints) after its tree, -30.0 SS and -22.1 FF extracted on its route without repair (-99.2 and -94.2 on F3's); top -31.2 SS, -49.6 TT, -71.5 FF on its route without repair in sign-off; flat -107.3 SS, -94.2 FF on TF5's files with F4's partition | F5, S21, S18, K10 |
 | fill rate | one fill a core cycle | 100% | workload, B4 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B4 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
@@ -64,7 +67,7 @@ on routes that still hold 4,144 (partition, F5), 27,220 (partition, F3) and
 | outline | about 1.25:1 | top 334.8 x 591.8 um, 0.57:1, on F4's 140.2 x 140.4 um partition (open); partition 142.7 x 142.6 um | TF4, F5 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | partition 0.13% in sign-off's ir check; top 2.13% on VDD at the core_clk trunk tap and 1.79% on VSS on TF5's final files, with the kit's macro power (open) | S13, S20 |
+| static IR drop | 2% top, 1% partition | partition 0.13% in sign-off's ir check on F5's files; top 2.13% on VDD at the core_clk trunk tap and 1.79% on VSS on TF5's final files, with the kit's macro power (open) | S21, S20 |
 | core_clk insertion and skew | 590 ps, 100 ps | partition alone 403.1 ps and 117.5 ps at SS after its tree, 459.6 / 251.5 ps and 145.3 / 77.9 ps at SS / FF on its final files (517.0 / 325.6 ps and 207.8 / 153.4 ps on F3's); top flat on TF5's final files 733.1 / 508.7 ps and 211.1 / 157.4 ps, the skew mostly the partition's own (open) | F5, K12, K8 |
 | port clock insertion and skew | 350 ps, 80 ps | partition alone 113.2 ps and 16.3 ps at SS on the final files; within the limits flat | K12, K8 |
 | scheduled offsets | within 15 ps at SS and FF | 429 misses of a sink at one corner on TF5's final files, payload macros from -46.2 to +67.2 ps against -28 ps at SS (open) | K8 |
@@ -73,8 +76,8 @@ on routes that still hold 4,144 (partition, F5), 27,220 (partition, F3) and
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S20, S21 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the indexed reads; the bad case fails | K12 |
 | cells | about 24,000 a partition, 19,000 top | 69,642 a partition, 41,160 top at synthesis | F5, P2 |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | B4 |
-| mutants | 26 of 30 and 14 of 20 | top's draw 28 of 30, 19 of 20; partition's draw 27 of 30, 18 of 20 | S10, S11 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches at the top, 99.4% in the partition | S20, S21 |
+| mutants | 26 of 30 and 14 of 20 | top's draw 28 of 30, 19 of 20; partition's draw on the indexed reads 27 of 30, 19 of 20 with one more proved equivalent | S20, S21 |
 
 ## Build and test
 
@@ -192,8 +195,11 @@ difference for either.
 The protocol models (`make model`) are described in the specification, section
 Models. They run outside CI.
 
-In the partition's draw mutants 0, 9, 19, 91 and 105 survive. A scratch bench
-that traced every top-level output on both edges of every clock, over all
-twelve runs from all-ones and all-zeros starts, saw no difference for any of
-them (record R11). Mutant 19 differs only for an announce without a credit,
-which the interface forbids.
+In the partition's draw on the one-hot reads mutants 0, 9, 19, 91 and 105
+survived. A scratch bench that traced every top-level output on both edges of
+every clock, over all twelve runs from all-ones and all-zeros starts, saw no
+difference for any of them (record R11). Mutant 19 differs only for an
+announce without a credit, which the interface forbids. On the indexed reads
+(run S21) the same mutations survive as mutants 0, 9, 17 and 91, and the
+command proves mutant 105 (on the head copy's valid flag) equivalent.
+The scratch trace was not repeated on the new RTL.
