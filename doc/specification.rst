@@ -624,7 +624,9 @@ A10D05 (partition) and TP1 (top).
 
 The partition is about 9,850 um2 of cells after the swap to scan flops, so
 about 17,000 um2 of core at 58% starting utilization. It is square, 140.2 x
-140.4 um. Wider shapes overloaded M2 and M4, the only horizontal layers below
+140.4 um. The line table's indexed reads of commit 74d4366 take about 4% more
+cell area (10,240 um2 at synthesis), and the partition grows to 142.7 x
+142.6 um (run F5). The top has not been floorplanned on that size yet. Wider shapes overloaded M2 and M4, the only horizontal layers below
 M5, at the line table (3:1 in run record R06), or once the clock tree and its
 hold buffers were in (1.6:1 and 1.2:1 in run record R09). The partitions stand
 in a column near the east edge, ``u_port0`` in the north to ``u_port3`` in the
