@@ -1071,6 +1071,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 150 deck, 4,010 routing rules, 996 shorts, 241 lvs shorts
      - SIGNOFF OPEN: 20 checks pass, 6 open
+   * - CI1 (record R17)
+     - 1b54134
+     - both
+     - make -j3 ci THREADS=8 in a clean checkout, empty build folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes in 1,171 s; partition global placement 12.4 minutes, mutant draw 13.0
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

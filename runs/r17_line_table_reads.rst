@@ -5,8 +5,8 @@ This record covers the cause of the partition's unconverged detailed route,
 the RTL change that followed (commit 74d4366), the partition built again from
 synthesis on it (run F5) with its sign-off (run S21) and the project's checks
 (run K12), the top's full sign-off runs on TF5's files (runs S19 and S20),
-flat timing and the scan flush on TF5's files (runs K10 and K11), and a timed
-global placement for CI (run G1).
+flat timing and the scan flush on TF5's files (runs K10 and K11), and the CI
+time (runs G1 and CI1).
 
 Where the partition's router markers were, run F3
 -------------------------------------------------
@@ -267,8 +267,8 @@ case fails as it must, with -837.8 ps.
 The scan flush of TF5's netlists with F4's partition netlist passes all 21
 chains (11,904 shift cycles at 100 MHz, 10,018 s in Icarus).
 
-Global placement time for CI, run G1
-------------------------------------
+CI time, runs G1 and CI1
+------------------------
 
 CI took 1,371 s on the last landing against its 20-minute aim. Run G1 timed
 the partition's global placement on F5's floorplan line by line (2 threads,
@@ -293,8 +293,12 @@ beside the detailed route of F5):
      - 13.5 min
 
 On F3's RTL the routability rounds took 3.6 minutes, all eleven reverted
-(run P1, record R13), and on F5's RTL they end after the first, so CI should
-gain about three minutes. No CI run had measured it when this was written.
+(run P1, record R13), and on F5's RTL they end after the first. Run CI1 was
+``make -j3 ci THREADS=8`` in a clean checkout of commit 1b54134 with an
+empty build folder, on a machine that was otherwise idle for all but its first
+few minutes. It passed in 1,171 s, without CI's package installation. The
+partition's global placement took 12.4 minutes there and the mutant draw 13.0,
+so CI stays close to its 20-minute aim.
 
 What was not run
 ----------------

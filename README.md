@@ -175,7 +175,8 @@ The square partition makes the top 0.57:1 and leaves its core 25.8% full
 (run TF5). CI took 1,371 s on the last landing, against its 20-minute
 aim. On the indexed reads the partition's global placement ends its
 routability rounds after the first, which took 3.6 minutes on the old RTL
-(runs P1 and G1), and no CI run had measured the gain when this was written.
+(runs P1 and G1), and `make -j3 ci` in a clean checkout took 1,171 s without
+the package installation (run CI1).
 Every known miss stands in `signoff/pending` with
 its figure, and `doc/design_review.rst` lists every review finding with its
 state.
