@@ -190,7 +190,12 @@ intended. The open checks:
 
 The register with the worst clock slew, ``u_send.granted_bank[2]_reg``, also
 launches the worst setup path, with its clock 172 ps late (record R16). Its
-clock net was not examined.
+leaf net, ``clknet_leaf_102_core_clk_registers_regs``, is driven by a BUFx16f
+at (139.8, 301.6) um and reaches 17 registers from y = 237.6 to 335.6 um: the
+two ``granted_bank`` registers lie 64 um south of the buffer, the others are
+version-table registers near it. The tree stage asks for clusters of at most
+50 um (``flow/cts_top.tcl``), so this leaf is twice that. Whether the
+clustering or a later move of the registers made it was not traced.
 
 Partition sign-off on F5's files, run S21
 -----------------------------------------
