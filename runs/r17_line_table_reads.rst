@@ -310,4 +310,8 @@ What was not run
 
 F5's route was not given more rounds, and its ECO stage repairs nothing
 (``ECO_LEVELS`` is empty). The top was not built again on F5's views, so
-the flat checks and the top's sign-off still read F4's partition.
+the flat checks, the top's clock check and the top's sign-off still read F4's
+partition, and flat timing was not run with F5's. S20 was not started with
+``--record``, so its record check fails. The scratch trace of the partition's
+surviving mutants (record R11) was not repeated on the new RTL. CI1 did not
+run ``.ci/run`` itself, so the package installation is not in its time.
