@@ -19,8 +19,9 @@ again on that RTL (run F5), the partition stops after the router's fourth
 round with 4,144 markers in place of 27,220 (run F3), and its extracted setup
 slack is -106.7 ps in place of -175.7 ps. Its full `signoff` run S21 still
 leaves routing, drc, lvs, slack, clocks and electrical open, with 150 deck
-violations beyond a stock block's in place of 766 (run S13). The top was rebuilt from its
-floorplan on the final partition views, with a strip of rows for the MAC port
+violations beyond a stock block's in place of 766 (run S13). The top was
+rebuilt from its floorplan on the final partition views, with a strip of rows
+for the MAC port
 buffers and a denser supply grid (run TF4, record R15), and again from global
 placement once the partition views were timed on their extracted wires, with
 decaps in its wide empty rows (run TF5, record R16), both times on the
@@ -34,11 +35,10 @@ mended.
 ## Targets and results
 
 Run names refer to `runs/index.rst` and its records. The top's figures rest
-on the RTL of commit 4b669ed. The partition's come from run F5 on that of
-commit 74d4366, which changes only the line table's reads, with the project's
-checks on its files in run K12, where the row names F5 or K12; older partition
-figures are from run F3, on the RTL of commit 4b669ed, with sign-off
-runs S10 and S13; the partition's sign-off on F5's files is run S21. The top
+on the RTL of commit 4b669ed. Partition figures from runs F5, S21 and K12 rest
+on commit 74d4366, which changes only the line table's reads. Older partition
+figures are from run F3, on the RTL of commit 4b669ed, with sign-off runs S10
+and S13. The top
 figures are from runs P3 and TP3 (placement), TF3 (final files), S11
 (sign-off without drc), TF4 and TF5 (the rebuilt top's final files), S16 (ir
 and routing on TF4's files) and S20 (the full run on TF5's files); the
