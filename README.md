@@ -21,8 +21,8 @@ slack is -106.7 ps in place of -175.7 ps. Its full `signoff` run S21 still
 leaves routing, drc, lvs, slack, clocks and electrical open, with 150 deck
 violations beyond a stock block's in place of 766 (run S13). The top was
 rebuilt from its floorplan on the final partition views, with a strip of rows
-for the MAC port
-buffers and a denser supply grid (run TF4, record R15), and again from global
+for the MAC port buffers and a denser supply grid (run TF4, record R15), and
+again from global
 placement once the partition views were timed on their extracted wires, with
 decaps in its wide empty rows (run TF5, record R16), both times on the
 partition before the RTL change (F4). It is routed one round only. The top's
