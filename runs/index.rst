@@ -1081,6 +1081,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - passes in 1,171 s; partition global placement 12.4 minutes, mutant draw 13.0
+   * - E4 (record R17)
+     - 2ea48e3
+     - txe_port
+     - ECO stage with repair on F5's route, scratch
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 614 hold buffers and 77 slew buffers in; detailed route of 6,605 changed nets stopped by DRT-1231
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

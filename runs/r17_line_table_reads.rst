@@ -5,8 +5,8 @@ This record covers the cause of the partition's unconverged detailed route,
 the RTL change that followed (commit 74d4366), the partition built again from
 synthesis on it (run F5) with its sign-off (run S21) and the project's checks
 (run K12), the top's full sign-off runs on TF5's files (runs S19 and S20),
-flat timing and the scan flush on TF5's files (runs K10 and K11), and the CI
-time (runs G1 and CI1).
+flat timing and the scan flush on TF5's files (runs K10 and K11), the CI
+time (runs G1 and CI1), and a first ECO repair of F5 (run E4).
 
 Where the partition's router markers were, run F3
 -------------------------------------------------
@@ -304,6 +304,24 @@ empty build folder, on a machine that was otherwise idle for all but its first
 few minutes. It passed in 1,171 s, without CI's package installation. The
 partition's global placement took 12.4 minutes there and the mutant draw 13.0,
 so CI stays close to its 20-minute aim.
+
+ECO repair on F5's route, run E4
+--------------------------------
+
+Run E4 ran the ECO stage with repair on F5's routed database in the separate
+build folder (``make eco-txe_port ECO_LEVELS=txe_port THREADS=8``, scratch).
+The repair inserted 77 buffers for 44 slew violations, resized 220 cells and
+cloned 2 without repairing every setup miss (RSZ-0062), and inserted 614 hold
+buffers for 583 hold endpoints. The stage then gave all 6,605 nets that it
+had changed a new guide (0 without one). Two minutes into the detailed route
+of the changes the router stopped::
+
+    [ERROR DRT-1231] Pin u_line_table.g_entry\[10\].line\[16\]_reg/SE does not have access point
+
+No figure came out. A pin among kept wires without an access point is the
+trap that run DX1 met too (record R15). Removing the wires of the nets around
+such pins and routing them again is the next step, and was not tried here.
+The committed flow keeps the stage without repair.
 
 What was not run
 ----------------
