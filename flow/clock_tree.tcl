@@ -160,7 +160,24 @@ proc bisect {sinks parts} {
     [bisect [lrange $sinks $cut end] [expr {$parts - $low_parts}]]]
 }
 
-proc split_clock_gates {clock_net group_size} {
+# Halves a group along its longer side until no group is wider or taller than the diameter.
+proc within_diameter {sinks diameter} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {[llength $sinks] < 2 || $span <= $diameter} {
+    return [list $sinks]
+  }
+  set groups {}
+  foreach half [bisect $sinks 2] {
+    lappend groups {*}[within_diameter $half $diameter]
+  }
+  return $groups
+}
+
+# The diameter is in database units.
+proc split_clock_gates {clock_net group_size {diameter inf}} {
   set block [ord::get_db_block]
   set copies 0
   foreach iterm [$clock_net getITerms] {
@@ -176,11 +193,14 @@ proc split_clock_gates {clock_net group_size} {
         lappend sinks [list {*}[center $load] $load]
       }
     }
-    set count [expr {int(ceil([llength $sinks] / double($group_size)))}]
+    set groups {}
+    foreach group [bisect $sinks [expr {int(ceil([llength $sinks] / double($group_size)))}]] {
+      lappend groups {*}[within_diameter $group $diameter]
+    }
+    set count [llength $groups]
     if {$count < 2} {
       continue
     }
-    set groups [bisect $sinks $count]
     for {set index 0} {$index < $count} {incr index} {
       set group [lindex $groups $index]
       set x 0

@@ -146,29 +146,29 @@ puts "cts: $port_buffers port buffers"
 if {$level eq "txe_port"} {
   # CLOCK GATES
   # A line-table entry's flops are spread over most of the block's width, and its gated tree then
-  # arrived up to 270 ps after the free flops.
-  set copies [split_clock_gates [[$block findBTerm core_clk] getNet] 20]
+  # arrived up to 270 ps after the free flops. A tree under each gated net put some 1,150 BUFx12
+  # on the same spots, because all entries span the same bit columns (up to 97% of a 14 um tile
+  # after the stage, run F2), and the detailed route did not converge there. So each gate is
+  # copied for every group of nearby registers and drives it directly, and the tree builder gets
+  # only the root nets. Groups of 20 spanned up to 67 um and reached 222 ps of clock slew at TT
+  # on an ICGx3 (run S21). A group of at most 12 within 20 um loads an ICGx5 with about 17 fF,
+  # which its table puts at about 30 ps at the gate.
+  set copies [split_clock_gates [[$block findBTerm core_clk] getNet] 12 [expr {20 * [$block getDbUnitsPerMicron]}]]
   puts "cts: $copies clock gate copies"
+  set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_$flop_vt]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+      incr sized
+    }
+  }
+  puts "cts: $sized clock gates as [$gate_master getName]"
 
   # The copies share their gate's enable and scan enable, which then need buffering again.
   estimate_parasitics -placement
   repair_design
 
-  # GATED NETS
-  # The groups of every line-table entry lie over the same spots, because all entries span the
-  # same bit columns. A tree under each gated net put some 1,150 BUFx12 on those spots (up to 97%
-  # of a 14 um tile after the stage, run F2), and the detailed route did not converge there. Each
-  # gated net holds at most about 20 nearby registers, so its gate is sized to drive them directly
-  # and the tree builder gets only the root nets.
-  set sized 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^ICGx1_} $master]} {
-      $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx3_} $master]]
-      incr sized
-    }
-  }
-  puts "cts: $sized clock gates sized to ICGx3"
   set root_nets {}
   foreach port {core_clk port_clk} {
     lappend root_nets [[[$block findBTerm $port] getNet] getName]
@@ -319,6 +319,13 @@ set before [tree_figures $schedule]
 # negative hold time and QN reaches it with about 17 ps at FF against 10 ps of uncertainty.
 set hold_margin [expr {$level eq "txe_port" ? 5 : 6}]
 set cells_before [llength [$block getInsts]]
+if {$level eq "txe_port"} {
+  # Scan enable reaches every flop and gate through fanout buffers that placement repair built.
+  # Their slew read 375 ps here, 427 ps at global route and 509 ps extracted, against a limit of
+  # 320 ps (run F5), so the nets are repaired again with the moved and resized loads and a margin.
+  repair_design -slew_margin 30
+  set cells_before [llength [$block getInsts]]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization 85
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 repair_timing -setup -setup_margin 5 -max_utilization 85

@@ -305,6 +305,45 @@ foreach branch $branches {
   }
 }
 
+# LEAF SPLITTING
+# The tree builder left some leaf nets wider than its cluster diameter. One BUFx16f drove 17
+# registers over 98 um, and its farthest ones saw 242 ps of clock slew at TT and launched the
+# worst setup path 172 ps late (run S20). Such a leaf is cut into parts within 50 um. Its buffer
+# moves to the first part's centre, and each other part gets a copy of it on the same input.
+set split_leaves 0
+foreach leaf [tree_leaves $registers] {
+  lassign $leaf net buffer input_net
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list {*}[center $iterm] $iterm]
+    }
+  }
+  if {[lsearch -regexp [lmap sink $sinks {[[[lindex $sink 2] getInst] getMaster] getName}] {^(BUF|ICG)}] >= 0} {
+    continue
+  }
+  set groups [within_diameter $sinks [expr {50 * $dbu}]]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set master [[$buffer getMaster] getName]
+  set index 0
+  foreach group $groups {
+    set iterms [lmap sink $group {lindex $sink 2}]
+    if {$index == 0} {
+      $buffer setLocation {*}[centroid $iterms]
+    } else {
+      set part [clock_net [$net getName]_part$index]
+      clock_buffer [$buffer getName]_part$index $master [centroid $iterms] $input_net $part
+      move_pins $iterms $part
+    }
+    incr index
+  }
+  incr split_leaves
+}
+estimate_parasitics -placement
+puts "cts: $split_leaves leaf nets split within 50 um"
+
 # REGISTER LEAVES
 # On the strip west of the partition column (190 x 590 um) the tree builder stops at four levels
 # and wires each last branch point straight to up to 20 leaf buffers over 100 to 200 um. The

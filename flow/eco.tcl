@@ -172,11 +172,47 @@ if {$level in $::env(ECO_LEVELS)} {
   puts "eco: $unguided of $rerouted rerouted nets without a guide"
 
   # DETAILED ROUTE OF THE CHANGES
-  detailed_route \
-    -output_drc $reports/6_3_eco_drc.rpt \
-    -or_seed 1 \
-    -droute_end_iter $::env(ECO_ROUTE_ROUNDS) \
-    -verbose 1
+  # The router can stop with DRT-1231 on a pin of a net that the repair did not touch, because
+  # that pin has no access point beside the kept wires (run E4). The wires of every net on that
+  # pin's cell are then removed as well, and the route starts again on their guides.
+  set log $reports/6_3_eco_route.log
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+      tee -file $log {
+        detailed_route \
+          -output_drc $reports/6_3_eco_drc.rpt \
+          -or_seed 1 \
+          -droute_end_iter $::env(ECO_ROUTE_ROUNDS) \
+          -verbose 1
+      }
+    } message]
+    if {!$failed} {
+      break
+    }
+    set source [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $source]]
+    close $source
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 4} {
+      error "eco: detailed route failed on attempt $attempt: $message"
+    }
+    foreach {line pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          puts "eco: wires of [$net getName] removed for $pin"
+        }
+      }
+    }
+  }
 
   # TIMING AFTER THE ECO
   extract $build/6_3_eco.spef

@@ -49,26 +49,27 @@ CELL_GDS_FILES = $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(cal
 SC_LEF_FILES = $(foreach vt,$(PNR_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
 # ROUTING
-# The partition's detailed route does not converge within the router's 64 rounds (run record
-# Partition routing), so the router stops after round ROUTE_ROUNDS_LEVEL, counted from 0, clean or not,
-# and the later stages run on what it leaves. The ECO stage's route of its changes stops after
-# round ECO_ROUTE_ROUNDS. Every violation left is reported by the stage and listed.
-# The top's later rounds took about 80 minutes each at 6 threads (run TD3), against 40 for its
-# first, so the top stops after round 0 until its markers are known by kind and place.
-ROUTE_ROUNDS_txe_port = 3
+# The router stops after round ROUTE_ROUNDS_LEVEL, counted from 0, clean or not, and the later
+# stages run on what it leaves. Every violation left is reported by the stage and listed. With the
+# line table's one-hot reads the partition's route did not converge within the router's 64 rounds
+# (run record Partition routing). With indexed reads it left 4,144 markers after round 3, falling
+# by three quarters in that round (run F5), so it gets more rounds. The top's later rounds took
+# about 80 minutes each at 6 threads (run TD3), against 40 for its first, so the top stops after
+# round 0 until its markers are known by kind and place.
+ROUTE_ROUNDS_txe_port = 15
 ROUTE_ROUNDS_carbon_txe = 0
-ECO_ROUTE_ROUNDS = 0
 
 # ECO
-# Levels whose ECO stage repairs slew, setup and hold on extracted parasitics. On the partition's
-# dirty route the stage's incremental global route gave new guides to only 11,332 of the 26,937
-# nets whose wires it had removed, and its detailed route then left 3,248 nets open and crashed
-# (run record First full pass to GDS). With a full global route ahead of the repair, every changed
-# net of the top got a guide, but the detailed route of the changes among the kept wires still grew
-# to 272,668 markers in a tenth of round 0 and 29.7 GB (run TE1, record Rebuild and the top's
-# sign-off). Until that is mended no level is repaired, and the stage only extracts the routed
-# database and reports its timing.
-ECO_LEVELS =
+# Levels whose ECO stage repairs slew, setup and hold on extracted parasitics, and the round after
+# which the route of the changes stops. On the partition's dirty route the stage's incremental
+# global route gave new guides to only 11,332 of the 26,937 nets whose wires it had removed, and
+# its detailed route then left 3,248 nets open and crashed (run record First full pass to GDS).
+# With a full global route ahead of the repair, every changed net got a guide, on the top and on
+# the partition's nearly clean route (run E4). The top's detailed route of the changes among its
+# dirty wires grew to 272,668 markers in a tenth of round 0 and 29.7 GB (run TE1, record Rebuild
+# and the top's sign-off), so the top is not repaired until its own route is clean.
+ECO_LEVELS = txe_port
+ECO_ROUTE_ROUNDS = 10
 
 # STAGE ENVIRONMENT
 SYNTH_SETTINGS = SYNTH_VT SYNTH_VT_WEIGHT SYNTH_DELAY_PS SYNTH_DRIVER_CELL SYNTH_LOAD_FF SYNTH_SLVT_MAX_PERCENT DONT_USE_CELLS
