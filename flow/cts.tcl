@@ -165,9 +165,12 @@ if {$level eq "txe_port"} {
   }
   puts "cts: $sized clock gates as [$gate_master getName]"
 
-  # The copies share their gate's enable and scan enable, which then need buffering again.
+  # The copies share their gate's enable and scan enable, which then need buffering again. Two
+  # copies can start on one spot, and the tree builder then drops one of the two clock pins
+  # (CTS-0179), so they are legalised ahead of the tree.
   estimate_parasitics -placement
   repair_design
+  detailed_placement
 
   set root_nets {}
   foreach port {core_clk port_clk} {
@@ -186,6 +189,14 @@ if {$level eq "txe_port"} {
     -dont_use_dummy_load \
     -repair_clock_nets
   set_propagated_clock [all_clocks]
+  foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        error "cts: the tree builder left [$inst getName] off the tree"
+      }
+    }
+  }
   estimate_parasitics -placement
 } else {
   source $flow/cts_top.tcl
