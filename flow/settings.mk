@@ -67,9 +67,11 @@ ROUTE_ROUNDS_carbon_txe = 0
 # With a full global route ahead of the repair, every changed net got a guide, on the top and on
 # the partition's nearly clean route (run E4). The top's detailed route of the changes among its
 # dirty wires grew to 272,668 markers in a tenth of round 0 and 29.7 GB (run TE1, record Rebuild
-# and the top's sign-off), so the top is not repaired until its own route is clean.
-ECO_LEVELS = txe_port
-ECO_ROUTE_ROUNDS = 10
+# and the top's sign-off). The partition's later router rounds took 10 to 12 minutes each at
+# about 350 markers (run F6). Until a repair has routed clean on a level, no level is repaired,
+# and the stage only extracts the routed database and reports its timing.
+ECO_LEVELS =
+ECO_ROUTE_ROUNDS = 3
 
 # STAGE ENVIRONMENT
 SYNTH_SETTINGS = SYNTH_VT SYNTH_VT_WEIGHT SYNTH_DELAY_PS SYNTH_DRIVER_CELL SYNTH_LOAD_FF SYNTH_SLVT_MAX_PERCENT DONT_USE_CELLS
