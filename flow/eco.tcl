@@ -178,13 +178,11 @@ if {$level in $::env(ECO_LEVELS)} {
   set log $reports/6_3_eco_route.log
   for {set attempt 1} {1} {incr attempt} {
     set failed [catch {
-      tee -file $log {
-        detailed_route \
-          -output_drc $reports/6_3_eco_drc.rpt \
-          -or_seed 1 \
-          -droute_end_iter $::env(ECO_ROUTE_ROUNDS) \
-          -verbose 1
-      }
+      tee -file $log [list detailed_route \
+        -output_drc $reports/6_3_eco_drc.rpt \
+        -or_seed 1 \
+        -droute_end_iter $::env(ECO_ROUTE_ROUNDS) \
+        -verbose 1]
     } message]
     if {!$failed} {
       break
