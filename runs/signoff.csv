@@ -1,4 +1,40 @@
 name,figure,value
+carbon_txe,bench_cycles,14353
+carbon_txe,bench_fill_burst_cycles,36
+carbon_txe,bench_fill_rate_pct,100
+carbon_txe,bench_fill_to_mac_margin_ps,560
+carbon_txe,bench_long_frames_port0_rate_pct,81
+carbon_txe,bench_long_frames_port1_rate_pct,81
+carbon_txe,bench_long_frames_port2_rate_pct,81
+carbon_txe,bench_long_frames_port3_rate_pct,83
+carbon_txe,bench_port0_rate_pct,100
+carbon_txe,bench_port1_rate_pct,98
+carbon_txe,bench_port2_rate_pct,100
+carbon_txe,bench_port3_rate_pct,100
+carbon_txe,bench_port_rate_pct,98
+carbon_txe,bench_port_reset_port0_rate_pct,100
+carbon_txe,bench_port_reset_port1_rate_pct,100
+carbon_txe,bench_port_reset_port2_rate_pct,100
+carbon_txe,bench_port_reset_port3_rate_pct,100
+carbon_txe,bench_recall_stall_ns,706
+carbon_txe,bench_reset_window_port1_rate_pct,100
+carbon_txe,bench_reset_window_port2_rate_pct,100
+carbon_txe,bench_reset_window_port3_rate_pct,100
+carbon_txe,bench_snoop_rate_pct,100
+carbon_txe,bench_vtab_load_pct,32
+carbon_txe,cell_area_um2,7197.77
+carbon_txe,core_area_um2,199755
+carbon_txe,die_area_um2,202500
+carbon_txe,excepted_endpoints,836
+carbon_txe,exceptions,14
+carbon_txe,hold_slack_ns,-0.102452
+carbon_txe,max_delays_ns,1
+carbon_txe,period_ns,1
+carbon_txe,power_mw,256.719
+carbon_txe,setup_slack_ns,-0.201404
+carbon_txe,synth_cells,41160
+carbon_txe,timed_endpoints,36498
+carbon_txe,wire_length_um,1.45574e+06
 txe_port,bench_cycles,14353
 txe_port,bench_fill_burst_cycles,36
 txe_port,bench_fill_rate_pct,100
@@ -22,16 +58,16 @@ txe_port,bench_reset_window_port2_rate_pct,100
 txe_port,bench_reset_window_port3_rate_pct,100
 txe_port,bench_snoop_rate_pct,100
 txe_port,bench_vtab_load_pct,32
-txe_port,cell_area_um2,12500.5
+txe_port,cell_area_um2,13360.7
 txe_port,core_area_um2,19879.1
 txe_port,die_area_um2,20338.8
 txe_port,excepted_endpoints,734
 txe_port,exceptions,16
-txe_port,hold_slack_ns,-0.030022
+txe_port,hold_slack_ns,-0.006109
 txe_port,max_delays_ns,1.5
 txe_port,period_ns,1
-txe_port,power_mw,17.8873
-txe_port,setup_slack_ns,-0.106663
+txe_port,power_mw,25.7766
+txe_port,setup_slack_ns,-0.120347
 txe_port,synth_cells,69642
-txe_port,timed_endpoints,72640
-txe_port,wire_length_um,637626
+txe_port,timed_endpoints,76964
+txe_port,wire_length_um,675061
