@@ -18,11 +18,14 @@ Partition
 Every line-table entry, announce-queue entry and FIFO word has its own clock
 gate, and synthesis spreads an entry's registers over most of the partition's
 width. A gated tree below one gate then arrived up to 270 ps after the free
-flops. Before the tree is built, each gate whose registers number more than 20
-is therefore copied, one copy for each group of up to 20 registers sorted by
-position, and each copy is placed at its group's centre. The copies share the
-enable and test enable of the gate they come from. The partition's 161 gates
-become 669.
+flops. Before the tree is built, each gate is therefore copied, one copy for
+each group of at most 12 registers within 20 um, and each copy is placed at
+its group's centre and drives it without a tree. The copies share the enable
+and test enable of the gate they come from. Every gate is an ``ICGx5`` in the
+flops' flavour, which drives such a group at about 30 ps of slew. The
+partition's 161 gates become 2,831. Groups of 20 registers cut by count alone
+spanned up to 67 um, and their ``ICGx3`` gates gave 222 ps of clock slew at
+TT (run S21, record R18).
 
 Both clocks then get the stock tree, with sink clusters of up to 24 registers
 within 40 um. The tree builder treats the gates as sinks with a latency of

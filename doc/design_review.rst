@@ -195,11 +195,14 @@ section Models.
      - A line-table entry's gated registers spread over most of the partition,
        and one gate's tree arrived up to 270 ps after the free registers
      - Change
-     - Each clock gate with more than 20 registers is copied, one copy a
-       group of up to 20 registers, at the group's centre (161 gates become
-       669). The groups are cut by bisection across their longer side, since
-       strips cut by x alone ran the height of the partition (record R09)
-     - ``scripts/clock_check.py`` on the partition, runs C4 and A10D05
+     - Each clock gate is copied, one copy a group of at most 12 registers
+       within 20 um, at the group's centre, and sized to ``ICGx5`` (161 gates
+       become 2,831). The groups are cut by bisection across their longer
+       side, since strips cut by x alone ran the height of the partition
+       (record R09). Groups of 20 cut by count alone spanned up to 67 um
+       (record R18)
+     - ``scripts/clock_check.py`` on the partition, runs C4, A10D05 and K14
+       (89.7 ps of skew at SS, within the limit)
    * - A10
      - At the 58% start the partition is 66.8% full once the clock tree and
        its 9,790 hold buffers are in, on four signal layers (M2 to M5). Its

@@ -1091,11 +1091,71 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - 614 hold buffers and 77 slew buffers in; detailed route of 6,605 changed nets stopped by DRT-1231
+   * - F6 (record R18)
+     - e1ba8ba, RTL 74d4366
+     - txe_port
+     - clock stage to GDS and views: gates for at most 12 registers within 20 um, scan enable repaired after the tree, router to round 15, separate build folder
+     - -120.3
+     - 
+     - +10.6 at SS, -6.1 at FF
+     - 0
+     - 72,722 after round 0, 7,097 after round 3, 181 after round 15
+     - 13,361; 5,104 hold buffers; 2,831 clock gates
+   * - E5 (record R18)
+     - a7cf429
+     - txe_port
+     - ECO stage with repair on F6's route, separate build folder, ECO_ROUTE_ROUNDS 3
+     - 
+     - 
+     - 
+     - 
+     - 18,736 markers at 70% of round 0
+     - 4,123 changed nets, all guided; ended by the out-of-memory killer at 17.2 GB beside S23
+   * - TF6 (record R18)
+     - 295cde2
+     - carbon_txe
+     - synthesis to GDS and views on F5's views, leaf nets cut within 50 um
+     - -201.4
+     - 
+     - -90.4 at SS, -92.0 at FF
+     - 0
+     - 16,271 after round 0
+     - 7,198; 5,587 hold buffers; 337.2 x 600.5 um
+   * - S22 (record R18)
+     - b91c69b
+     - carbon_txe
+     - full sign-off on TF6's files, -j 6, --record
+     - -201.4
+     - 
+     - -100.9 at SS, -102.5 at FF
+     - 
+     - 1,016 deck, 12,289 routing rules, 1,444 shorts, 718 lvs shorts
+     - SIGNOFF FAIL: 20 checks pass, record fails on its stale pending row, 9 open
+   * - S23 (record R18)
+     - e1ba8ba
+     - txe_port
+     - full sign-off on F6's files, -j 6, --record
+     - -120.4
+     - 
+     - -6.1 at FF
+     - 
+     - 2 deck, 181 routing rules, 41 shorts, 24 lvs shorts
+     - SIGNOFF FAIL: 20 checks pass, clocks fails only on its stale pending row, 5 open
+   * - K14 (record R18)
+     - e1ba8ba
+     - txe_port
+     - utilization, cell mix, clock check and scan flush on F6's files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - utilization 58.0% / 67.2%, SLVT 0.0%, hold buffers 2.78%, core_clk 371.5 ps and 89.7 ps at SS (pass); the scan flush of F6's netlist had not ended at the landing
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). The records in this folder are numbered R01 to R17, and
+in the partition). The records in this folder are numbered R01 to R18, and
 each title names its subject.

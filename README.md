@@ -9,75 +9,67 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe final GDS after detailed routing, run TF5 (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
+![carbon_txe final GDS after detailed routing, run TF6 (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
 
 The design is not signed off. Both levels reach GDS and their hand-off views,
 and neither route is clean. The partition's line table reads by index since
 commit 74d4366, because the one-hot select wires of its reads crossed every
-field of the table and carried 36% of the router markers (record R17). Built
-again on that RTL (run F5), the partition stops after the router's fourth
-round with 4,144 markers in place of 27,220 (run F3), and its extracted setup
-slack is -106.7 ps in place of -175.7 ps. Its full `signoff` run S21 still
-leaves routing, drc, lvs, slack, clocks and electrical open, with 150 deck
-violations beyond a stock block's in place of 766 (run S13). The top was
-rebuilt from its floorplan on the final partition views, with a strip of rows
-for the MAC port buffers and a denser supply grid (run TF4, record R15), and
-again from global
-placement once the partition views were timed on their extracted wires, with
-decaps in its wide empty rows (run TF5, record R16), both times on the
-partition before the RTL change (F4). It is routed one round only. The top's
-first full `signoff` run to reach its verdict (S20, on TF5's files) gives
-SIGNOFF FAIL with 20 checks passing. What the sign-off runs leave open is
-listed in `signoff/pending`.
-The ECO stage repairs nothing until its detailed route of the changes is
-mended.
+field of the table and carried 36% of the router markers (record R17). The
+partition was then built again from its clock stage with a clock gate for
+every 12 registers within 20 um, a second scan enable repair and fifteen
+router rounds (run F6, record R18). Its route ends with 181 router markers,
+and its full `signoff` run S23 passes the clocks check for the first time and
+leaves routing, drc, lvs, slack and electrical open. The top was built again
+on the indexed-read partition's views (run TF6) and routed one round only.
+Its full `signoff` run S22 leaves routing, ir, drc, lvs, slack, clocks,
+electrical, levels and goals open, and its record check failed only on a
+pending row that the run made stale. What the sign-off runs leave open is
+listed in `signoff/pending`. The ECO stage repairs nothing until its detailed
+route of the changes is shown to finish (run E5 was ended by the
+out-of-memory killer).
 
 ## Targets and results
 
-Run names refer to `runs/index.rst` and its records. The top's figures rest
-on the RTL of commit 4b669ed. Partition figures from runs F5, S21 and K12 rest
-on commit 74d4366, which changes only the line table's reads. Older partition
-figures are from run F3, on the RTL of commit 4b669ed, with sign-off runs S10
-and S13. The top
-figures are from runs P3 and TP3 (placement), TF3 (final files), S11
-(sign-off without drc), TF4 and TF5 (the rebuilt top's final files), S16 (ir
-and routing on TF4's files) and S20 (the full run on TF5's files); the
-project's checks on the final files
-are run K3, with K4 and K7 for the top's scan flush, K6 for flat timing on
-TF4's files, K8 for the clock check on TF5, K10 and K11 for flat timing and
-the scan flush on TF5's files, and TF5's own utilization and cell
-mix; bench figures are from runs B4 to B6 and M2. Sign-off figures rest
-on routes that still hold 4,144 (partition, F5), 27,220 (partition, F3) and
-14,378 to 16,263 (top) router markers.
+Run names refer to `runs/index.rst` and its records. Partition figures from
+runs F6, S23 and K14 rest on the RTL of commit 74d4366 and the flow of commit
+e1ba8ba; older partition figures are from F5, S21 and K12 on the same RTL.
+The top's figures rest on the RTL of commit 4b669ed (its own units are
+unchanged since). Top figures are from runs P3 and TP3 (placement), TF6 (the
+final files on F5's partition views) and S22 (its full sign-off run), with
+TF5, S20, K8, K10 and K11 for the checks that were not run again on TF6's
+files (flat clock check, flat timing and the scan flush on TF5's files with
+F4's partition). Bench figures are from runs B4 to B6 and M2. Sign-off figures
+rest on routes that still hold 181 (partition, F6) and 16,271 (top, TF6)
+router markers.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition +12.0 ps after its tree (placement parasitics), -106.7 ps extracted on its route without repair, the same in sign-off (-175.7 ps on F3's route); top -164.5 ps on its one-round route without repair in sign-off; flat across both levels -175.7 ps on TF5's files with F4's partition | F5, S21, S18, K10 |
+| core_clk setup at SS | 1.0 GHz | partition -33.5 ps at global route, -120.3 ps extracted on its route without repair, the same in sign-off (-106.7 ps on F5's route); top -201.4 ps on its one-round route without repair in sign-off (-164.5 ps on TF5's); flat across both levels -175.7 ps on TF5's files with F4's partition | F6, S23, S22, K10 |
 | port clock setup at SS | 781.25 MHz | +115.4 ps partition after its tree, +194.9 ps flat on TF5's files with F4's partition | F5, K10 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition -3.3 ps FF (13 endpoints) after its tree, -30.0 SS and -22.1 FF extracted on its route without repair (-99.2 and -94.2 on F3's); top -31.2 SS, -49.6 TT, -71.5 FF on its route without repair in sign-off; flat -107.3 SS, -94.2 FF on TF5's files with F4's partition | F5, S21, S18, K10 |
+| hold at SS and FF | closed | partition +10.6 ps SS and -6.1 ps FF (27 endpoints) extracted on its route without repair (-30.0 and -22.1 on F5's); top -100.9 SS, -93.4 TT, -102.5 FF on its route without repair in sign-off; flat -107.3 SS, -94.2 FF on TF5's files with F4's partition | F6, S23, S22, K10 |
 | fill rate | one fill a core cycle | 100% | workload, B4 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B4 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | partition 0.1% of 79,051 cells, top 1.6% of 55,644, on the final files (scripts/cell_mix.py) | K12, TF5 |
-| hold buffers | under 10% of cell area | partition 7,449 buffers, 4.34%; top 5,246, 5.40%, on the final files (scripts/cell_mix.py) | K12, TF5 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 62.9% on its route, which is not clean (scripts/utilization.py); top 25.8%, final 27.1%, on the square partition (open) | K12, TF5 |
-| outline | about 1.25:1 | top 334.8 x 591.8 um, 0.57:1, on F4's 140.2 x 140.4 um partition (open); partition 142.7 x 142.6 um | TF4, F5 |
+| SLVT share | at most 35% | partition 0.0% of 80,038 cells, top 2.5% of 56,308, on the final files (scripts/cell_mix.py) | K14, TF6 |
+| hold buffers | under 10% of cell area | partition 5,104 buffers, 2.78%; top 5,587, 5.66%, on the final files (scripts/cell_mix.py) | K14, TF6 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 67.2% on its route, which is not clean (scripts/utilization.py); top 25.4%, final 26.8%, on the square partition (open) | K14, TF6 |
+| outline | about 1.25:1 | top 337.2 x 600.5 um, 0.56:1, on F5's 142.7 x 142.6 um partition (open) | TF6 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | partition 0.13% in sign-off's ir check on F5's files; top 2.13% on VDD at the core_clk trunk tap and 1.79% on VSS on TF5's final files, with the kit's macro power (open) | S21, S20 |
-| core_clk insertion and skew | 590 ps, 100 ps | partition alone 403.1 ps and 117.5 ps at SS after its tree, 459.6 / 251.5 ps and 145.3 / 77.9 ps at SS / FF on its final files (517.0 / 325.6 ps and 207.8 / 153.4 ps on F3's); top flat on TF5's final files 733.1 / 508.7 ps and 211.1 / 157.4 ps, the skew mostly the partition's own (open) | F5, K12, K8 |
-| port clock insertion and skew | 350 ps, 80 ps | partition alone 113.2 ps and 16.3 ps at SS on the final files; within the limits flat | K12, K8 |
+| static IR drop | 2% top, 1% partition | partition 0.16% on VDD and on VSS in sign-off's ir check on F6's files; top 2.78% on VDD at the core_clk tap and 2.02% on VSS on TF6's final files, with the kit's macro power (open) | S23, S22 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 371.5 / 220.9 ps and 89.7 / 65.0 ps at SS / FF on its final files (145.3 ps of skew at SS on F5's); top flat on TF5's final files 733.1 / 508.7 ps and 211.1 / 157.4 ps, the skew mostly the partition's own then (open, not measured on TF6's) | K14, K8 |
+| port clock insertion and skew | 350 ps, 80 ps | partition alone 112.9 ps and 16.0 ps at SS on the final files; within the limits flat on TF5's | K14, K8 |
 | scheduled offsets | within 15 ps at SS and FF | 429 misses of a sink at one corner on TF5's final files, payload macros from -46.2 to +67.2 ps against -28 ps at SS (open) | K8 |
 | scan chains | every chain flushed | 4 partition chains pass on F5's netlist; all 21 top chains pass on TF3's, TF4's and TF5's netlists (10,018 s in Icarus on TF5's) | K12, K4, K7, K11 |
-| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S20, S21 |
-| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S20, S21 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S22, S23 |
+| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S22, S23 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the indexed reads; the bad case fails | K12 |
 | cells | about 24,000 a partition, 19,000 top | 69,642 a partition, 41,160 top at synthesis | F5, P2 |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches at the top, 99.4% in the partition | S20, S21 |
-| mutants | 26 of 30 and 14 of 20 | top's draw 28 of 30, 19 of 20; partition's draw on the indexed reads 27 of 30, 19 of 20 with one more proved equivalent | S20, S21 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches at the top, 99.4% in the partition | S22, S23 |
+| mutants | 26 of 30 and 14 of 20 | top's draw 28 of 30, 19 of 20; partition's draw on the indexed reads 27 of 30, 19 of 20 with one more proved equivalent | S22, S23 |
 
 ## Build and test
 
@@ -129,16 +121,20 @@ reason from a report, a review or a failing test. Only `SIGNOFF PASS` counts
 as signed off, and the design is not signed off.
 
 The partition is the blocking item. At the specification's 58% start it is
-62.9% full once its clock stage, port buffers and 7,449 hold buffers are in,
-on four signal layers, and its detailed route is not clean. On the one-hot
-reads it stopped with 27,220 router markers after four rounds (run F3, record
-R14), and 36% of F3's markers lay on the 1,350 nets of the read selects. On
-the indexed reads it stops with 4,144 (run F5, record R17). The flow stops
-the router after that round (`ROUTE_ROUNDS_LEVEL` in `flow/settings.mk`), and
-fill, GDS, the views and sign-off run on that route. Later rounds were not
-tried on F5. The top has not been built on F5's views yet. The direct-drive
-gates cost clock-pin slew (442 ps at TT against the kit's 60 ps on F3's files
-in S10) and 117.5 ps of partition skew after F5's tree.
+67.2% full once its clock stage, port buffers, 2,831 clock gates and 5,104
+hold buffers are in, on four signal layers, and its detailed route is not
+clean. On the one-hot reads it stopped with 27,220 router markers after four
+rounds (run F3, record R14), and 36% of F3's markers lay on the 1,350 nets of
+the read selects. On the indexed reads it stopped with 4,144 after round 3
+(run F5, record R17), and with fifteen rounds it ends with 181 (run F6, record
+R18), the last rounds taking 10 to 17 minutes each. The flow stops the router
+after round `ROUTE_ROUNDS_LEVEL` (`flow/settings.mk`), and fill, GDS, the
+views and sign-off run on that route. Gates that drove groups of 20 registers
+over up to 67 um gave 222 ps of clock-pin slew at TT (run S21). Groups of at
+most 12 within 20 um and larger gates pass sign-off's clocks check (run S23)
+and bring the partition's skew to 89.7 ps at SS (run K14). They also raise the
+partition's workload power from 17.89 to 25.78 mW, 14.20 mW of it clock power
+(runs S21 and S23), which was not examined further.
 
 Until commit 755fe06 the ECO stage wrote the database that it had extracted,
 and extraction drops the router's patches, so both levels' final files carried
@@ -163,8 +159,12 @@ check, so the top's sign-off needs the machine nearly to itself.
 The ECO stage broke the partition's route in run E3 (its incremental global
 route rerouted 11,332 of 26,937 changed nets, and the detailed route crashed).
 A full global route ahead of the repair now gives every changed net a guide,
-but the detailed route of the changes among the kept wires still fails (run
-TE1, record R12), so no level is repaired for now (`ECO_LEVELS`). Until commit
+but the detailed route of the changes among the kept wires still fails: on
+the top's dirty route it grew past 272,668 markers (run TE1, record R12), on
+F5's route it stopped with DRT-1231 (run E4), which the stage now answers by
+removing the wires around the pin and routing again, and on F6's route it was
+ended by the out-of-memory killer in its first round beside a sign-off run
+(run E5, record R18). So no level is repaired for now (`ECO_LEVELS`). Until commit
 a903947 the timing views of both levels were written without wire parasitics,
 so the partition's view gave core_clk 151 to 199 ps of clock tree path against
 242 to 450 ps on its wires, and the top balanced its registers to that. On the
