@@ -1150,7 +1150,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - 
-     - utilization 58.0% / 67.2%, SLVT 0.0%, hold buffers 2.78%, core_clk 371.5 ps and 89.7 ps at SS (pass); the scan flush of F6's netlist had not ended at the landing
+     - utilization 58.0% / 67.2%, SLVT 0.0%, hold buffers 2.78%, core_clk 371.5 ps and 89.7 ps at SS (pass); 4 chains flushed (3,867 s)
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

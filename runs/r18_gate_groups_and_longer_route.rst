@@ -342,8 +342,14 @@ at 2.78% of 13,361 um2. ``scripts/clock_check.py`` passes for the first time:
    port_clk    FF          68.3  350.0    15.1   80.0    178
    clock_check: PASS
 
-The scan flush of F6's four chains (``scripts/scan_flush.py``) had not ended
-at the landing, slowed by the runs beside it.
+``scripts/scan_flush.py`` flushed all four chains of F6's netlist at 100 MHz
+(11,738 shift cycles in 3,867 s, slowed by the runs beside it):
+
+.. code-block:: text
+
+   scan_flush: chain  0 core_clk   5836 flops: 5902 bits and every flop as expected
+   scan_flush: chain  3 port_clk    174 flops: 11564 bits and every flop as expected
+   scan_flush: PASS txe_port, 4 chains
 
 What was not run
 ----------------

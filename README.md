@@ -63,7 +63,7 @@ router markers.
 | core_clk insertion and skew | 590 ps, 100 ps | partition alone 371.5 / 220.9 ps and 89.7 / 65.0 ps at SS / FF on its final files (145.3 ps of skew at SS on F5's); top flat on TF5's final files 733.1 / 508.7 ps and 211.1 / 157.4 ps, the skew mostly the partition's own then (open, not measured on TF6's) | K14, K8 |
 | port clock insertion and skew | 350 ps, 80 ps | partition alone 112.9 ps and 16.0 ps at SS on the final files; within the limits flat on TF5's | K14, K8 |
 | scheduled offsets | within 15 ps at SS and FF | 429 misses of a sink at one corner on TF5's final files, payload macros from -46.2 to +67.2 ps against -28 ps at SS (open) | K8 |
-| scan chains | every chain flushed | 4 partition chains pass on F5's netlist; all 21 top chains pass on TF3's, TF4's and TF5's netlists (10,018 s in Icarus on TF5's) | K12, K4, K7, K11 |
+| scan chains | every chain flushed | 4 partition chains pass on F6's netlist; all 21 top chains pass on TF3's, TF4's and TF5's netlists (10,018 s in Icarus on TF5's) | K14, K4, K7, K11 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S22, S23 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S22, S23 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the indexed reads; the bad case fails | K12 |
