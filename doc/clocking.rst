@@ -71,6 +71,16 @@ a branch, within 20 ps of the register mean. A gate copy that still lands more
 than 15 ps early gets ``BUFx4`` pads in front of its clock pin, one per 20 ps
 at SS, because no later net lies within its reach.
 
+The tree builder also leaves nets wider than its cluster diameter, at every
+level. Every leaf net, and every net with more than 8 loads just above the
+leaves, is therefore cut into parts within 50 um, leaves first. Its buffer
+moves to the first part's centre, and each other part gets a copy of the
+buffer on the same input. When the leaves alone were cut, their copies joined
+the level above, and one net there came to drive 28 loads over 92 x 117 um.
+Cut further up, the copies of a level-1 buffer hung on long wires from the
+root, so the levels above keep the tree builder's nets. No branch joins a net
+later where it would make more than 8 loads spread over more than 50 um.
+
 Branches
 ~~~~~~~~
 
@@ -100,7 +110,9 @@ register tree, whose nearest nets there arrive too late for an early sink. The
 two clock pins of each facing pair of payload macros share a channel, and each
 of the four channels gets a feeder: a chain of ``BUFx16f`` that starts beside
 the tap and has one buffer every 80 um up to a point between the two pins'
-buffers. Its nets count as tree nets for the placement below.
+buffers. A feeder stage that falls inside a macro moves out by the macro's
+nearest edge, since the trunk's rule of moving east took one stage 66 um off
+its line. Its nets count as tree nets for the placement below.
 
 A branch input adds about 2 fF to a tree net, against 25 fF for an SRAM clock
 pin, so a branch can be moved between tree nets without upsetting the others.

@@ -128,7 +128,10 @@ set partition_pins [lsort -command {apply {{a b} {
 # From the west pin along the spine to the partition column, then split north and south to one
 # buffer between each pair of partitions, so that every partition sees the same stages and wire.
 # A stage covers up to 110 um, where the wire's delay about equals a buffer's.
-proc clear_of_macros {point} {
+# A point inside a macro moves out by its east edge, or for a feeder by the nearest edge inside
+# the core. Moved east, one feeder stage in the payload row went 66 um off its line and its net
+# took 288 um of guides, and the payload branch buffer behind it took 148 ps at FF (run TF7).
+proc clear_of_macros {point {side east}} {
   lassign $point x y
   set margin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set moved 1
@@ -138,7 +141,21 @@ proc clear_of_macros {point} {
       set box [$inst getBBox]
       if {[[$inst getMaster] isBlock] && $x > [$box xMin] - $margin && $x < [$box xMax] + $margin
           && $y > [$box yMin] && $y < [$box yMax]} {
-        set x [expr {[$box xMax] + $margin}]
+        set exits [dict create \
+          east [list [expr {[$box xMax] + $margin}] $y] west [list [expr {[$box xMin] - $margin}] $y] \
+          north [list $x [expr {[$box yMax] + $margin}]] south [list $x [expr {[$box yMin] - $margin}]]]
+        if {$side eq "nearest"} {
+          set core [[ord::get_db_block] getCoreArea]
+          set inside {}
+          dict for {name exit} $exits {
+            lassign $exit exit_x exit_y
+            if {$exit_x > [$core xMin] && $exit_x < [$core xMax] && $exit_y > [$core yMin] && $exit_y < [$core yMax]} {
+              lappend inside [list $name [distance $exit [list $x $y]]]
+            }
+          }
+          set side [lindex [lsort -real -index 1 $inside] 0 0]
+        }
+        lassign [dict get $exits $side] x y
         set moved 1
       }
     }
@@ -305,27 +322,54 @@ foreach branch $branches {
   }
 }
 
-# LEAF SPLITTING
-# The tree builder left some leaf nets wider than its cluster diameter. One BUFx16f drove 17
-# registers over 98 um, and its farthest ones saw 242 ps of clock slew at TT and launched the
-# worst setup path 172 ps late (run S20). Such a leaf is cut into parts within 50 um. Its buffer
-# moves to the first part's centre, and each other part gets a copy of it on the same input.
-set split_leaves 0
-foreach leaf [tree_leaves $registers] {
-  lassign $leaf net buffer input_net
+# WIDE NETS
+# The tree builder left nets wider than its cluster diameter at every level. One leaf BUFx16f
+# drove 17 registers over 98 um, and its farthest ones saw 242 ps of clock slew at TT and launched
+# the worst setup path 172 ps late (run S20). With only the leaves cut, their copies joined the
+# level above, where one net came to drive 28 loads over 92 x 117 um (run TF6). Every leaf net,
+# and every net with more than 8 loads just above the leaves, is therefore cut into parts within
+# 50 um, leaves first. Its buffer moves to the first part's centre, and each other part gets a
+# copy of it on the same input. Cut further up, the copies of a level-1 buffer hung on long wires
+# from the root, and one of them took 135 ps at SS (run TF8), so the levels above keep their nets.
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set split_nets 0
+foreach net [lreverse [tree_nets $registers]] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]] || [string match core_clk_* [$buffer getName]]} {
+    continue
+  }
   set sinks {}
+  set above_leaves 1
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend sinks [list {*}[center $iterm] $iterm]
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match core_clk_* [$inst getName]]
+          || ![leaf_net [[buffer_pin $inst OUTPUT] getNet]]} {
+        set above_leaves 0
+      }
     }
   }
-  if {[lsearch -regexp [lmap sink $sinks {[[[lindex $sink 2] getInst] getMaster] getName}] {^(BUF|ICG)}] >= 0} {
+  if {![leaf_net $net] && !($above_leaves && [llength $sinks] > 8)} {
     continue
   }
   set groups [within_diameter $sinks [expr {50 * $dbu}]]
   if {[llength $groups] < 2} {
     continue
   }
+  set input_net [[buffer_pin $buffer INPUT] getNet]
   set master [[$buffer getMaster] getName]
   set index 0
   foreach group $groups {
@@ -339,10 +383,10 @@ foreach leaf [tree_leaves $registers] {
     }
     incr index
   }
-  incr split_leaves
+  incr split_nets
 }
 estimate_parasitics -placement
-puts "cts: $split_leaves leaf nets split within 50 um"
+puts "cts: $split_nets tree nets split within 50 um"
 
 # REGISTER LEAVES
 # On the strip west of the partition column (190 x 590 um) the tree builder stops at four levels
@@ -385,7 +429,7 @@ proc build_feeder {name end registers buffer} {
     set point [list [expr {[lindex $start 0] + $stage * ([lindex $end 0] - [lindex $start 0]) / $stages}] \
       [expr {[lindex $start 1] + $stage * ([lindex $end 1] - [lindex $start 1]) / $stages}]]
     set next [clock_net core_clk_${name}_${stage}_net]
-    clock_buffer core_clk_${name}_$stage $buffer [clear_of_macros $point] $net $next
+    clock_buffer core_clk_${name}_$stage $buffer [clear_of_macros $point nearest] $net $next
     set net $next
   }
 }
@@ -446,6 +490,20 @@ proc measure_branches {branches schedule} {
     lappend measured [list $branch $target $delay $error $half $early]
   }
   return [list $registers_found $measured]
+}
+
+# No branch joins a net where it would make more than 8 loads spread over more than 50 um,
+# which is where the tree's wide nets came from (run TF6).
+proc joins_within {points point} {
+  if {[llength $points] < 8} {
+    return 1
+  }
+  set all [list {*}$points $point]
+  set xs [lmap item $all {lindex $item 0}]
+  set ys [lmap item $all {lindex $item 1}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  return [expr {$span <= 50 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
 set branch_masters [lmap size {4 6f 8 12 16f} {string cat BUFx$size _ASAP7_75t_ $flop_vt}]
@@ -553,11 +611,13 @@ foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
   lassign [measure_branches $branches $schedule] registers_found measured
 
   set candidates {}
+  set extents {}
   foreach net [tree_nets $registers] {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
+      dict lappend extents [$net getName] [center $iterm]
       set inst [$iterm getInst]
       set name [plain_name [pin_name $iterm]]
       if {[dict exists $registers_found $name]} {
@@ -604,7 +664,8 @@ foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
     foreach candidate $candidates {
       lassign $candidate net location slow fast
       set stub [distance $location $point]
-      if {$stub > $reach || [dict exists $touched $net] || ($leaf && [dict exists $leaf_nets [$net getName]])} {
+      if {$stub > $reach || [dict exists $touched $net] || ($leaf && [dict exists $leaf_nets [$net getName]])
+          || ([dict exists $extents [$net getName]] && ![joins_within [dict get $extents [$net getName]] $point])} {
         continue
       }
       set wire [expr {$stub_delay * $stub / $dbu}]
