@@ -83,6 +83,13 @@ set rerouted 0
 if {$level in $::env(ECO_LEVELS)} {
   # CONNECTIONS BEFORE REPAIR
   # A net whose pins change or move loses its wires and is routed again. Every other wire stays.
+  # The kit's three flavours of a cell differ only in their threshold implant layers, so a
+  # flavour swap keeps its wires. In run E6 it did not, and 200 swaps among 242 resized cells
+  # helped to make 4,123 nets to route again.
+  proc footprint {inst} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+    return $name
+  }
   proc net_pins {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
@@ -92,13 +99,17 @@ if {$level in $::env(ECO_LEVELS)} {
       set list {}
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
+        lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[footprint $inst]"
       }
       dict set pins [$net getName] [lsort $list]
     }
     return $pins
   }
   set pins_before [net_pins]
+  set footprints_before {}
+  foreach inst [$block getInsts] {
+    dict set footprints_before [$inst getName] [footprint $inst]
+  }
 
   # GLOBAL ROUTE OF THE ROUTED DATABASE
   # A new session's global router holds no routes, so its incremental pass knew neither the other
@@ -124,15 +135,16 @@ if {$level in $::env(ECO_LEVELS)} {
       lappend held $inst
     }
   }
-  set pins_repaired [net_pins]
+  # Only new and resized cells are legalised. With every cell on a changed net free to move,
+  # the legaliser moved their neighbours too, and each move cost another net its wires (run E6).
   set changed_insts {}
-  dict for {name list} $pins_repaired {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
-      foreach item $list {
-        dict set changed_insts [lindex [split $item /] 0] 1
-      }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $footprints_before $name] || [dict get $footprints_before $name] ne [footprint $inst]} {
+      dict set changed_insts $name 1
     }
   }
+  puts "eco: [dict size $changed_insts] new or resized cells"
   foreach inst $held {
     if {![dict exists $changed_insts [$inst getName]]} {
       $inst setPlacementStatus LOCKED
