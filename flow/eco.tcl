@@ -79,153 +79,177 @@ puts $before
 
 # Only the levels in ECO_LEVELS are repaired. The others keep their routed database, and the
 # stage reports the timing of its extraction.
-set rerouted 0
+set swaps 0
 if {$level in $::env(ECO_LEVELS)} {
-  # CONNECTIONS BEFORE REPAIR
-  # A net whose pins change or move loses its wires and is routed again. Every other wire stays.
-  # The kit's three flavours of a cell differ only in their threshold implant layers, so a
-  # flavour swap keeps its wires. In run E6 it did not, and 200 swaps among 242 resized cells
-  # helped to make 4,123 nets to route again.
+  # FLAVOUR SWAPS
+  # The repair only swaps cells between the kit's three threshold flavours, which share every pin
+  # shape, so every wire stays and the route needs no new round. Repairs that resized or added
+  # cells left their detailed route thousands of markers from clean after four rounds, even with
+  # 228 changed nets (runs E5 to E7).
   proc footprint {inst} {
     regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
     return $name
   }
-  proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net isSpecial]} {
-        continue
-      }
-      set list {}
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[footprint $inst]"
-      }
-      dict set pins [$net getName] [lsort $list]
+  proc flavour_swap {inst step} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> base flavour]} {
+      return 0
     }
-    return $pins
+    set index [expr {[lsearch {R L SL} $flavour] + $step}]
+    if {$index < 0 || $index > 2} {
+      return 0
+    }
+    set master [[ord::get_db] findMaster $base[lindex {R L SL} $index]]
+    if {$master eq "NULL"} {
+      return 0
+    }
+    $inst swapMaster $master
+    return 1
   }
-  set pins_before [net_pins]
+  proc sta_inst {pin} {
+    return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+  proc pin_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set masters_before {}
   set footprints_before {}
   foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
     dict set footprints_before [$inst getName] [footprint $inst]
   }
 
-  # GLOBAL ROUTE OF THE ROUTED DATABASE
-  # A new session's global router holds no routes, so its incremental pass knew neither the other
-  # nets' usage nor every changed net, and gave guides to only 11,332 of 26,937 rerouted nets (run
-  # record First full pass to GDS). It routes the whole database first, as the global route stage
-  # does, and the detailed wires stay as they are.
+  # The resizer's swaps call the global router, which must hold the design first, or the swap
+  # crashes in its callback.
   if {$level eq "txe_port"} {
     set_global_routing_layer_adjustment M2-M5 0.15
   } else {
     set_global_routing_layer_adjustment M2-M7 0.25
   }
-  global_route -congestion_iterations 100 -allow_congestion -verbose
-
-  # REPAIR ON EXTRACTED PARASITICS
-  # New and resized cells are placed among cells held in place, so only they move.
+  global_route -congestion_iterations 100 -allow_congestion
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0 -max_utilization 90
-  repair_timing -hold -hold_margin 2 -max_utilization 90
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend held $inst
-    }
-  }
-  # Only new and resized cells are legalised. With every cell on a changed net free to move,
-  # the legaliser moved their neighbours too, and each move cost another net its wires (run E6).
-  set changed_insts {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $footprints_before $name] || [dict get $footprints_before $name] ne [footprint $inst]} {
-      dict set changed_insts $name 1
-    }
-  }
-  puts "eco: [dict size $changed_insts] new or resized cells"
-  foreach inst $held {
-    if {![dict exists $changed_insts [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  global_connect
 
-  set rerouted_nets {}
-  dict for {name list} [net_pins] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
-      set net [$block findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+  # SETUP
+  # The last-gasp phase sizes cells up, which would move pins.
+  repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin 0
+
+  # SLEW
+  # The driver of a pin over its slew limit takes the next faster flavour.
+  proc slew_violators {path} {
+    report_check_types -max_slew -violators > $path
+    set pins {}
+    set source [open $path]
+    foreach line [split [read $source] "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+        lappend pins $pin
+      } elseif {$line ne "" && ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} $line]} {
+        close $source
+        error "eco: unparsed slew report line: $line"
       }
-      lappend rerouted_nets $net
     }
+    close $source
+    return $pins
   }
-  set rerouted [llength $rerouted_nets]
-  puts "eco: $rerouted nets to route again"
-  # The routed wires stay where they are, so rip-up rounds cannot clear congestion left by a dirty
-  # route. A few rounds are enough for the changed nets, and what remains goes to the detailed router.
-  global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose \
-    -congestion_report_file $reports/6_3_congestion.rpt
-  set unguided 0
-  foreach net $rerouted_nets {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-      incr unguided
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set drivers {}
+    foreach name [slew_violators $reports/6_3_slew_pass$pass.rpt] {
+      set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+      foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [sta_inst $pin]
+        dict set drivers [$inst getName] $inst
+      }
     }
-  }
-  puts "eco: $unguided of $rerouted rerouted nets without a guide"
-
-  # DETAILED ROUTE OF THE CHANGES
-  # The router can stop with DRT-1231 on a pin of a net that the repair did not touch, because
-  # that pin has no access point beside the kept wires (run E4). The wires of every net on that
-  # pin's cell are then removed as well, and the route starts again on their guides.
-  set log $reports/6_3_eco_route.log
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-      tee -file $log [list detailed_route \
-        -output_drc $reports/6_3_eco_drc.rpt \
-        -or_seed 1 \
-        -droute_end_iter $::env(ECO_ROUTE_ROUNDS) \
-        -verbose 1]
-    } message]
-    if {!$failed} {
+    set faster 0
+    dict for {name inst} $drivers {
+      incr faster [flavour_swap $inst 1]
+    }
+    incr swaps $faster
+    puts "eco: slew pass $pass, [dict size $drivers] drivers, $faster faster"
+    if {!$faster} {
       break
     }
-    set source [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $source]]
-    close $source
-    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 4} {
-      error "eco: detailed route failed on attempt $attempt: $message"
-    }
-    foreach {line pin} $pins {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance for $pin"
+  }
+
+  # HOLD
+  # A cell on a failing hold path at SS or FF, the launching register included, takes the next
+  # slower flavour, and keeps it only while every one of its pins has 20 ps of setup slack. Path
+  # objects do not survive a swap, so each pass collects its cells first.
+  proc setup_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-          continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          puts "eco: wires of [$net getName] removed for $pin"
-        }
+      set slack [get_property [get_pins [pin_name $iterm]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
       }
     }
+    return $worst
+  }
+  set tried {}
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set cells {}
+    foreach scene {slow fast} {
+      foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] eq "output"} {
+            set inst [sta_inst $pin]
+            if {![dict exists $tried [$inst getName]]} {
+              dict set cells [$inst getName] $inst
+            }
+          }
+        }
+      }
+    }
+    set slower 0
+    dict for {name inst} $cells {
+      dict set tried $name 1
+      if {[flavour_swap $inst -1]} {
+        if {[setup_slack $inst] < 20.0} {
+          flavour_swap $inst 1
+        } else {
+          dict unset tried $name
+          incr slower
+        }
+      }
+    }
+    incr swaps $slower
+    puts "eco: hold pass $pass, [dict size $cells] cells, $slower slower"
+    if {!$slower} {
+      break
+    }
+  }
+
+  set swap_list $build/6_3_eco_swaps.txt
+  set out [open $swap_list w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict get $footprints_before $name] ne [footprint $inst]} {
+      error "eco: $name changed from [dict get $footprints_before $name] to [[$inst getMaster] getName]"
+    }
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      puts $out "$name [[$inst getMaster] getName]"
+    }
+  }
+  close $out
+  puts "eco: [llength [$block getInsts]] cells, none added or resized, $swaps flavour swaps after the setup repair"
+
+  # ROUTED DATABASE WITH THE SWAPS
+  # The database of this session, where the resizer needs the global router, came out with no
+  # wires on 739 nets around the swapped cells (run E11). A session of its own therefore makes the
+  # same swaps on the routed database, where a swap keeps every wire, and extracts that. This one
+  # only reads the SPEF.
+  exec env ECO_ROUTED_DB=$build/6_2_route.odb ECO_SWAPS=$swap_list ECO_DB=$build/6_3_eco.odb \
+    openroad -threads $::env(THREADS) -exit -no_init $::flow/eco_swaps.tcl >@ stdout 2>@ stderr
+  exec env EXTRACT_DB=$build/6_3_eco.odb EXTRACT_SPEF=$build/6_3_eco.spef openroad -threads $::env(THREADS) \
+    -exit -no_init $::flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/6_3_eco.spef
   }
 
   # TIMING AFTER THE ECO
-  extract $build/6_3_eco.spef
   set after [timing_line "after the ECO"]
 } else {
   set after "eco: $level not repaired"
@@ -240,7 +264,9 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_3_drv.rpt
 set summary [open $reports/6_3_eco.rpt w]
-puts $summary "$before\n$after\nslack in ps (failing endpoints), extracted parasitics, $rerouted nets routed again"
+puts $summary "$before\n$after\nslack in ps (failing endpoints), extracted parasitics, $swaps flavour swaps after the setup repair"
 close $summary
 
-write_db $build/6_3_eco.odb
+if {!($level in $::env(ECO_LEVELS))} {
+  write_db $build/6_3_eco.odb
+}

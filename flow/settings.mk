@@ -60,22 +60,16 @@ ROUTE_ROUNDS_txe_port = 15
 ROUTE_ROUNDS_carbon_txe = 0
 
 # ECO
-# Levels whose ECO stage repairs slew, setup and hold on extracted parasitics, and the round after
-# which the route of the changes stops. On the partition's dirty route the stage's incremental
-# global route gave new guides to only 11,332 of the 26,937 nets whose wires it had removed, and
-# its detailed route then left 3,248 nets open and crashed (run record First full pass to GDS).
-# With a full global route ahead of the repair, every changed net got a guide, on the top and on
-# the partition's nearly clean route (run E4). The top's detailed route of the changes among its
-# dirty wires grew to 272,668 markers in a tenth of round 0 and 29.7 GB (run TE1, record Rebuild
-# and the top's sign-off). The partition's later router rounds took 10 to 12 minutes each at
-# about 350 markers (run F6). Until a repair has routed clean on a level, no level is repaired,
-# and the stage only extracts the routed database and reports its timing.
-ECO_LEVELS =
-ECO_ROUTE_ROUNDS = 3
+# Levels whose ECO stage repairs setup, slew and hold on extracted parasitics. The repair only
+# swaps cells between the kit's threshold flavours, which keeps every wire, so the route needs no
+# new round. Repairs that resized or added cells were routed again among the kept wires, and that
+# route never came clean: on the partition it stayed above 8,000 markers after four rounds with
+# 228 changed nets (runs E3, TE1 and E4 to E7).
+ECO_LEVELS = txe_port
 
 # STAGE ENVIRONMENT
 SYNTH_SETTINGS = SYNTH_VT SYNTH_VT_WEIGHT SYNTH_DELAY_PS SYNTH_DRIVER_CELL SYNTH_LOAD_FF SYNTH_SLVT_MAX_PERCENT DONT_USE_CELLS
 PNR_SETTINGS = PNR_VT DONT_USE_CELLS PARTITION_ASPECT PARTITION_DENSITY_MARGIN
 export THREADS PLATFORM_DIR DONT_USE_CELLS
 export SYNTH_VT SYNTH_VT_WEIGHT SYNTH_LIB_FILES SYNTH_DELAY_PS SYNTH_DRIVER_CELL SYNTH_LOAD_FF SYNTH_SLVT_MAX_PERCENT
-export ECO_ROUTE_ROUNDS ECO_LEVELS PARTITION_ASPECT PARTITION_DENSITY_MARGIN PNR_VT CELL_GDS_FILES SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SC_LEF_FILES MACRO_LIB_FILES MACRO_LEF_FILES TECH_LEF
+export ECO_LEVELS PARTITION_ASPECT PARTITION_DENSITY_MARGIN PNR_VT CELL_GDS_FILES SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SC_LEF_FILES MACRO_LIB_FILES MACRO_LEF_FILES TECH_LEF

@@ -81,7 +81,7 @@ build/$(1)/6_2_route.odb: build/$(1)/stamps/droute.sha
 	$$(call stage_env,$(1)) ROUTE_ROUNDS=$$(ROUTE_ROUNDS_$(1)) $$(OPENROAD) -log build/$(1)/6_2_route.log flow/detail_route.tcl
 
 build/$(1)/stamps/eco.sha: build/$(1)/6_2_route.odb FORCE
-	$$(call stamp,build/$(1)/6_2_route.odb $(3) flow/eco.tcl flow/extract.tcl constraints/$(1).func.sdc $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)) THREADS=$$(THREADS) ECO_ROUTE_ROUNDS=$$(ECO_ROUTE_ROUNDS) ECO_REPAIR=$$(filter $(1),$$(ECO_LEVELS)))
+	$$(call stamp,build/$(1)/6_2_route.odb $(3) flow/eco.tcl flow/eco_swaps.tcl flow/extract.tcl constraints/$(1).func.sdc $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)) ECO_REPAIR=$$(filter $(1),$$(ECO_LEVELS)))
 
 build/$(1)/6_3_eco.odb: build/$(1)/stamps/eco.sha
 	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/6_3_eco.log flow/eco.tcl
