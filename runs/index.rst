@@ -1151,11 +1151,131 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - utilization 58.0% / 67.2%, SLVT 0.0%, hold buffers 2.78%, core_clk 371.5 ps and 89.7 ps at SS (pass); 4 chains flushed (3,867 s)
+   * - TF7 (record R19)
+     - uncommitted, between ed12ff5 and 6e00643
+     - carbon_txe
+     - floorplan to global route on F6's views: tree nets cut within 50 um at every level
+     - -148.1 at global route
+     - 
+     - -14.3 at SS, -78.0 at FF
+     - 0
+     - 
+     - 30 nets cut; 4,612 hold buffers
+   * - TF8 (record R19)
+     - uncommitted, between ed12ff5 and 6e00643
+     - carbon_txe
+     - clock stage to global route: TF7 with feeder stages leaving a macro by its nearest edge
+     - -187.2 at global route
+     - 
+     - -13.2 at SS, -24.4 at FF
+     - 0
+     - 
+     - 30 nets cut; 4,371 hold buffers
+   * - TF9 (record R19)
+     - 6e00643
+     - carbon_txe
+     - clock stage to GDS and views on F6's views: leaf nets and the nets just above them cut, router round 0 at 8 threads
+     - -88.3 at global route, -115.6 extracted
+     - 
+     - -21.6 at SS, -25.2 at FF, extracted
+     - 0
+     - 16,323 after round 0
+     - 7,158; 5,137 hold buffers (5.23%); SLVT 2.3% of 55,839; 337.2 x 600.5 um
+   * - E6 (record R19)
+     - 5afa4a0
+     - txe_port
+     - ECO stage with repair on F6's route, alone, 8 threads, 6 rounds, separate build folder
+     - +0.3 after repair, before the route
+     - 
+     - 
+     - 
+     - 57,086, 34,151, 32,325 and 28,545 after rounds 0 to 3
+     - 4,123 nets routed again; stopped in round 4
+   * - E7 (record R19)
+     - 35c3936
+     - txe_port
+     - as E6, with flavour swaps keeping their wires and only new or resized cells legalised
+     - +0.3 after repair, before the route
+     - 
+     - 
+     - 
+     - 17,925 after round 0, 8,217 after round 4
+     - 228 nets routed again; stopped in round 5
+   * - E8 (record R19)
+     - uncommitted
+     - txe_port
+     - ECO stage with flavour swaps only on F6's route, 4 threads, separate build folder
+     - -0.3 (1 endpoint)
+     - 
+     - -29.5 at SS (2), -27.3 at FF (6)
+     - 
+     - 
+     - 311 swaps in the setup repair, 30 for slew and hold; 14 slew pins left of 40; 739 nets without wires in the saved database
+   * - E9 to E11 (record R19)
+     - uncommitted
+     - txe_port
+     - as E8, with registers that feed a scan input kept at their flavour in the setup repair
+     - -0.3 (1 endpoint)
+     - 
+     - -29.5 at SS (2), -27.3 at FF (6)
+     - 
+     - 
+     - the same 311 setup swaps as E8; E9 and E10 stopped early, E10 on a name lookup error
+   * - E12 (record R19)
+     - uncommitted, as the committed stage with the kept registers
+     - txe_port
+     - ECO stage with flavour swaps made again on the routed database in a session of its own
+     - +0.1 (0 endpoints)
+     - 
+     - +10.6 at SS, -4.3 at FF (3)
+     - 
+     - 
+     - 340 flavour swaps; 14 slew pins left of 40; SPEF of all 80,442 nets
+   * - E13 (record R19)
+     - 1e64dc8
+     - txe_port
+     - the committed flavour-swap ECO stage on F6's route, separate build folder
+     - +0.1 (0 endpoints)
+     - 
+     - +10.6 at SS, -4.3 at FF (3)
+     - 
+     - 
+     - the same 340 swaps as E12
+   * - S25 (record R19)
+     - 1e64dc8
+     - txe_port
+     - sign-off slack and electrical only, on E12's files after the finish stage, separate build folder
+     - +0.1
+     - 
+     - -4.3 at FF (3)
+     - 
+     - 
+     - SIGNOFF PARTIAL: slack open on FF hold, 14 slew pins at each corner
+   * - S24 (record R19)
+     - 35c3936
+     - carbon_txe
+     - full sign-off on TF9's files, -j 8, --record
+     - -115.6
+     - 
+     - -40.4 at SS, -26.9 at FF
+     - 
+     - 
+     - see record R19
+   * - K15 (record R19)
+     - 35c3936
+     - both
+     - flat timing and clock check on TF9's and F6's files
+     - -120.3 flat
+     - -37,321.3
+     - -15.4 at SS, -50.5 at FF, flat
+     - 
+     - 
+     - core_clk 600.5 / 409.8 ps insertion, 159.9 / 122.2 ps skew at SS / FF; 351 schedule misses
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). The records in this folder are numbered R01 to R18, and
+in the partition). The records in this folder are numbered R01 to R19, and
 each title names its subject.

@@ -9,7 +9,7 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe final GDS after detailed routing, run TF6 (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
+![carbon_txe final GDS after detailed routing, run TF9 (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
 
 The design is not signed off. Both levels reach GDS and their hand-off views,
 and neither route is clean. The partition's line table reads by index since
@@ -18,15 +18,17 @@ field of the table and carried 36% of the router markers (record R17). The
 partition was then built again from its clock stage with a clock gate for
 every 12 registers within 20 um, a second scan enable repair and fifteen
 router rounds (run F6, record R18). Its route ends with 181 router markers,
-and its full `signoff` run S23 passes the clocks check for the first time and
-leaves routing, drc, lvs, slack and electrical open. The top was built again
-on the indexed-read partition's views (run TF6) and routed one round only.
-Its full `signoff` run S22 leaves routing, ir, drc, lvs, slack, clocks,
-electrical, levels and goals open, and its record check failed only on a
-pending row that the run made stale. What the sign-off runs leave open is
-listed in `signoff/pending`. The ECO stage repairs nothing until its detailed
-route of the changes is shown to finish (run E5 was ended by the
-out-of-memory killer).
+and its full `signoff` run S23 passes the clocks check and leaves routing,
+drc, lvs, slack and electrical open. The top's clock stage now cuts its wide
+clock nets near the leaves and keeps feeder buffers beside macros on their
+line (run TF9, record R19), which halved its setup miss and cut its FF hold
+miss from -92.0 to -25.2 ps on the one-round route. Its full `signoff` run
+S24 is described in record R19. What the sign-off runs leave open is listed
+in `signoff/pending`. The ECO stage now repairs by swapping cells between
+threshold flavours only, which keeps every wire. On F6's route it met setup
+and left 3 hold endpoints at FF and 14 slew pins (run E12, record R19). It is
+on for the partition, and the build folder's partition and top (F6, TF9)
+were made before it was.
 
 ## Targets and results
 
@@ -34,35 +36,35 @@ Run names refer to `runs/index.rst` and its records. Partition figures from
 runs F6, S23 and K14 rest on the RTL of commit 74d4366 and the flow of commit
 e1ba8ba; older partition figures are from F5, S21 and K12 on the same RTL.
 The top's figures rest on the RTL of commit 4b669ed (its own units are
-unchanged since). Top figures are from runs P3 and TP3 (placement), TF6 (the
-final files on F5's partition views) and S22 (its full sign-off run), with
-TF5, S20, K8, K10 and K11 for the checks that were not run again on TF6's
-files (flat clock check, flat timing and the scan flush on TF5's files with
-F4's partition). Bench figures are from runs B4 to B6 and M2. Sign-off figures
-rest on routes that still hold 181 (partition, F6) and 16,271 (top, TF6)
-router markers.
+unchanged since). Top figures are from runs P3 and TP3 (placement), TF9 (the
+final files on F6's partition views, flow of commit 6e00643), S24 (its full
+sign-off run) and K15 (flat timing and the flat clock check on TF9's and F6's
+files), with K11 for the top's scan flush, which was not run again after
+TF5. Bench figures are from runs B4 to B6 and M2. Sign-off figures rest on
+routes that still hold 181 (partition, F6) and 16,323 (top, TF9) router
+markers.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition -33.5 ps at global route, -120.3 ps extracted on its route without repair, the same in sign-off (-106.7 ps on F5's route); top -201.4 ps on its one-round route without repair in sign-off (-164.5 ps on TF5's); flat across both levels -175.7 ps on TF5's files with F4's partition | F6, S23, S22, K10 |
-| port clock setup at SS | 781.25 MHz | +115.4 ps partition after its tree, +194.9 ps flat on TF5's files with F4's partition | F5, K10 |
+| core_clk setup at SS | 1.0 GHz | partition -33.5 ps at global route, -120.3 ps extracted on its route without repair, the same in sign-off; +0.1 ps after the flavour-swap ECO in a separate build folder; top -115.6 ps on its one-round route without repair in sign-off (-201.4 ps on TF6's); flat across both levels -120.3 ps on TF9's and F6's files, the partition's own path | F6, S23, E12, S24, K15 |
+| port clock setup at SS | 781.25 MHz | +115.4 ps partition after its tree, +97.2 ps flat on TF9's and F6's files | F5, K15 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition +10.6 ps SS and -6.1 ps FF (27 endpoints) extracted on its route without repair (-30.0 and -22.1 on F5's); top -100.9 SS, -93.4 TT, -102.5 FF on its route without repair in sign-off; flat -107.3 SS, -94.2 FF on TF5's files with F4's partition | F6, S23, S22, K10 |
+| hold at SS and FF | closed | partition +10.6 ps SS and -6.1 ps FF (27 endpoints) extracted on its route without repair, -4.3 ps FF (3) after the flavour-swap ECO; top -40.4 SS, -27.2 TT, -26.9 FF on its route without repair in sign-off (-100.9, -93.4, -102.5 on TF6's); flat -15.4 SS, -50.5 FF on TF9's and F6's files | F6, E12, S24, K15 |
 | fill rate | one fill a core cycle | 100% | workload, B4 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B4 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | partition 0.0% of 80,038 cells, top 2.5% of 56,308, on the final files (scripts/cell_mix.py) | K14, TF6 |
-| hold buffers | under 10% of cell area | partition 5,104 buffers, 2.78%; top 5,587, 5.66%, on the final files (scripts/cell_mix.py) | K14, TF6 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 67.2% on its route, which is not clean (scripts/utilization.py); top 25.4%, final 26.8%, on the square partition (open) | K14, TF6 |
-| outline | about 1.25:1 | top 337.2 x 600.5 um, 0.56:1, on F5's 142.7 x 142.6 um partition (open) | TF6 |
+| SLVT share | at most 35% | partition 0.0% of 80,038 cells, top 2.3% of 55,839, on the final files (scripts/cell_mix.py) | K14, TF9 |
+| hold buffers | under 10% of cell area | partition 5,104 buffers, 2.78%; top 5,137, 5.23%, on the final files (scripts/cell_mix.py) | K14, TF9 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 67.2% on its route, which is not clean (scripts/utilization.py); top 25.4%, final 26.8%, on the square partition (open) | K14, TF9 |
+| outline | about 1.25:1 | top 337.2 x 600.5 um, 0.56:1, on the 142.7 x 142.6 um partition (open) | TF9 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
 | static IR drop | 2% top, 1% partition | partition 0.16% on VDD and on VSS in sign-off's ir check on F6's files; top 2.78% on VDD at the core_clk tap and 2.02% on VSS on TF6's final files, with the kit's macro power (open) | S23, S22 |
-| core_clk insertion and skew | 590 ps, 100 ps | partition alone 371.5 / 220.9 ps and 89.7 / 65.0 ps at SS / FF on its final files (145.3 ps of skew at SS on F5's); top flat on TF5's final files 733.1 / 508.7 ps and 211.1 / 157.4 ps, the skew mostly the partition's own then (open, not measured on TF6's) | K14, K8 |
-| port clock insertion and skew | 350 ps, 80 ps | partition alone 112.9 ps and 16.0 ps at SS on the final files; within the limits flat on TF5's | K14, K8 |
-| scheduled offsets | within 15 ps at SS and FF | 429 misses of a sink at one corner on TF5's final files, payload macros from -46.2 to +67.2 ps against -28 ps at SS (open) | K8 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 371.5 / 220.9 ps and 89.7 / 65.0 ps at SS / FF on its final files; top flat on TF9's and F6's files 600.5 / 409.8 ps and 159.9 / 122.2 ps, the latest sinks inside u_port1 (open; 733.1 ps and 211.1 ps at SS on TF5's) | K14, K15 |
+| port clock insertion and skew | 350 ps, 80 ps | partition alone 112.9 ps and 16.0 ps at SS on the final files; flat 116.9 ps and 16.0 ps at SS on TF9's and F6's | K14, K15 |
+| scheduled offsets | within 15 ps at SS and FF | 351 misses of a sink at one corner on TF9's final files, payload macros from -41.1 to -5.5 ps against -28 ps at SS (open; 429 on TF5's) | K15 |
 | scan chains | every chain flushed | 4 partition chains pass on F6's netlist; all 21 top chains pass on TF3's, TF4's and TF5's netlists (10,018 s in Icarus on TF5's) | K14, K4, K7, K11 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S22, S23 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S22, S23 |
