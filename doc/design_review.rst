@@ -79,9 +79,8 @@ section Models.
      - Early sinks one buffer level above the leaves, late ones with inserted
        buffers, SS and FF value per offset
      - ``scripts/clock_check.py`` after the tree, at SS and FF. Not yet
-       passed: after the top's clock stage 413 scheduled sinks land more than
-       15 ps from their values (run TC6), and the final top is measured in
-       run K1
+       passed: on the final top 351 cases of a scheduled sink at one corner
+       land more than 15 ps from their values (run K15, record R19)
    * - R10
      - The version bank load left out releases
      - Minor
@@ -215,7 +214,7 @@ section Models.
      - Runs D1, D2 and U1 (record R10)
 
 Findings still without a passing test or run: C5 (FIFO queueing under load),
-the FIFO-to-pins bound of R11 on its own and at each port clock phase, R9 at the top (56 scheduled sinks off by more than 15 ps in run TC5), A10
+the FIFO-to-pins bound of R11 on its own and at each port clock phase, R9 at the top (351 misses of a scheduled sink at one corner in run K15), A10
 (the partition's detailed route),
 and the fill-to-FIFO bound when two fills in a row take the head line's
 payload bank, which the bench's payload-bank stall section shows as an
