@@ -113,6 +113,71 @@ router left 16,323 markers (TF6: 16,271). Extracted, without repair:
      - 337.2 x 600.5 um, 25.4%, 26.8%
      - the same
 
+Top sign-off on TF9's files, run S24
+------------------------------------
+
+``signoff run signoff/carbon_txe.toml --record -j 8`` on TF9's files took
+1 hour 53 minutes, beside the ECO runs and K15. It ends ``SIGNOFF FAIL
+carbon_txe (not signed off): 20 passed; failed: levels; open: routing, ir,
+drc, lvs, slack, clocks, electrical, goals``. The levels check fails because
+the partition's last full run, S23, ended FAIL on a pending row that it had
+made stale:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail txe_port: build/signoff/txe_port/report.json says FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - top sign-off
+     - S22 (TF6)
+     - S24 (TF9)
+   * - setup at SS (ps, endpoints)
+     - -201.4 (961)
+     - -115.6 (435)
+   * - hold at SS, TT, FF (ps)
+     - -100.9, -93.4, -102.5
+     - -40.4, -27.2, -26.9
+   * - hold endpoints at FF
+     - 928
+     - 321
+   * - slew pins over 320 ps at SS, TT, FF
+     - 217, 65, 50
+     - 168, 40, 28
+   * - clock-pin slew at TT (ps, pins over 60 ps)
+     - 71.6 (18)
+     - 107.1 (23), worst on ring_clk
+   * - core_clk port skew at SS, TT, FF (ps, limit 50)
+     - 109.5, 104.3, 104.0
+     - passes, 53.5, 56.1
+   * - routing rule violations, shorts
+     - 12,289, 1,444
+     - 12,158, 1,372
+   * - drc beyond a stock block's
+     - 1,016 in 25 rules
+     - 985 in 25 rules
+   * - lvs shorts
+     - 718
+     - 751
+   * - IR drop on VDD, VSS
+     - 2.78%, 2.02%
+     - 2.63%, 2.02%
+   * - workload power (mW)
+     - 256.7
+     - 287.4
+
+The power rose with the partitions' own, 25.78 mW each in S23 against 17.89
+mW in S21. The worst setup path still launches from
+``u_send.granted_bank[7]_reg``, now with a clock close to the mean, and its
+data path to ``u_send.g_port[3].beat[69]_reg`` takes 905 ps by itself, with
+two stages of 145 and 159 ps on long wires. The clock stage cannot close it,
+and a copy of the grant register near each port's beat registers is the
+likely fix; it was not tried. The worst clock-pin slew is on ``ring_clk``,
+whose tree the wide-net cut does not touch. Routing, drc and lvs are about
+where TF6 left them, since the top still stops after the router's round 0.
+
 ECO on the partition's route, runs E6 to E9
 -------------------------------------------
 

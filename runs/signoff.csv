@@ -22,19 +22,19 @@ carbon_txe,bench_reset_window_port2_rate_pct,100
 carbon_txe,bench_reset_window_port3_rate_pct,100
 carbon_txe,bench_snoop_rate_pct,100
 carbon_txe,bench_vtab_load_pct,32
-carbon_txe,cell_area_um2,7197.77
+carbon_txe,cell_area_um2,7157.8
 carbon_txe,core_area_um2,199755
 carbon_txe,die_area_um2,202500
 carbon_txe,excepted_endpoints,836
 carbon_txe,exceptions,14
-carbon_txe,hold_slack_ns,-0.102452
+carbon_txe,hold_slack_ns,-0.040352
 carbon_txe,max_delays_ns,1
 carbon_txe,period_ns,1
-carbon_txe,power_mw,256.719
-carbon_txe,setup_slack_ns,-0.201404
+carbon_txe,power_mw,287.384
+carbon_txe,setup_slack_ns,-0.115583
 carbon_txe,synth_cells,41160
 carbon_txe,timed_endpoints,36498
-carbon_txe,wire_length_um,1.45574e+06
+carbon_txe,wire_length_um,1.46068e+06
 txe_port,bench_cycles,14353
 txe_port,bench_fill_burst_cycles,36
 txe_port,bench_fill_rate_pct,100

@@ -23,7 +23,9 @@ drc, lvs, slack and electrical open. The top's clock stage now cuts its wide
 clock nets near the leaves and keeps feeder buffers beside macros on their
 line (run TF9, record R19), which halved its setup miss and cut its FF hold
 miss from -92.0 to -25.2 ps on the one-round route. Its full `signoff` run
-S24 is described in record R19. What the sign-off runs leave open is listed
+S24 leaves routing, ir, drc, lvs, slack, clocks, electrical and goals open,
+and its levels check fails because the partition's last full run ended FAIL
+on a pending row that the run made stale. What the sign-off runs leave open is listed
 in `signoff/pending`. The ECO stage now repairs by swapping cells between
 threshold flavours only, which keeps every wire. On F6's route it met setup
 and left 3 hold endpoints at FF and 14 slew pins (run E12, record R19). It is
@@ -61,17 +63,17 @@ markers.
 | outline | about 1.25:1 | top 337.2 x 600.5 um, 0.56:1, on the 142.7 x 142.6 um partition (open) | TF9 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | partition 0.16% on VDD and on VSS in sign-off's ir check on F6's files; top 2.78% on VDD at the core_clk tap and 2.02% on VSS on TF6's final files, with the kit's macro power (open) | S23, S22 |
+| static IR drop | 2% top, 1% partition | partition 0.16% on VDD and on VSS in sign-off's ir check on F6's files; top 2.63% on VDD beside the core_clk tap and 2.02% on VSS on TF9's final files, with the kit's macro power (open) | S23, S24 |
 | core_clk insertion and skew | 590 ps, 100 ps | partition alone 371.5 / 220.9 ps and 89.7 / 65.0 ps at SS / FF on its final files; top flat on TF9's and F6's files 600.5 / 409.8 ps and 159.9 / 122.2 ps, the latest sinks inside u_port1 (open; 733.1 ps and 211.1 ps at SS on TF5's) | K14, K15 |
 | port clock insertion and skew | 350 ps, 80 ps | partition alone 112.9 ps and 16.0 ps at SS on the final files; flat 116.9 ps and 16.0 ps at SS on TF9's and F6's | K14, K15 |
 | scheduled offsets | within 15 ps at SS and FF | 351 misses of a sink at one corner on TF9's final files, payload macros from -41.1 to -5.5 ps against -28 ps at SS (open; 429 on TF5's) | K15 |
 | scan chains | every chain flushed | 4 partition chains pass on F6's netlist; all 21 top chains pass on TF3's, TF4's and TF5's netlists (10,018 s in Icarus on TF5's) | K14, K4, K7, K11 |
-| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S22, S23 |
-| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S22, S23 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S24, S23 |
+| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S24, S23 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the indexed reads; the bad case fails | K12 |
 | cells | about 24,000 a partition, 19,000 top | 69,642 a partition, 41,160 top at synthesis | F5, P2 |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches at the top, 99.4% in the partition | S22, S23 |
-| mutants | 26 of 30 and 14 of 20 | top's draw 28 of 30, 19 of 20; partition's draw on the indexed reads 27 of 30, 19 of 20 with one more proved equivalent | S22, S23 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches at the top, 99.4% in the partition | S24, S23 |
+| mutants | 26 of 30 and 14 of 20 | top's draw 28 of 30, 19 of 20; partition's draw on the indexed reads 27 of 30, 19 of 20 with one more proved equivalent | S24, S23 |
 
 ## Build and test
 
@@ -148,7 +150,8 @@ to 26,942 (run S13). The top's grid was rebuilt after its static drop of
 9.17% (run S11): M6 and M7 straps every 2.7 um and bumps fed along each strap
 under their pads gave 1.84% in a scratch analysis on TF3's placement and
 power (runs IR1 to IR9). The kit's macro views draw more than the
-specification's figures (about 8.5 mW against 3 mW for a version-table bank),
+specification's figures (about 5.5 mW in sign-off's power report against 3 mW
+for a version-table bank),
 and sign-off's check uses them. In run S14 the kernel ended sign-off's drc check on the top at 43.1 GiB of
 47 GiB. The top's empty rows then held 2,637,534 one- and two-site fillers, and
 the finish stage now puts ten-site decaps in the middle of wide gaps first
@@ -166,15 +169,18 @@ the top's dirty route it grew past 272,668 markers (run TE1, record R12), on
 F5's route it stopped with DRT-1231 (run E4), which the stage now answers by
 removing the wires around the pin and routing again, and on F6's route it was
 ended by the out-of-memory killer in its first round beside a sign-off run
-(run E5, record R18). So no level is repaired for now (`ECO_LEVELS`). Until commit
+(run E5, record R18), and with 228 changed nets it still held 8,217 markers
+after four rounds (run E7, record R19). The stage therefore repairs by
+threshold flavour swaps only, which keep every wire, and is on for the
+partition (`ECO_LEVELS`). Until commit
 a903947 the timing views of both levels were written without wire parasitics,
 so the partition's view gave core_clk 151 to 199 ps of clock tree path against
 242 to 450 ps on its wires, and the top balanced its registers to that. On the
 corrected views the final top's flat core_clk skew fell from 399.4 to 211.1 ps
 at SS (runs K5 and K8), most of it the partition's own, and scheduled sinks
 miss their offsets by more than 15 ps in 429 cases of a sink at one corner.
-The square partition makes the top 0.57:1 and leaves its core 25.8% full
-(run TF5). CI took 1,371 s on the last landing, against its 20-minute
+The square partition makes the top 0.56:1 and leaves its core 25.4% full
+(run TF9). CI took 1,165 s on the last landing, against its 20-minute
 aim. On the indexed reads the partition's global placement ends its
 routability rounds after the first, which took 3.6 minutes on the old RTL
 (runs P1 and G1), and `make -j3 ci` in a clean checkout took 1,171 s without
