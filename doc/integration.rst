@@ -76,7 +76,9 @@ Clocks
      - Ring
 
 All clocks are asynchronous to each other, and each must be free-running
-whenever its domain is out of reset. The 590 ps limit on ``core_clk`` is there
+whenever its domain is out of reset. A port clock may also stop through a core
+reset while its port reset is held; the port reset is then held for its own
+minimum once the clock runs. The 590 ps limit on ``core_clk`` is there
 so that the block balances with the link controller. Scheduled offsets on the
 version-table banks and the payload macros will be published with the views as
 the skew schedule, with an SS and an FF value for each (Carbon-TXE
@@ -128,7 +130,7 @@ on it.
      - Minimum length
      - What it resets
    * - ``core_rst_n``
-     - 16 core cycles and 8 cycles of every port clock
+     - 16 core cycles and 8 cycles of every running port clock
      - The core clock domain. The block then sweeps its version table for 128
        cycles with ``dsc_ready`` and ``lnk_snp_ready`` low
    * - ``port_rst_nN``

@@ -237,8 +237,9 @@ lines. A commit or an abort decides the oldest undecided announce of its port.
      - Announce only. Buffer address, bits 5:0 ignored
 
 A frame of B bytes occupies ceil(B/64) consecutive 64-byte lines starting at the
-line of the buffer address, so a frame has at most 64 lines. Its first byte is
-byte 0 of that line. Commit and abort records carry only kind and port, and the
+line of the buffer address and wrapping from the top of the 46-bit address
+space to address 0, so a frame has at most 64 lines. Its first byte is byte 0
+of that line. Commit and abort records carry only kind and port, and the
 other bits are ignored.
 
 The scheduler holds 16 announce credits per port after a core reset and
@@ -331,7 +332,8 @@ between frames, and the next frame may start in the cycle after an ``eop``.
 
 * Beat k of a frame carries frame bytes 16k to 16k+15, byte 16k in bits 7:0.
 * ``macN_empty`` is 16 minus the valid bytes of the ``eop`` beat, so 0 for a
-  full beat. It is 0 on every other beat.
+  full beat, and 0 on an ``eop`` beat with ``err``. It is 0 on every other
+  beat.
 * ``macN_sop``, ``macN_eop``, ``macN_err`` and ``macN_empty`` are 0 while
   ``macN_valid`` is low. ``macN_data`` is undefined then and in the unused bytes
   of the ``eop`` beat.
@@ -422,14 +424,19 @@ field unchanged. Both set done. Every other word is forwarded unchanged.
    * - 0x18 .. 0x1B
      - ABORT_COUNT0 .. 3
      - R
-     - Descriptors of port 0 to 3 retired by an abort or a port-reset flush
+     - Descriptors of port 0 to 3 retired by an abort or a port-reset flush.
+       A frame still in the line table when a port-reset flush starts counts
+       in ABORT_COUNTn
 
 Unknown registers read 0, and writes to read-only or unknown registers have no
 effect. Counters are 16 bits wide and wrap. They count in ``core_clk`` and are
 cleared by a core reset and by CONTROL. A write to CONTROL clears them within
 four core cycles of the ring cycle that executes it. The ring reads a copy that
 a repeating handshake refreshes, so a read can miss events of the last ten ring
-cycles. A counter reads 0 while the ring sees the core in reset.
+cycles. A counter reads 0 while the ring sees the core in reset. FETCH_COUNT
+counts a read when it enters the link read queue and RECALL_COUNT when the
+issue unit accepts the recall, so they can run up to six reads ahead of the
+handshakes on ``lnk_rd_``.
 
 A ring reset clears the node's pin and output registers and SCRATCH. Counters,
 their ring copy and the core side are not affected. A word inside the node when
@@ -508,7 +515,10 @@ For a testbench, a frame that has not completely left the MAC when the reset
 asserts is lost, a frame announced during the flush is dropped, and a frame
 announced after the flush ends is sent when committed. The end of the flush
 cannot be seen at the pins, so a frame announced shortly after the release may
-go either way.
+go either way. On a port that holds no line and no queued announce when
+``port_rst_nN`` rises, an announce accepted from the second core edge after the
+rise is kept when no announce to the port was accepted in the two core cycles
+before it.
 
 Ring reset
 ~~~~~~~~~~
@@ -578,7 +588,8 @@ one cycle before its acknowledge.
    * - Abort and a recall of one line
      - An aborted line already in recall waits for the recall's result, then
        leaves, and the refill frees its slot when it lands. No new recall
-       starts in a port while its oldest undecided descriptor is aborted.
+       starts in a port while the oldest descriptor in its line table is
+       aborted, from four core cycles after that is first the case.
    * - Two ports, or two descriptors, on one line address
      - Each line has its own slot, tag, read and fill. Both reference one
        version-table way, whose count covers both. A snoop marks both stale.

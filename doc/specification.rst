@@ -151,9 +151,9 @@ match.
        version + 1. A broadcast leaves if any way changed
    * - ISSUE
      - Takes, in this order, a way that is not shared, has the tag and is
-       referenced (count + 1), a free way (tag set, shared 0, count 1, version
-       kept), a shared way (count + 1), or way 0, which becomes shared
-       (count + 1). Never waits. Returns way and version
+       referenced (count + 1), a free way (way 0 first; tag set, shared 0,
+       count 1, version kept), a shared way (count + 1), or way 0, which
+       becomes shared (count + 1). Never waits. Returns way and version
    * - RECALL
      - Changes nothing and returns the way's current version
    * - RELEASE
@@ -222,13 +222,15 @@ comes from a flop. All of these buses run on ``core_clk``.
      - valid, ready, slot. Send requests
    * - ``sd_``
      - in
-     - valid, data[255:0]. Two beats per line, low half first, in request order
+     - valid, data[255:0]. Two beats per line, low half first, in consecutive
+       cycles, in request order
    * - ``rl_``
      - out
      - valid, ready, set, way. Releases
    * - ``ev_frame``, ``ev_abort``
      - out
-     - Counter events
+     - Counter events. ``ev_frame`` pulses in the cycle in which a frame's
+       last line raises its release on ``rl_``
    * - ``mac_``
      - out
      - The port's MAC stream in ``port_clk``
@@ -301,9 +303,10 @@ A snoop can make it stale at any time before its binding point.
 * A stale line that is not filled waits for its fill first. Its old read must
   land before the slot's tag is used again.
 * A line of an aborted descriptor leaves when it reaches the head, is known and
-  is out of recall. No recall is started in the port while its oldest undecided
-  descriptor is aborted. A filled line frees its slot at once. An unfilled line
-  leaves the slot draining, and the fill that matches no entry frees it.
+  is out of recall. No new recall starts in a port while the oldest descriptor
+  in its line table is aborted, from four core cycles after that is first the
+  case. A filled line frees its slot at once. An unfilled line leaves the slot
+  draining, and the fill that matches no entry frees it.
 * A slot is busy from its allocation until its line is released and no fill is
   outstanding on it.
 
@@ -390,10 +393,10 @@ The FIFO write pointer clears four core cycles after the reset is seen, so the
 read side has already stopped when the pointers meet and cannot read an old
 word. The port domain otherwise keeps running.
 
-The minimum length is 16 core cycles and 8 cycles of every port clock. It
-covers the four-cycle delay of the write-pointer clear and the crossing of the
-cleared pointers through both synchronizers before either side leaves reset,
-as well as the framer's synchronizer and closing beat.
+The minimum length is 16 core cycles and 8 cycles of every running port
+clock. It covers the four-cycle delay of the write-pointer clear and the
+crossing of the cleared pointers through both synchronizers before either side
+leaves reset, as well as the framer's synchronizer and closing beat.
 
 In the first cycles after the release, the synchronizer holds the core domain
 in reset for two more core edges. The sweep then writes the 128 rows, and
@@ -418,10 +421,11 @@ line rate throughout.
 
 The flush ends in the first cycle in which the release is seen in ``core_clk``
 and the port holds no line and no queued announce. The port resumes with the
-first announce after that. An announce offered in the first core cycle after
-``port_rst_nN`` rises is still inside the flush, because the release takes two
-core edges to be seen, and it is dropped. The port side is ready two port edges
-after the release and sends nothing until the next bound frame.
+first announce after that. An announce accepted at the pins while
+``port_rst_nN`` is low is dropped, even in the last core cycle before it rises,
+because a record reaches the port three core edges after its acceptance and the
+release is seen after two. The port side is ready two port edges after the
+release and sends nothing until the next bound frame.
 
 The minimum length is 8 port cycles and 8 core cycles. It covers the
 synchronizers on both sides and the start of the flush before the release can
@@ -551,8 +555,8 @@ periods after the word that starts the frame is written.
   two cycles after the first (12 ns), so the head line's last beat leaves by
   12 + 0.5 + 6 x 1.28 = 20.2 ns, which is 60 ps inside the bound.
 
-These figures hold on an idle port. Under load the FIFO can hold up to six
-words ahead of a new head line, which adds up to twelve beats. This is open
+These figures hold on an idle port. Under load the FIFO can hold up to
+fourteen words ahead of a new head line, which adds up to 28 beats. This is open
 (Carbon-TXE design review, case C5).
 
 Send and issue rates

@@ -56,7 +56,7 @@ markers.
 | snoop rate | one invalidate a core cycle | 100% | workload, B4 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
-| FIFO to pins | 8 port cycles | 6 to 7 on an idle port; more under load (open) | latency, B4 |
+| FIFO to pins | 8 port cycles | 6 to 7 on an idle port, from the core edge that writes a line's second FIFO word to the port edge that launches its last beat; more under load (open) | latency, B4 |
 | SLVT share | at most 35% | partition 0.0% of 80,038 cells, top 2.3% of 55,839, on the final files (scripts/cell_mix.py) | K14, TF9 |
 | hold buffers | under 10% of cell area | partition 5,104 buffers, 2.78%; top 5,137, 5.23%, on the final files (scripts/cell_mix.py) | K14, TF9 |
 | starting utilization | top 52%, partitions 58% | partition 58.0%, final 67.2% on its route, which is not clean (scripts/utilization.py); top 25.4%, final 26.8%, on the square partition (open) | K14, TF9 |
