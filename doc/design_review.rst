@@ -125,8 +125,9 @@ section Models.
      - FIFO clear order, with ``err`` on the closing beat
      - ``core_reset`` and ``resets_together``
    * - C5
-     - Under load up to six words queue ahead of a new head line, about 16
-       port cycles against 8
+     - Under load up to fourteen words queue ahead of a new head line, and
+       its last beat leaves up to 24.2 port cycles after its FIFO write,
+       against 8
      - Serious
      - Open. The room check admits a line whenever two words are free, and no
        pacing to the drain rate exists yet
