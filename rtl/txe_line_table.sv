@@ -35,6 +35,7 @@ module txe_line_table #(
   input  logic [7:0]  fn_slot,
   input  logic        vw_valid,
   input  logic [9:0]  vw_set,
+  input  logic [8:0]  vw_tag,
   input  logic [1:0]  vw_way_mask,
   input  logic [11:0] vw_version0,
   input  logic [11:0] vw_version1,
@@ -143,7 +144,10 @@ module txe_line_table #(
   logic [LINES-1:0] recall_entry;
   logic [LINES-1:0] is_hit;
   logic [LINES-1:0] fn_hit;
+  logic [LINES-1:0] vw_way_hit;
   logic [LINES-1:0] vw_hit;
+  logic [LINES-1:0] vw_follow;
+  logic [11:0]      vw_version [LINES];
 
   logic                   retire;
   logic                   retire_sent;
@@ -161,6 +165,7 @@ module txe_line_table #(
   // is already in the entry.
   logic        vw_stage_valid;
   logic [9:0]  vw_stage_set;
+  logic [8:0]  vw_stage_tag;
   logic [1:0]  vw_stage_mask;
   logic [11:0] vw_stage_version0;
   logic [11:0] vw_stage_version1;
@@ -172,6 +177,7 @@ module txe_line_table #(
       vw_stage_valid <= vw_valid;
     end
     vw_stage_set      <= vw_set;
+    vw_stage_tag      <= vw_tag;
     vw_stage_mask     <= vw_way_mask;
     vw_stage_version0 <= vw_version0;
     vw_stage_version1 <= vw_version1;
@@ -196,13 +202,19 @@ module txe_line_table #(
   assign recall_entry = recall_launch ? fetch_select : '0;
 
   // ENTRY MATCHES
+  // A broadcast marks stale only the lines of the snooped tag in a bumped way. The other lines of
+  // that way, which a shared way holds, take its new version instead. Their version then stays the
+  // way's version less their own line's changes, so a later snoop to their tag is never missed
+  // through a wrap.
   always_comb begin
     for (int i = 0; i < LINES; i++) begin
-      is_hit[i]       = is_valid && entry_valid[i] && entry_slot[i] == is_slot;
-      fn_hit[i]       = fn_valid && entry_valid[i] && entry_slot[i] == fn_slot;
-      vw_hit[i]       = vw_stage_valid && entry_valid[i] && entry_known[i]
-                     && entry_set[i] == vw_stage_set && vw_stage_mask[entry_way[i]]
-                     && entry_version[i] != (entry_way[i] ? vw_stage_version1 : vw_stage_version0);
+      is_hit[i]     = is_valid && entry_valid[i] && entry_slot[i] == is_slot;
+      fn_hit[i]     = fn_valid && entry_valid[i] && entry_slot[i] == fn_slot;
+      vw_version[i] = entry_way[i] ? vw_stage_version1 : vw_stage_version0;
+      vw_way_hit[i] = vw_stage_valid && entry_valid[i] && entry_known[i]
+                   && entry_set[i] == vw_stage_set && vw_stage_mask[entry_way[i]];
+      vw_hit[i]     = vw_way_hit[i] && entry_line[i][18:10] == vw_stage_tag && entry_version[i] != vw_version[i];
+      vw_follow[i]  = vw_way_hit[i] && entry_line[i][18:10] != vw_stage_tag;
     end
   end
 
@@ -248,6 +260,8 @@ module txe_line_table #(
       end
       if (is_hit[i]) begin
         version <= is_version;
+      end else if (vw_follow[i]) begin
+        version <= vw_version[i];
       end
     end
 
