@@ -40,14 +40,12 @@ module txe_ring #(
     end
   end
 
-  assign clear_pulse = clear_toggle_sync != clear_seen;
+  // The seen copy follows the toggle through a core reset too, so the reset leaves the two equal
+  // whatever the toggle holds, and only a CONTROL write executed later can raise a clear.
+  assign clear_pulse = core_rst_n && (clear_toggle_sync != clear_seen);
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      clear_seen <= 1'b0;
-    end else begin
-      clear_seen <= clear_toggle_sync;
-    end
+    clear_seen <= clear_toggle_sync;
   end
 
   always_ff @(posedge core_clk) begin
@@ -97,15 +95,14 @@ module txe_ring #(
 
   // RING SIDE SYNCHRONIZER
   logic snapshot_request_sync;
-  logic clear_seen_sync;
   logic core_running_sync;
 
   txe_sync #(
-    .WIDTH (3)
+    .WIDTH (2)
   ) u_ring_sync (
     .clk (ring_clk),
-    .d   ({snapshot_request, clear_seen, core_rst_n}),
-    .q   ({snapshot_request_sync, clear_seen_sync, core_running_sync})
+    .d   ({snapshot_request, core_rst_n}),
+    .q   ({snapshot_request_sync, core_running_sync})
   );
 
   // SNAPSHOT CAPTURE
@@ -182,12 +179,10 @@ module txe_ring #(
     end
   end
 
-  // A ring reset reloads the toggle from the core side so that it never looks
-  // like a clear request.
+  // The clear toggle has no reset and changes only when a CONTROL write executes, so a ring reset
+  // can neither raise a clear nor cancel one already on its way to the core side.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      clear_toggle <= clear_seen_sync;
-    end else if (execute && word_write && (word_register == CONTROL_REG) && word_value[0]) begin
+    if (ring_rst_n && execute && word_write && (word_register == CONTROL_REG) && word_value[0]) begin
       clear_toggle <= !clear_toggle;
     end
   end
