@@ -151,6 +151,7 @@ module carbon_txe (
   logic [8:0]              iq_tag;
   logic                    iq_way;
   logic [3:0]              fill_bank_busy;
+  logic [3:0]              read_request;
   logic [3:0]              read_enable;
   logic [3:0][7:0]         read_row;
   logic [3:0][255:0]       read_low;
@@ -266,12 +267,14 @@ module carbon_txe (
   txe_payload u_payload (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .lnk_fill_valid  (lnk_fill_valid),
     .lnk_fill_tag    (lnk_fill_tag),
     .lnk_fill_data   (lnk_fill_data),
     .lnk_fill_credit (lnk_fill_credit),
     .fn_valid        (fn_valid),
     .fn_slot         (fn_slot),
+    .read_request    (read_request),
     .fill_bank_busy  (fill_bank_busy),
     .read_enable     (read_enable),
     .read_row        (read_row),
@@ -290,6 +293,7 @@ module carbon_txe (
     .sd_valid       (sd_valid),
     .sd_data        (sd_data),
     .fill_bank_busy (fill_bank_busy),
+    .read_request   (read_request),
     .read_enable    (read_enable),
     .read_row       (read_row),
     .read_low       (read_low),

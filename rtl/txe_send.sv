@@ -9,6 +9,7 @@ module txe_send (
   output logic [3:0]        sd_valid,
   output logic [3:0][255:0] sd_data,
   input  logic [3:0]        fill_bank_busy,
+  output logic [3:0]        read_request,
   output logic [3:0]        read_enable,
   output logic [3:0][7:0]   read_row,
   input  logic [3:0][255:0] read_low,
@@ -54,9 +55,11 @@ module txe_send (
 
   // BANK ARBITRATION
   // A port is skipped in the cycle after its grant because its beat registers
-  // are still shifting out the previous line.
+  // are still shifting out the previous line. A bank is lost to a fill only on
+  // the fill's turn, which the payload buffer keeps.
   logic [3:0]      granted;
   logic [3:0][1:0] granted_bank;
+  logic [3:0][3:0] port_request;
   logic [3:0][3:0] bank_request;
   logic [3:0][3:0] bank_grant;
   logic [3:0][1:0] bank_pointer;
@@ -64,9 +67,11 @@ module txe_send (
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int port = 0; port < 4; port++) begin
-        bank_request[bank][port] = (queue_count[port] != 2'd0) && !granted[port] &&
-                                   (head_slot[port][1:0] == 2'(bank)) && !fill_bank_busy[bank];
+        port_request[bank][port] = (queue_count[port] != 2'd0) && !granted[port] &&
+                                   (head_slot[port][1:0] == 2'(bank));
       end
+      read_request[bank] = |port_request[bank];
+      bank_request[bank] = fill_bank_busy[bank] ? 4'd0 : port_request[bank];
     end
   end
 
