@@ -40,6 +40,7 @@ module txe_vtab (
   // Version broadcast per port
   output logic [3:0]       vw_valid,
   output logic [3:0][9:0]  vw_set,
+  output logic [3:0][8:0]  vw_tag,
   output logic [3:0][1:0]  vw_way_mask,
   output logic [3:0][11:0] vw_version0,
   output logic [3:0][11:0] vw_version1,
@@ -335,11 +336,14 @@ module txe_vtab (
   logic [7:0] issue_result_bank;
   logic       snoop_read_valid;
   logic [9:0] snoop_read_set;
+  logic [8:0] snoop_read_tag;
   logic       snoop_write_valid;
   logic [9:0] snoop_write_set;
+  logic [8:0] snoop_write_tag;
   logic [7:0] snoop_write_bank;
   logic       snoop_result_valid;
   logic [9:0] snoop_result_set;
+  logic [8:0] snoop_result_tag;
   logic [7:0] snoop_result_bank;
 
   always_ff @(posedge core_clk) begin
@@ -384,9 +388,18 @@ module txe_vtab (
       issue_result_slot   <= issue_write_slot;
       issue_result_set    <= issue_write_set;
     end
-    if (snoop_grant)       snoop_read_set   <= snoop_set;
-    if (snoop_read_valid)  snoop_write_set  <= snoop_read_set;
-    if (snoop_write_valid) snoop_result_set <= snoop_write_set;
+    if (snoop_grant) begin
+      snoop_read_set <= snoop_set;
+      snoop_read_tag <= snoop_tag;
+    end
+    if (snoop_read_valid) begin
+      snoop_write_set <= snoop_read_set;
+      snoop_write_tag <= snoop_read_tag;
+    end
+    if (snoop_write_valid) begin
+      snoop_result_set <= snoop_write_set;
+      snoop_result_tag <= snoop_write_tag;
+    end
   end
 
   // RESULT SELECT
@@ -429,6 +442,7 @@ module txe_vtab (
       is_recall    <= 4'd0;
       vw_valid     <= 4'd0;
       vw_set       <= '0;
+      vw_tag       <= '0;
       vw_way_mask  <= '0;
       vw_version0  <= '0;
       vw_version1  <= '0;
@@ -449,6 +463,7 @@ module txe_vtab (
         vw_valid[p] <= snoop_result_valid & (|snoop_bump);
         if (snoop_result_valid) begin
           vw_set[p]      <= snoop_result_set;
+          vw_tag[p]      <= snoop_result_tag;
           vw_way_mask[p] <= snoop_bump;
           vw_version0[p] <= snoop_version0;
           vw_version1[p] <= snoop_version1;
