@@ -112,6 +112,7 @@ module carbon_txe (
   logic [7:0]              fn_slot;
   logic [3:0]              vw_valid;
   logic [3:0][9:0]         vw_set;
+  logic [3:0][8:0]         vw_tag;
   logic [3:0][1:0]         vw_way_mask;
   logic [3:0][11:0]        vw_version0;
   logic [3:0][11:0]        vw_version1;
@@ -151,6 +152,7 @@ module carbon_txe (
   logic [8:0]              iq_tag;
   logic                    iq_way;
   logic [3:0]              fill_bank_busy;
+  logic [3:0]              read_request;
   logic [3:0]              read_enable;
   logic [3:0][7:0]         read_row;
   logic [3:0][255:0]       read_low;
@@ -205,6 +207,7 @@ module carbon_txe (
     .is_recall     (is_recall),
     .vw_valid      (vw_valid),
     .vw_set        (vw_set),
+    .vw_tag        (vw_tag),
     .vw_way_mask   (vw_way_mask),
     .vw_version0   (vw_version0),
     .vw_version1   (vw_version1),
@@ -266,12 +269,14 @@ module carbon_txe (
   txe_payload u_payload (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .lnk_fill_valid  (lnk_fill_valid),
     .lnk_fill_tag    (lnk_fill_tag),
     .lnk_fill_data   (lnk_fill_data),
     .lnk_fill_credit (lnk_fill_credit),
     .fn_valid        (fn_valid),
     .fn_slot         (fn_slot),
+    .read_request    (read_request),
     .fill_bank_busy  (fill_bank_busy),
     .read_enable     (read_enable),
     .read_row        (read_row),
@@ -290,6 +295,7 @@ module carbon_txe (
     .sd_valid       (sd_valid),
     .sd_data        (sd_data),
     .fill_bank_busy (fill_bank_busy),
+    .read_request   (read_request),
     .read_enable    (read_enable),
     .read_row       (read_row),
     .read_low       (read_low),
@@ -339,6 +345,7 @@ module carbon_txe (
     .fn_slot     (fn_slot),
     .vw_valid    (vw_valid[0]),
     .vw_set      (vw_set[0]),
+    .vw_tag      (vw_tag[0]),
     .vw_way_mask (vw_way_mask[0]),
     .vw_version0 (vw_version0[0]),
     .vw_version1 (vw_version1[0]),
@@ -395,6 +402,7 @@ module carbon_txe (
     .fn_slot     (fn_slot),
     .vw_valid    (vw_valid[1]),
     .vw_set      (vw_set[1]),
+    .vw_tag      (vw_tag[1]),
     .vw_way_mask (vw_way_mask[1]),
     .vw_version0 (vw_version0[1]),
     .vw_version1 (vw_version1[1]),
@@ -451,6 +459,7 @@ module carbon_txe (
     .fn_slot     (fn_slot),
     .vw_valid    (vw_valid[2]),
     .vw_set      (vw_set[2]),
+    .vw_tag      (vw_tag[2]),
     .vw_way_mask (vw_way_mask[2]),
     .vw_version0 (vw_version0[2]),
     .vw_version1 (vw_version1[2]),
@@ -507,6 +516,7 @@ module carbon_txe (
     .fn_slot     (fn_slot),
     .vw_valid    (vw_valid[3]),
     .vw_set      (vw_set[3]),
+    .vw_tag      (vw_tag[3]),
     .vw_way_mask (vw_way_mask[3]),
     .vw_version0 (vw_version0[3]),
     .vw_version1 (vw_version1[3]),

@@ -40,6 +40,7 @@ module txe_vtab (
   // Version broadcast per port
   output logic [3:0]       vw_valid,
   output logic [3:0][9:0]  vw_set,
+  output logic [3:0][8:0]  vw_tag,
   output logic [3:0][1:0]  vw_way_mask,
   output logic [3:0][11:0] vw_version0,
   output logic [3:0][11:0] vw_version1,
@@ -131,55 +132,52 @@ module txe_vtab (
   end
 
   // STARVATION COUNTS
-  // A requester that has lost four cycles in a row goes ahead of the other requesters of its bank.
-  // Only the cycles in which the snoop took the bank count toward going ahead of the snoop, so that
-  // losses among the requesters themselves never stall the snoop pipeline.
+  // A requester that has lost four cycles in a row goes ahead of the other requesters of its bank,
+  // and one that has lost a cycle to the snoop goes ahead of the snoop. A snoop stream on one bank
+  // would otherwise hold the issue queue, and every request behind its head, for several cycles.
+  // Losses among the requesters themselves never stall the snoop pipeline.
   logic            issue_request;
   logic            issue_grant;
   logic            issue_snooped;        // the snoop took the issue's bank
   logic            issue_waited;         // ahead of waiting releases
   logic            issue_urgent;         // ahead of the snoop
   logic [2:0]      issue_losses;
-  logic [2:0]      issue_snoop_losses;
   logic [3:0]      release_request;
   logic [3:0]      release_snooped;
   logic [3:0]      release_waited;       // ahead of the issue
   logic [3:0]      release_urgent;       // ahead of the snoop
   logic [3:0][2:0] release_losses;
-  logic [3:0][2:0] release_snoop_losses;
 
   assign issue_request   = iq_valid & sweep_done;
   assign release_request = release_head_valid;
   assign issue_waited    = issue_losses[2];
-  assign issue_urgent    = issue_snoop_losses[2];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      issue_losses       <= 3'd0;
-      issue_snoop_losses <= 3'd0;
+      issue_losses <= 3'd0;
+      issue_urgent <= 1'b0;
     end else if (issue_request & !issue_grant) begin
       if (!issue_waited) issue_losses <= issue_losses + 3'd1;
-      if (!issue_urgent & issue_snooped) issue_snoop_losses <= issue_snoop_losses + 3'd1;
+      if (issue_snooped) issue_urgent <= 1'b1;
     end else begin
-      issue_losses       <= 3'd0;
-      issue_snoop_losses <= 3'd0;
+      issue_losses <= 3'd0;
+      issue_urgent <= 1'b0;
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_release_losses
     assign release_waited[p] = release_losses[p][2];
-    assign release_urgent[p] = release_snoop_losses[p][2];
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
-        release_losses[p]       <= 3'd0;
-        release_snoop_losses[p] <= 3'd0;
+        release_losses[p] <= 3'd0;
+        release_urgent[p] <= 1'b0;
       end else if (release_request[p] & !release_grant[p]) begin
         if (!release_waited[p]) release_losses[p] <= release_losses[p] + 3'd1;
-        if (!release_urgent[p] & release_snooped[p]) release_snoop_losses[p] <= release_snoop_losses[p] + 3'd1;
+        if (release_snooped[p]) release_urgent[p] <= 1'b1;
       end else begin
-        release_losses[p]       <= 3'd0;
-        release_snoop_losses[p] <= 3'd0;
+        release_losses[p] <= 3'd0;
+        release_urgent[p] <= 1'b0;
       end
     end
   end
@@ -338,11 +336,14 @@ module txe_vtab (
   logic [7:0] issue_result_bank;
   logic       snoop_read_valid;
   logic [9:0] snoop_read_set;
+  logic [8:0] snoop_read_tag;
   logic       snoop_write_valid;
   logic [9:0] snoop_write_set;
+  logic [8:0] snoop_write_tag;
   logic [7:0] snoop_write_bank;
   logic       snoop_result_valid;
   logic [9:0] snoop_result_set;
+  logic [8:0] snoop_result_tag;
   logic [7:0] snoop_result_bank;
 
   always_ff @(posedge core_clk) begin
@@ -387,9 +388,18 @@ module txe_vtab (
       issue_result_slot   <= issue_write_slot;
       issue_result_set    <= issue_write_set;
     end
-    if (snoop_grant)       snoop_read_set   <= snoop_set;
-    if (snoop_read_valid)  snoop_write_set  <= snoop_read_set;
-    if (snoop_write_valid) snoop_result_set <= snoop_write_set;
+    if (snoop_grant) begin
+      snoop_read_set <= snoop_set;
+      snoop_read_tag <= snoop_tag;
+    end
+    if (snoop_read_valid) begin
+      snoop_write_set <= snoop_read_set;
+      snoop_write_tag <= snoop_read_tag;
+    end
+    if (snoop_write_valid) begin
+      snoop_result_set <= snoop_write_set;
+      snoop_result_tag <= snoop_write_tag;
+    end
   end
 
   // RESULT SELECT
@@ -432,6 +442,7 @@ module txe_vtab (
       is_recall    <= 4'd0;
       vw_valid     <= 4'd0;
       vw_set       <= '0;
+      vw_tag       <= '0;
       vw_way_mask  <= '0;
       vw_version0  <= '0;
       vw_version1  <= '0;
@@ -452,6 +463,7 @@ module txe_vtab (
         vw_valid[p] <= snoop_result_valid & (|snoop_bump);
         if (snoop_result_valid) begin
           vw_set[p]      <= snoop_result_set;
+          vw_tag[p]      <= snoop_result_tag;
           vw_way_mask[p] <= snoop_bump;
           vw_version0[p] <= snoop_version0;
           vw_version1[p] <= snoop_version1;
