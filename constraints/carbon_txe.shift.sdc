@@ -62,9 +62,10 @@ foreach port {0 1 2 3} {
 budget $ring_outside 2000 {rng_in_valid rng_in_data*} {rng_out_valid rng_out_data*}
 
 # RESETS
-# Each raw reset is asynchronous to every clock and enters through reset synchronizers that
-# assert at once and release after two flops. Its path is bounded to one core period and has no
-# hold check.
+# Each raw reset is asynchronous to every clock and enters the first flop of a two-flop synchronizer
+# in every clock that uses it. The input delay only gives those flops a clocked start. The
+# maximum delay of one core period then bounds the path in its place, with no hold check.
+set_input_delay 0 -clock core_clk [get_ports {core_rst_n ring_rst_n port_rst_n*}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n port_rst_n*}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n port_rst_n*}]
 

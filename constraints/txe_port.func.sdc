@@ -50,7 +50,7 @@ west_outputs {ir_valid ir_slot* ir_line*}
 west_inputs {ir_ready is_valid is_slot* is_set* is_way is_version* is_recall}
 
 # fill notice and version broadcast
-west_inputs {fn_valid fn_slot* vw_valid vw_set* vw_way_mask* vw_version0* vw_version1*}
+west_inputs {fn_valid fn_slot* vw_valid vw_set* vw_tag* vw_way_mask* vw_version0* vw_version1*}
 
 # recall
 west_outputs {ck_valid ck_slot* ck_line* ck_set* ck_way}
@@ -69,8 +69,10 @@ set_output_delay {*}$port_outside -max 700 [get_ports mac_*]
 set_output_delay {*}$port_outside -min 0 [get_ports mac_*]
 
 # RESETS
-# Each raw reset is asynchronous to both clocks and enters through reset synchronizers that assert
-# at once and release after two flops. Its path is bounded to one core period and has no hold check.
+# Each raw reset is asynchronous to both clocks and enters the first flop of a two-flop synchronizer
+# in every clock that uses it. The input delay only gives those flops a clocked start. The
+# maximum delay of one core period then bounds the path in its place, with no hold check.
+set_input_delay 0 -clock core_clk [get_ports {core_rst_n port_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n port_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n port_rst_n}]
 
