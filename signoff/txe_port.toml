@@ -55,13 +55,13 @@ reason = "FIFO words are written in core_clk and read in port_clk only after the
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg", "u_core_reset_port.stage1_reg", "u_core_reset_port.stage2_reg"]
+to = ["u_core_reset.stage1_reg", "u_core_reset_port.stage1_reg"]
 modes = ["func"]
-reason = "raw core reset, asserted at once and released through a two-flop synchronizer in each clock domain"
+reason = "raw core reset, asserted and released through a two-flop synchronizer in each clock domain, so that every flop of the domain sees it at one edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["port_rst_n"]
-to = ["u_port_reset.stage1_reg", "u_port_reset.stage2_reg", "u_port_reset_core.stage1_reg", "u_port_reset_core.stage2_reg"]
+to = ["u_port_reset.stage1_reg", "u_port_reset_core.stage1_reg"]
 modes = ["func"]
-reason = "raw port reset, asserted at once and released through a two-flop synchronizer in each clock domain"
+reason = "raw port reset, asserted and released through a two-flop synchronizer in each clock domain, so that every flop of the domain sees it at one edge"
