@@ -80,6 +80,7 @@ type
     slot: slot_t;
     way: way_t;
     mask: array [way_t] of boolean;
+    address: address_t;       -- the snooped line's tag, in a version write
   end;
 
   -- pending and old describe the data that the slot holds or will hold
@@ -436,7 +437,7 @@ ruleset p: port_t do
           if i < port[p].lines then
             hit := port[p].line[i].known;
             if hit then
-              hit := m.mask[port[p].line[i].way];
+              hit := m.mask[port[p].line[i].way] & port[p].line[i].address = m.address;
             end;
             if hit & open_frame & BIND_PER_LINE then
               error "line of a frame already on the MAC made stale";
@@ -659,6 +660,7 @@ ruleset a: address_t do
 
     undefine m;
     m.kind := VERSION_WRITE;
+    m.address := a;
     changed := false;
     for w: way_t do
       m.mask[w] := table[w].count != 0 & (table[w].shared | table[w].tag = a);

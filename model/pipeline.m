@@ -66,6 +66,7 @@ type
 
   broadcast_t: record
     valid: boolean;
+    address: address_t;       -- the snooped line's tag
     mask: array [way_t] of boolean;
     version: array [way_t] of version_t;
   end;
@@ -178,7 +179,9 @@ procedure apply_write(p: port_t; var l: line_t; b: broadcast_t);
 begin
   if b.valid & checked(p) & known(l.phase) & (l.phase != BOUND | MARK_BOUND) then
     if b.mask[l.way] then
-      if l.version != b.version[l.way] then
+      if l.address != b.address then
+        l.version := b.version[l.way];
+      elsif l.version != b.version[l.way] then
         l.stale := true;
       end;
     end;
@@ -324,6 +327,7 @@ begin
         end;
       end;
       broadcast_new.valid := changed;
+      broadcast_new.address := write_stage.address;
       if !changed then
         clear_broadcast(broadcast_new);
       end;
