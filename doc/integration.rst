@@ -118,7 +118,8 @@ Resets
 ------
 
 Every reset pin is active low and may change at any time. Inside the block it
-asserts at once and is released through two flops in each clock that uses it.
+is asserted and released through two flops in each clock that uses it, so the
+block reacts from the third edge of that clock after the pin changes.
 The constraints bound every raw reset path to one core period and check no hold
 on it.
 
@@ -137,7 +138,7 @@ on it.
      - 8 cycles of ``port_clkN`` and 8 core cycles
      - Port N. The other ports keep line rate
    * - ``ring_rst_n``
-     - 8 ring cycles and 4 core cycles
+     - 8 ring cycles
      - The ring node and SCRATCH. Counters keep counting
 
 The resets may be applied in any order and may overlap, each for at least its
@@ -149,7 +150,7 @@ own minimum length. The chip must keep these rules around them.
   link restarts with 8 fill credits and the scheduler with 16 announce credits
   per port.
 * The MAC of port N should be reset with ``port_rst_nN``. The block drives all
-  ``macN_`` outputs low from the first ``port_clkN`` edge of the reset, and a
+  ``macN_`` outputs low from the third ``port_clkN`` edge of the reset, and a
   frame open at that time is cut without ``eop``.
 * Every MAC must discard a frame that ends with ``macN_err``. A core reset
   closes an open frame that way.

@@ -287,10 +287,16 @@ a core reset, spends one per fill and regains one for every cycle in which
 * The earliest legal fill for a read is in the cycle after the read's
   handshake.
 * ``lnk_fill_tag`` must be the tag of an outstanding read.
-* ``lnk_fill_credit`` pulses in the second cycle after the fill's cycle.
+* ``lnk_fill_credit`` pulses in the cycle after the fill is written into the
+  payload buffer, which is the second cycle after the fill's cycle unless the
+  fill had to wait.
 
-A fill is written into the payload buffer in the cycle after it is on the pins.
-It never waits, so the engine can take one fill per cycle indefinitely.
+A fill is written into the payload buffer in the cycle after it is on the pins,
+unless its bank is taken by a send that lost it in the cycle before or an older
+fill still waits. Waiting fills are held in arrival order, at most the 8 that
+the credits allow, and their credits return later. So the link slows down only
+while one payload bank is over-subscribed, and otherwise the engine takes one
+fill per cycle indefinitely.
 
 Snoops and acknowledges
 -----------------------
@@ -438,19 +444,21 @@ counts a read when it enters the link read queue and RECALL_COUNT when the
 issue unit accepts the recall, so they can run up to six reads ahead of the
 handshakes on ``lnk_rd_``.
 
-A ring reset clears the node's pin and output registers and SCRATCH. Counters,
-their ring copy and the core side are not affected. A word inside the node when
-the reset arrives is lost, never changed. Words presented in the first two ring
-cycles after ``ring_rst_n`` rises are dropped as well, because the node's
-synchronized reset is still low. The first word taken is the one presented in
+A ring reset clears the node's pin and output registers and SCRATCH from the
+third ring edge after the fall. Counters, their ring copy and the core side are
+not affected. A word inside the node when the reset arrives may still be
+executed and leave, or be lost, but is never changed. A CONTROL write executed
+before the reset clears the counters once, and a ring reset never clears
+them. Words presented in the first two ring cycles after ``ring_rst_n`` rises
+are dropped as well, because the node's synchronized reset is still low. The first word taken is the one presented in
 the third ring cycle, or in the fourth when the release meets the synchronizer
 in its setup window.
 
 Resets
 ------
 
-Each reset pin is asynchronous and active low. Inside the engine it asserts at
-once and is released through a two-flop synchronizer in every clock that must
+Each reset pin is asynchronous and active low. Inside the engine it is
+asserted and released through a two-flop synchronizer in every clock that must
 react to it. Minimum lengths and the internal sequence of each reset are in the
 Carbon-TXE specification, section Resets. At the pins the rules are as follows.
 
@@ -463,16 +471,19 @@ finding R6). No fill, snoop, record or credit from before the reset may reach
 the engine after it. After the reset the link holds 8 fill credits again and the
 scheduler 16 announce credits per port.
 
-* From the first ``core_clk`` edge after ``core_rst_n`` falls, ``dsc_ready``,
+* From the third ``core_clk`` edge after ``core_rst_n`` falls, or the fourth
+  when the fall meets the synchronizer in its setup window, ``dsc_ready``,
   ``dsc_credit``, ``lnk_rd_valid``, ``lnk_fill_credit``, ``lnk_snp_ready`` and
-  ``lnk_snp_ack`` are low. Reads, snoops and acknowledges that were open are
-  forgotten.
+  ``lnk_snp_ack`` are low. Reads, snoops and acknowledges that were open, and
+  anything taken at the first two edges, are forgotten.
 * ``dsc_ready`` and ``lnk_snp_ready`` rise at the 131st ``core_clk`` edge after
   ``core_rst_n`` rises, or the 132nd when the release meets the synchronizer in
   its setup window. A record or snoop presented in the first cycle with ready
   high is accepted.
-* A MAC frame open at the reset is closed in the port's next cycle with a beat
-  that has ``eop`` and ``err`` set. Nothing else of it is sent. The ports keep
+* A MAC frame open at the third ``port_clkN`` edge after the fall (the fourth
+  in the synchronizer's setup window) is closed at that edge with a beat that
+  has ``eop`` and ``err`` set. Nothing else of it is sent. Beats of the first
+  two port cycles go out as usual. The ports keep
   their clocks and stay idle until new frames are committed.
 * The register ring keeps forwarding. Counters read 0 until the core is out of
   reset, and SCRATCH keeps its value.
@@ -483,8 +494,9 @@ Port reset
 ``port_rst_nN`` resets port N alone. The other ports keep line rate
 throughout (Carbon-TXE design review, finding R7).
 
-* From the first ``port_clkN`` edge after ``port_rst_nN`` falls, every
-  ``macN_`` output is 0. A frame open at that time is cut without ``eop``. The
+* From the third ``port_clkN`` edge after ``port_rst_nN`` falls, or the fourth
+  when the fall meets the synchronizer in its setup window, every ``macN_``
+  output is 0. A frame open at that time is cut without ``eop``. The
   MAC of that port is expected to be reset with it.
 * The engine flushes the port. Every line and descriptor that the port holds,
   and every announce that it receives while the flush runs, is treated as
@@ -596,10 +608,14 @@ one cycle before its acknowledge.
        Their fills may come in any order.
    * - Lines of different addresses in one full set
      - When both ways of a set are referenced by other addresses, the new line
-       joins the shared way, or way 0 becomes shared if neither is. A snoop to any address of the set then bumps the shared
-       way and marks every line in it stale. No issue ever waits for a way.
+       joins the shared way, or way 0 becomes shared if neither is. A snoop to
+       any address of the set then bumps the shared way, and marks stale only
+       the lines in it whose tag (line address bits 18:10) equals the snooped
+       tag. No issue ever waits for a way.
    * - Fill and send on one payload bank
-     - The fill always takes the bank. The send tries again next cycle.
+     - The fill takes the bank unless a send lost that bank in the last cycle.
+       The send then takes it and the fill waits in the engine. Neither waits
+       more than one cycle for the other.
    * - Recall and new lines at the issue
      - Recalls go first. New lines of the four ports are taken round robin.
    * - Decision in the cycle a port reset is first seen

@@ -32,9 +32,11 @@ A frame goes through the engine in the following steps.
 #. The fill is written into the line's slot in the payload buffer and a fill
    notice (``fn_``) marks the line filled.
 #. Each snoop bumps the version of the matching version-table ways and is
-   broadcast (``vw_``) to every partition. Every line whose recorded version
-   differs from the new one is marked stale. The snoop is acknowledged once the
-   broadcast has been compared everywhere.
+   broadcast (``vw_``) with the snooped tag to every partition. A line of a
+   bumped way is marked stale when it has the snooped tag and its recorded
+   version differs from the new one. The other lines of that way take the new
+   version as their own. The snoop is acknowledged once the broadcast has been
+   compared everywhere.
 #. A stale line that is filled and not yet bound to a frame is recalled
    (``ck_``). The recall reads the way's current version and reissues the link
    read into the same slot.
@@ -78,10 +80,12 @@ it runs on ``core_clk`` except the ring node.
      - Two-entry recall queue per port, round robin into ``txe_issue``
    * - ``txe_payload``
      - Eight ``fakeram7_256x256`` macros (through ``txe_sram_payload``) as four
-       banks of low and high halves, fill write, fill notice and fill credit
+       banks of low and high halves, fill pin register, queue of eight held
+       fills, fill write, fill notice and fill credit
    * - ``txe_send``
-     - Two-entry send-request queue per port, per-bank grant that skips the
-       fill's bank, beat registers, ``sd_`` buses
+     - Two-entry send-request queue per port, per-bank grant that yields to a
+       fill unless a send lost the bank in the last cycle, beat registers,
+       ``sd_`` buses
    * - ``txe_ring``
      - Ring node and registers in ``ring_clk``, event counters in ``core_clk``,
        handshakes between the two
@@ -90,6 +94,15 @@ A payload slot {port, s[7:0]} lives in bank s[1:0] at row {port, s[7:2]}. A
 line is 256 bits in the low macro (bytes 0 to 31) and 256 bits in the high
 macro of its bank, written by a fill in one cycle and read by a send in one
 access.
+
+A fill is written in the cycle after it is on the pins when no older fill is
+held and its bank is free to it. Otherwise it waits in a queue of eight, in
+arrival order, which holds every fill that the link's 8 credits allow. A fill
+takes its bank unless a send lost that bank in the last cycle, in which case
+the send takes it. So either waits at most one cycle for the other, and a
+stream of fills on one bank can no longer starve a frame that is already on
+the MAC. The fill notice leaves in the cycle of the write and the credit in the
+cycle after it.
 
 .. list-table::
    :header-rows: 1
@@ -210,10 +223,10 @@ comes from a flop. All of these buses run on ``core_clk``.
      - valid, slot, set, way, version, recall. Issue and recall results
    * - ``fn_``
      - in
-     - valid, slot. Fill notice, driven from the fill's pin register
+     - valid, slot. Fill notice, in the cycle of the fill's bank write
    * - ``vw_``
      - in
-     - valid, set, way_mask, version0, version1. Version broadcast
+     - valid, set, tag, way_mask, version0, version1. Version broadcast
    * - ``ck_``
      - out
      - valid, ready, slot, line, set, way. Recall requests
@@ -272,7 +285,10 @@ This is coherent because of how versions are recorded. A line records the
 version of its way at its bank access, and its link read leaves after that
 access. Any snoop accepted after the read's handshake has its bank write later
 and bumps a version that the line has recorded, so the line is marked stale
-when the broadcast is compared. A line that is not stale at the binding point
+when the broadcast is compared. In a shared way a snoop of another tag moves
+the line's recorded version along with the way's, so the recorded version
+differs from the way's only by changes made for the line's own tag, and no
+version can wrap unseen. A line that is not stale at the binding point
 therefore holds data no older than any snoop whose broadcast was compared
 before that point. The acknowledge follows the compare by one cycle, so every
 snoop acknowledged at or before the binding point is contained in the frame.
@@ -370,9 +386,13 @@ Resets
 Each domain has its own active-low reset pin: ``core_rst_n``,
 ``port_rst_n0`` to ``port_rst_n3`` and ``ring_rst_n``. Each level passes a raw
 reset through ``txe_reset_sync`` in every clock that must react to it. The
-synchronizer asserts at once and releases after two flops, and every other flop
-uses the synchronized reset synchronously. No ASAP7 scan flop has an
-asynchronous reset. The pin-level rules of each reset, including the credit
+synchronizer is two plain flops for assertion and release alike, so a domain
+sees a reset change at the second edge of its clock after the pin, or the third
+when the change meets the first flop in its setup window. Every flop of the
+domain then sees it at the same edge, including the flops that take a
+synchronized reset as data (the port's flush, the FIFO write clear and the
+framer's closing beat). Every flop uses the synchronized reset synchronously,
+and none has an asynchronous reset. The pin-level rules of each reset, including the credit
 and acknowledge rules that the neighbours must keep, are in the Carbon-TXE
 interface, section Resets.
 
@@ -387,8 +407,9 @@ is swept after the release. Payload contents are not cleared, because no slot
 is live afterwards.
 
 In each partition the core reset also reaches ``port_clk`` through its own
-``txe_reset_sync``. The FIFO read side stops reading at the first port edge,
-and the framer closes an open frame with an ``eop`` beat that has ``err`` set.
+``txe_reset_sync``. The FIFO read side stops reading at the third port edge
+after the fall, and the framer closes an open frame at that edge with an
+``eop`` beat that has ``err`` set.
 The FIFO write pointer clears four core cycles after the reset is seen, so the
 read side has already stopped when the pointers meet and cannot read an old
 word. The port domain otherwise keeps running.
@@ -409,9 +430,9 @@ Port reset
 ~~~~~~~~~~
 
 A port reset clears that port's framer, FIFO read pointer and MAC output
-register from the first ``port_clkN`` edge, so the MAC outputs are low. The
-partition's core side sees the reset through a synchronizer at once and
-flushes. Every line and descriptor that it holds or receives is treated as
+register from the third ``port_clkN`` edge after the fall, so the MAC outputs
+are low. The partition's core side sees the reset two core edges after the
+fall and flushes. Every line and descriptor that it holds or receives is treated as
 aborted. Lines leave as soon as each is known and out of recall, references are
 released, slots are freed or left draining, queued announces are dropped once
 the table is empty, and their credits are returned. The FIFO write pointer is
@@ -434,10 +455,13 @@ be seen.
 Ring reset
 ~~~~~~~~~~
 
-A ring reset clears the ring node's pin and output registers and SCRATCH, and
-reloads the counter-clear toggle from the core side so that it cannot look like
-a clear request. Counters and the ring's copy of them are kept. The minimum
-length is 8 ring cycles and 4 core cycles. Words offered in the first two ring
+A ring reset clears the ring node's pin and output registers and SCRATCH from
+the third ring edge after the fall. Counters and the ring's copy of them are
+kept. The counter-clear toggle has no reset and changes only when a CONTROL
+write executes, and the core side's copy follows it in every core cycle, core
+reset included. So a ring reset neither raises nor cancels a clear, and
+whatever the toggle holds at power-up, nothing is cleared after the core
+reset. The minimum length is 8 ring cycles. Words offered in the first two ring
 cycles after the release are dropped, because the node is still held by its
 synchronizer.
 
@@ -555,9 +579,12 @@ periods after the word that starts the frame is written.
   two cycles after the first (12 ns), so the head line's last beat leaves by
   12 + 0.5 + 6 x 1.28 = 20.2 ns, which is 60 ps inside the bound.
 
-These figures hold on an idle port. Under load the FIFO can hold up to
-fourteen words ahead of a new head line, which adds up to 28 beats. This is open
-(Carbon-TXE design review, case C5).
+These figures hold on an idle port with no fill waiting. A fill on the head
+line's payload bank in the cycle of its send takes the bank first, which puts
+the second FIFO word at F+11, one cycle past the bound, and a fill that waits
+behind held fills delays the notice by its wait. Under load the FIFO can hold
+up to fourteen words ahead of a new head line, which adds up to 28 beats. These
+cases are open (Carbon-TXE design review, case C5).
 
 Send and issue rates
 ~~~~~~~~~~~~~~~~~~~~
@@ -587,7 +614,7 @@ Send and issue rates
 
 A send request reaches the FIFO about five cycles after it is raised. Two
 outstanding requests cover that loop and the cycles lost to fills on the
-payload bank.
+payload bank, at most one per send.
 
 Bank loads
 ~~~~~~~~~~
@@ -723,7 +750,10 @@ step, and one snoop is in flight at a time. The binding point and the send of
 the whole frame are one step, so snoops after the binding point are left to
 the pipeline model. The model tracks the age of each slot's data against the
 snoops directly instead of counting versions. A read may be served before any
-later home write, so every fill is taken to be as old as it can be.
+later home write, so every fill is taken to be as old as it can be. A version
+write carries the snooped address, and only the lines of that address in a
+bumped way are marked stale, so the model checks that this keeps every sent
+line fresh in a shared way.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -746,8 +776,10 @@ acknowledge at W+4) are each one cycle shorter than the design's (W+3, W+4,
 W+5). The design's latencies take 6.0 million states and 299 s, too close to
 the limit. Only the differences between the three decide the ordering rule.
 
-It leaves out the snoop queue (a snoop may wait in any cycle), other rows and
-banks, the per-bank pick among the ports' releases, and the rule that only
+Its two lines never share a way, so the rule that the other lines of a bumped
+way take its new version is checked by neither model. The message model counts
+no versions. It leaves out the snoop queue (a snoop may wait in any cycle),
+other rows and banks, the per-bank pick among the ports' releases, and the rule that only
 losses to the snoop count toward going ahead of it. The link and the scheduler
 are free: a fill may come in any cycle after the line's result, and a line may
 bind in any cycle in which the frame start rule holds.
