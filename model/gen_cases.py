@@ -31,10 +31,9 @@ class Case:
 
     # TRAFFIC
     def frame(self, port, nbytes, address, decision=COMMIT, delay=0, hold=False, latency=False,
-              race=False, strict=False, stall_ns=0, underrun=False):
+              race=False, strict=False, stall_ns=0):
         flags = (FLAG_HOLD if hold else 0) | (FLAG_LATENCY if latency else 0)
         flags |= (FLAG_RACE if race else 0) | (FLAG_STRICT if strict else 0)
-        flags |= FLAG_UNDERRUN if underrun else 0
         self.op(OP_FRAME, port=port, bytes=nbytes, address=address, decision=decision, flags=flags,
                 delay=delay, stall_ns=stall_ns)
         self.frames.append((port, nbytes, address))
@@ -129,10 +128,10 @@ class Case:
     def encode(self, record):
         op = record["op"]
         if op == OP_FRAME:
-            a = record["port"] | (record["decision"] << 2) | (record["flags"] & 0xFF)
-            b = (record["bytes"] - 1) | (0x8000 if record["flags"] & FLAG_UNDERRUN else 0)
+            a = record["port"] | (record["decision"] << 2) | record["flags"]
             noise = self.rng.getrandbits(6)
-            return encode(op, a, b, record["delay"] | (record["stall_ns"] << 16), record["address"] | noise)
+            return encode(op, a, record["bytes"] - 1, record["delay"] | (record["stall_ns"] << 16),
+                          record["address"] | noise)
         if op in (OP_WAIT, OP_SETTLE):
             return encode(op, c=record["ps"])
         if op in (OP_WAIT_ANNOUNCED, OP_WAIT_DECIDED, OP_RELEASE):
@@ -1055,8 +1054,8 @@ def fill_early(seed):
     case.wait_done()
     case.knob(KNOB_SNOOP_MODE, SNOOP_OFF)
 
-    # a long run of fills on one payload bank stalls the sends of a long frame
-    # The fills belong to aborted frames of the other ports, so only the stalled frame may be cut.
+    # a long run of fills on one payload bank meets the sends of a long committed frame
+    # The fills belong to aborted frames of the other ports. The committed frame must still leave whole.
     case.op(OP_MARK, value=3)
     case.knob(KNOB_RD_READY_PCT, 100)
     case.knob(KNOB_LATENCY_NS, 100)
@@ -1071,7 +1070,7 @@ def fill_early(seed):
             for _ in range(2):
                 case.frame(other, 4096, case.buffer(4096), ABORT)
         case.wait_ns(400)
-        case.frame(port, 4096, case.buffer(4096), underrun=True)
+        case.frame(port, 4096, case.buffer(4096))
         case.op(OP_WAIT_SOP, port=port, beats=40)
         case.knob(KNOB_BANK_HOLD, 0)
         case.frame(port, 1500, case.buffer(1500))

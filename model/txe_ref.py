@@ -72,7 +72,6 @@ FLAG_HOLD = 0x10
 FLAG_LATENCY = 0x20
 FLAG_RACE = 0x40
 FLAG_STRICT = 0x80
-FLAG_UNDERRUN = 0x100
 
 # RING EXPECTATION KINDS
 RING_NONE = 0
@@ -279,11 +278,6 @@ class ReferenceModel:
         state.frames.append(frame.ident)
         if decision == ABORT:
             frame.status = NEVER
-        elif flags & FLAG_UNDERRUN:
-            # A stall of its sends may cut the frame once, as an underrun
-            self.runs[len(self.runs) + 1] = 1
-            frame.status = OPEN
-            frame.run = len(self.runs)
         if state.reset_held and state.reset_synced:
             frame.held = True
             state.held.append(frame.ident)

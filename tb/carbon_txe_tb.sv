@@ -659,7 +659,6 @@ module carbon_txe_tb;
           frame.latency_probe = a[5];
           frame.race = a[6];
           frame.strict = a[7];
-          frame.underrun = b[15];
           frame.delay = int'(c[15:0]);
           frame.stall_ns = int'(c[31:16]);
           if (frame.beats != (frame.bytes + 15) / 16 || frame.empty != 16 * frame.beats - frame.bytes)

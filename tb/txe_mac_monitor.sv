@@ -225,8 +225,7 @@ module txe_mac_monitor #(
           beat++;
           frame_beats_now[PORT] = beat;
           if (mac_eop) begin
-            // Only a frame whose sends meet a payload bank stall may underrun
-            if (mac_err && core_reset_time < sop_time - 20.0 && !(frame != null && frame.underrun))
+            if (mac_err && core_reset_time < sop_time - 20.0)
               fail($sformatf("port %0d: frame %0d ended with err at beat %0d of %0d without a core reset", PORT,
                              frame == null ? -1 : frame.id, beat, frame == null ? 0 : frame.beats), now);
             end_frame(now, mac_err);

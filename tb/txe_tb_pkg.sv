@@ -94,7 +94,6 @@ package txe_tb_pkg;
     bit              latency_probe;
     bit              race;
     bit              strict;
-    bit              underrun;
     int              delay;
     int              stall_ns;
     int              status;
