@@ -153,7 +153,7 @@ class Case:
             c = record["data"] | (record["expect"] << 16)
             return encode(op, record["flags"], b, c, record["expect_kind"])
         if op == OP_WAIT_SOP:
-            return encode(op, a=record["port"], c=record["beats"])
+            return encode(op, a=record["port"] | (4 if record.get("launch") else 0), c=record["beats"])
         if op == OP_WAIT_READS:
             return encode(op, a=record["port"], b=record["count"], c=record["timeout"])
         if op in (OP_MARK, OP_IGNORED):
@@ -1019,6 +1019,31 @@ def latency(seed):
     case.wait_done()
     case.knob(KNOB_SNOOP_MODE, SNOOP_OFF)
     case.op(OP_WAIT_ACKS)
+
+    # fills on the payload bank of a head line right behind its completing fill
+    # Ports 1 to 3 hold undecided reads whose fills wait, and sixteen of them on the head line's bank
+    # follow its fill.
+    case.op(OP_MARK, value=4)
+    case.knob(KNOB_FILL_HOLD, 0xE)
+    for port in (1, 2, 3):
+        case.frame(port, 4096, case.buffer(4096), ABORT, hold=True)
+    for port in (1, 2, 3):
+        case.op(OP_WAIT_READS, port=port, count=64, timeout=3000)
+    for _ in range(2):
+        address = case.buffer(64)
+        case.op(OP_HOLD, hold=True, address=address)
+        ident = case.frame(0, 64, address, latency=True)
+        case.op(OP_WAIT_DECIDED, mask=0x1)
+        case.op(OP_WAIT_ISSUED, frame=ident)
+        case.wait_ns(120)
+        case.wait_ps(rng.randrange(1280))
+        case.knob(KNOB_FILL_STREAM, (16 << 24) | ident)
+        case.op(OP_HOLD, hold=False, address=address)
+        case.wait_done(mask=0x1)
+    case.knob(KNOB_FILL_STREAM, 0xFFFFFFFF)
+    case.knob(KNOB_FILL_HOLD, 0)
+    case.op(OP_RELEASE, mask=0xE)
+    case.wait_done()
     case.end()
     return case
 
@@ -1074,6 +1099,29 @@ def fill_early(seed):
         case.op(OP_WAIT_SOP, port=port, beats=40)
         case.knob(KNOB_BANK_HOLD, 0)
         case.frame(port, 1500, case.buffer(1500))
+        case.wait_done()
+
+    # fills on the payload bank of a committed frame's line, one a cycle from its first beat
+    # Ports 1 to 3 hold 384 undecided reads whose fills wait. From port 0's first beat the link sends
+    # only those whose slots share the bank of line 2 of port 0's frame, or first twelve on the bank
+    # of line 1 and then twelve on the bank of line 2.
+    case.op(OP_MARK, value=4)
+    case.knob(KNOB_LATENCY_NS, 0)
+    for streams in (((2, 0),), ((1, 12), (2, 12))):
+        case.knob(KNOB_FILL_HOLD, 0xE)
+        for port in (1, 2, 3):
+            for _ in range(2):
+                case.frame(port, 4096, case.buffer(4096), ABORT, hold=True)
+        for port in (1, 2, 3):
+            case.op(OP_WAIT_READS, port=port, count=128, timeout=3000)
+        ident = case.frame(0, 1536, case.buffer(1536))
+        case.op(OP_WAIT_SOP, port=0, beats=1, launch=True)
+        for line, count in streams:
+            case.knob(KNOB_FILL_STREAM, (count << 24) | (line << 16) | ident)
+        case.wait_done(mask=0x1)
+        case.knob(KNOB_FILL_STREAM, 0xFFFFFFFF)
+        case.knob(KNOB_FILL_HOLD, 0)
+        case.op(OP_RELEASE, mask=0xE)
         case.wait_done()
     case.end()
     return case

@@ -620,6 +620,24 @@ module carbon_txe_tb;
         bank_hold_mask = (value >> 4) & 'hF;
         bank_hold_bank = value & 3;
       end
+      KNOB_FILL_HOLD: fill_hold_mask = value & 'hF;
+      KNOB_FILL_STREAM: begin
+        if (value < 0) begin
+          stream_bank.delete();
+          stream_left.delete();
+        end
+        else begin
+          int              index = (value >> 16) & 'hFF;
+          txe_frame        target = frames[value & 'hFFFF];
+          longint unsigned key = port_key(target.port, target.line + longint'(index));
+          if (!read_slot.exists(key))
+            fail($sformatf("fill stream on line %0d of frame %0d, which has no read", index, target.id), $realtime);
+          else begin
+            stream_bank.push_back(read_slot[key] & 3);
+            stream_left.push_back(value >> 24);
+          end
+        end
+      end
       KNOB_READ_STREAK: begin
         read_streak_limit = value;
         read_streak = 0;
@@ -749,7 +767,9 @@ module carbon_txe_tb;
           if (a[2]) while (ring_done_id < ring_next_id - 1) @(posedge ring_clk);
         end
 
-        OP_WAIT_SOP: begin
+        // With a[2] set the wait ends at the edge that drives the sop beat, a port cycle before the
+        // monitor samples it.
+        OP_WAIT_SOP: if (a[2]) @(posedge mac_sop[a[1:0]]); else begin
           longint unsigned starts = sop_count[a[1:0]];
           while (sop_count[a[1:0]] == starts) @(posedge port_clk[a[1:0]]);
           while (in_frame[a[1:0]] && frame_beats_now[a[1:0]] < int'(c)) @(posedge port_clk[a[1:0]]);

@@ -130,6 +130,7 @@ module txe_link_model (
   always @(posedge core_clk) begin : link
     real now;
     bit  due;
+    bit  streamed;
     int  pick;
     longint unsigned line;
     int  offset;
@@ -187,6 +188,7 @@ module txe_link_model (
         if (gen_sample == 1 || (gen_sample == 2 && $urandom % 2 == 0)) read_gen.push_back(-1);
         else read_gen.push_back(int'(current_gen(line)));
         last_read_time[port_key(int'(lnk_rd_tag[9:8]), line)] = now;
+        read_slot[port_key(int'(lnk_rd_tag[9:8]), line)] = int'(lnk_rd_tag[7:0]);
         outstanding_reads++;
         reads_open[lnk_rd_tag[9:8]]++;
         link_reads++;
@@ -277,14 +279,27 @@ module txe_link_model (
       // NEXT FILL
       pick = -1;
       due = 1'b0;
+      streamed = 1'b0;
       if (!(fill_burst_period > 0 && (cycle % longint'(fill_burst_period)) < longint'(fill_burst_hold))) begin
         for (int i = 0; i < read_tag.size(); i++) begin
           // Held fills of one payload bank go out back to back once the hold ends
           if (bank_hold_mask[read_tag[i] >> 8] && (read_tag[i] & 3) == bank_hold_bank) continue;
+          if (fill_hold_mask[read_tag[i] >> 8]) continue;
           if (read_due[i] <= now && !held_line.exists(read_line[i])) begin
             if (!due || (fill_order == 1 && $urandom % 2 == 0)) pick = i;
             due = 1'b1;
             if (fill_order == 0) break;
+          end
+        end
+        if (!due && stream_bank.size() > 0) begin
+          for (int i = 0; i < read_tag.size(); i++) begin
+            if (fill_hold_mask[read_tag[i] >> 8] && (read_tag[i] & 3) == stream_bank[0] && read_due[i] <= now
+                && !held_line.exists(read_line[i])) begin
+              pick = i;
+              due = 1'b1;
+              streamed = 1'b1;
+              break;
+            end
           end
         end
       end
@@ -299,6 +314,13 @@ module txe_link_model (
         lnk_fill_tag <= 10'(read_tag[pick]);
         lnk_fill_data <= line_data(read_line[pick], generation);
         fill_credits--;
+        if (streamed && stream_left[0] > 0) begin
+          stream_left[0]--;
+          if (stream_left[0] == 0) begin
+            void'(stream_bank.pop_front());
+            void'(stream_left.pop_front());
+          end
+        end
         read_tag.delete(pick);
         read_line.delete(pick);
         read_due.delete(pick);

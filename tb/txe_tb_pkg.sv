@@ -46,6 +46,8 @@ package txe_tb_pkg;
   localparam int KNOB_RELEASE_ON_ACK    = 16;
   localparam int KNOB_READ_STREAK       = 17;
   localparam int KNOB_BANK_HOLD         = 18;
+  localparam int KNOB_FILL_HOLD         = 19;
+  localparam int KNOB_FILL_STREAM       = 20;
 
   localparam int SNOOP_OFF    = 0;
   localparam int SNOOP_RANDOM = 1;
@@ -154,6 +156,14 @@ package txe_tb_pkg;
   int release_on_ack;
   int bank_hold_mask;                     // ports whose fills on bank_hold_bank wait
   int bank_hold_bank;
+  int fill_hold_mask;                     // ports whose fills wait, except on the streamed bank
+
+  // FILL STREAMS
+  // The head stream sends held fills whose slots are in its payload bank, in every cycle with no
+  // other fill due, for its count of fills or, with a count of zero, until the streams are cleared.
+  int stream_bank[$];
+  int stream_left[$];
+  int read_slot [longint unsigned];       // slot of each port's latest read of a line
 
   // READ ORDER
   int read_streak_limit;                  // zero leaves the order unchecked
@@ -260,6 +270,10 @@ package txe_tb_pkg;
     release_on_ack = 0;
     bank_hold_mask = 0;
     bank_hold_bank = 0;
+    fill_hold_mask = 0;
+    stream_bank.delete();
+    stream_left.delete();
+    read_slot.delete();
     read_streak_limit = 0;
     read_streak = 0;
     read_streak_port = -1;
