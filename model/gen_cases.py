@@ -50,6 +50,14 @@ class Case:
                 self.used_lines |= span
                 return line << 6
 
+    def buffer_apart(self, nbytes, entries):
+        """A new buffer none of whose lines shares both set and tag with a line of entries."""
+        while True:
+            address = self.buffer(nbytes)
+            lines = range(address >> 6, (address >> 6) + frame_lines(nbytes))
+            if not {(vtab_set(line), vtab_tag(line)) for line in lines} & entries:
+                return address
+
     def buffer_in_set(self, target_set, tag):
         """A one-line buffer in a chosen version-table set with a chosen tag."""
         high = (self.rng.getrandbits(20) | 0x80000) & 0xFFFFF
@@ -158,6 +166,8 @@ class Case:
             return encode(op, a=record["port"], b=record["count"], c=record["timeout"])
         if op in (OP_MARK, OP_IGNORED):
             return encode(op, c=record["value"])
+        if op == OP_CHECK_RATE:
+            return encode(op, a=record["mask"], c=record["percent"])
         return encode(op)
 
     def write(self, directory):
@@ -554,6 +564,35 @@ def recall_frame(seed):
     case.op(OP_RELEASE, mask=0x1)
     case.wait_done()
     case.counters()
+
+    # snoops to lines that port 0 holds while ports 2 and 3 stream
+    # Port 0 holds 128 undecided one-line frames. Ports 2 and 3 send committed frames at random
+    # addresses, which meet port 0's lines in version-table sets but never share an entry with them.
+    # A snoop to one of port 0's lines comes in a quarter of the cycles, and ports 2 and 3 must keep
+    # line rate.
+    case.op(OP_MARK, value=6)
+    case.knob(KNOB_LATENCY_NS, MEMORY_NS)
+    held = [case.frame(0, 64, case.buffer(64), ABORT, hold=True) for _ in range(128)]
+    entries = {(vtab_set(case.frames[ident][2] >> 6), vtab_tag(case.frames[ident][2] >> 6)) for ident in held}
+    lines = [0] * 4
+    while min(lines[2:]) < 520:
+        for port in (2, 3):
+            nbytes = 64 * rng.randint(1, 24)
+            case.frame(port, nbytes, case.buffer_apart(nbytes, entries), delay=rng.randint(0, 100))
+            lines[port] += frame_lines(nbytes)
+    case.wait_ns(1000)
+    case.knob(KNOB_SNOOP_TARGET, (len(held) << 16) | held[0])
+    case.knob(KNOB_SNOOP_RATE_PCT, 25)
+    case.knob(KNOB_SNOOP_MODE, SNOOP_TARGET)
+    case.wait_ns(300)
+    case.knob(KNOB_MEASURE, MEASURE_PORTS)
+    case.wait_ns(1200)
+    case.knob(KNOB_MEASURE, 0)
+    case.op(OP_CHECK_RATE, mask=0xC, percent=99)
+    case.knob(KNOB_SNOOP_MODE, SNOOP_OFF)
+    case.op(OP_WAIT_ACKS)
+    case.op(OP_RELEASE, mask=0x1)
+    case.wait_done()
     case.end()
     return case
 
@@ -700,6 +739,30 @@ def refcount(seed):
         case.op(OP_SNOOP_FRAME, frame=ident)
     case.op(OP_WAIT_ACKS)
     case.counters(snoop_exact=0, share_exact=0)
+
+    # a snoop in every cycle to one version-table bank while every port streams
+    # The snoops go to lines that no port holds. The frames of 1 to 24 lines come from the ports'
+    # pools, whose tags differ from the snoops' and never share a way, so no snoop reaches them.
+    case.op(OP_MARK, value=9)
+    case.knob(KNOB_LATENCY_NS, MEMORY_NS)
+    case.knob(KNOB_SNOOP_BANK, rng.randrange(8))
+    case.knob(KNOB_SNOOP_RATE_PCT, 100)
+    case.knob(KNOB_SNOOP_MODE, SNOOP_BANK)
+    pools = [Pool(port) for port in range(4)]
+    lines = [0] * 4
+    while min(lines) < 520:
+        for port in range(4):
+            nbytes = 64 * rng.randint(1, 24)
+            case.frame(port, nbytes, pools[port].take(nbytes, 0), delay=rng.randint(0, 100))
+            lines[port] += frame_lines(nbytes)
+    case.wait_ns(1200)
+    case.knob(KNOB_MEASURE, MEASURE_PORTS)
+    case.wait_ns(1200)
+    case.knob(KNOB_MEASURE, 0)
+    case.op(OP_CHECK_RATE, mask=0xF, percent=99)
+    case.knob(KNOB_SNOOP_MODE, SNOOP_OFF)
+    case.op(OP_WAIT_ACKS)
+    case.wait_done()
     case.end()
     return case
 

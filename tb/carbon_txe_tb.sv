@@ -638,6 +638,11 @@ module carbon_txe_tb;
           end
         end
       end
+      KNOB_SNOOP_TARGET: begin
+        if (value < 0) snoop_target.delete();
+        else for (int f = value & 'hFFFF; f < (value & 'hFFFF) + (value >> 16); f++)
+          for (int i = 0; i < frames[f].lines; i++) snoop_target.push_back(frames[f].line + i);
+      end
       KNOB_READ_STREAK: begin
         read_streak_limit = value;
         read_streak = 0;
@@ -783,6 +788,24 @@ module carbon_txe_tb;
         end
 
         OP_MARK: $display("MARK %0d at %0.1f ns", c, $realtime);
+
+        // A port below the bar leaves a backlog that takes longer to drain than the rest of the run,
+        // so a miss ends the run here.
+        OP_CHECK_RATE: begin
+          bit missed = 1'b0;
+          for (int p = 0; p < 4; p++) begin
+            if (!a[p]) continue;
+            $display("FIGURE %s_port%0d_rate_pct %0d", test, p, percent(port_beats[p], port_cycles[p]));
+            if (port_cycles[p] == 0 || percent(port_beats[p], port_cycles[p]) < int'(c)) begin
+              fail($sformatf("port %0d: MAC valid in %0d of %0d port cycles of the window, below %0d%%", p,
+                             port_beats[p], port_cycles[p], c), $realtime);
+              missed = 1'b1;
+            end
+          end
+          port_beats = '{default: 0};
+          port_cycles = '{default: 0};
+          if (missed) finish_run();
+        end
 
         OP_IGNORED: ignored_pending += int'(c);
 

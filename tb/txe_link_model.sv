@@ -101,6 +101,10 @@ module txe_link_model (
             line = recent_line[pick];
         end
       end
+      SNOOP_TARGET: begin
+        line = random_line();
+        if (snoop_target.size() > 0) line = snoop_target[$urandom % snoop_target.size()];
+      end
       SNOOP_RANDOM: line = random_line();
       default: line = random_line();
     endcase

@@ -26,6 +26,7 @@ package txe_tb_pkg;
   localparam int OP_IGNORED        = 'h15;
   localparam int OP_WAIT_DECIDED   = 'h16;
   localparam int OP_WAIT_READS     = 'h17;
+  localparam int OP_CHECK_RATE     = 'h18;
 
   // KNOBS
   localparam int KNOB_LATENCY_NS        = 1;
@@ -48,11 +49,13 @@ package txe_tb_pkg;
   localparam int KNOB_BANK_HOLD         = 18;
   localparam int KNOB_FILL_HOLD         = 19;
   localparam int KNOB_FILL_STREAM       = 20;
+  localparam int KNOB_SNOOP_TARGET      = 21;
 
   localparam int SNOOP_OFF    = 0;
   localparam int SNOOP_RANDOM = 1;
   localparam int SNOOP_BANK   = 2;
   localparam int SNOOP_RECENT = 3;
+  localparam int SNOOP_TARGET = 4;
 
   localparam int MEASURE_PORTS   = 1;
   localparam int MEASURE_FILLS   = 2;
@@ -165,6 +168,9 @@ package txe_tb_pkg;
   int stream_left[$];
   int read_slot [longint unsigned];       // slot of each port's latest read of a line
 
+  // SNOOP TARGETS
+  longint unsigned snoop_target[$];
+
   // READ ORDER
   int read_streak_limit;                  // zero leaves the order unchecked
   int read_streak;
@@ -274,6 +280,7 @@ package txe_tb_pkg;
     stream_bank.delete();
     stream_left.delete();
     read_slot.delete();
+    snoop_target.delete();
     read_streak_limit = 0;
     read_streak = 0;
     read_streak_port = -1;
