@@ -113,7 +113,7 @@
       "+test=refcount",
       "+test=port_reset",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +start=ring_stopped +verilator+rand+reset+2",
       "+test=resets_together +start=min +verilator+rand+reset+2",
       "+test=latency",
       "+test=fill_early",

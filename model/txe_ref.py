@@ -58,6 +58,7 @@ KNOB_BANK_HOLD = 18
 KNOB_FILL_HOLD = 19
 KNOB_FILL_STREAM = 20
 KNOB_SNOOP_TARGET = 21
+KNOB_RING_CLOCK = 22
 
 SNOOP_OFF = 0
 SNOOP_RANDOM = 1
@@ -338,12 +339,12 @@ class ReferenceModel:
             if not self.counts_valid or not settled:
                 return RING_NONE, 0
             return RING_EXACT, self.abort_count[register - REG_ABORT] & 0xFFFF
+        if register in (REG_FETCH, REG_SNOOP_HIT, REG_SHARE) and record.get("exact") is not None:
+            return RING_EXACT, record["exact"]
         if register == REG_FETCH:
             return RING_NONE, 0
         if register == REG_RECALL:
             return RING_SUM_READS, 0
-        if register in (REG_SNOOP_HIT, REG_SHARE) and record.get("exact") is not None:
-            return RING_EXACT, record["exact"]
         if register == REG_SNOOP_HIT:
             return RING_SNOOP_RANGE, record.get("minimum", 0)
         if register == REG_SHARE:

@@ -149,6 +149,8 @@ module carbon_txe_tb;
   string          test;
   int             seed;
   bit             minimum_start;
+  bit             ring_stopped_start;
+  bit             ring_clock_on;
   real            timeout_ns;
   logic [127:0]   script [SCRIPT_DEPTH];
   logic [127:0]   expected [EXPECT_DEPTH];
@@ -178,7 +180,11 @@ module carbon_txe_tb;
     void'($value$plusargs("seed=%d", seed));
     period = 1.0;
     void'($value$plusargs("period_ns=%f", period));
-    minimum_start = $value$plusargs("start=%s", start) && start == "min";
+    start = "";
+    void'($value$plusargs("start=%s", start));
+    minimum_start = start == "min";
+    ring_stopped_start = start == "ring_stopped";
+    ring_clock_on = !ring_stopped_start;
     void'($urandom(seed));
     core_half = period / 2.0;
     core_period_ns = period;
@@ -194,11 +200,18 @@ module carbon_txe_tb;
       begin #(port_phase[1]); forever #(port_half[1]) port_clk[1] = ~port_clk[1]; end
       begin #(port_phase[2]); forever #(port_half[2]) port_clk[2] = ~port_clk[2]; end
       begin #(port_phase[3]); forever #(port_half[3]) port_clk[3] = ~port_clk[3]; end
-      begin #(0.3); forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk; end
+      begin
+        #(0.3);
+        forever begin
+          #(RING_PERIOD_NS / 2.0);
+          if (ring_clock_on || ring_clk) ring_clk = ~ring_clk;
+        end
+      end
       watchdog();
     join_none
 
-    // Every domain starts in reset; the minimum start releases each at its shortest length
+    // Every domain starts in reset; the minimum start releases each at its shortest length, and the
+    // ring-stopped start leaves the ring clock stopped and the ring in reset until the case starts them
     #0.1;
     core_rst_n = 1'b0;
     port_rst_n = 4'h0;
@@ -216,7 +229,7 @@ module carbon_txe_tb;
       #60.0;
       port_rst_n = 4'hF;
       core_rst_n = 1'b1;
-      ring_rst_n = 1'b1;
+      ring_rst_n = ring_stopped_start ? 1'b0 : 1'b1;
     end
     $display("RUN %s seed %0d core %0.3f ns port phases %0.3f %0.3f %0.3f %0.3f ns", test, seed, period,
              port_phase[0], port_phase[1], port_phase[2], port_phase[3]);
@@ -418,6 +431,7 @@ module carbon_txe_tb;
   int          sent_kind  [16];
   int          sent_want  [16];
   int          sent_id    [16];
+  int          ring_sent_id;
   longint      ring_edge;
   longint      ring_reset_edge;
   int          ring_next_id;
@@ -433,6 +447,7 @@ module carbon_txe_tb;
     ring_reset_edge = -100;
     ring_next_id = 0;
     ring_done_id = -1;
+    ring_sent_id = -1;
     ring_lost = 0;
     ring_previous = 0;
     ring_seen_reset = 1'b0;
@@ -513,6 +528,7 @@ module carbon_txe_tb;
         sent_kind[slot] = ring_kind_q.pop_front();
         sent_want[slot] = ring_want_q.pop_front();
         sent_id[slot] = ring_id_q.pop_front();
+        ring_sent_id = sent_id[slot];
         rng_in_valid <= 1'b1;
         rng_in_data <= sent_word[slot];
       end
@@ -643,6 +659,7 @@ module carbon_txe_tb;
         else for (int f = value & 'hFFFF; f < (value & 'hFFFF) + (value >> 16); f++)
           for (int i = 0; i < frames[f].lines; i++) snoop_target.push_back(frames[f].line + i);
       end
+      KNOB_RING_CLOCK: ring_clock_on = value != 0;
       KNOB_READ_STREAK: begin
         read_streak_limit = value;
         read_streak = 0;
@@ -770,6 +787,11 @@ module carbon_txe_tb;
           ring_id_q.push_back(ring_next_id);
           ring_next_id++;
           if (a[2]) while (ring_done_id < ring_next_id - 1) @(posedge ring_clk);
+          // The node takes the word at the edge after the one that drives it
+          if (a[3]) begin
+            wait (ring_sent_id >= ring_next_id - 1);
+            @(posedge ring_clk);
+          end
         end
 
         // With a[2] set the wait ends at the edge that drives the sop beat, a port cycle before the

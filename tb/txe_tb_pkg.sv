@@ -50,6 +50,7 @@ package txe_tb_pkg;
   localparam int KNOB_FILL_HOLD         = 19;
   localparam int KNOB_FILL_STREAM       = 20;
   localparam int KNOB_SNOOP_TARGET      = 21;
+  localparam int KNOB_RING_CLOCK        = 22;
 
   localparam int SNOOP_OFF    = 0;
   localparam int SNOOP_RANDOM = 1;
