@@ -5,9 +5,9 @@ CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_LEVELS = txe_port carbon_txe
 
-.PHONY: checks power-sources check-power-sources check-reset check-flat-timing check-clocks check-scan $(foreach level,$(CHECK_LEVELS),check-utilization-$(level) check-cells-$(level))
+.PHONY: checks power-sources check-power-sources check-reset check-reset-edge check-flat-timing check-clocks check-scan $(foreach level,$(CHECK_LEVELS),check-utilization-$(level) check-cells-$(level))
 
-checks: check-reset check-flat-timing check-clocks check-scan check-power-sources $(foreach level,$(CHECK_LEVELS),check-utilization-$(level) check-cells-$(level))
+checks: check-reset check-reset-edge check-flat-timing check-clocks check-scan check-power-sources $(foreach level,$(CHECK_LEVELS),check-utilization-$(level) check-cells-$(level))
 
 # FOUR-STATE RESET
 # Icarus rejects a few SystemVerilog constructs of the version table and send units, so those modules
@@ -18,6 +18,40 @@ RESET_BAD_CASE ?= rtl/txe_issue.sv:link_filled
 check-reset:
 	python3 scripts/reset_xcheck.py $(RESET_XCHECK_FLAGS) --work $(CHECKS_DIR)/reset
 	python3 scripts/reset_xcheck.py $(RESET_XCHECK_FLAGS) --work $(CHECKS_DIR)/reset_bad --bad-case $(RESET_BAD_CASE)
+
+# RESET ASSERTION EDGES
+# Verilator builds tests/reset_edge_tb.sv on the design and again with the bad case's synchronizer in
+# place of rtl/txe_reset_sync.sv. Each build runs the drop sweep and the two forced splits, and every
+# run of the bad case must fail. The clock gate's kit cell is taken from the platform, with its timing
+# check's delayed inputs tied to the pins.
+RESET_EDGE_DIR = $(CHECKS_DIR)/reset_edge
+RESET_EDGE_BAD_CASE ?= tests/cases/txe_reset_sync_async.sv
+RESET_EDGE_RUNS = none flush framer
+KIT_SEQ_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+reset_edge_build = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -j $(CHECK_THREADS) --top-module reset_edge_tb -o reset_edge \
+  --Mdir $(RESET_EDGE_DIR)/$(1) $(RESET_EDGE_DIR)/kit_cells.v rtl/models/*.sv $(2) tests/reset_edge_tb.sv \
+  > $(RESET_EDGE_DIR)/$(1).log 2>&1 || { tail -n 20 $(RESET_EDGE_DIR)/$(1).log; exit 1; }
+
+check-reset-edge:
+	@mkdir -p $(RESET_EDGE_DIR)
+	{ sed -n '/^primitive altos_latch (/,/^endprimitive/{p;/^endprimitive/q}' $(KIT_SEQ_CELLS); \
+	  sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' $(KIT_SEQ_CELLS) | sed 's/delayed_//g'; } > $(RESET_EDGE_DIR)/kit_cells.v
+	grep -q '^module ICGx1_ASAP7_75t_R ' $(RESET_EDGE_DIR)/kit_cells.v
+	$(call reset_edge_build,design,$(call design_files,designs/carbon_txe.json))
+	$(call reset_edge_build,bad_case,$(patsubst rtl/txe_reset_sync.sv,$(RESET_EDGE_BAD_CASE),$(call design_files,designs/carbon_txe.json)))
+	status=0; \
+	for run in $(RESET_EDGE_RUNS); do \
+	  $(RESET_EDGE_DIR)/design/reset_edge +split=$$run > $(RESET_EDGE_DIR)/design_$$run.log 2>&1; \
+	  grep '^reset_edge:' $(RESET_EDGE_DIR)/design_$$run.log; \
+	  grep -q '^reset_edge: RESULT pass' $(RESET_EDGE_DIR)/design_$$run.log || status=1; \
+	done; \
+	for run in $(RESET_EDGE_RUNS); do \
+	  $(RESET_EDGE_DIR)/bad_case/reset_edge +split=$$run > $(RESET_EDGE_DIR)/bad_case_$$run.log 2>&1; \
+	  grep '^reset_edge: RESULT' $(RESET_EDGE_DIR)/bad_case_$$run.log; \
+	  grep -q '^reset_edge: RESULT fail' $(RESET_EDGE_DIR)/bad_case_$$run.log || { echo "reset_edge: the bad case's $$run run did not fail"; status=1; }; \
+	done; \
+	exit $$status
 
 # UTILIZATION AND CELL MIX
 # FINAL_ODB_LEVEL names the routed database, FLOORPLAN_ODB_LEVEL the floorplan.
