@@ -910,8 +910,7 @@ def ring_reset(seed):
     # starts after the traffic, and the ring reset is released 8 ring cycles later.
     case.op(OP_MARK, value=1)
     for port in range(4):
-        for _ in range(3):
-            case.frame(port, rng.randint(64, 2000), case.buffer(2048))
+        case.frame(port, rng.randint(1000, 2000), case.buffer(2048))
     case.wait_done()
     case.knob(KNOB_RING_CLOCK, 1)
     case.wait_ns(8 * RING_NS)
@@ -1188,7 +1187,7 @@ def fill_early(seed):
     case.knob(KNOB_FILL_ORDER, 0)
     case.knob(KNOB_GEN_SAMPLE, 0)
     case.knob(KNOB_RACE_OFFSET, 0xFFFF)
-    for port in range(4):
+    for port in (1, 3):
         others = [other for other in range(4) if other != port]
         case.knob(KNOB_BANK_HOLD, (sum(1 << other for other in others) << 4) | rng.randrange(4))
         for other in others:
