@@ -569,9 +569,9 @@ def recall_frame(seed):
 
     # snoops to lines that port 0 holds while ports 2 and 3 stream
     # Port 0 holds 128 undecided one-line frames. Ports 2 and 3 send committed frames at random
-    # addresses, which meet port 0's lines in version-table sets but never share an entry with them.
-    # A snoop to one of port 0's lines comes in a quarter of the cycles, and ports 2 and 3 must keep
-    # line rate.
+    # addresses, which may meet port 0's lines in version-table sets but never share an entry with
+    # them. A snoop to one of port 0's lines comes in a quarter of the cycles, and ports 2 and 3 must
+    # keep line rate.
     case.op(OP_MARK, value=6)
     case.knob(KNOB_LATENCY_NS, MEMORY_NS)
     held = [case.frame(0, 64, case.buffer(64), ABORT, hold=True) for _ in range(128)]
