@@ -25,6 +25,7 @@ OP_WAIT_ISSUED = 0x14
 OP_IGNORED = 0x15
 OP_WAIT_DECIDED = 0x16
 OP_WAIT_READS = 0x17
+OP_CHECK_RATE = 0x18
 
 # RESET MASK BITS
 RESET_CORE = 0x01
@@ -54,11 +55,16 @@ KNOB_SNOOP_TAG = 15
 KNOB_RELEASE_ON_ACK = 16
 KNOB_READ_STREAK = 17
 KNOB_BANK_HOLD = 18
+KNOB_FILL_HOLD = 19
+KNOB_FILL_STREAM = 20
+KNOB_SNOOP_TARGET = 21
+KNOB_RING_CLOCK = 22
 
 SNOOP_OFF = 0
 SNOOP_RANDOM = 1
 SNOOP_BANK = 2
 SNOOP_RECENT = 3
+SNOOP_TARGET = 4
 
 MEASURE_PORTS = 0x1
 MEASURE_FILLS = 0x2
@@ -72,7 +78,6 @@ FLAG_HOLD = 0x10
 FLAG_LATENCY = 0x20
 FLAG_RACE = 0x40
 FLAG_STRICT = 0x80
-FLAG_UNDERRUN = 0x100
 
 # RING EXPECTATION KINDS
 RING_NONE = 0
@@ -279,11 +284,6 @@ class ReferenceModel:
         state.frames.append(frame.ident)
         if decision == ABORT:
             frame.status = NEVER
-        elif flags & FLAG_UNDERRUN:
-            # A stall of its sends may cut the frame once, as an underrun
-            self.runs[len(self.runs) + 1] = 1
-            frame.status = OPEN
-            frame.run = len(self.runs)
         if state.reset_held and state.reset_synced:
             frame.held = True
             state.held.append(frame.ident)
@@ -339,12 +339,12 @@ class ReferenceModel:
             if not self.counts_valid or not settled:
                 return RING_NONE, 0
             return RING_EXACT, self.abort_count[register - REG_ABORT] & 0xFFFF
+        if register in (REG_FETCH, REG_SNOOP_HIT, REG_SHARE) and record.get("exact") is not None:
+            return RING_EXACT, record["exact"]
         if register == REG_FETCH:
             return RING_NONE, 0
         if register == REG_RECALL:
             return RING_SUM_READS, 0
-        if register in (REG_SNOOP_HIT, REG_SHARE) and record.get("exact") is not None:
-            return RING_EXACT, record["exact"]
         if register == REG_SNOOP_HIT:
             return RING_SNOOP_RANGE, record.get("minimum", 0)
         if register == REG_SHARE:

@@ -149,6 +149,8 @@ module carbon_txe_tb;
   string          test;
   int             seed;
   bit             minimum_start;
+  bit             ring_stopped_start;
+  bit             ring_clock_on;
   real            timeout_ns;
   logic [127:0]   script [SCRIPT_DEPTH];
   logic [127:0]   expected [EXPECT_DEPTH];
@@ -178,7 +180,11 @@ module carbon_txe_tb;
     void'($value$plusargs("seed=%d", seed));
     period = 1.0;
     void'($value$plusargs("period_ns=%f", period));
-    minimum_start = $value$plusargs("start=%s", start) && start == "min";
+    start = "";
+    void'($value$plusargs("start=%s", start));
+    minimum_start = start == "min";
+    ring_stopped_start = start == "ring_stopped";
+    ring_clock_on = !ring_stopped_start;
     void'($urandom(seed));
     core_half = period / 2.0;
     core_period_ns = period;
@@ -194,11 +200,18 @@ module carbon_txe_tb;
       begin #(port_phase[1]); forever #(port_half[1]) port_clk[1] = ~port_clk[1]; end
       begin #(port_phase[2]); forever #(port_half[2]) port_clk[2] = ~port_clk[2]; end
       begin #(port_phase[3]); forever #(port_half[3]) port_clk[3] = ~port_clk[3]; end
-      begin #(0.3); forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk; end
+      begin
+        #(0.3);
+        forever begin
+          #(RING_PERIOD_NS / 2.0);
+          if (ring_clock_on || ring_clk) ring_clk = ~ring_clk;
+        end
+      end
       watchdog();
     join_none
 
-    // Every domain starts in reset; the minimum start releases each at its shortest length
+    // Every domain starts in reset; the minimum start releases each at its shortest length, and the
+    // ring-stopped start leaves the ring clock stopped and the ring in reset until the case starts them
     #0.1;
     core_rst_n = 1'b0;
     port_rst_n = 4'h0;
@@ -216,7 +229,7 @@ module carbon_txe_tb;
       #60.0;
       port_rst_n = 4'hF;
       core_rst_n = 1'b1;
-      ring_rst_n = 1'b1;
+      ring_rst_n = ring_stopped_start ? 1'b0 : 1'b1;
     end
     $display("RUN %s seed %0d core %0.3f ns port phases %0.3f %0.3f %0.3f %0.3f ns", test, seed, period,
              port_phase[0], port_phase[1], port_phase[2], port_phase[3]);
@@ -418,6 +431,7 @@ module carbon_txe_tb;
   int          sent_kind  [16];
   int          sent_want  [16];
   int          sent_id    [16];
+  int          ring_sent_id;
   longint      ring_edge;
   longint      ring_reset_edge;
   int          ring_next_id;
@@ -433,6 +447,7 @@ module carbon_txe_tb;
     ring_reset_edge = -100;
     ring_next_id = 0;
     ring_done_id = -1;
+    ring_sent_id = -1;
     ring_lost = 0;
     ring_previous = 0;
     ring_seen_reset = 1'b0;
@@ -513,6 +528,7 @@ module carbon_txe_tb;
         sent_kind[slot] = ring_kind_q.pop_front();
         sent_want[slot] = ring_want_q.pop_front();
         sent_id[slot] = ring_id_q.pop_front();
+        ring_sent_id = sent_id[slot];
         rng_in_valid <= 1'b1;
         rng_in_data <= sent_word[slot];
       end
@@ -620,6 +636,30 @@ module carbon_txe_tb;
         bank_hold_mask = (value >> 4) & 'hF;
         bank_hold_bank = value & 3;
       end
+      KNOB_FILL_HOLD: fill_hold_mask = value & 'hF;
+      KNOB_FILL_STREAM: begin
+        if (value < 0) begin
+          stream_bank.delete();
+          stream_left.delete();
+        end
+        else begin
+          int              index = (value >> 16) & 'hFF;
+          txe_frame        target = frames[value & 'hFFFF];
+          longint unsigned key = port_key(target.port, target.line + longint'(index));
+          if (!read_slot.exists(key))
+            fail($sformatf("fill stream on line %0d of frame %0d, which has no read", index, target.id), $realtime);
+          else begin
+            stream_bank.push_back(read_slot[key] & 3);
+            stream_left.push_back(value >> 24);
+          end
+        end
+      end
+      KNOB_SNOOP_TARGET: begin
+        if (value < 0) snoop_target.delete();
+        else for (int f = value & 'hFFFF; f < (value & 'hFFFF) + (value >> 16); f++)
+          for (int i = 0; i < frames[f].lines; i++) snoop_target.push_back(frames[f].line + i);
+      end
+      KNOB_RING_CLOCK: ring_clock_on = value != 0;
       KNOB_READ_STREAK: begin
         read_streak_limit = value;
         read_streak = 0;
@@ -659,7 +699,6 @@ module carbon_txe_tb;
           frame.latency_probe = a[5];
           frame.race = a[6];
           frame.strict = a[7];
-          frame.underrun = b[15];
           frame.delay = int'(c[15:0]);
           frame.stall_ns = int'(c[31:16]);
           if (frame.beats != (frame.bytes + 15) / 16 || frame.empty != 16 * frame.beats - frame.bytes)
@@ -748,9 +787,16 @@ module carbon_txe_tb;
           ring_id_q.push_back(ring_next_id);
           ring_next_id++;
           if (a[2]) while (ring_done_id < ring_next_id - 1) @(posedge ring_clk);
+          // The node takes the word at the edge after the one that drives it
+          if (a[3]) begin
+            wait (ring_sent_id >= ring_next_id - 1);
+            @(posedge ring_clk);
+          end
         end
 
-        OP_WAIT_SOP: begin
+        // With a[2] set the wait ends at the edge that drives the sop beat, a port cycle before the
+        // monitor samples it.
+        OP_WAIT_SOP: if (a[2]) @(posedge mac_sop[a[1:0]]); else begin
           longint unsigned starts = sop_count[a[1:0]];
           while (sop_count[a[1:0]] == starts) @(posedge port_clk[a[1:0]]);
           while (in_frame[a[1:0]] && frame_beats_now[a[1:0]] < int'(c)) @(posedge port_clk[a[1:0]]);
@@ -764,6 +810,24 @@ module carbon_txe_tb;
         end
 
         OP_MARK: $display("MARK %0d at %0.1f ns", c, $realtime);
+
+        // A port below the bar leaves a backlog that takes longer to drain than the rest of the run,
+        // so a miss ends the run here.
+        OP_CHECK_RATE: begin
+          bit missed = 1'b0;
+          for (int p = 0; p < 4; p++) begin
+            if (!a[p]) continue;
+            $display("FIGURE %s_port%0d_rate_pct %0d", test, p, percent(port_beats[p], port_cycles[p]));
+            if (port_cycles[p] == 0 || percent(port_beats[p], port_cycles[p]) < int'(c)) begin
+              fail($sformatf("port %0d: MAC valid in %0d of %0d port cycles of the window, below %0d%%", p,
+                             port_beats[p], port_cycles[p], c), $realtime);
+              missed = 1'b1;
+            end
+          end
+          port_beats = '{default: 0};
+          port_cycles = '{default: 0};
+          if (missed) finish_run();
+        end
 
         OP_IGNORED: ignored_pending += int'(c);
 

@@ -26,6 +26,7 @@ package txe_tb_pkg;
   localparam int OP_IGNORED        = 'h15;
   localparam int OP_WAIT_DECIDED   = 'h16;
   localparam int OP_WAIT_READS     = 'h17;
+  localparam int OP_CHECK_RATE     = 'h18;
 
   // KNOBS
   localparam int KNOB_LATENCY_NS        = 1;
@@ -46,11 +47,16 @@ package txe_tb_pkg;
   localparam int KNOB_RELEASE_ON_ACK    = 16;
   localparam int KNOB_READ_STREAK       = 17;
   localparam int KNOB_BANK_HOLD         = 18;
+  localparam int KNOB_FILL_HOLD         = 19;
+  localparam int KNOB_FILL_STREAM       = 20;
+  localparam int KNOB_SNOOP_TARGET      = 21;
+  localparam int KNOB_RING_CLOCK        = 22;
 
   localparam int SNOOP_OFF    = 0;
   localparam int SNOOP_RANDOM = 1;
   localparam int SNOOP_BANK   = 2;
   localparam int SNOOP_RECENT = 3;
+  localparam int SNOOP_TARGET = 4;
 
   localparam int MEASURE_PORTS   = 1;
   localparam int MEASURE_FILLS   = 2;
@@ -94,7 +100,6 @@ package txe_tb_pkg;
     bit              latency_probe;
     bit              race;
     bit              strict;
-    bit              underrun;
     int              delay;
     int              stall_ns;
     int              status;
@@ -155,6 +160,17 @@ package txe_tb_pkg;
   int release_on_ack;
   int bank_hold_mask;                     // ports whose fills on bank_hold_bank wait
   int bank_hold_bank;
+  int fill_hold_mask;                     // ports whose fills wait, except on the streamed bank
+
+  // FILL STREAMS
+  // The head stream sends held fills whose slots are in its payload bank, in every cycle with no
+  // other fill due, for its count of fills or, with a count of zero, until the streams are cleared.
+  int stream_bank[$];
+  int stream_left[$];
+  int read_slot [longint unsigned];       // slot of each port's latest read of a line
+
+  // SNOOP TARGETS
+  longint unsigned snoop_target[$];
 
   // READ ORDER
   int read_streak_limit;                  // zero leaves the order unchecked
@@ -261,6 +277,11 @@ package txe_tb_pkg;
     release_on_ack = 0;
     bank_hold_mask = 0;
     bank_hold_bank = 0;
+    fill_hold_mask = 0;
+    stream_bank.delete();
+    stream_left.delete();
+    read_slot.delete();
+    snoop_target.delete();
     read_streak_limit = 0;
     read_streak = 0;
     read_streak_port = -1;
