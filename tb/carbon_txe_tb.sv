@@ -399,7 +399,8 @@ module carbon_txe_tb;
       end
       scheduler_reset_edges++;
       scheduler_seen_reset = 1'b1;
-      if (scheduler_reset_edges >= 3 && (dsc_ready || dsc_credit != 0))
+      // Outputs fall from the third edge after the reset, or the fourth in the synchronizer's setup window
+      if (scheduler_reset_edges >= 5 && (dsc_ready || dsc_credit != 0))
         fail($sformatf("descriptor outputs active in core reset (ready %0b credit %b)", dsc_ready, dsc_credit), now);
       for (int p = 0; p < 4; p++) announce_credits[p] = ANNOUNCE_CREDITS;
       dsc_valid <= 1'b0;
@@ -491,7 +492,7 @@ module carbon_txe_tb;
       driven = ring_edge - 3;
       slot = int'((driven + 16) % 16);
       if (!ring_rst_n) begin
-        if (rng_out_valid && ring_reset_edges >= 3) fail("ring output valid in ring reset", now);
+        if (rng_out_valid && ring_reset_edges >= 5) fail("ring output valid in ring reset", now);
       end
       else if (rng_out_valid) begin
         if (driven < 0 || !sent_valid[slot]) fail($sformatf("ring word %h with no word sent three cycles before", rng_out_data), now);

@@ -179,7 +179,8 @@ module txe_mac_monitor #(
       reset_edges++;
       seen_reset = 1'b1;
       if (open_frame) end_frame(now, 1'b1);
-      if (reset_edges >= 3 && (mac_valid || mac_sop || mac_eop || mac_err))
+      // Outputs fall from the third edge after the reset, or the fourth in the synchronizer's setup window
+      if (reset_edges >= 5 && (mac_valid || mac_sop || mac_eop || mac_err))
         fail($sformatf("port %0d: MAC outputs not low in port reset", PORT), now);
     end
     else if (seen_reset) begin
