@@ -138,21 +138,21 @@ module txe_payload (
   end
 
   // BANK TURNS
-  // A fill and a send that meet on a bank take turns, the loser of one meeting winning the next,
-  // so neither waits more than one cycle for the other. The send arbiter sees only the fill's
-  // claim on its turn, which comes from flops.
-  logic [3:0] fill_turn;
+  // The fill takes its bank unless a send lost that bank in the last cycle, so neither side waits
+  // more than one cycle. The fill wins by default because a held fill delays every later fill and
+  // its credit. The send arbiter sees only the fill's claim, which comes from flops.
+  logic [3:0] send_lost;
   logic [3:0] fill_takes;
 
-  assign fill_bank_busy = fill_wants & fill_turn;
-  assign fill_takes     = fill_wants & (fill_turn | ~read_request);
+  assign fill_bank_busy = fill_wants & ~send_lost;
+  assign fill_takes     = fill_wants & (~send_lost | ~read_request);
   assign fill_write     = |fill_takes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_turn <= '0;
+      send_lost <= '0;
     end else begin
-      fill_turn <= fill_turn ^ (fill_wants & read_request);
+      send_lost <= fill_takes & read_request;
     end
   end
 

@@ -55,8 +55,8 @@ module txe_send (
 
   // BANK ARBITRATION
   // A port is skipped in the cycle after its grant because its beat registers
-  // are still shifting out the previous line. A bank is lost to a fill only on
-  // the fill's turn, which the payload buffer keeps.
+  // are still shifting out the previous line. A bank is lost to a fill unless a
+  // send lost it in the last cycle, which the payload buffer tracks.
   logic [3:0]      granted;
   logic [3:0][1:0] granted_bank;
   logic [3:0][3:0] port_request;
