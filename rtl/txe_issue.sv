@@ -78,7 +78,6 @@ module txe_issue (
 
   logic       request_room;
   logic       request_valid;
-  request_t   request_head;
   request_t   request_new;
   logic       request_push;
   logic [3:0] line_pick;
@@ -131,16 +130,73 @@ module txe_issue (
     end
   end
 
-  txe_vtab_queue #(.WIDTH($bits(request_t)), .DEPTH(2)) u_request_queue (
-    .core_clk   (core_clk),
-    .rst_n      (rst_n),
-    .push       (request_push),
-    .push_data  (request_new),
-    .pop        (iq_grant),
-    .head       (request_head),
-    .head_valid (request_valid),
-    .room       (request_room)
-  );
+  // REQUEST QUEUE
+  // Two entries in arrival order. In the cycle after the head lost its bank, the entry behind it
+  // is offered instead if it is another port's and targets another bank, so a snoop stream on one
+  // bank does not hold every request. That entry is always the newest, so taking it only moves
+  // the write pointer back. The choice is made a cycle ahead into offer_pointer, because iq_set
+  // feeds the version table's arbitration in its own cycle.
+  request_t [1:0] request_entry;
+  request_t       request_offer;
+  logic           read_pointer;
+  logic           write_pointer;
+  logic           offer_pointer;
+  logic [1:0]     request_count;
+  logic [1:0]     request_count_next;
+  logic           request_full;
+  logic           passing;             // the entry behind the head is offered
+  logic           passing_next;
+  logic           head_lost_next;
+  logic [1:0]     head_port;
+  logic [2:0]     head_bank;
+  logic           behind_valid;        // an entry behind the head in the next cycle
+  logic [1:0]     behind_port;
+  logic [2:0]     behind_bank;
+  logic           take_head;
+  logic           take_second;
+
+  always_ff @(posedge core_clk) begin
+    if (!request_full) request_entry[write_pointer] <= request_new;
+  end
+
+  assign request_offer = request_entry[offer_pointer];
+
+  // A head that is passed has just lost, so it stays, and the entry behind it is the second entry
+  // or the one pushed now.
+  assign head_port    = request_entry[read_pointer].port;
+  assign head_bank    = request_entry[read_pointer].set[2:0];
+  assign behind_valid = request_full | request_push;
+  assign behind_port  = request_full ? request_entry[!read_pointer].port : request_new.port;
+  assign behind_bank  = request_full ? request_entry[!read_pointer].set[2:0] : request_new.set[2:0];
+
+  assign take_head          = iq_grant & !passing;
+  assign take_second        = iq_grant & passing;
+  assign head_lost_next     = iq_valid & !iq_grant & !passing;
+  assign passing_next       = head_lost_next & behind_valid & (behind_port != head_port) &
+                              (behind_bank != head_bank);
+  assign request_count_next = request_count + 2'(request_push) - 2'(iq_grant);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      read_pointer  <= 1'b0;
+      write_pointer <= 1'b0;
+      offer_pointer <= 1'b0;
+      request_count <= 2'd0;
+      request_full  <= 1'b0;
+      request_valid <= 1'b0;
+      request_room  <= 1'b0;
+      passing       <= 1'b0;
+    end else begin
+      read_pointer  <= read_pointer ^ take_head;
+      write_pointer <= write_pointer ^ (request_push | take_second);
+      offer_pointer <= read_pointer ^ take_head ^ passing_next;
+      request_count <= request_count_next;
+      request_full  <= request_count_next == 2'd2;
+      request_valid <= request_count_next != 2'd0;
+      request_room  <= request_count_next != 2'd2;
+      passing       <= passing_next;
+    end
+  end
 
   // BANK REQUEST
   // A read is counted from its grant until it leaves the pins, so the link queue never overflows.
@@ -150,12 +206,12 @@ module txe_issue (
   logic       read_leaves;
 
   assign iq_valid  = request_valid & read_room;
-  assign iq_recall = request_head.recall;
-  assign iq_port   = request_head.port;
-  assign iq_slot   = request_head.slot;
-  assign iq_set    = request_head.set;
-  assign iq_tag    = request_head.line[18:10];
-  assign iq_way    = request_head.way;
+  assign iq_recall = request_offer.recall;
+  assign iq_port   = request_offer.port;
+  assign iq_slot   = request_offer.slot;
+  assign iq_set    = request_offer.set;
+  assign iq_tag    = request_offer.line[18:10];
+  assign iq_way    = request_offer.way;
 
   assign read_leaves     = lnk_rd_valid & lnk_rd_ready;
   assign read_count_next = read_count + {2'd0, iq_grant} - {2'd0, read_leaves};
@@ -190,9 +246,9 @@ module txe_issue (
       bank_write_valid <= bank_read_valid;
     end
     if (iq_grant) begin
-      bank_read_recall <= request_head.recall;
-      bank_read_tag    <= {request_head.port, request_head.slot};
-      bank_read_line   <= request_head.line;
+      bank_read_recall <= request_offer.recall;
+      bank_read_tag    <= {request_offer.port, request_offer.slot};
+      bank_read_line   <= request_offer.line;
     end
     if (bank_read_valid) begin
       bank_write_recall <= bank_read_recall;

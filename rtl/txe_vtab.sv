@@ -132,52 +132,81 @@ module txe_vtab (
   end
 
   // STARVATION COUNTS
-  // A requester that has lost four cycles in a row goes ahead of the other requesters of its bank,
-  // and one that has lost a cycle to the snoop goes ahead of the snoop. A snoop stream on one bank
-  // would otherwise hold the issue queue, and every request behind its head, for several cycles.
-  // Losses among the requesters themselves never stall the snoop pipeline.
+  // A requester that has lost four cycles in a row goes ahead of the other requesters of its bank.
+  // Only the cycles in which the snoop took the bank count toward going ahead of the snoop, so that
+  // losses among the requesters themselves never stall the snoop pipeline.
   logic            issue_request;
   logic            issue_grant;
   logic            issue_snooped;        // the snoop took the issue's bank
   logic            issue_waited;         // ahead of waiting releases
   logic            issue_urgent;         // ahead of the snoop
   logic [2:0]      issue_losses;
+  logic [2:0]      issue_snoop_losses;
+  logic            issue_lost;
+  logic [1:0]      issue_lost_port;
+  logic [2:0]      issue_lost_bank;
+  logic            issue_passing;        // txe_issue offers the entry behind its head
+  logic            issue_passed_snooped; // the snoop took the passed head's bank
   logic [3:0]      release_request;
   logic [3:0]      release_snooped;
   logic [3:0]      release_waited;       // ahead of the issue
   logic [3:0]      release_urgent;       // ahead of the snoop
   logic [3:0][2:0] release_losses;
+  logic [3:0][2:0] release_snoop_losses;
 
   assign issue_request   = iq_valid & sweep_done;
   assign release_request = release_head_valid;
-  assign issue_waited    = issue_losses[2];
+
+  // PASSED HEAD
+  // txe_issue offers the entry behind its head in the cycle after the head lost, and only if that
+  // entry is another port's. The loss flop is kept here as well, and the offered port tells a
+  // passing entry from the head. A passing entry starts with no losses. The head keeps its counts,
+  // and a pass cycle in which the snoop takes the head's bank counts as a loss, so the head still
+  // goes ahead of the snoop after four such cycles of one wait.
+  assign issue_passing = issue_lost & (iq_port != issue_lost_port);
+  assign issue_waited  = issue_losses[2] & !issue_passing;
+  assign issue_urgent  = issue_snoop_losses[2] & !issue_passing;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      issue_losses <= 3'd0;
-      issue_urgent <= 1'b0;
+      issue_lost <= 1'b0;
+    end else begin
+      issue_lost <= iq_valid & !issue_grant & !issue_passing;
+    end
+    issue_lost_port <= iq_port;
+    issue_lost_bank <= iq_set[2:0];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      issue_losses       <= 3'd0;
+      issue_snoop_losses <= 3'd0;
+    end else if (issue_passing) begin
+      if (issue_passed_snooped & !issue_losses[2])       issue_losses       <= issue_losses + 3'd1;
+      if (issue_passed_snooped & !issue_snoop_losses[2]) issue_snoop_losses <= issue_snoop_losses + 3'd1;
     end else if (issue_request & !issue_grant) begin
       if (!issue_waited) issue_losses <= issue_losses + 3'd1;
-      if (issue_snooped) issue_urgent <= 1'b1;
+      if (!issue_urgent & issue_snooped) issue_snoop_losses <= issue_snoop_losses + 3'd1;
     end else begin
-      issue_losses <= 3'd0;
-      issue_urgent <= 1'b0;
+      issue_losses       <= 3'd0;
+      issue_snoop_losses <= 3'd0;
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_release_losses
     assign release_waited[p] = release_losses[p][2];
+    assign release_urgent[p] = release_snoop_losses[p][2];
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
-        release_losses[p] <= 3'd0;
-        release_urgent[p] <= 1'b0;
+        release_losses[p]       <= 3'd0;
+        release_snoop_losses[p] <= 3'd0;
       end else if (release_request[p] & !release_grant[p]) begin
         if (!release_waited[p]) release_losses[p] <= release_losses[p] + 3'd1;
-        if (release_snooped[p]) release_urgent[p] <= 1'b1;
+        if (!release_urgent[p] & release_snooped[p]) release_snoop_losses[p] <= release_snoop_losses[p] + 3'd1;
       end else begin
-        release_losses[p] <= 3'd0;
-        release_urgent[p] <= 1'b0;
+        release_losses[p]       <= 3'd0;
+        release_snoop_losses[p] <= 3'd0;
       end
     end
   end
@@ -238,10 +267,11 @@ module txe_vtab (
     end
   end
 
-  assign issue_grant   = |issue_wins;
-  assign issue_snooped = |(issue_at & snoop_wins);
-  assign snoop_grant   = |snoop_wins;
-  assign iq_grant      = issue_grant;
+  assign issue_grant          = |issue_wins;
+  assign issue_snooped        = |(issue_at & snoop_wins);
+  assign issue_passed_snooped = snoop_wins[issue_lost_bank];
+  assign snoop_grant          = |snoop_wins;
+  assign iq_grant             = issue_grant;
 
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < 8; b++) begin
