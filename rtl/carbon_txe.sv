@@ -145,12 +145,16 @@ module carbon_txe (
   logic                    rc_way;
   logic                    iq_valid;
   logic                    iq_grant;
+  logic                    iq_urgent;
   logic                    iq_recall;
   logic [1:0]              iq_port;
   logic [7:0]              iq_slot;
   logic [9:0]              iq_set;
   logic [8:0]              iq_tag;
   logic                    iq_way;
+  logic                    iq_snp_valid;
+  logic [2:0]              iq_snp_bank;
+  logic                    iq_snp_held;
   logic [3:0]              fill_bank_busy;
   logic [3:0]              read_request;
   logic [3:0]              read_enable;
@@ -189,12 +193,16 @@ module carbon_txe (
     .sweep_done    (sweep_done),
     .iq_valid      (iq_valid),
     .iq_grant      (iq_grant),
+    .iq_urgent     (iq_urgent),
     .iq_recall     (iq_recall),
     .iq_port       (iq_port),
     .iq_slot       (iq_slot),
     .iq_set        (iq_set),
     .iq_tag        (iq_tag),
     .iq_way        (iq_way),
+    .iq_snp_valid  (iq_snp_valid),
+    .iq_snp_bank   (iq_snp_bank),
+    .iq_snp_held   (iq_snp_held),
     .rl_valid      (rl_valid),
     .rl_ready      (rl_ready),
     .rl_set        (rl_set),
@@ -232,12 +240,16 @@ module carbon_txe (
     .rc_way       (rc_way),
     .iq_valid     (iq_valid),
     .iq_grant     (iq_grant),
+    .iq_urgent    (iq_urgent),
     .iq_recall    (iq_recall),
     .iq_port      (iq_port),
     .iq_slot      (iq_slot),
     .iq_set       (iq_set),
     .iq_tag       (iq_tag),
     .iq_way       (iq_way),
+    .iq_snp_valid (iq_snp_valid),
+    .iq_snp_bank  (iq_snp_bank),
+    .iq_snp_held  (iq_snp_held),
     .lnk_rd_valid (lnk_rd_valid),
     .lnk_rd_ready (lnk_rd_ready),
     .lnk_rd_addr  (lnk_rd_addr),

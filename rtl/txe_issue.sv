@@ -1,4 +1,4 @@
-// Line read issue: request queues, bank requests and the link read queue.
+// Line read issue: port queues, offer selection, bank requests and the link read queue.
 module txe_issue (
   input  logic             core_clk,
   input  logic             rst_n,
@@ -21,12 +21,16 @@ module txe_issue (
   // Bank request to txe_vtab
   output logic             iq_valid,
   input  logic             iq_grant,
+  output logic             iq_urgent,
   output logic             iq_recall,
   output logic [1:0]       iq_port,
   output logic [7:0]       iq_slot,
   output logic [9:0]       iq_set,
   output logic [8:0]       iq_tag,
   output logic             iq_way,
+  input  logic             iq_snp_valid,   // the snoop took a bank in the last cycle
+  input  logic [2:0]       iq_snp_bank,
+  input  logic             iq_snp_held,    // and that bank in the two cycles before
 
   // Link read pins
   output logic             lnk_rd_valid,
@@ -49,6 +53,7 @@ module txe_issue (
   // LINE REQUEST QUEUES
   logic [3:0][7:0]  line_head_slot;
   logic [3:0][39:0] line_head_line;
+  logic [3:0][9:0]  line_head_set;
   logic [3:0]       line_head_valid;
   logic [3:0]       line_take;
 
@@ -63,10 +68,41 @@ module txe_issue (
       .head_valid (line_head_valid[p]),
       .room       (ir_ready[p])
     );
+    assign line_head_set[p] = line_head_line[p][9:0] ^ line_head_line[p][19:10] ^
+                              line_head_line[p][29:20] ^ line_head_line[p][39:30];
   end
 
-  // REQUEST SELECTION
-  // Recalls go ahead of new lines, new lines are taken round robin.
+  // RECALL REGISTER
+  // A recall is taken only into an empty register, which keeps iq_grant out of txe_recall. Recalls
+  // back to back therefore issue every other cycle, and lines fill the cycles between.
+  logic        recall_valid;
+  logic [1:0]  recall_port;
+  logic [7:0]  recall_slot;
+  logic [39:0] recall_line;
+  logic [9:0]  recall_set;
+  logic        recall_way;
+  logic        recall_take;
+
+  assign rc_ready = !recall_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      recall_valid <= 1'b0;
+    end else begin
+      recall_valid <= (rc_valid & rc_ready) | (recall_valid & !recall_take);
+    end
+    if (!recall_valid) begin
+      recall_port <= rc_port;
+      recall_slot <= rc_slot;
+      recall_line <= rc_line;
+      recall_set  <= rc_set;
+      recall_way  <= rc_way;
+    end
+  end
+
+  // CANDIDATES
+  // Entries 0 to 3 are the port queue heads and entry 4 is the recall. A recall on the rc_ pins
+  // counts in the cycle it is taken, so it can be offered in the next.
   typedef struct packed {
     logic        recall;
     logic [1:0]  port;
@@ -76,126 +112,129 @@ module txe_issue (
     logic        way;
   } request_t;
 
-  logic       request_room;
-  logic       request_valid;
-  request_t   request_new;
-  logic       request_push;
-  logic [3:0] line_pick;
-  logic [1:0] line_pointer;
-  logic [1:0] line_port;
-  logic [7:0] line_slot;
-  logic [39:0] line_address;
-
-  assign rc_ready  = request_room;
-  assign line_pick = pick_from(line_head_valid, line_pointer);
-  assign line_take = (request_room & !rc_valid) ? line_pick : 4'd0;
+  request_t [4:0]  candidate;
+  logic [4:0]      candidate_valid;
+  logic [4:0]      candidate_held;      // in the queue heads or the recall register
+  logic [4:0][2:0] candidate_bank;
 
   always_comb begin
-    line_port    = 2'd0;
-    line_slot    = 8'd0;
-    line_address = 40'd0;
     for (int p = 0; p < 4; p++) begin
-      if (line_pick[p]) begin
-        line_port    = 2'(p);
-        line_slot    = line_head_slot[p];
-        line_address = line_head_line[p];
-      end
+      candidate[p].recall = 1'b0;
+      candidate[p].port   = 2'(p);
+      candidate[p].slot   = line_head_slot[p];
+      candidate[p].line   = line_head_line[p];
+      candidate[p].set    = line_head_set[p];
+      candidate[p].way    = 1'b0;
     end
+    candidate[4].recall = 1'b1;
+    candidate[4].port   = recall_valid ? recall_port : rc_port;
+    candidate[4].slot   = recall_valid ? recall_slot : rc_slot;
+    candidate[4].line   = recall_valid ? recall_line : rc_line;
+    candidate[4].set    = recall_valid ? recall_set : rc_set;
+    candidate[4].way    = recall_valid ? recall_way : rc_way;
 
-    if (rc_valid) begin
-      request_new.recall = 1'b1;
-      request_new.port   = rc_port;
-      request_new.slot   = rc_slot;
-      request_new.line   = rc_line;
-      request_new.set    = rc_set;
-      request_new.way    = rc_way;
-    end else begin
-      request_new.recall = 1'b0;
-      request_new.port   = line_port;
-      request_new.slot   = line_slot;
-      request_new.line   = line_address;
-      request_new.set    = line_address[9:0] ^ line_address[19:10] ^ line_address[29:20] ^ line_address[39:30];
-      request_new.way    = 1'b0;
+    candidate_valid = {recall_valid | rc_valid, line_head_valid};
+    candidate_held  = {recall_valid, line_head_valid};
+    for (int c = 0; c < 5; c++) candidate_bank[c] = candidate[c].set[2:0];
+  end
+
+  // SNOOP LOSSES
+  // A waiting candidate loses a cycle whenever the snoop takes its bank, whether it is offered or
+  // not. The version table reports the snoop's bank a cycle late, so the loss is counted in the
+  // next cycle against a candidate that was already waiting then. Four losses make it urgent.
+  logic [4:0]      offer;               // one-hot, the candidate offered now
+  logic [4:0]      granted;
+  logic [4:0]      waited;              // waiting in the last cycle and not granted
+  logic [4:0]      snooped;
+  logic [4:0]      skipped;             // on a bank that the snoop holds
+  logic [4:0]      urgent_next;
+  logic [4:0][2:0] snoop_losses;
+
+  assign granted     = iq_grant ? offer : 5'd0;
+  assign line_take   = granted[3:0];
+  assign recall_take = granted[4];
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      snooped[c]     = waited[c] & iq_snp_valid & (candidate_bank[c] == iq_snp_bank);
+      skipped[c]     = iq_snp_held & (candidate_bank[c] == iq_snp_bank);
+      urgent_next[c] = snoop_losses[c][2] | (snoop_losses[c] == 3'd3 & snooped[c]);
     end
-    request_push = request_room & (rc_valid | (|line_pick));
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      waited       <= 5'd0;
+      snoop_losses <= '0;
+    end else begin
+      waited <= candidate_held & ~granted;
+      for (int c = 0; c < 5; c++) begin
+        if (granted[c] | !candidate_held[c])        snoop_losses[c] <= 3'd0;
+        else if (snooped[c] & !snoop_losses[c][2]) snoop_losses[c] <= snoop_losses[c] + 3'd1;
+      end
+    end
+  end
+
+  // OFFER SELECTION
+  // The next offer is chosen a cycle ahead, once for a grant of the current offer and once without,
+  // and iq_grant only picks between the two, so the iq_ outputs come straight from flops. A granted
+  // candidate sits out one cycle, because the entry behind its queue head is not visible here.
+  // Order: urgent, then off a bank that the snoop has taken in each of the last three cycles, then
+  // the rest, with the recall first and the ports round robin within each. Avoiding the bank of the
+  // last snoop alone kept candidates waiting under spread snoops until they turned urgent.
+  function automatic logic [4:0] choose(input logic [4:0] eligible, input logic [4:0] urgent,
+                                        input logic [4:0] skip, input logic [1:0] start);
+    logic [4:0] field;
+    if (|(eligible & urgent))      field = eligible & urgent;
+    else if (|(eligible & ~skip))  field = eligible & ~skip;
+    else                           field = eligible;
+    if (field[4]) return 5'b10000;
+    return {1'b0, pick_from(field[3:0], start)};
+  endfunction
+
+  logic [1:0] line_pointer;
+  logic [1:0] moved_pointer;
+  logic [4:0] choice_kept;
+  logic [4:0] choice_moved;
+  request_t   request_kept;
+  request_t   request_moved;
+  request_t   offer_request;
+  logic       offer_valid;
+  logic       offer_urgent;
+
+  always_comb begin
+    moved_pointer = line_pointer;
+    for (int p = 0; p < 4; p++) begin
+      if (offer[p]) moved_pointer = 2'(p) + 2'd1;
+    end
+    choice_kept  = choose(candidate_valid, urgent_next, skipped, line_pointer);
+    choice_moved = choose(candidate_valid & ~offer, urgent_next, skipped, moved_pointer);
+
+    request_kept  = '0;
+    request_moved = '0;
+    for (int c = 0; c < 5; c++) begin
+      if (choice_kept[c])  request_kept  = request_kept | candidate[c];
+      if (choice_moved[c]) request_moved = request_moved | candidate[c];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      offer        <= 5'd0;
+      offer_valid  <= 1'b0;
+      offer_urgent <= 1'b0;
       line_pointer <= 2'd0;
+    end else if (iq_grant) begin
+      offer        <= choice_moved;
+      offer_valid  <= |choice_moved;
+      offer_urgent <= |(choice_moved & urgent_next);
+      if (!offer[4]) line_pointer <= moved_pointer;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (line_take[p]) line_pointer <= 2'(p) + 2'd1;
-      end
+      offer        <= choice_kept;
+      offer_valid  <= |choice_kept;
+      offer_urgent <= |(choice_kept & urgent_next);
     end
-  end
-
-  // REQUEST QUEUE
-  // Two entries in arrival order. In the cycle after the head lost its bank, the entry behind it
-  // is offered instead if it is another port's and targets another bank, so a snoop stream on one
-  // bank does not hold every request. That entry is always the newest, so taking it only moves
-  // the write pointer back. The choice is made a cycle ahead into offer_pointer, because iq_set
-  // feeds the version table's arbitration in its own cycle.
-  request_t [1:0] request_entry;
-  request_t       request_offer;
-  logic           read_pointer;
-  logic           write_pointer;
-  logic           offer_pointer;
-  logic [1:0]     request_count;
-  logic [1:0]     request_count_next;
-  logic           request_full;
-  logic           passing;             // the entry behind the head is offered
-  logic           passing_next;
-  logic           head_lost_next;
-  logic [1:0]     head_port;
-  logic [2:0]     head_bank;
-  logic           behind_valid;        // an entry behind the head in the next cycle
-  logic [1:0]     behind_port;
-  logic [2:0]     behind_bank;
-  logic           take_head;
-  logic           take_second;
-
-  always_ff @(posedge core_clk) begin
-    if (!request_full) request_entry[write_pointer] <= request_new;
-  end
-
-  assign request_offer = request_entry[offer_pointer];
-
-  // A head that is passed has just lost, so it stays, and the entry behind it is the second entry
-  // or the one pushed now.
-  assign head_port    = request_entry[read_pointer].port;
-  assign head_bank    = request_entry[read_pointer].set[2:0];
-  assign behind_valid = request_full | request_push;
-  assign behind_port  = request_full ? request_entry[!read_pointer].port : request_new.port;
-  assign behind_bank  = request_full ? request_entry[!read_pointer].set[2:0] : request_new.set[2:0];
-
-  assign take_head          = iq_grant & !passing;
-  assign take_second        = iq_grant & passing;
-  assign head_lost_next     = iq_valid & !iq_grant & !passing;
-  assign passing_next       = head_lost_next & behind_valid & (behind_port != head_port) &
-                              (behind_bank != head_bank);
-  assign request_count_next = request_count + 2'(request_push) - 2'(iq_grant);
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      read_pointer  <= 1'b0;
-      write_pointer <= 1'b0;
-      offer_pointer <= 1'b0;
-      request_count <= 2'd0;
-      request_full  <= 1'b0;
-      request_valid <= 1'b0;
-      request_room  <= 1'b0;
-      passing       <= 1'b0;
-    end else begin
-      read_pointer  <= read_pointer ^ take_head;
-      write_pointer <= write_pointer ^ (request_push | take_second);
-      offer_pointer <= read_pointer ^ take_head ^ passing_next;
-      request_count <= request_count_next;
-      request_full  <= request_count_next == 2'd2;
-      request_valid <= request_count_next != 2'd0;
-      request_room  <= request_count_next != 2'd2;
-      passing       <= passing_next;
-    end
+    offer_request <= iq_grant ? request_moved : request_kept;
   end
 
   // BANK REQUEST
@@ -205,13 +244,14 @@ module txe_issue (
   logic [2:0] read_count_next;
   logic       read_leaves;
 
-  assign iq_valid  = request_valid & read_room;
-  assign iq_recall = request_offer.recall;
-  assign iq_port   = request_offer.port;
-  assign iq_slot   = request_offer.slot;
-  assign iq_set    = request_offer.set;
-  assign iq_tag    = request_offer.line[18:10];
-  assign iq_way    = request_offer.way;
+  assign iq_valid  = offer_valid & read_room;
+  assign iq_urgent = offer_urgent;
+  assign iq_recall = offer_request.recall;
+  assign iq_port   = offer_request.port;
+  assign iq_slot   = offer_request.slot;
+  assign iq_set    = offer_request.set;
+  assign iq_tag    = offer_request.line[18:10];
+  assign iq_way    = offer_request.way;
 
   assign read_leaves     = lnk_rd_valid & lnk_rd_ready;
   assign read_count_next = read_count + {2'd0, iq_grant} - {2'd0, read_leaves};
@@ -246,9 +286,9 @@ module txe_issue (
       bank_write_valid <= bank_read_valid;
     end
     if (iq_grant) begin
-      bank_read_recall <= request_offer.recall;
-      bank_read_tag    <= {request_offer.port, request_offer.slot};
-      bank_read_line   <= request_offer.line;
+      bank_read_recall <= offer_request.recall;
+      bank_read_tag    <= {offer_request.port, offer_request.slot};
+      bank_read_line   <= offer_request.line;
     end
     if (bank_read_valid) begin
       bank_write_recall <= bank_read_recall;

@@ -16,12 +16,16 @@ module txe_vtab (
   // Issue and recall requests from txe_issue
   input  logic             iq_valid,
   output logic             iq_grant,
+  input  logic             iq_urgent,      // lost its bank to the snoop in four cycles of its wait
   input  logic             iq_recall,
   input  logic [1:0]       iq_port,
   input  logic [7:0]       iq_slot,
   input  logic [9:0]       iq_set,
   input  logic [8:0]       iq_tag,
   input  logic             iq_way,
+  output logic             iq_snp_valid,   // the snoop took a bank in the last cycle
+  output logic [2:0]       iq_snp_bank,
+  output logic             iq_snp_held,    // and that bank in the two cycles before
 
   // Releases per port
   input  logic [3:0]       rl_valid,
@@ -134,19 +138,13 @@ module txe_vtab (
   // STARVATION COUNTS
   // A requester that has lost four cycles in a row goes ahead of the other requesters of its bank.
   // Only the cycles in which the snoop took the bank count toward going ahead of the snoop, so that
-  // losses among the requesters themselves never stall the snoop pipeline.
+  // losses among the requesters themselves never stall the snoop pipeline. txe_issue keeps those
+  // counts for its own requests and flags an urgent one with iq_urgent.
   logic            issue_request;
   logic            issue_grant;
-  logic            issue_snooped;        // the snoop took the issue's bank
   logic            issue_waited;         // ahead of waiting releases
   logic            issue_urgent;         // ahead of the snoop
   logic [2:0]      issue_losses;
-  logic [2:0]      issue_snoop_losses;
-  logic            issue_lost;
-  logic [1:0]      issue_lost_port;
-  logic [2:0]      issue_lost_bank;
-  logic            issue_passing;        // txe_issue offers the entry behind its head
-  logic            issue_passed_snooped; // the snoop took the passed head's bank
   logic [3:0]      release_request;
   logic [3:0]      release_snooped;
   logic [3:0]      release_waited;       // ahead of the issue
@@ -156,40 +154,16 @@ module txe_vtab (
 
   assign issue_request   = iq_valid & sweep_done;
   assign release_request = release_head_valid;
-
-  // PASSED HEAD
-  // txe_issue offers the entry behind its head in the cycle after the head lost, and only if that
-  // entry is another port's. The loss flop is kept here as well, and the offered port tells a
-  // passing entry from the head. A passing entry starts with no losses. The head keeps its counts,
-  // and a pass cycle in which the snoop takes the head's bank counts as a loss, so the head still
-  // goes ahead of the snoop after four such cycles of one wait.
-  assign issue_passing = issue_lost & (iq_port != issue_lost_port);
-  assign issue_waited  = issue_losses[2] & !issue_passing;
-  assign issue_urgent  = issue_snoop_losses[2] & !issue_passing;
+  assign issue_waited    = issue_losses[2];
+  assign issue_urgent    = iq_urgent;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      issue_lost <= 1'b0;
-    end else begin
-      issue_lost <= iq_valid & !issue_grant & !issue_passing;
-    end
-    issue_lost_port <= iq_port;
-    issue_lost_bank <= iq_set[2:0];
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      issue_losses       <= 3'd0;
-      issue_snoop_losses <= 3'd0;
-    end else if (issue_passing) begin
-      if (issue_passed_snooped & !issue_losses[2])       issue_losses       <= issue_losses + 3'd1;
-      if (issue_passed_snooped & !issue_snoop_losses[2]) issue_snoop_losses <= issue_snoop_losses + 3'd1;
+      issue_losses <= 3'd0;
     end else if (issue_request & !issue_grant) begin
       if (!issue_waited) issue_losses <= issue_losses + 3'd1;
-      if (!issue_urgent & issue_snooped) issue_snoop_losses <= issue_snoop_losses + 3'd1;
     end else begin
-      issue_losses       <= 3'd0;
-      issue_snoop_losses <= 3'd0;
+      issue_losses <= 3'd0;
     end
   end
 
@@ -267,11 +241,9 @@ module txe_vtab (
     end
   end
 
-  assign issue_grant          = |issue_wins;
-  assign issue_snooped        = |(issue_at & snoop_wins);
-  assign issue_passed_snooped = snoop_wins[issue_lost_bank];
-  assign snoop_grant          = |snoop_wins;
-  assign iq_grant             = issue_grant;
+  assign issue_grant = |issue_wins;
+  assign snoop_grant = |snoop_wins;
+  assign iq_grant    = issue_grant;
 
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < 8; b++) begin
@@ -431,6 +403,13 @@ module txe_vtab (
       snoop_result_tag <= snoop_write_tag;
     end
   end
+
+  // SNOOP BANK TO TXE_ISSUE
+  assign iq_snp_valid = snoop_read_valid;
+  assign iq_snp_bank  = snoop_read_set[2:0];
+  assign iq_snp_held  = snoop_read_valid & snoop_write_valid & snoop_result_valid &
+                        (snoop_write_set[2:0] == snoop_read_set[2:0]) &
+                        (snoop_result_set[2:0] == snoop_read_set[2:0]);
 
   // RESULT SELECT
   logic        issue_way;
