@@ -16,12 +16,16 @@ module txe_vtab (
   // Issue and recall requests from txe_issue
   input  logic             iq_valid,
   output logic             iq_grant,
+  input  logic             iq_urgent,      // lost its bank to the snoop in four cycles of its wait
   input  logic             iq_recall,
   input  logic [1:0]       iq_port,
   input  logic [7:0]       iq_slot,
   input  logic [9:0]       iq_set,
   input  logic [8:0]       iq_tag,
   input  logic             iq_way,
+  output logic             iq_snp_valid,   // the snoop took a bank in the last cycle
+  output logic [2:0]       iq_snp_bank,
+  output logic             iq_snp_held,    // and that bank in the two cycles before
 
   // Releases per port
   input  logic [3:0]       rl_valid,
@@ -132,13 +136,12 @@ module txe_vtab (
   end
 
   // STARVATION COUNTS
-  // A requester that has lost four cycles in a row goes ahead of the other requesters of its bank,
-  // and one that has lost a cycle to the snoop goes ahead of the snoop. A snoop stream on one bank
-  // would otherwise hold the issue queue, and every request behind its head, for several cycles.
-  // Losses among the requesters themselves never stall the snoop pipeline.
+  // A requester that has lost four cycles in a row goes ahead of the other requesters of its bank.
+  // Only the cycles in which the snoop took the bank count toward going ahead of the snoop, so that
+  // losses among the requesters themselves never stall the snoop pipeline. txe_issue keeps those
+  // counts for its own requests and flags an urgent one with iq_urgent.
   logic            issue_request;
   logic            issue_grant;
-  logic            issue_snooped;        // the snoop took the issue's bank
   logic            issue_waited;         // ahead of waiting releases
   logic            issue_urgent;         // ahead of the snoop
   logic [2:0]      issue_losses;
@@ -147,37 +150,37 @@ module txe_vtab (
   logic [3:0]      release_waited;       // ahead of the issue
   logic [3:0]      release_urgent;       // ahead of the snoop
   logic [3:0][2:0] release_losses;
+  logic [3:0][2:0] release_snoop_losses;
 
   assign issue_request   = iq_valid & sweep_done;
   assign release_request = release_head_valid;
   assign issue_waited    = issue_losses[2];
+  assign issue_urgent    = iq_urgent;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       issue_losses <= 3'd0;
-      issue_urgent <= 1'b0;
     end else if (issue_request & !issue_grant) begin
       if (!issue_waited) issue_losses <= issue_losses + 3'd1;
-      if (issue_snooped) issue_urgent <= 1'b1;
     end else begin
       issue_losses <= 3'd0;
-      issue_urgent <= 1'b0;
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_release_losses
     assign release_waited[p] = release_losses[p][2];
+    assign release_urgent[p] = release_snoop_losses[p][2];
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
-        release_losses[p] <= 3'd0;
-        release_urgent[p] <= 1'b0;
+        release_losses[p]       <= 3'd0;
+        release_snoop_losses[p] <= 3'd0;
       end else if (release_request[p] & !release_grant[p]) begin
         if (!release_waited[p]) release_losses[p] <= release_losses[p] + 3'd1;
-        if (release_snooped[p]) release_urgent[p] <= 1'b1;
+        if (!release_urgent[p] & release_snooped[p]) release_snoop_losses[p] <= release_snoop_losses[p] + 3'd1;
       end else begin
-        release_losses[p] <= 3'd0;
-        release_urgent[p] <= 1'b0;
+        release_losses[p]       <= 3'd0;
+        release_snoop_losses[p] <= 3'd0;
       end
     end
   end
@@ -238,10 +241,9 @@ module txe_vtab (
     end
   end
 
-  assign issue_grant   = |issue_wins;
-  assign issue_snooped = |(issue_at & snoop_wins);
-  assign snoop_grant   = |snoop_wins;
-  assign iq_grant      = issue_grant;
+  assign issue_grant = |issue_wins;
+  assign snoop_grant = |snoop_wins;
+  assign iq_grant    = issue_grant;
 
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < 8; b++) begin
@@ -401,6 +403,13 @@ module txe_vtab (
       snoop_result_tag <= snoop_write_tag;
     end
   end
+
+  // SNOOP BANK TO TXE_ISSUE
+  assign iq_snp_valid = snoop_read_valid;
+  assign iq_snp_bank  = snoop_read_set[2:0];
+  assign iq_snp_held  = snoop_read_valid & snoop_write_valid & snoop_result_valid &
+                        (snoop_write_set[2:0] == snoop_read_set[2:0]) &
+                        (snoop_result_set[2:0] == snoop_read_set[2:0]);
 
   // RESULT SELECT
   logic        issue_way;
