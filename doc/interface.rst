@@ -310,8 +310,8 @@ have not yet been bound to a frame are read again.
   version-table sweep after it, and it falls when three snoops wait in the
   engine's four-entry queue.
 * The engine accepts one snoop per cycle. A snoop waits only in a cycle in
-  which an issue, recall or release takes the snoop's bank after losing it to
-  snoops in four cycles of one wait.
+  which an issue, recall or release takes the snoop's bank after the snoop has
+  taken it in four cycles of its wait.
 * ``lnk_snp_ack`` pulses once for every accepted snoop, whether or not the line
   is held, in acceptance order. It comes 8 cycles after the acceptance cycle
   when the snoop does not wait, and later by the cycles it waits.
@@ -562,8 +562,8 @@ one cycle before its acknowledge.
      - Outcome
    * - Snoop and the issue of a new line to one entry
      - The version-table bank serializes them. In a cycle in which both ask,
-       the snoop goes first unless the issue has already lost four cycles to
-       snoops. If the snoop's write comes first, the issue records the new
+       the snoop goes first unless the snoop has already taken the line's bank
+       in four cycles of the issue's wait. If the snoop's write comes first, the issue records the new
        version and the line is not stale (the link then owes new data by the
        read rule above). If the issue comes first, the snoop marks the line
        stale. Either order is correct, and neither is promised.
@@ -617,7 +617,10 @@ one cycle before its acknowledge.
        The send then takes it and the fill waits in the engine. Neither waits
        more than one cycle for the other.
    * - Recall and new lines at the issue
-     - Recalls go first. New lines of the four ports are taken round robin.
+     - Recalls go first and new lines of the four ports are taken round robin.
+       A request that the snoop has kept from its bank for four cycles goes
+       ahead of both, and one on a bank that the snoop has taken in each of
+       the last three cycles goes after both. A port's lines issue in order.
    * - Decision in the cycle a port reset is first seen
      - The decision belongs to the oldest undecided descriptor, which is
        dropped with the others, so it is not counted again.

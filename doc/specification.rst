@@ -74,8 +74,9 @@ it runs on ``core_clk`` except the ring node.
        (through ``txe_sram_vtab``), snoop queue, release queues, arbitration,
        ``is_`` and ``vw_`` outputs, snoop acknowledge, sweep after reset
    * - ``txe_issue``
-     - Two-entry line-request queue per port, recalls first, one bank request
-       per cycle, four-entry link read queue
+     - Two-entry line-request queue per port, one-entry recall register, offer
+       chosen a cycle ahead with snoop-loss counts per request, one bank
+       request per cycle, four-entry link read queue
    * - ``txe_recall``
      - Two-entry recall queue per port, round robin into ``txe_issue``
    * - ``txe_payload``
@@ -176,14 +177,24 @@ A 10-bit count holds every possible reference (four ports of at most 192 lines).
 
 Each bank takes one operation per cycle in this order: an urgent issue, urgent
 releases, the snoop, a waiting issue, waiting releases, the issue, releases. An
-issue or a release is urgent once it has lost the bank to the snoop in four
-cycles of one wait, and waiting once it has lost four cycles in a row to
-anyone. Only losses to the snoop count toward going ahead of it, so that
-contention among issues and releases never stalls the snoop pipeline. Each port
+issue or recall is urgent once the snoop has taken its bank in four cycles of
+its wait in ``txe_issue``, whether or not it was offered, and a release once it
+has lost the bank to the snoop in four cycles of one wait. The issue path is
+waiting once it has lost four cycles in a row to anyone, and so is a release.
+Only losses to the snoop count toward going ahead of it, so that contention
+among issues and releases never stalls the snoop pipeline. Each port
 has a two-entry release queue at the top, and each bank picks among the release
 heads that target it with its own round-robin pointer. Up to four releases can
-be granted in one cycle on different banks. ``txe_issue`` presents one issue or
-recall per cycle. Snoops are processed strictly in acceptance order.
+be granted in one cycle on different banks. Snoops are processed strictly in
+acceptance order.
+
+``txe_issue`` offers one issue or recall per cycle, chosen a cycle ahead among
+the recall and the four ports' line-queue heads. Urgent requests go first, then
+those on a bank other than one that the snoop has taken in each of the last
+three cycles, then the rest. Within each group the recall goes first and the
+ports are taken round robin. A granted request is not offered in the next
+cycle, and a port's lines are issued in order. So a snoop stream on one bank
+holds back only the requests for that bank, and the others keep the issue rate.
 
 All outputs of a bank operation share one latency. With the bank write in
 cycle W, the ``is_`` result and the ``vw_`` broadcast leave the top in W+2 and
@@ -603,7 +614,7 @@ Send and issue rates
      - 1 line per 2 cycles, 2 outstanding
      - 1 line per 5.12 cycles
    * - Issue and recall, all ports
-     - 1 per cycle
+     - 1 per cycle, a port's lines and the recalls each 1 per 2 cycles
      - 0.78 per cycle plus recalls
    * - Fills
      - 1 per cycle
@@ -627,7 +638,8 @@ The version banks see a snoop, an issue and a release per line, 1 + 0.78 + 0.78
 = 2.56 of 8 accesses per cycle, plus recalls. No bank access is needed to check
 a line, because the broadcast carries every version change to the line tables.
 A stream of snoops to one bank still lets each issue or release waiting there
-in after it has lost four cycles to snoops.
+in after it has lost four cycles to snoops, and issues to other banks go ahead
+meanwhile.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
