@@ -153,11 +153,7 @@ def iverilog(sources, log):
     return run(command, log)
 
 
-code, log = iverilog(rtl, os.path.join(work, "iverilog.log"))
-problems = rejected(log)
-translated = []
-if code != 0:
-    files = sorted({path for path, _, _ in problems if os.path.abspath(path) in map(os.path.abspath, rtl)})
+def report(problems, files):
     constructs = {}
     for path, line, text in problems:
         if path in files:
@@ -165,20 +161,30 @@ if code != 0:
             constructs.setdefault(kind, set()).add(line)
     for (path, text), lines in sorted(constructs.items()):
         print(f"{NAME}: iverilog rejects {path}:{','.join(map(str, sorted(lines)))}: {text}")
+    return constructs
+
+
+def design_files(problems):
+    return {path for path, _, _ in problems if os.path.abspath(path) in map(os.path.abspath, rtl)}
+
+
+code, log = iverilog(rtl, os.path.join(work, "iverilog.log"))
+translated = []
+if code != 0:
+    problems = rejected(log)
+    files = design_files(problems)
+    constructs = report(problems, files)
     if not files:
         fail(f"iverilog stopped outside the design, see {work}/iverilog.log")
     if not args.translate:
         fail(f"iverilog rejects {sum(map(len, constructs.values()))} lines in {len(files)} files "
-             f"({' '.join(os.path.basename(f) for f in files)})")
+             f"({' '.join(os.path.basename(f) for f in sorted(files))})")
 
     # YOSYS TRANSLATION
     # Every module of a rejected file is elaborated flat by yosys's SystemVerilog reader and written as
     # plain Verilog. Those modules then simulate as netlists, so an unknown select gives an unknown
-    # result there instead of taking the else branch.
-    modules = []
-    for path in files:
-        with open(path) as handle:
-            modules += re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M)
+    # result there instead of taking the else branch. Icarus stops at the first files it rejects, so
+    # files that it rejects once those are translated join them, until it takes the design.
     libraries = set()
     for cell in cells:
         for lib in sorted(glob.glob(os.path.join(platform, "lib/NLDM/*_TT_*.lib"))):
@@ -187,22 +193,33 @@ if code != 0:
                     libraries.add(lib)
                     break
     plain = os.path.join(work, "translated.v")
-    script = "; ".join(
-        [f"read_liberty -lib {lib}" for lib in sorted(libraries)]
-        + [f"read_verilog -sv -lib {' '.join(models)}",
-           f"read_slang {' '.join('--top ' + m for m in modules)} {' '.join(rtl)}",
-           "proc", "bwmuxmap", "opt_clean", f"write_verilog -noattr -selected {plain}"])
-    code, _ = run(["yosys", "-q", "-p", script], os.path.join(work, "yosys.log"))
-    if code != 0:
-        fail(f"yosys could not translate {' '.join(modules)}, see {work}/yosys.log")
-    translated = [os.path.basename(f) for f in files]
-    print(f"{NAME}: simulating {' '.join(modules)} from yosys's translation")
-    kept = [path for path in rtl if path not in files]
-    code, log = iverilog(kept + [plain], os.path.join(work, "iverilog_translated.log"))
-    if code != 0:
-        for path, line, text in rejected(log)[:8]:
-            print(f"{NAME}: iverilog rejects {path}:{line}: {text}")
-        fail(f"iverilog failed on the translated design, see {work}/iverilog_translated.log")
+    while True:
+        modules = []
+        for path in sorted(files):
+            with open(path) as handle:
+                modules += re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M)
+        script = "; ".join(
+            [f"read_liberty -lib {lib}" for lib in sorted(libraries)]
+            + [f"read_verilog -sv -lib {' '.join(models)}",
+               f"read_slang {' '.join('--top ' + m for m in modules)} {' '.join(rtl)}",
+               "proc", "bwmuxmap", "opt_clean", f"write_verilog -noattr -selected {plain}"])
+        code, _ = run(["yosys", "-q", "-p", script], os.path.join(work, "yosys.log"))
+        if code != 0:
+            fail(f"yosys could not translate {' '.join(modules)}, see {work}/yosys.log")
+        print(f"{NAME}: simulating {' '.join(modules)} from yosys's translation")
+        kept = [path for path in rtl if path not in files]
+        code, log = iverilog(kept + [plain], os.path.join(work, "iverilog_translated.log"))
+        if code == 0:
+            break
+        problems = rejected(log)
+        more = design_files(problems) - files
+        if not more:
+            for path, line, text in problems[:8]:
+                print(f"{NAME}: iverilog rejects {path}:{line}: {text}")
+            fail(f"iverilog failed on the translated design, see {work}/iverilog_translated.log")
+        report(problems, more)
+        files |= more
+    translated = [os.path.basename(f) for f in sorted(files)]
 
 # SIMULATION
 code, log = run(["vvp", "-n", os.path.join(work, "sim.vvp")], os.path.join(work, "vvp.log"))
