@@ -486,6 +486,24 @@ def abort(seed):
         for line in range(64):
             case.op(OP_HOLD, hold=False, address=address + 64 * line)
     case.wait_done()
+
+    # a decision for every descriptor that a port can hold, behind a head frame whose fill waits
+    # Each port takes 144 one-line announces, 128 in its line table and 16 in its queue, and nothing
+    # leaves until the head's fill lands, so all 144 decisions are stored at once.
+    case.op(OP_MARK, value=6)
+    heads = []
+    for port in range(4):
+        address = case.buffer(64)
+        heads.append(address)
+        case.op(OP_HOLD, hold=True, address=address)
+        case.frame(port, 64, address)
+        for _ in range(143):
+            case.frame(port, 64, case.buffer(64), ABORT if rng.random() < 0.4 else COMMIT)
+    case.op(OP_WAIT_DECIDED, mask=0xF)
+    case.wait_ns(20)
+    for address in heads:
+        case.op(OP_HOLD, hold=False, address=address)
+    case.wait_done(5000)
     case.counters()
     case.end()
     return case
