@@ -504,6 +504,18 @@ def abort(seed):
     for address in heads:
         case.op(OP_HOLD, hold=False, address=address)
     case.wait_done(5000)
+
+    # one-line frames, each committed right behind its announce, on every entry of an idle table
+    # The section above leaves every entry holding a filled last line. Each port takes a frame every
+    # 24 ns, after the one before is bound, so the frame search starts on the free entry that the new
+    # line is about to take.
+    case.op(OP_MARK, value=7)
+    case.knob(KNOB_LATENCY_NS, 0)
+    for _ in range(128):
+        for port in range(4):
+            case.frame(port, 64, case.buffer(64))
+            case.wait_ns(6)
+    case.wait_done()
     case.counters()
     case.end()
     return case
