@@ -1271,11 +1271,81 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - core_clk 600.5 / 409.8 ps insertion, 159.9 / 122.2 ps skew at SS / FF; 351 schedule misses
+   * - B8 (record R20)
+     - 5781e3b bench on the RTL of 0ec72fd
+     - carbon_txe
+     - bench with the new sections, before the mends
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8 of 12 runs fail, each new section for its reported reason
+   * - B7 (record R20)
+     - 7287f2e
+     - carbon_txe
+     - bench on the mended RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass; fill 100, snoop 100, port 98%, fill-to-MAC margin 560 ps
+   * - M3 (record R20)
+     - 8dfc950
+     - both
+     - protocol models with the tag-filtered version write
+     - 
+     - 
+     - 
+     - 
+     - 
+     - message 111 s, message_frames 35 s, pipeline 118 s, all pass
+   * - K16 (record R20)
+     - b3de2c1
+     - carbon_txe
+     - four-state reset check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass, 1,829 samples; the bad case fails
+   * - K17 (record R20)
+     - c9ae8b8
+     - carbon_txe
+     - reset edge check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass, 70 drops and two forced splits; the bad case fails
+   * - S26 (record R20)
+     - 7287f2e
+     - carbon_txe
+     - sign-off lock, design, bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage 99.5% lines, 99.8% branches; mutants 26 of 30, 17 of 20
+   * - S27 (record R20)
+     - 0e03e44
+     - carbon_txe
+     - mutant draw after two new abort sections
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27 of 30, 18 of 20; survivors 1, 8, 11, 98, 107
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). The records in this folder are numbered R01 to R19, and
+in the partition). The records in this folder are numbered R01 to R20, and
 each title names its subject.

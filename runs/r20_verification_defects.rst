@@ -1,0 +1,140 @@
+R20 Defects found in verification, and the partition laid out again
+=================================================================
+
+Verification against the documents found six RTL defects, each with a failing
+case from legal input at the pins, and one eased check in the bench. This
+record gives each cause and mend, the tests that now catch them (runs B8 and
+B7), the models and project checks run on the mended RTL (runs M3, K16, K17
+and S26), and the partition's new layout on it (run F7). The top was not laid
+out on the mended RTL. Run TE1 placed it on views written from F7's global
+route in a scratch folder, as an estimate.
+
+The eased check
+---------------
+
+The MAC monitor passed a committed frame that ended with ``err`` whenever its
+case record carried an underrun flag, so the payload-bank stall section of
+``fill_early`` passed while committed frames were cut. The flag is gone from
+the case record, the reference model and the generator, and the monitor now
+fails every committed frame that ends with ``err`` unless a core reset cut it
+(a port reset cuts a frame without ``eop``). On the RTL before the mends the
+section fails at once, with the frames of ports 1 and 3 cut after 73 of 256
+beats.
+
+Causes and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - defect
+     - cause
+     - mend
+   * - Fills on one payload bank cut a frame on the MAC
+     - ``txe_send`` never granted a bank that the fill's pin register held, so
+       a send waited as long as fills kept coming on its bank, and after about
+       16 cycles the port FIFO ran dry inside the frame
+     - A fill that meets a send or an older held fill waits in a queue of
+       eight in arrival order. A fill takes its bank unless a send lost that
+       bank in the last cycle. Notice and credit follow the bank write
+   * - Snoops to one port's lines stop other ports
+     - A snoop bumps a shared way for any tag of its set, and the partitions
+       marked every line of the way stale. Lines that another port had placed
+       in the shared way were recalled and made stale again before their
+       refetch returned
+     - The broadcast carries the snooped tag (``vw_tag``). A line is marked
+       stale only when its own tag matches, and the other lines of the way
+       take the way's new version, so no version can wrap unseen
+   * - A snoop stream on one version bank holds every port to 83%
+     - ``txe_issue`` offered only the head of one request queue, and a head
+       whose bank the snoop held waited four cycles with every request
+       behind it
+     - ``txe_issue`` offers one request a cycle, chosen a cycle ahead among
+       the recall and the four ports' queue heads, passing over a bank that
+       the snoop has held for three cycles. Each request counts its losses to
+       the snoop while it waits and is urgent at four, as before
+   * - Counters cleared again and again in a ring reset
+     - The ring reset reloaded the ring's clear toggle from the core's copy,
+       while the core's copy followed the toggle, so a difference circulated
+       for as long as the reset was held
+     - The toggle has no reset and changes only on a CONTROL write. The
+       core's copy follows it in every cycle, core reset included, and a
+       clear is raised only out of core reset
+   * - Port reset used as data in the partition
+     - ``txe_reset_sync`` cleared both flops when its input fell, so the
+       port's flush and everything it feeds saw the fall between edges
+     - Both flops of every ``txe_reset_sync`` are plain flops. Assertion and
+       release pass through both, so every flop of a domain sees a reset at
+       one edge, and the pins react from the third edge after the fall
+   * - Core reset used as data in the framer
+     - The same synchronizer drove the framer's closing-beat select
+     - The same mend
+
+Tests
+-----
+
+Each case runs in one of the twelve existing bench runs, so that the bench
+stays within its limit. Run B8 is the bench of commit 5781e3b on the RTL
+before the mends (commit 0ec72fd), where every new section fails for the
+reported reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - defect
+     - bench section
+     - B8, RTL before the mends
+   * - payload bank, lost frame
+     - ``fill_early`` section 4, fills of three ports' held reads on the bank
+       of port 0's line 2 from its first beat, then 12 and 12 on two banks
+     - ``port 0: frame 142 ended with err at beat 25 of 96 without a core
+       reset``
+   * - payload bank, head line
+     - ``latency`` section 4, 16 fills on the head line's bank behind its
+       completing fill
+     - ``frame 1320 first beat left 4.507 ns after the fill bound of 10 core
+       and 8 port cycles``
+   * - shared way
+     - ``recall_frame`` section 6, 128 undecided port-0 lines snooped in a
+       quarter of the cycles while ports 2 and 3 stream
+     - ``port 2: MAC valid in 0 of 938 port cycles of the window, below 99%``
+   * - snoop stream on one bank
+     - ``refcount`` section 9, a snoop every cycle to one version bank
+     - ports at 79, 80, 78 and 84% of their cycles
+   * - counter clear, power-up
+     - ``ring_reset`` section 1, ring clock stopped through the core reset
+     - ``fetch 0 plus recall 0 counts differ from 84 link reads``
+   * - counter clear, ring reset
+     - ``ring_reset`` section 5, ring reset 6 and 12 ns after the CONTROL
+       write
+     - ``ring read gave 0000, expected 0018``
+
+The two reset defects cannot show in a zero-delay simulation at the pins, and
+the bench may not reach inside the design. ``tests/reset_edge_tb.sv`` (target
+``check-reset-edge``) does: it drops each reset at five offsets inside cycles
+of every clock that it reaches, 70 drops in traffic, and fails any change of a
+synchronized reset, or of a signal that one drives as data, that is not at a
+rising edge of its own clock. Two more runs hold the fall from one group of
+flops for one edge, which is the split that the asynchronous assertion allowed.
+Its bad case builds it against a copy of the old synchronizer
+(``tests/cases/txe_reset_sync_async.sv``)::
+
+   reset_edge: RESULT fail 947 changes off a clock edge, 0 MAC stream errors and 0 quiet synchronizers in 70 drops
+   reset_edge: RESULT fail flush split with the fall held from one group, 1 MAC stream errors
+   reset_edge: RESULT fail framer split with the fall held from one group, 1 MAC stream errors
+
+On the old synchronizer the flush split applied five commits to new
+descriptors (``frames of 12 20 beats after the flush, expected one frame of
+20 beats``), and the framer split ended a frame without ``err`` after 54 of 96
+beats. On the mended RTL (run K17) all three pass::
+
+   reset_edge: RESULT pass 70 drops, and every synchronized reset and its data loads changed only at an edge of their clock
+   reset_edge: RESULT pass flush split with the fall held from one group, 0 MAC stream errors
+   reset_edge: RESULT pass framer split with the fall held from one group, 0 MAC stream errors
+
+The synchronizer's new assertion moves every reset's effect at the pins two
+edges later: outputs are low from the third edge of their clock after the
+fall, or the fourth in the synchronizer's setup window. The bench's reset
+checks now start at the fifth sampled edge. Releases are unchanged.

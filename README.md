@@ -34,8 +34,12 @@ were made before it was.
 
 ## Targets and results
 
-Run names refer to `runs/index.rst` and its records. Partition figures from
-runs F6, S23 and K14 rest on the RTL of commit 74d4366 and the flow of commit
+Run names refer to `runs/index.rst` and its records. Bench, coverage,
+mutant, model and project-check figures of runs B7, S26, S27, M3, K16 and K17
+rest on the mended RTL (record R20), as do the partition's new layout F7 and
+the scratch placement TE1 of the top on views from F7's global route. Every
+other layout and sign-off figure rests on the RTL before the mends. Partition
+figures from runs F6, S23 and K14 rest on the RTL of commit 74d4366 and the flow of commit
 e1ba8ba; older partition figures are from F5, S21 and K12 on the same RTL.
 The top's figures rest on the RTL of commit 4b669ed (its own units are
 unchanged since). Top figures are from runs P3 and TP3 (placement), TF9 (the
@@ -52,10 +56,10 @@ markers.
 | port clock setup at SS | 781.25 MHz | +115.4 ps partition after its tree, +97.2 ps flat on TF9's and F6's files | F5, K15 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
 | hold at SS and FF | closed | partition +10.6 ps SS and -6.1 ps FF (27 endpoints) extracted on its route without repair, -4.3 ps FF (3) after the flavour-swap ECO; top -40.4 SS, -27.2 TT, -26.9 FF on its route without repair in sign-off (-100.9, -93.4, -102.5 on TF6's); flat -15.4 SS, -50.5 FF on TF9's and F6's files | F6, E12, S24, K15 |
-| fill rate | one fill a core cycle | 100% | workload, B4 |
-| snoop rate | one invalidate a core cycle | 100% | workload, B4 |
-| port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open) | workload, B4 |
-| fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port; two fills in a row on the head line's bank can exceed it (open) | latency, B4 |
+| fill rate | one fill a core cycle | 100% | workload, B7 |
+| snoop rate | one invalidate a core cycle | 100% | workload, B7 |
+| port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank and beside another port's snooped lines | workload, refcount, recall_frame, B7 |
+| fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port and behind 16 fills on the head line's bank; a send that meets a fill on its bank can lose one cycle, one past the bound (open); no committed frame is lost | latency, fill_early, B7 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port, from the core edge that writes a line's second FIFO word to the port edge that launches its last beat; more under load (open) | latency, B4 |
 | SLVT share | at most 35% | partition 0.0% of 80,038 cells, top 2.3% of 55,839, on the final files (scripts/cell_mix.py) | K14, TF9 |
 | hold buffers | under 10% of cell area | partition 5,104 buffers, 2.78%; top 5,137, 5.23%, on the final files (scripts/cell_mix.py) | K14, TF9 |
@@ -68,12 +72,13 @@ markers.
 | port clock insertion and skew | 350 ps, 80 ps | partition alone 112.9 ps and 16.0 ps at SS on the final files; flat 116.9 ps and 16.0 ps at SS on TF9's and F6's | K14, K15 |
 | scheduled offsets | within 15 ps at SS and FF | 351 misses of a sink at one corner on TF9's final files, payload macros from -41.1 to -5.5 ps against -28 ps at SS (open; 429 on TF5's) | K15 |
 | scan chains | every chain flushed | 4 partition chains pass on F6's netlist; all 21 top chains pass on TF3's, TF4's and TF5's netlists (10,018 s in Icarus on TF5's) | K14, K4, K7, K11 |
-| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels | S24, S23 |
-| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists | S24, S23 |
-| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the indexed reads; the bad case fails | K12 |
-| cells | about 24,000 a partition, 19,000 top | 69,642 a partition, 41,160 top at synthesis | F5, P2 |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches at the top, 99.4% in the partition | S24, S23 |
-| mutants | 26 of 30 and 14 of 20 | top's draw 28 of 30, 19 of 20; partition's draw on the indexed reads 27 of 30, 19 of 20 with one more proved equivalent | S24, S23 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels, before the mends | S24, S23 |
+| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists, before the mends | S24, S23 |
+| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the mended RTL; the bad case fails | K16 |
+| reset edges | every flop of a clock sees a reset at one edge | pass, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K17 |
+| cells | about 24,000 a partition, 19,000 top | 75,076 a partition, 49,382 top at synthesis on the mended RTL (69,642 and 41,160 before) | F7, TE1 |
+| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top on the mended RTL, the framer's underrun branch no longer reached; 99.4% in the partition before the mends | S26, S23 |
+| mutants | 26 of 30 and 14 of 20 | top's draw on the mended RTL 27 of 30, 18 of 20; partition's draw on the indexed reads 27 of 30, 19 of 20 with one more proved equivalent | S27, S23 |
 
 ## Build and test
 
@@ -93,7 +98,7 @@ committed files.
 | `make scan-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | the later stages: scan stitching, clock trees, global route, detailed route (stopped after round `ROUTE_ROUNDS_LEVEL`), the ECO stage on extracted parasitics, fill and GDS |
 | `make power-sources` | writes the top's IR feed points (supply bumps on a 40 um grid, each fed every 1 um along the M7 straps under its 10 um pad) into `signoff/carbon_txe.toml`; the block is generated and says so, and `make check-power-sources` holds it to the top's grid |
 | `make abstract-txe_port`, `make handoff` | the partition's final LEF, Liberty (SS, TT, FF, one session a corner) and SPEF, which the top's flow, hand-off and the top's sign-off read; the hand-off set of both levels; needs the final databases |
-| `make checks` | the project's own checks: four-state reset in Icarus, utilization, SLVT and hold-buffer share, flat timing in sta, clock insertion, skew and schedule, and the scan flush, each with a bad case that must fail |
+| `make checks` | the project's own checks: four-state reset in Icarus, reset edges in Verilator (every synchronized reset and its data loads change only at an edge of their clock), utilization, SLVT and hold-buffer share, flat timing in sta, clock insertion, skew and schedule, and the scan flush, each with a bad case that must fail |
 | `make signoff` | every level from the RTL to GDS, `signoff run` at the partition and then the top, and `make checks`; its steps were run on a new machine as separate targets, side by side (record R12) |
 
 ## Layout of the repository
@@ -112,17 +117,33 @@ committed files.
 
 ## Status
 
-The RTL is complete at full size, the bench passes all twelve runs, and
-coverage and both mutant draws meet their bars (runs S10 and S11). The RTL was
-frozen at commit 4b669ed. The one change since is commit 74d4366, which the
-partition's route report called for: the line table's two read ports register
-a binary index and read through multiplexer trees, in place of AND-OR trees on
-a registered one-hot select (record R17). The registered values are the same,
-every bench figure is unchanged, and the CI group (bench, coverage and the
-mutant draw) passes on it with the same three survivors. The RTL is frozen
-again at that commit, and coverage runs in CI. A later RTL change needs a
-reason from a report, a review or a failing test. Only `SIGNOFF PASS` counts
-as signed off, and the design is not signed off.
+The RTL is complete at full size. It was frozen at commit 4b669ed, changed at
+commit 74d4366 for the line table's indexed reads (record R17), and changed
+again for defects that verification found, each with a failing case from
+legal input at the pins (record R20):
+
+* Fills that kept one payload bank busy starved a frame already on the MAC,
+  which then ended with `err` and was lost.
+* A snoop to one line of a shared version-table way made every line of that
+  way stale, so another port's lines there were recalled without end.
+* A snoop stream on one version-table bank held the single issue queue behind
+  its head, and every port fell to about 83% of line rate.
+* The counter clear circulated between the ring and core domains while a ring
+  reset was held, and cleared the counters again and again.
+* The port reset's and the core reset's asynchronous assertion reached flops
+  as data (the port's flush, the framer's closing beat), so flops of one clock
+  could take it at different edges.
+
+Each has a bench section or, for the two reset cases, a project check
+(`make check-reset-edge`) that fails on the RTL before the mend and passes
+after it, and the MAC monitor again fails every committed frame that ends
+with `err` unless a reset cut it. The bench passes all twelve runs, and
+coverage and both mutant bars are met on the mended RTL (runs B7 and S26).
+The partition is being laid out again on the mended RTL (run F7, record R20).
+The top has not been laid out on it, so every top layout and sign-off figure
+below, and every partition figure of runs F6, S23 and K14, rests on the RTL
+before the mends. Only `SIGNOFF PASS` counts as signed off, and the design is
+not signed off.
 
 The partition is the blocking item. At the specification's 58% start it is
 67.2% full once its clock stage, port buffers, 2,831 clock gates and 5,104
@@ -190,16 +211,21 @@ its figure, and `doc/design_review.rst` lists every review finding with its
 state.
 
 The four-state reset check runs in Icarus, which rejects a few SystemVerilog
-constructs of the version table and send units; those modules are simulated
-from Yosys's plain Verilog of them, and the script lists the rejected lines on
-every run. In the top's draw two general mutants (1, 8) and one control mutant (106) survive.
-Mutant 1 changes which free slot a line takes, which the specification leaves
-free (tags and send timing differ, every checked figure is the same). Mutants 8
-and 106 are equivalent: 8 writes a free entry's allocation fields half a cycle
-early behind its valid flag, and 106 leaves one flop out of reset that the
-reset recomputes from cleared state on its second edge. A scratch bench that
-hashed every top-level output on every clock edge over all twelve runs saw no
-difference for either.
+constructs of the issue, version-table and send units. Those modules are
+simulated from Yosys's plain Verilog of them, and the script lists the
+rejected lines on every run. In the top's draw on the mended RTL (run S27) general mutants 1, 8
+and 11 and control mutants 98 and 107 survive, 27 of 30 and 18 of 20 caught.
+Mutant 1 changes which payload bank the first line of a waiting split
+prefers, which the interface leaves free (read tags and timing differ, every
+checked figure is the same). Mutant 8 writes a free entry's allocation fields
+half a cycle early behind its valid flag. Mutant 11 keeps the fill queue's
+full flag low, which matters only for a ninth fill that the link's eight
+credits forbid. Mutant 98 changes an entry's known flag on a recall result,
+which reaches an entry that is not known only through the recall race found
+in the same probe (record R20), and mutant 107 leaves one flop out of reset
+that the reset recomputes from cleared state on its second edge. A scratch
+bench that hashed every top-level output on both edges of every clock over
+all twelve runs saw no difference for 8, 11, 98 and 107.
 
 The protocol models (`make model`) are described in the specification, section
 Models. They run outside CI.
