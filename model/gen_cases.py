@@ -516,6 +516,25 @@ def abort(seed):
             case.frame(port, 64, case.buffer(64))
             case.wait_ns(6)
     case.wait_done()
+
+    # a snooped head line whose abort meets the recall scan
+    # The abort follows the snoop by 5 to 8 ns in 250 ps steps. In one core cycle of that sweep it
+    # arrives as the scan reads the line, and the line leaves a cycle before the recall would be
+    # launched. The frames behind it use the next four lines, which prefer the four payload banks in
+    # turn, so one of them takes the freed slot and a recall of the departed line would reuse its tag.
+    case.op(OP_MARK, value=8)
+    case.knob(KNOB_LATENCY_NS, 40)
+    for offset in range(5000, 8250, 250):
+        address = case.buffer(5 * 64)
+        ident = case.frame(0, 64, address, ABORT, hold=True)
+        case.op(OP_WAIT_FILLED, frame=ident)
+        case.wait_ns(20)
+        case.op(OP_SNOOP_LINE, address=address)
+        case.wait_ps(offset)
+        case.op(OP_RELEASE, mask=0x1)
+        for line in range(1, 5):
+            case.frame(0, 64, address + 64 * line)
+        case.wait_done()
     case.counters()
     case.end()
     return case
