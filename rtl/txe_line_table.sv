@@ -562,7 +562,7 @@ module txe_line_table #(
       recall_index_q  <= recall_index;
       scan_enable_q   <= scan_enable;
       fetch_reading_q <= fetch_request;
-      fetch_valid_q   <= fetch_reading_q;
+      fetch_valid_q   <= fetch_reading_q && !(retire && head == read_index_q);
       bind_history    <= {bind_history[2:0], frame_bind};
       if (fetch_request) begin
         fetch_index_q <= recall_index_q;
@@ -572,6 +572,7 @@ module txe_line_table #(
 
   // The copied flags leave out the bound region, which only grows by a bind. A launch is held
   // off while a bind since the candidate cycle, four cycles back, may not be in the candidate.
+  // The walker can retire the fetched entry in the cycle of its read, so that copy is dropped.
   assign bind_seen     = |bind_history;
   assign fetch_select  = decode(fetch_index_q);
   assign recall_launch = fetch_valid_q && head_valid_q && head_stale_q && head_filled_q && !head_recall_q
