@@ -1282,7 +1282,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 8 of 12 runs fail, each new section for its reported reason
    * - B7 (record R20)
-     - 7287f2e
+     - 48c273f
      - carbon_txe
      - bench on the mended RTL
      - 
@@ -1302,7 +1302,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - message 111 s, message_frames 35 s, pipeline 118 s, all pass
    * - K16 (record R20)
-     - b3de2c1
+     - 48c273f
      - carbon_txe
      - four-state reset check
      - 
@@ -1312,7 +1312,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - pass, 1,829 samples; the bad case fails
    * - K17 (record R20)
-     - c9ae8b8
+     - 48c273f
      - carbon_txe
      - reset edge check
      - 
@@ -1341,6 +1341,26 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - 27 of 30, 18 of 20; survivors 1, 8, 11, 98, 107
+   * - B9 (record R20)
+     - 63aa8cb
+     - carbon_txe
+     - bench with the recall race section, before its fix
+     - 
+     - 
+     - 
+     - 
+     - 
+     - abort fails on four read tags reused while outstanding, the other 11 runs pass
+   * - S28 (record R20)
+     - 48c273f
+     - carbon_txe
+     - sign-off lock, design, bench, coverage, mutants on the final RTL of this record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage 99.5% lines, 99.8% branches; mutants 27 of 30, 18 of 20; survivors 1, 8, 11, 98, 107
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

@@ -121,14 +121,14 @@ flops for one edge, which is the split that the asynchronous assertion allowed.
 Its bad case builds it against a copy of the old synchronizer
 (``tests/cases/txe_reset_sync_async.sv``)::
 
-   reset_edge: RESULT fail 947 changes off a clock edge, 0 MAC stream errors and 0 quiet synchronizers in 70 drops
+   reset_edge: RESULT fail 949 changes off a clock edge, 0 MAC stream errors and 0 quiet synchronizers in 70 drops
    reset_edge: RESULT fail flush split with the fall held from one group, 1 MAC stream errors
    reset_edge: RESULT fail framer split with the fall held from one group, 1 MAC stream errors
 
 On the old synchronizer the flush split applied five commits to new
 descriptors (``frames of 12 20 beats after the flush, expected one frame of
 20 beats``), and the framer split ended a frame without ``err`` after 54 of 96
-beats. On the mended RTL (run K17) all three pass::
+beats. On the mended RTL (run K17, commit 48c273f) all three pass::
 
    reset_edge: RESULT pass 70 drops, and every synchronized reset and its data loads changed only at an edge of their clock
    reset_edge: RESULT pass flush split with the fall held from one group, 0 MAC stream errors
@@ -138,3 +138,109 @@ The synchronizer's new assertion moves every reset's effect at the pins two
 edges later: outputs are low from the third edge of their clock after the
 fall, or the fourth in the synchronizer's setup window. The bench's reset
 checks now start at the fifth sampled edge. Releases are unchanged.
+
+A recall race
+-------------
+
+While the survivors of the mutant draw were examined (run S27), a probe found
+one more defect. The recall scan copies an entry in one cycle and launches
+its recall in the next from that copy. When the walker retired the copied
+entry in between (an aborted, filled, stale one-line frame whose abort came
+in the cycle of the scan's fetch), the recall went out for a free entry, and
+a new line that had taken the slot saw its read tag reused while the recall's
+read was outstanding. The ``abort`` run's section 8 sweeps the abort over
+three core cycles behind a snoop, and on the RTL before the fix::
+
+   BENCH FAIL 14312.500 ns: read tag 000 reused while its read is outstanding
+   BENCH FAIL 14582.500 ns: read tag 003 reused while its read is outstanding
+   BENCH FAIL 14856.500 ns: read tag 000 reused while its read is outstanding
+   BENCH FAIL 15125.500 ns: read tag 001 reused while its read is outstanding
+
+The line table now drops the copy when the walker retires the fetched entry in
+the cycle of its read (commit 1167631), and all twelve runs pass. The
+partition's layout F7 was started before this fix, so it lacks that one flop
+input and a 7-bit compare.
+
+Mutant survivors
+----------------
+
+The first draw on the mended RTL (run S26) caught 26 of 30 and 17 of 20.
+Two new ``abort`` sections catch mutants 24 (a free entry's valid flag stuck
+at 1, which a frame search starting on every free entry exposes) and 90 (the
+decision register stuck above entry 101, which 144 stored decisions on every
+port expose), giving 27 of 30 and 18 of 20 (run S27), and the same on the final RTL of
+this record (run S28, commit 48c273f). Survivors 1, 8, 11, 98 and 107 are
+explained in the README. Mutant 98 reached a not-known entry only
+through the recall race above.
+
+Models and checks
+-----------------
+
+The message model's version write now carries the snooped address, and only
+that address's lines in a bumped way are marked stale. The pipeline model's
+broadcast carries the tag, and other lines of the way take the new version.
+Both pass (run M3: message 111 s, message_frames 35 s, pipeline 118 s). The
+pipeline model's two lines never share a way, so the version rule for other
+tags rests on reasoning and on the bench's shared-way section, not on a model.
+The four-state reset check needed one change: Icarus rejects the new send
+unit's arbitration only once the first rejected files are translated, so the
+script now translates until Icarus takes the design. It passes (run K16) and
+its bad case fails.
+
+The flow's constraint check stopped the partition's first placement on the
+mended RTL with 13 unconstrained endpoints::
+
+   global_place: unconstrained endpoint u_core_reset.stage1_reg/D
+   global_place: unconstrained endpoint vw_tag_q[0]_reg/D
+   global_place: 0 constraints match nothing, 13 unconstrained endpoints, 0 illegal macros, 0 supply faults
+
+The raw resets now end on the D pins of plain flops, so each gets a zero input
+delay on ``core_clk`` under its existing one-period maximum delay, and
+``vw_tag`` joined the west input budget (commit c0607f7).
+
+The top on early views, run TE1
+-------------------------------
+
+The top cannot be laid out before the partition's final views exist. To see
+the mended top's timing early, run TE1 wrote the partition's views from F7's
+global route (``flow/abstract.tcl`` in a scratch checkout) and took the top
+through global route on them. It is an estimate: the views carry placement
+parasitics and F7's tree before routing, and TE1's figures are not the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - TF9 (RTL before the mends)
+     - TE1 (mended RTL, early views)
+   * - cells at synthesis
+     - 41,160
+     - 49,382 (10,810 flops)
+   * - die
+     - 337.2 x 600.5 um
+     - 341.8 x 609.1 um
+   * - setup at SS, global route
+     - -88.3 ps
+     - -182.7 ps
+   * - hold at SS / FF, global route
+     - -7.3 / -16.3 ps
+     - -24.1 / -38.7 ps
+
+The fill queue adds about 4,200 flops. The worst setup paths now run from the fill
+queue's ``held_any`` flop through the fill-or-send choice and the send's bank
+grant to the address pins of the payload macros, whose clocks are scheduled
+early::
+
+   Startpoint: u_payload.held_any_reg
+   Endpoint: u_payload.g_bank[0].u_low.u_macro
+     70.48  602.22 v u_payload.held_any_reg/QN (SDFHx1_ASAP7_75t_L)
+    125.44 1416.76 v place26694/Y (BUFx16f_ASAP7_75t_SL)
+    129.93 1546.69 v u_payload.g_bank[0].u_low.u_macro/addr_in[5] (fakeram7_256x256)
+            -182.75   slack (VIOLATED)
+
+The data path takes 945 ps, of which about 255 ps are the last two wire
+stages to the macro, since each bank's low and high macros sit in the north
+and south rows. The choice and the grant take nine gate levels and eight
+buffers. This path needs its grant taken from registers a cycle earlier, or
+an address register beside each macro row, before the top is laid out on the
+mended RTL. That change was not made here.

@@ -35,7 +35,7 @@ were made before it was.
 ## Targets and results
 
 Run names refer to `runs/index.rst` and its records. Bench, coverage,
-mutant, model and project-check figures of runs B7, S26, S27, M3, K16 and K17
+mutant, model and project-check figures of runs B7, S28, M3, K16 and K17
 rest on the mended RTL (record R20), as do the partition's new layout F7 and
 the scratch placement TE1 of the top on views from F7's global route. Every
 other layout and sign-off figure rests on the RTL before the mends. Partition
@@ -77,8 +77,8 @@ markers.
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the mended RTL; the bad case fails | K16 |
 | reset edges | every flop of a clock sees a reset at one edge | pass, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K17 |
 | cells | about 24,000 a partition, 19,000 top | 75,076 a partition, 49,382 top at synthesis on the mended RTL (69,642 and 41,160 before) | F7, TE1 |
-| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top on the mended RTL, the framer's underrun branch no longer reached; 99.4% in the partition before the mends | S26, S23 |
-| mutants | 26 of 30 and 14 of 20 | top's draw on the mended RTL 27 of 30, 18 of 20; partition's draw on the indexed reads 27 of 30, 19 of 20 with one more proved equivalent | S27, S23 |
+| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top on the mended RTL, the framer's underrun branch no longer reached; 99.4% in the partition before the mends | S28, S23 |
+| mutants | 26 of 30 and 14 of 20 | top's draw on the mended RTL 27 of 30, 18 of 20; partition's draw on the indexed reads 27 of 30, 19 of 20 with one more proved equivalent | S28, S23 |
 
 ## Build and test
 
@@ -138,7 +138,7 @@ Each has a bench section or, for the two reset cases, a project check
 (`make check-reset-edge`) that fails on the RTL before the mend and passes
 after it, and the MAC monitor again fails every committed frame that ends
 with `err` unless a reset cut it. The bench passes all twelve runs, and
-coverage and both mutant bars are met on the mended RTL (runs B7 and S26).
+coverage and both mutant bars are met on the mended RTL (runs B7 and S28).
 The partition is being laid out again on the mended RTL (run F7, record R20).
 The top has not been laid out on it, so every top layout and sign-off figure
 below, and every partition figure of runs F6, S23 and K14, rests on the RTL
@@ -213,7 +213,7 @@ state.
 The four-state reset check runs in Icarus, which rejects a few SystemVerilog
 constructs of the issue, version-table and send units. Those modules are
 simulated from Yosys's plain Verilog of them, and the script lists the
-rejected lines on every run. In the top's draw on the mended RTL (run S27) general mutants 1, 8
+rejected lines on every run. In the top's draw on the mended RTL (run S28) general mutants 1, 8
 and 11 and control mutants 98 and 107 survive, 27 of 30 and 18 of 20 caught.
 Mutant 1 changes which payload bank the first line of a waiting split
 prefers, which the interface leaves free (read tags and timing differ, every
@@ -221,8 +221,8 @@ checked figure is the same). Mutant 8 writes a free entry's allocation fields
 half a cycle early behind its valid flag. Mutant 11 keeps the fill queue's
 full flag low, which matters only for a ninth fill that the link's eight
 credits forbid. Mutant 98 changes an entry's known flag on a recall result,
-which reaches an entry that is not known only through the recall race found
-in the same probe (record R20), and mutant 107 leaves one flop out of reset
+which reached an entry that is not known only through the recall race that the
+same probe found and that is now mended (record R20), and mutant 107 leaves one flop out of reset
 that the reset recomputes from cleared state on its second edge. A scratch
 bench that hashed every top-level output on both edges of every clock over
 all twelve runs saw no difference for 8, 11, 98 and 107.
