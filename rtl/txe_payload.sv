@@ -20,6 +20,7 @@ module txe_payload (
   // FILL PIN REGISTER
   logic         pin_valid;
   logic [9:0]   pin_tag;
+  logic [3:0]   pin_bank;     // one-hot
   logic [511:0] pin_data;
 
   always_ff @(posedge clk) begin
@@ -32,6 +33,7 @@ module txe_payload (
 
   always_ff @(posedge clk) begin
     pin_tag  <= lnk_fill_tag;
+    pin_bank <= 4'b0001 << lnk_fill_tag[1:0];
     pin_data <= lnk_fill_data;
   end
 
@@ -53,8 +55,9 @@ module txe_payload (
   logic [HELD-1:0][511:0]  held_data;
   logic [HELD-1:0]         second;            // one-hot, the entry behind the head
   logic [9:0]              head_tag;
+  logic [3:0]              head_bank;         // one-hot
   logic [9:0]              second_tag;
-  logic [511:0]            head_data;
+  logic [HELD:0]           data_source;       // one-hot, bit HELD is the pin register
 
   // The free entry at the tail copies every fill in the pin register, and push only moves the tail.
   for (genvar entry = 0; entry < HELD; entry++) begin : g_held
@@ -82,20 +85,20 @@ module txe_payload (
 
   always_comb begin
     second_tag = '0;
-    head_data  = '0;
     for (int entry = 0; entry < HELD; entry++) begin
       second_tag = second_tag | ({10{second[entry]}} & held_tag[entry]);
-      head_data  = head_data  | ({512{head[entry]}} & held_data[entry]);
     end
   end
 
-  // The head's tag is kept in a register of its own, because the bank choice and the notice
-  // start from it.
+  // The head's tag and bank are kept in registers of their own, because the bank choice and the
+  // notice start from them.
   always_ff @(posedge clk) begin
     if (held_count == 4'(pop)) begin
-      head_tag <= pin_tag;
+      head_tag  <= pin_tag;
+      head_bank <= pin_bank;
     end else if (pop) begin
-      head_tag <= second_tag;
+      head_tag  <= second_tag;
+      head_bank <= 4'b0001 << second_tag[1:0];
     end
   end
 
@@ -105,15 +108,17 @@ module txe_payload (
     if (!rst_n) begin
       head       <= HELD'(1);
       tail       <= HELD'(1);
-      held_count <= '0;
-      held_any   <= 1'b0;
-      held_full  <= 1'b0;
+      held_count  <= '0;
+      held_any    <= 1'b0;
+      held_full   <= 1'b0;
+      data_source <= (HELD + 1)'(1) << HELD;
     end else begin
       if (push) tail <= {tail[HELD-2:0], tail[HELD-1]};
       if (pop)  head <= second;
       held_count <= held_count_next;
-      held_any   <= held_count_next != '0;
-      held_full  <= held_count_next == 4'(HELD);
+      held_any    <= held_count_next != '0;
+      held_full   <= held_count_next == 4'(HELD);
+      data_source <= (held_count_next != '0) ? {1'b0, pop ? second : head} : (HELD + 1)'(1) << HELD;
     end
   end
 
@@ -128,12 +133,15 @@ module txe_payload (
 
   assign fill_valid = held_any || pin_valid;
   assign fill_tag   = held_any ? head_tag : pin_tag;
-  assign fill_data  = held_any ? head_data : pin_data;
   assign fill_row   = {fill_tag[9:8], fill_tag[7:2]};
+  assign fill_wants = held_any ? head_bank : {4{pin_valid}} & pin_bank;
 
+  // The wide data select has a one-hot source of its own, so that its load stays off held_any,
+  // which starts the bank choice and the payload addresses.
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      fill_wants[bank] = fill_valid && (fill_tag[1:0] == 2'(bank));
+    fill_data = {512{data_source[HELD]}} & pin_data;
+    for (int entry = 0; entry < HELD; entry++) begin
+      fill_data = fill_data | ({512{data_source[entry]}} & held_data[entry]);
     end
   end
 

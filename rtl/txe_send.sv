@@ -21,6 +21,7 @@ module txe_send (
   logic [3:0]      port_grant;
   logic [3:0][1:0] queue_count;
   logic [3:0][7:0] head_slot;
+  logic [3:0][3:0] head_bank;      // one-hot
   logic [3:0][7:0] next_slot;
 
   assign accept = sr_valid & sr_ready;
@@ -43,8 +44,10 @@ module txe_send (
     for (int port = 0; port < 4; port++) begin
       if (port_grant[port]) begin
         head_slot[port] <= (queue_count[port] == 2'd2) ? next_slot[port] : sr_slot[port];
+        head_bank[port] <= 4'b0001 << ((queue_count[port] == 2'd2) ? next_slot[port][1:0] : sr_slot[port][1:0]);
       end else if (accept[port] && (queue_count[port] == 2'd0)) begin
         head_slot[port] <= sr_slot[port];
+        head_bank[port] <= 4'b0001 << sr_slot[port][1:0];
       end
 
       if (accept[port] && (queue_count[port] != 2'd0)) begin
@@ -67,8 +70,7 @@ module txe_send (
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int port = 0; port < 4; port++) begin
-        port_request[bank][port] = (queue_count[port] != 2'd0) && !granted[port] &&
-                                   (head_slot[port][1:0] == 2'(bank));
+        port_request[bank][port] = (queue_count[port] != 2'd0) && !granted[port] && head_bank[port][bank];
       end
       read_request[bank] = |port_request[bank];
       bank_request[bank] = fill_bank_busy[bank] ? 4'd0 : port_request[bank];
