@@ -1282,7 +1282,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 8 of 12 runs fail, each new section for its reported reason
    * - B7 (record R20)
-     - 48c273f
+     - 3240510
      - carbon_txe
      - bench on the mended RTL
      - 
@@ -1302,7 +1302,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - message 111 s, message_frames 35 s, pipeline 118 s, all pass
    * - K16 (record R20)
-     - 48c273f
+     - 3240510
      - carbon_txe
      - four-state reset check
      - 
@@ -1312,7 +1312,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - pass, 1,829 samples; the bad case fails
    * - K17 (record R20)
-     - 48c273f
+     - 3240510
      - carbon_txe
      - reset edge check
      - 
@@ -1352,7 +1352,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - abort fails on four read tags reused while outstanding, the other 11 runs pass
    * - S28 (record R20)
-     - 48c273f
+     - 3240510
      - carbon_txe
      - sign-off lock, design, bench, coverage, mutants on the final RTL of this record
      - 

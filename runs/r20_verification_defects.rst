@@ -128,7 +128,7 @@ Its bad case builds it against a copy of the old synchronizer
 On the old synchronizer the flush split applied five commits to new
 descriptors (``frames of 12 20 beats after the flush, expected one frame of
 20 beats``), and the framer split ended a frame without ``err`` after 54 of 96
-beats. On the mended RTL (run K17, commit 48c273f) all three pass::
+beats. On the mended RTL (run K17, commit 3240510) all three pass::
 
    reset_edge: RESULT pass 70 drops, and every synchronized reset and its data loads changed only at an edge of their clock
    reset_edge: RESULT pass flush split with the fall held from one group, 0 MAC stream errors
@@ -169,7 +169,7 @@ Two new ``abort`` sections catch mutants 24 (a free entry's valid flag stuck
 at 1, which a frame search starting on every free entry exposes) and 90 (the
 decision register stuck above entry 101, which 144 stored decisions on every
 port expose), giving 27 of 30 and 18 of 20 (run S27), and the same on the final RTL of
-this record (run S28, commit 48c273f). Survivors 1, 8, 11, 98 and 107 are
+this record (run S28, commit 3240510). Survivors 1, 8, 11, 98 and 107 are
 explained in the README. Mutant 98 reached a not-known entry only
 through the recall race above.
 
