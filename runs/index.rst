@@ -1361,6 +1361,36 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - coverage 99.5% lines, 99.8% branches; mutants 27 of 30, 18 of 20; survivors 1, 8, 11, 98, 107
+   * - F7 (record R20)
+     - c0607f7
+     - txe_port
+     - synthesis to GDS on the mended RTL (without the recall race fix), 8 threads, 15 router rounds
+     - -39.3 at global route, -126.4 extracted
+     - 
+     - -12.9 at FF, global route; -24.0 at FF (196), extracted
+     - 0
+     - 73 after round 15
+     - 10,792.9 at synthesis; 147.3 x 144.7 um; 4,597 hold buffers (2.41%); SLVT 0.3% of 84,949
+   * - E14 (record R20)
+     - c0607f7
+     - txe_port
+     - F7's ECO stage, flavour swaps on the routed database
+     - +0.3
+     - 
+     - -0.0 at SS (1), -14.9 at FF (50)
+     - 
+     - 
+     - 394 swaps, none added or resized
+   * - TV1 (record R20)
+     - afc2129
+     - carbon_txe
+     - scratch: synthesis to global route on partition views written from F7's global route
+     - -66.0 placed, -182.7 at global route
+     - 
+     - -24.1 at SS, -38.7 at FF, global route
+     - 0
+     - 
+     - 49,382 cells at synthesis; 341.8 x 609.1 um, 26.8% start
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

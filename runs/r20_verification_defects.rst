@@ -6,7 +6,7 @@ case from legal input at the pins, and one eased check in the bench. This
 record gives each cause and mend, the tests that now catch them (runs B8 and
 B7), the models and project checks run on the mended RTL (runs M3, K16, K17
 and S26), and the partition's new layout on it (run F7). The top was not laid
-out on the mended RTL. Run TE1 placed it on views written from F7's global
+out on the mended RTL. Run TV1 placed it on views written from F7's global
 route in a scratch folder, as an estimate.
 
 The eased check
@@ -198,21 +198,77 @@ The raw resets now end on the D pins of plain flops, so each gets a zero input
 delay on ``core_clk`` under its existing one-period maximum delay, and
 ``vw_tag`` joined the west input budget (commit c0607f7).
 
-The top on early views, run TE1
+The partition laid out again, run F7
+------------------------------------
+
+Run F7 built the partition from synthesis to GDS at commit c0607f7, with the
+flow and settings of F6, at 8 threads. Its RTL has every mend except the
+recall race's fix (commit 1167631, one more input of a flop and a 7-bit
+compare in the line table). The tag compare and version update add 128 9-bit
+compares and 12-bit load selects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - F6 (RTL before the mends)
+     - F7 (mended RTL)
+   * - cells at synthesis
+     - 69,642
+     - 75,076 (17,709 flops)
+   * - cell area at synthesis
+     - 10,239.8 um2
+     - 10,792.9 um2
+   * - die
+     - 142.7 x 142.6 um
+     - 147.3 x 144.7 um
+   * - setup / hold at FF, global route
+     - -33.5 / -2.0 ps
+     - -39.3 / -12.9 ps
+   * - router markers after rounds 0, 3 and 15
+     - 72,722, 7,097 and 181
+     - 71,453, 6,817 and 73
+   * - extracted setup, SS hold, FF hold (endpoints)
+     - -120.3 (190), +10.6, -6.1 (27)
+     - -126.4 (365), -6.4 (5), -24.0 (196)
+   * - after the flavour-swap ECO (run E14)
+     - +0.1, +10.6, -4.3 (3), run E12 in a separate folder
+     - +0.3 (0), -0.0 (1), -14.9 (50), 394 swaps
+   * - final utilization, SLVT, hold buffers
+     - 67.2%, 0.0%, 2.78%
+     - 66.7%, 0.3% of 84,949 cells, 2.41% (4,597)
+
+The route took 1 hour 51 minutes against 3 hours 5 minutes for F6, and the
+markers fell every round::
+
+   71453 27388 25947 6817 3032 1959 1232 998 673 492 364 228 150 139 101 73
+
+The ECO stage's own lines::
+
+   eco: txe_port routed: slow setup -126.4 ps (365), slow hold -6.4 ps (5), fast hold -24.0 ps (196)
+   eco: 87348 cells, none added or resized, 188 flavour swaps after the setup repair
+   eco: 394 flavour swaps on 6_2_route.odb
+   eco: txe_port after the ECO: slow setup 0.3 ps (0), slow hold -0.0 ps (1), fast hold -14.9 ps (50)
+
+FF hold after the ECO is worse than on F6's route, with 50 endpoints left at
+up to -14.9 ps. Their paths were not examined. The partition's full sign-off
+was not run on F7's files.
+
+The top on early views, run TV1
 -------------------------------
 
 The top cannot be laid out before the partition's final views exist. To see
-the mended top's timing early, run TE1 wrote the partition's views from F7's
+the mended top's timing early, run TV1 wrote the partition's views from F7's
 global route (``flow/abstract.tcl`` in a scratch checkout) and took the top
 through global route on them. It is an estimate: the views carry placement
-parasitics and F7's tree before routing, and TE1's figures are not the top's.
+parasitics and F7's tree before routing, and TV1's figures are not the top's.
 
 .. list-table::
    :header-rows: 1
 
    * - top
      - TF9 (RTL before the mends)
-     - TE1 (mended RTL, early views)
+     - TV1 (mended RTL, early views)
    * - cells at synthesis
      - 41,160
      - 49,382 (10,810 flops)

@@ -37,7 +37,7 @@ were made before it was.
 Run names refer to `runs/index.rst` and its records. Bench, coverage,
 mutant, model and project-check figures of runs B7, S28, M3, K16 and K17
 rest on the mended RTL (record R20), as do the partition's new layout F7 and
-the scratch placement TE1 of the top on views from F7's global route. Every
+the scratch placement TV1 of the top on views from F7's global route. Every
 other layout and sign-off figure rests on the RTL before the mends. Partition
 figures from runs F6, S23 and K14 rest on the RTL of commit 74d4366 and the flow of commit
 e1ba8ba; older partition figures are from F5, S21 and K12 on the same RTL.
@@ -76,7 +76,7 @@ markers.
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists, before the mends | S24, S23 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the mended RTL; the bad case fails | K16 |
 | reset edges | every flop of a clock sees a reset at one edge | pass, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K17 |
-| cells | about 24,000 a partition, 19,000 top | 75,076 a partition, 49,382 top at synthesis on the mended RTL (69,642 and 41,160 before) | F7, TE1 |
+| cells | about 24,000 a partition, 19,000 top | 75,076 a partition, 49,382 top at synthesis on the mended RTL (69,642 and 41,160 before) | F7, TV1 |
 | coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top on the mended RTL, the framer's underrun branch no longer reached; 99.4% in the partition before the mends | S28, S23 |
 | mutants | 26 of 30 and 14 of 20 | top's draw on the mended RTL 27 of 30, 18 of 20; partition's draw on the indexed reads 27 of 30, 19 of 20 with one more proved equivalent | S28, S23 |
 
@@ -186,7 +186,7 @@ The ECO stage broke the partition's route in run E3 (its incremental global
 route rerouted 11,332 of 26,937 changed nets, and the detailed route crashed).
 A full global route ahead of the repair now gives every changed net a guide,
 but the detailed route of the changes among the kept wires still fails: on
-the top's dirty route it grew past 272,668 markers (run TE1, record R12), on
+the top's dirty route it grew past 272,668 markers (run TV1, record R12), on
 F5's route it stopped with DRT-1231 (run E4), which the stage now answers by
 removing the wires around the pin and routing again, and on F6's route it was
 ended by the out-of-memory killer in its first round beside a sign-off run
