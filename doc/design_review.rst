@@ -4,9 +4,9 @@ Carbon-TXE design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and who had only the requirements and the plan. Each finding below comes
 with the case that shows it. Findings R1 to R11 are from that review and C1 to
-C5 are cases of a second reading of the plan. The last rows are the changes
+C5 are cases of a second reading of the plan. Rows A1 to A10 are the changes
 that the design has made to the plan's architecture since, each with the case
-that it answers. Bench runs are ``tb/carbon_txe_tb.sv`` with ``+test=NAME``.
+that it answers, and V1 to V7 are faults that verification found in the RTL. Bench runs are ``tb/carbon_txe_tb.sv`` with ``+test=NAME``.
 Whether a run passes is recorded in the run table in ``runs/``. The model runs
 are ``make model``, with the switches named in the Carbon-TXE specification,
 section Models.
@@ -213,13 +213,60 @@ section Models.
        costs the 58% target and makes the top's column taller. Until then the
        flow stops the router after four rounds
      - Runs D1, D2 and U1 (record R10)
+   * - V1
+     - Fills back to back on one payload bank from a frame's first beat starve
+       its sends, and the frame ends with ``err`` after about 25 of 96 beats
+     - Serious
+     - Fills wait in a queue of eight and take the bank unless a send lost it
+       in the last cycle, so neither waits more than one cycle
+     - ``fill_early``, ``latency``, runs B8 and B7
+   * - V2
+     - Snoops to port 0's lines in a shared way make the other ports' lines
+       there stale again before their refetch returns, and ports 2 and 3 stop
+     - Serious
+     - The broadcast carries the snooped tag, and only lines of that tag are
+       marked. The others take the way's new version, so none can wrap unseen
+     - ``recall_frame``, message model, runs B8, B7 and M3
+   * - V3
+     - A snoop every cycle to one version bank holds the single issue queue
+       behind its head, and every port falls to about 83%
+     - Serious
+     - The offer is chosen among the recall and the four ports' queue heads,
+       passing over a bank that the snoop has held for three cycles
+     - ``refcount``, runs B8 and B7
+   * - V4
+     - A ring reset held after a CONTROL write, or at power-up, clears the
+       counters again and again
+     - Serious
+     - The clear toggle has no reset, and the core's copy follows it through
+       every core reset
+     - ``ring_reset``, runs B8 and B7
+   * - V5
+     - The port reset's asynchronous assertion reaches the flush logic as
+       data, so its flops can split and decisions pair with new descriptors
+     - Serious
+     - Every reset synchronizer asserts and releases through two plain flops
+     - ``make check-reset-edge``, run K17
+   * - V6
+     - The core reset's asynchronous assertion selects the framer's closing
+       beat, so ``eop`` can leave without ``err``
+     - Serious
+     - As V5
+     - ``make check-reset-edge``, run K17
+   * - V7
+     - An aborted head line retired between the recall scan's read and its
+       launch is recalled from a free entry, and its read tag is reused while
+       the read is outstanding
+     - Serious
+     - The scan drops its copy of an entry that retires in the cycle of the
+       read
+     - ``abort``, runs B9 and B7
 
 Findings still without a passing test or run: C5 (FIFO queueing under load),
 the FIFO-to-pins bound of R11 on its own and at each port clock phase, R9 at the top (351 misses of a scheduled sink at one corner in run K15), A10
 (the partition's detailed route),
-and the fill-to-FIFO bound when two fills in a row take the head line's
-payload bank, which the bench's payload-bank stall section shows as an
-underrun of other ports' frames during a held fill burst.
+and the fill-to-FIFO bound when a fill takes the head line's payload bank in
+the cycle of its send, one cycle past the bound.
 
 The Carbon-TXE specification gives the rules behind the changes, in sections
 Version table, Frame binding and Resets.

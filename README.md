@@ -9,28 +9,21 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe final GDS after detailed routing, run TF9 (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
+![carbon_txe final GDS after detailed routing, run TF9 on the RTL before the mends (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
 
-The design is not signed off. Both levels reach GDS and their hand-off views,
-and neither route is clean. The partition's line table reads by index since
-commit 74d4366, because the one-hot select wires of its reads crossed every
-field of the table and carried 36% of the router markers (record R17). The
-partition was then built again from its clock stage with a clock gate for
-every 12 registers within 20 um, a second scan enable repair and fifteen
-router rounds (run F6, record R18). Its route ends with 181 router markers,
-and its full `signoff` run S23 passes the clocks check and leaves routing,
-drc, lvs, slack and electrical open. The top's clock stage now cuts its wide
-clock nets near the leaves and keeps feeder buffers beside macros on their
-line (run TF9, record R19), which halved its setup miss and cut its FF hold
-miss from -92.0 to -25.2 ps on the one-round route. Its full `signoff` run
-S24 leaves routing, ir, drc, lvs, slack, clocks, electrical and goals open,
-and its levels check fails because the partition's last full run ended FAIL
-on a pending row that the run made stale. What the sign-off runs leave open is listed
-in `signoff/pending`. The ECO stage now repairs by swapping cells between
-threshold flavours only, which keeps every wire. On F6's route it met setup
-and left 3 hold endpoints at FF and 14 slew pins (run E12, record R19). It is
-on for the partition, and the build folder's partition and top (F6, TF9)
-were made before it was.
+The design is not signed off. The RTL was mended for six defects that
+verification found and one race that a probe found, each with a test that
+fails before its mend (record R20). On the mended RTL the partition has been
+laid out again to GDS (run F7): its route ends with 73 router markers, and the
+flavour-swap ECO meets setup and leaves FF hold at -14.9 ps on 50 endpoints.
+The top has not been laid out on the mended RTL. A scratch run on views from
+F7's global route (run TV1) found a new worst path from the fill queue to the
+payload address pins, which commit 3240510 shortens. Neither level has a
+sign-off run on the mended RTL. The last full `signoff` runs, S23 for the
+partition (F6's files) and S24 for the top (TF9's files), rest on the RTL
+before the mends and leave routing, drc, lvs, slack and electrical open at
+both levels, and ir, clocks and goals at the top. What is open is listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -139,7 +132,10 @@ Each has a bench section or, for the two reset cases, a project check
 after it, and the MAC monitor again fails every committed frame that ends
 with `err` unless a reset cut it. The bench passes all twelve runs, and
 coverage and both mutant bars are met on the mended RTL (runs B7 and S28).
-The partition is being laid out again on the mended RTL (run F7, record R20).
+The partition has been laid out again on the mended RTL (run F7, record
+R20). Its route ends with 73 router markers after fifteen rounds, and after
+the flavour-swap ECO setup is met and FF hold misses by up to 14.9 ps on 50
+endpoints. No full sign-off has run on it.
 The top has not been laid out on it, so every top layout and sign-off figure
 below, and every partition figure of runs F6, S23 and K14, rests on the RTL
 before the mends. Only `SIGNOFF PASS` counts as signed off, and the design is
