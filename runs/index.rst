@@ -1391,6 +1391,26 @@ of the partition, and S1 is its first full sign-off run.
      - 0
      - 
      - 49,382 cells at synthesis; 341.8 x 609.1 um, 26.8% start
+   * - TV2 (record R20)
+     - 3240510
+     - carbon_txe
+     - as TV1, with the bank choice from one-hot bank registers
+     - -10.9 placed, -87.7 at global route
+     - 
+     - -7.7 at SS, -23.8 at FF, global route
+     - 0
+     - 
+     - 49,209 cells at synthesis; 6,436 hold buffers
+   * - K18 (record R20)
+     - c0607f7
+     - txe_port
+     - utilization, cell mix and scan flush on F7's final files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: start 58.0%, final 66.7%; SLVT 0.3%, hold buffers 2.41%; 4 chains flushed in 1,768 s; the scan flush's bad case was not run again
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

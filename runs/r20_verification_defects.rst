@@ -251,8 +251,11 @@ The ECO stage's own lines::
    eco: txe_port after the ECO: slow setup 0.3 ps (0), slow hold -0.0 ps (1), fast hold -14.9 ps (50)
 
 FF hold after the ECO is worse than on F6's route, with 50 endpoints left at
-up to -14.9 ps. Their paths were not examined. The partition's full sign-off
-was not run on F7's files.
+up to -14.9 ps. Their paths were not examined. On F7's final files the
+project's utilization and cell-mix checks pass, and the scan flush passes on
+all four chains in 1,768 s of simulation (run K18). The partition's sign-off
+was not run on F7's files, and a second build on the final RTL, with the
+recall race's fix, was started after F7 and is not recorded here.
 
 The top on early views, run TV1
 -------------------------------
@@ -261,7 +264,8 @@ The top cannot be laid out before the partition's final views exist. To see
 the mended top's timing early, run TV1 wrote the partition's views from F7's
 global route (``flow/abstract.tcl`` in a scratch checkout) and took the top
 through global route on them. It is an estimate: the views carry placement
-parasitics and F7's tree before routing, and TV1's figures are not the top's.
+parasitics and F7's tree before routing, and the figures of TV1 and TV2 are
+not the top's.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +301,29 @@ early::
 The data path takes 945 ps, of which about 255 ps are the last two wire
 stages to the macro, since each bank's low and high macros sit in the north
 and south rows. The choice and the grant take nine gate levels and eight
-buffers. This path needs its grant taken from registers a cycle earlier, or
-an address register beside each macro row, before the top is laid out on the
-mended RTL. That change was not made here.
+buffers. Commit 3240510 takes both sides' bank choice from one-hot bank registers
+(the fill's pin and head banks, and each port's head bank) and gives the
+wide fill data select a one-hot source of its own, so ``held_any`` no longer
+drives 512 select inputs on the way to the addresses. The bench's figures are
+unchanged. Run TV2 repeated TV1 on the same views with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, early views
+     - TV1 (afc2129)
+     - TV2 (3240510)
+   * - core_clk setup at placement
+     - -66.0 ps (4 endpoints)
+     - -10.9 ps (1)
+   * - setup at SS, global route
+     - -182.7 ps
+     - -87.7 ps
+   * - hold at SS / FF, global route
+     - -24.1 / -38.7 ps
+     - -7.7 / -23.8 ps
+
+TV2's worst path is the one that led TF9 (``u_send.granted_bank[0]_reg`` to
+``u_send.g_port[0].high_half[12]_reg``), and TF9 had -88.3 ps at global route
+on the RTL before the mends. The top still has to be laid out on the final
+views of the partition.

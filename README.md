@@ -18,7 +18,9 @@ laid out again to GDS (run F7): its route ends with 73 router markers, and the
 flavour-swap ECO meets setup and leaves FF hold at -14.9 ps on 50 endpoints.
 The top has not been laid out on the mended RTL. A scratch run on views from
 F7's global route (run TV1) found a new worst path from the fill queue to the
-payload address pins, which commit 3240510 shortens. Neither level has a
+payload address pins at -182.7 ps, and with the bank choice taken from
+registers (commit 3240510) the same run gives -87.7 ps at global route, about
+TF9's figure (run TV2). Neither level has a
 sign-off run on the mended RTL. The last full `signoff` runs, S23 for the
 partition (F6's files) and S24 for the top (TF9's files), rest on the RTL
 before the mends and leave routing, drc, lvs, slack and electrical open at
@@ -29,8 +31,8 @@ both levels, and ir, clocks and goals at the top. What is open is listed in
 
 Run names refer to `runs/index.rst` and its records. Bench, coverage,
 mutant, model and project-check figures of runs B7, S28, M3, K16 and K17
-rest on the mended RTL (record R20), as do the partition's new layout F7 and
-the scratch placement TV1 of the top on views from F7's global route. Every
+rest on the mended RTL (record R20), as do the partition's new layout F7 with its checks K18, and
+the scratch runs TV1 and TV2 of the top on views from F7's global route. Every
 other layout and sign-off figure rests on the RTL before the mends. Partition
 figures from runs F6, S23 and K14 rest on the RTL of commit 74d4366 and the flow of commit
 e1ba8ba; older partition figures are from F5, S21 and K12 on the same RTL.
@@ -39,24 +41,25 @@ unchanged since). Top figures are from runs P3 and TP3 (placement), TF9 (the
 final files on F6's partition views, flow of commit 6e00643), S24 (its full
 sign-off run) and K15 (flat timing and the flat clock check on TF9's and F6's
 files), with K11 for the top's scan flush, which was not run again after
-TF5. Bench figures are from runs B4 to B6 and M2. Sign-off figures rest on
+TF5. Bench figures are from runs B7 to B9 and S28 on the mended RTL, older
+ones from B4 to B6 and M2. Sign-off figures rest on
 routes that still hold 181 (partition, F6) and 16,323 (top, TF9) router
 markers.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition -33.5 ps at global route, -120.3 ps extracted on its route without repair, the same in sign-off; +0.1 ps after the flavour-swap ECO in a separate build folder; top -115.6 ps on its one-round route without repair in sign-off (-201.4 ps on TF6's); flat across both levels -120.3 ps on TF9's and F6's files, the partition's own path | F6, S23, E12, S24, K15 |
+| core_clk setup at SS | 1.0 GHz | on the mended RTL: partition -126.4 ps extracted and +0.3 ps after the flavour-swap ECO, top estimated at -87.7 ps at global route on views from the partition's global route; before the mends: partition -33.5 ps at global route, -120.3 ps extracted on its route without repair, the same in sign-off; +0.1 ps after the flavour-swap ECO in a separate build folder; top -115.6 ps on its one-round route without repair in sign-off (-201.4 ps on TF6's); flat across both levels -120.3 ps on TF9's and F6's files, the partition's own path | F7, E14, TV2, F6, S23, E12, S24, K15 |
 | port clock setup at SS | 781.25 MHz | +115.4 ps partition after its tree, +97.2 ps flat on TF9's and F6's files | F5, K15 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition +10.6 ps SS and -6.1 ps FF (27 endpoints) extracted on its route without repair, -4.3 ps FF (3) after the flavour-swap ECO; top -40.4 SS, -27.2 TT, -26.9 FF on its route without repair in sign-off (-100.9, -93.4, -102.5 on TF6's); flat -15.4 SS, -50.5 FF on TF9's and F6's files | F6, E12, S24, K15 |
+| hold at SS and FF | closed | on the mended RTL: partition -14.9 ps at FF on 50 endpoints after the flavour-swap ECO, -24.0 ps at FF before it; before the mends: partition +10.6 ps SS and -6.1 ps FF (27 endpoints) extracted on its route without repair, -4.3 ps FF (3) after the flavour-swap ECO; top -40.4 SS, -27.2 TT, -26.9 FF on its route without repair in sign-off (-100.9, -93.4, -102.5 on TF6's); flat -15.4 SS, -50.5 FF on TF9's and F6's files | F7, E14, F6, E12, S24, K15 |
 | fill rate | one fill a core cycle | 100% | workload, B7 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B7 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank and beside another port's snooped lines | workload, refcount, recall_frame, B7 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port and behind 16 fills on the head line's bank; a send that meets a fill on its bank can lose one cycle, one past the bound (open); no committed frame is lost | latency, fill_early, B7 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port, from the core edge that writes a line's second FIFO word to the port edge that launches its last beat; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | partition 0.0% of 80,038 cells, top 2.3% of 55,839, on the final files (scripts/cell_mix.py) | K14, TF9 |
-| hold buffers | under 10% of cell area | partition 5,104 buffers, 2.78%; top 5,137, 5.23%, on the final files (scripts/cell_mix.py) | K14, TF9 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 67.2% on its route, which is not clean (scripts/utilization.py); top 25.4%, final 26.8%, on the square partition (open) | K14, TF9 |
+| SLVT share | at most 35% | partition 0.3% of 84,949 cells on the mended RTL (scripts/cell_mix.py); before the mends: partition 0.0% of 80,038 cells, top 2.3% of 55,839, on the final files (scripts/cell_mix.py) | K18, K14, TF9 |
+| hold buffers | under 10% of cell area | partition 4,597 buffers, 2.41% on the mended RTL; before the mends: partition 5,104 buffers, 2.78%; top 5,137, 5.23%, on the final files (scripts/cell_mix.py) | K18, K14, TF9 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 66.7% on the mended RTL (scripts/utilization.py); before the mends: partition 58.0%, final 67.2% on its route, which is not clean (scripts/utilization.py); top 25.4%, final 26.8%, on the square partition (open) | K18, K14, TF9 |
 | outline | about 1.25:1 | top 337.2 x 600.5 um, 0.56:1, on the 142.7 x 142.6 um partition (open) | TF9 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
