@@ -2,12 +2,13 @@ R20 Defects found in verification, and the partition laid out again
 =================================================================
 
 Verification against the documents found six RTL defects, each with a failing
-case from legal input at the pins, and one eased check in the bench. This
-record gives each cause and mend, the tests that now catch them (runs B8 and
-B7), the models and project checks run on the mended RTL (runs M3, K16, K17
-and S26), and the partition's new layout on it (run F7). The top was not laid
-out on the mended RTL. Run TV1 placed it on views written from F7's global
-route in a scratch folder, as an estimate.
+case from legal input at the pins, and one eased check in the bench. A probe
+of the mutant survivors found a seventh, a recall race. This record gives each
+cause and mend, the tests that now catch them (runs B8, B9 and B7), the models
+and project checks run on the mended RTL (runs M3, K16, K17, S26 and S28), and
+the partition's new layout on it (runs F7, E14 and K18). The top was not laid
+out on the mended RTL. Runs TV1 and TV2 placed it on views written from F7's
+global route in a scratch folder, as an estimate.
 
 The eased check
 ---------------
