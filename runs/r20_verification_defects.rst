@@ -252,7 +252,13 @@ The ECO stage's own lines::
    eco: txe_port after the ECO: slow setup 0.3 ps (0), slow hold -0.0 ps (1), fast hold -14.9 ps (50)
 
 FF hold after the ECO is worse than on F6's route, with 50 endpoints left at
-up to -14.9 ps. Their paths were not examined. On F7's final files the
+up to -14.9 ps. A timing session on the ECO's database and SPEF at FF found
+the twelve worst all on scan inputs. The worst runs from
+``u_line_table.g_entry[61].line[14]_reg`` through one RVT hold buffer to
+``g_entry[123].line[26]_reg/SI``, with the launch clock at 177.1 ps and the
+capture clock at 251.3 ps. The buffer is already of the slowest flavour the
+flow uses, so the flavour-swap ECO cannot mend these. The other 38 endpoints
+were not examined. On F7's final files the
 project's utilization and cell-mix checks pass, and the scan flush passes on
 all four chains in 1,768 s of simulation (run K18). The partition's sign-off
 was not run on F7's files, and a second build on the final RTL, with the
