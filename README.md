@@ -151,7 +151,8 @@ clean. On the one-hot reads it stopped with 27,220 router markers after four
 rounds (run F3, record R14), and 36% of F3's markers lay on the 1,350 nets of
 the read selects. On the indexed reads it stopped with 4,144 after round 3
 (run F5, record R17), and with fifteen rounds it ends with 181 (run F6, record
-R18), the last rounds taking 10 to 17 minutes each. The flow stops the router
+R18), the last rounds taking 10 to 17 minutes each. On the mended RTL it ends
+with 73 after fifteen rounds, in 1 hour 51 minutes (run F7, record R20). The flow stops the router
 after round `ROUTE_ROUNDS_LEVEL` (`flow/settings.mk`), and fill, GDS, the
 views and sign-off run on that route. Gates that drove groups of 20 registers
 over up to 67 um gave 222 ps of clock-pin slew at TT (run S21). Groups of at
