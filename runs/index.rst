@@ -1411,6 +1411,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - pass: start 58.0%, final 66.7%; SLVT 0.3%, hold buffers 2.41%; 4 chains flushed in 1,768 s; the scan flush's bad case was not run again
+   * - S29 (record R20)
+     - c0607f7 files, 7ece730 configuration
+     - txe_port
+     - sign-off slack, electrical and clocks on F7's final files, separate folder
+     - passes
+     - 
+     - -14.9 at FF (46), -3.1 at TT (3), -0.04 at SS (1)
+     - 
+     - 
+     - clocks and every electrical item pass; electrical failed only on its pending row, now removed
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

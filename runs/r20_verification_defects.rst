@@ -260,9 +260,18 @@ capture clock at 251.3 ps. The buffer is already of the slowest flavour the
 flow uses, so the flavour-swap ECO cannot mend these. The other 38 endpoints
 were not examined. On F7's final files the
 project's utilization and cell-mix checks pass, and the scan flush passes on
-all four chains in 1,768 s of simulation (run K18). The partition's sign-off
-was not run on F7's files, and a second build on the final RTL, with the
-recall race's fix, was started after F7 and is not recorded here.
+all four chains in 1,768 s of simulation (run K18). Sign-off's slack, electrical and clocks checks ran on F7's final files in a
+separate folder (run S29). Setup passes at every corner, clocks pass, and
+every electrical item passes, so the electrical pending row, which held F6's
+slew misses, is removed. Hold misses by 14.9 ps at FF on 46 endpoints, 3.1 ps
+at TT on 3 and 0.04 ps at SS on 1, in both modes::
+
+   fail hold/func/FF: -0.01487 ns (at least 0), u_line_table.g_entry[61].line[14]_reg/QN to u_line_table.g_entry[123].line[26]_reg/SI; 46 of 38276 endpoints miss, by 0.22 ns in all
+   PASS  clocks       16 of 16 items passed, 824 s
+
+The rest of the partition's sign-off was not run on F7's files. A second
+build on the final RTL, with the recall race's fix, was started after F7 and
+is not recorded here.
 
 The top on early views, run TV1
 -------------------------------

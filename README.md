@@ -14,8 +14,9 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 The design is not signed off. The RTL was mended for six defects that
 verification found and one race that a probe found, each with a test that
 fails before its mend (record R20). On the mended RTL the partition has been
-laid out again to GDS (run F7): its route ends with 73 router markers, and the
-flavour-swap ECO meets setup and leaves FF hold at -14.9 ps on 50 endpoints.
+laid out again to GDS (run F7): its route ends with 73 router markers, and
+after the flavour-swap ECO sign-off's slack, electrical and clocks checks pass
+except hold, which misses by 14.9 ps at FF on 46 scan inputs (run S29).
 The top has not been laid out on the mended RTL. A scratch run on views from
 F7's global route (run TV1) found a new worst path from the fill queue to the
 payload address pins at -182.7 ps, and with the bank choice taken from
