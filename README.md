@@ -49,7 +49,7 @@ markers.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | on the mended RTL: partition -126.4 ps extracted and +0.3 ps after the flavour-swap ECO, top estimated at -87.7 ps at global route on views from the partition's global route; before the mends: partition -33.5 ps at global route, -120.3 ps extracted on its route without repair, the same in sign-off; +0.1 ps after the flavour-swap ECO in a separate build folder; top -115.6 ps on its one-round route without repair in sign-off (-201.4 ps on TF6's); flat across both levels -120.3 ps on TF9's and F6's files, the partition's own path | F7, E14, TV2, F6, S23, E12, S24, K15 |
+| core_clk setup at SS | 1.0 GHz | on the mended RTL: partition -126.4 ps extracted and +0.3 ps after the flavour-swap ECO, passing in sign-off's slack check, top estimated at -87.7 ps at global route on views from the partition's global route; before the mends: partition -33.5 ps at global route, -120.3 ps extracted on its route without repair, the same in sign-off; +0.1 ps after the flavour-swap ECO in a separate build folder; top -115.6 ps on its one-round route without repair in sign-off (-201.4 ps on TF6's); flat across both levels -120.3 ps on TF9's and F6's files, the partition's own path | F7, E14, S29, TV2, F6, S23, E12, S24, K15 |
 | port clock setup at SS | 781.25 MHz | +115.4 ps partition after its tree, +97.2 ps flat on TF9's and F6's files | F5, K15 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
 | hold at SS and FF | closed | on the mended RTL: partition -14.9 ps at FF on 46 endpoints, -3.1 ps at TT on 3 and -0.04 ps at SS on 1 in sign-off after the flavour-swap ECO, -24.0 ps at FF before it; before the mends: partition +10.6 ps SS and -6.1 ps FF (27 endpoints) extracted on its route without repair, -4.3 ps FF (3) after the flavour-swap ECO; top -40.4 SS, -27.2 TT, -26.9 FF on its route without repair in sign-off (-100.9, -93.4, -102.5 on TF6's); flat -15.4 SS, -50.5 FF on TF9's and F6's files | F7, E14, S29, F6, E12, S24, K15 |
