@@ -22,7 +22,7 @@ F7's global route (run TV1) found a new worst path from the fill queue to the
 payload address pins at -182.7 ps, and with the bank choice taken from
 registers (commit 3240510) the same run gives -87.7 ps at global route, about
 TF9's figure (run TV2). Neither level has a
-sign-off run on the mended RTL. The last full `signoff` runs, S23 for the
+full sign-off run on the mended RTL. The last full `signoff` runs, S23 for the
 partition (F6's files) and S24 for the top (TF9's files), rest on the RTL
 before the mends and leave routing, drc, lvs, slack and electrical open at
 both levels, and ir, clocks and goals at the top. What is open is listed in
@@ -32,8 +32,9 @@ both levels, and ir, clocks and goals at the top. What is open is listed in
 
 Run names refer to `runs/index.rst` and its records. Bench, coverage,
 mutant, model and project-check figures of runs B7, S28, M3, K16 and K17
-rest on the mended RTL (record R20), as do the partition's new layout F7 with its checks K18, and
-the scratch runs TV1 and TV2 of the top on views from F7's global route. Every
+rest on the mended RTL (record R20), as do the partition's new layout F7
+with its checks K18 and sign-off run S29, and the scratch runs TV1 and TV2 of
+the top on views from F7's global route. Every
 other layout and sign-off figure rests on the RTL before the mends. Partition
 figures from runs F6, S23 and K14 rest on the RTL of commit 74d4366 and the flow of commit
 e1ba8ba; older partition figures are from F5, S21 and K12 on the same RTL.
