@@ -1421,6 +1421,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - clocks and every electrical item pass; electrical failed only on its pending row, now removed
+   * - F8 (record R20)
+     - 1167631 RTL
+     - txe_port
+     - synthesis to detailed route on the final RTL, 8 threads, 15 router rounds
+     - 
+     - 
+     - 
+     - 
+     - 25 after round 15
+     - 75,153 cells at synthesis; ECO, finish and sign-off not run
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

@@ -269,9 +269,13 @@ at TT on 3 and 0.04 ps at SS on 1, in both modes::
    fail hold/func/FF: -0.01487 ns (at least 0), u_line_table.g_entry[61].line[14]_reg/QN to u_line_table.g_entry[123].line[26]_reg/SI; 46 of 38276 endpoints miss, by 0.22 ns in all
    PASS  clocks       16 of 16 items passed, 824 s
 
-The rest of the partition's sign-off was not run on F7's files. A second
-build on the final RTL, with the recall race's fix, was started after F7 and
-is not recorded here.
+The rest of the partition's sign-off was not run on F7's files. Run F8
+built the partition again on the final RTL, with the recall race's fix
+(commit 1167631), and its route ends with 25 router markers after round 15::
+
+   72943 27737 25088 5849 2740 1344 873 673 537 376 243 132 84 47 25 25
+
+Its ECO, finish and sign-off had not run when this record was written.
 
 The top on early views, run TV1
 -------------------------------
