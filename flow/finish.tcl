@@ -3,7 +3,7 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/6_3_eco.odb
+read_db $build/6_4_hold.odb
 set block [ord::get_db_block]
 
 # DECAPS IN WIDE GAPS

@@ -65,11 +65,18 @@ ROUTE_ROUNDS_carbon_txe = 0
 # new round. Repairs that resized or added cells were routed again among the kept wires, and that
 # route never came clean: on the partition it stayed above 8,000 markers after four rounds with
 # 228 changed nets (runs E3, TE1 and E4 to E7).
-ECO_LEVELS = txe_port
+ECO_LEVELS = txe_port carbon_txe
+
+# Levels whose hold stage (flow/eco_hold.tcl) puts delay buffers in front of the endpoints that
+# swaps could not mend, and routes the changed nets again on the routed database. On the
+# partition's route of run F8, 158 buffers left 2,510 markers after five rounds, and the router
+# stopped four times with DRT-1231 on a scan enable pin beside a new buffer (run E15). The stage
+# now routes the buffers' neighbours again too, which has not run, and is off.
+HOLD_ECO_LEVELS =
 
 # STAGE ENVIRONMENT
 SYNTH_SETTINGS = SYNTH_VT SYNTH_VT_WEIGHT SYNTH_DELAY_PS SYNTH_DRIVER_CELL SYNTH_LOAD_FF SYNTH_SLVT_MAX_PERCENT DONT_USE_CELLS
 PNR_SETTINGS = PNR_VT DONT_USE_CELLS PARTITION_ASPECT PARTITION_DENSITY_MARGIN
 export THREADS PLATFORM_DIR DONT_USE_CELLS
 export SYNTH_VT SYNTH_VT_WEIGHT SYNTH_LIB_FILES SYNTH_DELAY_PS SYNTH_DRIVER_CELL SYNTH_LOAD_FF SYNTH_SLVT_MAX_PERCENT
-export ECO_LEVELS PARTITION_ASPECT PARTITION_DENSITY_MARGIN PNR_VT CELL_GDS_FILES SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SC_LEF_FILES MACRO_LIB_FILES MACRO_LEF_FILES TECH_LEF
+export ECO_LEVELS HOLD_ECO_LEVELS PARTITION_ASPECT PARTITION_DENSITY_MARGIN PNR_VT CELL_GDS_FILES SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SC_LEF_FILES MACRO_LIB_FILES MACRO_LEF_FILES TECH_LEF

@@ -55,7 +55,7 @@ check-reset-edge:
 
 # UTILIZATION AND CELL MIX
 # FINAL_ODB_LEVEL names the routed database, FLOORPLAN_ODB_LEVEL the floorplan.
-HOLD_PATTERN ?= hold*
+HOLD_PATTERN ?= hold* eco_hold_*
 
 define check_rules
 FLOORPLAN_ODB_$(1) ?= build/$(1)/2_floorplan.odb

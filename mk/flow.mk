@@ -4,7 +4,7 @@ LEVELS = txe_port carbon_txe
 OPENROAD = openroad -threads $(THREADS) -exit -no_init
 stage_env = LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
-.PHONY: FORCE flow-ci flow-early $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) scan-$(level) cts-$(level) groute-$(level) route-$(level) eco-$(level) final-$(level) early-$(level)) abstract-txe_port abstract-carbon_txe handoff
+.PHONY: FORCE flow-ci flow-early $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) scan-$(level) cts-$(level) groute-$(level) route-$(level) eco-$(level) hold-$(level) final-$(level) early-$(level)) abstract-txe_port abstract-carbon_txe handoff
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -86,8 +86,14 @@ build/$(1)/stamps/eco.sha: build/$(1)/6_2_route.odb FORCE
 build/$(1)/6_3_eco.odb: build/$(1)/stamps/eco.sha
 	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/6_3_eco.log flow/eco.tcl
 
-build/$(1)/stamps/finish.sha: build/$(1)/6_3_eco.odb FORCE
-	$$(call stamp,build/$(1)/6_3_eco.odb flow/finish.tcl,)
+build/$(1)/stamps/hold.sha: build/$(1)/6_3_eco.odb FORCE
+	$$(call stamp,build/$(1)/6_3_eco.odb $(3) flow/eco_hold.tcl flow/extract.tcl constraints/$(1).func.sdc $$(SLOW_LIB_FILES) $$(TYPICAL_LIB_FILES) $$(FAST_LIB_FILES),$$(call settings_of,$$(PNR_SETTINGS)) THREADS=$$(THREADS) ROUTE_ROUNDS=$$(ROUTE_ROUNDS_$(1)) HOLD_ECO=$$(filter $(1),$$(HOLD_ECO_LEVELS)))
+
+build/$(1)/6_4_hold.odb: build/$(1)/stamps/hold.sha
+	$$(call stage_env,$(1)) ROUTE_ROUNDS=$$(ROUTE_ROUNDS_$(1)) $$(OPENROAD) -log build/$(1)/6_4_hold.log flow/eco_hold.tcl
+
+build/$(1)/stamps/finish.sha: build/$(1)/6_4_hold.odb FORCE
+	$$(call stamp,build/$(1)/6_4_hold.odb flow/finish.tcl,)
 
 build/$(1)/7_final.odb build/$(1)/7_final.def build/$(1)/7_final.v &: build/$(1)/stamps/finish.sha
 	$$(call stage_env,$(1)) $$(OPENROAD) -log build/$(1)/7_finish.log flow/finish.tcl
@@ -114,6 +120,7 @@ cts-$(1): build/$(1)/5_cts.odb
 groute-$(1): build/$(1)/6_1_groute.odb
 route-$(1): build/$(1)/6_2_route.odb
 eco-$(1): build/$(1)/6_3_eco.odb
+hold-$(1): build/$(1)/6_4_hold.odb
 final-$(1): build/$(1)/7_final.odb build/$(1)/7_final.gds
 
 early-$(1): build/$(1)/1_synth.v

@@ -31,8 +31,9 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
 parser.add_argument("--odb", required=True, help="routed database")
-parser.add_argument("--hold-pattern", default="hold*",
-                    help="instance names of hold buffers; repair_timing -hold names its buffers holdN")
+parser.add_argument("--hold-pattern", default="hold* eco_hold_*",
+                    help="instance names of hold buffers, separated by spaces; repair_timing -hold names its "
+                         "buffers holdN and the hold stage eco_holdN")
 parser.add_argument("--bad-case", action="store_true", help="swap cells to SLVT and add hold buffers, and require a failure")
 parser.add_argument("--work", help="folder for the bad case database")
 args = parser.parse_args()
@@ -73,7 +74,7 @@ if args.bad_case:
     buffer = masters.get("BUFx2_ASAP7_75t_R") or fail("no BUFx2_ASAP7_75t_R master")
     wanted = 0.12 * sum(area(i.getMaster()) for i in cells)
     count = int(wanted / area(buffer)) + 1
-    prefix = args.hold_pattern.rstrip("*")
+    prefix = args.hold_pattern.split()[0].rstrip("*")
     for index in range(count):
         odb.dbInst_create(block, buffer, f"{prefix}{index}_bad_case")
     work = args.work or tempfile.mkdtemp(prefix=f"{NAME}_")
@@ -106,7 +107,8 @@ slvt = 100.0 * flavours["SL"] / len(cells)
 
 # HOLD BUFFERS
 cell_area = sum(area(i.getMaster()) for i in cells)
-hold = [i for i in cells if fnmatch.fnmatchcase(i.getName(), args.hold_pattern)]
+hold_patterns = args.hold_pattern.split()
+hold = [i for i in cells if any(fnmatch.fnmatchcase(i.getName(), pattern) for pattern in hold_patterns)]
 hold_area = sum(area(i.getMaster()) for i in hold)
 hold_percent = 100.0 * hold_area / cell_area
 
