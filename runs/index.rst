@@ -1421,21 +1421,91 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - clocks and every electrical item pass; electrical failed only on its pending row, now removed
-   * - F8 (record R20)
-     - 1167631 RTL
+   * - F8 (records R20, R21)
+     - 1167631 RTL, flow of 882dd19
      - txe_port
-     - synthesis to detailed route on the final RTL, 8 threads, 15 router rounds
+     - synthesis to GDS and views on the final RTL, 8 threads, 15 router rounds
+     - -28.3 at global route, -97.9 extracted
      - 
-     - 
-     - 
-     - 
+     - -1.7 at FF, global route; -9.8 at FF (18), extracted
+     - 0
      - 25 after round 15
-     - 75,153 cells at synthesis; ECO, finish and sign-off not run
+     - 75,153 cells, 10,804.3 at synthesis; 4,421 hold buffers
+   * - E17 (record R21)
+     - 882dd19
+     - txe_port
+     - F8's ECO stage, flavour swaps on the routed database
+     - +0.4
+     - 
+     - -0.8 at SS (1), -5.6 at TT (1), -9.8 at FF (4)
+     - 
+     - 
+     - 134 swaps, none added or resized
+   * - E15 (record R21)
+     - hold stage before 882dd19
+     - txe_port
+     - hold stage on F8's ECO database: 158 delay buffers, routed again among the kept wires
+     - 
+     - 
+     - 
+     - 
+     - 2,510 after round 5 of the fourth attempt; stopped on DRT-1231 four times
+     - stage left off
+   * - K19 (record R21)
+     - 882dd19
+     - txe_port
+     - utilization, cell mix, clock check and scan flush on F8's final files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: start 58.0%, final 66.9%; SLVT 0.2%, hold buffers 2.31%; core_clk 384.6 / 218.9 ps insertion, 93.6 / 56.8 ps skew at SS / FF; 4 chains flushed in 2,089 s; bad cases of utilization and cell mix fail, the flush's and clock check's bad cases were not run again
+   * - S30 (record R21)
+     - F8's files, 882dd19 configuration
+     - txe_port
+     - full sign-off run
+     - -0.48 (1)
+     - 
+     - -0.8 at SS (1), -5.6 at TT (1), -9.8 at FF (4)
+     - 
+     - 11 beyond stock; routing 22 and 6 shorts; lvs 3 shorts
+     - SIGNOFF FAIL: 22 passed; record failed; routing, drc, lvs, slack open
+   * - TF10 (record R21)
+     - 882dd19, on F8's views
+     - carbon_txe
+     - synthesis to GDS on the mended RTL, 8 threads, router round 0
+     - -14.4 placed, -120.0 at global route, -109.9 extracted
+     - 
+     - -31.4 at FF, global route; -52.5 at FF (455), extracted
+     - 0
+     - 22,654 after round 0
+     - 49,209 cells, 6,748.9 at synthesis; 341.9 x 609.1 um; 6,021 hold buffers
+   * - E18 (record R21)
+     - 882dd19
+     - carbon_txe
+     - TF10's ECO stage, flavour swaps on the routed database
+     - -14.2 (4)
+     - 
+     - -26.2 at SS (19), -37.8 at TT (32), -50.2 at FF (188)
+     - 
+     - 
+     - 1,234 swaps, none added or resized
+   * - K20 (record R21)
+     - 882dd19
+     - carbon_txe
+     - utilization and cell mix on TF10's final files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - cell mix passes: SLVT 3.2% of 66,498, hold buffers 4.61%; utilization fails as listed: start 26.7%, final 28.4%, 0.56:1; bad cases fail
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). The records in this folder are numbered R01 to R20, and
+in the partition). The records in this folder are numbered R01 to R21, and
 each title names its subject.

@@ -9,74 +9,61 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe final GDS after detailed routing, run TF9 on the RTL before the mends (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
+![carbon_txe final GDS after its first detailed routing round, run TF10 on the mended RTL (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
 
 The design is not signed off. The RTL was mended for six defects that
 verification found and one race that a probe found, each with a test that
-fails before its mend (record R20). On the mended RTL the partition has been
-laid out again to GDS (run F7): its route ends with 73 router markers, and
-after the flavour-swap ECO sign-off's slack, electrical and clocks checks pass
-except hold, which misses by 14.9 ps at FF on 46 scan inputs (run S29).
-The top has not been laid out on the mended RTL. A scratch run on views from
-F7's global route (run TV1) found a new worst path from the fill queue to the
-payload address pins at -182.7 ps, and with the bank choice taken from
-registers (commit 3240510) the same run gives -87.7 ps at global route, about
-TF9's figure (run TV2). Neither level has a
-full sign-off run on the mended RTL. The last full `signoff` runs, S23 for the
-partition (F6's files) and S24 for the top (TF9's files), rest on the RTL
-before the mends and leave routing, drc, lvs, slack and electrical open at
-both levels, and ir, clocks and goals at the top. What is open is listed in
+fails before its mend (record R20). Both levels have been laid out again on
+the mended RTL. The partition's full sign-off run on F8's files (run S30)
+fails only on the 25 markers that its router leaves after fifteen rounds
+(routing, drc, lvs), on hold at four scan inputs (-9.8 ps at FF) and on one
+input path at -0.48 ps. The top (run TF10), built on F8's views, stops its
+router after the first round as before, and after its flavour-swap ECO setup
+misses by 14.2 ps and FF hold by 50.2 ps in the flow's own timing. Its
+sign-off has run only in part (record R21). What is open is listed in
 `signoff/pending`.
 
 ## Targets and results
 
 Run names refer to `runs/index.rst` and its records. Bench, coverage,
 mutant, model and project-check figures of runs B7, S28, M3, K16 and K17
-rest on the mended RTL (record R20), as do the partition's new layout F7
-with its checks K18 and sign-off run S29, and the scratch runs TV1 and TV2 of
-the top on views from F7's global route. Every
-other layout and sign-off figure rests on the RTL before the mends. Partition
-figures from runs F6, S23 and K14 rest on the RTL of commit 74d4366 and the flow of commit
-e1ba8ba; older partition figures are from F5, S21 and K12 on the same RTL.
-The top's figures rest on the RTL of commit 4b669ed (its own units are
-unchanged since). Top figures are from runs P3 and TP3 (placement), TF9 (the
-final files on F6's partition views, flow of commit 6e00643), S24 (its full
-sign-off run) and K15 (flat timing and the flat clock check on TF9's and F6's
-files), with K11 for the top's scan flush, which was not run again after
-TF5. Bench figures are from runs B7 to B9 and S28 on the mended RTL, older
-ones from B4 to B6 and M2. Sign-off figures rest on
-routes that still hold 181 (partition, F6) and 16,323 (top, TF9) router
-markers.
+rest on the mended RTL (record R20). Layout figures on the mended RTL come
+from the partition's run F8 with its ECO stage E17, sign-off runs S30 and S31
+and checks K19, and from the top's run TF10 on F8's views with its ECO stage
+E18, its partial sign-off run S32 and checks K20 (record R21). Figures of
+runs F6, S23, K14, TF9, S24 and K15 rest on the RTL before the mends and are
+kept where the mended layout has not been measured the same way. F8's route
+holds 25 router markers and TF10's, after its single round, 22,654.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | on the mended RTL: partition -126.4 ps extracted and +0.3 ps after the flavour-swap ECO, passing in sign-off's slack check, top estimated at -87.7 ps at global route on views from the partition's global route; before the mends: partition -33.5 ps at global route, -120.3 ps extracted on its route without repair, the same in sign-off; +0.1 ps after the flavour-swap ECO in a separate build folder; top -115.6 ps on its one-round route without repair in sign-off (-201.4 ps on TF6's); flat across both levels -120.3 ps on TF9's and F6's files, the partition's own path | F7, E14, S29, TV2, F6, S23, E12, S24, K15 |
-| port clock setup at SS | 781.25 MHz | +115.4 ps partition after its tree, +97.2 ps flat on TF9's and F6's files | F5, K15 |
+| core_clk setup at SS | 1.0 GHz | partition -0.48 ps on one input path in sign-off after the flavour-swap ECO (-97.9 ps extracted before it); top -14.2 ps on 4 endpoints in sign-off after its ECO (-109.9 ps before), with the partition timed by its views; flat timing not run on the mended layout (-120.3 ps on TF9's and F6's files before the mends) | S30, E17, S32, E18, K15 |
+| port clock setup at SS | 781.25 MHz | passes in the partition's sign-off on F8's files; +97.2 ps flat on TF9's and F6's files | S30, K15 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | on the mended RTL: partition -14.9 ps at FF on 46 endpoints, -3.1 ps at TT on 3 and -0.04 ps at SS on 1 in sign-off after the flavour-swap ECO, -24.0 ps at FF before it; before the mends: partition +10.6 ps SS and -6.1 ps FF (27 endpoints) extracted on its route without repair, -4.3 ps FF (3) after the flavour-swap ECO; top -40.4 SS, -27.2 TT, -26.9 FF on its route without repair in sign-off (-100.9, -93.4, -102.5 on TF6's); flat -15.4 SS, -50.5 FF on TF9's and F6's files | F7, E14, S29, F6, E12, S24, K15 |
+| hold at SS and FF | closed | partition -0.8 ps at SS, -5.6 ps at TT and -9.8 ps at FF on 4 scan inputs; top -27.7 ps at SS on the descriptor inputs, -36.2 ps at TT and -48.0 ps at FF on 170 endpoints, worst the scan input of u_port3 (open) | S30, S32 |
 | fill rate | one fill a core cycle | 100% | workload, B7 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B7 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank and beside another port's snooped lines | workload, refcount, recall_frame, B7 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port and behind 16 fills on the head line's bank; a send that meets a fill on its bank can lose one cycle, one past the bound (open); no committed frame is lost | latency, fill_early, B7 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port, from the core edge that writes a line's second FIFO word to the port edge that launches its last beat; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | partition 0.3% of 84,949 cells on the mended RTL (scripts/cell_mix.py); before the mends: partition 0.0% of 80,038 cells, top 2.3% of 55,839, on the final files (scripts/cell_mix.py) | K18, K14, TF9 |
-| hold buffers | under 10% of cell area | partition 4,597 buffers, 2.41% on the mended RTL; before the mends: partition 5,104 buffers, 2.78%; top 5,137, 5.23%, on the final files (scripts/cell_mix.py) | K18, K14, TF9 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 66.7% on the mended RTL (scripts/utilization.py); before the mends: partition 58.0%, final 67.2% on its route, which is not clean (scripts/utilization.py); top 25.4%, final 26.8%, on the square partition (open) | K18, K14, TF9 |
-| outline | about 1.25:1 | top 337.2 x 600.5 um, 0.56:1, on the 142.7 x 142.6 um partition (open) | TF9 |
+| SLVT share | at most 35% | partition 0.2% of 85,062 cells, top 3.2% of 66,498 (scripts/cell_mix.py) | K19, K20 |
+| hold buffers | under 10% of cell area | partition 4,421 buffers, 2.31%; top 6,021, 4.61% (scripts/cell_mix.py) | K19, K20 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 66.9%; top 26.7%, final 28.4%, on the square partition (open) (scripts/utilization.py) | K19, K20 |
+| outline | about 1.25:1 | top 341.9 x 609.1 um, 0.56:1, on the square partition (open) | K20 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | partition 0.16% on VDD and on VSS in sign-off's ir check on F6's files; top 2.63% on VDD beside the core_clk tap and 2.02% on VSS on TF9's final files, with the kit's macro power (open) | S23, S24 |
-| core_clk insertion and skew | 590 ps, 100 ps | partition alone 371.5 / 220.9 ps and 89.7 / 65.0 ps at SS / FF on its final files; top flat on TF9's and F6's files 600.5 / 409.8 ps and 159.9 / 122.2 ps, the latest sinks inside u_port1 (open; 733.1 ps and 211.1 ps at SS on TF5's) | K14, K15 |
-| port clock insertion and skew | 350 ps, 80 ps | partition alone 112.9 ps and 16.0 ps at SS on the final files; flat 116.9 ps and 16.0 ps at SS on TF9's and F6's | K14, K15 |
+| static IR drop | 2% top, 1% partition | partition 0.15% on VDD and 0.20% on VSS in sign-off's ir check; top not run on the mended layout (2.63% on VDD on TF9's files, open) | S30, S24 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 384.6 / 218.9 ps and 93.6 / 56.8 ps at SS / FF; top flat not run on the mended layout (600.5 / 409.8 ps and 159.9 / 122.2 ps on TF9's and F6's files, open) | K19, K15 |
+| port clock insertion and skew | 350 ps, 80 ps | partition alone 132.7 ps and 8.5 ps at SS; flat 116.9 ps and 16.0 ps at SS on TF9's and F6's files | K19, K15 |
 | scheduled offsets | within 15 ps at SS and FF | 351 misses of a sink at one corner on TF9's final files, payload macros from -41.1 to -5.5 ps against -28 ps at SS (open; 429 on TF5's) | K15 |
-| scan chains | every chain flushed | 4 partition chains pass on F6's netlist; all 21 top chains pass on TF3's, TF4's and TF5's netlists (10,018 s in Icarus on TF5's) | K14, K4, K7, K11 |
-| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the final files of both levels, before the mends | S24, S23 |
-| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | pass at both levels on the final netlists, before the mends | S24, S23 |
+| scan chains | every chain flushed | 4 partition chains pass on F8's netlist in 2,089 s; the top's 21 chains were last flushed on TF5's netlist | K19, K11 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | partition passes on F8's files; the top's last pass was on TF9's files, before the mends | S30, S24 |
+| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes on F8's netlists; the top's last pass was on TF9's, before the mends | S30, S24 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the mended RTL; the bad case fails | K16 |
 | reset edges | every flop of a clock sees a reset at one edge | pass, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K17 |
-| cells | about 24,000 a partition, 19,000 top | 75,076 a partition, 49,382 top at synthesis on the mended RTL (69,642 and 41,160 before) | F7, TV1 |
-| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top on the mended RTL, the framer's underrun branch no longer reached; 99.4% in the partition before the mends | S28, S23 |
-| mutants | 26 of 30 and 14 of 20 | top's draw on the mended RTL 27 of 30, 18 of 20; partition's draw on the indexed reads 27 of 30, 19 of 20 with one more proved equivalent | S28, S23 |
+| cells | about 24,000 a partition, 19,000 top | 75,153 a partition, 49,209 top at synthesis (69,642 and 41,160 before the mends) | F8, TF10 |
+| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition | S28, S30 |
+| mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw 27 of 30, 18 of 20 | S28, S30 |
 
 ## Build and test
 
@@ -93,7 +80,7 @@ committed files.
 | `make model` | the two Murphi protocol models (rumur), outside CI |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make place-txe_port`, `make place-carbon_txe` | the flow through placement; each stage saves a database under `build/LEVEL/` and reruns only when its inputs' content changes |
-| `make scan-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | the later stages: scan stitching, clock trees, global route, detailed route (stopped after round `ROUTE_ROUNDS_LEVEL`), the ECO stage on extracted parasitics, fill and GDS |
+| `make scan-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `hold-LEVEL`, `final-LEVEL` | the later stages: scan stitching, clock trees, global route, detailed route (stopped after round `ROUTE_ROUNDS_LEVEL`), the ECO stage on extracted parasitics, the hold stage, fill and GDS |
 | `make power-sources` | writes the top's IR feed points (supply bumps on a 40 um grid, each fed every 1 um along the M7 straps under its 10 um pad) into `signoff/carbon_txe.toml`; the block is generated and says so, and `make check-power-sources` holds it to the top's grid |
 | `make abstract-txe_port`, `make handoff` | the partition's final LEF, Liberty (SS, TT, FF, one session a corner) and SPEF, which the top's flow, hand-off and the top's sign-off read; the hand-off set of both levels; needs the final databases |
 | `make checks` | the project's own checks: four-state reset in Icarus, reset edges in Verilator (every synchronized reset and its data loads change only at an edge of their clock), utilization, SLVT and hold-buffer share, flat timing in sta, clock insertion, skew and schedule, and the scan flush, each with a bad case that must fail |
@@ -137,14 +124,20 @@ Each has a bench section or, for the two reset cases, a project check
 after it, and the MAC monitor again fails every committed frame that ends
 with `err` unless a reset cut it. The bench passes all twelve runs, and
 coverage and both mutant bars are met on the mended RTL (runs B7 and S28).
-The partition has been laid out again on the mended RTL (run F7, record
-R20). Its route ends with 73 router markers after fifteen rounds, and after
-the flavour-swap ECO setup is met and FF hold misses by up to 14.9 ps on 50
-endpoints. No full sign-off has run on it.
-The top has not been laid out on it, so every top layout and sign-off figure
-below, and every partition figure of runs F6, S23 and K14, rests on the RTL
-before the mends. Only `SIGNOFF PASS` counts as signed off, and the design is
-not signed off.
+Both levels have been laid out again on the final RTL (record R21). The
+partition's route (run F8) ends with 25 router markers after fifteen rounds,
+and after the flavour-swap ECO its full sign-off run (S30) passes every group
+but routing, drc and lvs, which see those markers (6 shorts, 11 deck
+violations beyond a stock block's, 3 lvs shorts), and slack, with FF hold
+-9.8 ps on four scan inputs and setup -0.48 ps on one input path. Delay
+buffers for those scan inputs did not route clean among the kept wires (run
+E15), so that hold stage is off. The top (run TF10) is built on F8's views,
+and its router still stops after the first round with 22,654 markers. Its
+flavour-swap ECO brought setup from -109.9 to -14.2 ps, and sign-off's timing
+group (run S32) leaves hold -48.0 ps at FF on 170 endpoints and 114 pins over
+the slew limit at SS. The top's logic, layout and deck checks have not run on
+TF10's files. Only `SIGNOFF PASS` counts as signed off, and the design is not
+signed off.
 
 The partition is the blocking item. At the specification's 58% start it is
 67.2% full once its clock stage, port buffers, 2,831 clock gates and 5,104
@@ -154,7 +147,8 @@ rounds (run F3, record R14), and 36% of F3's markers lay on the 1,350 nets of
 the read selects. On the indexed reads it stopped with 4,144 after round 3
 (run F5, record R17), and with fifteen rounds it ends with 181 (run F6, record
 R18), the last rounds taking 10 to 17 minutes each. On the mended RTL it ends
-with 73 after fifteen rounds, in 1 hour 51 minutes (run F7, record R20). The flow stops the router
+with 73 after fifteen rounds in 1 hour 51 minutes (run F7, record R20), and on
+the final RTL with 25 in 1 hour 32 minutes (run F8, record R21). The flow stops the router
 after round `ROUTE_ROUNDS_LEVEL` (`flow/settings.mk`), and fill, GDS, the
 views and sign-off run on that route. Gates that drove groups of 20 registers
 over up to 67 um gave 222 ps of clock-pin slew at TT (run S21). Groups of at
@@ -194,16 +188,22 @@ removing the wires around the pin and routing again, and on F6's route it was
 ended by the out-of-memory killer in its first round beside a sign-off run
 (run E5, record R18), and with 228 changed nets it still held 8,217 markers
 after four rounds (run E7, record R19). The stage therefore repairs by
-threshold flavour swaps only, which keep every wire, and is on for the
-partition (`ECO_LEVELS`). Until commit
+threshold flavour swaps only, which keep every wire, and is on for both
+levels (`ECO_LEVELS`). A hold stage after it (`flow/eco_hold.tcl`) adds delay
+buffers where swaps cannot help. On F8's route its 158 buffers and their
+re-route grew to 4,859 markers in the first round, and the router stopped four
+times with DRT-1231 at scan enable pins beside the new buffers (run E15,
+record R21). The stage now also re-routes those neighbours, which has not
+run, and `HOLD_ECO_LEVELS` is empty, so it only reports hold at SS, TT and FF.
+Until commit
 a903947 the timing views of both levels were written without wire parasitics,
 so the partition's view gave core_clk 151 to 199 ps of clock tree path against
 242 to 450 ps on its wires, and the top balanced its registers to that. On the
 corrected views the final top's flat core_clk skew fell from 399.4 to 211.1 ps
 at SS (runs K5 and K8), most of it the partition's own, and scheduled sinks
 miss their offsets by more than 15 ps in 429 cases of a sink at one corner.
-The square partition makes the top 0.56:1 and leaves its core 25.4% full
-(run TF9). CI took 1,165 s on the last landing, against its 20-minute
+The square partition makes the top 0.56:1 and leaves its core 26.7% full
+(run K20). CI took 1,063 s on the last landing, against its 20-minute
 aim. On the indexed reads the partition's global placement ends its
 routability rounds after the first, which took 3.6 minutes on the old RTL
 (runs P1 and G1), and `make -j3 ci` in a clean checkout took 1,171 s without
@@ -232,7 +232,8 @@ all twelve runs saw no difference for 8, 11, 98 and 107.
 The protocol models (`make model`) are described in the specification, section
 Models. They run outside CI.
 
-In the partition's draw on the one-hot reads mutants 0, 9, 19, 91 and 105
+The partition's draw on the final RTL (run S30) catches 27 of 30 and 18 of
+20. Its survivors were not examined. In the partition's draw on the one-hot reads mutants 0, 9, 19, 91 and 105
 survived. A scratch bench that traced every top-level output on both edges of
 every clock, over all twelve runs from all-ones and all-zeros starts, saw no
 difference for any of them (record R11). Mutant 19 differs only for an
