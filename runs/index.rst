@@ -1462,7 +1462,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - pass: start 58.0%, final 66.9%; SLVT 0.2%, hold buffers 2.31%; core_clk 384.6 / 218.9 ps insertion, 93.6 / 56.8 ps skew at SS / FF; 4 chains flushed in 2,089 s; bad cases of utilization and cell mix fail, the flush's and clock check's bad cases were not run again
    * - S30 (record R21)
-     - F8's files, 882dd19 configuration
+     - F8's files, configuration of 244fec3
      - txe_port
      - full sign-off run
      - -0.48 (1)
@@ -1471,6 +1471,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 11 beyond stock; routing 22 and 6 shorts; lvs 3 shorts
      - SIGNOFF FAIL: 22 passed; record failed; routing, drc, lvs, slack open
+   * - S31 (record R21)
+     - F8's files, configuration of 244fec3
+     - txe_port
+     - full sign-off run again with --record
+     - -0.48 (1)
+     - 
+     - -0.8 at SS (1), -5.6 at TT (1), -9.8 at FF (4)
+     - 
+     - as S30
+     - SIGNOFF OPEN: 22 passed; routing, drc, lvs, slack open; figures written to runs/signoff.csv
    * - TF10 (record R21)
      - 882dd19, on F8's views
      - carbon_txe
@@ -1501,6 +1511,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - cell mix passes: SLVT 3.2% of 66,498, hold buffers 4.61%; utilization fails as listed: start 26.7%, final 28.4%, 0.56:1; bad cases fail
+   * - S32 (record R21)
+     - TF10's files, configuration of 244fec3
+     - carbon_txe
+     - sign-off timing group on TF10's final files, separate folder
+     - -14.2 (4)
+     - 
+     - -27.7 at SS (8), -36.2 at TT (18), -48.0 at FF (170)
+     - 
+     - 
+     - SIGNOFF PARTIAL: slack, clocks, electrical open; 114 slew pins at SS
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

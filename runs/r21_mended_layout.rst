@@ -135,7 +135,9 @@ timing read setup +0.4 ps where sign-off reads -0.48 ps on an input path.
 The record check failed because the layout's figures had moved since S23
 (cells 75,153 against 69,642, die 21,327 against 20,339 um2, setup slack) and
 six bench figures were new. Run S31 repeated the run with ``--record``, which wrote the new figures to
-``runs/signoff.csv``.
+``runs/signoff.csv``. It gives the same items and ends::
+
+   SIGNOFF OPEN txe_port (not signed off): 22 passed; open: routing, drc, lvs, slack
 
 The top, run TF10
 -----------------
@@ -197,3 +199,39 @@ inputs ``dsc_data[115]`` to ``dsc_data[119]`` into
 ``u_desc_intake.record_bytes_m1`` (-31.5 ps at FF, -26.2 ps at SS), where the
 clock-stage hold buffers were sized on placement parasitics. The hold stage
 that would add buffers for these is off (run E15).
+
+Top sign-off, run S32
+---------------------
+
+Sign-off's timing group ran on TF10's final files with its own output folder
+(``--only timing``, 23 minutes beside S31). The rest of the top's run was left
+for later, because its drc check alone took most of S24's two hours and
+needs the machine nearly to itself::
+
+   SIGNOFF PARTIAL carbon_txe (not signed off): 5 passed; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - S24 (TF9, no top ECO)
+     - S32 (TF10, after the flavour-swap ECO)
+   * - setup at SS
+     - -115.6 ps (435)
+     - -14.2 ps (4), ``u_send.g_port[3].u_high_gate.enable_reg`` to ``beat[173]_reg``
+   * - hold at SS, TT, FF
+     - -40.4, -27.2, -26.9 ps
+     - -27.7 (8), -36.2 (18), -48.0 ps (170)
+   * - slew over 320 ps at SS, TT, FF
+     - 168, 40, 28 pins
+     - 114, 56, 46 pins, worst 563.7 ps at SS
+   * - clock-pin slew at TT
+     - 107.1 ps on 23 pins
+     - 80.6 ps on 11 pins (ring_clk leaves)
+   * - core_clk port skew
+     - 56.1 ps at FF on 24 registers
+     - 51.9 ps at SS on 1 register
+
+Constraints, exceptions, corners, parasitics and the SDC check pass. The top
+is timed by the partition's views, so paths inside the partitions are left to
+S30 and to flat timing.
