@@ -1521,6 +1521,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - SIGNOFF PARTIAL: slack, clocks, electrical open; 114 slew pins at SS
+   * - K21 (record R21)
+     - 882dd19
+     - both
+     - flat timing and the flat clock check on TF10's and F8's final files
+     - -39.3 flat (TNS -4,134.9)
+     - 
+     - -1.4 at SS, -32.4 at FF flat
+     - 
+     - 
+     - both fail as listed: core_clk 657.9 / 445.5 ps insertion, 166.2 / 125.8 ps skew, 511 schedule misses; both bad cases fail
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

@@ -235,3 +235,62 @@ needs the machine nearly to itself::
 Constraints, exceptions, corners, parasitics and the SDC check pass. The top
 is timed by the partition's views, so paths inside the partitions are left to
 S30 and to flat timing.
+
+Project checks, runs K19 to K21
+-------------------------------
+
+On F8's final files the partition passes utilization (58.0% at the start,
+66.9% final), cell mix (SLVT 0.2% of 85,062 cells, hold buffers 2.31%), its
+clock check (core_clk 384.6 / 218.9 ps of insertion and 93.6 / 56.8 ps of
+skew at SS / FF, port_clk 132.7 ps and 8.5 ps at SS) and the scan flush of
+all four chains (2,089 s of simulation). At the top, cell mix passes (SLVT
+3.2%, hold buffers 4.61%), and utilization fails as listed (26.7% at the
+start, 0.56:1). The bad cases of utilization and cell mix failed as they
+must. The cell-mix check now counts the hold stage's buffers (``eco_hold*``)
+with the clock stage's.
+
+Flat timing on TF10's and F8's netlists and SPEF (run K21)::
+
+   flat_timing: FAIL worst setup -39.3 ps (core_clk, func, SS), worst hold -32.4 ps (core_clk, func, FF)
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat, core_clk
+     - K15 (TF9 and F6)
+     - K21 (TF10 and F8)
+   * - setup at SS, func (TNS)
+     - -120.3 ps (-37,321)
+     - -39.3 ps (-4,134.9)
+   * - hold at SS and FF, func
+     - -15.4, -50.5 ps
+     - -1.4, -32.4 ps
+   * - hold at FF, shift
+     - -50.5 ps
+     - -30.3 ps
+   * - ring_clk hold at FF
+     - -8.1 ps
+     - -8.3 ps
+   * - insertion at SS / FF
+     - 600.5 / 409.8 ps
+     - 657.9 / 445.5 ps
+   * - skew at SS / FF
+     - 159.9 / 122.2 ps
+     - 166.2 / 125.8 ps
+   * - schedule misses
+     - 351
+     - 511
+
+The latest core_clk sinks are inside ``u_port1`` (657.9 ps at SS) and the
+earliest are the payload's pin registers (491.7 ps). The worst flat paths
+were not examined, and 150 drivers were left without parasitics in each
+session, as in K15. Both bad cases failed as they must. The top's scan flush
+(10,018 s on TF5's netlist) was not run on TF10's.
+
+What was not run
+----------------
+
+- The top's drc check and its function group (gate-level simulation of the
+  final netlist) on TF10's files.
+- The hold stage with the neighbours' re-route.
+- An ECO for the partition's last 25 router markers.

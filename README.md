@@ -37,10 +37,10 @@ holds 25 router markers and TF10's, after its single round, 22,654.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition -0.48 ps on one input path in sign-off after the flavour-swap ECO (-97.9 ps extracted before it); top -14.2 ps on 4 endpoints in sign-off after its ECO (-109.9 ps before), with the partition timed by its views; flat timing not run on the mended layout (-120.3 ps on TF9's and F6's files before the mends) | S30, E17, S32, E18, K15 |
-| port clock setup at SS | 781.25 MHz | passes in the partition's sign-off on F8's files; +97.2 ps flat on TF9's and F6's files | S30, K15 |
+| core_clk setup at SS | 1.0 GHz | partition -0.48 ps on one input path in sign-off after the flavour-swap ECO (-97.9 ps extracted before it); top -14.2 ps on 4 endpoints in sign-off after its ECO (-109.9 ps before), with the partition timed by its views; flat across both levels -39.3 ps on TF10's and F8's files | S30, E17, S32, E18, K21 |
+| port clock setup at SS | 781.25 MHz | passes in the partition's sign-off on F8's files; +244.9 ps flat on TF10's and F8's files | S30, K21 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition -0.8 ps at SS, -5.6 ps at TT and -9.8 ps at FF on 4 scan inputs; top -27.7 ps at SS on the descriptor inputs, -36.2 ps at TT and -48.0 ps at FF on 170 endpoints, worst the scan input of u_port3 (open) | S30, S32 |
+| hold at SS and FF | closed | partition -0.8 ps at SS, -5.6 ps at TT and -9.8 ps at FF on 4 scan inputs; top -27.7 ps at SS on the descriptor inputs, -36.2 ps at TT and -48.0 ps at FF on 170 endpoints, worst the scan input of u_port3; flat -1.4 ps at SS and -32.4 ps at FF (open) | S30, S32, K21 |
 | fill rate | one fill a core cycle | 100% | workload, B7 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B7 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank and beside another port's snooped lines | workload, refcount, recall_frame, B7 |
@@ -53,9 +53,9 @@ holds 25 router markers and TF10's, after its single round, 22,654.
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
 | static IR drop | 2% top, 1% partition | partition 0.15% on VDD and 0.20% on VSS in sign-off's ir check; top not run on the mended layout (2.63% on VDD on TF9's files, open) | S30, S24 |
-| core_clk insertion and skew | 590 ps, 100 ps | partition alone 384.6 / 218.9 ps and 93.6 / 56.8 ps at SS / FF; top flat not run on the mended layout (600.5 / 409.8 ps and 159.9 / 122.2 ps on TF9's and F6's files, open) | K19, K15 |
-| port clock insertion and skew | 350 ps, 80 ps | partition alone 132.7 ps and 8.5 ps at SS; flat 116.9 ps and 16.0 ps at SS on TF9's and F6's files | K19, K15 |
-| scheduled offsets | within 15 ps at SS and FF | 351 misses of a sink at one corner on TF9's final files, payload macros from -41.1 to -5.5 ps against -28 ps at SS (open; 429 on TF5's) | K15 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 384.6 / 218.9 ps and 93.6 / 56.8 ps at SS / FF; top flat 657.9 / 445.5 ps and 166.2 / 125.8 ps, the latest sinks inside u_port1 (open) | K19, K21 |
+| port clock insertion and skew | 350 ps, 80 ps | partition alone 132.7 ps and 8.5 ps at SS; flat 137.8 ps and 8.5 ps at SS on TF10's and F8's files | K19, K21 |
+| scheduled offsets | within 15 ps at SS and FF | 511 misses of a sink at one corner on TF10's final files, payload macros from -7.9 to +4.9 ps against -28 ps at SS (open) | K21 |
 | scan chains | every chain flushed | 4 partition chains pass on F8's netlist in 2,089 s; the top's 21 chains were last flushed on TF5's netlist | K19, K11 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | partition passes on F8's files; the top's last pass was on TF9's files, before the mends | S30, S24 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes on F8's netlists; the top's last pass was on TF9's, before the mends | S30, S24 |
