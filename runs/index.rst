@@ -1521,6 +1521,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - SIGNOFF PARTIAL: slack, clocks, electrical open; 114 slew pins at SS
+   * - S33 (record R21)
+     - TF10's files, configuration of 244fec3
+     - carbon_txe
+     - sign-off logic, layout, lvs and levels on TF10's final files, separate folder
+     - 
+     - 
+     - 
+     - 
+     - lvs 1,031 shorts, one VDD to VSS
+     - logic group, placement, grid, macros and power pass; routing, ir and levels unfinished at this record
    * - K21 (record R21)
      - 882dd19
      - both

@@ -236,6 +236,13 @@ Constraints, exceptions, corners, parasitics and the SDC check pass. The top
 is timed by the partition's views, so paths inside the partitions are left to
 S30 and to flat timing.
 
+Run S33 then took the top's logic and layout groups, lvs and levels on the
+same files in another folder (``--only logic,layout,lvs,levels``). Size,
+equivalence, netlist against RTL, structure, crossings, placement, grid,
+macros and power pass. The lvs check traces 1,031 shorts in the GDS, one of
+them VDD to VSS, from the router's single round (751 on TF9's files). The
+routing, ir and levels checks had not finished when this record was written.
+
 Project checks, runs K19 to K21
 -------------------------------
 

@@ -30,7 +30,7 @@ mutant, model and project-check figures of runs B7, S28, M3, K16 and K17
 rest on the mended RTL (record R20). Layout figures on the mended RTL come
 from the partition's run F8 with its ECO stage E17, sign-off runs S30 and S31
 and checks K19, and from the top's run TF10 on F8's views with its ECO stage
-E18, its partial sign-off run S32 and checks K20 (record R21). Figures of
+E18, its partial sign-off runs S32 and S33 and checks K20, and flat checks K21 across both levels (record R21). Figures of
 runs F6, S23, K14, TF9, S24 and K15 rest on the RTL before the mends and are
 kept where the mended layout has not been measured the same way. F8's route
 holds 25 router markers and TF10's, after its single round, 22,654.
@@ -57,8 +57,8 @@ holds 25 router markers and TF10's, after its single round, 22,654.
 | port clock insertion and skew | 350 ps, 80 ps | partition alone 132.7 ps and 8.5 ps at SS; flat 137.8 ps and 8.5 ps at SS on TF10's and F8's files | K19, K21 |
 | scheduled offsets | within 15 ps at SS and FF | 511 misses of a sink at one corner on TF10's final files, payload macros from -7.9 to +4.9 ps against -28 ps at SS (open) | K21 |
 | scan chains | every chain flushed | 4 partition chains pass on F8's netlist in 2,089 s; the top's 21 chains were last flushed on TF5's netlist | K19, K11 |
-| equivalence, structure, clock crossings | sign-off logic groups pass | partition passes on F8's files; the top's last pass was on TF9's files, before the mends | S30, S24 |
-| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes on F8's netlists; the top's last pass was on TF9's, before the mends | S30, S24 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | pass at both levels on the final files | S30, S33 |
+| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F8's netlists; the top's netlist against RTL passes on TF10's, and its gate-level simulation was last run on TF9's, before the mends | S30, S33, S24 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the mended RTL; the bad case fails | K16 |
 | reset edges | every flop of a clock sees a reset at one edge | pass, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K17 |
 | cells | about 24,000 a partition, 19,000 top | 75,153 a partition, 49,209 top at synthesis (69,642 and 41,160 before the mends) | F8, TF10 |
@@ -135,8 +135,9 @@ E15), so that hold stage is off. The top (run TF10) is built on F8's views,
 and its router still stops after the first round with 22,654 markers. Its
 flavour-swap ECO brought setup from -109.9 to -14.2 ps, and sign-off's timing
 group (run S32) leaves hold -48.0 ps at FF on 170 endpoints and 114 pins over
-the slew limit at SS. The top's logic, layout and deck checks have not run on
-TF10's files. Only `SIGNOFF PASS` counts as signed off, and the design is not
+the slew limit at SS. Its logic group passes and lvs traces 1,031 shorts
+from the dirty route (run S33). Its drc check and gate-level simulation have
+not run on TF10's files. Only `SIGNOFF PASS` counts as signed off, and the design is not
 signed off.
 
 The partition is the blocking item. At the specification's 58% start it is
