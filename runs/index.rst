@@ -1530,7 +1530,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - lvs 1,031 shorts, one VDD to VSS
-     - logic group, placement, grid, macros and power pass; routing, ir and levels unfinished at this record
+     - logic group, placement, grid, macros and power pass; ir 2.05% on VDD; routing and levels unfinished at this record
    * - K21 (record R21)
      - 882dd19
      - both

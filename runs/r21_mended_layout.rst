@@ -240,8 +240,10 @@ Run S33 then took the top's logic and layout groups, lvs and levels on the
 same files in another folder (``--only logic,layout,lvs,levels``). Size,
 equivalence, netlist against RTL, structure, crossings, placement, grid,
 macros and power pass. The lvs check traces 1,031 shorts in the GDS, one of
-them VDD to VSS, from the router's single round (751 on TF9's files). The
-routing, ir and levels checks had not finished when this record was written.
+them VDD to VSS, from the router's single round (751 on TF9's files). The ir
+check reads 2.05% of drop on VDD (14.4 mV at the version-table bank
+``u_vtab.g_bank[4]``) against the top's 2%, and passes on VSS. The routing and
+levels checks had not finished when this record was written.
 
 Project checks, runs K19 to K21
 -------------------------------

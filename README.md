@@ -52,7 +52,7 @@ holds 25 router markers and TF10's, after its single round, 22,654.
 | outline | about 1.25:1 | top 341.9 x 609.1 um, 0.56:1, on the square partition (open) | K20 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | partition 0.15% on VDD and 0.20% on VSS in sign-off's ir check; top not run on the mended layout (2.63% on VDD on TF9's files, open) | S30, S24 |
+| static IR drop | 2% top, 1% partition | partition 0.15% on VDD and 0.20% on VSS in sign-off's ir check; top 2.05% on VDD at a version-table bank, with the kit's macro power, and VSS passing (open) | S30, S33 |
 | core_clk insertion and skew | 590 ps, 100 ps | partition alone 384.6 / 218.9 ps and 93.6 / 56.8 ps at SS / FF; top flat 657.9 / 445.5 ps and 166.2 / 125.8 ps, the latest sinks inside u_port1 (open) | K19, K21 |
 | port clock insertion and skew | 350 ps, 80 ps | partition alone 132.7 ps and 8.5 ps at SS; flat 137.8 ps and 8.5 ps at SS on TF10's and F8's files | K19, K21 |
 | scheduled offsets | within 15 ps at SS and FF | 511 misses of a sink at one corner on TF10's final files, payload macros from -7.9 to +4.9 ps against -28 ps at SS (open) | K21 |
