@@ -1460,7 +1460,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - 
-     - pass: start 58.0%, final 66.9%; SLVT 0.2%, hold buffers 2.31%; core_clk 384.6 / 218.9 ps insertion, 93.6 / 56.8 ps skew at SS / FF; 4 chains flushed in 2,089 s; bad cases of utilization and cell mix fail, the flush's and clock check's bad cases were not run again
+     - pass: start 58.0%, final 66.9%; SLVT 0.2%, hold buffers 2.31%; core_clk 384.6 / 218.9 ps insertion, 93.6 / 56.8 ps skew at SS / FF; 4 chains flushed in 2,089 s; bad cases of utilization, cell mix and the scan flush (chain 1 cut) fail
    * - S30 (record R21)
      - F8's files, configuration of 244fec3
      - txe_port
@@ -1529,8 +1529,8 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - 
-     - lvs 1,031 shorts, one VDD to VSS
-     - logic group, placement, grid, macros and power pass; ir 2.05% on VDD; routing and levels unfinished at this record
+     - routing 17,479 and 2,020 shorts; lvs 1,031 shorts, one VDD to VSS
+     - SIGNOFF PARTIAL: 9 passed; routing, ir (2.05% on VDD), lvs, levels open
    * - K21 (record R21)
      - 882dd19
      - both

@@ -242,8 +242,12 @@ equivalence, netlist against RTL, structure, crossings, placement, grid,
 macros and power pass. The lvs check traces 1,031 shorts in the GDS, one of
 them VDD to VSS, from the router's single round (751 on TF9's files). The ir
 check reads 2.05% of drop on VDD (14.4 mV at the version-table bank
-``u_vtab.g_bank[4]``) against the top's 2%, and passes on VSS. The routing and
-levels checks had not finished when this record was written.
+``u_vtab.g_bank[4]``) against the top's 2%, and passes on VSS. The routing check finds 17,479 rule
+violations and 2,020 shorts (12,158 and 1,372 on TF9's), led by end-of-line
+keep-out on M2, with no net open, and levels fails on the partition's run.
+The run took 97 minutes and ends::
+
+   SIGNOFF PARTIAL carbon_txe (not signed off): 9 passed; open: routing, ir, lvs, levels
 
 Project checks, runs K19 to K21
 -------------------------------
@@ -254,8 +258,8 @@ clock check (core_clk 384.6 / 218.9 ps of insertion and 93.6 / 56.8 ps of
 skew at SS / FF, port_clk 132.7 ps and 8.5 ps at SS) and the scan flush of
 all four chains (2,089 s of simulation). At the top, cell mix passes (SLVT
 3.2%, hold buffers 4.61%), and utilization fails as listed (26.7% at the
-start, 0.56:1). The bad cases of utilization and cell mix failed as they
-must. The cell-mix check now counts the hold stage's buffers (``eco_hold*``)
+start, 0.56:1). The bad cases of utilization, cell mix and the scan flush
+(chain 1 cut at position 2,922) failed as they must. The cell-mix check now counts the hold stage's buffers (``eco_hold*``)
 with the clock stage's.
 
 Flat timing on TF10's and F8's netlists and SPEF (run K21)::

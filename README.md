@@ -135,8 +135,8 @@ E15), so that hold stage is off. The top (run TF10) is built on F8's views,
 and its router still stops after the first round with 22,654 markers. Its
 flavour-swap ECO brought setup from -109.9 to -14.2 ps, and sign-off's timing
 group (run S32) leaves hold -48.0 ps at FF on 170 endpoints and 114 pins over
-the slew limit at SS. Its logic group passes and lvs traces 1,031 shorts
-from the dirty route (run S33). Its drc check and gate-level simulation have
+the slew limit at SS. Its logic group passes, and the routing and lvs
+checks find 2,020 and 1,031 shorts on the dirty route (run S33). Its drc check and gate-level simulation have
 not run on TF10's files. Only `SIGNOFF PASS` counts as signed off, and the design is not
 signed off.
 
