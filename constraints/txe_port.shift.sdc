@@ -45,7 +45,7 @@ west_outputs {ir_valid ir_slot* ir_line*}
 west_inputs {ir_ready is_valid is_slot* is_set* is_way is_version* is_recall}
 
 # fill notice and version broadcast
-west_inputs {fn_valid fn_slot* vw_valid vw_set* vw_tag* vw_way_mask* vw_version0* vw_version1*}
+west_inputs {fn_valid fn_slot* vw_valid vw_set* vw_line* vw_way_mask* vw_version0* vw_version1*}
 
 # recall
 west_outputs {ck_valid ck_slot* ck_line* ck_set* ck_way}

@@ -112,7 +112,7 @@ module carbon_txe (
   logic [7:0]              fn_slot;
   logic [3:0]              vw_valid;
   logic [3:0][9:0]         vw_set;
-  logic [3:0][8:0]         vw_tag;
+  logic [3:0][39:10]       vw_line;
   logic [3:0][1:0]         vw_way_mask;
   logic [3:0][11:0]        vw_version0;
   logic [3:0][11:0]        vw_version1;
@@ -215,7 +215,7 @@ module carbon_txe (
     .is_recall     (is_recall),
     .vw_valid      (vw_valid),
     .vw_set        (vw_set),
-    .vw_tag        (vw_tag),
+    .vw_line       (vw_line),
     .vw_way_mask   (vw_way_mask),
     .vw_version0   (vw_version0),
     .vw_version1   (vw_version1),
@@ -357,7 +357,7 @@ module carbon_txe (
     .fn_slot     (fn_slot),
     .vw_valid    (vw_valid[0]),
     .vw_set      (vw_set[0]),
-    .vw_tag      (vw_tag[0]),
+    .vw_line     (vw_line[0]),
     .vw_way_mask (vw_way_mask[0]),
     .vw_version0 (vw_version0[0]),
     .vw_version1 (vw_version1[0]),
@@ -414,7 +414,7 @@ module carbon_txe (
     .fn_slot     (fn_slot),
     .vw_valid    (vw_valid[1]),
     .vw_set      (vw_set[1]),
-    .vw_tag      (vw_tag[1]),
+    .vw_line     (vw_line[1]),
     .vw_way_mask (vw_way_mask[1]),
     .vw_version0 (vw_version0[1]),
     .vw_version1 (vw_version1[1]),
@@ -471,7 +471,7 @@ module carbon_txe (
     .fn_slot     (fn_slot),
     .vw_valid    (vw_valid[2]),
     .vw_set      (vw_set[2]),
-    .vw_tag      (vw_tag[2]),
+    .vw_line     (vw_line[2]),
     .vw_way_mask (vw_way_mask[2]),
     .vw_version0 (vw_version0[2]),
     .vw_version1 (vw_version1[2]),
@@ -528,7 +528,7 @@ module carbon_txe (
     .fn_slot     (fn_slot),
     .vw_valid    (vw_valid[3]),
     .vw_set      (vw_set[3]),
-    .vw_tag      (vw_tag[3]),
+    .vw_line     (vw_line[3]),
     .vw_way_mask (vw_way_mask[3]),
     .vw_version0 (vw_version0[3]),
     .vw_version1 (vw_version1[3]),

@@ -35,7 +35,7 @@ module txe_line_table #(
   input  logic [7:0]  fn_slot,
   input  logic        vw_valid,
   input  logic [9:0]  vw_set,
-  input  logic [8:0]  vw_tag,
+  input  logic [39:10] vw_line,
   input  logic [1:0]  vw_way_mask,
   input  logic [11:0] vw_version0,
   input  logic [11:0] vw_version1,
@@ -163,12 +163,12 @@ module txe_line_table #(
   // VERSION BROADCAST STAGE
   // The broadcast is compared one cycle after its arrival, so an issue result of the same cycle
   // is already in the entry.
-  logic        vw_stage_valid;
-  logic [9:0]  vw_stage_set;
-  logic [8:0]  vw_stage_tag;
-  logic [1:0]  vw_stage_mask;
-  logic [11:0] vw_stage_version0;
-  logic [11:0] vw_stage_version1;
+  logic         vw_stage_valid;
+  logic [9:0]   vw_stage_set;
+  logic [39:10] vw_stage_line;
+  logic [1:0]   vw_stage_mask;
+  logic [11:0]  vw_stage_version0;
+  logic [11:0]  vw_stage_version1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,7 +177,7 @@ module txe_line_table #(
       vw_stage_valid <= vw_valid;
     end
     vw_stage_set      <= vw_set;
-    vw_stage_tag      <= vw_tag;
+    vw_stage_line     <= vw_line;
     vw_stage_mask     <= vw_way_mask;
     vw_stage_version0 <= vw_version0;
     vw_stage_version1 <= vw_version1;
@@ -202,10 +202,10 @@ module txe_line_table #(
   assign recall_entry = recall_launch ? fetch_select : '0;
 
   // ENTRY MATCHES
-  // A broadcast marks stale only the lines of the snooped tag in a bumped way. The other lines of
-  // that way, which a shared way holds, take its new version instead. Their version then stays the
-  // way's version less their own line's changes, so a later snoop to their tag is never missed
-  // through a wrap.
+  // A broadcast marks stale only the snooped line in a bumped way. The other lines of that way, of
+  // another tag in a shared way or of the same tag and another address, take its new version
+  // instead. Their version then stays the way's version less their own line's changes, so a later
+  // snoop to their line is never missed through a wrap. The set and line[39:10] fix the line.
   always_comb begin
     for (int i = 0; i < LINES; i++) begin
       is_hit[i]     = is_valid && entry_valid[i] && entry_slot[i] == is_slot;
@@ -213,8 +213,8 @@ module txe_line_table #(
       vw_version[i] = entry_way[i] ? vw_stage_version1 : vw_stage_version0;
       vw_way_hit[i] = vw_stage_valid && entry_valid[i] && entry_known[i]
                    && entry_set[i] == vw_stage_set && vw_stage_mask[entry_way[i]];
-      vw_hit[i]     = vw_way_hit[i] && entry_line[i][18:10] == vw_stage_tag && entry_version[i] != vw_version[i];
-      vw_follow[i]  = vw_way_hit[i] && entry_line[i][18:10] != vw_stage_tag;
+      vw_hit[i]     = vw_way_hit[i] && entry_line[i][39:10] == vw_stage_line && entry_version[i] != vw_version[i];
+      vw_follow[i]  = vw_way_hit[i] && entry_line[i][39:10] != vw_stage_line;
     end
   end
 

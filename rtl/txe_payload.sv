@@ -38,120 +38,86 @@ module txe_payload (
   end
 
   // HELD FILLS
-  // A fill leaves the pin register in its first cycle, written or queued, so the register loads
-  // every cycle. A credit returns only after its fill is written, so at most 8 fills are on the
-  // pins or in the engine, and the queue is never full while the pin register holds one.
+  // A fill leaves the pin register in its first cycle, written or held, so the register loads every
+  // cycle. A credit returns only after its fill is written, so at most 8 fills are on the pins or in
+  // the engine, and a free entry is always there for the fill in the pin register.
   localparam int HELD = 8;
 
-  logic [HELD-1:0]         head;              // one-hot
-  logic [HELD-1:0]         tail;              // one-hot
-  logic [3:0]              held_count;
-  logic [3:0]              held_count_next;
-  logic                    held_any;
-  logic                    held_full;
-  logic                    push;
-  logic                    pop;
-  logic [HELD-1:0][9:0]    held_tag;
-  logic [HELD-1:0][511:0]  held_data;
-  logic [HELD-1:0]         second;            // one-hot, the entry behind the head
-  logic [9:0]              head_tag;
-  logic [3:0]              head_bank;         // one-hot
-  logic [9:0]              second_tag;
-  logic [HELD:0]           data_source;       // one-hot, bit HELD is the pin register
+  logic [HELD-1:0]            held_valid;
+  logic [HELD-1:0]            held_valid_next;
+  logic [HELD-1:0][HELD-1:0]  older;          // older[e][f]: f came before e
+  logic [HELD-1:0][HELD-1:0]  older_next;
+  logic [HELD-1:0]            free_entry;     // one-hot, loads the pin register's fill
+  logic [HELD-1:0]            free_next;
+  logic [HELD-1:0][9:0]       held_tag;
+  logic [HELD-1:0][3:0]       held_bank;      // one-hot
+  logic [HELD-1:0][511:0]     held_data;
+  logic [HELD-1:0][3:0]       bank_next;
+  logic                       held_any;
+  logic                       push;
+  logic [HELD-1:0]            written;
 
-  // The free entry at the tail copies every fill in the pin register, and push only moves the tail.
   for (genvar entry = 0; entry < HELD; entry++) begin : g_held
     logic         entry_clk;
     logic [9:0]   entry_tag;
+    logic [3:0]   entry_bank;
     logic [511:0] entry_data;
 
     txe_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (tail[entry] && pin_valid && !held_full),
+      .enable      (free_entry[entry] && pin_valid),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       entry_tag  <= pin_tag;
+      entry_bank <= pin_bank;
       entry_data <= pin_data;
     end
 
     assign held_tag[entry]  = entry_tag;
+    assign held_bank[entry] = entry_bank;
     assign held_data[entry] = entry_data;
   end
 
-  assign second = {head[HELD-2:0], head[HELD-1]};
-
-  always_comb begin
-    second_tag = '0;
-    for (int entry = 0; entry < HELD; entry++) begin
-      second_tag = second_tag | ({10{second[entry]}} & held_tag[entry]);
-    end
-  end
-
-  // The head's tag and bank are kept in registers of their own, because the bank choice and the
-  // notice start from them.
-  always_ff @(posedge clk) begin
-    if (held_count == 4'(pop)) begin
-      head_tag  <= pin_tag;
-      head_bank <= pin_bank;
-    end else if (pop) begin
-      head_tag  <= second_tag;
-      head_bank <= 4'b0001 << second_tag[1:0];
-    end
-  end
-
-  assign held_count_next = held_count + 4'(push) - 4'(pop);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head       <= HELD'(1);
-      tail       <= HELD'(1);
-      held_count  <= '0;
-      held_any    <= 1'b0;
-      held_full   <= 1'b0;
-      data_source <= (HELD + 1)'(1) << HELD;
-    end else begin
-      if (push) tail <= {tail[HELD-2:0], tail[HELD-1]};
-      if (pop)  head <= second;
-      held_count <= held_count_next;
-      held_any    <= held_count_next != '0;
-      held_full   <= held_count_next == 4'(HELD);
-      data_source <= (held_count_next != '0) ? {1'b0, pop ? second : head} : (HELD + 1)'(1) << HELD;
-    end
-  end
-
   // FILL SELECT
-  // Fills are written in arrival order, so a held fill always goes before the pin register.
-  logic         fill_valid;
-  logic [9:0]   fill_tag;
-  logic [511:0] fill_data;
-  logic [7:0]   fill_row;
-  logic [3:0]   fill_wants;
-  logic         fill_write;
+  // The held fill to offer is chosen a cycle ahead and kept in flops, because it selects the wide
+  // write data. It is the oldest held fill whose bank no send lost in that cycle, or the oldest
+  // of all when every one of them waits for a send. The pin register's fill goes ahead of the held
+  // fills only when they all wait and its own bank is free. Fills are therefore written out of
+  // arrival order, so that a fill yielding its bank to a send does not cost a write cycle.
+  logic [HELD-1:0] pick;                // one-hot
+  logic            pick_free;
+  logic [9:0]      pick_tag;
+  logic [3:0]      pick_bank;           // one-hot
+  logic [3:0]      send_lost;
+  logic            pin_free;
+  logic            use_pin;
+  logic [9:0]      fill_tag;
+  logic [7:0]      fill_row;
+  logic [511:0]    fill_data;
+  logic [3:0]      fill_wants;
+  logic [3:0]      fill_takes;
+  logic            fill_write;
 
-  assign fill_valid = held_any || pin_valid;
-  assign fill_tag   = held_any ? head_tag : pin_tag;
+  assign pin_free = pin_valid && !(|(pin_bank & send_lost));
+  assign use_pin  = !held_any || (!pick_free && pin_free);
+
+  assign fill_tag   = use_pin ? pin_tag : pick_tag;
   assign fill_row   = {fill_tag[9:8], fill_tag[7:2]};
-  assign fill_wants = held_any ? head_bank : {4{pin_valid}} & pin_bank;
+  assign fill_wants = use_pin ? {4{pin_valid}} & pin_bank : pick_bank;
 
-  // The wide data select has a one-hot source of its own, so that its load stays off held_any,
-  // which starts the bank choice and the payload addresses.
   always_comb begin
-    fill_data = {512{data_source[HELD]}} & pin_data;
+    fill_data = {512{use_pin}} & pin_data;
     for (int entry = 0; entry < HELD; entry++) begin
-      fill_data = fill_data | ({512{data_source[entry]}} & held_data[entry]);
+      fill_data = fill_data | ({512{!use_pin && pick[entry]}} & held_data[entry]);
     end
   end
 
   // BANK TURNS
-  // The fill takes its bank unless a send lost that bank in the last cycle, so neither side waits
-  // more than one cycle. The fill wins by default because a held fill delays every later fill and
-  // its credit. The send arbiter sees only the fill's claim, which comes from flops.
-  logic [3:0] send_lost;
-  logic [3:0] fill_takes;
-
+  // The fill takes its bank unless a send lost that bank in the last cycle, so a send waits at most
+  // one cycle. The send arbiter sees only the fill's claim, which comes from flops.
   assign fill_bank_busy = fill_wants & ~send_lost;
   assign fill_takes     = fill_wants & (~send_lost | ~read_request);
   assign fill_write     = |fill_takes;
@@ -164,8 +130,81 @@ module txe_payload (
     end
   end
 
-  assign pop  = held_any && fill_write;
-  assign push = pin_valid && (held_any || !fill_write);
+  // NEXT HELD STATE
+  assign written = (fill_write && !use_pin) ? pick : '0;
+  assign push    = pin_valid && !(fill_write && use_pin);
+
+  always_comb begin
+    held_valid_next = (held_valid & ~written) | ({HELD{push}} & free_entry);
+    for (int entry = 0; entry < HELD; entry++) begin
+      bank_next[entry] = (push && free_entry[entry]) ? pin_bank : held_bank[entry];
+      for (int other = 0; other < HELD; other++) begin
+        if (push && free_entry[entry]) begin
+          older_next[entry][other] = held_valid[other] && !written[other];
+        end else begin
+          older_next[entry][other] = older[entry][other] && !(push && free_entry[other]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    free_next = '0;
+    for (int entry = HELD - 1; entry >= 0; entry--) begin
+      if (!held_valid_next[entry]) begin
+        free_next = HELD'(1) << entry;
+      end
+    end
+  end
+
+  // NEXT PICK
+  logic [3:0]      lost_next;
+  logic [HELD-1:0] ready_next;
+  logic [HELD-1:0] candidate;
+  logic [HELD-1:0] pick_next;
+  logic [9:0]      pick_tag_next;
+  logic [3:0]      pick_bank_next;
+
+  assign lost_next = fill_takes & read_request;
+
+  always_comb begin
+    for (int entry = 0; entry < HELD; entry++) begin
+      ready_next[entry] = held_valid_next[entry] && !(|(bank_next[entry] & lost_next));
+    end
+    candidate = (|ready_next) ? ready_next : held_valid_next;
+    pick_tag_next  = '0;
+    pick_bank_next = '0;
+    for (int entry = 0; entry < HELD; entry++) begin
+      pick_next[entry] = candidate[entry] && !(|(candidate & older_next[entry]));
+      if (pick_next[entry]) begin
+        pick_tag_next  = (push && free_entry[entry]) ? pin_tag : held_tag[entry];
+        pick_bank_next = bank_next[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      older      <= '0;
+      free_entry <= HELD'(1);
+      held_any   <= 1'b0;
+      pick       <= '0;
+      pick_free  <= 1'b0;
+    end else begin
+      held_valid <= held_valid_next;
+      older      <= older_next;
+      free_entry <= free_next;
+      held_any   <= |held_valid_next;
+      pick       <= pick_next;
+      pick_free  <= |ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_tag  <= pick_tag_next;
+    pick_bank <= pick_bank_next;
+  end
 
   // FILL NOTICE AND CREDIT
   always_comb begin

@@ -34,7 +34,7 @@ module txe_port #(
   // VERSION BROADCAST
   input  logic         vw_valid,
   input  logic [9:0]   vw_set,
-  input  logic [8:0]   vw_tag,
+  input  logic [39:10] vw_line,
   input  logic [1:0]   vw_way_mask,
   input  logic [11:0]  vw_version0,
   input  logic [11:0]  vw_version1,
@@ -133,12 +133,12 @@ module txe_port #(
   logic        is_recall_q;
   logic        fn_valid_q;
   logic [7:0]  fn_slot_q;
-  logic        vw_valid_q;
-  logic [9:0]  vw_set_q;
-  logic [8:0]  vw_tag_q;
-  logic [1:0]  vw_way_mask_q;
-  logic [11:0] vw_version0_q;
-  logic [11:0] vw_version1_q;
+  logic         vw_valid_q;
+  logic [9:0]   vw_set_q;
+  logic [39:10] vw_line_q;
+  logic [1:0]   vw_way_mask_q;
+  logic [11:0]  vw_version0_q;
+  logic [11:0]  vw_version1_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
@@ -162,7 +162,7 @@ module txe_port #(
     is_recall_q   <= is_recall;
     fn_slot_q     <= fn_slot;
     vw_set_q      <= vw_set;
-    vw_tag_q      <= vw_tag;
+    vw_line_q     <= vw_line;
     vw_way_mask_q <= vw_way_mask;
     vw_version0_q <= vw_version0;
     vw_version1_q <= vw_version1;
@@ -280,7 +280,7 @@ module txe_port #(
     .fn_slot             (fn_slot_q),
     .vw_valid            (vw_valid_q),
     .vw_set              (vw_set_q),
-    .vw_tag              (vw_tag_q),
+    .vw_line             (vw_line_q),
     .vw_way_mask         (vw_way_mask_q),
     .vw_version0         (vw_version0_q),
     .vw_version1         (vw_version1_q),

@@ -44,7 +44,7 @@ module txe_vtab (
   // Version broadcast per port
   output logic [3:0]       vw_valid,
   output logic [3:0][9:0]  vw_set,
-  output logic [3:0][8:0]  vw_tag,
+  output logic [3:0][39:10] vw_line,  // with the set, the whole snooped line
   output logic [3:0][1:0]  vw_way_mask,
   output logic [3:0][11:0] vw_version0,
   output logic [3:0][11:0] vw_version1,
@@ -85,21 +85,22 @@ module txe_vtab (
   // spare because an accepted snoop spends a cycle in the pin register before it is pushed. A snoop in
   // the pin register goes straight to the banks when the queue is empty, so the queue only holds the
   // snoops that had to wait.
-  logic        queue_rst_n;
-  logic [18:0] snoop_queue_head;   // {set, tag}
-  logic        snoop_queue_valid;
-  logic        snoop_head_valid;
-  logic        snoop_grant;
-  logic [9:0]  snoop_set;
-  logic [8:0]  snoop_tag;
+  logic         queue_rst_n;
+  logic [39:0]  snoop_queue_head;   // {set, line[39:10]}
+  logic         snoop_queue_valid;
+  logic         snoop_head_valid;
+  logic         snoop_grant;
+  logic [9:0]   snoop_set;
+  logic [39:10] snoop_line;         // the line above its set fold
+  logic [8:0]   snoop_tag;
 
   assign queue_rst_n = rst_n & sweep_done;
 
-  txe_vtab_queue #(.WIDTH(19), .DEPTH(4), .SPARE(1)) u_snoop_queue (
+  txe_vtab_queue #(.WIDTH(40), .DEPTH(4), .SPARE(1)) u_snoop_queue (
     .core_clk   (core_clk),
     .rst_n      (queue_rst_n),
     .push       (snoop_pin_valid & (snoop_queue_valid | !snoop_grant)),
-    .push_data  ({snoop_pin_set, snoop_pin_line[18:10]}),
+    .push_data  ({snoop_pin_set, snoop_pin_line[39:10]}),
     .pop        (snoop_queue_valid & snoop_grant),
     .head       (snoop_queue_head),
     .head_valid (snoop_queue_valid),
@@ -107,8 +108,9 @@ module txe_vtab (
   );
 
   assign snoop_head_valid = snoop_queue_valid | snoop_pin_valid;
-  assign snoop_set        = snoop_queue_valid ? snoop_queue_head[18:9] : snoop_pin_set;
-  assign snoop_tag        = snoop_queue_valid ? snoop_queue_head[8:0] : snoop_pin_line[18:10];
+  assign snoop_set        = snoop_queue_valid ? snoop_queue_head[39:30] : snoop_pin_set;
+  assign snoop_line       = snoop_queue_valid ? snoop_queue_head[29:0] : snoop_pin_line[39:10];
+  assign snoop_tag        = snoop_line[18:10];
 
   // RELEASE QUEUES
   // Held in reset with the snoop queue, so no release reaches the banks during the sweep
@@ -336,17 +338,17 @@ module txe_vtab (
   logic [7:0] issue_result_slot;
   logic [9:0] issue_result_set;
   logic [7:0] issue_result_bank;
-  logic       snoop_read_valid;
-  logic [9:0] snoop_read_set;
-  logic [8:0] snoop_read_tag;
-  logic       snoop_write_valid;
-  logic [9:0] snoop_write_set;
-  logic [8:0] snoop_write_tag;
-  logic [7:0] snoop_write_bank;
-  logic       snoop_result_valid;
-  logic [9:0] snoop_result_set;
-  logic [8:0] snoop_result_tag;
-  logic [7:0] snoop_result_bank;
+  logic         snoop_read_valid;
+  logic [9:0]   snoop_read_set;
+  logic [39:10] snoop_read_line;
+  logic         snoop_write_valid;
+  logic [9:0]   snoop_write_set;
+  logic [39:10] snoop_write_line;
+  logic [7:0]   snoop_write_bank;
+  logic         snoop_result_valid;
+  logic [9:0]   snoop_result_set;
+  logic [39:10] snoop_result_line;
+  logic [7:0]   snoop_result_bank;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -392,15 +394,15 @@ module txe_vtab (
     end
     if (snoop_grant) begin
       snoop_read_set <= snoop_set;
-      snoop_read_tag <= snoop_tag;
+      snoop_read_line <= snoop_line;
     end
     if (snoop_read_valid) begin
       snoop_write_set <= snoop_read_set;
-      snoop_write_tag <= snoop_read_tag;
+      snoop_write_line <= snoop_read_line;
     end
     if (snoop_write_valid) begin
       snoop_result_set <= snoop_write_set;
-      snoop_result_tag <= snoop_write_tag;
+      snoop_result_line <= snoop_write_line;
     end
   end
 
@@ -451,7 +453,7 @@ module txe_vtab (
       is_recall    <= 4'd0;
       vw_valid     <= 4'd0;
       vw_set       <= '0;
-      vw_tag       <= '0;
+      vw_line      <= '0;
       vw_way_mask  <= '0;
       vw_version0  <= '0;
       vw_version1  <= '0;
@@ -472,7 +474,7 @@ module txe_vtab (
         vw_valid[p] <= snoop_result_valid & (|snoop_bump);
         if (snoop_result_valid) begin
           vw_set[p]      <= snoop_result_set;
-          vw_tag[p]      <= snoop_result_tag;
+          vw_line[p]     <= snoop_result_line;
           vw_way_mask[p] <= snoop_bump;
           vw_version0[p] <= snoop_version0;
           vw_version1[p] <= snoop_version1;
