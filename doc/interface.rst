@@ -293,10 +293,13 @@ a core reset, spends one per fill and regains one for every cycle in which
 
 A fill is written into the payload buffer in the cycle after it is on the pins,
 unless its bank is taken by a send that lost it in the cycle before or an older
-fill still waits. Waiting fills are held in arrival order, at most the 8 that
-the credits allow, and their credits return later. So the link slows down only
-while one payload bank is over-subscribed, and otherwise the engine takes one
-fill per cycle indefinitely.
+fill can be written first. Waiting fills are held, at most the 8 that the
+credits allow, and their credits return later. In each cycle the oldest held
+fill whose bank is free is written, so fills and their notices and credits can
+come out of arrival order, and a fill that gives its bank to a send does not
+cost a write cycle. So the link slows down only while one payload bank has
+more fills and sends waiting than it can serve, and otherwise the engine takes
+one fill per cycle indefinitely.
 
 Snoops and acknowledges
 -----------------------
@@ -610,12 +613,16 @@ one cycle before its acknowledge.
      - When both ways of a set are referenced by other addresses, the new line
        joins the shared way, or way 0 becomes shared if neither is. A snoop to
        any address of the set then bumps the shared way, and marks stale only
-       the lines in it whose tag (line address bits 18:10) equals the snooped
-       tag. No issue ever waits for a way.
+       the lines of the snooped address. No issue ever waits for a way.
+   * - Lines of different addresses with one set and tag
+     - They share one version-table way. A snoop to either bumps the way and
+       marks stale only the lines of its own address. The others take the
+       way's new version and are not read again.
    * - Fill and send on one payload bank
      - The fill takes the bank unless a send lost that bank in the last cycle.
-       The send then takes it and the fill waits in the engine. Neither waits
-       more than one cycle for the other.
+       The send then takes it and the fill waits in the engine while another
+       held fill on a free bank is written. A send never waits more than one
+       cycle for a fill.
    * - Recall and new lines at the issue
      - Recalls go first and new lines of the four ports are taken round robin.
        A request that the snoop has kept from its bank for four cycles goes

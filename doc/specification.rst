@@ -32,8 +32,8 @@ A frame goes through the engine in the following steps.
 #. The fill is written into the line's slot in the payload buffer and a fill
    notice (``fn_``) marks the line filled.
 #. Each snoop bumps the version of the matching version-table ways and is
-   broadcast (``vw_``) with the snooped tag to every partition. A line of a
-   bumped way is marked stale when it has the snooped tag and its recorded
+   broadcast (``vw_``) with the snooped line to every partition. A line of a
+   bumped way is marked stale when it is the snooped line and its recorded
    version differs from the new one. The other lines of that way take the new
    version as their own. The snoop is acknowledged once the broadcast has been
    compared everywhere.
@@ -81,8 +81,8 @@ it runs on ``core_clk`` except the ring node.
      - Two-entry recall queue per port, round robin into ``txe_issue``
    * - ``txe_payload``
      - Eight ``fakeram7_256x256`` macros (through ``txe_sram_payload``) as four
-       banks of low and high halves, fill pin register, queue of eight held
-       fills, fill write, fill notice and fill credit
+       banks of low and high halves, fill pin register, eight held fills in
+       age order, fill write, fill notice and fill credit
    * - ``txe_send``
      - Two-entry send-request queue per port, per-bank grant that yields to a
        fill unless a send lost the bank in the last cycle, beat registers,
@@ -96,14 +96,18 @@ line is 256 bits in the low macro (bytes 0 to 31) and 256 bits in the high
 macro of its bank, written by a fill in one cycle and read by a send in one
 access.
 
-A fill is written in the cycle after it is on the pins when no older fill is
-held and its bank is free to it. Otherwise it waits in a queue of eight, in
-arrival order, which holds every fill that the link's 8 credits allow. A fill
-takes its bank unless a send lost that bank in the last cycle, in which case
-the send takes it. So either waits at most one cycle for the other, and a
-stream of fills on one bank can no longer starve a frame that is already on
-the MAC. The fill notice leaves in the cycle of the write and the credit in the
-cycle after it.
+A fill takes its bank unless a send lost that bank in the last cycle, in which
+case the send takes it, so a send waits at most one cycle for a fill and a
+stream of fills on one bank cannot starve a frame that is already on the MAC.
+The fill that yields does not cost a write cycle. Up to eight fills are held,
+which is every fill that the link's 8 credits allow, and in each cycle the
+oldest held fill whose bank no send lost is written. It is chosen a cycle
+ahead, because it selects the wide write data. The fill on the pins is written
+in the cycle after it arrives when no fill is held, or when every held fill
+waits for a send and its own bank is free. Fills are therefore written out of
+arrival order, and a write cycle is lost only while the fills waiting for one
+bank and its sends need more than one access per cycle. The fill notice leaves
+in the cycle of the write and the credit in the cycle after it.
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +148,9 @@ The table has 1,024 sets of two ways over eight banks. A line address
 * tag = line[18:10].
 
 The fold keeps buffers aligned to 64 KB from piling into one set. Different
-lines can share set and tag. They then share an entry, which costs at most an
-extra recall.
+lines can share set and tag. They then share an entry, and a snoop to one of
+them marks only that line stale, because the broadcast carries the whole line
+(its set and line[39:10]).
 
 Each way is a 32-bit entry {shared[31], tag[30:22], version[21:10],
 count[9:0]}, way 0 in row bits 31:0 and way 1 in bits 63:32. A way with count 0
@@ -237,7 +242,8 @@ comes from a flop. All of these buses run on ``core_clk``.
      - valid, slot. Fill notice, in the cycle of the fill's bank write
    * - ``vw_``
      - in
-     - valid, set, tag, way_mask, version0, version1. Version broadcast
+     - valid, set, line[39:10], way_mask, version0, version1. Version
+       broadcast
    * - ``ck_``
      - out
      - valid, ready, slot, line, set, way. Recall requests
@@ -296,10 +302,10 @@ This is coherent because of how versions are recorded. A line records the
 version of its way at its bank access, and its link read leaves after that
 access. Any snoop accepted after the read's handshake has its bank write later
 and bumps a version that the line has recorded, so the line is marked stale
-when the broadcast is compared. In a shared way a snoop of another tag moves
-the line's recorded version along with the way's, so the recorded version
-differs from the way's only by changes made for the line's own tag, and no
-version can wrap unseen. A line that is not stale at the binding point
+when the broadcast is compared. A snoop of another line in the same way, of
+another tag in a shared way or of the same tag, moves the line's recorded
+version along with the way's, so the recorded version differs from the way's
+only by changes made for the line itself, and no version can wrap unseen. A line that is not stale at the binding point
 therefore holds data no older than any snoop whose broadcast was compared
 before that point. The acknowledge follows the compare by one cycle, so every
 snoop acknowledged at or before the binding point is contained in the frame.
@@ -593,7 +599,7 @@ periods after the word that starts the frame is written.
 These figures hold on an idle port with no fill waiting. A fill on the head
 line's payload bank in the cycle of its send takes the bank first, which puts
 the second FIFO word at F+11, one cycle past the bound, and a fill that waits
-behind held fills delays the notice by its wait. Under load the FIFO can hold
+while its bank is over-subscribed delays the notice by its wait. Under load the FIFO can hold
 up to fourteen words ahead of a new head line, which adds up to 28 beats. These
 cases are open (Carbon-TXE design review, case C5).
 
