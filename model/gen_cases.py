@@ -170,6 +170,8 @@ class Case:
             return encode(op, c=record["value"])
         if op == OP_CHECK_RATE:
             return encode(op, a=record["mask"], c=record["percent"])
+        if op == OP_CHECK_FILLS:
+            return encode(op, c=record["waits"])
         return encode(op)
 
     def write(self, directory):
@@ -638,6 +640,42 @@ def recall_frame(seed):
     case.wait_ns(300)
     case.knob(KNOB_MEASURE, MEASURE_PORTS)
     case.wait_ns(1200)
+    case.knob(KNOB_MEASURE, 0)
+    case.op(OP_CHECK_RATE, mask=0xC, percent=99)
+    case.knob(KNOB_SNOOP_MODE, SNOOP_OFF)
+    case.op(OP_WAIT_ACKS)
+    case.op(OP_RELEASE, mask=0x1)
+    case.wait_done()
+
+    # snoops to a held line while two ports stream, one behind a line of the same set and tag
+    # Port 3's first line shares set and tag with port 0's held line, and port 2's first line shares
+    # only its set. The snoops start before either is read and reach the held line alone, so neither
+    # first line may be read again, and both ports must keep line rate.
+    case.op(OP_MARK, value=7)
+    held_line = case.buffer(64) >> 6
+    alias_line = held_line ^ (1 << 30) ^ (1 << 20)
+    assert vtab_set(alias_line) == vtab_set(held_line) and vtab_tag(alias_line) == vtab_tag(held_line)
+    assert alias_line not in case.used_lines
+    case.used_lines.add(alias_line)
+    neighbour = case.buffer_in_set(vtab_set(held_line), vtab_tag(held_line) ^ 0x155)
+    held = case.frame(0, 64, held_line << 6, ABORT, hold=True)
+    case.op(OP_WAIT_ISSUED, frame=held)
+    case.knob(KNOB_SNOOP_TARGET, 0xFFFFFFFF)
+    case.knob(KNOB_SNOOP_TARGET, (1 << 16) | held)
+    case.knob(KNOB_SNOOP_RATE_PCT, 2)
+    case.knob(KNOB_SNOOP_MODE, SNOOP_TARGET)
+    for ident in (case.frame(3, 64, alias_line << 6), case.frame(2, 64, neighbour)):
+        case.knob(KNOB_READ_ONCE, ident)
+    entries = {(vtab_set(held_line), vtab_tag(held_line))}
+    lines = [0] * 4
+    while min(lines[2:]) < 260:
+        for port in (2, 3):
+            nbytes = 64 * rng.randint(1, 24)
+            case.frame(port, nbytes, case.buffer_apart(nbytes, entries))
+            lines[port] += frame_lines(nbytes)
+    case.wait_ns(700)
+    case.knob(KNOB_MEASURE, MEASURE_PORTS)
+    case.wait_ns(1000)
     case.knob(KNOB_MEASURE, 0)
     case.op(OP_CHECK_RATE, mask=0xC, percent=99)
     case.knob(KNOB_SNOOP_MODE, SNOOP_OFF)
@@ -1271,6 +1309,23 @@ def fill_early(seed):
         case.knob(KNOB_FILL_HOLD, 0)
         case.op(OP_RELEASE, mask=0xE)
         case.wait_done()
+
+    # a fill in every cycle with a credit, while the frames that the fills complete are sent
+    # Every port holds five committed frames of 24 lines whose fills wait until all 480 reads are out.
+    # The fills then follow in read order and spread over the four payload banks, none of which is
+    # busy in more than about half the cycles, so the link may wait for a credit in one cycle at most.
+    case.op(OP_MARK, value=5)
+    case.knob(KNOB_FILL_HOLD, 0xF)
+    for _ in range(5):
+        for port in range(4):
+            case.frame(port, 24 * 64, case.buffer(24 * 64))
+    for port in range(4):
+        case.op(OP_WAIT_READS, port=port, count=120, timeout=3000)
+    case.knob(KNOB_MEASURE, MEASURE_FILLS)
+    case.knob(KNOB_FILL_HOLD, 0)
+    case.wait_done()
+    case.knob(KNOB_MEASURE, 0)
+    case.op(OP_CHECK_FILLS, waits=1)
     case.end()
     return case
 

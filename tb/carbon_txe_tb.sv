@@ -661,6 +661,10 @@ module carbon_txe_tb;
           for (int i = 0; i < frames[f].lines; i++) snoop_target.push_back(frames[f].line + i);
       end
       KNOB_RING_CLOCK: ring_clock_on = value != 0;
+      KNOB_READ_ONCE: for (int i = 0; i < frames[value].lines; i++) begin
+        read_once_gen[port_key(frames[value].port, frames[value].line + i)] = -1;
+        read_once_again[port_key(frames[value].port, frames[value].line + i)] = 0;
+      end
       KNOB_READ_STREAK: begin
         read_streak_limit = value;
         read_streak = 0;
@@ -830,6 +834,27 @@ module carbon_txe_tb;
           if (missed) finish_run();
         end
 
+        // A cycle with a fill due and none sent is one in which the link held no credit
+        OP_CHECK_FILLS: begin
+          int waits = int'(fill_due_cycles - fill_sent_cycles);
+          int busiest = 0;
+          for (int bank = 0; bank < 4; bank++) begin
+            $display("bank %0d: %0d fills, %0d lines sent during the fills", bank, bank_fills[bank], bank_sends[bank]);
+            if (percent(bank_fills[bank] + bank_sends[bank], fill_due_cycles) > busiest)
+              busiest = percent(bank_fills[bank] + bank_sends[bank], fill_due_cycles);
+          end
+          $display("FIGURE %s_stream_fills %0d", test, fill_sent_cycles);
+          $display("FIGURE %s_stream_cycles %0d", test, fill_due_cycles);
+          $display("FIGURE %s_stream_bank_load_pct %0d", test, busiest);
+          if (waits > int'(c))
+            fail($sformatf("link waited for a fill credit in %0d cycles of a stream of %0d fills, over %0d, with no payload bank busy in more than %0d%% of the cycles",
+                           waits, fill_sent_cycles, c, busiest), $realtime);
+          fill_due_cycles = 0;
+          fill_sent_cycles = 0;
+          bank_fills = '{default: 0};
+          bank_sends = '{default: 0};
+        end
+
         OP_IGNORED: ignored_pending += int'(c);
 
         default: fail($sformatf("unknown script record %h", record), $realtime);
@@ -900,6 +925,12 @@ module carbon_txe_tb;
     end
     $display("link: %0d reads, snoop acknowledge latency up to %0d cycles, ring words lost in resets %0d", link_reads,
              snoop_ack_latency_max, ring_lost);
+    foreach (read_once_again[key]) begin
+      longint unsigned watched = key;
+      if (read_once_again[watched] > 0)
+        $display("port %0d: line %h read again %0d times with no snoop to it", watched >> 44, watched[39:0],
+                 read_once_again[watched]);
+    end
 
     if (port_cycles[0] > 0) begin
       port_rate = 100;

@@ -137,6 +137,7 @@ module txe_link_model (
     bit  streamed;
     int  pick;
     longint unsigned line;
+    longint unsigned key;
     int  offset;
     int  read_port;
 
@@ -158,6 +159,7 @@ module txe_link_model (
       lnk_snp_valid <= 1'b0;
       snoop_busy = 1'b0;
       fill_run = 0;
+      fill_due_now = 1'b0;
     end
     else if (seen_reset) begin
       reset_edges = 0;
@@ -170,6 +172,7 @@ module txe_link_model (
         reads_open[fill_port]--;
         fill_run++;
         if ((measure & MEASURE_FILLS) && fill_run > fill_burst_longest) fill_burst_longest = fill_run;
+        if (measure & MEASURE_FILLS) bank_fills[lnk_fill_tag[1:0]]++;
       end
       else fill_run = 0;
 
@@ -192,8 +195,18 @@ module txe_link_model (
         read_due.push_back(now + real'(latency_ns) + real'(jitter_ns > 0 ? $urandom % (jitter_ns + 1) : 0));
         if (gen_sample == 1 || (gen_sample == 2 && $urandom % 2 == 0)) read_gen.push_back(-1);
         else read_gen.push_back(int'(current_gen(line)));
-        last_read_time[port_key(int'(lnk_rd_tag[9:8]), line)] = now;
-        read_slot[port_key(int'(lnk_rd_tag[9:8]), line)] = int'(lnk_rd_tag[7:0]);
+        key = port_key(int'(lnk_rd_tag[9:8]), line);
+        last_read_time[key] = now;
+        if (read_once_gen.exists(key)) begin
+          if (read_once_gen[key] == int'(current_gen(line))) begin
+            read_once_again[key]++;
+            if (read_once_again[key] == 1)
+              fail($sformatf("port %0d: line %h read again, though no snoop to it came since its last read",
+                             lnk_rd_tag[9:8], line[39:0]), now);
+          end
+          read_once_gen[key] = int'(current_gen(line));
+        end
+        read_slot[key] = int'(lnk_rd_tag[7:0]);
         outstanding_reads++;
         reads_open[lnk_rd_tag[9:8]]++;
         link_reads++;
@@ -308,6 +321,7 @@ module txe_link_model (
           end
         end
       end
+      fill_due_now = due;
       if (due && (measure & MEASURE_FILLS)) fill_due_cycles++;
       if (due && fill_credits > 0) begin
         int unsigned generation;

@@ -144,6 +144,12 @@ module txe_mac_monitor #(
     end
   endfunction
 
+  // Payload bank of each line sent, from the slot of its latest read
+  function automatic void count_send(longint unsigned line);
+    longint unsigned key = port_key(PORT, line);
+    if (read_slot.exists(key)) bank_sends[read_slot[key] & 3]++;
+  endfunction
+
   // FRAME END
   function automatic void end_frame(real now, bit cut);
     open_frame = 1'b0;
@@ -221,6 +227,7 @@ module txe_mac_monitor #(
           if (mac_err && !mac_eop) fail($sformatf("port %0d: err on a beat before the end", PORT), now);
           if (frame != null && !mac_err) begin
             check_beat(now);
+            if ((measure & MEASURE_FILLS) && fill_due_now && beat % 4 == 0) count_send(frame.line + longint'(beat / 4));
             if (frame.latency_probe && beat == (frame.beats < 4 ? frame.beats - 1 : 3)) check_probe(now, "first line's last beat");
           end
           beat++;

@@ -27,6 +27,7 @@ package txe_tb_pkg;
   localparam int OP_WAIT_DECIDED   = 'h16;
   localparam int OP_WAIT_READS     = 'h17;
   localparam int OP_CHECK_RATE     = 'h18;
+  localparam int OP_CHECK_FILLS    = 'h19;
 
   // KNOBS
   localparam int KNOB_LATENCY_NS        = 1;
@@ -51,6 +52,7 @@ package txe_tb_pkg;
   localparam int KNOB_FILL_STREAM       = 20;
   localparam int KNOB_SNOOP_TARGET      = 21;
   localparam int KNOB_RING_CLOCK        = 22;
+  localparam int KNOB_READ_ONCE         = 23;
 
   localparam int SNOOP_OFF    = 0;
   localparam int SNOOP_RANDOM = 1;
@@ -172,6 +174,12 @@ package txe_tb_pkg;
   // SNOOP TARGETS
   longint unsigned snoop_target[$];
 
+  // LINES READ ONCE
+  // A watched line may be read again only after a snoop to its own address. The generation is that
+  // of its last read, -1 before the first.
+  int read_once_gen [longint unsigned];
+  int read_once_again [longint unsigned];
+
   // READ ORDER
   int read_streak_limit;                  // zero leaves the order unchecked
   int read_streak;
@@ -196,6 +204,9 @@ package txe_tb_pkg;
   longint unsigned compare_cycles[4];
   longint unsigned compare_beats[4];
   int              fill_burst_longest;
+  longint unsigned bank_fills[4];
+  longint unsigned bank_sends[4];         // lines sent while a fill is due
+  bit              fill_due_now;
   int              snoop_ack_latency_max;
   real             latency_margin_min_ns;
   int              latency_probes;
@@ -282,6 +293,8 @@ package txe_tb_pkg;
     stream_left.delete();
     read_slot.delete();
     snoop_target.delete();
+    read_once_gen.delete();
+    read_once_again.delete();
     read_streak_limit = 0;
     read_streak = 0;
     read_streak_port = -1;
@@ -299,6 +312,9 @@ package txe_tb_pkg;
     window_reads = 0;
     window_lines = 0;
     fill_burst_longest = 0;
+    bank_fills = '{default: 0};
+    bank_sends = '{default: 0};
+    fill_due_now = 1'b0;
     snoop_ack_latency_max = 0;
     latency_margin_min_ns = 1.0e9;
     latency_probes = 0;
