@@ -261,6 +261,22 @@ section Models.
      - The scan drops its copy of an entry that retires in the cycle of the
        read
      - ``abort``, runs B9 and B7
+   * - V8
+     - A line of another address with the set and tag of a snooped line is
+       marked stale by every snoop to that line, so it is read again without
+       end and its port stops
+     - Serious
+     - The broadcast carries the snooped line (set and line[39:10]), and only
+       that line is marked. The others take the way's new version
+     - ``recall_frame`` section 7, run B10
+   * - V9
+     - A fill that yields its payload bank to a send loses a write cycle, so
+       a fill stream falls behind the link's credits (480 fills in 528 cycles
+       with no bank over-subscribed)
+     - Serious
+     - Held fills are kept in age order, and the oldest whose bank no send
+       lost is written, so a yield costs no write cycle
+     - ``fill_early`` section 5, run B10
 
 Findings still without a passing test or run: C5 (FIFO queueing under load),
 the FIFO-to-pins bound of R11 on its own and at each port clock phase, R9 at the top (351 misses of a scheduled sink at one corner in run K15), A10

@@ -1541,11 +1541,21 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - both fail as listed: core_clk 657.9 / 445.5 ps insertion, 166.2 / 125.8 ps skew, 511 schedule misses; both bad cases fail
+   * - B10 (record R22)
+     - 38d163c
+     - carbon_txe
+     - sign-off lock, design, bench, coverage and mutant groups on the final RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all five pass: twelve runs in 42 s, fill stream 480 fills in 480 cycles (528 on db3955c's parent), aliased line at 100%, 99.5% of lines and 99.8% of branches, mutants 27 of 30 and 18 of 20
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). The records in this folder are numbered R01 to R21, and
+in the partition). The records in this folder are numbered R01 to R22, and
 each title names its subject.

@@ -1,0 +1,98 @@
+R22 Aliased lines under snoops, fill turns, and both levels laid out again
+=======================================================================
+
+Two more RTL defects were found against the documents after record R21, each
+with a failing case from legal input at the pins. Both are mended in commit
+db3955c, with bench sections that fail before the mend and pass after it (run
+B10), and both levels are laid out again on the result.
+
+Causes and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - defect
+     - cause
+     - mend
+   * - A line of another address with the set and tag of a snooped line is
+       read again after every snoop to that line, and its port stops
+     - The version broadcast carried only the 9-bit tag, and the line table
+       marked stale every line of a bumped way with that tag. Two lines that
+       share set and tag share an entry, so the other line was recalled once
+       per snoop, and a snoop during its 491-cycle refetch made it stale again
+     - The broadcast carries line[39:10] of the snooped line, which with the
+       set fixes the line. Only that line is marked, and the others in the way
+       take its new version. The partition gains 21 input pins, and its
+       compare grows from 9 to 30 bits per entry
+   * - A fill that yields its payload bank to a send loses a write cycle
+     - Only the oldest held fill could be written, so in each cycle in which
+       it gave its bank to a send no fill was written. The link offers one
+       fill a cycle, so the held fills never drained and the credits came back
+       late
+     - The eight held fills keep an age order instead of a queue. Each cycle
+       the oldest held fill whose bank no send lost is written, chosen a cycle
+       ahead because it selects the 512-bit write data, and the fill on the
+       pins goes first when every held fill waits. A send still waits at most
+       one cycle for its bank
+
+Tests
+-----
+
+Both are new sections of existing runs, so the bench keeps twelve runs.
+
+* ``recall_frame`` section 7: port 0 holds line A undecided, port 3 streams
+  frames behind line B (same set and tag as A) and port 2 behind line C (A's
+  set, another tag). Snoops go to A in 2% of the cycles, reads are filled
+  after 491 cycles, and the link model fails a watched line that is read again
+  with no snoop to its own address since its last read. Ports 2 and 3 must
+  reach 99% in a 1 us window. On the RTL before the mend::
+
+     BENCH FAIL 16358.500 ns: port 3: line 31b08a3710 read again, though no snoop to it came since its last read
+     FIGURE recall_frame_port3_rate_pct 0
+     BENCH FAIL 17539.500 ns: port 3: MAC valid in 0 of 782 port cycles of the window, below 99%
+
+* ``fill_early`` section 5: every port announces five committed 24-line
+  frames, the link holds all 480 fills until the reads are out and then fills
+  in read order, one fill in every cycle in which it holds a credit. A credit
+  wait in more than one cycle fails. On the RTL before the mend::
+
+     FIGURE fill_early_stream_cycles 528
+     FIGURE fill_early_stream_bank_load_pct 38
+     BENCH FAIL 15000.500 ns: link waited for a fill credit in 48 cycles of a stream of 480 fills, over 1, with no payload bank busy in more than 38% of the cycles
+
+After the mend (run B10, commit 38d163c)::
+
+   FIGURE recall_frame_port3_rate_pct 100
+   FIGURE fill_early_stream_fills 480
+   FIGURE fill_early_stream_cycles 480
+   PASS  bench        20 of 20 items passed, 80 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 122 s
+   PASS  mutants      2 of 2 items passed, 697 s
+
+The sections were shortened to fit the bench's time. Section 7 watches a 1 us
+window, not 10 us, and its snoops start before B is read, since with a later
+start B would already be sent. The case of fills in random order while twelve
+frames are sent was not added, because a random order can over-subscribe a
+bank for a while. The twelve runs took 39.5 to 40.8 s together before the new
+sections and about 42 s after them, against the 40 s that the sign-off
+command's guide asks for. No older section was shortened.
+
+The existing ``fill_early`` sections 1 to 4 and the ``latency`` run, which
+hold a send's wait for its bank to one cycle, pass on the mended RTL. The
+four-state reset check and the reset edge check pass on it too.
+
+Mutants
+-------
+
+The draw changes with the RTL. Mutant 0 is new and survives: it marks a
+snooped line stale even when its recorded version equals the broadcast one.
+With the documented latencies (``is_`` applied in W+3, ``vw_`` compared in
+W+4) a known line's recorded version can include a snoop only if its issue or
+recall wrote the bank after that snoop, and then its result is applied in the
+cycle of the snoop's compare or later, where a recall result clears the mark
+and a first issue result finds the line not yet known. The term is therefore
+never false when the others hold. This rests on reasoning; no tool proved it.
+Mutant 11 of run S28 is no longer drawn.

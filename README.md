@@ -41,9 +41,9 @@ holds 25 router markers and TF10's, after its single round, 22,654.
 | port clock setup at SS | 781.25 MHz | passes in the partition's sign-off on F8's files; +244.9 ps flat on TF10's and F8's files | S30, K21 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
 | hold at SS and FF | closed | partition -0.8 ps at SS, -5.6 ps at TT and -9.8 ps at FF on 4 scan inputs; top -27.7 ps at SS on the descriptor inputs, -36.2 ps at TT and -48.0 ps at FF on 170 endpoints, worst the scan input of u_port3; flat -1.4 ps at SS and -32.4 ps at FF (open) | S30, S32, K21 |
-| fill rate | one fill a core cycle | 100% | workload, B7 |
+| fill rate | one fill a core cycle | 100% in the workload; 480 fills in 480 cycles while frames are sent (528 before the last mend) | workload, fill_early, B10 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B7 |
-| port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank and beside another port's snooped lines | workload, refcount, recall_frame, B7 |
+| port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank, beside another port's snooped lines, and with a line that shares set and tag with a snooped line | workload, refcount, recall_frame, B10 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port and behind 16 fills on the head line's bank; a send that meets a fill on its bank can lose one cycle, one past the bound (open); no committed frame is lost | latency, fill_early, B7 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port, from the core edge that writes a line's second FIFO word to the port edge that launches its last beat; more under load (open) | latency, B4 |
 | SLVT share | at most 35% | partition 0.2% of 85,062 cells, top 3.2% of 66,498 (scripts/cell_mix.py) | K19, K20 |
@@ -62,8 +62,8 @@ holds 25 router markers and TF10's, after its single round, 22,654.
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the mended RTL; the bad case fails | K16 |
 | reset edges | every flop of a clock sees a reset at one edge | pass, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K17 |
 | cells | about 24,000 a partition, 19,000 top | 75,153 a partition, 49,209 top at synthesis (69,642 and 41,160 before the mends) | F8, TF10 |
-| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition | S28, S30 |
-| mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw 27 of 30, 18 of 20 | S28, S30 |
+| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition on the RTL before the last two mends | B10, S30 |
+| mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw 27 of 30, 18 of 20 on the RTL before the last two mends | B10, S30 |
 
 ## Build and test
 
@@ -119,11 +119,23 @@ legal input at the pins (record R20):
   as data (the port's flush, the framer's closing beat), so flops of one clock
   could take it at different edges.
 
+Two more were mended at commit db3955c (record R22):
+
+* A line of another address with the set and tag of a snooped line was marked
+  stale by every snoop to that line, so its port stopped. The version
+  broadcast now carries the snooped line (set and line[39:10]).
+* A fill that yielded its payload bank to a send lost a write cycle, so a fill
+  stream fell behind the link's credits (480 fills in 528 cycles in the
+  bench). Held fills are now written oldest first among those whose bank is
+  free.
+
 Each has a bench section or, for the two reset cases, a project check
 (`make check-reset-edge`) that fails on the RTL before the mend and passes
 after it, and the MAC monitor again fails every committed frame that ends
 with `err` unless a reset cut it. The bench passes all twelve runs, and
-coverage and both mutant bars are met on the mended RTL (runs B7 and S28).
+coverage and both mutant bars are met on the final RTL (run B10). Its twelve
+runs now take about 42 s together, against the 40 s that the sign-off
+command's guide asks for, which makes its mutant and gate-level runs slower.
 Both levels have been laid out again on the final RTL (record R21). The
 partition's route (run F8) ends with 25 router markers after fifteen rounds,
 and after the flavour-swap ECO its full sign-off run (S30) passes every group
@@ -216,14 +228,20 @@ state.
 The four-state reset check runs in Icarus, which rejects a few SystemVerilog
 constructs of the issue, version-table and send units. Those modules are
 simulated from Yosys's plain Verilog of them, and the script lists the
-rejected lines on every run. In the top's draw on the mended RTL (run S28) general mutants 1, 8
-and 11 and control mutants 98 and 107 survive, 27 of 30 and 18 of 20 caught.
-Mutant 1 changes which payload bank the first line of a waiting split
-prefers, which the interface leaves free (read tags and timing differ, every
-checked figure is the same). Mutant 8 writes a free entry's allocation fields
-half a cycle early behind its valid flag. Mutant 11 keeps the fill queue's
-full flag low, which matters only for a ninth fill that the link's eight
-credits forbid. Mutant 98 changes an entry's known flag on a recall result,
+rejected lines on every run. In the top's draw on the final RTL (run B10) general mutants 0, 1
+and 8 and control mutants 98 and 107 survive, 27 of 30 and 18 of 20 caught.
+Mutant 0 marks a snooped line stale even when its recorded version equals the
+broadcast one. That cannot happen with the documented latencies: a line's
+recorded version includes a snoop only if its issue or recall wrote the bank
+after that snoop, and its result then reaches the line table no earlier than
+the snoop's broadcast is compared, where a recall result clears the mark
+(reasoning only, not proved by a tool). Mutant 1 changes which payload bank
+the first line of a waiting split prefers, which the interface leaves free
+(read tags and timing differ, every checked figure is the same). Mutant 8
+writes a free entry's allocation fields half a cycle early behind its valid
+flag. In run S28, on the RTL before the last two mends, mutant 11 kept the
+fill queue's full flag low, which mattered only for a ninth fill that the
+link's eight credits forbid. Mutant 98 changes an entry's known flag on a recall result,
 which reached an entry that is not known only through the recall race that the
 same probe found and that is now mended (record R20), and mutant 107 leaves one flop out of reset
 that the reset recomputes from cleared state on its second edge. A scratch
