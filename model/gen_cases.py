@@ -14,6 +14,17 @@ POOL_LINES = 512
 SNOOP_TAG = 0x1F0
 MEMORY_NS = 491
 RING_NS = 5
+# Waits are given as a round length less whole periods of PHASE_NS, so the events after them keep
+# the clock phases that the port phase sweeps were chosen for.
+PHASE_NS = 32                           # common period of core_clk and the port clocks
+# A wait for an idle engine ends after a quiet spell of core cycles. The monitors keep checking in
+# the next section, so 4 cycles are enough. A frame that a reset may drop can still start up to 10
+# core and 8 port cycles after the engine looks idle, and would be given up too early, so a run
+# with such frames waits 36 cycles. The last wait of a run takes 100 cycles, so that a late frame or
+# read still shows before the verdict.
+QUIET_CYCLES = 4
+OPEN_QUIET_CYCLES = 36
+FINAL_QUIET_CYCLES = 100
 
 
 class Case:
@@ -99,14 +110,16 @@ class Case:
     def wait_ps(self, ps):
         self.op(OP_WAIT, ps=int(ps))
 
-    def settle(self, ns=2500):
+    # Frames announced after a settle must be sent. A port's flush ends a few cycles after its reset
+    # is released and the core's sweep 131 core cycles after its own.
+    def settle(self, ns):
         self.op(OP_SETTLE, ps=int(ns * 1000))
 
     def knob(self, knob, value):
         self.op(OP_KNOB, knob=knob, value=value)
 
     def wait_done(self, timeout_ns=20000, mask=0xF):
-        self.op(OP_WAIT_DONE, timeout=timeout_ns, mask=mask)
+        self.op(OP_WAIT_DONE, timeout=timeout_ns, mask=mask, quiet=None)
 
     def reset(self, mask, length_ps):
         self.op(OP_RESET, mask=mask, ps=int(length_ps))
@@ -116,8 +129,10 @@ class Case:
         flags = (1 if write else 0) | (2 if done else 0) | (4 if wait else 0) | (8 if taken else 0)
         self.op(OP_RING, flags=flags, node=node, register=register, data=data, minimum=minimum, exact=exact)
 
-    def counters(self, ports=range(4), snoop_minimum=0, share_minimum=0, snoop_exact=None, share_exact=None):
-        self.wait_ns(400)
+    # A ring read can miss the events of the last ten ring cycles
+    def counters(self, ports=range(4), snoop_minimum=0, share_minimum=0, snoop_exact=None, share_exact=None,
+                 quiet_ns=400 - 8 * PHASE_NS):
+        self.wait_ns(quiet_ns)
         for port in ports:
             self.ring(REG_FRAME + port)
             self.ring(REG_ABORT + port)
@@ -128,10 +143,12 @@ class Case:
 
     def clear_counters(self):
         self.ring(REG_CONTROL, write=True, data=1)
-        self.wait_ns(200)
+        self.wait_ns(200 - 5 * PHASE_NS)
         self.op(OP_CLEAR_COUNTS)
 
     def end(self):
+        last = [record for record in self.script if record["op"] == OP_WAIT_DONE][-1]
+        last["quiet"] = FINAL_QUIET_CYCLES
         self.op(OP_END)
 
     # OUTPUT
@@ -147,7 +164,7 @@ class Case:
         if op in (OP_WAIT_ANNOUNCED, OP_WAIT_DECIDED, OP_RELEASE):
             return encode(op, a=record["mask"])
         if op == OP_WAIT_DONE:
-            return encode(op, a=record["mask"], c=record["timeout"])
+            return encode(op, a=record["mask"], b=record["quiet"] or self.quiet, c=record["timeout"])
         if op in (OP_RESET, OP_RESET_ASSERT, OP_RESET_RELEASE):
             return encode(op, a=record["mask"], c=record.get("ps", 0))
         if op in (OP_SNOOP_FRAME, OP_WAIT_FILLED, OP_WAIT_ISSUED):
@@ -176,6 +193,8 @@ class Case:
 
     def write(self, directory):
         ports, runs = expected_frames(self.script)
+        may_drop = any(frame.status == OPEN for frames in ports for frame in frames)
+        self.quiet = OPEN_QUIET_CYCLES if may_drop else QUIET_CYCLES
         lines = [HEADER]
         lines += [f"{self.encode(record):032x}" for record in self.script]
         (directory / f"{self.name}.script.hex").write_text("\n".join(lines) + "\n")
@@ -263,8 +282,9 @@ def workload(seed):
     case.knob(KNOB_MEASURE, 0)
     case.knob(KNOB_SNOOP_MODE, SNOOP_OFF)
     case.wait_done(30000)
-    # A set holds lines of at most two pools, so no way is ever shared
-    case.counters(share_exact=0)
+    # A set holds lines of at most two pools, so no way is ever shared. The run keeps its 400 ns
+    # wait, since it gives the activity for power and the bench_cycles figure.
+    case.counters(share_exact=0, quiet_ns=400)
     case.end()
     return case
 
@@ -459,7 +479,8 @@ def abort(seed):
     case.op(OP_MARK, value=3)
     held = [case.frame(2, 64, case.buffer(64), ABORT if rng.random() < 0.4 else COMMIT, hold=True)
             for _ in range(150)]
-    case.wait_ns(2500)
+    case.op(OP_WAIT_ANNOUNCED, mask=0x4)
+    case.op(OP_WAIT_FILLED, frame=held[127])
     case.op(OP_RELEASE, mask=0x4)
     case.wait_done()
 
@@ -699,8 +720,8 @@ def refcount(seed):
         for port in range(4):
             decision = ABORT if rng.random() < 0.1 else COMMIT
             idents.append(case.frame(port, rng.choice((64, 40, 17)), shared, decision, hold=True))
-    case.wait_ns(1500)
-    for ident in idents[::37]:
+    case.op(OP_WAIT_ANNOUNCED, mask=0xF)
+    for ident in idents[::37] + idents[-1:]:
         case.op(OP_WAIT_FILLED, frame=ident)
     case.op(OP_SNOOP_LINE, address=shared)
     case.op(OP_WAIT_ACKS)
@@ -889,7 +910,7 @@ def port_reset(seed):
     case.wait_ns(1200)
     case.knob(KNOB_MEASURE, 0)
     case.op(OP_RESET_RELEASE, mask=reset_port(0))
-    case.settle()
+    case.settle(2500 - 71 * PHASE_NS)
     case.op(OP_RELEASE, mask=0x1)
     case.frame(0, 256, case.buffer(256), ABORT)
     case.frame(0, 300, case.buffer(300))
@@ -905,7 +926,7 @@ def port_reset(seed):
         case.frame(0, 64, case.buffer(64), COMMIT if index % 2 else ABORT, hold=True)
     case.op(OP_WAIT_ANNOUNCED, mask=0x1)
     case.op(OP_RESET_RELEASE, mask=reset_port(0))
-    case.settle()
+    case.settle(2500 - 71 * PHASE_NS)
     case.op(OP_RELEASE, mask=0x1)
     case.wait_done(30000)
 
@@ -920,7 +941,7 @@ def port_reset(seed):
         case.wait_ps(rng.randrange(1280))
         case.reset(reset_port(port), 8 * 1280)
         case.frame(port, 64 * rng.randint(1, 8), case.buffer(512))
-        case.settle(1000)
+        case.settle(1000 - 25 * PHASE_NS)
         case.frame(port, 700, case.buffer(700))
         case.wait_done()
     case.end()
@@ -945,7 +966,7 @@ def core_reset(seed):
     case.op(OP_WAIT_SOP, port=0, beats=7)
     case.reset(RESET_CORE, 40000)
     case.frame(1, 64, case.buffer(64))
-    case.settle(1000)
+    case.settle(1000 - 25 * PHASE_NS)
     case.ring(REG_SCRATCH)
     case.counters()
     for port in range(4):
@@ -962,7 +983,7 @@ def core_reset(seed):
     case.wait_ns(MEMORY_NS + 30)
     case.reset(RESET_CORE, 16000)
     case.frame(2, 128, case.buffer(128))
-    case.settle(1000)
+    case.settle(1000 - 25 * PHASE_NS)
     for port in range(4):
         case.frame(port, frame_size(rng), case.buffer(4096))
     case.wait_done()
@@ -977,7 +998,7 @@ def core_reset(seed):
         case.op(OP_WAIT_SOP, port=index % 4, beats=1)
         case.wait_ps(310 * index)
         case.reset(RESET_CORE, 16000)
-        case.settle(600)
+        case.settle(600 - 12 * PHASE_NS)
         case.frame(index % 4, 900, case.buffer(900))
         case.wait_done()
     case.knob(KNOB_SNOOP_MODE, SNOOP_OFF)
@@ -1107,7 +1128,7 @@ def resets_together(seed):
     # all together from the start state
     case.op(OP_MARK, value=1)
     pulse_together()
-    case.settle(1000)
+    case.settle(1000 - 25 * PHASE_NS)
     for port in range(4):
         case.frame(port, 800, case.buffer(800))
     case.wait_done()
@@ -1128,7 +1149,7 @@ def resets_together(seed):
             port = 3 if mask == RESET_CORE else [p for p in range(4) if reset_port(p) == mask][0]
             case.frame(port, 64, case.buffer(64))
         case.op(OP_SNOOP_LINE, address=case.buffer(64))
-        case.settle(1000)
+        case.settle(1000 - 25 * PHASE_NS)
         case.frame(index % 4, 1000, case.buffer(1000))
         case.wait_done()
 
@@ -1139,7 +1160,7 @@ def resets_together(seed):
             case.frame(port, frame_size(rng), case.buffer(4096))
     case.op(OP_WAIT_SOP, port=2, beats=3)
     pulse_together()
-    case.settle(1000)
+    case.settle(1000 - 25 * PHASE_NS)
     for port in range(4):
         case.frame(port, 1500, case.buffer(1500))
     case.wait_done()

@@ -550,10 +550,10 @@ module carbon_txe_tb;
            && port_settled(port) && !in_frame[port] && announce_credits[port] == ANNOUNCE_CREDITS && reads_open[port] == 0;
   endfunction
 
-  task automatic wait_done(int mask, int timeout);
+  task automatic wait_done(int mask, int timeout, int quiet = 100);
     real deadline = $realtime + real'(timeout);
     int  stable = 0;
-    while (stable < 100) begin
+    while (stable < quiet) begin
       bit ok = 1'b1;
       @(posedge core_clk);
       for (int p = 0; p < 4; p++) if (mask[p] && !port_idle(p)) ok = 1'b0;
@@ -742,7 +742,7 @@ module carbon_txe_tb;
           end
         end
 
-        OP_WAIT_DONE: wait_done(a[3:0] == 0 ? 'hF : int'(a[3:0]), int'(c));
+        OP_WAIT_DONE: wait_done(a[3:0] == 0 ? 'hF : int'(a[3:0]), int'(c), b == 0 ? 100 : int'(b));
 
         OP_RESET: begin
           apply_resets(int'(a), 1'b0);
