@@ -1551,6 +1551,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - all five pass: twelve runs in 42 s, fill stream 480 fills in 480 cycles (528 on db3955c's parent), aliased line at 100%, 99.5% of lines and 99.8% of branches, mutants 27 of 30 and 18 of 20
+   * - B11 (record R22)
+     - 0676036
+     - carbon_txe
+     - bench with shorter waits; mutant and coverage groups at both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - twelve runs in 28.5 to 35.3 s (38.5 to 42.8 s before); mutants 27 of 30 and 18 of 20 at both levels, same verdicts; coverage 99.5% and 99.8% at the top, 98.9% and 99.4% in the partition
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

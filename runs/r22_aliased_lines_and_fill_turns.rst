@@ -78,7 +78,23 @@ start B would already be sent. The case of fills in random order while twelve
 frames are sent was not added, because a random order can over-subscribe a
 bank for a while. The twelve runs took 39.5 to 40.8 s together before the new
 sections and about 42 s after them, against the 40 s that the sign-off
-command's guide asks for. No older section was shortened.
+command's guide asks for.
+
+Run B11 (commit 0676036) then shortened waits only: the quiet spell that ends
+each wait for an idle engine (100 cycles, now 4, or 36 in the reset runs, and
+100 before each verdict), the settles after resets (down to about 200 ns, past
+the port flush and the 131-cycle sweep), the waits around counter reads, and
+two fixed waits that now wait for their event. Shortened waits are whole
+multiples of 32 ns, so later events keep their clock phases. No check, window
+or bar changed. The twelve runs took 28.5 to 35.3 s in six runs against 38.5
+to 42.8 s before, the mutant draws kept every verdict (27 of 30 and 18 of 20
+at both levels) and coverage stayed at 99.5% and 99.8% at the top. Every
+shortened section still fails on the RTL that it was written against, with
+the same messages (for example ``fill_early`` section 4 on the RTL before the
+mends of record R20: ``port 0: frame 142 ended with err at beat 25 of 96
+without a core reset``). Sections written for mutants of older draws could
+only be checked against the current draws, and gate-level simulation was not
+run.
 
 The existing ``fill_early`` sections 1 to 4 and the ``latency`` run, which
 hold a send's wait for its bank to one cycle, pass on the mended RTL. The

@@ -133,9 +133,10 @@ Each has a bench section or, for the two reset cases, a project check
 (`make check-reset-edge`) that fails on the RTL before the mend and passes
 after it, and the MAC monitor again fails every committed frame that ends
 with `err` unless a reset cut it. The bench passes all twelve runs, and
-coverage and both mutant bars are met on the final RTL (run B10). Its twelve
-runs now take about 42 s together, against the 40 s that the sign-off
-command's guide asks for, which makes its mutant and gate-level runs slower.
+coverage and both mutant bars are met on the final RTL (run B10). Shorter
+quiet spells and settles between sections then took the twelve runs from about
+42 s to about 32 s together, under the 40 s that the sign-off command's guide
+asks for, with the same mutant verdicts and coverage (run B11).
 Both levels have been laid out again on the final RTL (record R21). The
 partition's route (run F8) ends with 25 router markers after fifteen rounds,
 and after the flavour-swap ECO its full sign-off run (S30) passes every group
