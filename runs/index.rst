@@ -1561,6 +1561,56 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - twelve runs in 28.5 to 35.3 s (38.5 to 42.8 s before); mutants 27 of 30 and 18 of 20 at both levels, same verdicts; coverage 99.5% and 99.8% at the top, 98.9% and 99.4% in the partition
+   * - F9 (record R22)
+     - db3955c
+     - txe_port
+     - full flow to GDS on the RTL with the line-address broadcast
+     - -47.0 at global route
+     - 
+     - -12.2 at FF at global route
+     - 0
+     - 221 router markers after round 15 (2 h 43 min)
+     - 11,354.5 at synthesis (79,247 cells, 72,318 logic); 14,376.4 final; die 149.6 x 149.0 um
+   * - E19 (record R22)
+     - db3955c
+     - txe_port
+     - F9's ECO stage, flavour swaps on the routed database
+     - -121.8 (1,421) routed, 0.0 after
+     - 
+     - -12.8 at FF (124) routed, -8.1 at FF (28) after
+     - 
+     - 
+     - 517 swaps, none added or resized
+   * - S34 (record R22)
+     - 5cdfcd9
+     - carbon_txe
+     - sign-off lock, design and gatesim groups, separate folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the twelve runs pass on the synthesized netlists of both levels from three random starts and all ones; the final-netlist half could not build on TF10's netlist, which has the old partition pins
+   * - S35 (record R22)
+     - F9's files, configuration of 5cdfcd9
+     - txe_port
+     - full sign-off run with --record
+     - -1.6 (2)
+     - 
+     - -1.1 at TT (1), -5.9 at FF (22)
+     - 
+     - 15 beyond stock; routing 216 and 53 shorts; lvs 32 shorts
+     - SIGNOFF FAIL: 19 passed; size (72,318 cells against 72,000), clocks, electrical failed; routing, drc, lvs, slack open; IR 0.16% / 0.22%, power 27.06 mW, gatesim, rtl, mutants and coverage pass
+   * - K22 (record R22)
+     - 5cdfcd9
+     - txe_port
+     - utilization, cell mix, clock check and scan flush on F9's final files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - start 58.0%, final 65.9%; SLVT 0.5% of 88,376, hold buffers 1.98%; clock check fails on core_clk skew 110.4 ps at SS (insertion 392.5 / 233.8 ps); 4 chains flushed in 1,866 s; bad cases of utilization and cell mix fail
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

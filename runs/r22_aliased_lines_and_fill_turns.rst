@@ -112,3 +112,94 @@ cycle of the snoop's compare or later, where a recall result clears the mark
 and a first issue result finds the line not yet known. The term is therefore
 never false when the others hold. This rests on reasoning; no tool proved it.
 Mutant 11 of run S28 is no longer drawn.
+
+The partition laid out again
+----------------------------
+
+Run F9 took the partition from synthesis to GDS on commit db3955c with the
+flow of record R21 unchanged. The line-address compare makes it larger and
+harder to route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - F8 (record R21)
+     - F9
+   * - logic cells at synthesis (buffers and ties aside)
+     - 68,512
+     - 72,318
+   * - cell area at synthesis
+     - 10,804.3 um2
+     - 11,354.5 um2
+   * - die
+     - 147.4 x 144.7 um
+     - 149.6 x 149.0 um
+   * - start and final utilization
+     - 58.0%, 66.9%
+     - 58.0%, 65.9%
+   * - core_clk insertion and skew at SS, clock stage
+     - 359.7 ps, 91.3 ps
+     - 360.1 ps, 110.1 ps
+   * - global route setup at SS, hold at FF
+     - -28.3 ps, -1.7 ps
+     - -47.0 ps, -12.2 ps
+   * - global route usage M2 to M5
+     - 61.2, 56.5, 49.2, 16.7%
+     - 62.4, 57.6, 49.6, 18.6%
+   * - router markers after rounds 0, 3 and 15
+     - 72,943, 5,849, 25
+     - 78,311, 6,956, 221
+   * - routed setup at SS, hold at FF (ECO stage)
+     - -97.9 ps, -9.8 ps
+     - -121.8 ps (1,421), -12.8 ps (124)
+   * - after the flavour swaps (ECO stage)
+     - +0.4 ps, -9.8 ps (4)
+     - 0.0 ps, -8.1 ps (28), 517 swaps
+
+The detailed route took 2 hours 43 minutes against 1 hour 32 minutes for F8.
+For most of its first rounds the machine also ran two mutant draws, so the
+time is not a fair comparison. Its last rounds removed few markers (253, 221
+and 221 after rounds 13 to 15), and they lie near (86 to 98, 80 to 86) um,
+where sign-off's routing check finds most of its 53 shorts.
+
+Sign-off (run S35, with ``--record``) ends SIGNOFF FAIL with 19 checks
+passing::
+
+   FAIL  size         1 of 2 items passed
+           fail cells: 72318 cells (at most 72000), buffers and ties aside; 48000 planned
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 7 pins over; worst u_line_table.g_entry[124].u_gate.u_icg/SE 0.3452 ns (at most 0.32)
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.060377 ns (at most 0.05), fn_slot_q[2]_reg/CLK at 0.2936, mean 0.354; 2 of 557 port registers over
+           fail slew/func/TT: 66.294 ps (at most 60), is_valid_q_reg/CLK; 2 of 17751 pins over
+   OPEN  slack        25 of 30 items passed
+           fail setup/func/SS: -0.001646 ns (at least 0), sr_ready to sr_valid_reg/D; 2 of 38210 endpoints miss
+           fail hold/func/FF: -0.0059 ns (at least 0), sd_valid to u_send.u_beat_gate.u_icg_copy2/ENA; 22 of 38196 endpoints miss
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+
+The size check fails on the mend itself: the 128 compares of line[39:10]
+added about 3,800 logic cells, and the limit is 72,000. Routing, drc and lvs
+see the router's markers, as on F8 but about eight times as many. The clock
+and slew misses are new and small. The three failing checks now have pending
+rows of their own, so a later run reads them as open. Of the project's checks
+(run K22), utilization, cell mix and the scan flush of all four chains pass,
+and the clock check fails on core_clk skew of 110.4 ps at SS, whose earliest
+sink is the port reset's synchronizer.
+
+Run S34 ran the bench on the synthesized netlists of both levels. All twelve
+runs pass from three random starts and from all ones. Its final-netlist half
+could not build, because the top's final netlist was still TF10's, with the
+old partition pins.
+
+Not done
+--------
+
+* The top is laid out again on F9's views in run TF11. Its results are in the
+  run table once it has run, and its sign-off has not run.
+* No cell saving was made to bring the partition under the size limit. Any
+  saving needs the partition laid out again.
+* The partition's router markers were not routed again on the routed
+  database, and the hold stage stays off.

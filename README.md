@@ -9,61 +9,62 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe final GDS after its first detailed routing round, run TF10 on the mended RTL (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
+![carbon_txe final GDS after its first detailed routing round, run TF10 on the RTL before the last two mends (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
 
 The design is not signed off. The RTL was mended for six defects that
-verification found and one race that a probe found, each with a test that
-fails before its mend (record R20). Both levels have been laid out again on
-the mended RTL. The partition's full sign-off run on F8's files (run S30)
-fails only on the 25 markers that its router leaves after fifteen rounds
-(routing, drc, lvs), on hold at four scan inputs (-9.8 ps at FF) and on one
-input path at -0.48 ps. The top (run TF10), built on F8's views, stops its
-router after the first round as before, and after its flavour-swap ECO setup
-misses by 14.2 ps and FF hold by 50.2 ps in the flow's own timing. Its
-sign-off has run only in part (record R21). What is open is listed in
-`signoff/pending`.
+verification found and one race that a probe found (record R20), and then for
+two more (record R22), each with a test that fails before its mend. The
+partition has been laid out again on the final RTL (run F9). Its full
+sign-off run (S35) fails on its size (72,318 cells against 72,000, the cost of
+the last mend), on the 221 markers that its router leaves after fifteen rounds
+(routing, drc, lvs), on small slack, slew and clock misses (-1.6 ps setup,
+-5.9 ps FF hold), and passes the other 19 checks. The top on the final RTL
+(run TF11) has not finished, so the top's figures below come from run TF10,
+which was built on the RTL before the last two mends and on F8's views. TF10
+stops its router after the first round, and its sign-off ran only in part
+(record R21). What is open is listed in `signoff/pending`.
 
 ## Targets and results
 
-Run names refer to `runs/index.rst` and its records. Bench, coverage,
-mutant, model and project-check figures of runs B7, S28, M3, K16 and K17
-rest on the mended RTL (record R20). Layout figures on the mended RTL come
-from the partition's run F8 with its ECO stage E17, sign-off runs S30 and S31
-and checks K19, and from the top's run TF10 on F8's views with its ECO stage
-E18, its partial sign-off runs S32 and S33 and checks K20, and flat checks K21 across both levels (record R21). Figures of
-runs F6, S23, K14, TF9, S24 and K15 rest on the RTL before the mends and are
-kept where the mended layout has not been measured the same way. F8's route
-holds 25 router markers and TF10's, after its single round, 22,654.
+Run names refer to `runs/index.rst` and its records. Bench, coverage and
+mutant figures of runs B10 and B11 and the gate-level runs of S34 rest on the
+final RTL (record R22), as do the partition's layout figures from run F9, its
+ECO stage E19, its sign-off run S35 and its checks K22. The top's layout
+figures come from run TF10 with its ECO stage E18, its partial sign-off runs
+S32 and S33, its checks K20 and the flat checks K21 across TF10 and F8 (record
+R21), all on the RTL before the last two mends. Model and four-state figures
+of runs M3, K16 and K17 rest on the RTL of record R20. F9's route holds 221
+router markers and TF10's, after its single round, 22,654.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition -0.48 ps on one input path in sign-off after the flavour-swap ECO (-97.9 ps extracted before it); top -14.2 ps on 4 endpoints in sign-off after its ECO (-109.9 ps before), with the partition timed by its views; flat across both levels -39.3 ps on TF10's and F8's files | S30, E17, S32, E18, K21 |
-| port clock setup at SS | 781.25 MHz | passes in the partition's sign-off on F8's files; +244.9 ps flat on TF10's and F8's files | S30, K21 |
+| core_clk setup at SS | 1.0 GHz | partition -1.6 ps on 2 input paths in sign-off after the flavour-swap ECO (-121.8 ps extracted before it); top (TF10) -14.2 ps on 4 endpoints in sign-off after its ECO (-109.9 ps before), with the partition timed by F8's views; flat across both levels -39.3 ps on TF10's and F8's files | S35, E19, S32, E18, K21 |
+| port clock setup at SS | 781.25 MHz | passes in the partition's sign-off on F9's files; +244.9 ps flat on TF10's and F8's files | S35, K21 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition -0.8 ps at SS, -5.6 ps at TT and -9.8 ps at FF on 4 scan inputs; top -27.7 ps at SS on the descriptor inputs, -36.2 ps at TT and -48.0 ps at FF on 170 endpoints, worst the scan input of u_port3; flat -1.4 ps at SS and -32.4 ps at FF (open) | S30, S32, K21 |
+| hold at SS and FF | closed | partition passes at SS, -1.1 ps at TT and -5.9 ps at FF on 22 endpoints (sd_valid to a clock-gate enable); top (TF10) -27.7 ps at SS on the descriptor inputs, -36.2 ps at TT and -48.0 ps at FF on 170 endpoints, worst the scan input of u_port3; flat -1.4 ps at SS and -32.4 ps at FF (open) | S35, S32, K21 |
 | fill rate | one fill a core cycle | 100% in the workload; 480 fills in 480 cycles while frames are sent (528 before the last mend) | workload, fill_early, B10 |
-| snoop rate | one invalidate a core cycle | 100% | workload, B7 |
+| snoop rate | one invalidate a core cycle | 100% | workload, B10 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank, beside another port's snooped lines, and with a line that shares set and tag with a snooped line | workload, refcount, recall_frame, B10 |
-| fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port and behind 16 fills on the head line's bank; a send that meets a fill on its bank can lose one cycle, one past the bound (open); no committed frame is lost | latency, fill_early, B7 |
+| fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port and behind 16 fills on the head line's bank; a send that meets a fill on its bank can lose one cycle, one past the bound (open); no committed frame is lost | latency, fill_early, B10 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port, from the core edge that writes a line's second FIFO word to the port edge that launches its last beat; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | partition 0.2% of 85,062 cells, top 3.2% of 66,498 (scripts/cell_mix.py) | K19, K20 |
-| hold buffers | under 10% of cell area | partition 4,421 buffers, 2.31%; top 6,021, 4.61% (scripts/cell_mix.py) | K19, K20 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 66.9%; top 26.7%, final 28.4%, on the square partition (open) (scripts/utilization.py) | K19, K20 |
+| SLVT share | at most 35% | partition 0.5% of 88,376 cells, top (TF10) 3.2% of 66,498 (scripts/cell_mix.py) | K22, K20 |
+| hold buffers | under 10% of cell area | partition 3,895 buffers, 1.98%; top (TF10) 6,021, 4.61% (scripts/cell_mix.py) | K22, K20 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 65.9%; top (TF10) 26.7%, final 28.4%, on the square partition (open); the top's floorplan on F9's views starts at 26.2% | K22, K20, TF11 |
 | outline | about 1.25:1 | top 341.9 x 609.1 um, 0.56:1, on the square partition (open) | K20 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | partition 0.15% on VDD and 0.20% on VSS in sign-off's ir check; top 2.05% on VDD at a version-table bank, with the kit's macro power, and VSS passing (open) | S30, S33 |
-| core_clk insertion and skew | 590 ps, 100 ps | partition alone 384.6 / 218.9 ps and 93.6 / 56.8 ps at SS / FF; top flat 657.9 / 445.5 ps and 166.2 / 125.8 ps, the latest sinks inside u_port1 (open) | K19, K21 |
-| port clock insertion and skew | 350 ps, 80 ps | partition alone 132.7 ps and 8.5 ps at SS; flat 137.8 ps and 8.5 ps at SS on TF10's and F8's files | K19, K21 |
+| static IR drop | 2% top, 1% partition | partition 0.16% on VDD and 0.22% on VSS in sign-off's ir check; top (TF10) 2.05% on VDD at a version-table bank, with the kit's macro power, and VSS passing (open) | S35, S33 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 392.5 / 233.8 ps and 110.4 / 77.6 ps at SS / FF (open); top flat (TF10 and F8) 657.9 / 445.5 ps and 166.2 / 125.8 ps, the latest sinks inside u_port1 (open) | K22, K21 |
+| port clock insertion and skew | 350 ps, 80 ps | partition alone 128.1 ps and 6.1 ps at SS; flat 137.8 ps and 8.5 ps at SS on TF10's and F8's files | K22, K21 |
 | scheduled offsets | within 15 ps at SS and FF | 511 misses of a sink at one corner on TF10's final files, payload macros from -7.9 to +4.9 ps against -28 ps at SS (open) | K21 |
-| scan chains | every chain flushed | 4 partition chains pass on F8's netlist in 2,089 s; the top's 21 chains were last flushed on TF5's netlist | K19, K11 |
-| equivalence, structure, clock crossings | sign-off logic groups pass | pass at both levels on the final files | S30, S33 |
-| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F8's netlists; the top's netlist against RTL passes on TF10's, and its gate-level simulation was last run on TF9's, before the mends | S30, S33, S24 |
+| scan chains | every chain flushed | 4 partition chains pass on F9's netlist in 1,866 s; the top's 21 chains were last flushed on TF5's netlist | K22, K11 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the partition's F9 files and on the top's TF10 files | S35, S33 |
+| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F9's netlists; the top's synthesized netlist on the final RTL passes gate-level simulation; its final netlist against RTL passes on TF10's, and gate-level simulation of a final top netlist was last run on TF9's, before the mends | S35, S34, S33, S24 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the mended RTL; the bad case fails | K16 |
 | reset edges | every flop of a clock sees a reset at one edge | pass, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K17 |
-| cells | about 24,000 a partition, 19,000 top | 75,153 a partition, 49,209 top at synthesis (69,642 and 41,160 before the mends) | F8, TF10 |
-| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition on the RTL before the last two mends | B10, S30 |
-| mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw 27 of 30, 18 of 20 on the RTL before the last two mends | B10, S30 |
+| cells | about 24,000 a partition, 19,000 top | 79,247 a partition (72,318 without buffers and ties, against sign-off's 72,000, open), 50,663 top at synthesis (75,153 and 49,209 before the last two mends) | F9, TF11 |
+| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition | B10, S35 |
+| mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw 27 of 30, 18 of 20 | B10, S35 |
 
 ## Build and test
 
@@ -137,15 +138,22 @@ coverage and both mutant bars are met on the final RTL (run B10). Shorter
 quiet spells and settles between sections then took the twelve runs from about
 42 s to about 32 s together, under the 40 s that the sign-off command's guide
 asks for, with the same mutant verdicts and coverage (run B11).
-Both levels have been laid out again on the final RTL (record R21). The
-partition's route (run F8) ends with 25 router markers after fifteen rounds,
-and after the flavour-swap ECO its full sign-off run (S30) passes every group
-but routing, drc and lvs, which see those markers (6 shorts, 11 deck
-violations beyond a stock block's, 3 lvs shorts), and slack, with FF hold
--9.8 ps on four scan inputs and setup -0.48 ps on one input path. Delay
-buffers for those scan inputs did not route clean among the kept wires (run
-E15), so that hold stage is off. The top (run TF10) is built on F8's views,
-and its router still stops after the first round with 22,654 markers. Its
+The partition has been laid out again on the final RTL (run F9, record R22).
+Its route ends with 221 router markers after fifteen rounds (25 on F8, the
+layout of record R21 on the RTL before the last two mends), and after the
+flavour-swap ECO its full sign-off run (S35) fails on size (72,318 cells
+against 72,000, from the 128 compares of line[39:10] that the aliased-line
+mend added), on clocks (port skew 60.4 ps on 2 port registers, clock slew
+66.3 ps on 2 pins) and on electrical (7 scan-enable pins at up to 345 ps of
+slew), and leaves routing, drc and lvs open on the router's markers (53
+shorts, 15 deck violations beyond a stock block's, 32 lvs shorts) and slack
+open at -1.6 ps setup and -5.9 ps FF hold. The other 19 checks pass. Delay
+buffers for hold did not route clean among the kept wires on F8 (run E15), so
+that hold stage is off. The top is being laid out again on F9's views (run
+TF11) with a hold repair on the global route's parasitics. Until it has run,
+the top's figures are those of run TF10, built on F8's views and the RTL
+before the last two mends, whose router stops after the first round with
+22,654 markers. Its
 flavour-swap ECO brought setup from -109.9 to -14.2 ps, and sign-off's timing
 group (run S32) leaves hold -48.0 ps at FF on 170 endpoints and 114 pins over
 the slew limit at SS. Its logic group passes, and the routing and lvs
