@@ -1610,7 +1610,7 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - 
-     - start 58.0%, final 65.9%; SLVT 0.5% of 88,376, hold buffers 1.98%; clock check fails on core_clk skew 110.4 ps at SS (insertion 392.5 / 233.8 ps); 4 chains flushed in 1,866 s; bad cases of utilization and cell mix fail
+     - start 58.0%, final 65.9%; SLVT 0.5% of 88,376, hold buffers 1.98%; clock check fails on core_clk skew 110.4 ps at SS (insertion 392.5 / 233.8 ps); 4 chains flushed in 1,866 s; bad cases of utilization, cell mix and the scan flush (chain 1 cut) fail
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
