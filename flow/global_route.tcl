@@ -52,24 +52,8 @@ global_route -congestion_iterations 100 \
 # repair of 184 nets the incremental route ran for over half an hour (run record Partition routing).
 global_connect
 
-# TOP HOLD REPAIR ON THE GUIDES
-# At the top, FF hold fell from -0.8 ps after the clock stage to -31.4 ps at global route and
-# -52.5 ps extracted (run TF10), at the version-table loop flops and the partitions' scan inputs,
-# and the ECO stage's flavour swaps cannot add delay. The top therefore repairs hold here on the
-# guides' parasitics, with a margin for the rest of that gap, and routes the new buffers' nets.
-estimate_parasitics -global_routing
-if {$level eq "carbon_txe"} {
-  set cells_before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin 12 -max_buffer_percent 10 -max_utilization 85
-  puts "global_route: $level [expr {[llength [$block getInsts]] - $cells_before}] hold buffers on the guides"
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/6_1_congestion_incremental.rpt
-  global_connect
-  estimate_parasitics -global_routing
-}
-
 # REPORTS
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/6_1_setup_$corner.rpt
   report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/6_1_hold_$corner.rpt
