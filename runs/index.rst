@@ -1611,6 +1611,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - start 58.0%, final 65.9%; SLVT 0.5% of 88,376, hold buffers 1.98%; clock check fails on core_clk skew 110.4 ps at SS (insertion 392.5 / 233.8 ps); 4 chains flushed in 1,866 s; bad cases of utilization, cell mix and the scan flush (chain 1 cut) fail
+   * - TF11 (record R22)
+     - d449a2d
+     - carbon_txe
+     - top on F9's views, stopped in the global route stage's hold repair after 48 minutes
+     - -3.4 placed, -11.6 after the clock stage
+     - 
+     - -1.8 at FF after the clock stage (7,201 hold buffers); -25.1 on the guides before repair
+     - 0 at global route
+     - not routed
+     - 7,743 at synthesis (50,663 cells); die 344.1 x 626.4 um, start 26.2%
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

@@ -194,11 +194,35 @@ runs pass from three random starts and from all ones. Its final-netlist half
 could not build, because the top's final netlist was still TF10's, with the
 old partition pins.
 
+The top on the final RTL
+------------------------
+
+Run TF11 laid the top out on F9's views: 50,663 cells at synthesis (7,743 um2
+of cells), die 344.1 x 626.4 um at a start of 26.2%. Placed setup was -3.4 ps.
+The clock stage inserted 7,201 hold buffers (6,021 on TF10), then started its
+setup repair at -217.7 ps on a version-table macro's write data (-138.1 ps on
+TF10) and ended at -11.6 ps at SS, with FF hold -1.8 ps. Its core_clk tree
+read 616.6 / 410.0 ps of insertion and 351.7 / 226.2 ps of skew at SS / FF in
+the stage's own measure (590.3 / 385.1 and 327.7 / 206.9 ps on TF10).
+
+For this run the global route stage gained a hold repair on the guides'
+parasitics at the top, since TF10's FF hold fell from -0.8 ps after the clock
+stage to -31.4 ps at global route and -52.5 ps extracted, where flavour swaps
+cannot add delay. The guides had no overflow. The repair found 3,541
+endpoints under its 12 ps margin, worst -25.1 ps at
+``u_desc_intake.record_bytes_m1[5]_reg/D``, and had not finished after 48
+minutes on one thread, so the run was stopped there and the repair was taken
+out of the stage again (commit 5820709). A repair on the guides needs a
+narrower target than every endpoint under a margin, for example the
+partitions' scan inputs and the descriptor inputs, which sign-off named on
+TF10.
+
 Not done
 --------
 
-* The top is laid out again on F9's views in run TF11. Its results are in the
-  run table once it has run, and its sign-off has not run.
+* The top was not laid out to GDS on the final RTL. Run TF11 started on F9's
+  views and stopped at global route (above), so every figure of the top in
+  the README still comes from run TF10, on the RTL before the last two mends.
 * No cell saving was made to bring the partition under the size limit. Any
   saving needs the partition laid out again.
 * The partition's router markers were not routed again on the routed

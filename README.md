@@ -19,7 +19,7 @@ sign-off run (S35) fails on its size (72,318 cells against 72,000, the cost of
 the last mend), on the 221 markers that its router leaves after fifteen rounds
 (routing, drc, lvs), on small slack, slew and clock misses (-1.6 ps setup,
 -5.9 ps FF hold), and passes the other 19 checks. The top on the final RTL
-(run TF11) has not finished, so the top's figures below come from run TF10,
+(run TF11) stopped at its global route, so the top's figures below come from run TF10,
 which was built on the RTL before the last two mends and on F8's views. TF10
 stops its router after the first round, and its sign-off ran only in part
 (record R21). What is open is listed in `signoff/pending`.
@@ -49,7 +49,7 @@ router markers and TF10's, after its single round, 22,654.
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port, from the core edge that writes a line's second FIFO word to the port edge that launches its last beat; more under load (open) | latency, B4 |
 | SLVT share | at most 35% | partition 0.5% of 88,376 cells, top (TF10) 3.2% of 66,498 (scripts/cell_mix.py) | K22, K20 |
 | hold buffers | under 10% of cell area | partition 3,895 buffers, 1.98%; top (TF10) 6,021, 4.61% (scripts/cell_mix.py) | K22, K20 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 65.9%; top (TF10) 26.7%, final 28.4%, on the square partition (open); the top's floorplan on F9's views starts at 26.2% | K22, K20, TF11 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 65.9%; top (TF10) 26.7%, final 28.4%, on the square partition (open); the top's floorplan on F9's views starts at 26.2% (TF11, not routed) | K22, K20, TF11 |
 | outline | about 1.25:1 | top 341.9 x 609.1 um, 0.56:1, on the square partition (open) | K20 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
@@ -149,9 +149,11 @@ slew), and leaves routing, drc and lvs open on the router's markers (53
 shorts, 15 deck violations beyond a stock block's, 32 lvs shorts) and slack
 open at -1.6 ps setup and -5.9 ps FF hold. The other 19 checks pass. Delay
 buffers for hold did not route clean among the kept wires on F8 (run E15), so
-that hold stage is off. The top is being laid out again on F9's views (run
-TF11) with a hold repair on the global route's parasitics. Until it has run,
-the top's figures are those of run TF10, built on F8's views and the RTL
+that hold stage is off. The top's layout on F9's views (run TF11) reached
+its global route and was stopped there, after a hold repair on the guides'
+parasitics had run 48 minutes on 3,541 endpoints without finishing; that
+repair is out of the flow again (record R22). The top's figures are therefore
+those of run TF10, built on F8's views and the RTL
 before the last two mends, whose router stops after the first round with
 22,654 markers. Its
 flavour-swap ECO brought setup from -109.9 to -14.2 ps, and sign-off's timing
