@@ -253,16 +253,30 @@ module txe_line_table #(
     end
 
     // issue result fields
-    always_ff @(posedge clk) begin
-      if (is_hit[i] && !is_recall) begin
-        set <= is_set;
-        way <= is_way;
-      end
-      if (is_hit[i]) begin
-        version <= is_version;
-      end else if (vw_follow[i]) begin
-        version <= vw_version[i];
-      end
+    logic where_clk;
+    logic version_clk;
+
+    txe_clock_gate u_where_gate (
+      .clk         (clk),
+      .enable      (is_hit[i] && !is_recall),
+      .test_enable (scan_en),
+      .gated_clk   (where_clk)
+    );
+
+    txe_clock_gate u_version_gate (
+      .clk         (clk),
+      .enable      (is_hit[i] || vw_follow[i]),
+      .test_enable (scan_en),
+      .gated_clk   (version_clk)
+    );
+
+    always_ff @(posedge where_clk) begin
+      set <= is_set;
+      way <= is_way;
+    end
+
+    always_ff @(posedge version_clk) begin
+      version <= is_hit[i] ? is_version : vw_version[i];
     end
 
     // state flags
