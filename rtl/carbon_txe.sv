@@ -109,7 +109,7 @@ module carbon_txe (
   logic [3:0][11:0]        is_version;
   logic [3:0]              is_recall;
   logic [3:0]              fn_valid;
-  logic [7:0]              fn_slot;
+  logic [3:0][7:0]         fn_slot;
   logic [3:0]              vw_valid;
   logic [3:0][9:0]         vw_set;
   logic [3:0][39:10]       vw_line;
@@ -157,6 +157,7 @@ module carbon_txe (
   logic                    iq_snp_held;
   logic [3:0]              fill_bank_busy;
   logic [3:0]              read_request;
+  logic [3:0]              read_fresh;
   logic [3:0]              read_enable;
   logic [3:0][7:0]         read_row;
   logic [3:0][255:0]       read_low;
@@ -289,6 +290,7 @@ module carbon_txe (
     .fn_valid        (fn_valid),
     .fn_slot         (fn_slot),
     .read_request    (read_request),
+    .read_fresh      (read_fresh),
     .fill_bank_busy  (fill_bank_busy),
     .read_enable     (read_enable),
     .read_row        (read_row),
@@ -306,8 +308,11 @@ module carbon_txe (
     .sr_slot        (sr_slot),
     .sd_valid       (sd_valid),
     .sd_data        (sd_data),
+    .fn_valid       (fn_valid),
+    .fn_slot        (fn_slot),
     .fill_bank_busy (fill_bank_busy),
     .read_request   (read_request),
+    .read_fresh     (read_fresh),
     .read_enable    (read_enable),
     .read_row       (read_row),
     .read_low       (read_low),
@@ -354,7 +359,7 @@ module carbon_txe (
     .is_version  (is_version[0]),
     .is_recall   (is_recall[0]),
     .fn_valid    (fn_valid[0]),
-    .fn_slot     (fn_slot),
+    .fn_slot     (fn_slot[0]),
     .vw_valid    (vw_valid[0]),
     .vw_set      (vw_set[0]),
     .vw_line     (vw_line[0]),
@@ -411,7 +416,7 @@ module carbon_txe (
     .is_version  (is_version[1]),
     .is_recall   (is_recall[1]),
     .fn_valid    (fn_valid[1]),
-    .fn_slot     (fn_slot),
+    .fn_slot     (fn_slot[1]),
     .vw_valid    (vw_valid[1]),
     .vw_set      (vw_set[1]),
     .vw_line     (vw_line[1]),
@@ -468,7 +473,7 @@ module carbon_txe (
     .is_version  (is_version[2]),
     .is_recall   (is_recall[2]),
     .fn_valid    (fn_valid[2]),
-    .fn_slot     (fn_slot),
+    .fn_slot     (fn_slot[2]),
     .vw_valid    (vw_valid[2]),
     .vw_set      (vw_set[2]),
     .vw_line     (vw_line[2]),
@@ -525,7 +530,7 @@ module carbon_txe (
     .is_version  (is_version[3]),
     .is_recall   (is_recall[3]),
     .fn_valid    (fn_valid[3]),
-    .fn_slot     (fn_slot),
+    .fn_slot     (fn_slot[3]),
     .vw_valid    (vw_valid[3]),
     .vw_set      (vw_set[3]),
     .vw_line     (vw_line[3]),

@@ -8,8 +8,9 @@ module txe_payload (
   input  logic [511:0]      lnk_fill_data,
   output logic              lnk_fill_credit,
   output logic [3:0]        fn_valid,
-  output logic [7:0]        fn_slot,
+  output logic [3:0][7:0]   fn_slot,
   input  logic [3:0]        read_request,
+  input  logic [3:0]        read_fresh,
   output logic [3:0]        fill_bank_busy,
   input  logic [3:0]        read_enable,
   input  logic [3:0][7:0]   read_row,
@@ -83,44 +84,56 @@ module txe_payload (
 
   // FILL SELECT
   // The held fill to offer is chosen a cycle ahead and kept in flops, because it selects the wide
-  // write data. It is the oldest held fill whose bank no send lost in that cycle, or the oldest
-  // of all when every one of them waits for a send. The pin register's fill goes ahead of the held
-  // fills only when they all wait and its own bank is free. Fills are therefore written out of
-  // arrival order, so that a fill yielding its bank to a send does not cost a write cycle.
+  // write data. It is the oldest held fill whose bank no send lost in that cycle, or the oldest of
+  // all when every one of them waits for a send. The pin register's fill is written beside it when
+  // their banks and ports differ and its own bank is free, so held fills drain while the link fills
+  // in every cycle and a new fill waits only behind older fills of its own bank or port. Fills are
+  // written out of arrival order, and a fill yielding its bank to a send does not cost a write cycle.
   logic [HELD-1:0] pick;                // one-hot
   logic            pick_free;
   logic [9:0]      pick_tag;
   logic [3:0]      pick_bank;           // one-hot
+  logic [511:0]    pick_data;
   logic [3:0]      send_lost;
   logic            pin_free;
-  logic            use_pin;
-  logic [9:0]      fill_tag;
-  logic [7:0]      fill_row;
-  logic [511:0]    fill_data;
+  logic            pin_apart;
+  logic            offer_pick;
+  logic            offer_pin;
+  logic [3:0]      pick_wants;
+  logic [3:0]      pin_wants;
   logic [3:0]      fill_wants;
   logic [3:0]      fill_takes;
-  logic            fill_write;
+  logic            pick_write;
+  logic            pin_write;
 
-  assign pin_free = pin_valid && !(|(pin_bank & send_lost));
-  assign use_pin  = !held_any || (!pick_free && pin_free);
+  assign pin_free  = pin_valid && !(|(pin_bank & send_lost));
+  assign pin_apart = !(|(pin_bank & pick_bank)) && (pin_tag[9:8] != pick_tag[9:8]);
 
-  assign fill_tag   = use_pin ? pin_tag : pick_tag;
-  assign fill_row   = {fill_tag[9:8], fill_tag[7:2]};
-  assign fill_wants = use_pin ? {4{pin_valid}} & pin_bank : pick_bank;
+  assign offer_pick = held_any && (pick_free || !pin_free);
+  assign offer_pin  = pin_valid && (!held_any || (pin_free && (!pick_free || pin_apart)));
+
+  assign pick_wants = {4{offer_pick}} & pick_bank;
+  assign pin_wants  = {4{offer_pin}} & pin_bank;
+  assign fill_wants = pick_wants | pin_wants;
 
   always_comb begin
-    fill_data = {512{use_pin}} & pin_data;
+    pick_data = '0;
     for (int entry = 0; entry < HELD; entry++) begin
-      fill_data = fill_data | ({512{!use_pin && pick[entry]}} & held_data[entry]);
+      pick_data = pick_data | ({512{pick[entry]}} & held_data[entry]);
     end
   end
 
   // BANK TURNS
-  // The fill takes its bank unless a send lost that bank in the last cycle, so a send waits at most
-  // one cycle. The send arbiter sees only the fill's claim, which comes from flops.
-  assign fill_bank_busy = fill_wants & ~send_lost;
-  assign fill_takes     = fill_wants & (~send_lost | ~read_request);
-  assign fill_write     = |fill_takes;
+  // A fill takes its bank unless a send lost that bank in the last cycle, so a send waits at most
+  // one cycle, or a fresh send request wants it, because that line has no spare cycle to its FIFO.
+  // A fill that yields is held and written beside a later fill.
+  logic [3:0] send_first;
+
+  assign send_first     = send_lost | read_fresh;
+  assign fill_bank_busy = fill_wants & ~send_first;
+  assign fill_takes     = fill_wants & (~send_first | ~read_request);
+  assign pick_write     = |(fill_takes & pick_wants);
+  assign pin_write      = |(fill_takes & pin_wants);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,8 +144,8 @@ module txe_payload (
   end
 
   // NEXT HELD STATE
-  assign written = (fill_write && !use_pin) ? pick : '0;
-  assign push    = pin_valid && !(fill_write && use_pin);
+  assign written = pick_write ? pick : '0;
+  assign push    = pin_valid && !pin_write;
 
   always_comb begin
     held_valid_next = (held_valid & ~written) | ({HELD{push}} & free_entry);
@@ -206,28 +219,47 @@ module txe_payload (
     pick_bank <= pick_bank_next;
   end
 
-  // FILL NOTICE AND CREDIT
+  // FILL NOTICES
+  // Two fills written in one cycle belong to different ports, so each port gets at most one notice.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      fn_valid[port] = fill_write && (fill_tag[9:8] == 2'(port));
+      logic pin_here;
+      pin_here       = pin_write && (pin_tag[9:8] == 2'(port));
+      fn_valid[port] = pin_here || (pick_write && (pick_tag[9:8] == 2'(port)));
+      fn_slot[port]  = pin_here ? pin_tag[7:0] : pick_tag[7:0];
     end
   end
 
-  assign fn_slot = fill_tag[7:0];
+  // FILL CREDITS
+  // The credit wire returns one credit per cycle. The second credit of a cycle with two writes is
+  // owed and goes out in a later cycle, so the credits in the link, the fills in flight, the held
+  // fills and the owed credits always add up to 8.
+  logic [3:0] credit_owed;
+  logic [3:0] credit_due;
+
+  assign credit_due = credit_owed + 4'(pick_write) + 4'(pin_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lnk_fill_credit <= 1'b0;
+      credit_owed     <= '0;
     end else begin
-      lnk_fill_credit <= fill_write;
+      lnk_fill_credit <= (credit_due != 4'd0);
+      credit_owed     <= (credit_due != 4'd0) ? credit_due - 4'd1 : 4'd0;
     end
   end
 
   // BANKS
+  // A bank is written with the pin register's fill when it claims the bank, and otherwise with the
+  // held fill on offer.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic       bank_enable;
-    logic [7:0] bank_address;
+    logic         bank_enable;
+    logic [7:0]   bank_address;
+    logic [7:0]   fill_row;
+    logic [511:0] fill_data;
 
+    assign fill_row     = pin_wants[bank] ? {pin_tag[9:8], pin_tag[7:2]} : {pick_tag[9:8], pick_tag[7:2]};
+    assign fill_data    = pin_wants[bank] ? pin_data : pick_data;
     assign bank_enable  = fill_takes[bank] || read_enable[bank];
     assign bank_address = fill_takes[bank] ? fill_row : read_row[bank];
 

@@ -8,13 +8,51 @@ module txe_send (
   input  logic [3:0][7:0]   sr_slot,
   output logic [3:0]        sd_valid,
   output logic [3:0][255:0] sd_data,
+  input  logic [3:0]        fn_valid,
+  input  logic [3:0][7:0]   fn_slot,
   input  logic [3:0]        fill_bank_busy,
   output logic [3:0]        read_request,
+  output logic [3:0]        read_fresh,
   output logic [3:0]        read_enable,
   output logic [3:0][7:0]   read_row,
   input  logic [3:0][255:0] read_low,
   input  logic [3:0][255:0] read_high
 );
+
+  // RECENT FILLS
+  // A request for a line written in the last few cycles is marked fresh. Such a request is a line
+  // that the fill completed, and the fill-to-FIFO bound leaves it no spare cycle, so it goes ahead
+  // of requests for lines filled earlier. The line table raises it four cycles after the write.
+  localparam int RECENT = 5;
+
+  logic [3:0][RECENT-1:0]      recent_valid;
+  logic [3:0][RECENT-1:0][7:0] recent_slot;
+  logic [3:0]                  fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_valid <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        recent_valid[port] <= {recent_valid[port][RECENT-2:0], fn_valid[port]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      recent_slot[port] <= {recent_slot[port][RECENT-2:0], fn_slot[port]};
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      fresh[port] = 1'b0;
+      for (int age = 0; age < RECENT; age++) begin
+        fresh[port] = fresh[port] || (recent_valid[port][age] && recent_slot[port][age] == sr_slot[port]);
+      end
+    end
+  end
 
   // REQUEST QUEUES
   logic [3:0]      accept;
@@ -22,7 +60,9 @@ module txe_send (
   logic [3:0][1:0] queue_count;
   logic [3:0][7:0] head_slot;
   logic [3:0][3:0] head_bank;      // one-hot
+  logic [3:0]      head_fresh;
   logic [3:0][7:0] next_slot;
+  logic [3:0]      next_fresh;
 
   assign accept = sr_valid & sr_ready;
 
@@ -43,15 +83,18 @@ module txe_send (
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
       if (port_grant[port]) begin
-        head_slot[port] <= (queue_count[port] == 2'd2) ? next_slot[port] : sr_slot[port];
-        head_bank[port] <= 4'b0001 << ((queue_count[port] == 2'd2) ? next_slot[port][1:0] : sr_slot[port][1:0]);
+        head_slot[port]  <= (queue_count[port] == 2'd2) ? next_slot[port] : sr_slot[port];
+        head_bank[port]  <= 4'b0001 << ((queue_count[port] == 2'd2) ? next_slot[port][1:0] : sr_slot[port][1:0]);
+        head_fresh[port] <= (queue_count[port] == 2'd2) ? next_fresh[port] : fresh[port];
       end else if (accept[port] && (queue_count[port] == 2'd0)) begin
-        head_slot[port] <= sr_slot[port];
-        head_bank[port] <= 4'b0001 << sr_slot[port][1:0];
+        head_slot[port]  <= sr_slot[port];
+        head_bank[port]  <= 4'b0001 << sr_slot[port][1:0];
+        head_fresh[port] <= fresh[port];
       end
 
       if (accept[port] && (queue_count[port] != 2'd0)) begin
-        next_slot[port] <= sr_slot[port];
+        next_slot[port]  <= sr_slot[port];
+        next_fresh[port] <= fresh[port];
       end
     end
   end
@@ -59,10 +102,13 @@ module txe_send (
   // BANK ARBITRATION
   // A port is skipped in the cycle after its grant because its beat registers
   // are still shifting out the previous line. A bank is lost to a fill unless a
-  // send lost it in the last cycle, which the payload buffer tracks.
+  // fresh request wants it or a send lost it in the last cycle, which the
+  // payload buffer tracks. Fresh requests go first, and round robin orders the
+  // requests of one class.
   logic [3:0]      granted;
   logic [3:0][1:0] granted_bank;
   logic [3:0][3:0] port_request;
+  logic [3:0][3:0] fresh_request;
   logic [3:0][3:0] bank_request;
   logic [3:0][3:0] bank_grant;
   logic [3:0][1:0] bank_pointer;
@@ -72,8 +118,16 @@ module txe_send (
       for (int port = 0; port < 4; port++) begin
         port_request[bank][port] = (queue_count[port] != 2'd0) && !granted[port] && head_bank[port][bank];
       end
-      read_request[bank] = |port_request[bank];
-      bank_request[bank] = fill_bank_busy[bank] ? 4'd0 : port_request[bank];
+      read_request[bank]  = |port_request[bank];
+      fresh_request[bank] = port_request[bank] & head_fresh;
+      read_fresh[bank]    = |fresh_request[bank];
+      if (fill_bank_busy[bank]) begin
+        bank_request[bank] = 4'd0;
+      end else if (|fresh_request[bank]) begin
+        bank_request[bank] = fresh_request[bank];
+      end else begin
+        bank_request[bank] = port_request[bank];
+      end
     end
   end
 
