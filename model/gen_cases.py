@@ -1251,6 +1251,40 @@ def latency(seed):
     case.knob(KNOB_FILL_HOLD, 0)
     case.op(OP_RELEASE, mask=0xE)
     case.wait_done()
+
+    # a head line's send while three ports send at line rate, with no fill in flight
+    # Ports 1 to 3 send a committed frame of 64 lines each, filled before it is bound. Meanwhile port 0
+    # takes frames of one or two lines, one at a time. The second line is filled two cycles after its
+    # read and the head line 12 to 14 cycles later, alone on the link, so its send meets only the
+    # other ports' sends. Each round takes five of port 0's frames, and its window covers only cycles
+    # in which ports 1 to 3 are inside their frames.
+    case.op(OP_MARK, value=5)
+    case.knob(KNOB_LATENCY_NS, 1)
+    sent = 0
+    while sent < 40:
+        idents = [case.frame(port, 4096, case.buffer(4096)) for port in (1, 2, 3)]
+        for ident in idents:
+            case.op(OP_WAIT_FILLED, frame=ident)
+        case.wait_ns(20)
+        case.knob(KNOB_MEASURE, MEASURE_PORTS)
+        for _ in range(5):
+            lines = 1 if sent % 4 == 3 else 2
+            nbytes = 64 * lines - rng.randrange(16)
+            address = case.buffer(nbytes)
+            case.op(OP_HOLD, hold=True, address=address)
+            ident = case.frame(0, nbytes, address, latency=True)
+            if lines == 2:
+                case.op(OP_WAIT_FILLED, frame=ident)
+            else:
+                case.op(OP_WAIT_ISSUED, frame=ident)
+                case.wait_ns(2)
+            case.wait_ps(1000 * (9 + sent % 3) + 500)
+            case.op(OP_HOLD, hold=False, address=address)
+            case.wait_done(mask=0x1)
+            sent += 1
+        case.knob(KNOB_MEASURE, 0)
+        case.op(OP_CHECK_RATE, mask=0xE, percent=99)
+        case.wait_done()
     case.end()
     return case
 
@@ -1347,6 +1381,44 @@ def fill_early(seed):
     case.wait_done()
     case.knob(KNOB_MEASURE, 0)
     case.op(OP_CHECK_FILLS, waits=1)
+
+    # a head line's fill in a fill stream that port 1's sends on bank 0 have left waiting
+    # Port 0 holds twelve committed frames of two lines whose head fills wait, port 1 a committed
+    # frame of 24 lines, and ports 2 and 3 256 undecided reads. The link fills ports 0 and 1 first
+    # and then ports 2 and 3 in every cycle with a credit, preferring bank 0 while port 1 sends.
+    # Once port 1 is done, the fills avoid the banks of port 0's next frame, whose head fill follows
+    # 12 cycles later, every 31 cycles. No send then meets a fill and no bank has more than one
+    # access to serve. The reads left on the free banks last for two frames, so the stream stops 10
+    # cycles after the second head fill, and the other ten frames are filled with the link idle.
+    case.op(OP_MARK, value=6)
+    case.knob(KNOB_FILL_HOLD, 0xF)
+    heads = []
+    for _ in range(12):
+        address = case.buffer(2 * 64)
+        case.op(OP_HOLD, hold=True, address=address)
+        heads.append((case.frame(0, 2 * 64, address, latency=True), address))
+    case.frame(1, 24 * 64, case.buffer(24 * 64))
+    for port in (2, 3):
+        for _ in range(2):
+            case.frame(port, 4096, case.buffer(4096), ABORT, hold=True)
+    for port, count in ((0, 24), (1, 24), (2, 128), (3, 128)):
+        case.op(OP_WAIT_READS, port=port, count=count, timeout=3000)
+    case.knob(KNOB_STREAM_BANKS, (1 << 4) | 0xF)
+    case.knob(KNOB_FILL_HOLD, 0xC)
+    case.wait_done(mask=0x2)
+    case.wait_ps(500)
+    for index, (ident, address) in enumerate(heads):
+        if index < 2:
+            case.knob(KNOB_STREAM_AVOID, ident)
+        case.wait_ns(12)
+        case.op(OP_HOLD, hold=False, address=address)
+        case.wait_ns(10)
+        if index == 1:
+            case.knob(KNOB_STREAM_BANKS, 0)
+        case.wait_ns(9)
+    case.knob(KNOB_FILL_HOLD, 0)
+    case.op(OP_RELEASE, mask=0xC)
+    case.wait_done()
     case.end()
     return case
 

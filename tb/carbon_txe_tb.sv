@@ -655,6 +655,19 @@ module carbon_txe_tb;
           end
         end
       end
+      KNOB_STREAM_BANKS: begin
+        stream_allowed = value & 'hF;
+        stream_first = (value >> 4) & 'hF;
+      end
+      KNOB_STREAM_AVOID: begin
+        stream_allowed = 'hF;
+        stream_first = 0;
+        for (int i = 0; i < frames[value].lines; i++) begin
+          longint unsigned key = port_key(frames[value].port, frames[value].line + i);
+          if (!read_slot.exists(key)) fail($sformatf("bank stream avoids line %0d of frame %0d, which has no read", i, value), $realtime);
+          else stream_allowed[read_slot[key] & 3] = 1'b0;
+        end
+      end
       KNOB_SNOOP_TARGET: begin
         if (value < 0) snoop_target.delete();
         else for (int f = value & 'hFFFF; f < (value & 'hFFFF) + (value >> 16); f++)

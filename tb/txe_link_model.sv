@@ -320,6 +320,15 @@ module txe_link_model (
             end
           end
         end
+        // Bank stream: the oldest read on a first bank, else the oldest on an allowed bank
+        if (!due && stream_allowed != 0) begin
+          for (int i = 0; i < read_tag.size(); i++) begin
+            if (!fill_hold_mask[read_tag[i] >> 8] || !stream_allowed[read_tag[i] & 3] || read_due[i] > now
+                || held_line.exists(read_line[i])) continue;
+            if (!due || (stream_first[read_tag[i] & 3] && !stream_first[read_tag[pick] & 3])) pick = i;
+            due = 1'b1;
+          end
+        end
       end
       fill_due_now = due;
       if (due && (measure & MEASURE_FILLS)) fill_due_cycles++;

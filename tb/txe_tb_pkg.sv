@@ -53,6 +53,8 @@ package txe_tb_pkg;
   localparam int KNOB_SNOOP_TARGET      = 21;
   localparam int KNOB_RING_CLOCK        = 22;
   localparam int KNOB_READ_ONCE         = 23;
+  localparam int KNOB_STREAM_BANKS      = 24;
+  localparam int KNOB_STREAM_AVOID      = 25;
 
   localparam int SNOOP_OFF    = 0;
   localparam int SNOOP_RANDOM = 1;
@@ -169,6 +171,10 @@ package txe_tb_pkg;
   // other fill due, for its count of fills or, with a count of zero, until the streams are cleared.
   int stream_bank[$];
   int stream_left[$];
+  // The bank stream sends held fills on its allowed banks in every cycle with no other fill due,
+  // from its first banks while they have any, until it is cleared.
+  int stream_allowed;                     // bank mask, 0 leaves the bank stream off
+  int stream_first;                       // bank mask
   int read_slot [longint unsigned];       // slot of each port's latest read of a line
 
   // SNOOP TARGETS
@@ -291,6 +297,8 @@ package txe_tb_pkg;
     fill_hold_mask = 0;
     stream_bank.delete();
     stream_left.delete();
+    stream_allowed = 0;
+    stream_first = 0;
     read_slot.delete();
     snoop_target.delete();
     read_once_gen.delete();
