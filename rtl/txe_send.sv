@@ -23,10 +23,14 @@ module txe_send (
   // A request for a line written in the last few cycles is marked fresh. Such a request is a line
   // that the fill completed, and the fill-to-FIFO bound leaves it no spare cycle, so it goes ahead
   // of requests for lines filled earlier. The line table raises it four cycles after the write.
+  // The frame's second line follows two cycles later and starts the frame on the MAC, so a request
+  // accepted within three cycles after a fresh one is fresh as well.
   localparam int RECENT = 5;
 
   logic [3:0][RECENT-1:0]      recent_valid;
   logic [3:0][RECENT-1:0][7:0] recent_slot;
+  logic [3:0]                  filled_now;
+  logic [3:0][1:0]             follow_count;
   logic [3:0]                  fresh;
 
   always_ff @(posedge clk) begin
@@ -47,9 +51,24 @@ module txe_send (
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      fresh[port] = 1'b0;
+      filled_now[port] = 1'b0;
       for (int age = 0; age < RECENT; age++) begin
-        fresh[port] = fresh[port] || (recent_valid[port][age] && recent_slot[port][age] == sr_slot[port]);
+        filled_now[port] = filled_now[port] || (recent_valid[port][age] && recent_slot[port][age] == sr_slot[port]);
+      end
+      fresh[port] = filled_now[port] || (follow_count[port] != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      follow_count <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        if (sr_valid[port] && sr_ready[port] && filled_now[port]) begin
+          follow_count[port] <= 2'd3;
+        end else if (follow_count[port] != 2'd0) begin
+          follow_count[port] <= follow_count[port] - 2'd1;
+        end
       end
     end
   end
