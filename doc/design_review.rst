@@ -277,12 +277,30 @@ section Models.
      - Held fills are kept in age order, and the oldest whose bank no send
        lost is written, so a yield costs no write cycle
      - ``fill_early`` section 5, run B10
+   * - V10
+     - While the link fills in every cycle, fills held after yielding to sends
+       are never drained, and a head line's fill waits behind them, so its
+       last beat leaves 23.1 to 24.6 ns after the fill on an idle port
+     - Serious
+     - The fill on the pins is written beside the oldest held fill when their
+       banks and ports differ, each port with its own notice, and a credit
+       left over from such a cycle goes out in the next one
+     - ``fill_early`` section 6, run B12
+   * - V11
+     - A head line's send waits for other ports' sends on its payload bank,
+       and in 1 to 5 of 40 frames its last beat leaves 20.27 to 21.49 ns
+       after its fill
+     - Serious
+     - A request for a line written in the last five cycles, and the request
+       that follows it within three cycles, goes ahead of other sends and of
+       fills on its bank
+     - ``latency`` section 5, run B12
 
 Findings still without a passing test or run: C5 (FIFO queueing under load),
 the FIFO-to-pins bound of R11 on its own and at each port clock phase, R9 at the top (351 misses of a scheduled sink at one corner in run K15), A10
 (the partition's detailed route),
-and the fill-to-FIFO bound when a fill takes the head line's payload bank in
-the cycle of its send, one cycle past the bound.
+and the fill-to-FIFO bound for a head line's fill that waits behind an older
+held fill of its own port or payload bank.
 
 The Carbon-TXE specification gives the rules behind the changes, in sections
 Version table, Frame binding and Resets.

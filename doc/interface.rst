@@ -287,19 +287,26 @@ a core reset, spends one per fill and regains one for every cycle in which
 * The earliest legal fill for a read is in the cycle after the read's
   handshake.
 * ``lnk_fill_tag`` must be the tag of an outstanding read.
-* ``lnk_fill_credit`` pulses in the cycle after the fill is written into the
+* ``lnk_fill_credit`` is high in the cycle after a fill is written into the
   payload buffer, which is the second cycle after the fill's cycle unless the
-  fill had to wait.
+  fill had to wait. It is high in at most one cycle per fill and carries one
+  credit per cycle, so when two fills are written in one cycle the second
+  credit comes in the next cycle without a credit of its own.
 
 A fill is written into the payload buffer in the cycle after it is on the pins,
-unless its bank is taken by a send that lost it in the cycle before or an older
-fill can be written first. Waiting fills are held, at most the 8 that the
-credits allow, and their credits return later. In each cycle the oldest held
-fill whose bank is free is written, so fills and their notices and credits can
-come out of arrival order, and a fill that gives its bank to a send does not
-cost a write cycle. So the link slows down only while one payload bank has
-more fills and sends waiting than it can serve, and otherwise the engine takes
-one fill per cycle indefinitely.
+unless a send has the first claim on its bank or an older held fill of its
+bank or port is written in that cycle. A send has the first claim when it lost
+the bank to a fill in the cycle before, when its line was written in the last
+five cycles, or when it follows such a send of its port within three cycles.
+Waiting fills are held, at most the 8 that the credits allow.
+In each cycle the oldest held fill whose bank is free is written, and the fill
+on the pins is written beside it when their banks and ports differ, so fills
+and their notices and credits can come out of arrival order. A fill that gives
+its bank to a send costs no write cycle, but while the link fills in every
+cycle its credit comes back only after the link's next pause. The link
+therefore slows down only while one payload bank has more fills and sends
+waiting than it can serve, or once more than five fills have given their bank
+to a send since it last paused.
 
 Snoops and acknowledges
 -----------------------
@@ -619,10 +626,14 @@ one cycle before its acknowledge.
        marks stale only the lines of its own address. The others take the
        way's new version and are not read again.
    * - Fill and send on one payload bank
-     - The fill takes the bank unless a send lost that bank in the last cycle.
-       The send then takes it and the fill waits in the engine while another
-       held fill on a free bank is written. A send never waits more than one
-       cycle for a fill.
+     - The fill takes the bank unless a send lost that bank in the last cycle
+       or the send is fresh (its line was written in the last five cycles, or
+       it follows such a send of its port within three cycles). The send then
+       takes it and the fill waits in the engine, to be written beside a later
+       fill. A send never waits more than one cycle for a fill.
+   * - Sends of two ports on one payload bank
+     - A fresh send goes first. Otherwise the ports are taken round robin,
+       one send per bank and cycle.
    * - Recall and new lines at the issue
      - Recalls go first and new lines of the four ports are taken round robin.
        A request that the snoop has kept from its bank for four cycles goes

@@ -82,10 +82,11 @@ it runs on ``core_clk`` except the ring node.
    * - ``txe_payload``
      - Eight ``fakeram7_256x256`` macros (through ``txe_sram_payload``) as four
        banks of low and high halves, fill pin register, eight held fills in
-       age order, fill write, fill notice and fill credit
+       age order, two fill writes per cycle, a fill notice per port and the
+       fill credit
    * - ``txe_send``
-     - Two-entry send-request queue per port, per-bank grant that yields to a
-       fill unless a send lost the bank in the last cycle, beat registers,
+     - Two-entry send-request queue per port, the slots written in the last
+       five cycles, per-bank grant with fresh requests first, beat registers,
        ``sd_`` buses
    * - ``txe_ring``
      - Ring node and registers in ``ring_clk``, event counters in ``core_clk``,
@@ -96,18 +97,35 @@ line is 256 bits in the low macro (bytes 0 to 31) and 256 bits in the high
 macro of its bank, written by a fill in one cycle and read by a send in one
 access.
 
-A fill takes its bank unless a send lost that bank in the last cycle, in which
-case the send takes it, so a send waits at most one cycle for a fill and a
-stream of fills on one bank cannot starve a frame that is already on the MAC.
-The fill that yields does not cost a write cycle. Up to eight fills are held,
-which is every fill that the link's 8 credits allow, and in each cycle the
-oldest held fill whose bank no send lost is written. It is chosen a cycle
-ahead, because it selects the wide write data. The fill on the pins is written
-in the cycle after it arrives when no fill is held, or when every held fill
-waits for a send and its own bank is free. Fills are therefore written out of
-arrival order, and a write cycle is lost only while the fills waiting for one
-bank and its sends need more than one access per cycle. The fill notice leaves
-in the cycle of the write and the credit in the cycle after it.
+Each bank is granted to one send per cycle. A send request whose line was
+written in the last five cycles is fresh, because its fill completed it and
+the Fill to MAC path leaves it no spare cycle. So is a request of the same port
+accepted within three cycles after it, which is the frame's second line, since
+the frame starts on the MAC only once that line is in the FIFO. Fresh requests
+go first, and the requests of each class are taken round robin. A fill takes
+its bank unless a
+send lost that bank to a fill in the last cycle or a fresh request wants it.
+So a send waits at most one cycle for a fill, a stream of fills on one bank
+cannot starve a frame that is already on the MAC, and a line that its fill
+completed is read in the cycle after its request arrives.
+
+The fill that yields is held, and up to eight fills can be held, which is every
+fill that the link's 8 credits allow. In each cycle the oldest held fill whose
+bank no send lost is offered. It is chosen a cycle ahead, because it selects
+the wide write data. The fill in the pin register is written in the same cycle
+when its bank is free and differs from the held fill's bank and port, and with
+no fill held it is written in the cycle after it arrives. The two writes of a
+cycle go to two ports, so each partition gets at most one fill notice per
+cycle, in the cycle of the write. Fills are written out of arrival order, and
+held fills drain while the link fills in every cycle. A fill still waits behind
+an older held fill of its own bank or port.
+
+The credit wire carries one credit per cycle, in the cycle after the write. The
+second credit of a cycle with two writes goes out in the next cycle without a
+credit of its own, so while the link fills in every cycle each fill that
+yielded keeps one credit until the link pauses. The three credits of a fill's
+round trip leave five spare, and a link that fills in every cycle meets a
+credit wait only after five fills have yielded since its last pause.
 
 .. list-table::
    :header-rows: 1
@@ -596,12 +614,14 @@ periods after the word that starts the frame is written.
   two cycles after the first (12 ns), so the head line's last beat leaves by
   12 + 0.5 + 6 x 1.28 = 20.2 ns, which is 60 ps inside the bound.
 
-These figures hold on an idle port with no fill waiting. A fill on the head
-line's payload bank in the cycle of its send takes the bank first, which puts
-the second FIFO word at F+11, one cycle past the bound, and a fill that waits
-while its bank is over-subscribed delays the notice by its wait. Under load the FIFO can hold
-up to fourteen words ahead of a new head line, which adds up to 28 beats. These
-cases are open (Carbon-TXE design review, case C5).
+These figures hold on an idle port while the other ports send and the link
+fills in every cycle. The head line's fill is written beside any held fill of
+another bank and port, and its send request is fresh, so the payload bank is
+read at F+6 ahead of other ports' sends and of fills. Two cases miss the
+figures. A fill that arrives while an older fill of its own port or bank is
+held waits one cycle for each such fill, which delays the notice by as much.
+Under load the FIFO can hold up to fourteen words ahead of a new head line,
+which adds up to 28 beats (Carbon-TXE design review, case C5). Both are open.
 
 Send and issue rates
 ~~~~~~~~~~~~~~~~~~~~
@@ -630,8 +650,8 @@ Send and issue rates
      - 1 per cycle
 
 A send request reaches the FIFO about five cycles after it is raised. Two
-outstanding requests cover that loop and the cycles lost to fills on the
-payload bank, at most one per send.
+outstanding requests cover that loop and the cycles lost on the payload bank,
+at most one per send to fills and one to each fresh request of another port.
 
 Bank loads
 ~~~~~~~~~~
@@ -729,8 +749,10 @@ skew schedule. The port clocks run short trees inside their partitions with 350 
 insertion and 80 ps skew. ``ring_clk`` is used at the top only.
 
 Clock gates (``txe_clock_gate`` on the ICG cell, test enable on ``scan_en``)
-sit on every line-table entry's allocation fields, the announce queue entries,
-the FIFO words and the send beat registers, 153 per partition and 8 at the top.
+sit on every line-table entry's allocation fields, its set and way and its
+version, the announce queue entries, the FIFO words and the send beat
+registers, 417 per partition. At the top they sit on the held fills and the
+send beat registers, 16 in all.
 
 Models
 ------
