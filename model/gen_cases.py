@@ -189,6 +189,8 @@ class Case:
             return encode(op, a=record["mask"], c=record["percent"])
         if op == OP_CHECK_FILLS:
             return encode(op, c=record["waits"])
+        if op == OP_WAIT_PHASE:
+            return encode(op, b=record["cycle"], c=record["period"])
         return encode(op)
 
     def write(self, directory):
@@ -1285,6 +1287,51 @@ def latency(seed):
         case.knob(KNOB_MEASURE, 0)
         case.op(OP_CHECK_RATE, mask=0xE, percent=99)
         case.wait_done()
+
+    # a frame's second line on a payload bank that fills and other ports' sends want as well
+    # Ports 1 to 3 hold 128 reads each of aborted frames, whose fills are kept for streams, and send
+    # committed 4 KB frames at line rate, one more every three of port 0's frames. Port 0 takes 40
+    # frames of two or three lines, one at a time, and their head fills step through all 32 phases of
+    # the port clocks. The other ports' fills pause from about 7 cycles before each head fill until 19
+    # cycles after it, so the head fill finds no fill held in the engine. Five kept fills on the
+    # second line's bank are on the pins 5 to 9 cycles after the head fill, and one of them is written
+    # in the 8th, where that line's send request first wants the bank.
+    case.op(OP_MARK, value=6)
+    for port in (1, 2, 3):
+        for _ in range(2):
+            ident = case.frame(port, 4096, case.buffer(4096), ABORT, hold=True)
+            case.knob(KNOB_FILL_KEEP, ident)
+    for port in (1, 2, 3):
+        case.op(OP_WAIT_READS, port=port, count=128, timeout=3000)
+    case.op(OP_RELEASE, mask=0xE)
+    idents = [case.frame(port, 4096, case.buffer(4096)) for _ in range(2) for port in (1, 2, 3)]
+    for ident in idents:
+        case.op(OP_WAIT_FILLED, frame=ident)
+    case.knob(KNOB_MEASURE, MEASURE_PORTS)
+    for index in range(40):
+        if index % 3 == 0 and 0 < index < 32:
+            for port in (1, 2, 3):
+                case.frame(port, 4096, case.buffer(4096))
+        lines = 3 if index % 6 == 5 else 2
+        nbytes = 64 * lines - rng.randrange(16)
+        address = case.buffer(nbytes)
+        case.op(OP_HOLD, hold=True, address=address)
+        ident = case.frame(0, nbytes, address, latency=True)
+        case.op(OP_WAIT_FILLED, frame=ident)
+        case.op(OP_WAIT_PHASE, cycle=(13 * index) % PHASE_NS, period=PHASE_NS)
+        case.knob(KNOB_FILL_HOLD, 0xE)
+        case.wait_ps(5500)
+        case.op(OP_HOLD, hold=False, address=address)
+        case.wait_ns(5)
+        case.knob(KNOB_FILL_STREAM, (5 << 24) | (1 << 16) | ident)
+        case.wait_ns(14)
+        case.knob(KNOB_FILL_HOLD, 0)
+        case.wait_done(mask=0x1)
+        case.knob(KNOB_FILL_STREAM, 0xFFFFFFFF)
+    case.knob(KNOB_MEASURE, 0)
+    case.op(OP_CHECK_RATE, mask=0xE, percent=99)
+    case.knob(KNOB_FILL_KEEP, 0xFFFFFFFF)
+    case.wait_done()
     case.end()
     return case
 

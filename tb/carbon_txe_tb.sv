@@ -640,6 +640,11 @@ module carbon_txe_tb;
       KNOB_FILL_HOLD: fill_hold_mask = value & 'hF;
       KNOB_FILL_STREAM: begin
         if (value < 0) begin
+          // A counted stream that ran out of held reads has not loaded its bank as the case meant
+          foreach (stream_left[i])
+            if (stream_left[i] > 0)
+              fail($sformatf("fill stream on payload bank %0d cleared with %0d of its fills unsent", stream_bank[i],
+                             stream_left[i]), $realtime);
           stream_bank.delete();
           stream_left.delete();
         end
@@ -666,6 +671,16 @@ module carbon_txe_tb;
           longint unsigned key = port_key(frames[value].port, frames[value].line + i);
           if (!read_slot.exists(key)) fail($sformatf("bank stream avoids line %0d of frame %0d, which has no read", i, value), $realtime);
           else stream_allowed[read_slot[key] & 3] = 1'b0;
+        end
+      end
+      KNOB_FILL_KEEP: begin
+        if (value < 0) begin
+          keep_fills = 1'b0;
+          kept_line.delete();
+        end
+        else begin
+          keep_fills = 1'b1;
+          for (int i = 0; i < frames[value].lines; i++) kept_line[port_key(frames[value].port, frames[value].line + i)] = 1'b1;
         end
       end
       KNOB_SNOOP_TARGET: begin
@@ -819,6 +834,9 @@ module carbon_txe_tb;
           while (sop_count[a[1:0]] == starts) @(posedge port_clk[a[1:0]]);
           while (in_frame[a[1:0]] && frame_beats_now[a[1:0]] < int'(c)) @(posedge port_clk[a[1:0]]);
         end
+
+        // Ends at the core edge whose number modulo c is b, which fixes the phase of the port clocks
+        OP_WAIT_PHASE: do @(posedge core_clk); while ($rtoi($realtime / core_period_ns) % int'(c) != int'(b));
 
         OP_WAIT_ACKS: while (outstanding_snoops != 0 || snoop_request.size() != 0 || snoop_busy) @(posedge core_clk);
 
@@ -975,6 +993,11 @@ module carbon_txe_tb;
       end
     end
     if (latency_probes > 0) $display("FIGURE fill_to_mac_margin_ps %0d", int'(1000.0 * latency_margin_min_ns));
+    if (head_fill_probes > 0) begin
+      $display("FIGURE %s_head_fill_frames %0d", test, head_fill_probes);
+      $display("FIGURE %s_head_fill_sop_ps %0d", test, int'(1000.0 * head_fill_sop_max_ns));
+      $display("FIGURE %s_head_fill_line_ps %0d", test, int'(1000.0 * head_fill_line_max_ns));
+    end
     if (stall_max_ns > 0.0) $display("FIGURE recall_stall_ns %0d", int'(stall_max_ns));
     $display("FIGURE cycles %0d", core_cycles);
     if (error_count == 0) $display("BENCH PASS");

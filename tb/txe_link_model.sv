@@ -22,6 +22,7 @@ module txe_link_model (
   longint unsigned read_line[$];
   real             read_due[$];
   int              read_gen[$];          // -1 takes the generation at the fill
+  bit              read_kept[$];
   bit              tag_busy[1024];
 
   // SNOOPS WAITING FOR THEIR ACKNOWLEDGE
@@ -79,6 +80,11 @@ module txe_link_model (
     return line;
   endfunction
 
+  // A held port's fills and kept fills go out only in a stream
+  function automatic bit fill_waits(int index);
+    return fill_hold_mask[read_tag[index] >> 8] || (keep_fills && read_kept[index]);
+  endfunction
+
   function automatic bit next_snoop(output longint unsigned line);
     if (snoop_request.size() > 0) begin
       line = snoop_request.pop_front();
@@ -116,6 +122,7 @@ module txe_link_model (
     read_line.delete();
     read_due.delete();
     read_gen.delete();
+    read_kept.delete();
     open_line.delete();
     open_gen.delete();
     open_cycle.delete();
@@ -196,6 +203,7 @@ module txe_link_model (
         if (gen_sample == 1 || (gen_sample == 2 && $urandom % 2 == 0)) read_gen.push_back(-1);
         else read_gen.push_back(int'(current_gen(line)));
         key = port_key(int'(lnk_rd_tag[9:8]), line);
+        read_kept.push_back(kept_line.exists(key));
         last_read_time[key] = now;
         if (read_once_gen.exists(key)) begin
           if (read_once_gen[key] == int'(current_gen(line))) begin
@@ -302,7 +310,7 @@ module txe_link_model (
         for (int i = 0; i < read_tag.size(); i++) begin
           // Held fills of one payload bank go out back to back once the hold ends
           if (bank_hold_mask[read_tag[i] >> 8] && (read_tag[i] & 3) == bank_hold_bank) continue;
-          if (fill_hold_mask[read_tag[i] >> 8]) continue;
+          if (fill_waits(i)) continue;
           if (read_due[i] <= now && !held_line.exists(read_line[i])) begin
             if (!due || (fill_order == 1 && $urandom % 2 == 0)) pick = i;
             due = 1'b1;
@@ -311,7 +319,7 @@ module txe_link_model (
         end
         if (!due && stream_bank.size() > 0) begin
           for (int i = 0; i < read_tag.size(); i++) begin
-            if (fill_hold_mask[read_tag[i] >> 8] && (read_tag[i] & 3) == stream_bank[0] && read_due[i] <= now
+            if (fill_waits(i) && (read_tag[i] & 3) == stream_bank[0] && read_due[i] <= now
                 && !held_line.exists(read_line[i])) begin
               pick = i;
               due = 1'b1;
@@ -323,7 +331,7 @@ module txe_link_model (
         // Bank stream: the oldest read on a first bank, else the oldest on an allowed bank
         if (!due && stream_allowed != 0) begin
           for (int i = 0; i < read_tag.size(); i++) begin
-            if (!fill_hold_mask[read_tag[i] >> 8] || !stream_allowed[read_tag[i] & 3] || read_due[i] > now
+            if (!fill_waits(i) || !stream_allowed[read_tag[i] & 3] || read_due[i] > now
                 || held_line.exists(read_line[i])) continue;
             if (!due || (stream_first[read_tag[i] & 3] && !stream_first[read_tag[pick] & 3])) pick = i;
             due = 1'b1;
@@ -353,6 +361,7 @@ module txe_link_model (
         read_line.delete(pick);
         read_due.delete(pick);
         read_gen.delete(pick);
+        read_kept.delete(pick);
       end
       else lnk_fill_valid <= 1'b0;
 

@@ -20,6 +20,7 @@ module txe_mac_monitor #(
   int unsigned floor_gen[64];
   real         sop_time;
   real         probe_bound;
+  real         head_fill_time;   // negative unless the head line's fill completed the frame
   int          reset_edges;
   bit          seen_reset;
 
@@ -27,6 +28,7 @@ module txe_mac_monitor #(
     frame = null;
     open_frame = 1'b0;
     beat = 0;
+    head_fill_time = -1.0;
     reset_edges = 0;
     seen_reset = 1'b0;
   end
@@ -67,6 +69,13 @@ module txe_mac_monitor #(
       probe_bound = complete + 10.0 * core_period_ns + 8.0 * port_period_ns;
       latency_probes++;
       check_probe(now, "first beat");
+      head_fill_time = -1.0;
+      if (frame.lines > 1 && last_fill_time.exists(port_key(PORT, frame.line))
+          && last_fill_time[port_key(PORT, frame.line)] == complete) begin
+        head_fill_time = complete;
+        head_fill_probes++;
+        head_fill_sop_max_ns = check_head_fill(now, "sop beat", HEAD_FILL_SOP_NS, head_fill_sop_max_ns);
+      end
     end
 
     if (frame.stall_ns > 0) begin
@@ -85,6 +94,15 @@ module txe_mac_monitor #(
     if (launch > probe_bound)
       fail($sformatf("port %0d: frame %0d %s left %0.3f ns after the fill bound of 10 core and 8 port cycles",
                      PORT, frame.id, which, launch - probe_bound), now);
+  endfunction
+
+  // Gives the larger of the beat's latency and the worst so far
+  function automatic real check_head_fill(real now, string which, real bound, real worst);
+    real latency = now - port_period_ns - head_fill_time;
+    if (latency > bound)
+      fail($sformatf("port %0d: frame %0d %s left %0.3f ns after its head fill, over %0.2f ns", PORT, frame.id, which,
+                     latency, bound), now);
+    return latency > worst ? latency : worst;
   endfunction
 
   // BEAT CONTENT
@@ -228,7 +246,11 @@ module txe_mac_monitor #(
           if (frame != null && !mac_err) begin
             check_beat(now);
             if ((measure & MEASURE_FILLS) && fill_due_now && beat % 4 == 0) count_send(frame.line + longint'(beat / 4));
-            if (frame.latency_probe && beat == (frame.beats < 4 ? frame.beats - 1 : 3)) check_probe(now, "first line's last beat");
+            if (frame.latency_probe && beat == (frame.beats < 4 ? frame.beats - 1 : 3)) begin
+              check_probe(now, "first line's last beat");
+              if (head_fill_time >= 0.0)
+                head_fill_line_max_ns = check_head_fill(now, "first line's last beat", HEAD_FILL_LINE_NS, head_fill_line_max_ns);
+            end
           end
           beat++;
           frame_beats_now[PORT] = beat;

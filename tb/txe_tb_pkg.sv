@@ -28,6 +28,7 @@ package txe_tb_pkg;
   localparam int OP_WAIT_READS     = 'h17;
   localparam int OP_CHECK_RATE     = 'h18;
   localparam int OP_CHECK_FILLS    = 'h19;
+  localparam int OP_WAIT_PHASE     = 'h1A;
 
   // KNOBS
   localparam int KNOB_LATENCY_NS        = 1;
@@ -55,6 +56,7 @@ package txe_tb_pkg;
   localparam int KNOB_READ_ONCE         = 23;
   localparam int KNOB_STREAM_BANKS      = 24;
   localparam int KNOB_STREAM_AVOID      = 25;
+  localparam int KNOB_FILL_KEEP         = 26;
 
   localparam int SNOOP_OFF    = 0;
   localparam int SNOOP_RANDOM = 1;
@@ -90,6 +92,12 @@ package txe_tb_pkg;
   localparam int  SNOOP_ALONE_CYCLES = 16;
   localparam int  ANNOUNCE_CREDITS   = 16;
   localparam int  ERROR_LIMIT        = 25;
+  // A frame of two or more lines that its head fill completes starts on its fourth FIFO word, the
+  // second line's last, which is written 12 core cycles after the fill. The sop beat leaves 0.5 ns
+  // and three port cycles after that write at worst, and the head line's last beat three port cycles
+  // later, which the specification rounds to 20.2 ns.
+  localparam real HEAD_FILL_SOP_NS   = 16.34;
+  localparam real HEAD_FILL_LINE_NS  = 20.2;
 
   // FRAME RECORD
   class txe_frame;
@@ -165,6 +173,10 @@ package txe_tb_pkg;
   int bank_hold_mask;                     // ports whose fills on bank_hold_bank wait
   int bank_hold_bank;
   int fill_hold_mask;                     // ports whose fills wait, except on the streamed bank
+  // Fills of kept lines wait like those of a held port and go out only in a stream. A read is marked
+  // kept when it is made, and the marks count while keep_fills is set.
+  bit kept_line [longint unsigned];
+  bit keep_fills;
 
   // FILL STREAMS
   // The head stream sends held fills whose slots are in its payload bank, in every cycle with no
@@ -216,6 +228,9 @@ package txe_tb_pkg;
   int              snoop_ack_latency_max;
   real             latency_margin_min_ns;
   int              latency_probes;
+  int              head_fill_probes;
+  real             head_fill_sop_max_ns;
+  real             head_fill_line_max_ns;
   real             stall_max_ns;
   int              frames_sent[4];
   int              frames_cut[4];
@@ -295,6 +310,8 @@ package txe_tb_pkg;
     bank_hold_mask = 0;
     bank_hold_bank = 0;
     fill_hold_mask = 0;
+    kept_line.delete();
+    keep_fills = 1'b0;
     stream_bank.delete();
     stream_left.delete();
     stream_allowed = 0;
@@ -326,6 +343,9 @@ package txe_tb_pkg;
     snoop_ack_latency_max = 0;
     latency_margin_min_ns = 1.0e9;
     latency_probes = 0;
+    head_fill_probes = 0;
+    head_fill_sop_max_ns = 0.0;
+    head_fill_line_max_ns = 0.0;
     stall_max_ns = 0.0;
     outstanding_reads = 0;
     outstanding_snoops = 0;
