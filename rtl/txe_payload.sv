@@ -126,11 +126,12 @@ module txe_payload (
   // BANK TURNS
   // A fill takes its bank unless a send lost that bank in the last cycle, so a send waits at most
   // one cycle, or a fresh send request wants it, because that line has no spare cycle to its FIFO.
-  // A fill that yields is held and written beside a later fill.
+  // A fill that yields is held and written beside a later fill. The send arbiter sees only the
+  // claims from flops and lets fresh requests past them, which keeps the grant off this logic.
   logic [3:0] send_first;
 
   assign send_first     = send_lost | read_fresh;
-  assign fill_bank_busy = fill_wants & ~send_first;
+  assign fill_bank_busy = fill_wants & ~send_lost;
   assign fill_takes     = fill_wants & (~send_first | ~read_request);
   assign pick_write     = |(fill_takes & pick_wants);
   assign pin_write      = |(fill_takes & pin_wants);

@@ -120,10 +120,10 @@ module txe_send (
 
   // BANK ARBITRATION
   // A port is skipped in the cycle after its grant because its beat registers
-  // are still shifting out the previous line. A bank is lost to a fill unless a
-  // fresh request wants it or a send lost it in the last cycle, which the
-  // payload buffer tracks. Fresh requests go first, and round robin orders the
-  // requests of one class.
+  // are still shifting out the previous line. A fresh request takes its bank
+  // ahead of a fill, which then yields. Otherwise a bank is lost to a fill
+  // unless a send lost it in the last cycle, which the payload buffer tracks,
+  // and round robin orders the requests of one class.
   logic [3:0]      granted;
   logic [3:0][1:0] granted_bank;
   logic [3:0][3:0] port_request;
@@ -140,10 +140,10 @@ module txe_send (
       read_request[bank]  = |port_request[bank];
       fresh_request[bank] = port_request[bank] & head_fresh;
       read_fresh[bank]    = |fresh_request[bank];
-      if (fill_bank_busy[bank]) begin
-        bank_request[bank] = 4'd0;
-      end else if (|fresh_request[bank]) begin
+      if (|fresh_request[bank]) begin
         bank_request[bank] = fresh_request[bank];
+      end else if (fill_bank_busy[bank]) begin
+        bank_request[bank] = 4'd0;
       end else begin
         bank_request[bank] = port_request[bank];
       end
