@@ -1332,6 +1332,52 @@ def latency(seed):
     case.op(OP_CHECK_RATE, mask=0xE, percent=99)
     case.knob(KNOB_FILL_KEEP, 0xFFFFFFFF)
     case.wait_done()
+
+    # each port in turn idle while the other three send and take fills of their own port
+    # The three hold 128 reads each of aborted frames, whose fills are kept, and send two committed
+    # 4 KB frames at line rate. The idle port takes six frames of two lines, one at a time, each
+    # completed by its head fill. From 14 cycles after the second line's fill until 8 cycles after the
+    # head fill, the link sends kept fills in every cycle on the banks that the idle frame does not use,
+    # never twice in a row on one bank. No fill then has to wait, and the link checks that each kept
+    # fill gives its credit two cycles later. A sending port's request often comes one cycle after a
+    # fill write of its own port, and the idle port's head and second line meet such requests on their
+    # banks. The rate window ends before the sixth frame, because the committed lines run out soon after.
+    case.op(OP_MARK, value=7)
+    case.knob(KNOB_STREAM_SPREAD, 1)
+    for idle in range(4):
+        others = [port for port in range(4) if port != idle]
+        mask = sum(1 << port for port in others)
+        for port in others:
+            for _ in range(2):
+                ident = case.frame(port, 4096, case.buffer(4096), ABORT, hold=True)
+                case.knob(KNOB_FILL_KEEP, ident)
+        for port in others:
+            case.op(OP_WAIT_READS, port=port, count=128, timeout=3000)
+        case.op(OP_RELEASE, mask=mask)
+        idents = [case.frame(port, 4096, case.buffer(4096)) for _ in range(2) for port in others]
+        for ident in idents:
+            case.op(OP_WAIT_FILLED, frame=ident)
+        case.knob(KNOB_MEASURE, MEASURE_PORTS)
+        for index in range(6):
+            if index == 5:
+                case.knob(KNOB_MEASURE, 0)
+                case.op(OP_CHECK_RATE, mask=mask, percent=99)
+            nbytes = 128 - rng.randrange(16)
+            address = case.buffer(nbytes)
+            case.op(OP_HOLD, hold=True, address=address)
+            ident = case.frame(idle, nbytes, address, latency=True)
+            case.op(OP_WAIT_FILLED, frame=ident)
+            case.wait_ns(14)
+            case.knob(KNOB_STREAM_AVOID, ident)
+            case.op(OP_WAIT_PHASE, cycle=(13 * index + 8 * idle) % PHASE_NS, period=PHASE_NS)
+            case.wait_ns(28)
+            case.op(OP_HOLD, hold=False, address=address)
+            case.wait_ns(8)
+            case.knob(KNOB_STREAM_BANKS, 0)
+            case.wait_done(mask=1 << idle)
+        case.knob(KNOB_FILL_KEEP, 0xFFFFFFFF)
+        case.wait_done()
+    case.knob(KNOB_STREAM_SPREAD, 0)
     case.end()
     return case
 

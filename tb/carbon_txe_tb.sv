@@ -679,10 +679,13 @@ module carbon_txe_tb;
           kept_line.delete();
         end
         else begin
+          // The link's credit check takes a kept line for one that no frame will send
+          if (frames[value].decision != ABORT) fail($sformatf("fills of frame %0d kept, which is not aborted", value), $realtime);
           keep_fills = 1'b1;
           for (int i = 0; i < frames[value].lines; i++) kept_line[port_key(frames[value].port, frames[value].line + i)] = 1'b1;
         end
       end
+      KNOB_STREAM_SPREAD: stream_spread = value != 0;
       KNOB_SNOOP_TARGET: begin
         if (value < 0) snoop_target.delete();
         else for (int f = value & 'hFFFF; f < (value & 'hFFFF) + (value >> 16); f++)

@@ -36,11 +36,28 @@ module txe_link_model (
   longint unsigned cycle;
   longint unsigned fill_line;
   int              fill_port;
+  bit              fill_kept;
   int              fill_run;
   longint unsigned snoop_line;
   int              reset_edges;
   bit              seen_reset;
   longint unsigned last_accept_cycle;
+
+  // CREDIT TIMING
+  // Kept fills belong to aborted frames, so no send request ever wants their lines. A kept fill on
+  // the pins in cycle m is then written in m + 1 and gives its credit in m + 2, as long as the fill
+  // in m - 1 was on another bank and no older fill is held. The check also asks that in the 16 cycles
+  // up to m every fill was kept and came back in two cycles, because a line that can be sent keeps
+  // its send request fresh for up to nine cycles after its write.
+  localparam int HISTORY       = 32;
+  localparam int CREDIT_WINDOW = 16;
+
+  bit              pin_fill  [HISTORY];
+  logic [9:0]      pin_tag   [HISTORY];
+  bit              pin_kept  [HISTORY];
+  longint unsigned fills_by  [HISTORY];   // fills on the pins up to the cycle
+  longint unsigned credits_by[HISTORY];   // credits up to the cycle
+  longint unsigned history;               // cycles recorded since the core reset
 
   initial begin
     lnk_rd_ready = 1'b0;
@@ -52,6 +69,8 @@ module txe_link_model (
     cycle = 0;
     fill_line = 0;
     fill_port = 0;
+    fill_kept = 1'b0;
+    history = 0;
     fill_run = 0;
     snoop_line = 0;
     reset_edges = 0;
@@ -117,6 +136,22 @@ module txe_link_model (
     return 1'b1;
   endfunction
 
+  function automatic int at(longint unsigned when);
+    return int'(when % HISTORY);
+  endfunction
+
+  function automatic bit credit_expected(longint unsigned now_cycle);
+    longint unsigned fill_cycle = now_cycle - 2;
+    if (history <= CREDIT_WINDOW + 4) return 1'b0;
+    if (!pin_fill[at(fill_cycle)] || !pin_kept[at(fill_cycle)]) return 1'b0;
+    if (pin_fill[at(fill_cycle - 1)] && pin_tag[at(fill_cycle - 1)][1:0] == pin_tag[at(fill_cycle)][1:0]) return 1'b0;
+    for (longint unsigned c = fill_cycle - CREDIT_WINDOW; c <= fill_cycle; c++) begin
+      if (pin_fill[at(c)] && !pin_kept[at(c)]) return 1'b0;
+      if (credits_by[at(c)] != fills_by[at(c - 2)]) return 1'b0;
+    end
+    return credits_by[at(fill_cycle + 1)] == fills_by[at(fill_cycle - 1)];
+  endfunction
+
   function automatic void drop_everything();
     read_tag.delete();
     read_line.delete();
@@ -167,6 +202,7 @@ module txe_link_model (
       snoop_busy = 1'b0;
       fill_run = 0;
       fill_due_now = 1'b0;
+      history = 0;
     end
     else if (seen_reset) begin
       reset_edges = 0;
@@ -188,6 +224,17 @@ module txe_link_model (
         fill_credits++;
         if (fill_credits > FILL_CREDITS) fail($sformatf("fill credit returned beyond %0d", FILL_CREDITS), now);
       end
+
+      // PROMPT CREDITS
+      pin_fill[at(cycle)] = lnk_fill_valid;
+      pin_tag[at(cycle)] = lnk_fill_tag;
+      pin_kept[at(cycle)] = lnk_fill_valid && fill_kept;
+      fills_by[at(cycle)] = (history == 0 ? 0 : fills_by[at(cycle - 1)]) + longint'(lnk_fill_valid);
+      credits_by[at(cycle)] = (history == 0 ? 0 : credits_by[at(cycle - 1)]) + longint'(lnk_fill_credit);
+      history++;
+      if (credit_expected(cycle) && !lnk_fill_credit)
+        fail($sformatf("kept fill of port %0d slot %h on payload bank %0d gave no credit two cycles later, with no fill held and none on that bank in the cycle before",
+                       pin_tag[at(cycle - 2)][9:8], pin_tag[at(cycle - 2)][7:0], pin_tag[at(cycle - 2)][1:0]), now);
 
       // READ REQUESTS
       if (lnk_rd_valid && lnk_rd_ready) begin
@@ -333,6 +380,7 @@ module txe_link_model (
           for (int i = 0; i < read_tag.size(); i++) begin
             if (!fill_waits(i) || !stream_allowed[read_tag[i] & 3] || read_due[i] > now
                 || held_line.exists(read_line[i])) continue;
+            if (stream_spread && lnk_fill_valid && (read_tag[i] & 3) == int'(lnk_fill_tag[1:0])) continue;
             if (!due || (stream_first[read_tag[i] & 3] && !stream_first[read_tag[pick] & 3])) pick = i;
             due = 1'b1;
           end
@@ -346,6 +394,7 @@ module txe_link_model (
         generation = read_gen[pick] < 0 ? current_gen(read_line[pick]) : int'(read_gen[pick]);
         fill_line = read_line[pick];
         fill_port = read_tag[pick] >> 8;
+        fill_kept = read_kept[pick];
         lnk_fill_valid <= 1'b1;
         lnk_fill_tag <= 10'(read_tag[pick]);
         lnk_fill_data <= line_data(read_line[pick], generation);

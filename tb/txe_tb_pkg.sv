@@ -57,6 +57,7 @@ package txe_tb_pkg;
   localparam int KNOB_STREAM_BANKS      = 24;
   localparam int KNOB_STREAM_AVOID      = 25;
   localparam int KNOB_FILL_KEEP         = 26;
+  localparam int KNOB_STREAM_SPREAD     = 27;
 
   localparam int SNOOP_OFF    = 0;
   localparam int SNOOP_RANDOM = 1;
@@ -187,6 +188,7 @@ package txe_tb_pkg;
   // from its first banks while they have any, until it is cleared.
   int stream_allowed;                     // bank mask, 0 leaves the bank stream off
   int stream_first;                       // bank mask
+  bit stream_spread;                      // never the bank of the fill in the cycle before
   int read_slot [longint unsigned];       // slot of each port's latest read of a line
 
   // SNOOP TARGETS
@@ -316,6 +318,7 @@ package txe_tb_pkg;
     stream_left.delete();
     stream_allowed = 0;
     stream_first = 0;
+    stream_spread = 1'b0;
     read_slot.delete();
     snoop_target.delete();
     read_once_gen.delete();
