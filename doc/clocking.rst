@@ -23,7 +23,7 @@ each group of at most 12 registers within 20 um, and each copy is placed at
 its group's centre and drives it without a tree. The copies share the enable
 and test enable of the gate they come from. Every gate is an ``ICGx5`` in the
 flops' flavour, which drives such a group at about 30 ps of slew. The
-partition's 161 gates become 2,831. Groups of 20 registers cut by count alone
+partition's 417 gates become 3,437 (run F10). Groups of 20 registers cut by count alone
 spanned up to 67 um, and their ``ICGx3`` gates gave 222 ps of clock slew at
 TT (run S21, record R18).
 

@@ -285,7 +285,7 @@ section Models.
      - The fill on the pins is written beside the oldest held fill when their
        banks and ports differ, each port with its own notice, and a credit
        left over from such a cycle goes out in the next one
-     - ``fill_early`` section 6, run B12
+     - ``fill_early`` section 6, run B15
    * - V11
      - A head line's send waits for other ports' sends on its payload bank,
        and in 1 to 5 of 40 frames its last beat leaves 20.27 to 21.49 ns
@@ -294,7 +294,7 @@ section Models.
      - A request for a line written in the last five cycles, and the request
        that follows it within three cycles, goes ahead of other sends and of
        fills on its bank
-     - ``latency`` section 5, run B12
+     - ``latency`` sections 5 to 7, run B15
 
 Findings still without a passing test or run: C5 (FIFO queueing under load),
 the FIFO-to-pins bound of R11 on its own and at each port clock phase, R9 at the top (351 misses of a scheduled sink at one corner in run K15), A10

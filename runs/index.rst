@@ -1621,11 +1621,71 @@ of the partition, and S1 is its first full sign-off run.
      - 0 at global route
      - not routed
      - 7,743 at synthesis (50,663 cells); die 344.1 x 626.4 um, start 26.2%
+   * - B12 (record R23)
+     - 2b6533d
+     - carbon_txe
+     - sign-off lock, design and bench groups with the new fill and latency sections
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass; fill-to-MAC margin 560 ps in the latency run (133 ps with only the head line fresh, commit e80ed16) and 613 ps in fill_early; 480 fills in 480 cycles
+   * - B13 (record R23)
+     - d91764f
+     - carbon_txe
+     - sign-off lock, design, bench, coverage and mutant groups
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass: 99.5% of lines, 99.8% of branches, mutants 27 of 30 and 17 of 20; new control survivor 98 (the fresh-slot compare inverted at age 0)
+   * - B15 (record R23)
+     - f62baa6
+     - carbon_txe
+     - sign-off lock, design, bench, coverage and mutant groups with the section for survivor 98
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass: 99.5% and 99.8%, mutants 27 of 30 and 18 of 20 (survivors 0, 1, 11, 97, 106); the twelve runs took 69 to 76 s together on the loaded machine
+   * - TV3 (record R23)
+     - e80ed16
+     - carbon_txe
+     - scratch top on F10's floorplan LEF and F9's timing views, stopped in its global route
+     - -32.3 placed, -65.3 after the clock stage (u_payload.g_bank[2].u_low.u_macro/ce_in)
+     - 
+     - 
+     - global route still in its extra overflow rounds after 23 minutes, stopped
+     - not routed
+     - 
+   * - F10 (record R23)
+     - e80ed16
+     - txe_port
+     - full flow to GDS with the line table's clock gates
+     - -24.0 at global route
+     - 
+     - -9.5 at FF at global route
+     - 0
+     - 0 router markers after round 13 (1 h 27 min)
+     - 10,817.9 at synthesis (73,249 cells, 67,055 logic); die 147.6 x 144.7 um
+   * - E20 (record R23)
+     - e80ed16
+     - txe_port
+     - F10's ECO stage, flavour swaps on the routed database
+     - -91.9 (333) routed, +0.3 after
+     - 
+     - -7.9 at FF (45) routed, -7.3 at FF (9) after
+     - 
+     - 
+     - 217 swaps, none added or resized
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). The records in this folder are numbered R01 to R22, and
+in the partition). The records in this folder are numbered R01 to R23, and
 each title names its subject.
