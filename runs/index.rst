@@ -1681,6 +1681,36 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - 217 swaps, none added or resized
+   * - S36 (record R23)
+     - F10's files, configuration of 39091cc
+     - txe_port
+     - full sign-off run with --record
+     - +0.3
+     - 
+     - -6.9 at SS (4), -5.0 at TT (4), -7.3 at FF (9)
+     - 
+     - drc, routing and lvs pass
+     - SIGNOFF FAIL: 18 passed; mutants failed (25 of 30); size (67,055 cells), routing, drc and lvs failed only on their F9 pending rows; slack, clocks (clock-pin slew 106.9 ps at TT on 20 pins) and electrical (4 pins up to 361.9 ps at SS) open; IR 0.20% / 0.17%, power 23.92 mW
+   * - K23 (record R23)
+     - 12a0381
+     - txe_port
+     - utilization, cell mix, clock check and scan flush on F10's final files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - start 58.0%, final 67.3%; SLVT 0.3% of 83,569, hold buffers 2.14%; clock check passes, core_clk 386.3 / 219.4 ps insertion and 77.1 / 44.3 ps skew at SS / FF; 4 chains flushed in 1,766 s; the bad cases fail
+   * - K24 (record R23)
+     - 12a0381
+     - both
+     - four-state reset and reset edges on the final RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both pass (1,829 samples; 70 drops and two forced splits) and both bad cases fail
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

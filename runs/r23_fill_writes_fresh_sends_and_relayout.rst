@@ -217,3 +217,8 @@ Run E21 tried the hold stage on F10's ECO database in a separate folder. It
 buffered the scan links and routed 1,417 nets again, the buffers' and those of
 262 neighbours, and the router stopped with DRT-1231 at
 u_line_table.g_entry[106].line[26]_reg/D, as on F8 (run E15).
+
+Run K24 repeated the four-state reset check (1,829 samples over 400 core
+cycles, no control output unknown) and the reset-edge check (70 drops of
+every reset and two forced splits) on the final RTL. Both pass, and both bad
+cases fail.

@@ -33,8 +33,8 @@ partition's layout figures from run F10, its ECO stage E20, its sign-off run
 S36 and its checks K23. The top's layout figures come from run TF10 with its
 ECO stage E18, its partial sign-off runs S32 and S33, its checks K20 and the
 flat checks K21 across TF10 and F8 (record R21), all on the RTL before the
-last four mends. Model and four-state figures of runs M3, K16 and K17 rest on
-the RTL of record R20. F10's route is clean, and TF10's holds 22,654 router
+last four mends. Model figures of run M3 rest on the RTL of record R20, and the four-state
+and reset-edge checks ran on the final RTL (run K24). F10's route is clean, and TF10's holds 22,654 router
 markers after its single round.
 
 | target | specification | measured | run |
@@ -61,8 +61,8 @@ markers after its single round.
 | scan chains | every chain flushed | 4 partition chains pass on F10's netlist in 1,766 s; the top's 21 chains were last flushed on TF5's netlist | K23, K11 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the partition's F10 files and on the top's TF10 files | S36, S33 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F10's netlists; the top's final netlist against RTL passes on TF10's, and gate-level simulation of a final top netlist was last run on TF9's, before the mends | S36, S33, S24 |
-| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the mended RTL; the bad case fails | K16 |
-| reset edges | every flop of a clock sees a reset at one edge | pass, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K17 |
+| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the final RTL; the bad case fails | K24 |
+| reset edges | every flop of a clock sees a reset at one edge | pass on the final RTL, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K24 |
 | cells | about 24,000 a partition, 19,000 top | 73,249 a partition (67,055 without buffers and ties, against sign-off's 72,000), 55,509 top at synthesis (50,493 without buffers and ties, against 57,000) | F10, TF12 |
 | coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition | B15, S36 |
 | mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw 25 of 30 (open, survivors judged unobservable by reasoning) and 17 of 20 | B15, S36 |
