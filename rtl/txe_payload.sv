@@ -54,7 +54,6 @@ module txe_payload (
   logic [HELD-1:0][3:0]       held_bank;      // one-hot
   logic [HELD-1:0][511:0]     held_data;
   logic [HELD-1:0][3:0]       bank_next;
-  logic                       held_any;
   logic                       push;
   logic [HELD-1:0]            written;
 
@@ -89,14 +88,13 @@ module txe_payload (
   // their banks and ports differ and its own bank is free, so held fills drain while the link fills
   // in every cycle and a new fill waits only behind older fills of its own bank or port. Fills are
   // written out of arrival order, and a fill yielding its bank to a send does not cost a write cycle.
+  // Both offers are decided a cycle ahead too, from the fill on the pins and the next pick, so the
+  // bank enables and addresses follow from flops.
   logic [HELD-1:0] pick;                // one-hot
-  logic            pick_free;
   logic [9:0]      pick_tag;
   logic [3:0]      pick_bank;           // one-hot
   logic [511:0]    pick_data;
   logic [3:0]      send_lost;
-  logic            pin_free;
-  logic            pin_apart;
   logic            offer_pick;
   logic            offer_pin;
   logic [3:0]      pick_wants;
@@ -105,12 +103,6 @@ module txe_payload (
   logic [3:0]      fill_takes;
   logic            pick_write;
   logic            pin_write;
-
-  assign pin_free  = pin_valid && !(|(pin_bank & send_lost));
-  assign pin_apart = !(|(pin_bank & pick_bank)) && (pin_tag[9:8] != pick_tag[9:8]);
-
-  assign offer_pick = held_any && (pick_free || !pin_free);
-  assign offer_pin  = pin_valid && (!held_any || (pin_free && (!pick_free || pin_apart)));
 
   assign pick_wants = {4{offer_pick}} & pick_bank;
   assign pin_wants  = {4{offer_pin}} & pin_bank;
@@ -197,21 +189,47 @@ module txe_payload (
     end
   end
 
+  // NEXT OFFERS
+  // The fill now on the pins is in the pin register in the next cycle. It is apart from a held
+  // fill when their banks and ports differ, compared against every entry so that the next pick
+  // only selects the result.
+  logic [3:0]      pin_bank_next;       // one-hot
+  logic            pin_free_next;
+  logic [HELD-1:0] apart_next;
+  logic            pin_apart_next;
+  logic            held_any_next;
+  logic            pick_free_next;
+
+  assign pin_bank_next  = 4'b0001 << lnk_fill_tag[1:0];
+  assign pin_free_next  = lnk_fill_valid && !(|(pin_bank_next & lost_next));
+  assign held_any_next  = |held_valid_next;
+  assign pick_free_next = |ready_next;
+
+  always_comb begin
+    for (int entry = 0; entry < HELD; entry++) begin
+      logic [1:0] port_next;
+      port_next         = (push && free_entry[entry]) ? pin_tag[9:8] : held_tag[entry][9:8];
+      apart_next[entry] = !(|(bank_next[entry] & pin_bank_next)) && (port_next != lnk_fill_tag[9:8]);
+    end
+  end
+
+  assign pin_apart_next = |(pick_next & apart_next);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= '0;
       older      <= '0;
       free_entry <= HELD'(1);
-      held_any   <= 1'b0;
       pick       <= '0;
-      pick_free  <= 1'b0;
+      offer_pick <= 1'b0;
+      offer_pin  <= 1'b0;
     end else begin
       held_valid <= held_valid_next;
       older      <= older_next;
       free_entry <= free_next;
-      held_any   <= |held_valid_next;
       pick       <= pick_next;
-      pick_free  <= |ready_next;
+      offer_pick <= held_any_next && (pick_free_next || !pin_free_next);
+      offer_pin  <= lnk_fill_valid && (!held_any_next || (pin_free_next && (!pick_free_next || pin_apart_next)));
     end
   end
 
