@@ -114,7 +114,9 @@ fill that the link's 8 credits allow. In each cycle the oldest held fill whose
 bank no send lost is offered. It is chosen a cycle ahead, because it selects
 the wide write data. The fill in the pin register is written in the same cycle
 when its bank is free and differs from the held fill's bank and port, and with
-no fill held it is written in the cycle after it arrives. The two writes of a
+no fill held it is written in the cycle after it arrives. Both offers are
+decided a cycle ahead as well, from the fill on the link pins and the next
+pick, so that the bank enables and addresses come from flops. The two writes of a
 cycle go to two ports, so each partition gets at most one fill notice per
 cycle, in the cycle of the write. Fills are written out of arrival order, and
 held fills drain while the link fills in every cycle. A fill still waits behind
