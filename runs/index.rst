@@ -1711,6 +1711,56 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - both pass (1,829 samples; 70 drops and two forced splits) and both bad cases fail
+   * - B16 (record R23)
+     - e2f7742
+     - carbon_txe
+     - sign-off lock, design and bench groups after the payload offers were retimed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass, and the fill_early, latency and workload logs are line for line those of B15
+   * - E21 (record R23)
+     - 12a0381, HOLD_ECO_LEVELS = txe_port
+     - txe_port
+     - hold stage on F10's ECO database, separate folder
+     - 
+     - 
+     - -7.3 at FF (9) before
+     - 
+     - DRT-1231 three times (g_entry[106].line[26]_reg/D, g_entry[12].u_gate.u_icg_copy1/CLK, g_entry[114].version[9]_reg/SE)
+     - 1,417 nets routed again, 262 neighbours; stopped after 78 minutes in its fourth attempt
+   * - TF12 (record R23)
+     - f62baa6
+     - carbon_txe
+     - top on F10's views, stopped after its global route
+     - -145.1 after the clock stage (278 endpoints, u_payload.pick_tag[9]_reg to a payload macro's addr_in)
+     - 
+     - 
+     - extra overflow rounds past 30
+     - not routed
+     - 8,222 at synthesis (55,509 cells, 50,493 logic); die 342.1 x 609.1 um, start 27.3%
+   * - TF13 (record R23)
+     - e2f7742
+     - carbon_txe
+     - top on F10's views with the retimed payload offers
+     - +10.4 placed (-147.4 before repair)
+     - 
+     - 
+     - 
+     - 
+     - 8,320 at synthesis (56,494 cells, 51,380 logic); die 342.1 x 609.1 um, start 27.4%
+   * - S37 (record R23)
+     - e2f7742
+     - carbon_txe
+     - sign-off lock, design and gatesim on TF13's synthesized netlist, separate folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - twelve runs pass from three random starts and all ones; the final-netlist half could not run without a final top
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives

@@ -222,3 +222,40 @@ Run K24 repeated the four-state reset check (1,829 samples over 400 core
 cycles, no control output unknown) and the reset-edge check (70 drops of
 every reset and two forced splits) on the final RTL. Both pass, and both bad
 cases fail.
+
+The top on the final RTL
+------------------------
+
+A scratch run (TV3) placed the top on commit e80ed16 with F10's floorplan LEF
+and F9's timing views, to judge the new payload and send logic early. After
+its clock stage the worst path ran from the send unit's fresh-request flags
+through the fill's bank claim back into the bank grant, -65.3 ps at
+``u_payload.g_bank[2].u_low.u_macro/ce_in``. Commit 2438ce2 lets the arbiter
+take a fresh request past the fill's claim, which now comes from flops again.
+
+Run TF12 laid the top out on F10's final views (commit f62baa6, RTL of
+2438ce2). Its synthesis gives 55,509 cells (50,493 logic against 57,000), and
+after its clock stage setup was -145.1 ps on 278 endpoints::
+
+   -143.72   slack (VIOLATED)   u_payload.pick_tag[9]_reg to u_payload.g_bank[0].u_low.u_macro/addr_in[0]
+   -139.41   slack (VIOLATED)   to u_payload.pick_tag[3]_reg
+
+The offer of the pin register's fill (bank free, bank and port apart from the
+held fill) was six gate levels from flops, and the bank enables, addresses
+and the next pick all waited for it, with the payload macros clocked 127 ps
+ahead of the launching flops by the skew schedule. Commit e2f7742 decides both
+offers a cycle ahead and registers them. It is a retiming: the bench's run
+logs are line for line the same (run B16). TF12's global route was still in
+its extra overflow rounds after 30 of them (TF11 needed 5) and was stopped
+after that stage. The two 512-bit write sources (the pin register and the
+held fill on offer) now reach every payload macro, where one bus did before,
+which is the likely cause; the congestion map was not read.
+
+Run TF13 lays the top out again on commit e2f7742 and F10's views: 56,494
+cells at synthesis (51,380 logic), die 342.1 x 609.1 um, 27.4% at the start,
+and setup +10.4 ps after placement repair (-147.4 ps before it).
+
+Run S37 ran sign-off's gatesim check on TF13's synthesized top netlist (a
+separate folder). All twelve runs pass from three random starts and from all
+ones. Its final-netlist half could not run, since no final top exists on this
+RTL.

@@ -19,9 +19,10 @@ again on the final RTL (run F10). Its route is clean after thirteen rounds,
 and its full sign-off run (S36) leaves only hold (-7.3 ps at FF on 9 scan
 inputs), clock-pin slew (106.9 ps at TT on 20 port registers against 60 ps)
 and data slew (361.9 ps at SS on 4 pins against 320 ps) open. The top has not
-been laid out on the final RTL: run TF12 was still in its clock stage when
-this was written, so the top's figures below come from run TF10, built on the
-RTL before the last four mends and on F8's views. TF10 stops its router after
+been laid out on the final RTL to GDS: run TF13 on F10's views meets setup
+after placement (+10.4 ps) and was in its clock stage when this landed, so the
+top's figures below come from run TF10, built on the RTL before the last four
+mends and on F8's views. TF10 stops its router after
 the first round, and its sign-off ran only in part (record R21). What is open
 is listed in `signoff/pending`.
 
@@ -60,10 +61,10 @@ markers after its single round.
 | scheduled offsets | within 15 ps at SS and FF | 511 misses of a sink at one corner on TF10's final files, payload macros from -7.9 to +4.9 ps against -28 ps at SS (open) | K21 |
 | scan chains | every chain flushed | 4 partition chains pass on F10's netlist in 1,766 s; the top's 21 chains were last flushed on TF5's netlist | K23, K11 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the partition's F10 files and on the top's TF10 files | S36, S33 |
-| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F10's netlists; the top's final netlist against RTL passes on TF10's, and gate-level simulation of a final top netlist was last run on TF9's, before the mends | S36, S33, S24 |
+| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F10's netlists; the top's synthesized netlist on the final RTL passes gate-level simulation (twelve runs, four starts each); the top's final netlist against RTL passes on TF10's, and gate-level simulation of a final top netlist was last run on TF9's, before the mends | S36, S37, S33, S24 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the final RTL; the bad case fails | K24 |
 | reset edges | every flop of a clock sees a reset at one edge | pass on the final RTL, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K24 |
-| cells | about 24,000 a partition, 19,000 top | 73,249 a partition (67,055 without buffers and ties, against sign-off's 72,000), 55,509 top at synthesis (50,493 without buffers and ties, against 57,000) | F10, TF12 |
+| cells | about 24,000 a partition, 19,000 top | 73,249 a partition (67,055 without buffers and ties, against sign-off's 72,000), 56,494 top at synthesis (51,380 without buffers and ties, against 57,000) | F10, TF13 |
 | coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition | B15, S36 |
 | mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw 25 of 30 (open, survivors judged unobservable by reasoning) and 17 of 20 | B15, S36 |
 
@@ -173,11 +174,16 @@ on 9 scan links), clocks (clock-pin slew 106.9 ps at TT on 20 west input
 registers) and electrical (4 pins up to 361.9 ps at SS on one spread net)
 open. Delay buffers for hold did not route clean among the kept wires on F8
 (run E15) and met the same router stop on F10 in a separate folder (run E21),
-so that hold stage is off. The top has not been laid out on the final RTL: run
-TF12 on F10's views was still running when this was written, after a scratch
-run (TV3) on the new top RTL had found the path from the fresh-request flags
-to the payload macros' chip enable at -65.3 ps after the clock stage, which
-commit 2438ce2 shortens. The top's figures are therefore those of run TF10,
+so that hold stage is off. The top has not been laid out on the final RTL to
+GDS. A scratch run (TV3) on the new top RTL found the path from the
+fresh-request flags to the payload macros' chip enable at -65.3 ps after the
+clock stage, which commit 2438ce2 shortens. Run TF12 on F10's views then read
+-145.1 ps after its clock stage, from the pin fill's offer to the payload
+macros' addresses and to the next pick, and its global route needed more than
+30 extra overflow rounds. Commit e2f7742 decides the offers a cycle ahead, a
+retiming with the same bench output, and run TF13 on it meets setup after
+placement (+10.4 ps). It was in its clock stage when this landed (record
+R23). The top's figures are therefore those of run TF10,
 built on F8's views and the RTL before the last four mends, whose router stops
 after the first round with 22,654 markers. Its flavour-swap ECO brought setup
 from -109.9 to -14.2 ps, and sign-off's timing group (run S32) leaves hold
