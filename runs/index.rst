@@ -1721,6 +1721,16 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - all pass, and the fill_early, latency and workload logs are line for line those of B15
+   * - B17 (record R23)
+     - b2364fe
+     - carbon_txe
+     - sign-off lock, design, bench, coverage and mutant groups on the retimed payload
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass: 99.5% and 99.8%, mutants 27 of 30 and 18 of 20 (survivors 0, 2, 12, 97, 106)
    * - E21 (record R23)
      - 12a0381, HOLD_ECO_LEVELS = txe_port
      - txe_port
@@ -1734,11 +1744,11 @@ of the partition, and S1 is its first full sign-off run.
    * - TF12 (record R23)
      - f62baa6
      - carbon_txe
-     - top on F10's views, stopped after its global route
+     - top on F10's views, stopped in its global route
      - -145.1 after the clock stage (278 endpoints, u_payload.pick_tag[9]_reg to a payload macro's addr_in)
      - 
      - 
-     - extra overflow rounds past 30
+     - stopped after 42 extra overflow rounds
      - not routed
      - 8,222 at synthesis (55,509 cells, 50,493 logic); die 342.1 x 609.1 um, start 27.3%
    * - TF13 (record R23)

@@ -129,10 +129,14 @@ it at every port; with the inversion at port 0::
 
    BENCH FAIL 32447.500 ns: kept fill of port 3 slot 33 on payload bank 3 gave no credit two cycles later, with no fill held and none on that bank in the cycle before
 
+After the offers were retimed (commit e2f7742), run B17 repeated the five
+groups: all pass, with 99.5% and 99.8% and the same survivors, renumbered 0,
+2, 12, 97 and 106 (27 of 30 and 18 of 20).
+
 The twelve runs took 66 to 76 s together in these runs, on a machine that also
 ran the partition's detailed route and sign-off. The 40 s of the sign-off
-command's guide was not measured on a quiet machine; by cycle counts the new
-sections add about 2 s to the 32 to 35 s of run B11.
+command's guide was not measured on a quiet machine. By cycle counts the new
+sections add about 8% to the bench, about 3 s to the 32 to 35 s of run B11.
 
 The partition laid out again
 ----------------------------
@@ -246,8 +250,8 @@ and the next pick all waited for it, with the payload macros clocked 127 ps
 ahead of the launching flops by the skew schedule. Commit e2f7742 decides both
 offers a cycle ahead and registers them. It is a retiming: the bench's run
 logs are line for line the same (run B16). TF12's global route was still in
-its extra overflow rounds after 30 of them (TF11 needed 5) and was stopped
-after that stage. The two 512-bit write sources (the pin register and the
+its extra overflow rounds after 42 of them, about 70 minutes (TF11 needed 5),
+and was stopped there. The two 512-bit write sources (the pin register and the
 held fill on offer) now reach every payload macro, where one bus did before,
 which is the likely cause; the congestion map was not read.
 

@@ -29,7 +29,7 @@ is listed in `signoff/pending`.
 ## Targets and results
 
 Run names refer to `runs/index.rst` and its records. Bench, coverage and
-mutant figures of run B15 rest on the final RTL (record R23), as do the
+mutant figures of runs B15 to B17 rest on the final RTL (record R23), as do the
 partition's layout figures from run F10, its ECO stage E20, its sign-off run
 S36 and its checks K23. The top's layout figures come from run TF10 with its
 ECO stage E18, its partial sign-off runs S32 and S33, its checks K20 and the
@@ -65,8 +65,8 @@ markers after its single round.
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the final RTL; the bad case fails | K24 |
 | reset edges | every flop of a clock sees a reset at one edge | pass on the final RTL, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K24 |
 | cells | about 24,000 a partition, 19,000 top | 73,249 a partition (67,055 without buffers and ties, against sign-off's 72,000), 56,494 top at synthesis (51,380 without buffers and ties, against 57,000) | F10, TF13 |
-| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition | B15, S36 |
-| mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw 25 of 30 (open, survivors judged unobservable by reasoning) and 17 of 20 | B15, S36 |
+| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition | B17, S36 |
+| mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw 25 of 30 (open, survivors judged unobservable by reasoning) and 17 of 20 | B17, S36 |
 
 ## Build and test
 
@@ -153,10 +153,10 @@ Each has a bench section or, for the two reset cases, a project check
 (`make check-reset-edge`) that fails on the RTL before the mend and passes
 after it, and the MAC monitor again fails every committed frame that ends
 with `err` unless a reset cut it. The bench passes all twelve runs, and
-coverage and both of the top's mutant bars are met on the final RTL (run B15).
+coverage and both of the top's mutant bars are met on the final RTL (run B17).
 Shorter quiet spells and settles between sections took the twelve runs from
 about 42 s to about 32 s together in run B11. The three new sections of record
-R23 add about 2 s by their cycle counts, and on the loaded machine of this
+R23 add about 3 s by their cycle counts (8%), and on the loaded machine of this
 record the twelve runs took 66 to 76 s together, so the 40 s that the sign-off
 command's guide asks for was not measured on a quiet machine.
 
@@ -179,8 +179,8 @@ GDS. A scratch run (TV3) on the new top RTL found the path from the
 fresh-request flags to the payload macros' chip enable at -65.3 ps after the
 clock stage, which commit 2438ce2 shortens. Run TF12 on F10's views then read
 -145.1 ps after its clock stage, from the pin fill's offer to the payload
-macros' addresses and to the next pick, and its global route needed more than
-30 extra overflow rounds. Commit e2f7742 decides the offers a cycle ahead, a
+macros' addresses and to the next pick, and its global route was stopped after
+42 extra overflow rounds that had not cleared it. Commit e2f7742 decides the offers a cycle ahead, a
 retiming with the same bench output, and run TF13 on it meets setup after
 placement (+10.4 ps). It was in its clock stage when this landed (record
 R23). The top's figures are therefore those of run TF10,
@@ -273,7 +273,7 @@ constructs of the issue, version-table and send units. Those modules are
 simulated from Yosys's plain Verilog of them, and the script lists the
 rejected lines on every run.
 
-In the top's draw on the final RTL (run B15) general mutants 0, 1 and 11 and
+In the top's draw on the final RTL (run B17) general mutants 0, 2 and 12 and
 control mutants 97 and 106 survive, 27 of 30 and 18 of 20 caught. They are
 the mutations that survived as 0, 1, 8, 98 and 107 in run B10, renumbered by
 the new RTL. Mutant 0 marks a snooped line stale even when its recorded
@@ -281,10 +281,10 @@ version equals the broadcast one. That cannot happen with the documented
 latencies: a line's recorded version includes a snoop only if its issue or
 recall wrote the bank after that snoop, and its result then reaches the line
 table no earlier than the snoop's broadcast is compared, where a recall result
-clears the mark (reasoning only, not proved by a tool). Mutant 1 changes which
+clears the mark (reasoning only, not proved by a tool). Mutant 2 changes which
 payload bank the first line of a waiting split prefers, which the interface
 leaves free (read tags and timing differ, every checked figure is the same).
-Mutant 11 writes a free entry's allocation fields half a cycle early behind
+Mutant 12 writes a free entry's allocation fields half a cycle early behind
 its valid flag. Mutant 97 changes an entry's known flag on a recall result,
 which reached an entry that is not known only through the recall race that
 the same probe found and that is now mended (record R20), and mutant 106
