@@ -1754,12 +1754,12 @@ of the partition, and S1 is its first full sign-off run.
    * - TF13 (record R23)
      - e2f7742
      - carbon_txe
-     - top on F10's views with the retimed payload offers
-     - +10.4 placed (-147.4 before repair)
+     - top on F10's views with the retimed payload offers, stopped in round 0 of its detailed route
+     - +10.4 placed, -23.6 after the clock stage, -351.1 at global route (u_payload.offer_pin_reg to a payload macro's wd_in)
      - 
-     - 
-     - 
-     - 
+     - -83.8 at FF at global route
+     - 0 at global route after 13 extra rounds
+     - not routed
      - 8,320 at synthesis (56,494 cells, 51,380 logic); die 342.1 x 609.1 um, start 27.4%
    * - S37 (record R23)
      - e2f7742

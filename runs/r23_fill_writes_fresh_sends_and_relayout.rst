@@ -257,7 +257,20 @@ which is the likely cause; the congestion map was not read.
 
 Run TF13 lays the top out again on commit e2f7742 and F10's views: 56,494
 cells at synthesis (51,380 logic), die 342.1 x 609.1 um, 27.4% at the start,
-and setup +10.4 ps after placement repair (-147.4 ps before it).
+setup +10.4 ps after placement repair (-147.4 ps before it) and -23.6 ps on 9
+endpoints after its clock stage (worst ``u_payload.pick_bank[0]_reg/D``, 6,136
+hold buffers). Its global route clears its overflow after 13 extra rounds,
+but reads setup -351.1 ps at SS and hold -83.8 ps at FF on the guides::
+
+   global_route: carbon_txe slow setup wns -351.1 ps, hold wns -31.5 ps
+   global_route: carbon_txe fast setup wns -19.2 ps, hold wns -83.8 ps
+
+The worst path runs from ``u_payload.offer_pin_reg`` through eight placement
+buffers (about 650 ps) to the write data multiplexers of
+``u_payload.g_bank[3].u_high`` and on a 377 ps wire to the macro's ``wd_in``.
+One select flop drives the 2,048 write data multiplexers of both payload rows,
+north and south, 600 um apart. The run was stopped in the first round of its
+detailed route.
 
 Run S37 ran sign-off's gatesim check on TF13's synthesized top netlist (a
 separate folder). All twelve runs pass from three random starts and from all

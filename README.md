@@ -20,9 +20,10 @@ and its full sign-off run (S36) leaves only hold (-7.3 ps at FF on 9 scan
 inputs), clock-pin slew (106.9 ps at TT on 20 port registers against 60 ps)
 and data slew (361.9 ps at SS on 4 pins against 320 ps) open. The top has not
 been laid out on the final RTL to GDS: run TF13 on F10's views meets setup
-after placement (+10.4 ps) and was in its clock stage when this landed, so the
-top's figures below come from run TF10, built on the RTL before the last four
-mends and on F8's views. TF10 stops its router after
+after placement (+10.4 ps) but reads -351.1 ps at its global route, on the
+payload's write data select, and was stopped there, so the top's figures below
+come from run TF10, built on the RTL before the last four mends and on F8's
+views. TF10 stops its router after
 the first round, and its sign-off ran only in part (record R21). What is open
 is listed in `signoff/pending`.
 
@@ -182,8 +183,10 @@ clock stage, which commit 2438ce2 shortens. Run TF12 on F10's views then read
 macros' addresses and to the next pick, and its global route was stopped after
 42 extra overflow rounds that had not cleared it. Commit e2f7742 decides the offers a cycle ahead, a
 retiming with the same bench output, and run TF13 on it meets setup after
-placement (+10.4 ps). It was in its clock stage when this landed (record
-R23). The top's figures are therefore those of run TF10,
+placement (+10.4 ps) and reads -23.6 ps after its clock stage. Its global
+route clears its overflow but reads -351.1 ps at SS: one select flop drives the
+2,048 write data multiplexers of both payload rows, 600 um apart, through a
+chain of placement buffers (record R23). The top's figures are therefore those of run TF10,
 built on F8's views and the RTL before the last four mends, whose router stops
 after the first round with 22,654 markers. Its flavour-swap ECO brought setup
 from -109.9 to -14.2 ps, and sign-off's timing group (run S32) leaves hold
