@@ -1761,6 +1761,16 @@ of the partition, and S1 is its first full sign-off run.
      - 0 at global route after 13 extra rounds
      - not routed
      - 8,320 at synthesis (56,494 cells, 51,380 logic); die 342.1 x 609.1 um, start 27.4%
+   * - TF14 (record R23)
+     - d8eecff with a per-row copy of the pin fill's select (not kept)
+     - carbon_txe
+     - top on F10's views, stopped after its global route
+     - +10.4 placed, -22.1 after the clock stage, -942.4 at global route (u_payload.pick[3]_reg to a payload macro)
+     - 
+     - -128.2 at FF at global route
+     - 0 at global route
+     - not routed
+     - 55,739 cells at synthesis (50,689 logic)
    * - S37 (record R23)
      - e2f7742
      - carbon_txe

@@ -272,6 +272,17 @@ One select flop drives the 2,048 write data multiplexers of both payload rows,
 north and south, 600 um apart. The run was stopped in the first round of its
 detailed route.
 
+Run TF14 tried one copy of that select flop for each macro row (a keep
+attribute on each copy's process, so that synthesis keeps both; the bench's
+run logs are unchanged). It placed at +10.4 ps and read -22.1 ps after its
+clock stage, but -942.4 ps at SS at its global route, now from
+``u_payload.pick[3]_reg`` through the held fills' 8:1 multiplexers to
+``u_payload.g_bank[2].u_low.u_macro``. The pick, one-hot over eight held
+fills, drives 4,096 multiplexer inputs of both rows as well, so a copy of the
+pin fill's select alone moves the problem. The change was not kept. Both
+selects need a copy per row, so that each row's half of the held fills and its
+multiplexers can sit by its macros; this has not been tried.
+
 Run S37 ran sign-off's gatesim check on TF13's synthesized top netlist (a
 separate folder). All twelve runs pass from three random starts and from all
 ones. Its final-netlist half could not run, since no final top exists on this
