@@ -22,7 +22,7 @@ module txe_framer #(
   output logic                   mac_err
 );
 
-  localparam int START_WORDS = 4;
+  localparam int START_WORDS = 3;
 
   // HEAD WORD
   logic       word_present;
