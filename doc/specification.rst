@@ -81,13 +81,12 @@ it runs on ``core_clk`` except the ring node.
      - Two-entry recall queue per port, round robin into ``txe_issue``
    * - ``txe_payload``
      - Eight ``fakeram7_256x256`` macros (through ``txe_sram_payload``) as four
-       banks of low and high halves, fill pin register, eight held fills in
-       age order, two fill writes per cycle, a fill notice per port and the
-       fill credit
+       banks of low and high halves, fill pin register, fill notice, eight
+       held fills in age order, two fill writes per cycle and the fill credit
    * - ``txe_send``
-     - Two-entry send-request queue per port, the slots written in the last
-       five cycles, per-bank grant with fresh requests first, beat registers,
-       ``sd_`` buses
+     - Two-entry send-request queue per port, the slots noticed in the last
+       five cycles, a wait for held fills of a requested slot, per-bank grant
+       with fresh requests first, beat registers, ``sd_`` buses
    * - ``txe_ring``
      - Ring node and registers in ``ring_clk``, event counters in ``core_clk``,
        handshakes between the two
@@ -97,30 +96,39 @@ line is 256 bits in the low macro (bytes 0 to 31) and 256 bits in the high
 macro of its bank, written by a fill in one cycle and read by a send in one
 access.
 
+Every fill is noticed to its partition from the pin register, in the cycle
+after it is on the link pins, whether it is written in that cycle or held. A
+partition therefore gets at most one notice per cycle, in arrival order, and a
+fill that waits for its bank does not delay its line. A send request is taken
+with a mark of the held fills of its slot, and it asks for its bank only once
+those fills are written. The line table raises a request four cycles after the
+notice at the earliest, so the mark matters only for a fill still held when
+its line's request arrives.
+
 Each bank is granted to one send per cycle. A send request whose line was
-written in the last five cycles is fresh, because its fill completed it and
-the Fill to MAC path leaves it no spare cycle. So is a request of the same port
-accepted within three cycles after it, which is the frame's second line, since
-the frame starts on the MAC only once that line is in the FIFO. Fresh requests
-go first, and the requests of each class are taken round robin. A fill takes
-its bank unless a
-send lost that bank to a fill in the last cycle or a fresh request wants it.
-So a send waits at most one cycle for a fill, a stream of fills on one bank
-cannot starve a frame that is already on the MAC, and a line that its fill
-completed is read in the cycle after its request arrives.
+noticed in the last five cycles is fresh, because its fill completed it and
+the Fill to MAC path leaves it one spare cycle at most. So is a request of the
+same port accepted within three cycles after it, which is the frame's second
+line, since the frame starts on the MAC only once that line is in the FIFO.
+Fresh requests go first, and the requests of each class are taken round robin.
+A fill takes its bank unless a send lost that bank to a fill in the last cycle
+or a fresh request wants it. So a send waits at most one cycle for a fill, a
+stream of fills on one bank cannot starve a frame that is already on the MAC,
+and a line that its fill completed is read in the cycle after its request
+arrives.
 
 The fill that yields is held, and up to eight fills can be held, which is every
 fill that the link's 8 credits allow. In each cycle the oldest held fill whose
 bank no send lost is offered. It is chosen a cycle ahead, because it selects
 the wide write data. The fill in the pin register is written in the same cycle
-when its bank is free and differs from the held fill's bank and port, and with
-no fill held it is written in the cycle after it arrives. Both offers are
-decided a cycle ahead as well, from the fill on the link pins and the next
-pick, so that the bank enables and addresses come from flops. The two writes of a
-cycle go to two ports, so each partition gets at most one fill notice per
-cycle, in the cycle of the write. Fills are written out of arrival order, and
-held fills drain while the link fills in every cycle. A fill still waits behind
-an older held fill of its own bank or port.
+when its bank is free and no held fill is left on that bank, and with no fill
+held it is written in the cycle after it arrives. Both offers are decided a
+cycle ahead as well, from the fill on the link pins and the next pick, so that
+the bank enables, addresses and write data selects come from flops. Each
+macro's write data multiplexer has its own copy of the pin select, and each
+payload row its own copy of the pick. Fills of one bank are written in arrival
+order, fills of different banks in any order, and held fills drain while the
+link fills in every cycle.
 
 The credit wire carries one credit per cycle, in the cycle after the write. The
 second credit of a cycle with two writes goes out in the next cycle without a
@@ -612,18 +620,27 @@ periods after the word that starts the frame is written.
 
 * A one-line frame starts on its last word (10 ns). Its last beat leaves by
   10 + 0.5 + 6 x 1.28 = 18.2 ns.
-* A longer frame starts once four words are in the FIFO. The second line comes
-  two cycles after the first (12 ns), so the head line's last beat leaves by
-  12 + 0.5 + 6 x 1.28 = 20.2 ns, which is 60 ps inside the bound.
+* A longer frame starts once three words are in the FIFO, since the second
+  line's high word always follows its low word in the next cycle. The second
+  line's first word comes a cycle after the head line's last (11 ns), so the
+  head line's last beat leaves by 11 + 0.5 + 6 x 1.28 = 19.18 ns, which is
+  1.06 ns inside the bound.
 
 These figures hold on an idle port while the other ports send and the link
-fills in every cycle. The head line's fill is written beside any held fill of
-another bank and port, and its send request is fresh, so the payload bank is
-read at F+6 ahead of other ports' sends and of fills. Two cases miss the
-figures. A fill that arrives while an older fill of its own port or bank is
-held waits one cycle for each such fill, which delays the notice by as much.
-Under load the FIFO can hold up to fourteen words ahead of a new head line,
-which adds up to 28 beats (Carbon-TXE design review, case C5). Both are open.
+fills in every cycle. The head line's notice leaves the pin register at F+1
+whether its fill is written then or held, and its send request is fresh, so
+the payload bank is read at F+6 ahead of other ports' sends and of fills. The
+one spare cycle covers a lost bank cycle on the way of the head line or of the
+second line, where two fresh requests of different ports meet on one bank and
+are taken round robin. The frame then leaves by 20.18 ns.
+
+Three cases still miss the figures, and they are open. A head line whose two
+sends both lose their bank to fresh requests of other ports loses two cycles,
+which needs three ports' frames to reach one bank within a few cycles. A fill
+still held four cycles after its notice, on a bank that has more fills and
+sends than it can serve, delays its line's read until it is written. Under
+load the FIFO can hold up to fourteen words ahead of a new head line, which
+adds up to 28 beats (Carbon-TXE design review, case C5).
 
 Send and issue rates
 ~~~~~~~~~~~~~~~~~~~~
@@ -653,7 +670,8 @@ Send and issue rates
 
 A send request reaches the FIFO about five cycles after it is raised. Two
 outstanding requests cover that loop and the cycles lost on the payload bank,
-at most one per send to fills and one to each fresh request of another port.
+at most one per send to fills, one to each fresh request of another port, and
+those spent waiting for a held fill of its own slot.
 
 Bank loads
 ~~~~~~~~~~

@@ -155,6 +155,9 @@ module carbon_txe (
   logic                    iq_snp_valid;
   logic [2:0]              iq_snp_bank;
   logic                    iq_snp_held;
+  logic [7:0]              held_valid;
+  logic [7:0][9:0]         held_tag;
+  logic [7:0]              held_written;
   logic [3:0]              fill_bank_busy;
   logic [3:0]              read_request;
   logic [3:0]              read_fresh;
@@ -289,6 +292,9 @@ module carbon_txe (
     .lnk_fill_credit (lnk_fill_credit),
     .fn_valid        (fn_valid),
     .fn_slot         (fn_slot),
+    .held_valid      (held_valid),
+    .held_tag        (held_tag),
+    .held_written    (held_written),
     .read_request    (read_request),
     .read_fresh      (read_fresh),
     .fill_bank_busy  (fill_bank_busy),
@@ -310,6 +316,9 @@ module carbon_txe (
     .sd_data        (sd_data),
     .fn_valid       (fn_valid),
     .fn_slot        (fn_slot),
+    .held_valid     (held_valid),
+    .held_tag       (held_tag),
+    .held_written   (held_written),
     .fill_bank_busy (fill_bank_busy),
     .read_request   (read_request),
     .read_fresh     (read_fresh),

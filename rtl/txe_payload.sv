@@ -9,6 +9,9 @@ module txe_payload (
   output logic              lnk_fill_credit,
   output logic [3:0]        fn_valid,
   output logic [3:0][7:0]   fn_slot,
+  output logic [7:0]        held_valid,
+  output logic [7:0][9:0]   held_tag,
+  output logic [7:0]        held_written,
   input  logic [3:0]        read_request,
   input  logic [3:0]        read_fresh,
   output logic [3:0]        fill_bank_busy,
@@ -44,13 +47,11 @@ module txe_payload (
   // the engine, and a free entry is always there for the fill in the pin register.
   localparam int HELD = 8;
 
-  logic [HELD-1:0]            held_valid;
   logic [HELD-1:0]            held_valid_next;
   logic [HELD-1:0][HELD-1:0]  older;          // older[e][f]: f came before e
   logic [HELD-1:0][HELD-1:0]  older_next;
   logic [HELD-1:0]            free_entry;     // one-hot, loads the pin register's fill
   logic [HELD-1:0]            free_next;
-  logic [HELD-1:0][9:0]       held_tag;
   logic [HELD-1:0][3:0]       held_bank;      // one-hot
   logic [HELD-1:0][511:0]     held_data;
   logic [HELD-1:0][3:0]       bank_next;
@@ -82,18 +83,16 @@ module txe_payload (
   end
 
   // FILL SELECT
-  // The held fill to offer is chosen a cycle ahead and kept in flops, because it selects the wide
-  // write data. It is the oldest held fill whose bank no send lost in that cycle, or the oldest of
-  // all when every one of them waits for a send. The pin register's fill is written beside it when
-  // their banks and ports differ and its own bank is free, so held fills drain while the link fills
-  // in every cycle and a new fill waits only behind older fills of its own bank or port. Fills are
-  // written out of arrival order, and a fill yielding its bank to a send does not cost a write cycle.
-  // Both offers are decided a cycle ahead too, from the fill on the pins and the next pick, so the
-  // bank enables and addresses follow from flops.
+  // Every fill is noticed from the pin register, so the order of writes matters only within a bank.
+  // The held fill to offer is the oldest whose bank no send lost in that cycle, or the oldest of all
+  // when every one of them waits for a send. The pin register's fill is written beside it when no
+  // held fill shares its bank and its bank is free, so a fill never passes an older fill of its own
+  // bank, held fills drain while the link fills in every cycle, and a fill yielding its bank to a send
+  // does not cost a write cycle. The pick and both offers are decided a cycle ahead and kept in
+  // flops, so that the bank enables, addresses and wide write data follow from flops.
   logic [HELD-1:0] pick;                // one-hot
   logic [9:0]      pick_tag;
   logic [3:0]      pick_bank;           // one-hot
-  logic [511:0]    pick_data;
   logic [3:0]      send_lost;
   logic            offer_pick;
   logic            offer_pin;
@@ -107,13 +106,6 @@ module txe_payload (
   assign pick_wants = {4{offer_pick}} & pick_bank;
   assign pin_wants  = {4{offer_pin}} & pin_bank;
   assign fill_wants = pick_wants | pin_wants;
-
-  always_comb begin
-    pick_data = '0;
-    for (int entry = 0; entry < HELD; entry++) begin
-      pick_data = pick_data | ({512{pick[entry]}} & held_data[entry]);
-    end
-  end
 
   // BANK TURNS
   // A fill takes its bank unless a send lost that bank in the last cycle, so a send waits at most
@@ -190,30 +182,29 @@ module txe_payload (
   end
 
   // NEXT OFFERS
-  // The fill now on the pins is in the pin register in the next cycle. It is apart from a held
-  // fill when their banks and ports differ, compared against every entry so that the next pick
-  // only selects the result.
-  logic [3:0]      pin_bank_next;       // one-hot
-  logic            pin_free_next;
-  logic [HELD-1:0] apart_next;
-  logic            pin_apart_next;
-  logic            held_any_next;
-  logic            pick_free_next;
-
-  assign pin_bank_next  = 4'b0001 << lnk_fill_tag[1:0];
-  assign pin_free_next  = lnk_fill_valid && !(|(pin_bank_next & lost_next));
-  assign held_any_next  = |held_valid_next;
-  assign pick_free_next = |ready_next;
+  // The fill now on the pins is in the pin register in the next cycle. It is offered when no held
+  // fill is left on its bank, which also keeps it off the pick's bank.
+  logic [3:0] pin_bank_next;            // one-hot
+  logic       pin_free_next;
+  logic [3:0] held_banks_next;
+  logic       pin_clear_next;
+  logic       held_any_next;
+  logic       pick_free_next;
+  logic       offer_pin_next;
 
   always_comb begin
+    held_banks_next = '0;
     for (int entry = 0; entry < HELD; entry++) begin
-      logic [1:0] port_next;
-      port_next         = (push && free_entry[entry]) ? pin_tag[9:8] : held_tag[entry][9:8];
-      apart_next[entry] = !(|(bank_next[entry] & pin_bank_next)) && (port_next != lnk_fill_tag[9:8]);
+      held_banks_next = held_banks_next | ({4{held_valid_next[entry]}} & bank_next[entry]);
     end
   end
 
-  assign pin_apart_next = |(pick_next & apart_next);
+  assign pin_bank_next  = 4'b0001 << lnk_fill_tag[1:0];
+  assign pin_free_next  = lnk_fill_valid && !(|(pin_bank_next & lost_next));
+  assign pin_clear_next = !(|(pin_bank_next & held_banks_next));
+  assign held_any_next  = |held_valid_next;
+  assign pick_free_next = |ready_next;
+  assign offer_pin_next = lnk_fill_valid && pin_clear_next && (!held_any_next || pin_free_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,7 +220,7 @@ module txe_payload (
       free_entry <= free_next;
       pick       <= pick_next;
       offer_pick <= held_any_next && (pick_free_next || !pin_free_next);
-      offer_pin  <= lnk_fill_valid && (!held_any_next || (pin_free_next && (!pick_free_next || pin_apart_next)));
+      offer_pin  <= offer_pin_next;
     end
   end
 
@@ -239,15 +230,16 @@ module txe_payload (
   end
 
   // FILL NOTICES
-  // Two fills written in one cycle belong to different ports, so each port gets at most one notice.
+  // A fill is noticed in its cycle in the pin register, whether it is written then or held. The send
+  // unit holds back a read of a slot whose fill is still held, so a notice may run ahead of its write.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      logic pin_here;
-      pin_here       = pin_write && (pin_tag[9:8] == 2'(port));
-      fn_valid[port] = pin_here || (pick_write && (pick_tag[9:8] == 2'(port)));
-      fn_slot[port]  = pin_here ? pin_tag[7:0] : pick_tag[7:0];
+      fn_valid[port] = pin_valid && (pin_tag[9:8] == 2'(port));
+      fn_slot[port]  = pin_tag[7:0];
     end
   end
+
+  assign held_written = written;
 
   // FILL CREDITS
   // The credit wire returns one credit per cycle. The second credit of a cycle with two writes is
@@ -268,6 +260,48 @@ module txe_payload (
     end
   end
 
+  // WRITE DATA SELECTS
+  // Each macro's write data multiplexer has its own copy of the pin select, and each row its own copy
+  // of the pick, so that every select flop drives 256 loads beside its macros, and the two rows are
+  // far apart. The copies are kept through synthesis, which would otherwise merge equal flops.
+  logic [3:0]      pin_select_low;       // per bank
+  logic [3:0]      pin_select_high;
+  logic [HELD-1:0] pick_select_low;      // one-hot
+  logic [HELD-1:0] pick_select_high;
+  logic [255:0]    pick_low;
+  logic [255:0]    pick_high;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_select_low  <= '0;
+      pick_select_low <= '0;
+    end else begin
+      pin_select_low  <= {4{offer_pin_next}} & pin_bank_next;
+      pick_select_low <= pick_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_select_high  <= '0;
+      pick_select_high <= '0;
+    end else begin
+      pin_select_high  <= {4{offer_pin_next}} & pin_bank_next;
+      pick_select_high <= pick_next;
+    end
+  end
+
+  always_comb begin
+    pick_low  = '0;
+    pick_high = '0;
+    for (int entry = 0; entry < HELD; entry++) begin
+      pick_low  = pick_low | ({256{pick_select_low[entry]}} & held_data[entry][255:0]);
+      pick_high = pick_high | ({256{pick_select_high[entry]}} & held_data[entry][511:256]);
+    end
+  end
+
   // BANKS
   // A bank is written with the pin register's fill when it claims the bank, and otherwise with the
   // held fill on offer.
@@ -275,10 +309,12 @@ module txe_payload (
     logic         bank_enable;
     logic [7:0]   bank_address;
     logic [7:0]   fill_row;
-    logic [511:0] fill_data;
+    logic [255:0] fill_low;
+    logic [255:0] fill_high;
 
     assign fill_row     = pin_wants[bank] ? {pin_tag[9:8], pin_tag[7:2]} : {pick_tag[9:8], pick_tag[7:2]};
-    assign fill_data    = pin_wants[bank] ? pin_data : pick_data;
+    assign fill_low     = pin_select_low[bank] ? pin_data[255:0] : pick_low;
+    assign fill_high    = pin_select_high[bank] ? pin_data[511:256] : pick_high;
     assign bank_enable  = fill_takes[bank] || read_enable[bank];
     assign bank_address = fill_takes[bank] ? fill_row : read_row[bank];
 
@@ -287,7 +323,7 @@ module txe_payload (
       .chip_enable  (bank_enable),
       .write_enable (fill_takes[bank]),
       .address      (bank_address),
-      .write_data   (fill_data[255:0]),
+      .write_data   (fill_low),
       .read_data    (read_low[bank])
     );
 
@@ -296,7 +332,7 @@ module txe_payload (
       .chip_enable  (bank_enable),
       .write_enable (fill_takes[bank]),
       .address      (bank_address),
-      .write_data   (fill_data[511:256]),
+      .write_data   (fill_high),
       .read_data    (read_high[bank])
     );
   end

@@ -10,6 +10,9 @@ module txe_send (
   output logic [3:0][255:0] sd_data,
   input  logic [3:0]        fn_valid,
   input  logic [3:0][7:0]   fn_slot,
+  input  logic [7:0]        held_valid,
+  input  logic [7:0][9:0]   held_tag,
+  input  logic [7:0]        held_written,
   input  logic [3:0]        fill_bank_busy,
   output logic [3:0]        read_request,
   output logic [3:0]        read_fresh,
@@ -20,9 +23,9 @@ module txe_send (
 );
 
   // RECENT FILLS
-  // A request for a line written in the last few cycles is marked fresh. Such a request is a line
+  // A request for a line noticed in the last few cycles is marked fresh. Such a request is a line
   // that the fill completed, and the fill-to-FIFO bound leaves it no spare cycle, so it goes ahead
-  // of requests for lines filled earlier. The line table raises it four cycles after the write.
+  // of requests for lines filled earlier. The line table raises it four cycles after the notice.
   // The frame's second line follows two cycles later and starts the frame on the MAC, so a request
   // accepted within three cycles after a fresh one is fresh as well.
   localparam int RECENT = 5;
@@ -73,6 +76,20 @@ module txe_send (
     end
   end
 
+  // HELD FILLS OF REQUESTED SLOTS
+  // A fill is noticed before it is written when it yields its bank, so each queued request keeps a
+  // mark of the held fills of its slot and reads only once they are written. The marks are taken
+  // when the request is accepted and cleared by the writes, which keeps the compare off the grant.
+  logic [3:0][7:0] slot_held;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        slot_held[port][entry] = held_valid[entry] && (held_tag[entry] == {2'(port), sr_slot[port]});
+      end
+    end
+  end
+
   // REQUEST QUEUES
   logic [3:0]      accept;
   logic [3:0]      port_grant;
@@ -80,8 +97,10 @@ module txe_send (
   logic [3:0][7:0] head_slot;
   logic [3:0][3:0] head_bank;      // one-hot
   logic [3:0]      head_fresh;
+  logic [3:0][7:0] head_wait;      // held fills of the head's slot
   logic [3:0][7:0] next_slot;
   logic [3:0]      next_fresh;
+  logic [3:0][7:0] next_wait;
 
   assign accept = sr_valid & sr_ready;
 
@@ -118,6 +137,29 @@ module txe_send (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_wait <= '0;
+      next_wait <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        if (port_grant[port]) begin
+          head_wait[port] <= ((queue_count[port] == 2'd2) ? next_wait[port] : slot_held[port]) & ~held_written;
+        end else if (accept[port] && (queue_count[port] == 2'd0)) begin
+          head_wait[port] <= slot_held[port] & ~held_written;
+        end else begin
+          head_wait[port] <= head_wait[port] & ~held_written;
+        end
+
+        if (accept[port] && (queue_count[port] != 2'd0)) begin
+          next_wait[port] <= slot_held[port] & ~held_written;
+        end else begin
+          next_wait[port] <= next_wait[port] & ~held_written;
+        end
+      end
+    end
+  end
+
   // BANK ARBITRATION
   // A port is skipped in the cycle after its grant because its beat registers
   // are still shifting out the previous line. A fresh request takes its bank
@@ -135,7 +177,8 @@ module txe_send (
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int port = 0; port < 4; port++) begin
-        port_request[bank][port] = (queue_count[port] != 2'd0) && !granted[port] && head_bank[port][bank];
+        port_request[bank][port] = (queue_count[port] != 2'd0) && !granted[port] && head_bank[port][bank]
+                                && !(|head_wait[port]);
       end
       read_request[bank]  = |port_request[bank];
       fresh_request[bank] = port_request[bank] & head_fresh;
