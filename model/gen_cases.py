@@ -121,6 +121,9 @@ class Case:
     def wait_done(self, timeout_ns=20000, mask=0xF):
         self.op(OP_WAIT_DONE, timeout=timeout_ns, mask=mask, quiet=None)
 
+    def check_fill(self, base, frame, line=0, base_line=0, cycles=None, bank=0):
+        self.op(OP_CHECK_FILL, base=base, base_line=base_line, frame=frame, line=line, cycles=cycles, bank=bank)
+
     def reset(self, mask, length_ps):
         self.op(OP_RESET, mask=mask, ps=int(length_ps))
 
@@ -191,6 +194,10 @@ class Case:
             return encode(op, c=record["waits"])
         if op == OP_WAIT_PHASE:
             return encode(op, b=record["cycle"], c=record["period"])
+        if op == OP_CHECK_FILL:
+            timed = 0 if record["cycles"] is None else 4
+            d = (record["frame"] << 32) | ((record["cycles"] or 0) & 0xFFFFFFFF)
+            return encode(op, record["bank"] | timed, (record["base_line"] << 8) | record["line"], record["base"], d)
         return encode(op)
 
     def write(self, directory):
@@ -1176,7 +1183,7 @@ def resets_together(seed):
 def latency(seed):
     case = Case("latency", seed)
     rng = case.rng
-    start(case, latency=100, timeout_us=40)
+    start(case, latency=100, timeout_us=45)
 
     # the completing fill of a committed head frame on an idle port
     case.op(OP_MARK, value=1)
@@ -1378,6 +1385,116 @@ def latency(seed):
         case.knob(KNOB_FILL_KEEP, 0xFFFFFFFF)
         case.wait_done()
     case.knob(KNOB_STREAM_SPREAD, 0)
+
+    # head fills and sends that meet another port's fresh send on one payload bank
+    # Every line of these frames is held, and the link fills them alone in the cycles that a pattern
+    # plans, with port 0's head fill A stepped through the phases of the port clocks. A port's first
+    # line takes the payload bank wanted after the last line of its previous frame, and each later
+    # line the bank of its own set fold, so the buffers are picked for the banks that a pattern
+    # needs and for the first bank of the port's next frame. The interface leaves that choice free,
+    # so the bench checks the cycle and bank of every fill that a pattern relies on.
+    case.op(OP_MARK, value=8)
+    case.knob(KNOB_LATENCY_NS, 1)
+    every = set(range(4))
+
+    def bank(line):
+        return vtab_set(line) & 3
+
+    def head_bank(port):
+        _, nbytes, address = [frame for frame in case.frames if frame[0] == port][-1]
+        return bank((address >> 6) + frame_lines(nbytes))
+
+    def steered(lines, wants):
+        """A new buffer whose lines after the first, and the line after it, want banks in the given sets."""
+        while True:
+            line = (0x3 << 36) | rng.getrandbits(36)
+            span = set(range(line, line + lines))
+            if not span & case.used_lines and all(bank(line + index) in want for index, want in enumerate(wants, 1)):
+                case.used_lines |= span
+                return line
+
+    def held_frame(port, lines, wants):
+        line = steered(lines, wants)
+        for index in range(lines):
+            case.op(OP_HOLD, hold=True, address=(line + index) << 6)
+        return case.frame(port, 64 * lines - rng.randrange(16), line << 6, latency=True), line
+
+    def play(kind, turn, phase, upcoming):
+        heads = [head_bank(port) for port in range(4)]
+        after_head = every - {heads[1]} if upcoming == "pair" else every
+
+        def after_other(line, lines):
+            next_head = bank(line + lines)
+            return {"yield": every - {next_head}, "pair": {head_bank(1)}, "fill": {next_head}}.get(upcoming, every)
+
+        # port 2's B at G, then A+1 on B's bank at G+5, as B's send takes it, and A at G+6
+        if kind == "yield":
+            assert heads[0] != heads[2]
+            head, line = held_frame(0, 2, [{heads[2]}, after_head])
+            other, _ = held_frame(2, 1, [after_other(line, 2)])
+            fills = [(0, other, 0), (5, head, 1), (6, head, 0)]
+            banks = [(other, 0, head, 1, SAME_BANK), (other, 0, head, 0, OTHER_BANK)]
+
+        # A+1, A+2 and A at c to c+2, while ports 1 and 2 send on A+1's bank at c+1 and c+2 and port 3
+        # sends its second line on A+2's bank at c+2, so two fills of port 0 are held as A arrives
+        elif kind == "pair":
+            assert heads[1] == heads[2] != heads[0]
+            third = rng.choice(sorted({heads[1] ^ 1, heads[1] ^ 3} - {heads[0]}))
+            head, line = held_frame(0, 3, [{heads[1]}, {third}, every])
+            follow, follow_line = held_frame(3, 2, [{third}, every])
+            first, _ = held_frame(1, 1, [every - {bank(line + 3)}])
+            other, _ = held_frame(2, 1, [after_other(line, 3)])
+            case.op(OP_HOLD, hold=False, address=(follow_line + 1) << 6)
+            fills = [(0, follow, 0), (1, first, 0), (2, other, 0), (6, head, 1), (7, head, 2), (8, head, 0)]
+            banks = [(first, 0, head, 1, SAME_BANK), (other, 0, head, 1, SAME_BANK), (follow, 1, head, 2, SAME_BANK),
+                     (head, 1, head, 0, OTHER_BANK), (head, 2, head, 0, OTHER_BANK)]
+
+        # second lines first, then A at F and port 2's B at F+2 on A+1's bank ("sends"), so that the
+        # sends of A+1 and B want it in one cycle, or B at F and A on B's bank at F+5 ("fill")
+        else:
+            assert kind == "sends" or heads[0] == heads[2]
+            gap = 14 + turn % 3
+            head, line = held_frame(0, 2, [{heads[2]} if kind == "sends" else every, after_head])
+            other, _ = held_frame(2, 2, [every, after_other(line, 2)])
+            fills = [(0, head, 1), (1, other, 1)] if turn % 2 else [(0, other, 1), (1, head, 1)]
+            if kind == "sends":
+                fills += [(1 + gap, head, 0), (3 + gap, other, 0)]
+                banks = [(head, 1, other, 0, SAME_BANK)]
+            else:
+                fills += [(1 + gap, other, 0), (6 + gap, head, 0)]
+                banks = [(other, 0, head, 0, SAME_BANK)]
+
+        idents = sorted({ident for _, ident, _ in fills})
+        mask = sum(1 << case.frames[ident][0] for ident in idents)
+        case.op(OP_WAIT_DECIDED, mask=mask)
+        for ident in idents:
+            case.op(OP_WAIT_ISSUED, frame=ident)
+        if kind == "pair":
+            case.op(OP_WAIT_FILLED, frame=follow)
+
+        # A's fill is sampled at core cycle 9 * phase of the round, 40 ps a phase along the port clocks
+        cycle = next(cycle for cycle, ident, index in fills if ident == head and index == 0)
+        case.op(OP_WAIT_PHASE, cycle=(9 * phase - cycle - 2) % PHASE_NS, period=PHASE_NS)
+        case.wait_ps(500)
+        for index, (cycle, ident, line) in enumerate(fills):
+            case.wait_ns(cycle - (fills[index - 1][0] if index else 0))
+            case.op(OP_HOLD, hold=False, address=case.frames[ident][2] + 64 * line)
+        case.wait_done(mask=mask)
+
+        # planned cycles and banks
+        _, base, base_line = fills[0]
+        for cycle, ident, line in fills[1:]:
+            case.check_fill(base, ident, line, base_line, cycles=cycle)
+        for base, base_line, ident, line, relation in banks:
+            case.check_fill(base, ident, line, base_line, bank=relation)
+
+    # The first pattern is "sends", which asks nothing of the ports' first banks.
+    turns = {"sends": 8, "fill": 8, "yield": 8, "pair": 4}
+    plan = [(kind, turn) for turn in range(8) for kind in turns if turn < turns[kind]]
+    for index, (kind, turn) in enumerate(plan):
+        upcoming = plan[index + 1][0] if index + 1 < len(plan) else None
+        play(kind, turn, round(turn * PHASE_NS / turns[kind]), upcoming)
+    case.wait_done()
     case.end()
     return case
 

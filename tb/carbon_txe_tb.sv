@@ -597,6 +597,36 @@ module carbon_txe_tb;
     end
   endtask
 
+  // A planned fill pattern: the fill of a line came a given number of core cycles after that of a
+  // base line, on the same payload bank or on another
+  function automatic void check_fill(txe_frame base, int base_index, txe_frame frame, int index, bit timed, int cycles,
+                                     int banks);
+    longint unsigned base_key = port_key(base.port, base.line + longint'(base_index));
+    longint unsigned key = port_key(frame.port, frame.line + longint'(index));
+    string           name = $sformatf("line %0d of frame %0d", index, frame.id);
+    string           base_name = $sformatf("line %0d of frame %0d", base_index, base.id);
+    int              gap;
+    int              bank;
+    int              base_bank;
+    string           planned;
+
+    if (!last_fill_time.exists(key) || !last_fill_time.exists(base_key) || last_fill_time[key] < frame.announce_time
+        || last_fill_time[base_key] < base.announce_time) begin
+      fail($sformatf("fill pattern: %s or %s has no fill", name, base_name), $realtime);
+      return;
+    end
+    gap = int'((last_fill_time[key] - last_fill_time[base_key]) / core_period_ns);
+    bank = read_slot[key] & 3;
+    base_bank = read_slot[base_key] & 3;
+    if (timed && gap != cycles)
+      fail($sformatf("fill pattern: %s on the pins %0d cycles after %s, planned %0d", name, gap, base_name, cycles),
+           $realtime);
+    planned = banks == SAME_BANK ? "one bank" : "two banks";
+    if ((banks == SAME_BANK && bank != base_bank) || (banks == OTHER_BANK && bank == base_bank))
+      fail($sformatf("fill pattern: %s on payload bank %0d and %s on bank %0d, planned on %s", name, bank, base_name,
+                     base_bank, planned), $realtime);
+  endfunction
+
   task automatic apply_resets(int mask, bit level);
     if (mask[0]) begin
       core_rst_n = level;
@@ -890,6 +920,9 @@ module carbon_txe_tb;
         end
 
         OP_IGNORED: ignored_pending += int'(c);
+
+        OP_CHECK_FILL: check_fill(frames[c], int'(b[15:8]), frames[d[63:32]], int'(b[7:0]), a[2], int'(signed'(d[31:0])),
+                                  int'(a[1:0]));
 
         default: fail($sformatf("unknown script record %h", record), $realtime);
       endcase

@@ -29,6 +29,7 @@ package txe_tb_pkg;
   localparam int OP_CHECK_RATE     = 'h18;
   localparam int OP_CHECK_FILLS    = 'h19;
   localparam int OP_WAIT_PHASE     = 'h1A;
+  localparam int OP_CHECK_FILL     = 'h1B;
 
   // KNOBS
   localparam int KNOB_LATENCY_NS        = 1;
@@ -69,6 +70,9 @@ package txe_tb_pkg;
   localparam int MEASURE_FILLS   = 2;
   localparam int MEASURE_SNOOPS  = 4;
   localparam int MEASURE_COMPARE = 8;
+
+  localparam int SAME_BANK  = 1;
+  localparam int OTHER_BANK = 2;
 
   localparam int COMMIT = 1;
   localparam int ABORT  = 2;
