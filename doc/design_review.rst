@@ -295,12 +295,33 @@ section Models.
        that follows it within three cycles, goes ahead of other sends and of
        fills on its bank
      - ``latency`` sections 5 to 7, run B15
+   * - V12
+     - A head line's fill on a free bank waits one cycle for each older held
+       fill of its own port, because a partition takes one fill notice per
+       cycle and the notice came with the write; its last beat leaves up to
+       21.39 ns after its fill with two such fills held
+     - Serious
+     - Every fill is noticed from the pin register, written or held, so the
+       port condition of V10 is gone. A send request marks the held fills of
+       its slot and reads only after they are written, and a fill never
+       passes an older held fill of its own bank
+     - ``latency`` section 8, runs B19 to B21
+   * - V13
+     - Two fresh sends of different ports, or a head fill and another port's
+       fresh send, meet on one payload bank, and one head line loses a cycle
+       that the Fill to MAC path does not have (20.59 to 20.65 ns)
+     - Serious
+     - A frame of two or more lines starts on the MAC on its third FIFO word
+       instead of its fourth, which gives the head line one spare core cycle,
+       and a fill that yields no longer delays its line (V12). A head line
+       whose two sends both lose a cycle still misses (open)
+     - ``latency`` section 8, runs B19 to B21
 
 Findings still without a passing test or run: C5 (FIFO queueing under load),
 the FIFO-to-pins bound of R11 on its own and at each port clock phase, R9 at the top (351 misses of a scheduled sink at one corner in run K15), A10
 (the partition's detailed route),
-and the fill-to-FIFO bound for a head line's fill that waits behind an older
-held fill of its own port or payload bank.
+and the fill-to-FIFO bound for a head line whose send and second line's send
+both lose their payload bank to fresh sends of other ports.
 
 The Carbon-TXE specification gives the rules behind the changes, in sections
 Version table, Frame binding and Resets.

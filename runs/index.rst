@@ -1781,11 +1781,51 @@ of the partition, and S1 is its first full sign-off run.
      - 
      - 
      - twelve runs pass from three random starts and all ones; the final-netlist half could not run without a final top
+   * - B19 (record R24)
+     - a8306e7 (RTL of 959e652)
+     - carbon_txe
+     - bench with latency section 8 on the RTL before the mends
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails: 13 of 28 section 8 frames over the fill bound, worst head line 21.387 ns (pair pattern)
+   * - B20 (record R24)
+     - a8306e7 with the RTL of fe42536
+     - carbon_txe
+     - bench with the framer's mend alone, separate folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails: the pair pattern's frame 1566, head line 20.427 ns
+   * - B21 (record R24)
+     - 35367d4
+     - carbon_txe
+     - sign-off lock, design and bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass; fill-to-MAC margin 613 ps, worst head line 19.63 ns over 142 head-fill frames
+   * - B22 (record R24)
+     - 35367d4
+     - carbon_txe
+     - sign-off lock, design, bench, coverage and mutants at -j 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass; 99.5% lines, 99.8% branches; mutants 27 of 30 and 18 of 20 (survivors 0, 2, 12, 97, 106)
 
 Runs TP2, TC5 and GT1 gave the top's scan pins no time outside in functional
 mode. Sign-off's sdc check requires a budget above zero, so the SDC now gives
 them 100 ps, and the flow places the top again from global placement.
 
 The port clocks had positive setup slack in every placed run (P2: +246.3 ps
-in the partition). The records in this folder are numbered R01 to R23, and
+in the partition). The records in this folder are numbered R01 to R24, and
 each title names its subject.

@@ -30,9 +30,10 @@ is listed in `signoff/pending`.
 ## Targets and results
 
 Run names refer to `runs/index.rst` and its records. Bench, coverage and
-mutant figures of runs B15 to B17 rest on the final RTL (record R23), as do the
-partition's layout figures from run F10, its ECO stage E20, its sign-off run
-S36 and its checks K23. The top's layout figures come from run TF10 with its
+mutant figures of runs B21 and B22 rest on the final RTL (record R24). The
+partition's layout figures come from run F10, its ECO stage E20, its sign-off
+run S36 and its checks K23, on the partition's RTL before the framer's mend of
+record R24. The top's layout figures come from run TF10 with its
 ECO stage E18, its partial sign-off runs S32 and S33, its checks K20 and the
 flat checks K21 across TF10 and F8 (record R21), all on the RTL before the
 last four mends. Model figures of run M3 rest on the RTL of record R20, and the four-state
@@ -48,7 +49,7 @@ markers after its single round.
 | fill rate | one fill a core cycle | 100% in the workload; 480 fills in 480 cycles while frames are sent | workload, fill_early, B15 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B15 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank, beside another port's snooped lines, with a line that shares set and tag with a snooped line, and beside an idle port's head fills | workload, refcount, recall_frame, latency, B15 |
-| fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port, also with three ports streaming, with their own fills landing and with the link filling in every cycle: worst head line 19.67 ns and worst `sop` 15.83 ns over 70 frames against 20.24 and 16.34 ns; a fill behind an older held fill of its own port or bank can still wait (open); no committed frame is lost | latency, fill_early, B15 |
+| fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 613 ps margin on an idle port, also with three ports streaming, with their own fills landing, with the link filling in every cycle, and where head fills and sends of two ports meet on one payload bank: worst head line 19.63 ns over 142 head-fill frames against 20.24 ns; a head line whose send and second line's send both lose their bank to other ports' fresh sends misses (open); no committed frame is lost | latency, fill_early, B21 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port, from the core edge that writes a line's second FIFO word to the port edge that launches its last beat; more under load (open) | latency, B4 |
 | SLVT share | at most 35% | partition 0.3% of 83,569 cells, top (TF10) 3.2% of 66,498 (scripts/cell_mix.py) | K23, K20 |
 | hold buffers | under 10% of cell area | partition 4,117 buffers, 2.14%; top (TF10) 6,021, 4.61% (scripts/cell_mix.py) | K23, K20 |
@@ -66,8 +67,8 @@ markers after its single round.
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the final RTL; the bad case fails | K24 |
 | reset edges | every flop of a clock sees a reset at one edge | pass on the final RTL, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K24 |
 | cells | about 24,000 a partition, 19,000 top | 73,249 a partition (67,055 without buffers and ties, against sign-off's 72,000), 56,494 top at synthesis (51,380 without buffers and ties, against 57,000) | F10, TF13 |
-| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition | B17, S36 |
-| mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw 25 of 30 (open, survivors judged unobservable by reasoning) and 17 of 20 | B17, S36 |
+| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition on F10's RTL | B22, S36 |
+| mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw on F10's RTL 25 of 30 (open, survivors judged unobservable by reasoning) and 17 of 20 | B22, S36 |
 
 ## Build and test
 
@@ -145,6 +146,19 @@ e80ed16 and 2b6533d (record R23):
   next request within three cycles, now goes ahead of other sends and of fills
   on its bank.
 
+Two more cases of the same causes were mended at commits fe42536 and f609994
+(record R24):
+
+* A head fill on a free bank waited one cycle for each older held fill of its
+  own port, because the fill notice came with the write. Every fill is now
+  noticed from the pin register, written or held, and a send request waits
+  only for held fills of its own slot.
+* Two fresh sends, or a head fill and a fresh send, met on one payload bank
+  and one head line lost a cycle that it did not have. A frame of two or more
+  lines now starts on the MAC on its third FIFO word, which gives the head line
+  one spare core cycle. A head line whose two sends both lose a cycle still
+  misses (open).
+
 The line table's set, way and version fields now load through clock gates of
 their own instead of hold multiplexers (commit e5ffe82), which brings the
 partition from 72,318 to 67,055 logic cells at synthesis with the same
@@ -154,12 +168,14 @@ Each has a bench section or, for the two reset cases, a project check
 (`make check-reset-edge`) that fails on the RTL before the mend and passes
 after it, and the MAC monitor again fails every committed frame that ends
 with `err` unless a reset cut it. The bench passes all twelve runs, and
-coverage and both of the top's mutant bars are met on the final RTL (run B17).
+coverage and both of the top's mutant bars are met on the final RTL (run B22).
 Shorter quiet spells and settles between sections took the twelve runs from
 about 42 s to about 32 s together in run B11. The three new sections of record
 R23 add about 3 s by their cycle counts (8%), and on the loaded machine of this
-record the twelve runs took 66 to 76 s together, so the 40 s that the sign-off
-command's guide asks for was not measured on a quiet machine.
+record the twelve runs took 66 to 76 s together. Section 8 of record R24 adds
+1.2% more cycles, and the twelve runs took 65 to 76 s in runs B21 and B22 on a
+loaded machine, so the 40 s that the sign-off command's guide asks for was not
+measured on a quiet machine.
 
 The partition has been laid out again on the final RTL (run F10, record R23).
 Its route is clean after thirteen rounds in 1 hour 27 minutes (221 markers
@@ -276,7 +292,7 @@ constructs of the issue, version-table and send units. Those modules are
 simulated from Yosys's plain Verilog of them, and the script lists the
 rejected lines on every run.
 
-In the top's draw on the final RTL (run B17) general mutants 0, 2 and 12 and
+In the top's draw on the final RTL (runs B17 and B22) general mutants 0, 2 and 12 and
 control mutants 97 and 106 survive, 27 of 30 and 18 of 20 caught. They are
 the mutations that survived as 0, 1, 8, 98 and 107 in run B10, renumbered by
 the new RTL. Mutant 0 marks a snooped line stale even when its recorded
