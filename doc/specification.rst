@@ -771,8 +771,9 @@ insertion and 80 ps skew. ``ring_clk`` is used at the top only.
 Clock gates (``txe_clock_gate`` on the ICG cell, test enable on ``scan_en``)
 sit on every line-table entry's allocation fields, its set and way and its
 version, the announce queue entries, the FIFO words and the send beat
-registers, 417 per partition. At the top they sit on the held fills and the
-send beat registers, 16 in all.
+registers, 417 per partition. At the top they sit on each held fill's low and
+high halves, apart because the two halves are written to different payload
+rows, and on the send beat registers, 24 in all.
 
 Models
 ------

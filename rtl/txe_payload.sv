@@ -58,28 +58,66 @@ module txe_payload (
   logic                       push;
   logic [HELD-1:0]            written;
 
+  // Each entry loads its two halves through clock gates of their own, with enables from flops of
+  // their own. The low halves are written to the north payload row and the high halves to the south
+  // row, and one gate would spread its clock and enable over both. The enables equal the free entry
+  // and the pin register's valid of the next cycle.
+  logic [HELD-1:0] load_low;
+  logic [HELD-1:0] load_high;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_low <= '0;
+    end else begin
+      load_low <= free_next & {HELD{lnk_fill_valid}};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_high <= '0;
+    end else begin
+      load_high <= free_next & {HELD{lnk_fill_valid}};
+    end
+  end
+
   for (genvar entry = 0; entry < HELD; entry++) begin : g_held
-    logic         entry_clk;
+    logic         low_clk;
+    logic         high_clk;
     logic [9:0]   entry_tag;
     logic [3:0]   entry_bank;
-    logic [511:0] entry_data;
+    logic [255:0] entry_low;
+    logic [255:0] entry_high;
 
-    txe_clock_gate u_entry_gate (
+    txe_clock_gate u_low_gate (
       .clk         (clk),
-      .enable      (free_entry[entry] && pin_valid),
+      .enable      (load_low[entry]),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (low_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
+    txe_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (load_high[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
       entry_tag  <= pin_tag;
       entry_bank <= pin_bank;
-      entry_data <= pin_data;
+      entry_low  <= pin_data[255:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      entry_high <= pin_data[511:256];
     end
 
     assign held_tag[entry]  = entry_tag;
     assign held_bank[entry] = entry_bank;
-    assign held_data[entry] = entry_data;
+    assign held_data[entry] = {entry_high, entry_low};
   end
 
   // FILL SELECT
