@@ -79,7 +79,8 @@ module txe_send (
   // HELD FILLS OF REQUESTED SLOTS
   // A fill is noticed before it is written when it yields its bank, so each queued request keeps a
   // mark of the held fills of its slot and reads only once they are written. The marks are taken
-  // when the request is accepted and cleared by the writes, which keeps the compare off the grant.
+  // when the request is accepted and cleared by the writes, and the head's marks are also kept
+  // reduced to one flop, which keeps the compare and the reduction off the grant.
   logic [3:0][7:0] slot_held;
 
   always_comb begin
@@ -137,25 +138,38 @@ module txe_send (
     end
   end
 
+  logic [3:0][7:0] head_wait_next;
+  logic [3:0][7:0] next_wait_next;
+  logic [3:0]      head_blocked;   // some held fill of the head's slot
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      if (port_grant[port]) begin
+        head_wait_next[port] = ((queue_count[port] == 2'd2) ? next_wait[port] : slot_held[port]) & ~held_written;
+      end else if (accept[port] && (queue_count[port] == 2'd0)) begin
+        head_wait_next[port] = slot_held[port] & ~held_written;
+      end else begin
+        head_wait_next[port] = head_wait[port] & ~held_written;
+      end
+
+      if (accept[port] && (queue_count[port] != 2'd0)) begin
+        next_wait_next[port] = slot_held[port] & ~held_written;
+      end else begin
+        next_wait_next[port] = next_wait[port] & ~held_written;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_wait <= '0;
-      next_wait <= '0;
+      head_wait    <= '0;
+      next_wait    <= '0;
+      head_blocked <= '0;
     end else begin
+      head_wait <= head_wait_next;
+      next_wait <= next_wait_next;
       for (int port = 0; port < 4; port++) begin
-        if (port_grant[port]) begin
-          head_wait[port] <= ((queue_count[port] == 2'd2) ? next_wait[port] : slot_held[port]) & ~held_written;
-        end else if (accept[port] && (queue_count[port] == 2'd0)) begin
-          head_wait[port] <= slot_held[port] & ~held_written;
-        end else begin
-          head_wait[port] <= head_wait[port] & ~held_written;
-        end
-
-        if (accept[port] && (queue_count[port] != 2'd0)) begin
-          next_wait[port] <= slot_held[port] & ~held_written;
-        end else begin
-          next_wait[port] <= next_wait[port] & ~held_written;
-        end
+        head_blocked[port] <= |head_wait_next[port];
       end
     end
   end
@@ -178,7 +192,7 @@ module txe_send (
     for (int bank = 0; bank < 4; bank++) begin
       for (int port = 0; port < 4; port++) begin
         port_request[bank][port] = (queue_count[port] != 2'd0) && !granted[port] && head_bank[port][bank]
-                                && !(|head_wait[port]);
+                                && !head_blocked[port];
       end
       read_request[bank]  = |port_request[bank];
       fresh_request[bank] = port_request[bank] & head_fresh;
