@@ -244,6 +244,9 @@ module txe_payload (
   assign pick_free_next = |ready_next;
   assign offer_pin_next = lnk_fill_valid && pin_clear_next && (!held_any_next || pin_free_next);
 
+  // Kept, so that synthesis does not take the pick for one of the write data selects below, which
+  // would pull that select away from its payload row.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= '0;
