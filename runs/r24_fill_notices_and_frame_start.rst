@@ -117,3 +117,161 @@ With both mends (commit 35367d4, run B21) all twelve runs pass.
 
 The section adds 2,237 cycles to the latency run on the RTL of 959e652 (1.2%
 of all twelve runs), and its watchdog was raised from 40 to 45 us.
+
+The partition laid out again (F11, E22)
+---------------------------------------
+
+The framer's mend changes the partition, so it was laid out again from
+synthesis with the flow of record R23 at eight threads (``make final-txe_port
+abstract-txe_port THREADS=8``, run F11 on commit fe42536's partition RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F10 (e80ed16)
+     - F11 (fe42536)
+   * - cells at synthesis (logic)
+     - 73,249 (67,055)
+     - 73,347 (67,214)
+   * - die
+     - 147.6 x 144.7 um
+     - 147.7 x 144.7 um
+   * - core_clk insertion / skew at SS after the clock stage
+     - 356.1 / 71.3 ps
+     - 351.4 / 74.9 ps
+   * - hold buffers
+     - 4,117
+     - 3,948
+   * - global route, setup at SS / hold at FF
+     - -24.0 / -9.5 ps
+     - -28.4 / -5.8 ps
+   * - router markers, last round
+     - 0 after round 13
+     - 1 after rounds 13, 14 and 15
+   * - extracted setup at SS before / after the ECO (E20, E22)
+     - -91.9 (333) / +0.3 ps
+     - -93.8 (336) / +0.7 ps
+   * - extracted hold at FF before / after the ECO
+     - -7.9 (45) / -7.3 (9) ps
+     - -12.7 (168) / -4.6 (16) ps
+
+The router's markers fell from 69,320 after round 0 to 51 after round 11 and
+to one after round 13, where they stayed::
+
+   violation type: Short
+   	srcs: net:_017203_ net:VDD
+   	bbox = (103.9040, 78.5760) - (104.0080, 78.5820) on Layer M4
+
+Net ``_017203_`` is a scan link from ``u_line_table.g_entry[0].slot[7]_reg``
+to ``g_entry[14].slot[6]_reg`` with five logic loads. Routing it again alone on
+the ECO database (its wire removed, incremental global route, detailed route
+at four threads, a scratch script outside the flow) stopped twice with
+``[ERROR DRT-1231] Pin u_dq.g_queue\[6\].entry_line\[27\]_reg/D does not have
+access point``, a pin 95 um from the short that no change touched, the same
+failure as runs E15 and E21. A second try that removes the wires of that pin's
+cell and routes again printed the same error in its first attempt and was
+stopped, since each attempt repeats the pin access of the whole partition
+(about ten minutes) and the nets of a flop include its scan enable. The short
+is open. ``runs/txe_port_final.png`` is F11's GDS.
+
+Sign-off run S38 (``signoff run signoff/txe_port.toml -j 4 --record`` on F11's
+files) gives SIGNOFF FAIL with 20 checks passing::
+
+   FAIL  routing      4 of 6 items passed, 2719 s
+           fail shorts: 1 shorts: VDD to _017203_ on M4 at 103.956 78.579 um
+   FAIL  lvs          6 of 7 items passed, 268 s
+           fail shorts: 1 shorts: VDD to _017203_
+   FAIL  electrical   13 of 14 items passed, 1412 s
+           fail pending/*: nothing fails under the pending row txe_port:electrical: remove the row
+   OPEN  slack        26 of 30 items passed, 1417 s
+           fail hold/func/FF: -0.004605 ns (at least 0), u_line_table.head_line_q[11]_reg/QN to u_line_table.g_entry[1].line[17]_reg/SI; 16 of 38875 endpoints miss
+   OPEN  clocks       14 of 16 items passed, 2123 s
+           fail slew/func/TT: 90.012 ps (at most 60), ev_abort_reg/CLK; 24 of 17751 pins over
+   OPEN  mutants      1 of 2 items passed, 4147 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The data slew of F10 (361.9 ps on one spread net) is gone, so the electrical
+row was removed. The mutant draw is the same as S36's, with the same general
+survivors (0, 11, 14, 19 and 28) and control survivors 91 to 93. Size (67,214
+cells), drc, ir (0.20% on VDD, 0.18% on VSS), power (23.96 mW), equiv, rtl,
+gatesim on the synthesized and final netlists, crossings and coverage (98.9%
+of lines, 99.4% of branches) pass. The project's checks on F11's files (run
+K25) pass utilization (58.0% at the start, 67.1% final), cell mix (SLVT 0.3%
+of 83,349 cells, hold buffers 2.05% of cell area) and the clock check
+(core_clk 407.7 / 241.2 ps insertion and 88.5 / 61.5 ps skew at SS / FF).
+
+The top on the mended RTL (TV4, TF15, TF16)
+-------------------------------------------
+
+Scratch run TV4 placed the top of commit f609994 on views written from F11's
+clock-stage database (``flow/abstract.tcl`` on a copy of ``5_cts.odb``), in a
+separate folder. It met setup after placement (+4.6 ps) and read -119.1 ps
+after its clock stage, from the pin register's valid to a held fill's clock
+gate enable::
+
+   70.35  573.84 ^ u_payload.pin_valid_reg/QN (SDFHx1_ASAP7_75t_L)
+   ...
+   30.09  716.21 v fanout43843/Y (BUFx24_ASAP7_75t_SL)
+  543.25 1259.46 v u_payload.g_held[6].u_entry_gate.u_icg/ENA (ICGx4_ASAP7_75t_L)
+
+With the write data selects kept per row, each held fill's low half sits by
+the north payload row and its high half by the south row, and the one gate of
+the entry, its copies and its enable spanned both. Commit b3c0120 gives each
+half its own gate and enable flop. TV4's global route was still in its extra
+overflow rounds after 37 and was stopped.
+
+Run TF15 placed the top of commit b3c0120 on F11's final views (separate
+folder, eight threads, through global route).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TF13 (e2f7742, F10's views)
+     - TF15 (b3c0120, F11's views)
+   * - cells at synthesis (logic)
+     - 56,494 (51,380)
+     - 56,495 (51,339)
+   * - setup at SS after placement
+     - +10.4 ps
+     - +10.3 ps
+   * - setup at SS after the clock stage
+     - -23.6 ps (9)
+     - -62.0 ps (6)
+   * - hold at FF after the clock stage
+     - not recorded
+     - -104.7 ps (154)
+   * - global route overflow
+     - 0 after 13 extra rounds
+     - 0 after 13 extra rounds
+   * - setup at SS at global route
+     - -351.1 ps
+     - -266.6 ps
+   * - hold at FF at global route
+     - -83.8 ps
+     - -110.7 ps
+
+After the clock stage the worst setup path ran from the send unit's held-fill
+marks through their reduction and the bank grant to a payload macro's
+address (300 ps of wire), which commit 56b1a43 shortens by keeping the head's
+reduction in a flop. The worst hold path is a scan link between two held-fill
+flops whose capturing gate drives its load through a slew buffer and a wire
+buffer (-104.7 ps at FF). At global route the worst setup path runs from
+``u_payload.pick[3]_reg`` through placement buffers (236 ps), the held fills'
+multiplexer and a per-bank multiplexer whose output wire to
+``g_bank[3].u_low``'s ``wd_in`` takes 362 ps. The placement shows why::
+
+   held low flops: 2048 at x 10-84 (mean 42), y 428-520 (mean 481)
+   held high flops: 2048 at x 19-91 (mean 51), y 13-171 (mean 117)
+   pick regs: 8 at x 86-92 (mean 90), y 202-216 (mean 209)
+   pick_select_high regs: 8 at x 73-91 (mean 82), y 144-207 (mean 173)
+   macro u_payload.g_bank[3].u_low.u_macro 138,523-171,607
+
+Synthesis had merged the low row's copy of the pick into the pick, which the
+held-fill control keeps in the middle of the die, 270 um from the low halves.
+Commit e775112 keeps the pick's register block as well, so the copy stands by
+its row. The per-bank multiplexer of a far bank still drives its macro across
+the row. The payload write need no longer follow the pins by one cycle, since
+a fill is noticed from the pin register whether it is written or not, so a
+write data register beside each macro is the next step if TF16 still misses.

@@ -9,66 +9,70 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe final GDS after its first detailed routing round, run TF10 on the RTL before the last four mends (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
+![carbon_txe final GDS after its first detailed routing round, run TF10 on the RTL of commit 882dd19, before the mends of records R22 to R24 (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
 
 The design is not signed off. The RTL was mended for six defects that
 verification found and one race that a probe found (record R20), then for two
-more (record R22) and for two that broke the fill-to-FIFO bound (record R23),
-each with a test that fails before its mend. The partition has been laid out
-again on the final RTL (run F10). Its route is clean after thirteen rounds,
-and its full sign-off run (S36) leaves only hold (-7.3 ps at FF on 9 scan
-inputs), clock-pin slew (106.9 ps at TT on 20 port registers against 60 ps)
-and data slew (361.9 ps at SS on 4 pins against 320 ps) open. The top has not
-been laid out on the final RTL to GDS: run TF13 on F10's views meets setup
-after placement (+10.4 ps) but reads -351.1 ps at its global route, on the
-payload's write data select, and was stopped there, so the top's figures below
-come from run TF10, built on the RTL before the last four mends and on F8's
-views. TF10 stops its router after
-the first round, and its sign-off ran only in part (record R21). What is open
-is listed in `signoff/pending`.
+more (record R22), and for four that broke the fill-to-FIFO bound (records R23
+and R24), each with a test that fails before its mend. The partition has been
+laid out again on the final RTL (run F11). Its router leaves one short to VDD,
+so its full sign-off run (S38) fails routing and lvs, and it leaves hold
+(-4.6 ps at FF on 16 scan links), clock-pin slew (90.0 ps at TT on 24 pins
+against 60 ps) and its mutant bar (25 of 30 against 26) open. The last clean
+partition layout, F10, is of commit e80ed16 and lacks the framer's mend of
+commit fe42536.
+
+The top has not been laid out on the final RTL to GDS. Its last finished
+layout, TF10, is of commit 882dd19 on F8's views, and the design that it
+describes lacks every mend from commit db3955c on, among them the snoop
+broadcast that carries the snooped line and the fill and send turns of records
+R22 to R24. TF10's router stops after its first round, and its sign-off ran
+only in part (record R21). On the final RTL the top meets setup after
+placement but not at its global route, where the payload's write data paths
+from the held fills to the macros read -266.6 ps at SS (run TF15, record R24).
+What is open is listed in `signoff/pending`.
 
 ## Targets and results
 
 Run names refer to `runs/index.rst` and its records. Bench, coverage and
-mutant figures of runs B21 and B22 rest on the final RTL (record R24). The
-partition's layout figures come from run F10, its ECO stage E20, its sign-off
-run S36 and its checks K23, on the partition's RTL before the framer's mend of
-record R24. The top's layout figures come from run TF10 with its
+mutant figures of run B23 rest on the final RTL (record R24). The partition's
+layout figures come from run F11, its ECO stage E22, its sign-off run S38 and
+its checks K25, on the final RTL. The top's layout figures come from run TF10 with its
 ECO stage E18, its partial sign-off runs S32 and S33, its checks K20 and the
 flat checks K21 across TF10 and F8 (record R21), all on the RTL before the
-last four mends. Model figures of run M3 rest on the RTL of record R20, and the four-state
-and reset-edge checks ran on the final RTL (run K24). F10's route is clean, and TF10's holds 22,654 router
-markers after its single round.
+mends of records R22 to R24. Model figures of run M3 rest on the RTL of record
+R20, and the four-state and reset-edge checks ran on the final RTL (run K26). F11's route holds one short, and TF10's holds 22,654 router markers after
+its single round.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition +0.3 ps in sign-off after the flavour-swap ECO (-91.9 ps extracted before it); top (TF10) -14.2 ps on 4 endpoints in sign-off after its ECO (-109.9 ps before), with the partition timed by F8's views; flat across both levels -39.3 ps on TF10's and F8's files | S36, E20, S32, E18, K21 |
-| port clock setup at SS | 781.25 MHz | passes in the partition's sign-off on F10's files; +244.9 ps flat on TF10's and F8's files | S36, K21 |
+| core_clk setup at SS | 1.0 GHz | partition +0.7 ps in sign-off after the flavour-swap ECO (-93.8 ps extracted before it); top (TF10) -14.2 ps on 4 endpoints in sign-off after its ECO (-109.9 ps before), with the partition timed by F8's views; flat across both levels -39.3 ps on TF10's and F8's files; top on the final RTL -266.6 ps at global route (TF15) | S38, E22, S32, E18, K21, TF15 |
+| port clock setup at SS | 781.25 MHz | passes in the partition's sign-off on F11's files; +244.9 ps flat on TF10's and F8's files | S38, K21 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition -6.9 ps at SS, -5.0 ps at TT and -7.3 ps at FF on 4, 4 and 9 scan links into line-table flops (open); top (TF10) -27.7 ps at SS on the descriptor inputs, -36.2 ps at TT and -48.0 ps at FF on 170 endpoints, worst the scan input of u_port3; flat -1.4 ps at SS and -32.4 ps at FF (open) | S36, S32, K21 |
-| fill rate | one fill a core cycle | 100% in the workload; 480 fills in 480 cycles while frames are sent | workload, fill_early, B15 |
-| snoop rate | one invalidate a core cycle | 100% | workload, B15 |
-| port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank, beside another port's snooped lines, with a line that shares set and tag with a snooped line, and beside an idle port's head fills | workload, refcount, recall_frame, latency, B15 |
-| fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 613 ps margin on an idle port, also with three ports streaming, with their own fills landing, with the link filling in every cycle, and where head fills and sends of two ports meet on one payload bank: worst head line 19.63 ns over 142 head-fill frames against 20.24 ns; a head line whose send and second line's send both lose their bank to other ports' fresh sends misses (open); no committed frame is lost | latency, fill_early, B21 |
+| hold at SS and FF | closed | partition passes at SS and misses by 0.6 ps at TT and 4.6 ps at FF on 2 and 16 scan links into line-table flops (open); top (TF10) -27.7 ps at SS on the descriptor inputs, -36.2 ps at TT and -48.0 ps at FF on 170 endpoints, worst the scan input of u_port3; flat -1.4 ps at SS and -32.4 ps at FF (open) | S38, S32, K21 |
+| fill rate | one fill a core cycle | 100% in the workload; 480 fills in 480 cycles while frames are sent | workload, fill_early, B23 |
+| snoop rate | one invalidate a core cycle | 100% | workload, B23 |
+| port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank, beside another port's snooped lines, with a line that shares set and tag with a snooped line, and beside an idle port's head fills | workload, refcount, recall_frame, latency, B23 |
+| fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 613 ps margin on an idle port, also with three ports streaming, with their own fills landing, with the link filling in every cycle, and where head fills and sends of two ports meet on one payload bank: worst head line 19.63 ns over 142 head-fill frames against 20.24 ns; a head line whose send and second line's send both lose their bank to other ports' fresh sends misses (open); no committed frame is lost | latency, fill_early, B23 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port, from the core edge that writes a line's second FIFO word to the port edge that launches its last beat; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | partition 0.3% of 83,569 cells, top (TF10) 3.2% of 66,498 (scripts/cell_mix.py) | K23, K20 |
-| hold buffers | under 10% of cell area | partition 4,117 buffers, 2.14%; top (TF10) 6,021, 4.61% (scripts/cell_mix.py) | K23, K20 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 67.3%; top (TF10) 26.7%, final 28.4%, on the square partition (open) | K23, K20 |
+| SLVT share | at most 35% | partition 0.3% of 83,349 cells, top (TF10) 3.2% of 66,498 (scripts/cell_mix.py) | K25, K20 |
+| hold buffers | under 10% of cell area | partition 3,948 buffers, 2.05%; top (TF10) 6,021, 4.61% (scripts/cell_mix.py) | K25, K20 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 67.1%; top (TF10) 26.7%, final 28.4%, on the square partition (open) | K25, K20 |
 | outline | about 1.25:1 | top 341.9 x 609.1 um, 0.56:1, on the square partition (open) | K20 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | partition 0.20% on VDD and 0.17% on VSS in sign-off's ir check; top (TF10) 2.05% on VDD at a version-table bank, with the kit's macro power, and VSS passing (open) | S36, S33 |
-| core_clk insertion and skew | 590 ps, 100 ps | partition alone 386.3 / 219.4 ps and 77.1 / 44.3 ps at SS / FF; top flat (TF10 and F8) 657.9 / 445.5 ps and 166.2 / 125.8 ps, the latest sinks inside u_port1 (open) | K23, K21 |
-| port clock insertion and skew | 350 ps, 80 ps | partition alone 175.7 ps and 11.4 ps at SS; flat 137.8 ps and 8.5 ps at SS on TF10's and F8's files | K23, K21 |
+| static IR drop | 2% top, 1% partition | partition 0.20% on VDD and 0.18% on VSS in sign-off's ir check; top (TF10) 2.05% on VDD at a version-table bank, with the kit's macro power, and VSS passing (open) | S38, S33 |
+| core_clk insertion and skew | 590 ps, 100 ps | partition alone 407.7 / 241.2 ps and 88.5 / 61.5 ps at SS / FF; top flat (TF10 and F8) 657.9 / 445.5 ps and 166.2 / 125.8 ps, the latest sinks inside u_port1 (open) | K25, K21 |
+| port clock insertion and skew | 350 ps, 80 ps | partition alone 187.4 ps and 19.4 ps at SS; flat 137.8 ps and 8.5 ps at SS on TF10's and F8's files | K25, K21 |
 | scheduled offsets | within 15 ps at SS and FF | 511 misses of a sink at one corner on TF10's final files, payload macros from -7.9 to +4.9 ps against -28 ps at SS (open) | K21 |
-| scan chains | every chain flushed | 4 partition chains pass on F10's netlist in 1,766 s; the top's 21 chains were last flushed on TF5's netlist | K23, K11 |
-| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the partition's F10 files and on the top's TF10 files | S36, S33 |
-| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F10's netlists; the top's synthesized netlist on the final RTL passes gate-level simulation (twelve runs, four starts each); the top's final netlist against RTL passes on TF10's, and gate-level simulation of a final top netlist was last run on TF9's, before the mends | S36, S37, S33, S24 |
-| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the final RTL; the bad case fails | K24 |
-| reset edges | every flop of a clock sees a reset at one edge | pass on the final RTL, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K24 |
-| cells | about 24,000 a partition, 19,000 top | 73,249 a partition (67,055 without buffers and ties, against sign-off's 72,000), 56,494 top at synthesis (51,380 without buffers and ties, against 57,000) | F10, TF13 |
-| coverage | 90% of lines and branches | 99.5% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition on F10's RTL | B22, S36 |
-| mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw on F10's RTL 25 of 30 (open, survivors judged unobservable by reasoning) and 17 of 20 | B22, S36 |
+| scan chains | every chain flushed | 4 partition chains pass on F11's netlist in 1,266 s; the top's 21 chains were last flushed on TF5's netlist | K25, K11 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the partition's F11 files and on the top's TF10 files | S38, S33 |
+| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F11's netlists; the top's synthesized netlist on the final RTL passes gate-level simulation (twelve runs, four starts each); the top's final netlist against RTL passes on TF10's, and gate-level simulation of a final top netlist was last run on TF9's, before the mends | S38, S39, S33, S24 |
+| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the final RTL; the bad case fails | K26 |
+| reset edges | every flop of a clock sees a reset at one edge | pass on the final RTL, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K26 |
+| cells | about 24,000 a partition, 19,000 top | 73,347 a partition (67,214 without buffers and ties, against sign-off's 72,000), 56,433 top at synthesis (51,306 without buffers and ties, against 57,000) | F11, S38, TF16 |
+| coverage | 90% of lines and branches | 99.6% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition | B23, S38 |
+| mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw 25 of 30 (open, survivors judged unobservable by reasoning) and 17 of 20 | B23, S38 |
 
 ## Build and test
 
@@ -159,6 +163,9 @@ Two more cases of the same causes were mended at commits fe42536 and f609994
   one spare core cycle. A head line whose two sends both lose a cycle still
   misses (open).
 
+Commits b3c0120, 56b1a43 and e775112 change the payload and send units for
+the top's timing only (record R24), and the bench passes with the same figures.
+
 The line table's set, way and version fields now load through clock gates of
 their own instead of hold multiplexers (commit e5ffe82), which brings the
 partition from 72,318 to 67,055 logic cells at synthesis with the same
@@ -168,49 +175,50 @@ Each has a bench section or, for the two reset cases, a project check
 (`make check-reset-edge`) that fails on the RTL before the mend and passes
 after it, and the MAC monitor again fails every committed frame that ends
 with `err` unless a reset cut it. The bench passes all twelve runs, and
-coverage and both of the top's mutant bars are met on the final RTL (run B22).
+coverage and both of the top's mutant bars are met on the final RTL (run B23).
 Shorter quiet spells and settles between sections took the twelve runs from
 about 42 s to about 32 s together in run B11. The three new sections of record
 R23 add about 3 s by their cycle counts (8%), and on the loaded machine of this
 record the twelve runs took 66 to 76 s together. Section 8 of record R24 adds
-1.2% more cycles, and the twelve runs took 65 to 76 s in runs B21 and B22 on a
+1.2% more cycles, and the twelve runs took 54 to 76 s in runs B21 to B23 on a
 loaded machine, so the 40 s that the sign-off command's guide asks for was not
 measured on a quiet machine.
 
-The partition has been laid out again on the final RTL (run F10, record R23).
-Its route is clean after thirteen rounds in 1 hour 27 minutes (221 markers
-after fifteen rounds on F9), and the flavour-swap ECO meets setup at SS
-(+0.3 ps from -91.9 ps, run E20). Its full sign-off run (S36) passes 18
-checks, among them size (67,055 cells against 72,000), routing, drc, lvs, ir,
-power, gatesim and rtl, although size, routing, drc and lvs were counted as
-failures there on their pending rows from F9, which are now removed. It fails
-the mutant bar with 25 of 30 general mutants against 26 (the draw moved with
-the line table's new clock gates, and the five survivors were judged
-unobservable at the pins by reasoning), and leaves slack (hold -7.3 ps at FF
-on 9 scan links), clocks (clock-pin slew 106.9 ps at TT on 20 west input
-registers) and electrical (4 pins up to 361.9 ps at SS on one spread net)
-open. Delay buffers for hold did not route clean among the kept wires on F8
-(run E15) and met the same router stop on F10 in a separate folder (run E21),
-so that hold stage is off. The top has not been laid out on the final RTL to
-GDS. A scratch run (TV3) on the new top RTL found the path from the
-fresh-request flags to the payload macros' chip enable at -65.3 ps after the
-clock stage, which commit 2438ce2 shortens. Run TF12 on F10's views then read
--145.1 ps after its clock stage, from the pin fill's offer to the payload
-macros' addresses and to the next pick, and its global route was stopped after
-42 extra overflow rounds that had not cleared it. Commit e2f7742 decides the offers a cycle ahead, a
-retiming with the same bench output, and run TF13 on it meets setup after
-placement (+10.4 ps) and reads -23.6 ps after its clock stage. Its global
-route clears its overflow but reads -351.1 ps at SS: one select flop drives the
-2,048 write data multiplexers of both payload rows, 600 um apart, through a
-chain of placement buffers (record R23). The top's figures are therefore those of run TF10,
-built on F8's views and the RTL before the last four mends, whose router stops
-after the first round with 22,654 markers. Its flavour-swap ECO brought setup
-from -109.9 to -14.2 ps, and sign-off's timing group (run S32) leaves hold
--48.0 ps at FF on 170 endpoints and 114 pins over the slew limit at SS. Its
-logic group passes, and the routing and lvs checks find 2,020 and 1,031 shorts
-on the dirty route (run S33). Its drc check and gate-level simulation have not
-run on TF10's files. Only `SIGNOFF PASS` counts as signed off, and the design
-is not signed off.
+The partition has been laid out again on the final RTL (run F11, record R24).
+Its router leaves one short, a scan link against a VDD strap on M4, after
+rounds 13 to 15, where F10 on the RTL before the framer's mend routed clean.
+Routing that net again alone on the routed database stopped with DRT-1231 on a
+pin 95 um away, as the hold stage had on F8 and F10 (runs E15 and E21), so the
+short is open. The flavour-swap ECO meets setup at SS (+0.7 ps from -93.8 ps,
+run E22). The full sign-off run (S38) passes 20 checks, among them size
+(67,214 cells against 72,000), drc, ir, power, equiv, gatesim, rtl and
+coverage. Routing and lvs fail on the short, and electrical failed only on its
+pending row from F10, which is now removed. It fails the mutant bar with 25 of
+30 general mutants against 26 (the five survivors were judged unobservable at
+the pins by reasoning), and leaves slack (hold -4.6 ps at FF on 16 scan links)
+and clocks (clock-pin slew 90.0 ps at TT on 24 pins) open. Delay buffers for
+hold did not route clean among the kept wires (runs E15 and E21), so that hold
+stage is off.
+
+The top has not been laid out on the final RTL to GDS. Run TF13 on F10's
+views read -351.1 ps at its global route, where one select flop drove the
+write data multiplexers of both payload rows, 600 um apart (record R23). The
+selects are now kept per macro and per row, each held fill loads its two
+halves through gates of their own, and the send unit's held-fill marks reach
+the bank grant from one flop (record R24). Run TF15 on F11's views meets setup
+after placement (+10.3 ps) and reads -62.0 ps after its clock stage and
+-266.6 ps at its global route at SS, from the held fills' pick through their
+multiplexers to a north payload macro's write data. Synthesis had merged the
+low row's copy of the pick into the pick in the middle of the die, which is
+now kept apart, and run TF16 checks that change (record R24). The top's
+figures in the table are therefore those of run TF10, built on F8's views and
+the RTL of commit 882dd19, whose router stops after the first round with
+22,654 markers. Its flavour-swap ECO brought setup from -109.9 to -14.2 ps,
+and sign-off's timing group (run S32) leaves hold -48.0 ps at FF on 170
+endpoints and 114 pins over the slew limit at SS. Its logic group passes, and
+the routing and lvs checks find 2,020 and 1,031 shorts on the dirty route (run
+S33). Its drc check and gate-level simulation have not run on TF10's files.
+Only `SIGNOFF PASS` counts as signed off, and the design is not signed off.
 
 The partition's detailed route was long the blocking item. At the
 specification's 58% start it is 67.3% full once its clock stage, port buffers,
@@ -221,8 +229,9 @@ the read selects. On the indexed reads it stopped with 4,144 after round 3
 (run F5, record R17), and with fifteen rounds it ends with 181 (run F6, record
 R18), the last rounds taking 10 to 17 minutes each. On the mended RTL it ends
 with 73 after fifteen rounds in 1 hour 51 minutes (run F7, record R20), and on
-the RTL of record R21 with 25 in 1 hour 32 minutes (run F8), with 221 on F9
-and with none after thirteen rounds on the final RTL (run F10). The flow stops
+the RTL of record R21 with 25 in 1 hour 32 minutes (run F8), with 221 on F9,
+with none after thirteen rounds on the RTL of record R23 (run F10), and with
+one short after fifteen rounds in 1 hour 16 minutes on the final RTL (run F11). The flow stops
 the router after round `ROUTE_ROUNDS_LEVEL` (`flow/settings.mk`), and fill,
 GDS, the views and sign-off run on that route. Gates that drove groups of 20 registers
 over up to 67 um gave 222 ps of clock-pin slew at TT (run S21). Groups of at
@@ -292,7 +301,7 @@ constructs of the issue, version-table and send units. Those modules are
 simulated from Yosys's plain Verilog of them, and the script lists the
 rejected lines on every run.
 
-In the top's draw on the final RTL (runs B17 and B22) general mutants 0, 2 and 12 and
+In the top's draw on the final RTL (runs B17, B22 and B23) general mutants 0, 2 and 12 and
 control mutants 97 and 106 survive, 27 of 30 and 18 of 20 caught. They are
 the mutations that survived as 0, 1, 8, 98 and 107 in run B10, renumbered by
 the new RTL. Mutant 0 marks a snooped line stale even when its recorded
