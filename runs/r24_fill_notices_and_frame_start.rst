@@ -272,6 +272,20 @@ Synthesis had merged the low row's copy of the pick into the pick, which the
 held-fill control keeps in the middle of the die, 270 um from the low halves.
 Commit e775112 keeps the pick's register block as well, so the copy stands by
 its row. The per-bank multiplexer of a far bank still drives its macro across
-the row. The payload write need no longer follow the pins by one cycle, since
-a fill is noticed from the pin register whether it is written or not, so a
-write data register beside each macro is the next step if TF16 still misses.
+the row.
+
+Run TF16 placed the top of commit e775112 the same way. It read -21.5 ps after
+placement and -50.6 ps on 15 endpoints after its clock stage, both from
+``u_send.head_blocked[0]_reg`` through the bank grant and the read row to a
+payload macro's address, with 275 ps of wire to ``g_bank[2].u_low``. FF hold
+after the clock stage was -10.0 ps (30), against -104.7 ps in TF15. Its global
+route was still in its extra overflow rounds after 28 and was stopped there,
+so the write data path at global route is not known for this commit.
+
+Both paths end at a payload macro in the cycle of their decision: the grant
+in the send unit in the middle of the die, and the held fills' pick by the
+west end of the rows, each 250 um or more from the far macros. The payload
+write no longer has to follow the pins by one cycle, since a fill is noticed
+from the pin register whether it is written or not, so a write data register
+beside each macro is possible. The read grant would need a stage of its own
+without spending the head line's spare cycle. Neither has been tried.

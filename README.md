@@ -29,7 +29,8 @@ broadcast that carries the snooped line and the fill and send turns of records
 R22 to R24. TF10's router stops after its first round, and its sign-off ran
 only in part (record R21). On the final RTL the top meets setup after
 placement but not at its global route, where the payload's write data paths
-from the held fills to the macros read -266.6 ps at SS (run TF15, record R24).
+from the held fills to the macros read -266.6 ps at SS (run TF15, record R24),
+and the send unit's grant to the macros' addresses misses too (run TF16).
 What is open is listed in `signoff/pending`.
 
 ## Targets and results
@@ -210,7 +211,9 @@ after placement (+10.3 ps) and reads -62.0 ps after its clock stage and
 -266.6 ps at its global route at SS, from the held fills' pick through their
 multiplexers to a north payload macro's write data. Synthesis had merged the
 low row's copy of the pick into the pick in the middle of the die, which is
-now kept apart, and run TF16 checks that change (record R24). The top's
+now kept apart. Run TF16 on that change read -50.6 ps after its clock stage,
+from the send unit's bank grant to a payload macro's address, and was stopped
+in its global route's overflow rounds (record R24). The top's
 figures in the table are therefore those of run TF10, built on F8's views and
 the RTL of commit 882dd19, whose router stops after the first round with
 22,654 markers. Its flavour-swap ECO brought setup from -109.9 to -14.2 ps,
