@@ -52,11 +52,12 @@ SC_LEF_FILES = $(foreach vt,$(PNR_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(
 # The router stops after round ROUTE_ROUNDS_LEVEL, counted from 0, clean or not, and the later
 # stages run on what it leaves. Every violation left is reported by the stage and listed. With the
 # line table's one-hot reads the partition's route did not converge within the router's 64 rounds
-# (run record Partition routing). With indexed reads it left 4,144 markers after round 3, falling
-# by three quarters in that round (run F5), so it gets more rounds. The top's later rounds took
+# (run record Partition routing). With indexed reads it reached one marker by round 13 and kept that
+# short through round 15 (run F11), so the partition now gets the router's full 64 rounds. The router
+# ends at the first clean round, so rounds after that cost nothing. The top's later rounds took
 # about 80 minutes each at 6 threads (run TD3), against 40 for its first, so the top stops after
 # round 0 until its markers are known by kind and place.
-ROUTE_ROUNDS_txe_port = 15
+ROUTE_ROUNDS_txe_port = 63
 ROUTE_ROUNDS_carbon_txe = 0
 
 # ECO
