@@ -5,9 +5,9 @@ CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_LEVELS = txe_port carbon_txe
 
-.PHONY: checks power-sources check-power-sources check-reset check-reset-edge check-flat-timing check-clocks check-scan $(foreach level,$(CHECK_LEVELS),check-utilization-$(level) check-cells-$(level))
+.PHONY: checks power-sources check-power-sources check-reset check-reset-edge check-flat-timing check-clocks check-scan $(foreach level,$(CHECK_LEVELS),check-utilization-$(level) check-cells-$(level) check-metal-gaps-$(level))
 
-checks: check-reset check-reset-edge check-flat-timing check-clocks check-scan check-power-sources $(foreach level,$(CHECK_LEVELS),check-utilization-$(level) check-cells-$(level))
+checks: check-reset check-reset-edge check-flat-timing check-clocks check-scan check-power-sources $(foreach level,$(CHECK_LEVELS),check-utilization-$(level) check-cells-$(level) check-metal-gaps-$(level))
 
 # FOUR-STATE RESET
 # Icarus rejects a few SystemVerilog constructs of the version table and send units, so those modules
@@ -65,6 +65,16 @@ check-utilization-$(1):
 	python3 scripts/utilization.py --level $(1) --floorplan $$(FLOORPLAN_ODB_$(1)) --final $$(FINAL_ODB_$(1))
 	python3 scripts/utilization.py --level $(1) --floorplan $$(FLOORPLAN_ODB_$(1)) --final $$(FINAL_ODB_$(1)) \
 	  --bad-case --work $(CHECKS_DIR)/utilization_$(1)
+
+# Sign-off's drc check reads a sample of windows on a large die, and its deck drops markers at short
+# edges, so every gap, width and bend of the routing layers is measured over the whole die here.
+check-metal-gaps-$(1): build/$(1)/7_final.gds
+	@mkdir -p $(CHECKS_DIR)
+	status=0; \
+	python3 scripts/metal_gaps.py --gds $$< --report $(CHECKS_DIR)/metal_gaps_$(1).txt --threads $(CHECK_THREADS) || status=1; \
+	! python3 scripts/metal_gaps.py --gds $$< --report $(CHECKS_DIR)/metal_gaps_$(1)_bad.txt --threads $(CHECK_THREADS) \
+	  --bad-case --work $(CHECKS_DIR)/metal_gaps_$(1)_bad || status=1; \
+	exit $$status
 
 check-cells-$(1):
 	python3 scripts/cell_mix.py --level $(1) --odb $$(FINAL_ODB_$(1)) --hold-pattern '$$(HOLD_PATTERN)'
