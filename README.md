@@ -15,12 +15,12 @@ The design is not signed off. The RTL was mended for six defects that
 verification found and one race that a probe found (record R20), then for two
 more (record R22), and for four that broke the fill-to-FIFO bound (records R23
 and R24), each with a test that fails before its mend. The partition has been
-laid out again on the final RTL (run F11). Its router leaves one short to VDD,
-so its full sign-off run (S38) fails routing and lvs, and it leaves hold
-(-4.6 ps at FF on 16 scan links), clock-pin slew (90.0 ps at TT on 24 pins
-against 60 ps) and its mutant bar (25 of 30 against 26) open. The last clean
-partition layout, F10, is of commit e80ed16 and lacks the framer's mend of
-commit fe42536.
+laid out again on the final RTL (runs F11 and F12). With the router's full 64
+rounds its route is clean (run F12), and sign-off's routing, lvs and drc
+checks pass on it (runs S41 and S42), while the full run S40 had not ended at
+the time of writing. Hold (-4.6 ps at FF on 16 scan links) and clock-pin
+slew (90.0 ps at TT on 24 pins against 60 ps) stay open on F12 (run S40), and
+the mutant bar (25 of 30 against 26) stays open from F11's run S38.
 
 The top has not been laid out on the final RTL to GDS. Its last finished
 layout, TF10, is of commit 882dd19 on F8's views, and the design that it
@@ -42,8 +42,9 @@ its checks K25, on the final RTL. The top's layout figures come from run TF10 wi
 ECO stage E18, its partial sign-off runs S32 and S33, its checks K20 and the
 flat checks K21 across TF10 and F8 (record R21), all on the RTL before the
 mends of records R22 to R24. Model figures of run M3 rest on the RTL of record
-R20, and the four-state and reset-edge checks ran on the final RTL (run K26). F11's route holds one short, and TF10's holds 22,654 router markers after
-its single round.
+R20, and the four-state and reset-edge checks ran on the final RTL (run K26).
+Run F12 repeats F11's inputs with more router rounds and ends with a clean
+route, and TF10's route holds 22,654 router markers after its single round.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -69,6 +70,7 @@ its single round.
 | scan chains | every chain flushed | 4 partition chains pass on F11's netlist in 1,266 s; the top's 21 chains were last flushed on TF5's netlist | K25, K11 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the partition's F11 files and on the top's TF10 files | S38, S33 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F11's netlists; the top's synthesized netlist on the final RTL passes gate-level simulation (twelve runs, four starts each); the top's final netlist against RTL passes on TF10's, and gate-level simulation of a final top netlist was last run on TF9's, before the mends | S38, S39, S33, S24 |
+| layout rules | the kit's rules, no class beyond a stock block's | partition passes sign-off's drc on the windows of seed 5, routing and lvs, and the whole-die measure (0 markers); top not laid out at this commit, and its GDS of commit 51c004f breaks M1.S.1, M2.S.1, M2.S.6 and M3.W.1 in its own area (open) | S41, S42, K27 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the final RTL; the bad case fails | K26 |
 | reset edges | every flop of a clock sees a reset at one edge | pass on the final RTL, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K26 |
 | cells | about 24,000 a partition, 19,000 top | 73,347 a partition (67,214 without buffers and ties, against sign-off's 72,000), 56,433 top at synthesis (51,306 without buffers and ties, against 57,000) | F11, S38, TF16 |
@@ -93,7 +95,7 @@ committed files.
 | `make scan-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `hold-LEVEL`, `final-LEVEL` | the later stages: scan stitching, clock trees, global route, detailed route (stopped after round `ROUTE_ROUNDS_LEVEL`), the ECO stage on extracted parasitics, the hold stage, fill and GDS |
 | `make power-sources` | writes the top's IR feed points (supply bumps on a 40 um grid, each fed every 1 um along the M7 straps under its 10 um pad) into `signoff/carbon_txe.toml`; the block is generated and says so, and `make check-power-sources` holds it to the top's grid |
 | `make abstract-txe_port`, `make handoff` | the partition's final LEF, Liberty (SS, TT, FF, one session a corner) and SPEF, which the top's flow, hand-off and the top's sign-off read; the hand-off set of both levels; needs the final databases |
-| `make checks` | the project's own checks: four-state reset in Icarus, reset edges in Verilator (every synchronized reset and its data loads change only at an edge of their clock), utilization, SLVT and hold-buffer share, flat timing in sta, clock insertion, skew and schedule, and the scan flush, each with a bad case that must fail |
+| `make checks` | the project's own checks: four-state reset in Icarus, reset edges in Verilator (every synchronized reset and its data loads change only at an edge of their clock), utilization, SLVT and hold-buffer share, flat timing in sta, clock insertion, skew and schedule, the scan flush, and metal gaps, widths and bends over each level's whole GDS, each with a bad case that must fail |
 | `make signoff` | every level from the RTL to GDS, `signoff run` at the partition and then the top, and `make checks`; its steps were run on a new machine as separate targets, side by side (record R12) |
 
 ## Layout of the repository
@@ -186,20 +188,30 @@ loaded machine, so the 40 s that the sign-off command's guide asks for was not
 measured on a quiet machine.
 
 The partition has been laid out again on the final RTL (run F11, record R24).
-Its router leaves one short, a scan link against a VDD strap on M4, after
-rounds 13 to 15, where F10 on the RTL before the framer's mend routed clean.
-Routing that net again alone on the routed database stopped with DRT-1231 on a
-pin 95 um away, as the hold stage had on F8 and F10 (runs E15 and E21), so the
-short is open. The flavour-swap ECO meets setup at SS (+0.7 ps from -93.8 ps,
-run E22). The full sign-off run (S38) passes 20 checks, among them size
-(67,214 cells against 72,000), drc, ir, power, equiv, gatesim, rtl and
-coverage. Routing and lvs fail on the short, and electrical failed only on its
-pending row from F10, which is now removed. It fails the mutant bar with 25 of
+Its router stopped after round 15 with one short, a scan link against a VDD
+strap on M4, whose jog also broke the kit's rule that M4 may not bend. Given
+the router's 64 rounds, the same inputs route clean after round 16 (run F12,
+record R25). The flavour-swap ECO meets setup at SS (+0.7 ps from -93.8 ps,
+runs E22 and E23). The full sign-off run on F11 (S38) passes 20 checks, among
+them size (67,214 cells against 72,000), drc, ir, power, equiv, gatesim, rtl
+and coverage, and on F12 sign-off's routing and lvs (run S42) and drc with
+seed 5 (run S41) pass as well. S38 fails the mutant bar with 25 of
 30 general mutants against 26 (the five survivors were judged unobservable at
 the pins by reasoning), and leaves slack (hold -4.6 ps at FF on 16 scan links)
 and clocks (clock-pin slew 90.0 ps at TT on 24 pins) open. Delay buffers for
 hold did not route clean among the kept wires (runs E15 and E21), so that hold
 stage is off.
+
+Sign-off's drc check runs the flow's KLayout deck on a sample of 10 um
+windows once a die holds more than 36 of them, and the deck drops spacing
+markers that touch an edge of 36 nm or less, so a line end too close to a
+wire is reported by no rule (record R25). The GDS of commit 51c004f broke the
+kit's rules where the check did not look: the partition's short was an M4
+bend, and the top's one-round route left M1 and M2 spacing, M2
+corner-to-corner and M3 width faults. `scripts/metal_gaps.py`, part of
+`make checks`, therefore measures every gap and width below the kit's minimum
+on M1 to M7 and every bend on M4 to M7 over the whole die. It finds no marker
+on F12's GDS (run K27) and has not run on a top GDS.
 
 The top has not been laid out on the final RTL to GDS. Run TF13 on F10's
 views read -351.1 ps at its global route, where one select flop drove the
@@ -234,9 +246,11 @@ R18), the last rounds taking 10 to 17 minutes each. On the mended RTL it ends
 with 73 after fifteen rounds in 1 hour 51 minutes (run F7, record R20), and on
 the RTL of record R21 with 25 in 1 hour 32 minutes (run F8), with 221 on F9,
 with none after thirteen rounds on the RTL of record R23 (run F10), and with
-one short after fifteen rounds in 1 hour 16 minutes on the final RTL (run F11). The flow stops
-the router after round `ROUTE_ROUNDS_LEVEL` (`flow/settings.mk`), and fill,
-GDS, the views and sign-off run on that route. Gates that drove groups of 20 registers
+one short after fifteen rounds in 1 hour 16 minutes on the final RTL (run F11).
+Allowed the router's 64 rounds, the same inputs route clean after round 16 in
+2 hours 31 minutes (run F12, record R25). The flow stops the router after
+round `ROUTE_ROUNDS_LEVEL` (`flow/settings.mk`), 63 for the partition and 0
+for the top, and fill, GDS, the views and sign-off run on that route. Gates that drove groups of 20 registers
 over up to 67 um gave 222 ps of clock-pin slew at TT (run S21). Groups of at
 most 12 within 20 um and larger gates pass sign-off's clocks check (run S23)
 and bring the partition's skew to 89.7 ps at SS (run K14). They also raise the
