@@ -127,10 +127,10 @@ folder) on the list without them::
 
 Of S40's checks that had ended when this record was written, lock, design,
 size, structure, placement, grid, equiv, crossings, electrical, parasitics,
-corners, bench, coverage, constrained, exceptions, sdc, power, rtl and ir
-pass, and slack and clocks stay open with F11's figures (hold -4.6 ps at FF
-on 16 scan links, clock-pin slew 90.0 ps at TT on 24 pins). Its drc,
-mutants, gatesim and levels checks were still running, and its verdict is
+corners, bench, coverage, constrained, exceptions, sdc, power, rtl, ir, drc
+(on the default draw of windows, 5,098 s) and gatesim pass, and slack and clocks stay open with F11's figures (hold -4.6 ps at FF
+on 16 scan links, clock-pin slew 90.0 ps at TT on 24 pins). Its mutants
+and levels checks were still running, and its verdict is
 not known.
 
 The top
