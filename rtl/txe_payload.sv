@@ -12,8 +12,9 @@ module txe_payload (
   output logic [7:0]        held_valid,
   output logic [7:0][9:0]   held_tag,
   output logic [7:0]        held_written,
-  input  logic [3:0]        read_request,
   input  logic [3:0]        read_fresh,
+  input  logic [3:0]        read_owed,
+  input  logic [3:0]        claim_next,
   output logic [3:0]        fill_bank_busy,
   input  logic [3:0]        read_enable,
   input  logic [3:0][7:0]   read_row,
@@ -122,8 +123,8 @@ module txe_payload (
 
   // FILL SELECT
   // Every fill is noticed from the pin register, so the order of writes matters only within a bank.
-  // The held fill to offer is the oldest whose bank no send lost in that cycle, or the oldest of all
-  // when every one of them waits for a send. The pin register's fill is written beside it when no
+  // The held fill to offer is the oldest whose bank no owed send claims in that cycle, or the oldest
+  // of all when every one of them waits for a send. The pin register's fill is written beside it when no
   // held fill shares its bank and its bank is free, so a fill never passes an older fill of its own
   // bank, held fills drain while the link fills in every cycle, and a fill yielding its bank to a send
   // does not cost a write cycle. The pick and both offers are decided a cycle ahead and kept in
@@ -131,7 +132,6 @@ module txe_payload (
   logic [HELD-1:0] pick;                // one-hot
   logic [9:0]      pick_tag;
   logic [3:0]      pick_bank;           // one-hot
-  logic [3:0]      send_lost;
   logic            offer_pick;
   logic            offer_pin;
   logic [3:0]      pick_wants;
@@ -146,25 +146,17 @@ module txe_payload (
   assign fill_wants = pick_wants | pin_wants;
 
   // BANK TURNS
-  // A fill takes its bank unless a send lost that bank in the last cycle, so a send waits at most
-  // one cycle, or a fresh send request wants it, because that line has no spare cycle to its FIFO.
-  // A fill that yields is held and written beside a later fill. The send arbiter sees only the
-  // claims from flops and lets fresh requests past them, which keeps the grant off this logic.
+  // A fill takes its bank unless a fresh send request wants it, because that line has no spare cycle
+  // to its FIFO, or a send that has lost the bank to a fill is owed it. A fill that yields is held
+  // and written beside a later fill. The send arbiter sees only the claims from flops and lets fresh
+  // and owed requests past them, which keeps the grant off this logic.
   logic [3:0] send_first;
 
-  assign send_first     = send_lost | read_fresh;
-  assign fill_bank_busy = fill_wants & ~send_lost;
-  assign fill_takes     = fill_wants & (~send_first | ~read_request);
+  assign send_first     = read_fresh | read_owed;
+  assign fill_bank_busy = fill_wants;
+  assign fill_takes     = fill_wants & ~send_first;
   assign pick_write     = |(fill_takes & pick_wants);
   assign pin_write      = |(fill_takes & pin_wants);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      send_lost <= '0;
-    end else begin
-      send_lost <= fill_takes & read_request;
-    end
-  end
 
   // NEXT HELD STATE
   assign written = pick_write ? pick : '0;
@@ -194,18 +186,15 @@ module txe_payload (
   end
 
   // NEXT PICK
-  logic [3:0]      lost_next;
   logic [HELD-1:0] ready_next;
   logic [HELD-1:0] candidate;
   logic [HELD-1:0] pick_next;
   logic [9:0]      pick_tag_next;
   logic [3:0]      pick_bank_next;
 
-  assign lost_next = fill_takes & read_request;
-
   always_comb begin
     for (int entry = 0; entry < HELD; entry++) begin
-      ready_next[entry] = held_valid_next[entry] && !(|(bank_next[entry] & lost_next));
+      ready_next[entry] = held_valid_next[entry] && !(|(bank_next[entry] & claim_next));
     end
     candidate = (|ready_next) ? ready_next : held_valid_next;
     pick_tag_next  = '0;
@@ -238,7 +227,7 @@ module txe_payload (
   end
 
   assign pin_bank_next  = 4'b0001 << lnk_fill_tag[1:0];
-  assign pin_free_next  = lnk_fill_valid && !(|(pin_bank_next & lost_next));
+  assign pin_free_next  = lnk_fill_valid && !(|(pin_bank_next & claim_next));
   assign pin_clear_next = !(|(pin_bank_next & held_banks_next));
   assign held_any_next  = |held_valid_next;
   assign pick_free_next = |ready_next;

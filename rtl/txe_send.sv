@@ -14,8 +14,9 @@ module txe_send (
   input  logic [7:0][9:0]   held_tag,
   input  logic [7:0]        held_written,
   input  logic [3:0]        fill_bank_busy,
-  output logic [3:0]        read_request,
   output logic [3:0]        read_fresh,
+  output logic [3:0]        read_owed,
+  output logic [3:0]        claim_next,
   output logic [3:0]        read_enable,
   output logic [3:0][7:0]   read_row,
   input  logic [3:0][255:0] read_low,
@@ -24,14 +25,15 @@ module txe_send (
 
   // RECENT FILLS
   // A request for a line noticed in the last few cycles is marked fresh. Such a request is a line
-  // that the fill completed, and the fill-to-FIFO bound leaves it no spare cycle, so it goes ahead
-  // of requests for lines filled earlier. The line table raises it four cycles after the notice.
+  // that the fill completed, and the fill-to-FIFO bound leaves it one spare cycle at most, so it goes
+  // ahead of requests for lines filled earlier. The line table raises it four cycles after the notice.
   // The frame's second line follows two cycles later and starts the frame on the MAC, so a request
   // accepted within three cycles after a fresh one is fresh as well.
   localparam int RECENT = 5;
 
   logic [3:0][RECENT-1:0]      recent_valid;
   logic [3:0][RECENT-1:0][7:0] recent_slot;
+  logic [3:0][RECENT-1:0]      match;         // youngest notice of the request's slot
   logic [3:0]                  filled_now;
   logic [3:0][1:0]             follow_count;
   logic [3:0]                  fresh;
@@ -56,7 +58,8 @@ module txe_send (
     for (int port = 0; port < 4; port++) begin
       filled_now[port] = 1'b0;
       for (int age = 0; age < RECENT; age++) begin
-        filled_now[port] = filled_now[port] || (recent_valid[port][age] && recent_slot[port][age] == sr_slot[port]);
+        match[port][age]  = !filled_now[port] && recent_valid[port][age] && recent_slot[port][age] == sr_slot[port];
+        filled_now[port] = filled_now[port] || match[port][age];
       end
       fresh[port] = filled_now[port] || (follow_count[port] != 2'd0);
     end
@@ -174,33 +177,172 @@ module txe_send (
     end
   end
 
+  // DEADLINES
+  // A fresh line is due six cycles after its notice, and the frame's second line two cycles after
+  // the fresh line that it follows. Each is kept as a count of the cycles left, offset by DUE_BIAS
+  // so that a late request stays below every request still on time. The counts fall by one a cycle
+  // and stop at zero.
+  localparam int          DUE_BITS = 5;
+  localparam int          DUE_BIAS = 16;
+  localparam int          SOURCES  = RECENT + 3;
+  localparam int          KEEP     = RECENT;         // head stays
+  localparam int          NEXT     = RECENT + 1;     // next request moves up
+  localparam int          FOLLOW   = RECENT + 2;     // incoming request, not just filled
+
+  logic [3:0][DUE_BITS-1:0] head_due;
+  logic [3:0][DUE_BITS-1:0] next_due;
+  logic [3:0][DUE_BITS-1:0] follow_due;
+  logic [3:0][DUE_BITS-1:0] incoming_due;
+
+  function automatic logic [DUE_BITS-1:0] count_down(input logic [DUE_BITS-1:0] due);
+    return (due == '0) ? '0 : due - 1'b1;
+  endfunction
+
+  function automatic logic [DUE_BITS-1:0] age_due(input int age);
+    return DUE_BITS'(DUE_BIAS + 5 - age);
+  endfunction
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      incoming_due[port] = follow_due[port];
+      for (int age = 0; age < RECENT; age++) begin
+        if (match[port][age]) begin
+          incoming_due[port] = age_due(age);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (port_grant[port] && (queue_count[port] == 2'd2)) begin
+        head_due[port] <= count_down(next_due[port]);
+      end else if (port_grant[port] || (accept[port] && (queue_count[port] == 2'd0))) begin
+        head_due[port] <= count_down(incoming_due[port]);
+      end else begin
+        head_due[port] <= count_down(head_due[port]);
+      end
+
+      if (accept[port] && (queue_count[port] != 2'd0)) begin
+        next_due[port] <= count_down(incoming_due[port]);
+      end else begin
+        next_due[port] <= count_down(next_due[port]);
+      end
+
+      if (accept[port] && filled_now[port]) begin
+        follow_due[port] <= incoming_due[port] + DUE_BITS'(1);
+      end else begin
+        follow_due[port] <= count_down(follow_due[port]);
+      end
+    end
+  end
+
+  // HEAD ORDER
+  // head_before[p][q], for p below q, is set when the head of port p is due no later than the head of
+  // port q. It is decided when either head is loaded and kept in a flop, since two heads already
+  // loaded keep their order as both counts fall. Each load takes its count from one of a few
+  // sources, and every pair of sources is compared ahead of the late load select, so that the send
+  // request's slot reaches the flop through only its notice compare.
+  logic [3:0][SOURCES-1:0]        source;   // one-hot
+  logic [3:0][SOURCES-1:0][DUE_BITS-1:0] source_due;
+  logic [3:0][3:0]                head_before;
+  logic [3:0][3:0]                before_next;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      logic load_next;
+      logic load_incoming;
+      load_next     = port_grant[port] && (queue_count[port] == 2'd2);
+      load_incoming = port_grant[port] ? (queue_count[port] != 2'd2) : (accept[port] && (queue_count[port] == 2'd0));
+      for (int age = 0; age < RECENT; age++) begin
+        source[port][age]     = load_incoming && match[port][age];
+        source_due[port][age] = age_due(age);
+      end
+      source[port][KEEP]       = !load_next && !load_incoming;
+      source[port][NEXT]       = load_next;
+      source[port][FOLLOW]     = load_incoming && !filled_now[port];
+      source_due[port][KEEP]   = head_due[port];
+      source_due[port][NEXT]   = next_due[port];
+      source_due[port][FOLLOW] = follow_due[port];
+    end
+  end
+
+  always_comb begin
+    before_next = '0;
+    for (int first = 0; first < 4; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        for (int mine = 0; mine < SOURCES; mine++) begin
+          for (int theirs = 0; theirs < SOURCES; theirs++) begin
+            logic earlier;
+            if (mine == KEEP && theirs == KEEP) begin
+              earlier = head_before[first][second];
+            end else begin
+              earlier = source_due[first][mine] <= source_due[second][theirs];
+            end
+            before_next[first][second] = before_next[first][second]
+                                      || (source[first][mine] && source[second][theirs] && earlier);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_before <= '0;
+    end else begin
+      head_before <= before_next;
+    end
+  end
+
   // BANK ARBITRATION
-  // A port is skipped in the cycle after its grant because its beat registers
-  // are still shifting out the previous line. A fresh request takes its bank
-  // ahead of a fill, which then yields. Otherwise a bank is lost to a fill
-  // unless a send lost it in the last cycle, which the payload buffer tracks,
-  // and round robin orders the requests of one class.
+  // A port is skipped in the cycle after its grant because its beat registers are still shifting out
+  // the previous line. Requests of a bank are served in four classes: fresh requests, earliest
+  // deadline first and the lower port on a tie, then requests that have lost the bank to a fill,
+  // then the fill, then the other requests. A request that loses its bank to a fill is owed the bank
+  // until it is served, so it waits for a fill only once, and fills yield to it. Owed and other
+  // requests are each taken round robin.
   logic [3:0]      granted;
   logic [3:0][1:0] granted_bank;
+  logic [3:0]      head_owed;
+  logic [3:0]      owed_next;
   logic [3:0][3:0] port_request;
   logic [3:0][3:0] fresh_request;
+  logic [3:0][3:0] owed_request;
+  logic [3:0][3:0] fresh_first;
   logic [3:0][3:0] bank_request;
   logic [3:0][3:0] bank_grant;
   logic [3:0][1:0] bank_pointer;
+  logic [3:0]      lost_to_fill;
 
   always_comb begin
+    lost_to_fill = '0;
     for (int bank = 0; bank < 4; bank++) begin
       for (int port = 0; port < 4; port++) begin
         port_request[bank][port] = (queue_count[port] != 2'd0) && !granted[port] && head_bank[port][bank]
                                 && !head_blocked[port];
       end
-      read_request[bank]  = |port_request[bank];
       fresh_request[bank] = port_request[bank] & head_fresh;
+      owed_request[bank]  = port_request[bank] & head_owed;
       read_fresh[bank]    = |fresh_request[bank];
-      if (|fresh_request[bank]) begin
-        bank_request[bank] = fresh_request[bank];
+      read_owed[bank]     = |owed_request[bank];
+      for (int port = 0; port < 4; port++) begin
+        fresh_first[bank][port] = fresh_request[bank][port];
+        for (int other = 0; other < 4; other++) begin
+          logic ahead;
+          ahead = (port < other) ? head_before[port][other] : !head_before[other][port];
+          if (other != port && fresh_request[bank][other] && !ahead) begin
+            fresh_first[bank][port] = 1'b0;
+          end
+        end
+      end
+      if (read_owed[bank]) begin
+        bank_request[bank] = owed_request[bank];
       end else if (fill_bank_busy[bank]) begin
         bank_request[bank] = 4'd0;
+        if (!read_fresh[bank]) begin
+          lost_to_fill = lost_to_fill | port_request[bank];
+        end
       end else begin
         bank_request[bank] = port_request[bank];
       end
@@ -220,6 +362,9 @@ module txe_send (
           found                  = 1'b1;
         end
       end
+      if (read_fresh[bank]) begin
+        bank_grant[bank] = fresh_first[bank];
+      end
     end
   end
 
@@ -234,6 +379,27 @@ module txe_send (
           end
         end
       end
+    end
+  end
+
+  // OWED BANKS
+  // The payload buffer picks its next held fill away from the banks that an owed request will
+  // claim in the next cycle.
+  always_comb begin
+    owed_next = (head_owed | lost_to_fill) & ~port_grant;
+    for (int bank = 0; bank < 4; bank++) begin
+      claim_next[bank] = 1'b0;
+      for (int port = 0; port < 4; port++) begin
+        claim_next[bank] = claim_next[bank] || (owed_next[port] && head_bank[port][bank]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_owed <= '0;
+    end else begin
+      head_owed <= owed_next;
     end
   end
 
