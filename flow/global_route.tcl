@@ -38,10 +38,11 @@ if {$level eq "txe_port"} {
 
 # GLOBAL ROUTE
 # The stage fails on any overflow left after the rip-up rounds, so detailed routing never starts
-# on a congested guide. The partition's guides leave 15% of each layer to the detailed router in
-# place of the platform's 25%, at which the square partition still overflowed after 50 rounds
-# (run record Partition routing).
-set_global_routing_layer_adjustment $adjusted [expr {$level eq "txe_port" ? 0.15 : 0.25}]
+# on a congested guide. The guides leave 15% of each layer to the detailed router in place of the
+# platform's 25%. At 25% the square partition still overflowed after 50 rounds (run record Partition
+# routing), and the top on the final RTL overflowed by 632 at the payload macros' pin edges after
+# three rounds (run TG1), where 15% cleared in eleven (run TG2).
+set_global_routing_layer_adjustment $adjusted 0.15
 global_route -congestion_iterations 100 \
   -congestion_report_file $reports/6_1_congestion.rpt \
   -verbose

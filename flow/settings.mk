@@ -53,12 +53,12 @@ SC_LEF_FILES = $(foreach vt,$(PNR_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(
 # stages run on what it leaves. Every violation left is reported by the stage and listed. With the
 # line table's one-hot reads the partition's route did not converge within the router's 64 rounds
 # (run record Partition routing). With indexed reads it reached one marker by round 13 and kept that
-# short through round 15 (run F11), so the partition now gets the router's full 64 rounds. The router
-# ends at the first clean round, so rounds after that cost nothing. The top's later rounds took
-# about 80 minutes each at 6 threads (run TD3), against 40 for its first, so the top stops after
-# round 0 until its markers are known by kind and place.
+# short through round 15 (run F11), and the full 64 rounds cleared it at round 16 (run F12). Both
+# levels now get the router's full 64 rounds, since a route stopped early leaves faults of the
+# kit's layout rules in the GDS (run record Layout rules over the whole die). The router ends at the
+# first clean round, so rounds after that cost nothing.
 ROUTE_ROUNDS_txe_port = 63
-ROUTE_ROUNDS_carbon_txe = 0
+ROUTE_ROUNDS_carbon_txe = 63
 
 # ECO
 # Levels whose ECO stage repairs setup, slew and hold on extracted parasitics. The repair only
