@@ -295,20 +295,20 @@ a core reset, spends one per fill and regains one for every cycle in which
 
 A fill is written into the payload buffer in the cycle after it is on the pins,
 unless a send has the first claim on its bank or an older fill of its bank is
-still held. A send has the first claim when it lost the bank to a fill in the
-cycle before, when its line's fill came in the last five cycles, or when it
-follows such a send of its port within three cycles. Waiting fills are held, at
-most the 8 that the credits allow. In each cycle the oldest held fill whose
-bank is free is written, and the fill on the pins is written beside it when no
-held fill is left on its bank, so fills of different banks and their credits
-can come out of arrival order. The line's send does not wait for a held fill
-unless the fill is still held when the send is requested, four cycles after
-the fill at the earliest. A fill that gives its bank to a send costs no write
-cycle, but while the link fills in every
-cycle its credit comes back only after the link's next pause. The link
-therefore slows down only while one payload bank has more fills and sends
-waiting than it can serve, or once more than five fills have given their bank
-to a send since it last paused.
+still held. A send has the first claim when its line's fill came in the last
+five cycles, when it follows such a send of its port within three cycles, or
+when it has lost the bank to a fill before and is still waiting. Waiting fills
+are held, at most the 8 that the credits allow. In each cycle the oldest held
+fill whose bank is free is written, and the fill on the pins is written beside
+it when no held fill is left on its bank, so fills of different banks and their
+credits can come out of arrival order. The line's send does not wait for a
+held fill unless the fill is still held when the send is requested, four
+cycles after the fill at the earliest. A fill that gives its bank to a send
+costs no write cycle, but while the link fills in every cycle its credit comes
+back only after the link's next pause. The link therefore slows down only
+while one payload bank has more fills and sends waiting than it can serve, or
+once more than five fills have given their bank to a send since it last
+paused.
 
 Snoops and acknowledges
 -----------------------
@@ -628,17 +628,22 @@ one cycle before its acknowledge.
        marks stale only the lines of its own address. The others take the
        way's new version and are not read again.
    * - Fill and send on one payload bank
-     - The fill takes the bank unless a send lost that bank in the last cycle
-       or the send is fresh (its line's fill came in the last five cycles, or
-       it follows such a send of its port within three cycles). The send then
-       takes it and the fill waits in the engine, to be written beside a later
-       fill, and its own line is not delayed. A send never waits more than one
-       cycle for another line's fill.
+     - The fill takes the bank unless the send is fresh (its line's fill came
+       in the last five cycles, or it follows such a send of its port within
+       three cycles) or has lost the bank to a fill before. The send then takes
+       it and the fill waits in the engine, to be written beside a later fill,
+       and its own line is not delayed. A send waits for another line's fill
+       once at most, and a frame on the MAC is never cut by fills.
    * - Sends of two ports on one payload bank
-     - A fresh send goes first. Otherwise, and between two fresh sends, the
-       ports are taken round robin, one send per bank and cycle. A head line
-       whose send or second line's send waits one cycle still meets the
-       fill-to-MAC bound. One whose sends wait two cycles does not (open).
+     - Fresh sends go first, the one due earlier first and the lower port on a
+       tie. A fresh head line is due six cycles after its fill's notice and
+       the frame's second line two cycles after the line it follows. Sends
+       that lost the bank to a fill come next, then the fill, then other
+       sends, each class round robin, one send per bank and cycle. A head
+       line and its second line meet the fill-to-MAC bound when their bank
+       has up to six fresh reads in six cycles. Four ports' head fills on one
+       bank in four cycles in a row, with their second lines there too, make
+       one line a cycle late and miss the bound (open).
    * - Fill and a send of the same slot
      - A send waits until every held fill of its slot is written, including
        the fill of an earlier line that used the slot.

@@ -85,8 +85,9 @@ it runs on ``core_clk`` except the ring node.
        held fills in age order, two fill writes per cycle and the fill credit
    * - ``txe_send``
      - Two-entry send-request queue per port, the slots noticed in the last
-       five cycles, a wait for held fills of a requested slot, per-bank grant
-       with fresh requests first, beat registers, ``sd_`` buses
+       five cycles, a wait for held fills of a requested slot, deadline counts
+       and the order of the four head requests, per-bank grant, beat
+       registers, ``sd_`` buses
    * - ``txe_ring``
      - Ring node and registers in ``ring_clk``, event counters in ``core_clk``,
        handshakes between the two
@@ -109,26 +110,38 @@ Each bank is granted to one send per cycle. A send request whose line was
 noticed in the last five cycles is fresh, because its fill completed it and
 the Fill to MAC path leaves it one spare cycle at most. So is a request of the
 same port accepted within three cycles after it, which is the frame's second
-line, since the frame starts on the MAC only once that line is in the FIFO.
-Fresh requests go first, and the requests of each class are taken round robin.
-A fill takes its bank unless a send lost that bank to a fill in the last cycle
-or a fresh request wants it. So a send waits at most one cycle for a fill, a
-stream of fills on one bank cannot starve a frame that is already on the MAC,
-and a line that its fill completed is read in the cycle after its request
-arrives.
+line, since the frame starts on the MAC only once that line is in the FIFO. A
+fresh line is due six cycles after its notice, and a second line two cycles
+after the line that it follows, which is the last cycle that keeps the bound.
+Each bank serves its requests in this order:
+
+#. fresh requests, the earliest due first and the lower port on a tie;
+#. requests that have lost the bank to a fill, round robin;
+#. the fill;
+#. other requests, round robin.
+
+A request that loses its bank to a fill is owed the bank from then on, so it
+waits for a fill only once, and a stream of fills and fresh sends on one bank
+cannot starve a frame that is already on the MAC. Every request of a bank is
+due after the fresh requests that go before it, and a fresh line is read in
+the cycle after its request arrives unless another port's line on its bank is
+due no later. Each request keeps its due time as a count of the cycles left,
+and the order of the four head requests is decided when a head is loaded and
+kept in flops, so that the grant reads only flops.
 
 The fill that yields is held, and up to eight fills can be held, which is every
 fill that the link's 8 credits allow. In each cycle the oldest held fill whose
-bank no send lost is offered. It is chosen a cycle ahead, because it selects
-the wide write data. The fill in the pin register is written in the same cycle
-when its bank is free and no held fill is left on that bank, and with no fill
-held it is written in the cycle after it arrives. Both offers are decided a
-cycle ahead as well, from the fill on the link pins and the next pick, so that
-the bank enables, addresses and write data selects come from flops. Each
-macro's write data multiplexer has its own copy of the pin select, and each
-payload row its own copy of the pick. Fills of one bank are written in arrival
-order, fills of different banks in any order, and held fills drain while the
-link fills in every cycle.
+bank no owed request claims is offered. It is chosen a cycle ahead, because it
+selects the wide write data. The fill in the pin register is written in the
+same cycle when its bank is free and no held fill is left on that bank, and
+with no fill held it is written in the cycle after it arrives. Both offers are
+decided a cycle ahead as well, from the fill on the link pins, the next pick
+and the banks that owed requests will claim, so that the bank enables,
+addresses and write data selects come from flops. Each macro's write data
+multiplexer has its own copy of the pin select, and each payload row its own
+copy of the pick. Fills of one bank are written in arrival order, fills of
+different banks in any order, and held fills drain while the link fills in
+every cycle.
 
 The credit wire carries one credit per cycle, in the cycle after the write. The
 second credit of a cycle with two writes goes out in the next cycle without a
@@ -628,19 +641,28 @@ periods after the word that starts the frame is written.
 
 These figures hold on an idle port while the other ports send and the link
 fills in every cycle. The head line's notice leaves the pin register at F+1
-whether its fill is written then or held, and its send request is fresh, so
-the payload bank is read at F+6 ahead of other ports' sends and of fills. The
-one spare cycle covers a lost bank cycle on the way of the head line or of the
-second line, where two fresh requests of different ports meet on one bank and
-are taken round robin. The frame then leaves by 20.18 ns.
+whether its fill is written then or held, and its send request is fresh and
+due at F+7, so the payload bank is read at F+6, or at F+7 when another port's
+fresh line on that bank is due no later, ahead of other sends and of fills.
+Its second line is due two cycles later. The one spare cycle covers a lost
+bank cycle of the head line, of the second line, or of both, since the frame
+waits only for the later of the two. Three ports whose head fills reach one
+bank within three cycles, with their second lines on that bank too, need six
+reads in six cycles, and every line is read by its due cycle. The frame then
+leaves by 20.18 ns.
 
-Three cases still miss the figures, and they are open. A head line whose two
-sends both lose their bank to fresh requests of other ports loses two cycles,
-which needs three ports' frames to reach one bank within a few cycles. A fill
-still held four cycles after its notice, on a bank that has more fills and
-sends than it can serve, delays its line's read until it is written. Under
-load the FIFO can hold up to fourteen words ahead of a new head line, which
-adds up to 28 beats (Carbon-TXE design review, case C5).
+Three cases still miss the figures, and they are open.
+
+* Four ports whose head fills reach one bank in four cycles in a row, with
+  their second lines on that bank as well, need eight reads in seven cycles,
+  so one line is read a cycle after its due cycle. Its frame's head line
+  leaves by 21.18 ns in the worst port clock phase, 0.94 ns past the bound.
+  This follows from the arithmetic above and no test reaches it.
+* A fill still held four cycles after its notice, on a bank that has more
+  fills and sends than it can serve, delays its line's read until it is
+  written.
+* Under load the FIFO can hold up to fourteen words ahead of a new head line,
+  which adds up to 28 beats (Carbon-TXE design review, case C5).
 
 Send and issue rates
 ~~~~~~~~~~~~~~~~~~~~
@@ -669,8 +691,9 @@ Send and issue rates
      - 1 per cycle
 
 A send request reaches the FIFO about five cycles after it is raised. Two
-outstanding requests cover that loop and the cycles lost on the payload bank,
-at most one per send to fills, one to each fresh request of another port, and
+outstanding requests cover that loop and the cycles lost on the payload bank:
+at most one per send to a fill, one to each fresh request of another port, one
+to each request of another port that lost the bank to a fill before it, and
 those spent waiting for a held fill of its own slot.
 
 Bank loads
