@@ -131,12 +131,12 @@ kept in flops, so that the grant reads only flops.
 
 The fill that yields is held, and up to eight fills can be held, which is every
 fill that the link's 8 credits allow. In each cycle the oldest held fill whose
-bank no owed request claims is offered. It is chosen a cycle ahead, because it
+bank no owed request may claim is offered. It is chosen a cycle ahead, because it
 selects the wide write data. The fill in the pin register is written in the
 same cycle when its bank is free and no held fill is left on that bank, and
 with no fill held it is written in the cycle after it arrives. Both offers are
 decided a cycle ahead as well, from the fill on the link pins, the next pick
-and the banks that owed requests will claim, so that the bank enables,
+and the banks that owed requests may claim, so that the bank enables,
 addresses and write data selects come from flops. Each macro's write data
 multiplexer has its own copy of the pin select, and each payload row its own
 copy of the pick. Fills of one bank are written in arrival order, fills of

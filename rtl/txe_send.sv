@@ -305,7 +305,6 @@ module txe_send (
   logic [3:0]      granted;
   logic [3:0][1:0] granted_bank;
   logic [3:0]      head_owed;
-  logic [3:0]      owed_next;
   logic [3:0][3:0] port_request;
   logic [3:0][3:0] fresh_request;
   logic [3:0][3:0] owed_request;
@@ -383,15 +382,13 @@ module txe_send (
   end
 
   // OWED BANKS
-  // The payload buffer picks its next held fill away from the banks that an owed request will
-  // claim in the next cycle.
+  // The payload buffer picks its next held fill away from the banks that owed requests may claim in
+  // the next cycle: those with an owed request now and those on which a request loses to a fill now.
+  // The grant is left out to keep this off the pick, so an owed request granted now still steers
+  // the pick for one cycle.
   always_comb begin
-    owed_next = (head_owed | lost_to_fill) & ~port_grant;
     for (int bank = 0; bank < 4; bank++) begin
-      claim_next[bank] = 1'b0;
-      for (int port = 0; port < 4; port++) begin
-        claim_next[bank] = claim_next[bank] || (owed_next[port] && head_bank[port][bank]);
-      end
+      claim_next[bank] = read_owed[bank] || (fill_bank_busy[bank] && !read_fresh[bank] && (|port_request[bank]));
     end
   end
 
@@ -399,7 +396,7 @@ module txe_send (
     if (!rst_n) begin
       head_owed <= '0;
     end else begin
-      head_owed <= owed_next;
+      head_owed <= (head_owed | lost_to_fill) & ~port_grant;
     end
   end
 
