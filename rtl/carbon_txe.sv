@@ -159,10 +159,10 @@ module carbon_txe (
   logic [7:0][9:0]         held_tag;
   logic [7:0]              held_written;
   logic [3:0]              fill_bank_busy;
+  logic [3:0]              read_request;
   logic [3:0]              read_fresh;
   logic [3:0]              read_owed;
   logic [3:0]              claim_next;
-  logic [3:0]              read_enable;
   logic [3:0][7:0]         read_row;
   logic [3:0][255:0]       read_low;
   logic [3:0][255:0]       read_high;
@@ -296,11 +296,11 @@ module carbon_txe (
     .held_valid      (held_valid),
     .held_tag        (held_tag),
     .held_written    (held_written),
+    .read_request    (read_request),
     .read_fresh      (read_fresh),
     .read_owed       (read_owed),
     .claim_next      (claim_next),
     .fill_bank_busy  (fill_bank_busy),
-    .read_enable     (read_enable),
     .read_row        (read_row),
     .read_low        (read_low),
     .read_high       (read_high)
@@ -322,10 +322,10 @@ module carbon_txe (
     .held_tag       (held_tag),
     .held_written   (held_written),
     .fill_bank_busy (fill_bank_busy),
+    .read_request   (read_request),
     .read_fresh     (read_fresh),
     .read_owed      (read_owed),
     .claim_next     (claim_next),
-    .read_enable    (read_enable),
     .read_row       (read_row),
     .read_low       (read_low),
     .read_high      (read_high)

@@ -12,11 +12,11 @@ module txe_payload (
   output logic [7:0]        held_valid,
   output logic [7:0][9:0]   held_tag,
   output logic [7:0]        held_written,
+  input  logic [3:0]        read_request,
   input  logic [3:0]        read_fresh,
   input  logic [3:0]        read_owed,
   input  logic [3:0]        claim_next,
   output logic [3:0]        fill_bank_busy,
-  input  logic [3:0]        read_enable,
   input  logic [3:0][7:0]   read_row,
   output logic [3:0][255:0] read_low,
   output logic [3:0][255:0] read_high
@@ -334,7 +334,8 @@ module txe_payload (
 
   // BANKS
   // A bank is written with the pin register's fill when it claims the bank, and otherwise with the
-  // held fill on offer.
+  // held fill on offer. A fill or a send request on the bank always makes an access, so the chip
+  // enable is taken from them ahead of the grant.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic         bank_enable;
     logic [7:0]   bank_address;
@@ -345,7 +346,7 @@ module txe_payload (
     assign fill_row     = pin_wants[bank] ? {pin_tag[9:8], pin_tag[7:2]} : {pick_tag[9:8], pick_tag[7:2]};
     assign fill_low     = pin_select_low[bank] ? pin_data[255:0] : pick_low;
     assign fill_high    = pin_select_high[bank] ? pin_data[511:256] : pick_high;
-    assign bank_enable  = fill_takes[bank] || read_enable[bank];
+    assign bank_enable  = fill_wants[bank] || read_request[bank];
     assign bank_address = fill_takes[bank] ? fill_row : read_row[bank];
 
     txe_sram_payload u_low (

@@ -14,10 +14,10 @@ module txe_send (
   input  logic [7:0][9:0]   held_tag,
   input  logic [7:0]        held_written,
   input  logic [3:0]        fill_bank_busy,
+  output logic [3:0]        read_request,
   output logic [3:0]        read_fresh,
   output logic [3:0]        read_owed,
   output logic [3:0]        claim_next,
-  output logic [3:0]        read_enable,
   output logic [3:0][7:0]   read_row,
   input  logic [3:0][255:0] read_low,
   input  logic [3:0][255:0] read_high
@@ -181,7 +181,7 @@ module txe_send (
   // A fresh line is due six cycles after its notice, and the frame's second line two cycles after
   // the fresh line that it follows. Each is kept as a count of the cycles left, offset by DUE_BIAS
   // so that a late request stays below every request still on time. The counts fall by one a cycle
-  // and stop at zero.
+  // and stop at zero. Each count's next value is formed before the load selects, which come late.
   localparam int          DUE_BITS = 5;
   localparam int          DUE_BIAS = 16;
   localparam int          SOURCES  = RECENT + 3;
@@ -192,7 +192,8 @@ module txe_send (
   logic [3:0][DUE_BITS-1:0] head_due;
   logic [3:0][DUE_BITS-1:0] next_due;
   logic [3:0][DUE_BITS-1:0] follow_due;
-  logic [3:0][DUE_BITS-1:0] incoming_due;
+  logic [3:0][DUE_BITS-1:0] incoming_down;  // incoming request's count, next cycle
+  logic [3:0][DUE_BITS-1:0] follow_load;
 
   function automatic logic [DUE_BITS-1:0] count_down(input logic [DUE_BITS-1:0] due);
     return (due == '0) ? '0 : due - 1'b1;
@@ -204,10 +205,12 @@ module txe_send (
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      incoming_due[port] = follow_due[port];
+      incoming_down[port] = count_down(follow_due[port]);
+      follow_load[port]   = '0;
       for (int age = 0; age < RECENT; age++) begin
         if (match[port][age]) begin
-          incoming_due[port] = age_due(age);
+          incoming_down[port] = age_due(age) - DUE_BITS'(1);
+          follow_load[port]   = age_due(age) + DUE_BITS'(1);
         end
       end
     end
@@ -218,19 +221,19 @@ module txe_send (
       if (port_grant[port] && (queue_count[port] == 2'd2)) begin
         head_due[port] <= count_down(next_due[port]);
       end else if (port_grant[port] || (accept[port] && (queue_count[port] == 2'd0))) begin
-        head_due[port] <= count_down(incoming_due[port]);
+        head_due[port] <= incoming_down[port];
       end else begin
         head_due[port] <= count_down(head_due[port]);
       end
 
       if (accept[port] && (queue_count[port] != 2'd0)) begin
-        next_due[port] <= count_down(incoming_due[port]);
+        next_due[port] <= incoming_down[port];
       end else begin
         next_due[port] <= count_down(next_due[port]);
       end
 
       if (accept[port] && filled_now[port]) begin
-        follow_due[port] <= incoming_due[port] + DUE_BITS'(1);
+        follow_due[port] <= follow_load[port];
       end else begin
         follow_due[port] <= count_down(follow_due[port]);
       end
@@ -241,26 +244,30 @@ module txe_send (
   // head_before[p][q], for p below q, is set when the head of port p is due no later than the head of
   // port q. It is decided when either head is loaded and kept in a flop, since two heads already
   // loaded keep their order as both counts fall. Each load takes its count from one of a few
-  // sources, and every pair of sources is compared ahead of the late load select, so that the send
-  // request's slot reaches the flop through only its notice compare.
-  logic [3:0][SOURCES-1:0]        source;   // one-hot
+  // sources, every pair of sources is compared ahead of the load selects, and the order is formed
+  // for each pair of grants, so that the send request's slot passes only its notice compare and the
+  // grant only a final select.
+  logic [1:0][3:0][SOURCES-1:0]          source;       // one-hot, without and with the grant
   logic [3:0][SOURCES-1:0][DUE_BITS-1:0] source_due;
-  logic [3:0][3:0]                head_before;
-  logic [3:0][3:0]                before_next;
+  logic [3:0][3:0]                       head_before;
+  logic [3:0][3:0][1:0][1:0]             before_when;  // by grant of the lower and the higher port
+  logic [3:0][3:0]                       before_next;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      logic load_next;
-      logic load_incoming;
-      load_next     = port_grant[port] && (queue_count[port] == 2'd2);
-      load_incoming = port_grant[port] ? (queue_count[port] != 2'd2) : (accept[port] && (queue_count[port] == 2'd0));
+      logic take_incoming;
+      take_incoming = accept[port] && (queue_count[port] == 2'd0);
       for (int age = 0; age < RECENT; age++) begin
-        source[port][age]     = load_incoming && match[port][age];
+        source[0][port][age]  = take_incoming && match[port][age];
+        source[1][port][age]  = (queue_count[port] != 2'd2) && match[port][age];
         source_due[port][age] = age_due(age);
       end
-      source[port][KEEP]       = !load_next && !load_incoming;
-      source[port][NEXT]       = load_next;
-      source[port][FOLLOW]     = load_incoming && !filled_now[port];
+      source[0][port][KEEP]    = !take_incoming;
+      source[0][port][NEXT]    = 1'b0;
+      source[0][port][FOLLOW]  = take_incoming && !filled_now[port];
+      source[1][port][KEEP]    = 1'b0;
+      source[1][port][NEXT]    = (queue_count[port] == 2'd2);
+      source[1][port][FOLLOW]  = (queue_count[port] != 2'd2) && !filled_now[port];
       source_due[port][KEEP]   = head_due[port];
       source_due[port][NEXT]   = next_due[port];
       source_due[port][FOLLOW] = follow_due[port];
@@ -268,21 +275,27 @@ module txe_send (
   end
 
   always_comb begin
+    before_when = '0;
     before_next = '0;
     for (int first = 0; first < 4; first++) begin
       for (int second = first + 1; second < 4; second++) begin
-        for (int mine = 0; mine < SOURCES; mine++) begin
-          for (int theirs = 0; theirs < SOURCES; theirs++) begin
-            logic earlier;
-            if (mine == KEEP && theirs == KEEP) begin
-              earlier = head_before[first][second];
-            end else begin
-              earlier = source_due[first][mine] <= source_due[second][theirs];
+        for (int first_grant = 0; first_grant < 2; first_grant++) begin
+          for (int second_grant = 0; second_grant < 2; second_grant++) begin
+            for (int mine = 0; mine < SOURCES; mine++) begin
+              for (int theirs = 0; theirs < SOURCES; theirs++) begin
+                logic earlier;
+                if (mine == KEEP && theirs == KEEP) begin
+                  earlier = head_before[first][second];
+                end else begin
+                  earlier = source_due[first][mine] <= source_due[second][theirs];
+                end
+                before_when[first][second][first_grant][second_grant] = before_when[first][second][first_grant][second_grant]
+                    || (source[first_grant][first][mine] && source[second_grant][second][theirs] && earlier);
+              end
             end
-            before_next[first][second] = before_next[first][second]
-                                      || (source[first][mine] && source[second][theirs] && earlier);
           end
         end
+        before_next[first][second] = before_when[first][second][port_grant[first]][port_grant[second]];
       end
     end
   end
@@ -323,6 +336,7 @@ module txe_send (
       end
       fresh_request[bank] = port_request[bank] & head_fresh;
       owed_request[bank]  = port_request[bank] & head_owed;
+      read_request[bank]  = |port_request[bank];
       read_fresh[bank]    = |fresh_request[bank];
       read_owed[bank]     = |owed_request[bank];
       for (int port = 0; port < 4; port++) begin
@@ -388,7 +402,7 @@ module txe_send (
   // the pick for one cycle.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      claim_next[bank] = read_owed[bank] || (fill_bank_busy[bank] && !read_fresh[bank] && (|port_request[bank]));
+      claim_next[bank] = read_owed[bank] || (fill_bank_busy[bank] && !read_fresh[bank] && read_request[bank]);
     end
   end
 
@@ -404,8 +418,7 @@ module txe_send (
   always_comb begin
     port_grant = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      read_enable[bank] = |bank_grant[bank];
-      read_row[bank]    = '0;
+      read_row[bank] = '0;
       for (int port = 0; port < 4; port++) begin
         port_grant[port] = port_grant[port] | bank_grant[bank][port];
         if (bank_grant[bank][port]) begin
