@@ -74,7 +74,7 @@ check-metal-gaps-$(1): build/$(1)/7_final.gds
 	python3 scripts/metal_gaps.py --gds $$< --report $(CHECKS_DIR)/metal_gaps_$(1).txt --threads $(CHECK_THREADS) || status=1; \
 	! python3 scripts/metal_gaps.py --gds $$< --report $(CHECKS_DIR)/metal_gaps_$(1)_bad.txt --threads $(CHECK_THREADS) \
 	  --bad-case --work $(CHECKS_DIR)/metal_gaps_$(1)_bad || status=1; \
-	exit $$status
+	exit $$$$status
 
 check-cells-$(1):
 	python3 scripts/cell_mix.py --level $(1) --odb $$(FINAL_ODB_$(1)) --hold-pattern '$$(HOLD_PATTERN)'
