@@ -93,6 +93,23 @@ class Case:
         self.used_lines |= span
         return line << 6
 
+    # PAYLOAD BANKS
+    # A port's first line takes the payload bank wanted after the last line of its previous frame,
+    # and each later line the bank of its own set fold.
+    def head_bank(self, port):
+        _, nbytes, address = [frame for frame in self.frames if frame[0] == port][-1]
+        return payload_bank((address >> 6) + frame_lines(nbytes))
+
+    def steered(self, lines, wants):
+        """A new buffer whose lines after the first, and the line after it, want banks in the given sets."""
+        while True:
+            line = (0x3 << 36) | self.rng.getrandbits(36)
+            span = set(range(line, line + lines))
+            banks = [payload_bank(line + index) for index in range(1, len(wants) + 1)]
+            if not span & self.used_lines and all(bank in want for bank, want in zip(banks, wants)):
+                self.used_lines |= span
+                return line
+
     def snooped_sets(self):
         """Version-table sets that a directed snoop of the case has reached so far."""
         sets = set()
@@ -245,6 +262,10 @@ class Pool:
         line = self.base + self.next + gap
         self.next += gap + lines
         return line << 6
+
+
+def payload_bank(line):
+    return vtab_set(line) & 3
 
 
 def frame_size(rng, short_share=0.3, largest=1518):
@@ -1397,35 +1418,19 @@ def latency(seed):
     case.knob(KNOB_LATENCY_NS, 1)
     every = set(range(4))
 
-    def bank(line):
-        return vtab_set(line) & 3
-
-    def head_bank(port):
-        _, nbytes, address = [frame for frame in case.frames if frame[0] == port][-1]
-        return bank((address >> 6) + frame_lines(nbytes))
-
-    def steered(lines, wants):
-        """A new buffer whose lines after the first, and the line after it, want banks in the given sets."""
-        while True:
-            line = (0x3 << 36) | rng.getrandbits(36)
-            span = set(range(line, line + lines))
-            if not span & case.used_lines and all(bank(line + index) in want for index, want in enumerate(wants, 1)):
-                case.used_lines |= span
-                return line
-
     def held_frame(port, lines, wants):
-        line = steered(lines, wants)
+        line = case.steered(lines, wants)
         for index in range(lines):
             case.op(OP_HOLD, hold=True, address=(line + index) << 6)
         return case.frame(port, 64 * lines - rng.randrange(16), line << 6, latency=True), line
 
     def play(kind, turn, phase, upcoming):
-        heads = [head_bank(port) for port in range(4)]
+        heads = [case.head_bank(port) for port in range(4)]
         after_head = every - {heads[1]} if upcoming == "pair" else every
 
         def after_other(line, lines):
-            next_head = bank(line + lines)
-            return {"yield": every - {next_head}, "pair": {head_bank(1)}, "fill": {next_head}}.get(upcoming, every)
+            next_head = payload_bank(line + lines)
+            return {"yield": every - {next_head}, "pair": {case.head_bank(1)}, "fill": {next_head}}.get(upcoming, every)
 
         # port 2's B at G, then A+1 on B's bank at G+5, as B's send takes it, and A at G+6
         if kind == "yield":
@@ -1442,7 +1447,7 @@ def latency(seed):
             third = rng.choice(sorted({heads[1] ^ 1, heads[1] ^ 3} - {heads[0]}))
             head, line = held_frame(0, 3, [{heads[1]}, {third}, every])
             follow, follow_line = held_frame(3, 2, [{third}, every])
-            first, _ = held_frame(1, 1, [every - {bank(line + 3)}])
+            first, _ = held_frame(1, 1, [every - {payload_bank(line + 3)}])
             other, _ = held_frame(2, 1, [after_other(line, 3)])
             case.op(OP_HOLD, hold=False, address=(follow_line + 1) << 6)
             fills = [(0, follow, 0), (1, first, 0), (2, other, 0), (6, head, 1), (7, head, 2), (8, head, 0)]
