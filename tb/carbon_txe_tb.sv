@@ -716,6 +716,28 @@ module carbon_txe_tb;
         end
       end
       KNOB_STREAM_SPREAD: stream_spread = value != 0;
+      // The ports take turns from the lowest of the mask, and the count of fills starts again
+      KNOB_TURN_STREAM: begin
+        if (value == 0 && turn_insert) fail("turn stream cleared before its insert was sent", $realtime);
+        turn_ports = value & 'hF;
+        turn_last = 3;
+        turn_sent = 0;
+      end
+      KNOB_TURN_INSERT: begin
+        int              index = (value >> 16) & 'hFF;
+        txe_frame        target = frames[value & 'hFFFF];
+        longint unsigned key = port_key(target.port, target.line + longint'(index));
+        if (!read_slot.exists(key))
+          fail($sformatf("turn stream insert of line %0d of frame %0d, which has no read", index, target.id), $realtime);
+        else if (!held_line.exists(target.line + longint'(index)))
+          fail($sformatf("turn stream insert of line %0d of frame %0d, whose fill is not held", index, target.id),
+               $realtime);
+        else begin
+          turn_insert = 1'b1;
+          turn_insert_after = (value >> 24) & 'hFF;
+          turn_insert_key = key;
+        end
+      end
       KNOB_SNOOP_TARGET: begin
         if (value < 0) snoop_target.delete();
         else for (int f = value & 'hFFFF; f < (value & 'hFFFF) + (value >> 16); f++)

@@ -177,6 +177,9 @@ module txe_link_model (
     real now;
     bit  due;
     bit  streamed;
+    bit  turned;
+    bit  inserted;
+    int  turn_port;
     int  pick;
     longint unsigned line;
     longint unsigned key;
@@ -353,6 +356,8 @@ module txe_link_model (
       pick = -1;
       due = 1'b0;
       streamed = 1'b0;
+      turned = 1'b0;
+      inserted = 1'b0;
       if (!(fill_burst_period > 0 && (cycle % longint'(fill_burst_period)) < longint'(fill_burst_hold))) begin
         for (int i = 0; i < read_tag.size(); i++) begin
           // Held fills of one payload bank go out back to back once the hold ends
@@ -385,6 +390,34 @@ module txe_link_model (
             due = 1'b1;
           end
         end
+        // Turn stream: the insert once its count is out, else the oldest read of the next port
+        if (!due && turn_ports != 0) begin
+          if (turn_insert && turn_sent >= turn_insert_after) begin
+            for (int i = 0; i < read_tag.size(); i++) begin
+              if (port_key(read_tag[i] >> 8, read_line[i]) == turn_insert_key && read_due[i] <= now) begin
+                pick = i;
+                due = 1'b1;
+                inserted = 1'b1;
+                break;
+              end
+            end
+          end
+          else begin
+            for (int step = 1; step <= 4 && !due; step++) begin
+              turn_port = (turn_last + step) % 4;
+              if (!turn_ports[turn_port]) continue;
+              for (int i = 0; i < read_tag.size(); i++) begin
+                if ((read_tag[i] >> 8) == turn_port && fill_waits(i) && read_due[i] <= now
+                    && !held_line.exists(read_line[i])) begin
+                  pick = i;
+                  due = 1'b1;
+                  turned = 1'b1;
+                  break;
+                end
+              end
+            end
+          end
+        end
       end
       fill_due_now = due;
       if (due && (measure & MEASURE_FILLS)) fill_due_cycles++;
@@ -399,6 +432,14 @@ module txe_link_model (
         lnk_fill_tag <= 10'(read_tag[pick]);
         lnk_fill_data <= line_data(read_line[pick], generation);
         fill_credits--;
+        if (turned) begin
+          turn_sent++;
+          turn_last = fill_port;
+        end
+        if (inserted) begin
+          turn_insert = 1'b0;
+          held_line.delete(read_line[pick]);
+        end
         if (streamed && stream_left[0] > 0) begin
           stream_left[0]--;
           if (stream_left[0] == 0) begin

@@ -59,6 +59,8 @@ package txe_tb_pkg;
   localparam int KNOB_STREAM_AVOID      = 25;
   localparam int KNOB_FILL_KEEP         = 26;
   localparam int KNOB_STREAM_SPREAD     = 27;
+  localparam int KNOB_TURN_STREAM       = 28;
+  localparam int KNOB_TURN_INSERT       = 29;
 
   localparam int SNOOP_OFF    = 0;
   localparam int SNOOP_RANDOM = 1;
@@ -193,6 +195,15 @@ package txe_tb_pkg;
   int stream_allowed;                     // bank mask, 0 leaves the bank stream off
   int stream_first;                       // bank mask
   bit stream_spread;                      // never the bank of the fill in the cycle before
+  // The turn stream sends held fills of its ports in turn, each port's oldest read first, in every
+  // cycle with no other fill due, until it is cleared. Its insert is a line held on its own, which
+  // goes out in place of the stream's fill once the stream has sent a given number.
+  int              turn_ports;            // port mask, 0 leaves the turn stream off
+  int              turn_last;             // port of the stream's latest fill
+  int              turn_sent;
+  bit              turn_insert;
+  int              turn_insert_after;
+  longint unsigned turn_insert_key;
   int read_slot [longint unsigned];       // slot of each port's latest read of a line
 
   // SNOOP TARGETS
@@ -323,6 +334,12 @@ package txe_tb_pkg;
     stream_allowed = 0;
     stream_first = 0;
     stream_spread = 1'b0;
+    turn_ports = 0;
+    turn_last = 3;
+    turn_sent = 0;
+    turn_insert = 1'b0;
+    turn_insert_after = 0;
+    turn_insert_key = 0;
     read_slot.delete();
     snoop_target.delete();
     read_once_gen.delete();
