@@ -141,6 +141,9 @@ class Case:
     def check_fill(self, base, frame, line=0, base_line=0, cycles=None, bank=0):
         self.op(OP_CHECK_FILL, base=base, base_line=base_line, frame=frame, line=line, cycles=cycles, bank=bank)
 
+    def tally(self, step):
+        self.op(OP_TALLY, step=step)
+
     def reset(self, mask, length_ps):
         self.op(OP_RESET, mask=mask, ps=int(length_ps))
 
@@ -205,6 +208,8 @@ class Case:
             return encode(op, a=record["port"], b=record["count"], c=record["timeout"])
         if op in (OP_MARK, OP_IGNORED):
             return encode(op, c=record["value"])
+        if op == OP_TALLY:
+            return encode(op, a=record["step"])
         if op == OP_CHECK_RATE:
             return encode(op, a=record["mask"], c=record["percent"])
         if op == OP_CHECK_FILLS:

@@ -900,7 +900,10 @@ module carbon_txe_tb;
           snoops_since_clear = 0;
         end
 
-        OP_MARK: $display("MARK %0d at %0.1f ns", c, $realtime);
+        OP_MARK: begin
+          section_mark = int'(c);
+          $display("MARK %0d at %0.1f ns", c, $realtime);
+        end
 
         // A port below the bar leaves a backlog that takes longer to drain than the rest of the run,
         // so a miss ends the run here.
@@ -942,6 +945,16 @@ module carbon_txe_tb;
         end
 
         OP_IGNORED: ignored_pending += int'(c);
+
+        OP_TALLY: case (int'(a))
+          TALLY_OPEN: open_tally();
+          TALLY_TRIAL: end_trial();
+          TALLY_CLOSE: begin
+            print_tally("");
+            tally_open = 1'b0;
+          end
+          default: fail($sformatf("unknown tally step %0d", a), $realtime);
+        endcase
 
         OP_CHECK_FILL: check_fill(frames[c], int'(b[15:8]), frames[d[63:32]], int'(b[7:0]), a[2], int'(signed'(d[31:0])),
                                   int'(a[1:0]));
@@ -1002,6 +1015,42 @@ module carbon_txe_tb;
     return whole == 0 ? 0 : int'((part * 100) / whole);
   endfunction
 
+  // SECTION TALLY
+  function automatic int cuts_so_far();
+    int cuts = 0;
+    for (int p = 0; p < 4; p++) cuts += frames_cut[p];
+    return cuts;
+  endfunction
+
+  function automatic void open_tally();
+    tally_open = 1'b1;
+    tally_mark = section_mark;
+    tally_trials = 0;
+    tally_cut_trials = 0;
+    tally_cuts_seen = cuts_so_far();
+    tally_lines = 0;
+    tally_lines_late = 0;
+    tally_line_worst_ns = 0.0;
+  endfunction
+
+  function automatic void end_trial();
+    tally_trials++;
+    if (cuts_so_far() > tally_cuts_seen) tally_cut_trials++;
+    tally_cuts_seen = cuts_so_far();
+  endfunction
+
+  function automatic void print_tally(string when);
+    if (tally_trials > 0) begin
+      $display("section %0d%s: %0d of %0d trials cut a frame", tally_mark, when, tally_cut_trials, tally_trials);
+      $display("FIGURE %s_section%0d_cut_trials %0d", test, tally_mark, tally_cut_trials);
+    end
+    if (tally_lines > 0) begin
+      $display("section %0d%s: %0d of %0d head lines left over %0.2f ns after their fill, the latest %0.3f ns", tally_mark,
+               when, tally_lines_late, tally_lines, 10.0 * core_period_ns + 8.0 * port_period_ns, tally_line_worst_ns);
+      $display("FIGURE %s_section%0d_head_line_ps %0d", test, tally_mark, int'(1000.0 * tally_line_worst_ns));
+    end
+  endfunction
+
   task automatic finish_run();
     int port_rate;
     int compare_rate;
@@ -1057,6 +1106,7 @@ module carbon_txe_tb;
       $display("FIGURE %s_head_fill_line_ps %0d", test, int'(1000.0 * head_fill_line_max_ns));
     end
     if (stall_max_ns > 0.0) $display("FIGURE recall_stall_ns %0d", int'(stall_max_ns));
+    if (tally_open) print_tally(" so far");
     $display("FIGURE cycles %0d", core_cycles);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);

@@ -20,6 +20,7 @@ module txe_mac_monitor #(
   int unsigned floor_gen[64];
   real         sop_time;
   real         probe_bound;
+  real         probe_fill;       // the fill that completed a latency probe
   real         head_fill_time;   // negative unless the head line's fill completed the frame
   int          reset_edges;
   bit          seen_reset;
@@ -66,6 +67,7 @@ module txe_mac_monitor #(
     // Fill to MAC latency of a head frame on an idle port
     if (frame.latency_probe) begin
       if (frame.decision_time > complete) fail($sformatf("latency probe %0d committed after its last fill", id), now);
+      probe_fill = complete;
       probe_bound = complete + 10.0 * core_period_ns + 8.0 * port_period_ns;
       latency_probes++;
       check_probe(now, "first beat");
@@ -248,6 +250,7 @@ module txe_mac_monitor #(
             if ((measure & MEASURE_FILLS) && fill_due_now && beat % 4 == 0) count_send(frame.line + longint'(beat / 4));
             if (frame.latency_probe && beat == (frame.beats < 4 ? frame.beats - 1 : 3)) begin
               check_probe(now, "first line's last beat");
+              tally_head_line(now - port_period_ns - probe_fill, probe_bound - probe_fill);
               if (head_fill_time >= 0.0)
                 head_fill_line_max_ns = check_head_fill(now, "first line's last beat", HEAD_FILL_LINE_NS, head_fill_line_max_ns);
             end

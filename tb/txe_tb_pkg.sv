@@ -30,6 +30,7 @@ package txe_tb_pkg;
   localparam int OP_CHECK_FILLS    = 'h19;
   localparam int OP_WAIT_PHASE     = 'h1A;
   localparam int OP_CHECK_FILL     = 'h1B;
+  localparam int OP_TALLY          = 'h1C;
 
   // KNOBS
   localparam int KNOB_LATENCY_NS        = 1;
@@ -75,6 +76,10 @@ package txe_tb_pkg;
 
   localparam int SAME_BANK  = 1;
   localparam int OTHER_BANK = 2;
+
+  localparam int TALLY_OPEN  = 0;
+  localparam int TALLY_TRIAL = 1;
+  localparam int TALLY_CLOSE = 2;
 
   localparam int COMMIT = 1;
   localparam int ABORT  = 2;
@@ -251,6 +256,7 @@ package txe_tb_pkg;
   real             stall_max_ns;
   int              frames_sent[4];
   int              frames_cut[4];
+  int              section_mark;
   int              outstanding_reads;
   int              outstanding_snoops;
   int              reads_open[4];
@@ -265,6 +271,17 @@ package txe_tb_pkg;
   real             core_period_ns;
   real             port_period_ns;
   int              error_count;
+
+  // SECTION TALLY
+  // Counts over the trials of one section, printed when it closes or when the run ends before that
+  bit              tally_open;
+  int              tally_mark;
+  int              tally_trials;
+  int              tally_cut_trials;
+  int              tally_cuts_seen;
+  int              tally_lines;           // head lines measured against the fill bound
+  int              tally_lines_late;
+  real             tally_line_worst_ns;
 
   // REPORTING
   function automatic void fail(string message, real now);
@@ -290,6 +307,15 @@ package txe_tb_pkg;
       frame_beats_now[p] = 0;
     end
     snoop_busy = 1'b0;
+    section_mark = 0;
+    tally_open = 1'b0;
+    tally_mark = 0;
+    tally_trials = 0;
+    tally_cut_trials = 0;
+    tally_cuts_seen = 0;
+    tally_lines = 0;
+    tally_lines_late = 0;
+    tally_line_worst_ns = 0.0;
     run_gaps.delete();
     run_used.delete();
     run_gap_open.delete();
@@ -377,6 +403,13 @@ package txe_tb_pkg;
     sweep_done = 1'b0;
     core_reset_time = -1.0e9;
     error_count = 0;
+  endfunction
+
+  function automatic void tally_head_line(real latency, real bound);
+    if (!tally_open) return;
+    tally_lines++;
+    if (latency > bound) tally_lines_late++;
+    if (latency > tally_line_worst_ns) tally_line_worst_ns = latency;
   endfunction
 
   // LINE CONTENT
