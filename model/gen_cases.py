@@ -1639,6 +1639,60 @@ def fill_early(seed):
     case.knob(KNOB_FILL_HOLD, 0)
     case.op(OP_RELEASE, mask=0xC)
     case.wait_done()
+
+    # a frame already on the MAC whose last fill waits behind a fill stream on its payload bank
+    # Ports 1 to 3 hold committed one-line frames, all on payload bank 0, and port 0 a frame of three
+    # to five lines whose head and third line are on bank 0 too. Port 0's other lines are filled 28
+    # cycles before the stream, which then fills ports 1 to 3 in turn in every cycle with a credit.
+    # Port 0's third line completes its frame after 2 to 30 of the stream's fills, while bank 0 has
+    # more fills and sends than it can serve, and the stream goes on for at least 15 fills after it,
+    # which covers port 0's frame on the MAC. No frame may be cut.
+    # Port 0's frame leaves the next head on another bank, so a one-line frame sent ahead of it in
+    # each trial brings the head back to bank 0.
+    case.op(OP_MARK, value=7)
+    every = set(range(4))
+    others = (1, 2, 3)
+    for port in others:
+        if case.head_bank(port) != 0:
+            case.frame(port, 64, case.steered(1, [{0}]) << 6)
+    case.wait_done()
+    case.tally(TALLY_OPEN)
+    trials = 24
+    for trial in range(trials):
+        lines = 3 + trial % 3
+        after = 2 + round(trial * 28 / (trials - 1))
+        depth = (after + 17) // 3
+        case.knob(KNOB_FILL_HOLD, 0xE)
+        if case.head_bank(0) != 0:
+            case.frame(0, 64, case.steered(1, [{0}]) << 6)
+        stream = [[case.frame(port, 64, case.steered(1, [{0}]) << 6) for port in others] for _ in range(depth)]
+        case.wait_done(mask=0x1)
+        line = case.steered(lines, [{3}, {0}, {1}, every][:lines - 1])
+        for index in range(lines):
+            case.op(OP_HOLD, hold=True, address=(line + index) << 6)
+        ident = case.frame(0, 64 * lines - rng.randrange(16), line << 6)
+        for port in others:
+            case.op(OP_WAIT_READS, port=port, count=depth, timeout=3000)
+        case.op(OP_WAIT_ISSUED, frame=ident)
+        case.wait_ps(500)
+        for index in range(lines):
+            if index != 2:
+                case.op(OP_HOLD, hold=False, address=(line + index) << 6)
+        case.wait_ns(28)
+        case.knob(KNOB_TURN_INSERT, (after << 24) | (2 << 16) | ident)
+        case.knob(KNOB_TURN_STREAM, 0xE)
+        case.wait_done()
+        case.knob(KNOB_TURN_STREAM, 0)
+        case.knob(KNOB_FILL_HOLD, 0)
+        case.tally(TALLY_TRIAL)
+
+        # planned cycles and banks
+        case.check_fill(ident, stream[0][0], cycles=28)
+        for frame in stream[0] + stream[-1]:
+            case.check_fill(ident, frame, bank=SAME_BANK)
+        case.check_fill(ident, ident, 2, bank=SAME_BANK)
+        case.check_fill(ident, ident, 1, bank=OTHER_BANK)
+    case.tally(TALLY_CLOSE)
     case.end()
     return case
 
