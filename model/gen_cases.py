@@ -1505,6 +1505,53 @@ def latency(seed):
         upcoming = plan[index + 1][0] if index + 1 < len(plan) else None
         play(kind, turn, round(turn * PHASE_NS / turns[kind]), upcoming)
     case.wait_done()
+
+    # a head line and its second line each lose their payload bank to a fresh send of another port
+    # Ports 0, 2 and 3 take a two-line frame each, every line held, while port 1 stays idle. Port 0's
+    # head line is on payload bank 2 and its second line on bank 3, port 3's second line on bank 2
+    # and port 2's head line on bank 3. The second lines are filled first, port 3's head line two
+    # cycles before port 0's head fill F and port 2's three cycles after it. Port 3's second line then
+    # meets port 0's head line on bank 2, and port 2's head line meets port 0's second line on bank 3,
+    # fresh requests of different ports each time. Port 3's head line and port 2's second line keep
+    # off both banks, so each round leaves the banks' round robin as the last one did. F steps
+    # through the phases of the port clocks, and all three head lines are held to the bound.
+    case.op(OP_MARK, value=9)
+    wanted = {0: {2}, 2: {3}, 3: {0, 1}}
+    for port, want in wanted.items():
+        if case.head_bank(port) not in want:
+            case.frame(port, 64, case.steered(1, [want]) << 6)
+    case.wait_done()
+    case.tally(TALLY_OPEN)
+    rounds = 48
+    for turn in range(rounds):
+        head, _ = held_frame(0, 2, [{3}, wanted[0]])
+        other, _ = held_frame(2, 2, [{0, 1}, wanted[2]])
+        follow, _ = held_frame(3, 2, [{2}, wanted[3]])
+        seconds = [head, other, follow][turn % 3:] + [head, other, follow][:turn % 3]
+        fills = [(cycle, ident, 1) for cycle, ident in enumerate(seconds)]
+        fills += [(14, follow, 0), (16, head, 0), (19, other, 0)]
+        case.op(OP_WAIT_DECIDED, mask=0xD)
+        for ident in (head, other, follow):
+            case.op(OP_WAIT_ISSUED, frame=ident)
+        phase = round(turn * PHASE_NS / rounds)
+        case.op(OP_WAIT_PHASE, cycle=(9 * phase - 16 - 2) % PHASE_NS, period=PHASE_NS)
+        case.wait_ps(500)
+        for index, (cycle, ident, line) in enumerate(fills):
+            case.wait_ns(cycle - (fills[index - 1][0] if index else 0))
+            case.op(OP_HOLD, hold=False, address=case.frames[ident][2] + 64 * line)
+        case.wait_done(mask=0xD)
+
+        # planned cycles and banks
+        _, base, base_line = fills[0]
+        for cycle, ident, line in fills[1:]:
+            case.check_fill(base, ident, line, base_line, cycles=cycle)
+        case.check_fill(follow, head, 0, 1, bank=SAME_BANK)
+        case.check_fill(other, head, 1, 0, bank=SAME_BANK)
+        case.check_fill(head, head, 1, 0, bank=OTHER_BANK)
+        for ident, line in ((follow, 0), (other, 1)):
+            case.check_fill(head, ident, line, 0, bank=OTHER_BANK)
+            case.check_fill(head, ident, line, 1, bank=OTHER_BANK)
+    case.tally(TALLY_CLOSE)
     case.end()
     return case
 
