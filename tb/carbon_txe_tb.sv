@@ -719,6 +719,7 @@ module carbon_txe_tb;
       // The ports take turns from the lowest of the mask, and the count of fills starts again
       KNOB_TURN_STREAM: begin
         if (value == 0 && turn_insert) fail("turn stream cleared before its insert was sent", $realtime);
+        if (value == 0) turn_insert = 1'b0;
         turn_ports = value & 'hF;
         turn_last = 3;
         turn_sent = 0;
