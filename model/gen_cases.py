@@ -93,6 +93,23 @@ class Case:
         self.used_lines |= span
         return line << 6
 
+    # PAYLOAD BANKS
+    # A port's first line takes the payload bank wanted after the last line of its previous frame,
+    # and each later line the bank of its own set fold.
+    def head_bank(self, port):
+        _, nbytes, address = [frame for frame in self.frames if frame[0] == port][-1]
+        return payload_bank((address >> 6) + frame_lines(nbytes))
+
+    def steered(self, lines, wants):
+        """A new buffer whose lines after the first, and the line after it, want banks in the given sets."""
+        while True:
+            line = (0x3 << 36) | self.rng.getrandbits(36)
+            span = set(range(line, line + lines))
+            banks = [payload_bank(line + index) for index in range(1, len(wants) + 1)]
+            if not span & self.used_lines and all(bank in want for bank, want in zip(banks, wants)):
+                self.used_lines |= span
+                return line
+
     def snooped_sets(self):
         """Version-table sets that a directed snoop of the case has reached so far."""
         sets = set()
@@ -123,6 +140,9 @@ class Case:
 
     def check_fill(self, base, frame, line=0, base_line=0, cycles=None, bank=0):
         self.op(OP_CHECK_FILL, base=base, base_line=base_line, frame=frame, line=line, cycles=cycles, bank=bank)
+
+    def tally(self, step):
+        self.op(OP_TALLY, step=step)
 
     def reset(self, mask, length_ps):
         self.op(OP_RESET, mask=mask, ps=int(length_ps))
@@ -188,6 +208,8 @@ class Case:
             return encode(op, a=record["port"], b=record["count"], c=record["timeout"])
         if op in (OP_MARK, OP_IGNORED):
             return encode(op, c=record["value"])
+        if op == OP_TALLY:
+            return encode(op, a=record["step"])
         if op == OP_CHECK_RATE:
             return encode(op, a=record["mask"], c=record["percent"])
         if op == OP_CHECK_FILLS:
@@ -245,6 +267,10 @@ class Pool:
         line = self.base + self.next + gap
         self.next += gap + lines
         return line << 6
+
+
+def payload_bank(line):
+    return vtab_set(line) & 3
 
 
 def frame_size(rng, short_share=0.3, largest=1518):
@@ -1397,35 +1423,19 @@ def latency(seed):
     case.knob(KNOB_LATENCY_NS, 1)
     every = set(range(4))
 
-    def bank(line):
-        return vtab_set(line) & 3
-
-    def head_bank(port):
-        _, nbytes, address = [frame for frame in case.frames if frame[0] == port][-1]
-        return bank((address >> 6) + frame_lines(nbytes))
-
-    def steered(lines, wants):
-        """A new buffer whose lines after the first, and the line after it, want banks in the given sets."""
-        while True:
-            line = (0x3 << 36) | rng.getrandbits(36)
-            span = set(range(line, line + lines))
-            if not span & case.used_lines and all(bank(line + index) in want for index, want in enumerate(wants, 1)):
-                case.used_lines |= span
-                return line
-
     def held_frame(port, lines, wants):
-        line = steered(lines, wants)
+        line = case.steered(lines, wants)
         for index in range(lines):
             case.op(OP_HOLD, hold=True, address=(line + index) << 6)
         return case.frame(port, 64 * lines - rng.randrange(16), line << 6, latency=True), line
 
     def play(kind, turn, phase, upcoming):
-        heads = [head_bank(port) for port in range(4)]
+        heads = [case.head_bank(port) for port in range(4)]
         after_head = every - {heads[1]} if upcoming == "pair" else every
 
         def after_other(line, lines):
-            next_head = bank(line + lines)
-            return {"yield": every - {next_head}, "pair": {head_bank(1)}, "fill": {next_head}}.get(upcoming, every)
+            next_head = payload_bank(line + lines)
+            return {"yield": every - {next_head}, "pair": {case.head_bank(1)}, "fill": {next_head}}.get(upcoming, every)
 
         # port 2's B at G, then A+1 on B's bank at G+5, as B's send takes it, and A at G+6
         if kind == "yield":
@@ -1442,7 +1452,7 @@ def latency(seed):
             third = rng.choice(sorted({heads[1] ^ 1, heads[1] ^ 3} - {heads[0]}))
             head, line = held_frame(0, 3, [{heads[1]}, {third}, every])
             follow, follow_line = held_frame(3, 2, [{third}, every])
-            first, _ = held_frame(1, 1, [every - {bank(line + 3)}])
+            first, _ = held_frame(1, 1, [every - {payload_bank(line + 3)}])
             other, _ = held_frame(2, 1, [after_other(line, 3)])
             case.op(OP_HOLD, hold=False, address=(follow_line + 1) << 6)
             fills = [(0, follow, 0), (1, first, 0), (2, other, 0), (6, head, 1), (7, head, 2), (8, head, 0)]
@@ -1495,6 +1505,53 @@ def latency(seed):
         upcoming = plan[index + 1][0] if index + 1 < len(plan) else None
         play(kind, turn, round(turn * PHASE_NS / turns[kind]), upcoming)
     case.wait_done()
+
+    # a head line and its second line each lose their payload bank to a fresh send of another port
+    # Ports 0, 2 and 3 take a two-line frame each, every line held, while port 1 stays idle. Port 0's
+    # head line is on payload bank 2 and its second line on bank 3, port 3's second line on bank 2
+    # and port 2's head line on bank 3. The second lines are filled first, port 3's head line two
+    # cycles before port 0's head fill F and port 2's three cycles after it. Port 3's second line then
+    # meets port 0's head line on bank 2, and port 2's head line meets port 0's second line on bank 3,
+    # fresh requests of different ports each time. Port 3's head line and port 2's second line keep
+    # off both banks, so each round leaves the banks' round robin as the last one did. F steps
+    # through the phases of the port clocks, and all three head lines are held to the bound.
+    case.op(OP_MARK, value=9)
+    wanted = {0: {2}, 2: {3}, 3: {0, 1}}
+    for port, want in wanted.items():
+        if case.head_bank(port) not in want:
+            case.frame(port, 64, case.steered(1, [want]) << 6)
+    case.wait_done()
+    case.tally(TALLY_OPEN)
+    rounds = 48
+    for turn in range(rounds):
+        head, _ = held_frame(0, 2, [{3}, wanted[0]])
+        other, _ = held_frame(2, 2, [{0, 1}, wanted[2]])
+        follow, _ = held_frame(3, 2, [{2}, wanted[3]])
+        seconds = [head, other, follow][turn % 3:] + [head, other, follow][:turn % 3]
+        fills = [(cycle, ident, 1) for cycle, ident in enumerate(seconds)]
+        fills += [(14, follow, 0), (16, head, 0), (19, other, 0)]
+        case.op(OP_WAIT_DECIDED, mask=0xD)
+        for ident in (head, other, follow):
+            case.op(OP_WAIT_ISSUED, frame=ident)
+        phase = round(turn * PHASE_NS / rounds)
+        case.op(OP_WAIT_PHASE, cycle=(9 * phase - 16 - 2) % PHASE_NS, period=PHASE_NS)
+        case.wait_ps(500)
+        for index, (cycle, ident, line) in enumerate(fills):
+            case.wait_ns(cycle - (fills[index - 1][0] if index else 0))
+            case.op(OP_HOLD, hold=False, address=case.frames[ident][2] + 64 * line)
+        case.wait_done(mask=0xD)
+
+        # planned cycles and banks
+        _, base, base_line = fills[0]
+        for cycle, ident, line in fills[1:]:
+            case.check_fill(base, ident, line, base_line, cycles=cycle)
+        case.check_fill(follow, head, 0, 1, bank=SAME_BANK)
+        case.check_fill(other, head, 1, 0, bank=SAME_BANK)
+        case.check_fill(head, head, 1, 0, bank=OTHER_BANK)
+        for ident, line in ((follow, 0), (other, 1)):
+            case.check_fill(head, ident, line, 0, bank=OTHER_BANK)
+            case.check_fill(head, ident, line, 1, bank=OTHER_BANK)
+    case.tally(TALLY_CLOSE)
     case.end()
     return case
 
@@ -1629,6 +1686,60 @@ def fill_early(seed):
     case.knob(KNOB_FILL_HOLD, 0)
     case.op(OP_RELEASE, mask=0xC)
     case.wait_done()
+
+    # a frame already on the MAC whose last fill waits behind a fill stream on its payload bank
+    # Ports 1 to 3 hold committed one-line frames, all on payload bank 0, and port 0 a frame of three
+    # to five lines whose head and third line are on bank 0 too. Port 0's other lines are filled 28
+    # cycles before the stream, which then fills ports 1 to 3 in turn in every cycle with a credit.
+    # Port 0's third line completes its frame after 2 to 30 of the stream's fills, while bank 0 has
+    # more fills and sends than it can serve, and the stream goes on for at least 15 fills after it,
+    # which covers port 0's frame on the MAC. No frame may be cut.
+    # Port 0's frame leaves the next head on another bank, so a one-line frame sent ahead of it in
+    # each trial brings the head back to bank 0.
+    case.op(OP_MARK, value=7)
+    every = set(range(4))
+    others = (1, 2, 3)
+    for port in others:
+        if case.head_bank(port) != 0:
+            case.frame(port, 64, case.steered(1, [{0}]) << 6)
+    case.wait_done()
+    case.tally(TALLY_OPEN)
+    trials = 24
+    for trial in range(trials):
+        lines = 3 + trial % 3
+        after = 2 + round(trial * 28 / (trials - 1))
+        depth = (after + 17) // 3
+        case.knob(KNOB_FILL_HOLD, 0xE)
+        if case.head_bank(0) != 0:
+            case.frame(0, 64, case.steered(1, [{0}]) << 6)
+        stream = [[case.frame(port, 64, case.steered(1, [{0}]) << 6) for port in others] for _ in range(depth)]
+        case.wait_done(mask=0x1)
+        line = case.steered(lines, [{3}, {0}, {1}, every][:lines - 1])
+        for index in range(lines):
+            case.op(OP_HOLD, hold=True, address=(line + index) << 6)
+        ident = case.frame(0, 64 * lines - rng.randrange(16), line << 6)
+        for port in others:
+            case.op(OP_WAIT_READS, port=port, count=depth, timeout=3000)
+        case.op(OP_WAIT_ISSUED, frame=ident)
+        case.wait_ps(500)
+        for index in range(lines):
+            if index != 2:
+                case.op(OP_HOLD, hold=False, address=(line + index) << 6)
+        case.wait_ns(28)
+        case.knob(KNOB_TURN_INSERT, (after << 24) | (2 << 16) | ident)
+        case.knob(KNOB_TURN_STREAM, 0xE)
+        case.wait_done()
+        case.knob(KNOB_TURN_STREAM, 0)
+        case.knob(KNOB_FILL_HOLD, 0)
+        case.tally(TALLY_TRIAL)
+
+        # planned cycles and banks
+        case.check_fill(ident, stream[0][0], cycles=28)
+        for frame in stream[0] + stream[-1]:
+            case.check_fill(ident, frame, bank=SAME_BANK)
+        case.check_fill(ident, ident, 2, bank=SAME_BANK)
+        case.check_fill(ident, ident, 1, bank=OTHER_BANK)
+    case.tally(TALLY_CLOSE)
     case.end()
     return case
 

@@ -30,6 +30,7 @@ package txe_tb_pkg;
   localparam int OP_CHECK_FILLS    = 'h19;
   localparam int OP_WAIT_PHASE     = 'h1A;
   localparam int OP_CHECK_FILL     = 'h1B;
+  localparam int OP_TALLY          = 'h1C;
 
   // KNOBS
   localparam int KNOB_LATENCY_NS        = 1;
@@ -59,6 +60,8 @@ package txe_tb_pkg;
   localparam int KNOB_STREAM_AVOID      = 25;
   localparam int KNOB_FILL_KEEP         = 26;
   localparam int KNOB_STREAM_SPREAD     = 27;
+  localparam int KNOB_TURN_STREAM       = 28;
+  localparam int KNOB_TURN_INSERT       = 29;
 
   localparam int SNOOP_OFF    = 0;
   localparam int SNOOP_RANDOM = 1;
@@ -73,6 +76,10 @@ package txe_tb_pkg;
 
   localparam int SAME_BANK  = 1;
   localparam int OTHER_BANK = 2;
+
+  localparam int TALLY_OPEN  = 0;
+  localparam int TALLY_TRIAL = 1;
+  localparam int TALLY_CLOSE = 2;
 
   localparam int COMMIT = 1;
   localparam int ABORT  = 2;
@@ -193,6 +200,15 @@ package txe_tb_pkg;
   int stream_allowed;                     // bank mask, 0 leaves the bank stream off
   int stream_first;                       // bank mask
   bit stream_spread;                      // never the bank of the fill in the cycle before
+  // The turn stream sends held fills of its ports in turn, each port's oldest read first, in every
+  // cycle with no other fill due, until it is cleared. Its insert is a line held on its own, which
+  // goes out in place of the stream's fill once the stream has sent a given number.
+  int              turn_ports;            // port mask, 0 leaves the turn stream off
+  int              turn_last;             // port of the stream's latest fill
+  int              turn_sent;
+  bit              turn_insert;
+  int              turn_insert_after;
+  longint unsigned turn_insert_key;
   int read_slot [longint unsigned];       // slot of each port's latest read of a line
 
   // SNOOP TARGETS
@@ -240,6 +256,7 @@ package txe_tb_pkg;
   real             stall_max_ns;
   int              frames_sent[4];
   int              frames_cut[4];
+  int              section_mark;
   int              outstanding_reads;
   int              outstanding_snoops;
   int              reads_open[4];
@@ -254,6 +271,17 @@ package txe_tb_pkg;
   real             core_period_ns;
   real             port_period_ns;
   int              error_count;
+
+  // SECTION TALLY
+  // Counts over the trials of one section, printed when it closes or when the run ends before that
+  bit              tally_open;
+  int              tally_mark;
+  int              tally_trials;
+  int              tally_cut_trials;
+  int              tally_cuts_seen;
+  int              tally_lines;           // head lines measured against the fill bound
+  int              tally_lines_late;
+  real             tally_line_worst_ns;
 
   // REPORTING
   function automatic void fail(string message, real now);
@@ -279,6 +307,15 @@ package txe_tb_pkg;
       frame_beats_now[p] = 0;
     end
     snoop_busy = 1'b0;
+    section_mark = 0;
+    tally_open = 1'b0;
+    tally_mark = 0;
+    tally_trials = 0;
+    tally_cut_trials = 0;
+    tally_cuts_seen = 0;
+    tally_lines = 0;
+    tally_lines_late = 0;
+    tally_line_worst_ns = 0.0;
     run_gaps.delete();
     run_used.delete();
     run_gap_open.delete();
@@ -323,6 +360,12 @@ package txe_tb_pkg;
     stream_allowed = 0;
     stream_first = 0;
     stream_spread = 1'b0;
+    turn_ports = 0;
+    turn_last = 3;
+    turn_sent = 0;
+    turn_insert = 1'b0;
+    turn_insert_after = 0;
+    turn_insert_key = 0;
     read_slot.delete();
     snoop_target.delete();
     read_once_gen.delete();
@@ -360,6 +403,13 @@ package txe_tb_pkg;
     sweep_done = 1'b0;
     core_reset_time = -1.0e9;
     error_count = 0;
+  endfunction
+
+  function automatic void tally_head_line(real latency, real bound);
+    if (!tally_open) return;
+    tally_lines++;
+    if (latency > bound) tally_lines_late++;
+    if (latency > tally_line_worst_ns) tally_line_worst_ns = latency;
   endfunction
 
   // LINE CONTENT
