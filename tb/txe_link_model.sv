@@ -45,12 +45,20 @@ module txe_link_model (
 
   // CREDIT TIMING
   // Kept fills belong to aborted frames, so no send request ever wants their lines. A kept fill on
-  // the pins in cycle m is then written in m + 1 and gives its credit in m + 2, as long as the fill
-  // in m - 1 was on another bank and no older fill is held. The check also asks that in the 16 cycles
+  // the pins in cycle m is then written in m + 1 and gives its credit in m + 2, as long as no fill
+  // in m - 4 to m - 1 was on its bank and no older fill is held. A fill on the bank in those cycles
+  // may have taken it from the sends of up to four ports, which are then owed the bank one after
+  // another and go ahead of the kept fill. The check also asks that in the 16 cycles
   // up to m every fill was kept and came back in two cycles, because a line that can be sent keeps
   // its send request fresh for up to nine cycles after its write.
   localparam int HISTORY       = 32;
   localparam int CREDIT_WINDOW = 16;
+  localparam int CLAIM_CYCLES  = 4;
+
+  int unsigned kept_fills;
+  int unsigned judged_credits;
+
+  final $display("link: the prompt credit check judged %0d of %0d kept fills", judged_credits, kept_fills);
 
   bit              pin_fill  [HISTORY];
   logic [9:0]      pin_tag   [HISTORY];
@@ -144,7 +152,9 @@ module txe_link_model (
     longint unsigned fill_cycle = now_cycle - 2;
     if (history <= CREDIT_WINDOW + 4) return 1'b0;
     if (!pin_fill[at(fill_cycle)] || !pin_kept[at(fill_cycle)]) return 1'b0;
-    if (pin_fill[at(fill_cycle - 1)] && pin_tag[at(fill_cycle - 1)][1:0] == pin_tag[at(fill_cycle)][1:0]) return 1'b0;
+    for (longint unsigned c = fill_cycle - CLAIM_CYCLES; c < fill_cycle; c++) begin
+      if (pin_fill[at(c)] && pin_tag[at(c)][1:0] == pin_tag[at(fill_cycle)][1:0]) return 1'b0;
+    end
     for (longint unsigned c = fill_cycle - CREDIT_WINDOW; c <= fill_cycle; c++) begin
       if (pin_fill[at(c)] && !pin_kept[at(c)]) return 1'b0;
       if (credits_by[at(c)] != fills_by[at(c - 2)]) return 1'b0;
@@ -235,8 +245,10 @@ module txe_link_model (
       fills_by[at(cycle)] = (history == 0 ? 0 : fills_by[at(cycle - 1)]) + longint'(lnk_fill_valid);
       credits_by[at(cycle)] = (history == 0 ? 0 : credits_by[at(cycle - 1)]) + longint'(lnk_fill_credit);
       history++;
+      if (lnk_fill_valid && fill_kept) kept_fills++;
+      if (credit_expected(cycle)) judged_credits++;
       if (credit_expected(cycle) && !lnk_fill_credit)
-        fail($sformatf("kept fill of port %0d slot %h on payload bank %0d gave no credit two cycles later, with no fill held and none on that bank in the cycle before",
+        fail($sformatf("kept fill of port %0d slot %h on payload bank %0d gave no credit two cycles later, with no fill held and none on that bank in the four cycles before",
                        pin_tag[at(cycle - 2)][9:8], pin_tag[at(cycle - 2)][7:0], pin_tag[at(cycle - 2)][1:0]), now);
 
       // READ REQUESTS
