@@ -104,10 +104,10 @@ package txe_tb_pkg;
   localparam int  SNOOP_ALONE_CYCLES = 16;
   localparam int  ANNOUNCE_CREDITS   = 16;
   localparam int  ERROR_LIMIT        = 25;
-  // A frame of two or more lines that its head fill completes starts on its fourth FIFO word, the
-  // second line's last, which is written 12 core cycles after the fill. The sop beat leaves 0.5 ns
-  // and three port cycles after that write at worst, and the head line's last beat three port cycles
-  // later, which the specification rounds to 20.2 ns.
+  // A frame of two or more lines that its head fill completes starts on its third FIFO word, which
+  // is written 11 core cycles after the fill, or 12 when one payload bank cycle is lost on the way.
+  // The sop beat leaves 0.5 ns and three port cycles after that write at worst, and the head line's
+  // last beat three port cycles later, which the specification rounds to 20.2 ns.
   localparam real HEAD_FILL_SOP_NS   = 16.34;
   localparam real HEAD_FILL_LINE_NS  = 20.2;
 
