@@ -314,14 +314,32 @@ section Models.
      - A frame of two or more lines starts on the MAC on its third FIFO word
        instead of its fourth, which gives the head line one spare core cycle,
        and a fill that yields no longer delays its line (V12). A head line
-       whose two sends both lose a cycle still misses (open)
+       whose two sends both lose a cycle is V15
      - ``latency`` section 8, runs B19 to B21
+   * - V14
+     - A send that lost its payload bank to a fill kept its claim for one
+       cycle only, so fills and other ports' fresh sends on one bank took it
+       in turn and a frame already on the MAC ended with ``err`` (9 of 24
+       trials)
+     - Serious
+     - A request that loses its bank to a fill is owed the bank until it is
+       granted, and fills yield to owed requests
+     - ``fill_early`` section 7, run B24
+   * - V15
+     - A head line and its second line each lose their bank to another
+       port's fresh send, taken round robin, and the head line's last beat
+       leaves up to 20.667 ns after its fill
+     - Serious
+     - Fresh requests go earliest deadline first, the lower port on a tie.
+       Four ports' head fills on one bank in four cycles in a row still make
+       one line a cycle late, by arithmetic (open)
+     - ``latency`` section 9, run B24
 
 Findings still without a passing test or run: C5 (FIFO queueing under load),
 the FIFO-to-pins bound of R11 on its own and at each port clock phase, R9 at the top (351 misses of a scheduled sink at one corner in run K15), A10
 (the partition's detailed route),
-and the fill-to-FIFO bound for a head line whose send and second line's send
-both lose their payload bank to fresh sends of other ports.
+and the fill-to-FIFO bound when four ports' head fills reach one payload bank
+in four cycles in a row (V15).
 
 The Carbon-TXE specification gives the rules behind the changes, in sections
 Version table, Frame binding and Resets.
