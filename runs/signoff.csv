@@ -35,26 +35,28 @@ carbon_txe,setup_slack_ns,-0.115583
 carbon_txe,synth_cells,41160
 carbon_txe,timed_endpoints,36498
 carbon_txe,wire_length_um,1.46068e+06
-txe_port,bench_cycles,14348
+txe_port,bench_cycles,14358
 txe_port,bench_fill_burst_cycles,39
 txe_port,bench_fill_early_head_fill_frames,12
 txe_port,bench_fill_early_head_fill_line_ps,18587
 txe_port,bench_fill_early_head_fill_sop_ps,14747
+txe_port,bench_fill_early_section7_cut_trials,0
 txe_port,bench_fill_early_stream_bank_load_pct,40
 txe_port,bench_fill_early_stream_cycles,480
 txe_port,bench_fill_early_stream_fills,480
 txe_port,bench_fill_rate_pct,100
-txe_port,bench_fill_to_mac_margin_ps,613
-txe_port,bench_latency_head_fill_frames,142
-txe_port,bench_latency_head_fill_line_ps,19627
-txe_port,bench_latency_head_fill_sop_ps,15787
+txe_port,bench_fill_to_mac_margin_ps,560
+txe_port,bench_latency_head_fill_frames,286
+txe_port,bench_latency_head_fill_line_ps,19680
+txe_port,bench_latency_head_fill_sop_ps,15840
 txe_port,bench_latency_port0_rate_pct,100
 txe_port,bench_latency_port1_rate_pct,100
 txe_port,bench_latency_port2_rate_pct,100
 txe_port,bench_latency_port3_rate_pct,100
+txe_port,bench_latency_section9_head_line_ps,19680
 txe_port,bench_long_frames_port0_rate_pct,81
 txe_port,bench_long_frames_port1_rate_pct,81
-txe_port,bench_long_frames_port2_rate_pct,81
+txe_port,bench_long_frames_port2_rate_pct,82
 txe_port,bench_long_frames_port3_rate_pct,84
 txe_port,bench_port0_rate_pct,100
 txe_port,bench_port1_rate_pct,98
@@ -85,8 +87,8 @@ txe_port,exceptions,16
 txe_port,hold_slack_ns,-0.004605
 txe_port,max_delays_ns,1.5
 txe_port,period_ns,1
-txe_port,power_mw,23.9622
+txe_port,power_mw,23.9468
 txe_port,setup_slack_ns,0.00067
 txe_port,synth_cells,73347
 txe_port,timed_endpoints,78324
-txe_port,wire_length_um,720404
+txe_port,wire_length_um,720405

@@ -13,49 +13,57 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 
 The design is not signed off. The RTL was mended for six defects that
 verification found and one race that a probe found (record R20), then for two
-more (record R22), and for four that broke the fill-to-FIFO bound (records R23
-and R24), each with a test that fails before its mend. The partition has been
-laid out again on the final RTL (runs F11 and F12). With the router's full 64
-rounds its route is clean (run F12), and sign-off's routing, lvs and drc
-checks pass on it (runs S41 and S42), while the full run S40 had not ended at
-the time of writing. Hold (-4.6 ps at FF on 16 scan links) and clock-pin
-slew (90.0 ps at TT on 24 pins against 60 ps) stay open on F12 (run S40), and
-the mutant bar (25 of 30 against 26) stays open from F11's run S38.
+more (record R22), for four that broke the fill-to-FIFO bound (records R23
+and R24), and for two in the payload bank's turns (record R26): a frame
+already on the MAC was cut when fills and other ports' fresh sends crowded its
+bank, and a head line lost both its own and its second line's bank cycle to
+two other ports' fresh sends. Each has a test that fails before its mend.
 
-The top has not been laid out on the final RTL to GDS. Its last finished
-layout, TF10, is of commit 882dd19 on F8's views, and the design that it
-describes lacks every mend from commit db3955c on, among them the snoop
-broadcast that carries the snooped line and the fill and send turns of records
-R22 to R24. TF10's router stops after its first round, and its sign-off ran
-only in part (record R21). On the final RTL the top meets setup after
-placement but not at its global route, where the payload's write data paths
-from the held fills to the macros read -266.6 ps at SS (run TF15, record R24),
-and the send unit's grant to the macros' addresses misses too (run TF16).
-What is open is listed in `signoff/pending`.
+Both levels were laid out again on the mended RTL (record R26). The
+partition, whose RTL the mends do not change, was rebuilt from a clean
+checkout (run F13) and repeats run F12: its route is clean after round 16,
+the whole-die metal measure finds no marker (run K28), and its full sign-off
+run S44 ends SIGNOFF OPEN with 23 checks passing, drc, lvs, routing and
+gate-level simulation among them. Hold (-4.6 ps at FF on 16 scan links),
+clock-pin slew (90.0 ps at TT on 24 pins) and the general mutant bar (25 of 30
+against 26) stay open there.
+
+The top on the RTL of commit 9fd991f with F13's views (run TF20) meets setup
+after placement (+10.3 ps), reads -73.1 ps after its clock stage and
+-264.2 ps at SS at its global route, from the held fills' pick to a payload
+macro's write data as in run TF15, and its router, now allowed 64 rounds,
+left 27,894 markers after round 0 and had not ended when this was written.
+The top's last finished layout is therefore still TF10, of commit 882dd19 on
+F8's views, and the design that it describes lacks every mend from commit
+db3955c on, the snoop broadcast that carries the snooped line and the payload
+turns of records R22 to R24 and R26 among them. TF10's router stopped after
+its first round, and its sign-off ran only in part (record R21). The top has
+not been signed off on the mended RTL. What is open is listed in
+`signoff/pending`.
 
 ## Targets and results
 
 Run names refer to `runs/index.rst` and its records. Bench, coverage and
-mutant figures of run B23 rest on the final RTL (record R24). The partition's
-layout figures come from run F11, its ECO stage E22, its sign-off run S38 and
-its checks K25, on the final RTL. The top's layout figures come from run TF10 with its
-ECO stage E18, its partial sign-off runs S32 and S33, its checks K20 and the
-flat checks K21 across TF10 and F8 (record R21), all on the RTL before the
-mends of records R22 to R24. Model figures of run M3 rest on the RTL of record
-R20, and the four-state and reset-edge checks ran on the final RTL (run K26).
-Run F12 repeats F11's inputs with more router rounds and ends with a clean
-route, and TF10's route holds 22,654 router markers after its single round.
+mutant figures of run B24 rest on the final RTL (record R26). The partition's
+layout figures come from run F13, its sign-off run S44 and its check K28, on
+the final RTL, and from F11's checks K25 where the row says so, which F13
+repeats. The top's layout figures come from run TF10 with its ECO stage E18,
+its partial sign-off runs S32 and S33, its checks K20 and the flat checks K21
+across TF10 and F8 (record R21), all on the RTL before the mends of records
+R22 to R24 and R26, and from run TF20 on the final RTL where the row names it.
+Model figures of run M3 rest on the RTL of record R20, and the four-state and
+reset-edge checks ran on the RTL of record R24 (run K26).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition +0.7 ps in sign-off after the flavour-swap ECO (-93.8 ps extracted before it); top (TF10) -14.2 ps on 4 endpoints in sign-off after its ECO (-109.9 ps before), with the partition timed by F8's views; flat across both levels -39.3 ps on TF10's and F8's files; top on the final RTL -266.6 ps at global route (TF15) | S38, E22, S32, E18, K21, TF15 |
-| port clock setup at SS | 781.25 MHz | passes in the partition's sign-off on F11's files; +244.9 ps flat on TF10's and F8's files | S38, K21 |
+| core_clk setup at SS | 1.0 GHz | partition +0.7 ps in sign-off after the flavour-swap ECO (-93.8 ps extracted before it); top (TF10) -14.2 ps on 4 endpoints in sign-off after its ECO (-109.9 ps before), with the partition timed by F8's views; flat across both levels -39.3 ps on TF10's and F8's files; top on the final RTL +10.3 ps after placement, -73.1 ps after its clock stage and -264.2 ps at global route (TF20, open) | S44, F13, S32, E18, K21, TF20 |
+| port clock setup at SS | 781.25 MHz | passes in the partition's sign-off on F13's files; +244.9 ps flat on TF10's and F8's files | S44, K21 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition passes at SS and misses by 0.6 ps at TT and 4.6 ps at FF on 2 and 16 scan links into line-table flops (open); top (TF10) -27.7 ps at SS on the descriptor inputs, -36.2 ps at TT and -48.0 ps at FF on 170 endpoints, worst the scan input of u_port3; flat -1.4 ps at SS and -32.4 ps at FF (open) | S38, S32, K21 |
-| fill rate | one fill a core cycle | 100% in the workload; 480 fills in 480 cycles while frames are sent | workload, fill_early, B23 |
-| snoop rate | one invalidate a core cycle | 100% | workload, B23 |
-| port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank, beside another port's snooped lines, with a line that shares set and tag with a snooped line, and beside an idle port's head fills | workload, refcount, recall_frame, latency, B23 |
-| fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 613 ps margin on an idle port, also with three ports streaming, with their own fills landing, with the link filling in every cycle, and where head fills and sends of two ports meet on one payload bank: worst head line 19.63 ns over 142 head-fill frames against 20.24 ns; a head line whose send and second line's send both lose their bank to other ports' fresh sends misses (open); no committed frame is lost | latency, fill_early, B23 |
+| hold at SS and FF | closed | partition passes at SS and misses by 0.6 ps at TT and 4.6 ps at FF on 2 and 16 scan links into line-table flops (open); top (TF10) -27.7 ps at SS on the descriptor inputs, -36.2 ps at TT and -48.0 ps at FF on 170 endpoints, worst the scan input of u_port3; flat -1.4 ps at SS and -32.4 ps at FF (open); top on the final RTL -33.0 ps at FF at global route (TF20) | S44, S32, K21, TF20 |
+| fill rate | one fill a core cycle | 100% in the workload; 480 fills in 480 cycles while frames are sent | workload, fill_early, B24 |
+| snoop rate | one invalidate a core cycle | 100% | workload, B24 |
+| port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank, beside another port's snooped lines, with a line that shares set and tag with a snooped line, and beside an idle port's head fills | workload, refcount, recall_frame, latency, B24 |
+| fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port, also with three ports streaming, with their own fills landing, with the link filling in every cycle, where head fills and sends of two ports meet on one payload bank, and where a head line and its second line meet two other ports' fresh sends: worst head line 19.68 ns over 286 head-fill frames against 20.24 ns; four ports' head fills on one bank in four cycles in a row miss by arithmetic (21.18 ns, open); no committed frame is cut, also under a fill stream that over-subscribes the frame's bank (24 trials) | latency, fill_early, B24 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port, from the core edge that writes a line's second FIFO word to the port edge that launches its last beat; more under load (open) | latency, B4 |
 | SLVT share | at most 35% | partition 0.3% of 83,349 cells, top (TF10) 3.2% of 66,498 (scripts/cell_mix.py) | K25, K20 |
 | hold buffers | under 10% of cell area | partition 3,948 buffers, 2.05%; top (TF10) 6,021, 4.61% (scripts/cell_mix.py) | K25, K20 |
@@ -63,19 +71,19 @@ route, and TF10's route holds 22,654 router markers after its single round.
 | outline | about 1.25:1 | top 341.9 x 609.1 um, 0.56:1, on the square partition (open) | K20 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
-| static IR drop | 2% top, 1% partition | partition 0.20% on VDD and 0.18% on VSS in sign-off's ir check; top (TF10) 2.05% on VDD at a version-table bank, with the kit's macro power, and VSS passing (open) | S38, S33 |
+| static IR drop | 2% top, 1% partition | partition 0.20% on VDD and 0.18% on VSS in sign-off's ir check; top (TF10) 2.05% on VDD at a version-table bank, with the kit's macro power, and VSS passing (open) | S44, S33 |
 | core_clk insertion and skew | 590 ps, 100 ps | partition alone 407.7 / 241.2 ps and 88.5 / 61.5 ps at SS / FF; top flat (TF10 and F8) 657.9 / 445.5 ps and 166.2 / 125.8 ps, the latest sinks inside u_port1 (open) | K25, K21 |
 | port clock insertion and skew | 350 ps, 80 ps | partition alone 187.4 ps and 19.4 ps at SS; flat 137.8 ps and 8.5 ps at SS on TF10's and F8's files | K25, K21 |
 | scheduled offsets | within 15 ps at SS and FF | 511 misses of a sink at one corner on TF10's final files, payload macros from -7.9 to +4.9 ps against -28 ps at SS (open) | K21 |
 | scan chains | every chain flushed | 4 partition chains pass on F11's netlist in 1,266 s; the top's 21 chains were last flushed on TF5's netlist | K25, K11 |
-| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the partition's F11 files and on the top's TF10 files | S38, S33 |
-| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F11's netlists; the top's synthesized netlist on the final RTL passes gate-level simulation (twelve runs, four starts each); the top's final netlist against RTL passes on TF10's, and gate-level simulation of a final top netlist was last run on TF9's, before the mends | S38, S39, S33, S24 |
-| layout rules | the kit's rules, no class beyond a stock block's | partition passes sign-off's drc on the windows of seed 5, routing and lvs, and the whole-die measure (0 markers); top not laid out at this commit, and its GDS of commit 51c004f breaks M1.S.1, M2.S.1, M2.S.6 and M3.W.1 in its own area (open) | S41, S42, K27 |
+| equivalence, structure, clock crossings | sign-off logic groups pass | pass on the partition's F13 files and on the top's TF10 files | S44, S33 |
+| gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F13's netlists, run inside the top's RTL on the final RTL; the top's synthesized netlist on the RTL of record R24 passed gate-level simulation (twelve runs, four starts each), not run on the final RTL; the top's final netlist against RTL passes on TF10's, and gate-level simulation of a final top netlist was last run on TF9's, before the mends | S44, S39, S33, S24 |
+| layout rules | the kit's rules, no class beyond a stock block's | partition passes sign-off's drc on its default windows, routing and lvs on F13, and the whole-die measure (0 markers); the top's route on the final RTL had not ended (27,894 router markers after round 0, TF20), and its GDS of commit 51c004f breaks M1.S.1, M2.S.1, M2.S.6 and M3.W.1 in its own area (open) | S44, K28, TF20 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the final RTL; the bad case fails | K26 |
 | reset edges | every flop of a clock sees a reset at one edge | pass on the final RTL, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K26 |
-| cells | about 24,000 a partition, 19,000 top | 73,347 a partition (67,214 without buffers and ties, against sign-off's 72,000), 56,433 top at synthesis (51,306 without buffers and ties, against 57,000) | F11, S38, TF16 |
-| coverage | 90% of lines and branches | 99.6% of lines and 99.8% of branches at the top, the framer's underrun branch no longer reached; 98.9% and 99.4% in the partition | B23, S38 |
-| mutants | 26 of 30 and 14 of 20 | top's draw 27 of 30, 18 of 20; partition's draw 25 of 30 (open, survivors judged unobservable by reasoning) and 17 of 20 | B23, S38 |
+| cells | about 24,000 a partition, 19,000 top | 73,347 a partition (67,214 without buffers and ties, against sign-off's 72,000), 58,306 top at synthesis on the final RTL (52,940 without buffers and ties, against 57,000) | F13, S44, TF20 |
+| coverage | 90% of lines and branches | 99.6% of lines and 99.8% of branches at the top, the framer's underrun branch not reached; 98.9% and 99.4% in the partition | B24, S44 |
+| mutants | 26 of 30 and 14 of 20 | top's draw 26 of 30, 18 of 20; partition's draw 25 of 30 (open, survivors judged unobservable by reasoning) and 17 of 20 | B24, S44 |
 
 ## Build and test
 
@@ -163,8 +171,21 @@ Two more cases of the same causes were mended at commits fe42536 and f609994
 * Two fresh sends, or a head fill and a fresh send, met on one payload bank
   and one head line lost a cycle that it did not have. A frame of two or more
   lines now starts on the MAC on its third FIFO word, which gives the head line
-  one spare core cycle. A head line whose two sends both lose a cycle still
-  misses (open).
+  one spare core cycle.
+
+Two more were mended at commit cb10685, with the timing changes of commits
+38cbb2f and 9fd991f (record R26):
+
+* A send that lost its payload bank to a fill held its claim for one cycle
+  only, so a stream of fills and other ports' fresh sends on one bank kept a
+  frame already on the MAC from its next line until its FIFO ran dry, and the
+  frame ended with `err` (9 of 24 trials of `fill_early` section 7). Such a
+  send is now owed the bank until it is granted, and fills yield to it.
+* Fresh sends of one bank were taken round robin, so a head line could lose
+  its own and its second line's bank cycle to two other ports and leave
+  20.667 ns after its fill (`latency` section 9). Fresh sends now go earliest
+  deadline first. Four ports' head fills on one bank in four cycles in a row
+  still make one line a cycle late, by arithmetic (open).
 
 Commits b3c0120, 56b1a43 and e775112 change the payload and send units for
 the top's timing only (record R24), and the bench passes with the same figures.
@@ -178,14 +199,15 @@ Each has a bench section or, for the two reset cases, a project check
 (`make check-reset-edge`) that fails on the RTL before the mend and passes
 after it, and the MAC monitor again fails every committed frame that ends
 with `err` unless a reset cut it. The bench passes all twelve runs, and
-coverage and both of the top's mutant bars are met on the final RTL (run B23).
+coverage and both of the top's mutant bars are met on the final RTL (run B24).
 Shorter quiet spells and settles between sections took the twelve runs from
 about 42 s to about 32 s together in run B11. The three new sections of record
 R23 add about 3 s by their cycle counts (8%), and on the loaded machine of this
 record the twelve runs took 66 to 76 s together. Section 8 of record R24 adds
 1.2% more cycles, and the twelve runs took 54 to 76 s in runs B21 to B23 on a
-loaded machine, so the 40 s that the sign-off command's guide asks for was not
-measured on a quiet machine.
+loaded machine. The two sections of record R26 add about 4,800 cycles to
+`fill_early` and 3,900 to `latency`, and the twelve runs took 64 s in run B24,
+so the 40 s that the sign-off command's guide asks for is not met.
 
 The partition has been laid out again on the final RTL (run F11, record R24).
 Its router stopped after round 15 with one short, a scan link against a VDD
@@ -200,7 +222,9 @@ seed 5 (run S41) pass as well. S38 fails the mutant bar with 25 of
 the pins by reasoning), and leaves slack (hold -4.6 ps at FF on 16 scan links)
 and clocks (clock-pin slew 90.0 ps at TT on 24 pins) open. Delay buffers for
 hold did not route clean among the kept wires (runs E15 and E21), so that hold
-stage is off.
+stage is off. Run F13 rebuilt the partition from a clean checkout on a new
+machine, with the same result as F12, and its full sign-off run S44 on the
+final RTL ends SIGNOFF OPEN with the same three open checks (record R26).
 
 Sign-off's drc check runs the flow's KLayout deck on a sample of 10 um
 windows once a die holds more than 36 of them, and the deck drops spacing
@@ -211,7 +235,9 @@ bend, and the top's one-round route left M1 and M2 spacing, M2
 corner-to-corner and M3 width faults. `scripts/metal_gaps.py`, part of
 `make checks`, therefore measures every gap and width below the kit's minimum
 on M1 to M7 and every bend on M4 to M7 over the whole die. It finds no marker
-on F12's GDS (run K27) and has not run on a top GDS.
+on F12's and F13's GDS (runs K27 and K28) and has not run on a top GDS. Its
+make target failed on every input until commit 67dfae8, because the shell's
+exit status was lost in the rule template (record R26).
 
 The top has not been laid out on the final RTL to GDS. Run TF13 on F10's
 views read -351.1 ps at its global route, where one select flop drove the
@@ -225,7 +251,14 @@ multiplexers to a north payload macro's write data. Synthesis had merged the
 low row's copy of the pick into the pick in the middle of the die, which is
 now kept apart. Run TF16 on that change read -50.6 ps after its clock stage,
 from the send unit's bank grant to a payload macro's address, and was stopped
-in its global route's overflow rounds (record R24). The top's
+in its global route's overflow rounds (record R24). Run TF20 on the final RTL and F13's views (record R26) meets setup after
+placement (+10.3 ps), reads -73.1 ps after its clock stage, from the send
+unit's grant to a payload macro's address, and -264.2 ps at its global route,
+again from the held fills' pick to a north payload macro's write data. Its
+global route ends with no overflow at the adjustment of 0.15 that the
+partition uses, where the platform's 0.25 overflowed at the payload macros'
+pin edges (runs TG1 and TG2). Its router is now allowed 64 rounds, and it
+was still routing when this was written. The top's
 figures in the table are therefore those of run TF10, built on F8's views and
 the RTL of commit 882dd19, whose router stops after the first round with
 22,654 markers. Its flavour-swap ECO brought setup from -109.9 to -14.2 ps,
@@ -249,8 +282,8 @@ with none after thirteen rounds on the RTL of record R23 (run F10), and with
 one short after fifteen rounds in 1 hour 16 minutes on the final RTL (run F11).
 Allowed the router's 64 rounds, the same inputs route clean after round 16 in
 2 hours 31 minutes (run F12, record R25). The flow stops the router after
-round `ROUTE_ROUNDS_LEVEL` (`flow/settings.mk`), 63 for the partition and 0
-for the top, and fill, GDS, the views and sign-off run on that route. Gates that drove groups of 20 registers
+round `ROUTE_ROUNDS_LEVEL` (`flow/settings.mk`), 63 at both levels since
+record R26, and fill, GDS, the views and sign-off run on that route. Gates that drove groups of 20 registers
 over up to 67 um gave 222 ps of clock-pin slew at TT (run S21). Groups of at
 most 12 within 20 um and larger gates pass sign-off's clocks check (run S23)
 and bring the partition's skew to 89.7 ps at SS (run K14). They also raise the
@@ -303,7 +336,7 @@ corrected views the final top's flat core_clk skew fell from 399.4 to 211.1 ps
 at SS (runs K5 and K8), most of it the partition's own, and scheduled sinks
 miss their offsets by more than 15 ps in 429 cases of a sink at one corner.
 The square partition makes the top 0.56:1 and leaves its core 26.7% full
-(run K20). CI took 1,258 s on the last landing, over its 20-minute
+(run K20). CI took 1,331 s on the last landing, over its 20-minute
 aim, and the partition's global placement, its longest step, fell from 14 to 9
 minutes with the smaller partition (runs F9 and F10). On the indexed reads the partition's global placement ends its
 routability rounds after the first, which took 3.6 minutes on the old RTL
@@ -318,10 +351,10 @@ constructs of the issue, version-table and send units. Those modules are
 simulated from Yosys's plain Verilog of them, and the script lists the
 rejected lines on every run.
 
-In the top's draw on the final RTL (runs B17, B22 and B23) general mutants 0, 2 and 12 and
-control mutants 97 and 106 survive, 27 of 30 and 18 of 20 caught. They are
-the mutations that survived as 0, 1, 8, 98 and 107 in run B10, renumbered by
-the new RTL. Mutant 0 marks a snooped line stale even when its recorded
+In the top's draw on the final RTL (run B24) general mutants 0, 2, 9 and 12 and
+control mutants 97 and 105 survive, 26 of 30 and 18 of 20 caught. All but
+mutant 9 are the mutations that survived as 0, 1, 8, 98 and 107 in run B10,
+renumbered by the new RTL. Mutant 0 marks a snooped line stale even when its recorded
 version equals the broadcast one. That cannot happen with the documented
 latencies: a line's recorded version includes a snoop only if its issue or
 recall wrote the bank after that snoop, and its result then reaches the line
@@ -332,11 +365,16 @@ leaves free (read tags and timing differ, every checked figure is the same).
 Mutant 12 writes a free entry's allocation fields half a cycle early behind
 its valid flag. Mutant 97 changes an entry's known flag on a recall result,
 which reached an entry that is not known only through the recall race that
-the same probe found and that is now mended (record R20), and mutant 106
+the same probe found and that is now mended (record R20), and mutant 105
 leaves one flop out of reset that the reset recomputes from cleared state on
 its second edge. A scratch bench that hashed every top-level output on both
 edges of every clock over all twelve runs saw no difference for the same
-mutations in run B10. In run B13 control mutant 98 also survived: it inverts
+mutations in run B10. Mutants 0, 2, 12, 97 and 105 are the survivors 0, 2,
+12, 97 and 106 of runs B17, B22 and B23. Mutant 9 is new with the send unit's
+head order (record R26): it drops the order terms of fresh lines noticed one
+to three cycles before their request, which the line table never raises
+before four cycles, so by reasoning no input reaches them (not proved by a
+tool). In run B13 control mutant 98 also survived: it inverts
 the fresh-slot compare of one port for the slot written in the cycle before,
 so that port's requests go first after any fill of its own. The latency run's
 section 7, with each port in turn idle beside three ports whose own fills land
