@@ -258,9 +258,10 @@ TOPROUNDS
 Not run
 -------
 
-The top's ECO stage, GDS, metal-gap measure and sign-off, flat timing, the
-top's clock check and scan flush, and the project's four-state reset and
-reset-edge checks on the RTL of this record. The partition's utilization,
-cell mix, clock check and scan flush were not run on F13's files, which
-repeat F11's and F12's. The four-port pile-up on one bank is reasoned, not
-simulated.
+Run K29 passed the four-state reset and reset-edge checks on the RTL of this
+record, and the partition's utilization and cell mix on F13's files, each
+with its bad case failing. Not run: the top's sign-off, flat timing, the
+top's clock check and scan flush, the top's synthesized netlist in
+gate-level simulation, and the partition's clock check and scan flush on
+F13's files, which repeat F11's and F12's. The four-port pile-up on one bank
+is reasoned, not simulated.

@@ -45,14 +45,13 @@ not been signed off on the mended RTL. What is open is listed in
 
 Run names refer to `runs/index.rst` and its records. Bench, coverage and
 mutant figures of run B24 rest on the final RTL (record R26). The partition's
-layout figures come from run F13, its sign-off run S44 and its check K28, on
-the final RTL, and from F11's checks K25 where the row says so, which F13
-repeats. The top's layout figures come from run TF10 with its ECO stage E18,
+layout figures come from run F13, its sign-off run S44 and its checks K28
+and K29, on the final RTL, and from F11's checks K25 where the row says so. The top's layout figures come from run TF10 with its ECO stage E18,
 its partial sign-off runs S32 and S33, its checks K20 and the flat checks K21
 across TF10 and F8 (record R21), all on the RTL before the mends of records
 R22 to R24 and R26, and from run TF20 on the final RTL where the row names it.
 Model figures of run M3 rest on the RTL of record R20, and the four-state and
-reset-edge checks ran on the RTL of record R24 (run K26).
+reset-edge checks ran on the final RTL (run K29).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,9 +64,9 @@ reset-edge checks ran on the RTL of record R24 (run K26).
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank, beside another port's snooped lines, with a line that shares set and tag with a snooped line, and beside an idle port's head fills | workload, refcount, recall_frame, latency, B24 |
 | fill to FIFO | 10 core cycles | the combined fill-to-MAC bound holds with 560 ps margin on an idle port, also with three ports streaming, with their own fills landing, with the link filling in every cycle, where head fills and sends of two ports meet on one payload bank, and where a head line and its second line meet two other ports' fresh sends: worst head line 19.68 ns over 286 head-fill frames against 20.24 ns; four ports' head fills on one bank in four cycles in a row miss by arithmetic (21.18 ns, open); no committed frame is cut, also under a fill stream that over-subscribes the frame's bank (24 trials) | latency, fill_early, B24 |
 | FIFO to pins | 8 port cycles | 6 to 7 on an idle port, from the core edge that writes a line's second FIFO word to the port edge that launches its last beat; more under load (open) | latency, B4 |
-| SLVT share | at most 35% | partition 0.3% of 83,349 cells, top (TF10) 3.2% of 66,498 (scripts/cell_mix.py) | K25, K20 |
-| hold buffers | under 10% of cell area | partition 3,948 buffers, 2.05%; top (TF10) 6,021, 4.61% (scripts/cell_mix.py) | K25, K20 |
-| starting utilization | top 52%, partitions 58% | partition 58.0%, final 67.1%; top (TF10) 26.7%, final 28.4%, on the square partition (open) | K25, K20 |
+| SLVT share | at most 35% | partition 0.3% of 83,349 cells, top (TF10) 3.2% of 66,498 (scripts/cell_mix.py) | K29, K20 |
+| hold buffers | under 10% of cell area | partition 3,948 buffers, 2.05%; top (TF10) 6,021, 4.61% (scripts/cell_mix.py) | K29, K20 |
+| starting utilization | top 52%, partitions 58% | partition 58.0%, final 67.1%; top (TF10) 26.7%, final 28.4%, on the square partition (open) | K29, K20 |
 | outline | about 1.25:1 | top 341.9 x 609.1 um, 0.56:1, on the square partition (open) | K20 |
 | channels between partitions | at most 12 um | 8.64 um | P3 |
 | layers | partitions M1-M5, top M1-M7 | set in the flow, checked on the placed partition in CI | P3, CI |
@@ -79,8 +78,8 @@ reset-edge checks ran on the RTL of record R24 (run K26).
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the partition's F13 files and on the top's TF10 files | S44, S33 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F13's netlists, run inside the top's RTL on the final RTL; the top's synthesized netlist on the RTL of record R24 passed gate-level simulation (twelve runs, four starts each), not run on the final RTL; the top's final netlist against RTL passes on TF10's, and gate-level simulation of a final top netlist was last run on TF9's, before the mends | S44, S39, S33, S24 |
 | layout rules | the kit's rules, no class beyond a stock block's | partition passes sign-off's drc on its default windows, routing and lvs on F13, and the whole-die measure (0 markers); the top's route on the final RTL had not ended (27,894 router markers after round 0, TF20), and its GDS of commit 51c004f breaks M1.S.1, M2.S.1, M2.S.6 and M3.W.1 in its own area (open) | S44, K28, TF20 |
-| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the final RTL; the bad case fails | K26 |
-| reset edges | every flop of a clock sees a reset at one edge | pass on the final RTL, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K26 |
+| four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the final RTL; the bad case fails | K29 |
+| reset edges | every flop of a clock sees a reset at one edge | pass on the final RTL, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K29 |
 | cells | about 24,000 a partition, 19,000 top | 73,347 a partition (67,214 without buffers and ties, against sign-off's 72,000), 58,306 top at synthesis on the final RTL (52,940 without buffers and ties, against 57,000) | F13, S44, TF20 |
 | coverage | 90% of lines and branches | 99.6% of lines and 99.8% of branches at the top, the framer's underrun branch not reached; 98.9% and 99.4% in the partition | B24, S44 |
 | mutants | 26 of 30 and 14 of 20 | top's draw 26 of 30, 18 of 20; partition's draw 25 of 30 (open, survivors judged unobservable by reasoning) and 17 of 20 | B24, S44 |
