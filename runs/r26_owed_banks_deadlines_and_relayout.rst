@@ -252,8 +252,30 @@ routed past round 0. Its rounds so far::
 
    [INFO DRT-0199]   Number of violations = 27894.
    [INFO DRT-0199]   Number of violations = 3593.
+   [INFO DRT-0199]   Number of violations = 2098.
+   [INFO DRT-0199]   Number of violations = 89.
+   [INFO DRT-0199]   Number of violations = 22.
+   ...
+   [INFO DRT-0199]   Number of violations = 6.
+   detail_route: carbon_txe 6 router violations
 
-TOPROUNDS
+Rounds 0 and 1 took about 30 minutes each at 8 threads and the later rounds
+mostly one to two minutes, and the 64 rounds took about 1 hour 50 minutes. From round 31
+the same six markers stayed, all of them ``Rect Only`` on M5, on the clock
+trunk's net at two jogs of its wide wire::
+
+   violation type: Rect Only
+   	srcs: net:core_clk_trunk_1_net
+   	bbox = (111.4080, 315.3440) - (111.4320, 315.3710) on Layer M5
+
+A bent M5 shape breaks the kit's rule that M5 may not bend, so the top's
+route is not clean. By reasoning the jogs come from the trunk's non-default
+wide rule meeting the M5 grid, which the router cannot straighten on its own;
+this was not examined further. The route's 22,654 markers of TF10, on M2 and
+M3 above all, are gone: with rounds beyond 0 the top's own area routes clean
+but for these six. The ECO stage, fill and GDS were still running when this
+record was written, so no figure of the top's extracted timing, GDS or
+whole-die measure is given here.
 
 Not run
 -------

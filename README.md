@@ -31,8 +31,10 @@ against 26) stay open there.
 The top on the RTL of commit 9fd991f with F13's views (run TF20) meets setup
 after placement (+10.3 ps), reads -73.1 ps after its clock stage and
 -264.2 ps at SS at its global route, from the held fills' pick to a payload
-macro's write data as in run TF15, and its router, now allowed 64 rounds,
-left 27,894 markers after round 0 and had not ended when this was written.
+macro's write data as in run TF15. Its router, now allowed 64 rounds, went
+from 27,894 markers after round 0 to 6 after round 31 and ended with those 6,
+all bent M5 shapes of the clock trunk's wide wire (open); its ECO stage, fill
+and GDS had not ended when this was written.
 The top's last finished layout is therefore still TF10, of commit 882dd19 on
 F8's views, and the design that it describes lacks every mend from commit
 db3955c on, the snoop broadcast that carries the snooped line and the payload
@@ -77,7 +79,7 @@ reset-edge checks ran on the final RTL (run K29).
 | scan chains | every chain flushed | 4 partition chains pass on F11's netlist in 1,266 s; the top's 21 chains were last flushed on TF5's netlist | K25, K11 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the partition's F13 files and on the top's TF10 files | S44, S33 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F13's netlists, run inside the top's RTL on the final RTL; the top's synthesized netlist on the RTL of record R24 passed gate-level simulation (twelve runs, four starts each), not run on the final RTL; the top's final netlist against RTL passes on TF10's, and gate-level simulation of a final top netlist was last run on TF9's, before the mends | S44, S39, S33, S24 |
-| layout rules | the kit's rules, no class beyond a stock block's | partition passes sign-off's drc on its default windows, routing and lvs on F13, and the whole-die measure (0 markers); the top's route on the final RTL had not ended (27,894 router markers after round 0, TF20), and its GDS of commit 51c004f breaks M1.S.1, M2.S.1, M2.S.6 and M3.W.1 in its own area (open) | S44, K28, TF20 |
+| layout rules | the kit's rules, no class beyond a stock block's | partition passes sign-off's drc on its default windows, routing and lvs on F13, and the whole-die measure (0 markers); the top's route on the final RTL ends with 6 router markers, bent M5 shapes on its clock trunk, and has no GDS yet (TF20), and its GDS of commit 51c004f breaks M1.S.1, M2.S.1, M2.S.6 and M3.W.1 in its own area (open) | S44, K28, TF20 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the final RTL; the bad case fails | K29 |
 | reset edges | every flop of a clock sees a reset at one edge | pass on the final RTL, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K29 |
 | cells | about 24,000 a partition, 19,000 top | 73,347 a partition (67,214 without buffers and ties, against sign-off's 72,000), 58,306 top at synthesis on the final RTL (52,940 without buffers and ties, against 57,000) | F13, S44, TF20 |
@@ -256,8 +258,8 @@ unit's grant to a payload macro's address, and -264.2 ps at its global route,
 again from the held fills' pick to a north payload macro's write data. Its
 global route ends with no overflow at the adjustment of 0.15 that the
 partition uses, where the platform's 0.25 overflowed at the payload macros'
-pin edges (runs TG1 and TG2). Its router is now allowed 64 rounds, and it
-was still routing when this was written. The top's
+pin edges (runs TG1 and TG2). Allowed 64 rounds, its router ends with 6
+markers, bent M5 shapes on the clock trunk (record R26). The top's
 figures in the table are therefore those of run TF10, built on F8's views and
 the RTL of commit 882dd19, whose router stops after the first round with
 22,654 markers. Its flavour-swap ECO brought setup from -109.9 to -14.2 ps,
