@@ -247,8 +247,8 @@ buffers across the die, the write data multiplexer, and an AO21x1 of
            -264.21   slack (VIOLATED)
 
 Detailed routing started on this guide, with timing not met, because the
-route itself is what the layout rules ask for and the top had never been
-routed past round 0. Its rounds so far::
+route itself is what the layout rules ask for, the top had never been routed
+past round 0, and the session's time allowed one route. Its rounds so far::
 
    [INFO DRT-0199]   Number of violations = 27894.
    [INFO DRT-0199]   Number of violations = 3593.
@@ -273,16 +273,29 @@ route is not clean. By reasoning the jogs come from the trunk's non-default
 wide rule meeting the M5 grid, which the router cannot straighten on its own;
 this was not examined further. The route's 22,654 markers of TF10, on M2 and
 M3 above all, are gone: with rounds beyond 0 the top's own area routes clean
-but for these six. The ECO stage, fill and GDS were still running when this
-record was written, so no figure of the top's extracted timing, GDS or
-whole-die measure is given here.
+but for these six.
+
+The flavour-swap ECO then ran on the extracted route, and fill, GDS and the
+top's views followed, so TF20 is the top's first finished layout on the
+mended RTL::
+
+   eco: carbon_txe routed: slow setup -200.8 ps (430), slow hold -57.2 ps (71), fast hold -59.8 ps (1020)
+   eco: 2130 flavour swaps on 6_2_route.odb
+   eco_hold: carbon_txe after the ECO stage: slow setup -62.3 ps (57), slow hold -38.2 ps (10), typical hold -34.2 ps (21), fast hold -40.7 ps (320)
+
+The hold stage that adds delay buffers is off (``HOLD_ECO_LEVELS``), so setup
+-62.3 ps at SS and hold -40.7 ps at FF stay open on the top's final files.
+
+``runs/carbon_txe_route.png`` is TF20's GDS. The whole-die metal measure
+(run K30) and sign-off's timing group on TF20's files (run S45) were started
+at the end of the session; their results are given below where they ended.
 
 Not run
 -------
 
 Run K29 passed the four-state reset and reset-edge checks on the RTL of this
 record, and the partition's utilization and cell mix on F13's files, each
-with its bad case failing. Not run: the top's sign-off, flat timing, the
+with its bad case failing. Not run: the top's full sign-off, flat timing, the
 top's clock check and scan flush, the top's synthesized netlist in
 gate-level simulation, and the partition's clock check and scan flush on
 F13's files, which repeat F11's and F12's. The four-port pile-up on one bank

@@ -9,7 +9,7 @@ one shared top (`carbon_txe`, with eight 256x256 payload SRAMs and eight
 128x64 version-table register files) and one hardened port partition
 (`txe_port`) placed four times.
 
-![carbon_txe final GDS after its first detailed routing round, run TF10 on the RTL of commit 882dd19, before the mends of records R22 to R24 (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
+![carbon_txe final GDS of run TF20 on the final RTL, routed to the router's 64th round (M2 to M7): payload rows north and south, the spine's signal wires on M7 between them, four square partitions in the east column, and M6 and M7 supply straps every 2.7 um over the whole die](runs/carbon_txe_route.png)
 
 The design is not signed off. The RTL was mended for six defects that
 verification found and one race that a probe found (record R20), then for two
@@ -33,15 +33,13 @@ after placement (+10.3 ps), reads -73.1 ps after its clock stage and
 -264.2 ps at SS at its global route, from the held fills' pick to a payload
 macro's write data as in run TF15. Its router, now allowed 64 rounds, went
 from 27,894 markers after round 0 to 6 after round 31 and ended with those 6,
-all bent M5 shapes of the clock trunk's wide wire (open); its ECO stage, fill
-and GDS had not ended when this was written.
-The top's last finished layout is therefore still TF10, of commit 882dd19 on
-F8's views, and the design that it describes lacks every mend from commit
-db3955c on, the snoop broadcast that carries the snooped line and the payload
-turns of records R22 to R24 and R26 among them. TF10's router stopped after
-its first round, and its sign-off ran only in part (record R21). The top has
-not been signed off on the mended RTL. What is open is listed in
-`signoff/pending`.
+all bent M5 shapes of the clock trunk's wide wire (open). The flavour-swap
+ECO brought extracted setup from -200.8 to -62.3 ps at SS, and hold stays at
+-40.7 ps at FF (open). TF20 wrote the top's GDS and views, so it is the top's
+first finished layout on the final RTL; the table's other top figures still
+come from TF10, of commit 882dd19, which lacks every mend from commit db3955c
+on. The top's sign-off has not run in full on TF20's files (record R26). What
+is open is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -57,10 +55,10 @@ reset-edge checks ran on the final RTL (run K29).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz | partition +0.7 ps in sign-off after the flavour-swap ECO (-93.8 ps extracted before it); top (TF10) -14.2 ps on 4 endpoints in sign-off after its ECO (-109.9 ps before), with the partition timed by F8's views; flat across both levels -39.3 ps on TF10's and F8's files; top on the final RTL +10.3 ps after placement, -73.1 ps after its clock stage and -264.2 ps at global route (TF20, open) | S44, F13, S32, E18, K21, TF20 |
+| core_clk setup at SS | 1.0 GHz | partition +0.7 ps in sign-off after the flavour-swap ECO (-93.8 ps extracted before it); top (TF10) -14.2 ps on 4 endpoints in sign-off after its ECO (-109.9 ps before), with the partition timed by F8's views; flat across both levels -39.3 ps on TF10's and F8's files; top on the final RTL +10.3 ps after placement, -264.2 ps at global route, -200.8 ps extracted on its route and -62.3 ps on 57 endpoints after the flavour-swap ECO (TF20, open) | S44, F13, S32, E18, K21, TF20 |
 | port clock setup at SS | 781.25 MHz | passes in the partition's sign-off on F13's files; +244.9 ps flat on TF10's and F8's files | S44, K21 |
 | ring_clk setup at SS, placed | 200 MHz | +602.6 ps | P3 |
-| hold at SS and FF | closed | partition passes at SS and misses by 0.6 ps at TT and 4.6 ps at FF on 2 and 16 scan links into line-table flops (open); top (TF10) -27.7 ps at SS on the descriptor inputs, -36.2 ps at TT and -48.0 ps at FF on 170 endpoints, worst the scan input of u_port3; flat -1.4 ps at SS and -32.4 ps at FF (open); top on the final RTL -33.0 ps at FF at global route (TF20) | S44, S32, K21, TF20 |
+| hold at SS and FF | closed | partition passes at SS and misses by 0.6 ps at TT and 4.6 ps at FF on 2 and 16 scan links into line-table flops (open); top (TF10) -27.7 ps at SS on the descriptor inputs, -36.2 ps at TT and -48.0 ps at FF on 170 endpoints, worst the scan input of u_port3; flat -1.4 ps at SS and -32.4 ps at FF (open); top on the final RTL after its ECO -38.2 ps at SS, -34.2 ps at TT and -40.7 ps at FF on 320 endpoints (TF20, open) | S44, S32, K21, TF20 |
 | fill rate | one fill a core cycle | 100% in the workload; 480 fills in 480 cycles while frames are sent | workload, fill_early, B24 |
 | snoop rate | one invalidate a core cycle | 100% | workload, B24 |
 | port rate, minimum of four ports | 128 bits a port cycle | 98% (locked goal 100, open); every port at least 99% under a snoop stream on one version bank, beside another port's snooped lines, with a line that shares set and tag with a snooped line, and beside an idle port's head fills | workload, refcount, recall_frame, latency, B24 |
