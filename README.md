@@ -238,7 +238,7 @@ on F12's and F13's GDS (runs K27 and K28) and has not run on a top GDS. Its
 make target failed on every input until commit 67dfae8, because the shell's
 exit status was lost in the rule template (record R26).
 
-The top has not been laid out on the final RTL to GDS. Run TF13 on F10's
+Before run TF20 the top had not been laid out to GDS on RTL with the mends. Run TF13 on F10's
 views read -351.1 ps at its global route, where one select flop drove the
 write data multiplexers of both payload rows, 600 um apart (record R23). The
 selects are now kept per macro and per row, each held fill loads its two
@@ -257,8 +257,9 @@ again from the held fills' pick to a north payload macro's write data. Its
 global route ends with no overflow at the adjustment of 0.15 that the
 partition uses, where the platform's 0.25 overflowed at the payload macros'
 pin edges (runs TG1 and TG2). Allowed 64 rounds, its router ends with 6
-markers, bent M5 shapes on the clock trunk (record R26). The top's
-figures in the table are therefore those of run TF10, built on F8's views and
+markers, bent M5 shapes on the clock trunk, and the ECO, fill and GDS follow
+(record R26). The top's sign-off figures in the table are still those of run
+TF10, built on F8's views and
 the RTL of commit 882dd19, whose router stops after the first round with
 22,654 markers. Its flavour-swap ECO brought setup from -109.9 to -14.2 ps,
 and sign-off's timing group (run S32) leaves hold -48.0 ps at FF on 170
