@@ -286,9 +286,20 @@ mended RTL::
 The hold stage that adds delay buffers is off (``HOLD_ECO_LEVELS``), so setup
 -62.3 ps at SS and hold -40.7 ps at FF stay open on the top's final files.
 
-``runs/carbon_txe_route.png`` is TF20's GDS. The whole-die metal measure
-(run K30) and sign-off's timing group on TF20's files (run S45) were started
-at the end of the session; their results are given below where they ended.
+``runs/carbon_txe_route.png`` is TF20's GDS. Run K30 measured it over the
+whole die::
+
+   metal_gaps: build/carbon_txe/7_final.gds, die 342.3 x 609.1 um, 6 threads, 320 s
+   metal_gaps: M5 bends 2
+   metal_gaps:   at (111.420, 315.048) um
+   metal_gaps:   at (165.612, 312.967) um
+
+These are the router's six markers, and nothing else: the M1 and M2 spacing,
+M2 corner and M3 width faults that the GDS of commit 51c004f held in the
+top's own area (record R25) are gone with the router's later rounds. The two
+bends stay open. Sign-off's timing group on TF20's files (run S45) was
+started at the end of the session and had not ended when this was written;
+sign-off's drc, lvs and routing checks have not run on TF20's files.
 
 Not run
 -------

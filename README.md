@@ -77,7 +77,7 @@ reset-edge checks ran on the final RTL (run K29).
 | scan chains | every chain flushed | 4 partition chains pass on F11's netlist in 1,266 s; the top's 21 chains were last flushed on TF5's netlist | K25, K11 |
 | equivalence, structure, clock crossings | sign-off logic groups pass | pass on the partition's F13 files and on the top's TF10 files | S44, S33 |
 | gate-level simulation, netlist against RTL | sign-off gatesim and rtl pass | partition passes both on F13's netlists, run inside the top's RTL on the final RTL; the top's synthesized netlist on the RTL of record R24 passed gate-level simulation (twelve runs, four starts each), not run on the final RTL; the top's final netlist against RTL passes on TF10's, and gate-level simulation of a final top netlist was last run on TF9's, before the mends | S44, S39, S33, S24 |
-| layout rules | the kit's rules, no class beyond a stock block's | partition passes sign-off's drc on its default windows, routing and lvs on F13, and the whole-die measure (0 markers); the top's route on the final RTL ends with 6 router markers, bent M5 shapes on its clock trunk, and has no GDS yet (TF20), and its GDS of commit 51c004f breaks M1.S.1, M2.S.1, M2.S.6 and M3.W.1 in its own area (open) | S44, K28, TF20 |
+| layout rules | the kit's rules, no class beyond a stock block's | partition passes sign-off's drc on its default windows, routing and lvs on F13, and the whole-die measure (0 markers); the top's GDS on the final RTL has 2 bent M5 shapes on its clock trunk by the whole-die measure, where its router left 6 markers, and no gap or width fault (open); sign-off's drc has not run on it | S44, K28, TF20, K30 |
 | four-state reset | no control output unknown after reset | pass, 1,829 samples over 400 core cycles on the final RTL; the bad case fails | K29 |
 | reset edges | every flop of a clock sees a reset at one edge | pass on the final RTL, 70 drops of every reset in traffic and two forced splits; the bad case (the old synchronizer) fails | K29 |
 | cells | about 24,000 a partition, 19,000 top | 73,347 a partition (67,214 without buffers and ties, against sign-off's 72,000), 58,306 top at synthesis on the final RTL (52,940 without buffers and ties, against 57,000) | F13, S44, TF20 |
@@ -234,7 +234,8 @@ bend, and the top's one-round route left M1 and M2 spacing, M2
 corner-to-corner and M3 width faults. `scripts/metal_gaps.py`, part of
 `make checks`, therefore measures every gap and width below the kit's minimum
 on M1 to M7 and every bend on M4 to M7 over the whole die. It finds no marker
-on F12's and F13's GDS (runs K27 and K28) and has not run on a top GDS. Its
+on F12's and F13's GDS (runs K27 and K28), and on TF20's top GDS it finds
+only the two M5 bends of the clock trunk that the router left (run K30). Its
 make target failed on every input until commit 67dfae8, because the shell's
 exit status was lost in the rule template (record R26).
 
